@@ -1,0 +1,47 @@
+module branch_readout
+  import prach_pkg::LANES;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   word_valid,
+  input  logic [9:0]             word_sc,
+  input  logic                   word_window_first,
+  input  logic                   word_window_last,
+  input  logic [LANES-1:0][31:0] word_data,
+
+  output logic                   corr_valid,
+  output logic [9:0]             corr_sc,
+  output logic [LANES*32-1:0]    corr_data,
+  output logic                   corr_first,
+  output logic                   corr_last,
+  output logic                   readout_done
+);
+
+  localparam logic [9:0] LAST_SC = 10'd838;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_valid <= 1'b0;
+      corr_sc <= '0;
+      corr_first <= 1'b0;
+      corr_last <= 1'b0;
+      readout_done <= 1'b0;
+    end else begin
+      corr_valid <= word_valid;
+      readout_done <= word_valid && word_window_last && word_sc == LAST_SC;
+      if (word_valid) begin
+        corr_sc <= word_sc;
+        corr_first <= word_window_first;
+        corr_last <= word_window_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      corr_data <= word_data;
+    end
+  end
+
+endmodule
