@@ -1,0 +1,206 @@
+module mbist_controller
+  import prach_pkg::LANES;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             start,
+  input  logic             datapath_idle,
+  output logic             bist_busy,
+
+  output logic             bist_en,
+  output logic             bist_men,
+  output logic             bist_wen,
+  output logic             bist_ren,
+  output logic [8:0]       bist_addr,
+  output logic             bist_data,
+  output logic             bist_clear,
+
+  input  logic [LANES-1:0] bist_fail_branch0,
+  input  logic [LANES-1:0] bist_fail_branch1,
+  input  logic [LANES-1:0] bist_fail_branch2,
+  input  logic [LANES-1:0] bist_fail_branch3,
+  input  logic [LANES-1:0] bist_fail_top,
+
+  output logic             bist_done,
+  output logic             bist_fail,
+  output logic [19:0]      bank_fail
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETTLE,
+    ENABLE,
+    MARCH,
+    DRAIN,
+    DISABLE
+  } state_t;
+
+  // wait lengths in core cycles
+  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+  localparam logic [3:0] ENABLE_CYCLES = 4'd2;
+  localparam logic [3:0] DRAIN_CYCLES = 4'd12;
+  localparam logic [3:0] DISABLE_CYCLES = 4'd4;
+
+  state_t state;
+  logic start_sync;
+  logic start_last;
+  logic [3:0] wait_count;
+  logic [2:0] element;
+  logic [8:0] index;
+  logic second_op;
+  logic single_op;
+  logic op_read;
+  logic read_value;
+  logic write_value;
+  logic last_op;
+  logic [19:0] fail_inputs;
+
+  sync_2ff u_start_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(start),
+    .q(start_sync)
+  );
+
+  // bank index 4*b+h for the partitions, 16+h for the top
+  always_comb begin
+    fail_inputs = '0;
+    for (int h = 0; h < LANES; h++) begin
+      fail_inputs[h] = bist_fail_branch0[h];
+      fail_inputs[4+h] = bist_fail_branch1[h];
+      fail_inputs[8+h] = bist_fail_branch2[h];
+      fail_inputs[12+h] = bist_fail_branch3[h];
+      fail_inputs[16+h] = bist_fail_top[h];
+    end
+  end
+
+  // march c-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  assign single_op = (element == 3'd0) || (element == 3'd5);
+  assign op_read = single_op ? (element == 3'd5) : !second_op;
+  assign read_value = (element == 3'd2) || (element == 3'd4);
+  assign write_value = (element == 3'd1) || (element == 3'd3);
+  assign last_op = (element == 3'd5) && (index == 9'd511);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      start_last <= 1'b0;
+      wait_count <= 4'd0;
+      element <= 3'd0;
+      index <= 9'd0;
+      second_op <= 1'b0;
+      bist_busy <= 1'b0;
+      bist_en <= 1'b0;
+      bist_clear <= 1'b0;
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+      bank_fail <= '0;
+    end else begin
+      start_last <= start_sync;
+      bist_clear <= 1'b0;
+      if (start_sync != start_last) begin
+        bist_done <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          if (start_sync && !bist_done) begin
+            state <= SETTLE;
+            bist_busy <= 1'b1;
+            wait_count <= 4'd0;
+          end
+        end
+
+        // let fe*_ready fall and the datapath report a late sample before looking at idle
+        SETTLE: begin
+          if (!start_sync) begin
+            state <= IDLE;
+            bist_busy <= 1'b0;
+          end else if (wait_count != SETTLE_CYCLES) begin
+            wait_count <= wait_count + 4'd1;
+          end else if (datapath_idle) begin
+            state <= ENABLE;
+            bist_en <= 1'b1;
+            bist_clear <= 1'b1;
+            bist_fail <= 1'b0;
+            bank_fail <= '0;
+            wait_count <= 4'd0;
+          end
+        end
+
+        ENABLE: begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == ENABLE_CYCLES - 4'd1) begin
+            state <= MARCH;
+            element <= 3'd0;
+            index <= 9'd0;
+            second_op <= 1'b0;
+          end
+        end
+
+        MARCH: begin
+          if (!single_op && !second_op) begin
+            second_op <= 1'b1;
+          end else begin
+            second_op <= 1'b0;
+            index <= index + 9'd1;
+            if (index == 9'd511) begin
+              element <= element + 3'd1;
+            end
+          end
+          if (last_op) begin
+            state <= DRAIN;
+            wait_count <= 4'd0;
+          end
+        end
+
+        // the fail bits are sticky, sample them after the last compare has landed
+        DRAIN: begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == DRAIN_CYCLES - 4'd1) begin
+            state <= DISABLE;
+            bist_en <= 1'b0;
+            bank_fail <= fail_inputs;
+            bist_fail <= |fail_inputs;
+            wait_count <= 4'd0;
+          end
+        end
+
+        DISABLE: begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == DISABLE_CYCLES - 4'd1) begin
+            state <= IDLE;
+            bist_busy <= 1'b0;
+            bist_done <= 1'b1;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // command bus
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+      bist_addr <= 9'd0;
+      bist_data <= 1'b0;
+    end else if (state == MARCH) begin
+      bist_men <= 1'b1;
+      bist_wen <= !op_read;
+      bist_ren <= op_read;
+      bist_addr <= ((element == 3'd3) || (element == 3'd4)) ? ~index : index;
+      bist_data <= op_read ? read_value : write_value;
+    end else begin
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end
+  end
+
+endmodule
