@@ -66,6 +66,26 @@ module prach_branch
   logic [LANES-1:0]       word_window_last;
   logic [LANES-1:0][31:0] word_data;
 
+  logic                   cfg_loaded_q;
+  logic [4:0]             cfg_window_reps_q;
+  logic [5:0]             cfg_windows_q;
+  logic [LANES*16-1:0]    cfg_step_q;
+
+  // configuration stage at the south pins, to keep the top's wire out of the phasor path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_loaded_q <= 1'b0;
+    end else begin
+      cfg_loaded_q <= cfg_loaded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_window_reps_q <= cfg_window_reps;
+    cfg_windows_q <= cfg_windows;
+    cfg_step_q <= cfg_step;
+  end
+
   // scan insertion connects the chains
   assign scan_out = '0;
 
@@ -77,9 +97,9 @@ module prach_branch
     .fe_iq               (fe_iq),
     .fe_sc               (fe_sc),
     .fe_rep              (fe_rep),
-    .cfg_loaded          (cfg_loaded),
-    .cfg_window_reps     (cfg_window_reps),
-    .cfg_windows         (cfg_windows),
+    .cfg_loaded          (cfg_loaded_q),
+    .cfg_window_reps     (cfg_window_reps_q),
+    .cfg_windows         (cfg_windows_q),
     .bist_en             (bist_en),
     .readout_done        (readout_done),
     .sample_valid        (sample_valid),
@@ -97,7 +117,7 @@ module prach_branch
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .cfg_step     (cfg_step),
+    .cfg_step     (cfg_step_q),
     .sample_valid (sample_valid),
     .sample_sc    (sample_sc),
     .sample_last  (sample_last),

@@ -100,7 +100,7 @@ module prach_top
   logic                status_ack;
   logic [128:0]        status_data;
   logic                cfg_loaded;
-  logic                branch_cfg_loaded;
+  logic [3:0]          branch_cfg_loaded;
   logic [4:0]          cfg_window_reps;
   logic [5:0]          cfg_windows;
   logic [4:0]          cfg_shift;
@@ -341,12 +341,15 @@ module prach_top
     .bank_fail         (bist_bank_fail)
   );
 
-  // partitions take the branch link only after a configuration load, and never while bist runs
+  // partitions take the branch link only after a configuration load. A pending bist holds a
+  // partition only between replays, so that a replay in progress can finish and let bist start.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      branch_cfg_loaded <= 1'b0;
+      branch_cfg_loaded <= '0;
     end else begin
-      branch_cfg_loaded <= cfg_loaded && !bist_busy;
+      for (int branch = 0; branch < 4; branch++) begin
+        branch_cfg_loaded[branch] <= cfg_loaded && !(bist_busy && !branch_busy[branch]);
+      end
     end
   end
 
@@ -367,7 +370,7 @@ module prach_top
     .corr_data       (branch_corr_data[0]),
     .corr_first      (branch_corr_first[0]),
     .corr_last       (branch_corr_last[0]),
-    .cfg_loaded      (branch_cfg_loaded),
+    .cfg_loaded      (branch_cfg_loaded[0]),
     .cfg_window_reps (cfg_window_reps),
     .cfg_windows     (cfg_windows),
     .cfg_step        (cfg_step),
@@ -400,7 +403,7 @@ module prach_top
     .corr_data       (branch_corr_data[1]),
     .corr_first      (branch_corr_first[1]),
     .corr_last       (branch_corr_last[1]),
-    .cfg_loaded      (branch_cfg_loaded),
+    .cfg_loaded      (branch_cfg_loaded[1]),
     .cfg_window_reps (cfg_window_reps),
     .cfg_windows     (cfg_windows),
     .cfg_step        (cfg_step),
@@ -433,7 +436,7 @@ module prach_top
     .corr_data       (branch_corr_data[2]),
     .corr_first      (branch_corr_first[2]),
     .corr_last       (branch_corr_last[2]),
-    .cfg_loaded      (branch_cfg_loaded),
+    .cfg_loaded      (branch_cfg_loaded[2]),
     .cfg_window_reps (cfg_window_reps),
     .cfg_windows     (cfg_windows),
     .cfg_step        (cfg_step),
@@ -466,7 +469,7 @@ module prach_top
     .corr_data       (branch_corr_data[3]),
     .corr_first      (branch_corr_first[3]),
     .corr_last       (branch_corr_last[3]),
-    .cfg_loaded      (branch_cfg_loaded),
+    .cfg_loaded      (branch_cfg_loaded[3]),
     .cfg_window_reps (cfg_window_reps),
     .cfg_windows     (cfg_windows),
     .cfg_step        (cfg_step),
