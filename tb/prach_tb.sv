@@ -1,0 +1,2015 @@
+`timescale 1ns/1ps
+
+module prach_tb;
+
+  import prach_pkg::LANES;
+  import prach_model_pkg::*;
+
+  localparam int WORD_BITS = LANES * 32;
+  localparam int SLOTS = 4;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_WINDOW = 12'h004;
+  localparam logic [11:0] ADDR_POWER = 12'h008;
+  localparam logic [11:0] ADDR_ZONE = 12'h00C;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h010;
+  localparam logic [11:0] ADDR_STEP = 12'h020;
+  localparam logic [11:0] ADDR_CFG_STATUS = 12'h030;
+  localparam logic [11:0] ADDR_STATUS = 12'h040;
+  localparam logic [11:0] ADDR_TAG_ERR01 = 12'h044;
+  localparam logic [11:0] ADDR_TAG_ERR23 = 12'h048;
+  localparam logic [11:0] ADDR_DETECT = 12'h04C;
+  localparam logic [11:0] ADDR_PROFILE_ERR = 12'h050;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h054;
+
+  localparam logic [31:0] ID_VALUE = 32'h5052_4143;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1505_2001;
+
+  localparam int DET_READY = 0;
+  localparam int DET_RANDOM = 1;
+  localparam int DET_HOLD = 2;
+
+  localparam int SOURCE_RANDOM = 0;
+  localparam int SOURCE_FULLSCALE = 1;
+  localparam int SOURCE_VECTORS = 2;
+
+  // clocks and resets
+  real core_period = 7.84;
+  real apb_period = 20.0;
+  real test_period = 10.0;
+  logic clk_core = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic test_clk = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic apb_presetn = 1'b1;
+  logic jtag_trst_n = 1'b1;
+
+  // front end
+  logic [3:0] fe_valid = '0;
+  wire [3:0] fe_ready;
+  logic [23:0] fe_iq [4];
+  logic [9:0] fe_sc [4];
+  logic [6:0] fe_rep [4];
+
+  // readout
+  wire [3:0] corr_valid;
+  wire [9:0] corr_sc [4];
+  wire [WORD_BITS-1:0] corr_data [4];
+  wire [3:0] corr_first;
+  wire [3:0] corr_last;
+
+  // profiles
+  logic corr_in_valid = 1'b0;
+  logic [1:0] corr_in_hyp = '0;
+  logic [9:0] corr_in_lag = '0;
+  logic corr_in_first = 1'b0;
+  logic corr_in_last = 1'b0;
+  logic [127:0] corr_in_data = '0;
+
+  // detections
+  wire det_valid;
+  logic det_ready = 1'b1;
+  wire [5:0] det_zone;
+  wire [9:0] det_lag;
+  wire [1:0] det_hyp;
+  wire [31:0] det_peak;
+  wire [7:0] det_replay;
+
+  // feedthrough
+  logic dl_in_valid = 1'b0;
+  logic [127:0] dl_in_data = '0;
+  wire dl_out_valid;
+  wire [127:0] dl_out_data;
+
+  // apb
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  // jtag and scan
+  logic jtag_tms = 1'b1;
+  logic jtag_tdi = 1'b0;
+  wire jtag_tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  wire test_phase;
+
+  prach_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .fe0_valid(fe_valid[0]), .fe0_ready(fe_ready[0]), .fe0_iq(fe_iq[0]), .fe0_sc(fe_sc[0]), .fe0_rep(fe_rep[0]),
+    .fe1_valid(fe_valid[1]), .fe1_ready(fe_ready[1]), .fe1_iq(fe_iq[1]), .fe1_sc(fe_sc[1]), .fe1_rep(fe_rep[1]),
+    .fe2_valid(fe_valid[2]), .fe2_ready(fe_ready[2]), .fe2_iq(fe_iq[2]), .fe2_sc(fe_sc[2]), .fe2_rep(fe_rep[2]),
+    .fe3_valid(fe_valid[3]), .fe3_ready(fe_ready[3]), .fe3_iq(fe_iq[3]), .fe3_sc(fe_sc[3]), .fe3_rep(fe_rep[3]),
+    .corr_out0_valid(corr_valid[0]), .corr_out0_sc(corr_sc[0]), .corr_out0_data(corr_data[0]),
+    .corr_out0_first(corr_first[0]), .corr_out0_last(corr_last[0]),
+    .corr_out1_valid(corr_valid[1]), .corr_out1_sc(corr_sc[1]), .corr_out1_data(corr_data[1]),
+    .corr_out1_first(corr_first[1]), .corr_out1_last(corr_last[1]),
+    .corr_out2_valid(corr_valid[2]), .corr_out2_sc(corr_sc[2]), .corr_out2_data(corr_data[2]),
+    .corr_out2_first(corr_first[2]), .corr_out2_last(corr_last[2]),
+    .corr_out3_valid(corr_valid[3]), .corr_out3_sc(corr_sc[3]), .corr_out3_data(corr_data[3]),
+    .corr_out3_first(corr_first[3]), .corr_out3_last(corr_last[3]),
+    .corr_in_valid(corr_in_valid),
+    .corr_in_hyp(corr_in_hyp),
+    .corr_in_lag(corr_in_lag),
+    .corr_in_first(corr_in_first),
+    .corr_in_last(corr_in_last),
+    .corr_in_data(corr_in_data),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_zone(det_zone),
+    .det_lag(det_lag),
+    .det_hyp(det_hyp),
+    .det_peak(det_peak),
+    .det_replay(det_replay),
+    .dl_in_valid(dl_in_valid),
+    .dl_in_data(dl_in_data),
+    .dl_out_valid(dl_out_valid),
+    .dl_out_data(dl_out_data),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_clk(test_clk),
+    .jtag_trst_n(jtag_trst_n),
+    .jtag_tms(jtag_tms),
+    .jtag_tdi(jtag_tdi),
+    .jtag_tdo(jtag_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .test_phase(test_phase)
+  );
+
+  // run bookkeeping
+  string test_name = "";
+  int errors = 0;
+  longint unsigned cycle = 0;
+  int unsigned count_accepted = 0;
+  int unsigned count_readout = 0;
+  int unsigned count_profile = 0;
+  int unsigned count_record = 0;
+  int unsigned count_feedthrough = 0;
+  int unsigned count_apb = 0;
+  int unsigned count_jtag = 0;
+  int unsigned count_reset = 0;
+  int unsigned count_first_accept = 0;
+  int unsigned count_sweep = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.2f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.2f ns: %s", $realtime, message);
+  endfunction
+
+  // configuration as apb holds it and as the core uses it
+  settings_t cfg_apb;
+  settings_t cfg_core;
+
+  // front-end drivers
+  int unsigned fe_budget [4] = '{0, 0, 0, 0};
+  bit fe_taken [4] = '{0, 0, 0, 0};
+  int fe_stall_pct = 0;
+  int fe_edge_stall_pct = 0;
+  int fe_start_delay [4] = '{0, 0, 0, 0};
+  int fe_source = SOURCE_RANDOM;
+  int tag_error_pending [4] = '{0, 0, 0, 0};
+  bit fe_wait_ready_after_reset = 1'b0;
+
+  // partition model
+  int pos_sc [4] = '{0, 0, 0, 0};
+  int pos_rep [4] = '{0, 0, 0, 0};
+  shortint acc_i [4][LANES][SUBCARRIERS];
+  shortint acc_q [4][LANES][SUBCARRIERS];
+  int rot_c [4][LANES];
+  int rot_d [4][LANES];
+  int tag_errors [4] = '{0, 0, 0, 0};
+  longint unsigned rep_first_cycle [4];
+  int max_rep_cycles = 0;
+  bit measure_reps = 1'b0;
+
+  typedef struct packed {
+    logic [9:0] sc;
+    logic first;
+    logic last;
+    logic [WORD_BITS-1:0] data;
+  } readout_t;
+
+  readout_t readout_expected [4][$];
+
+  // model vectors of one case
+  logic [31:0] case_config [18];
+  logic [43:0] case_input0 [2*16*SUBCARRIERS];
+  logic [43:0] case_input1 [2*16*SUBCARRIERS];
+  logic [43:0] case_input2 [2*16*SUBCARRIERS];
+  logic [43:0] case_input3 [2*16*SUBCARRIERS];
+  logic [WORD_BITS+11:0] case_readout0 [2*SUBCARRIERS];
+  logic [WORD_BITS+11:0] case_readout1 [2*SUBCARRIERS];
+  logic [WORD_BITS+11:0] case_readout2 [2*SUBCARRIERS];
+  logic [WORD_BITS+11:0] case_readout3 [2*SUBCARRIERS];
+  logic [59:0] case_record [FIFO_DEPTH];
+  int case_readout_index [4];
+  int case_input_index [4];
+  int case_record_index = 0;
+  int case_replay_base = 0;
+  bit case_active = 1'b0;
+  int unsigned count_case_words = 0;
+
+  // engine
+  logic [31:0] engine_word [SLOTS][4][LANES][SUBCARRIERS];
+  int engine_done [4] = '{0, 0, 0, 0};
+  int engine_scheduled = 0;
+  int engine_sent = 0;
+  logic engine_first [SLOTS];
+  logic engine_last [SLOTS];
+  int engine_latency_min = 1;
+  int engine_latency_max = 2000;
+  int engine_gap_pct = 0;
+
+  typedef struct packed {
+    int slot;
+    logic first;
+    logic last;
+    longint start;
+  } return_t;
+
+  return_t engine_queue [$];
+  bit engine_active = 1'b0;
+  int engine_slot = 0;
+  int engine_hyp = 0;
+  int engine_lag = 0;
+  logic engine_mark_first = 1'b0;
+  logic engine_mark_last = 1'b0;
+  bit engine_keep_on_reset = 1'b0;
+  real engine_first_word_ns = -1.0;
+
+  // profile faults: kind 1 lag, 2 hyp, 3 first mark, 4 last mark
+  int fault_window = -1;
+  int fault_hyp = 0;
+  int fault_lag = 0;
+  int fault_kind = 0;
+
+  // top model
+  bit top_sync = 1'b0;
+  int top_hyp = 0;
+  int top_lag = 0;
+  logic top_first = 1'b0;
+  logic top_last = 1'b0;
+  logic [31:0] hyp_acc [LANES][SUBCARRIERS];
+  logic [31:0] zone_max [ZONES];
+  int zone_lag [ZONES];
+  int zone_hyp [ZONES];
+  int replay_number = 0;
+  int profile_errors = 0;
+  int records_dropped = 0;
+
+  typedef struct packed {
+    logic [5:0] zone;
+    logic [9:0] lag;
+    logic [1:0] hyp;
+    logic [31:0] peak;
+    logic [7:0] replay;
+  } record_t;
+
+  record_t record_expected [$];
+  int det_mode = DET_READY;
+  int det_ready_pct = 100;
+  bit det_pending = 1'b0;
+  record_t det_previous;
+  int records_this_run = 0;
+
+  // feedthrough
+  int dl_mode = 0;
+  logic dl_hist_valid [4];
+  logic [127:0] dl_hist_data [4];
+  bit dl_hist_known [4];
+
+  // reset bookkeeping
+  int core_reset_age = 0;
+  bit checking = 1'b0;
+  bit bist_window = 1'b0;
+  real bist_ready_ns = -1.0;
+  bit ready_must_hold = 1'b0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(test_period / 2.0) test_clk = ~test_clk;
+  end
+
+  // watchdog
+  initial begin
+    #8ms;
+    fail("watchdog expired");
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+  // partition model: one accepted sample
+  task automatic model_accept(int b);
+    int sc;
+    int rep;
+    int reps;
+    int k;
+    int window;
+    int a;
+    int q;
+    int re;
+    int im;
+    readout_t word;
+    sc = pos_sc[b];
+    rep = pos_rep[b];
+    reps = int'(cfg_core.window_reps);
+    k = rep % reps;
+    window = rep / reps;
+    count_accepted++;
+
+    if (fe_sc[b] != 10'(sc) || fe_rep[b] != 7'(rep))
+      tag_errors[b] = (tag_errors[b] < 65535) ? tag_errors[b] + 1 : 65535;
+
+    if (sc == 0)
+      for (int h = 0; h < LANES; h++)
+        phasor((k * int'(step_of(cfg_core, h))) & 32'hFFFF, rot_c[b][h], rot_d[b][h]);
+
+    a = int'($signed(fe_iq[b][11:0]));
+    q = int'($signed(fe_iq[b][23:12]));
+    word.sc = 10'(sc);
+    word.first = (window == 0);
+    word.last = (window == int'(cfg_core.windows) - 1);
+    for (int h = 0; h < LANES; h++) begin
+      rotate(a, q, rot_c[b][h], rot_d[b][h], re, im);
+      if (k == 0) begin
+        acc_i[b][h][sc] = shortint'(re);
+        acc_q[b][h][sc] = shortint'(im);
+      end else begin
+        acc_i[b][h][sc] = shortint'(int'(acc_i[b][h][sc]) + re);
+        acc_q[b][h][sc] = shortint'(int'(acc_q[b][h][sc]) + im);
+      end
+      word.data[32*h +: 32] = {acc_q[b][h][sc], acc_i[b][h][sc]};
+    end
+    if (k == reps - 1) begin
+      readout_expected[b].push_back(word);
+      case_check_readout(b, word);
+    end
+
+    if (sc == 0)
+      rep_first_cycle[b] = cycle;
+    if (sc == SUBCARRIERS - 1 && measure_reps)
+      if (int'(cycle - rep_first_cycle[b]) + 1 > max_rep_cycles)
+        max_rep_cycles = int'(cycle - rep_first_cycle[b]) + 1;
+
+    pos_sc[b] = sc + 1;
+    if (pos_sc[b] == SUBCARRIERS) begin
+      pos_sc[b] = 0;
+      pos_rep[b] = rep + 1;
+      if (pos_rep[b] == reps * int'(cfg_core.windows))
+        pos_rep[b] = 0;
+    end
+  endtask
+
+  // top model: one profile word as the design registers it
+  task automatic model_profile(int hyp, int lag, logic first, logic last, logic [127:0] data);
+    logic [31:0] p;
+    logic [31:0] value;
+    int zone_len;
+    int zone;
+    record_t record;
+    count_profile++;
+
+    if (!top_sync) begin
+      if (hyp != 0 || lag != 0 || !first)
+        return;
+      top_sync = 1'b1;
+      top_hyp = 0;
+      top_lag = 0;
+      for (int z = 0; z < ZONES; z++)
+        zone_max[z] = '0;
+    end
+
+    if (top_hyp == 0 && top_lag == 0) begin
+      if (hyp != 0 || lag != 0) begin
+        abandon_replay();
+        return;
+      end
+      top_first = first;
+      top_last = last;
+    end else if (hyp != top_hyp || lag != top_lag || first != top_first || last != top_last) begin
+      abandon_replay();
+      return;
+    end
+
+    p = power(data, int'(cfg_core.shift));
+    value = first ? p : add_saturate(hyp_acc[hyp][lag], p);
+    if (!last)
+      hyp_acc[hyp][lag] = value;
+
+    zone_len = int'(cfg_core.zone_len);
+    if (last && lag < zone_len * int'(cfg_core.zone_count)) begin
+      zone = lag / zone_len;
+      if (value > zone_max[zone]) begin
+        zone_max[zone] = value;
+        zone_lag[zone] = lag;
+        zone_hyp[zone] = hyp;
+      end
+      if (hyp == LANES - 1 && lag == (zone + 1) * zone_len - 1) begin
+        if (zone_max[zone] > cfg_core.threshold) begin
+          record.zone = 6'(zone);
+          record.lag = 10'(zone_lag[zone]);
+          record.hyp = 2'(zone_hyp[zone]);
+          record.peak = zone_max[zone];
+          record.replay = 8'(replay_number);
+          case_check_record(record);
+          if (det_mode == DET_HOLD && record_expected.size() >= FIFO_DEPTH)
+            records_dropped = (records_dropped < 65535) ? records_dropped + 1 : 65535;
+          else
+            record_expected.push_back(record);
+          records_this_run++;
+        end
+        zone_max[zone] = '0;
+      end
+    end
+
+    if (hyp == LANES - 1 && lag == SUBCARRIERS - 1 && last)
+      replay_number = (replay_number + 1) % 256;
+
+    top_lag = lag + 1;
+    top_hyp = hyp;
+    if (top_lag == SUBCARRIERS) begin
+      top_lag = 0;
+      top_hyp = (hyp + 1) % LANES;
+    end
+  endtask
+
+  task automatic abandon_replay();
+    profile_errors = (profile_errors < 65535) ? profile_errors + 1 : 65535;
+    top_sync = 1'b0;
+    for (int z = 0; z < ZONES; z++)
+      zone_max[z] = '0;
+  endtask
+
+  // engine: a complete readout of one partition
+  task automatic engine_window_done(int b, logic first, logic last);
+    int slot;
+    int latency;
+    slot = engine_done[b] % SLOTS;
+    engine_first[slot] = first;
+    engine_last[slot] = last;
+    engine_done[b]++;
+    while (engine_done[0] > engine_scheduled && engine_done[1] > engine_scheduled &&
+           engine_done[2] > engine_scheduled && engine_done[3] > engine_scheduled) begin
+      return_t entry;
+      latency = $urandom_range(engine_latency_max, engine_latency_min);
+      entry.slot = engine_scheduled % SLOTS;
+      entry.first = engine_first[entry.slot];
+      entry.last = engine_last[entry.slot];
+      entry.start = longint'(cycle) + latency;
+      engine_queue.push_back(entry);
+      engine_scheduled++;
+    end
+  endtask
+
+  function automatic logic [127:0] engine_profile_word(int slot, int hyp, int lag);
+    logic [127:0] word;
+    for (int b = 0; b < 4; b++)
+      word[32*b +: 32] = engine_word[slot][b][hyp][lag];
+    return word;
+  endfunction
+
+  // reset of the core-side model
+  task automatic model_core_reset();
+    for (int b = 0; b < 4; b++) begin
+      fe_budget[b] = 0;
+      fe_valid[b] = 1'b0;
+      pos_sc[b] = 0;
+      pos_rep[b] = 0;
+      readout_expected[b].delete();
+      tag_errors[b] = 0;
+      engine_done[b] = 0;
+      fe_taken[b] = 1'b0;
+    end
+    engine_scheduled = 0;
+    engine_sent = 0;
+    engine_queue.delete();
+    if (!engine_keep_on_reset)
+      engine_active = 1'b0;
+    top_sync = 1'b0;
+    for (int z = 0; z < ZONES; z++)
+      zone_max[z] = '0;
+    replay_number = 0;
+    profile_errors = 0;
+    records_dropped = 0;
+    record_expected.delete();
+    det_pending = 1'b0;
+    for (int i = 0; i < 4; i++)
+      dl_hist_known[i] = 1'b0;
+  endtask
+
+  function automatic logic [23:0] corner_sample(int corner);
+    case (corner & 3)
+      0: return {12'sd2047, 12'sd2047};
+      1: return {12'sd2047, -12'sd2048};
+      2: return {-12'sd2048, -12'sd2048};
+      default: return {-12'sd2048, 12'sd2047};
+    endcase
+  endfunction
+
+  // full-scale corners, aligned for a 45 degree step on hypothesis 0
+  function automatic logic [23:0] fullscale_sample(int sc, int rep);
+    int k;
+    k = rep % int'(cfg_core.window_reps);
+    case (sc % 4)
+      0: return corner_sample(2);
+      1: return corner_sample((5 - k) >>> 1);
+      2: return corner_sample($urandom_range(3, 0));
+      default: return 24'($urandom);
+    endcase
+  endfunction
+
+  function automatic logic [40:0] case_input(int b, int index);
+    case (b)
+      0: return case_input0[index][40:0];
+      1: return case_input1[index][40:0];
+      2: return case_input2[index][40:0];
+      default: return case_input3[index][40:0];
+    endcase
+  endfunction
+
+  function automatic logic [WORD_BITS+11:0] case_readout(int b, int index);
+    case (b)
+      0: return case_readout0[index];
+      1: return case_readout1[index];
+      2: return case_readout2[index];
+      default: return case_readout3[index];
+    endcase
+  endfunction
+
+  function automatic logic [23:0] next_sample(int b, int sc, int rep);
+    if (fe_source == SOURCE_FULLSCALE)
+      return fullscale_sample(sc, rep);
+    return 24'($urandom);
+  endfunction
+
+  // core-side monitors
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+
+    if (!checking) begin
+      core_reset_age <= 0;
+    end else if (!rst_core_n) begin
+      core_reset_age <= 0;
+      begin
+        if (fe_ready !== 4'b0)
+          fail($sformatf("fe_ready %b during core reset", fe_ready));
+        if (corr_valid !== 4'b0)
+          fail($sformatf("corr_out valid %b during core reset", corr_valid));
+        if (det_valid !== 1'b0)
+          fail("det_valid during core reset");
+        if (dl_out_valid !== 1'b0)
+          fail("dl_out_valid during core reset");
+      end
+    end else begin
+      core_reset_age <= core_reset_age + 1;
+      monitor_core();
+    end
+  end
+
+  task automatic monitor_core();
+    readout_t expected;
+    record_t seen;
+
+    if ($isunknown(fe_ready) || $isunknown(corr_valid) || $isunknown(det_valid) || $isunknown(dl_out_valid))
+      fail($sformatf("unknown control output: fe_ready %b corr_valid %b det_valid %b dl_out_valid %b",
+                     fe_ready, corr_valid, det_valid, dl_out_valid));
+
+    if (bist_window && fe_ready != 4'b0) begin
+      bist_window = 1'b0;
+      bist_ready_ns = $realtime;
+    end
+    if (ready_must_hold && fe_ready != 4'b1111)
+      fail($sformatf("fe_ready %b dropped while only another domain was in reset", fe_ready));
+
+    // front end
+    for (int b = 0; b < 4; b++)
+      if (fe_valid[b] && fe_ready[b]) begin
+        if (fe_wait_ready_after_reset) begin
+          count_first_accept++;
+          fe_wait_ready_after_reset = 1'b0;
+        end
+        model_accept(b);
+        fe_taken[b] = 1'b1;
+      end
+
+    // readout
+    for (int b = 0; b < 4; b++)
+      if (corr_valid[b]) begin
+        count_readout++;
+        if (readout_expected[b].size() == 0) begin
+          fail($sformatf("branch %0d: readout word sc %0d with none expected", b, corr_sc[b]));
+        end else begin
+          expected = readout_expected[b].pop_front();
+          if (corr_sc[b] !== expected.sc || corr_data[b] !== expected.data ||
+              corr_first[b] !== expected.first || corr_last[b] !== expected.last)
+            fail($sformatf("branch %0d readout: sc %0d data %h first %b last %b, expected sc %0d data %h first %b last %b",
+                           b, corr_sc[b], corr_data[b], corr_first[b], corr_last[b],
+                           expected.sc, expected.data, expected.first, expected.last));
+          if (engine_done[b] - engine_sent >= SLOTS)
+            fail("bench engine overrun");
+          for (int h = 0; h < LANES; h++)
+            engine_word[engine_done[b] % SLOTS][b][h][expected.sc] = corr_data[b][32*h +: 32];
+          if (expected.sc == SUBCARRIERS - 1)
+            engine_window_done(b, corr_first[b], corr_last[b]);
+        end
+      end
+
+    // profiles as registered by the design
+    if (corr_in_valid && core_reset_age >= 2)
+      model_profile(int'(corr_in_hyp), int'(corr_in_lag), corr_in_first, corr_in_last, corr_in_data);
+
+    // detections
+    if (det_pending) begin
+      if (!det_valid)
+        fail("det_valid dropped without a transfer");
+      else if ({det_zone, det_lag, det_hyp, det_peak, det_replay} !== det_previous)
+        fail("det_* changed while det_ready was low");
+    end
+    det_pending = 1'b0;
+    if (det_valid) begin
+      seen = {det_zone, det_lag, det_hyp, det_peak, det_replay};
+      if (det_ready) begin
+        count_record++;
+        if (record_expected.size() == 0)
+          fail($sformatf("record zone %0d lag %0d hyp %0d peak %0d replay %0d with none expected",
+                         det_zone, det_lag, det_hyp, det_peak, det_replay));
+        else if (seen !== record_expected[0]) begin
+          fail($sformatf("record zone %0d lag %0d hyp %0d peak %0d replay %0d, expected zone %0d lag %0d hyp %0d peak %0d replay %0d",
+                         det_zone, det_lag, det_hyp, det_peak, det_replay,
+                         record_expected[0].zone, record_expected[0].lag, record_expected[0].hyp,
+                         record_expected[0].peak, record_expected[0].replay));
+          void'(record_expected.pop_front());
+        end else
+          void'(record_expected.pop_front());
+      end else begin
+        det_pending = 1'b1;
+        det_previous = seen;
+      end
+    end
+
+    // feedthrough, three cycles
+    if (dl_hist_known[2]) begin
+      if (dl_out_valid !== dl_hist_valid[2] || (dl_hist_valid[2] && dl_out_data !== dl_hist_data[2]))
+        fail($sformatf("feedthrough: valid %b data %h, expected valid %b data %h",
+                       dl_out_valid, dl_out_data, dl_hist_valid[2], dl_hist_data[2]));
+      else if (dl_hist_valid[2])
+        count_feedthrough++;
+    end else if (dl_out_valid && dl_out_data !== dl_hist_data[2])
+      fail("feedthrough: data after reset");
+    for (int i = 3; i > 0; i--) begin
+      dl_hist_valid[i] = dl_hist_valid[i-1];
+      dl_hist_data[i] = dl_hist_data[i-1];
+      dl_hist_known[i] = dl_hist_known[i-1];
+    end
+    dl_hist_valid[0] = dl_in_valid;
+    dl_hist_data[0] = dl_in_data;
+    dl_hist_known[0] = (core_reset_age >= 2);
+  endtask
+
+  // core-side drivers
+  always @(negedge clk_core) begin
+    for (int b = 0; b < 4; b++)
+      drive_front_end(b);
+    drive_engine();
+    drive_feedthrough();
+    case (det_mode)
+      DET_READY: det_ready = 1'b1;
+      DET_RANDOM: det_ready = ($urandom_range(99, 0) < det_ready_pct);
+      default: det_ready = 1'b0;
+    endcase
+  end
+
+  task automatic drive_front_end(int b);
+    logic [6:0] rep_tag;
+    logic [9:0] sc_tag;
+    int stall;
+    if (fe_valid[b] && !fe_taken[b])
+      return;
+    fe_taken[b] = 1'b0;
+    stall = fe_stall_pct;
+    if (pos_sc[b] >= SUBCARRIERS - 3 || pos_sc[b] <= 1)
+      stall = stall + fe_edge_stall_pct;
+    if (fe_budget[b] == 0 || !rst_core_n || fe_start_delay[b] > 0 ||
+        (stall > 0 && $urandom_range(99, 0) < stall)) begin
+      if (fe_start_delay[b] > 0 && rst_core_n && fe_budget[b] > 0)
+        fe_start_delay[b]--;
+      fe_valid[b] = 1'b0;
+      fe_iq[b] = 24'($urandom);
+      return;
+    end
+    sc_tag = 10'(pos_sc[b]);
+    rep_tag = 7'(pos_rep[b]);
+    if (tag_error_pending[b] > 0 && $urandom_range(99, 0) < 2) begin
+      tag_error_pending[b]--;
+      case ($urandom_range(2, 0))
+        0: sc_tag = sc_tag ^ 10'(1 << $urandom_range(9, 0));
+        1: rep_tag = rep_tag ^ 7'(1 << $urandom_range(6, 0));
+        default: begin
+          sc_tag = ~sc_tag;
+          rep_tag = ~rep_tag;
+        end
+      endcase
+    end
+    fe_valid[b] = 1'b1;
+    fe_iq[b] = next_sample(b, pos_sc[b], pos_rep[b]);
+    fe_sc[b] = sc_tag;
+    fe_rep[b] = rep_tag;
+    if (fe_source == SOURCE_VECTORS) begin
+      {fe_rep[b], fe_sc[b], fe_iq[b]} = case_input(b, case_input_index[b]);
+      case_input_index[b]++;
+    end
+    fe_budget[b]--;
+  endtask
+
+  task automatic drive_engine();
+    return_t entry;
+    logic [127:0] word;
+    int hyp;
+    int lag;
+    logic first;
+    logic last;
+    if (!engine_active) begin
+      if (engine_queue.size() > 0 && longint'(cycle) >= engine_queue[0].start && rst_core_n) begin
+        entry = engine_queue.pop_front();
+        engine_active = 1'b1;
+        engine_slot = entry.slot;
+        engine_mark_first = entry.first;
+        engine_mark_last = entry.last;
+        engine_hyp = 0;
+        engine_lag = 0;
+        if (engine_first_word_ns < 0.0)
+          engine_first_word_ns = $realtime;
+      end else begin
+        corr_in_valid = 1'b0;
+        return;
+      end
+    end
+    if (engine_gap_pct > 0 && $urandom_range(99, 0) < engine_gap_pct) begin
+      corr_in_valid = 1'b0;
+      return;
+    end
+    hyp = engine_hyp;
+    lag = engine_lag;
+    first = engine_mark_first;
+    last = engine_mark_last;
+    word = engine_profile_word(engine_slot, engine_hyp, engine_lag);
+    if (engine_sent == fault_window && engine_hyp == fault_hyp && engine_lag == fault_lag) begin
+      case (fault_kind)
+        1: lag = (lag + 2) % SUBCARRIERS;
+        2: hyp = (hyp + 1) % LANES;
+        3: first = ~first;
+        default: last = ~last;
+      endcase
+      fault_window = -1;
+    end
+    corr_in_valid = 1'b1;
+    corr_in_hyp = 2'(hyp);
+    corr_in_lag = 10'(lag);
+    corr_in_first = first;
+    corr_in_last = last;
+    corr_in_data = word;
+    engine_lag++;
+    if (engine_lag == SUBCARRIERS) begin
+      engine_lag = 0;
+      engine_hyp++;
+      if (engine_hyp == LANES) begin
+        engine_active = 1'b0;
+        engine_sent++;
+      end
+    end
+  endtask
+
+  task automatic drive_feedthrough();
+    case (dl_mode)
+      0: dl_in_valid = 1'b0;
+      1: dl_in_valid = 1'b1;
+      default: dl_in_valid = $urandom_range(1, 0);
+    endcase
+    if (dl_mode != 0)
+      dl_in_data = {$urandom, $urandom, $urandom, $urandom};
+  endtask
+
+  // apb master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    @(posedge apb_pclk);
+    if (apb_pready !== 1'b1)
+      fail($sformatf("apb_pready %b at %h", apb_pready, address));
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if ($isunknown(error) || (!write && $isunknown(rdata)))
+      fail($sformatf("unknown apb response at %h: prdata %h pslverr %b", address, rdata, error));
+    count_apb++;
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1'b1, address, data, rdata, error);
+    if (error !== expect_error)
+      fail($sformatf("apb write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("apb read at %h: pslverr", address));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, bit expect_error);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error !== expect_error || data !== value)
+      fail($sformatf("apb read at %h: %h pslverr %b, expected %h pslverr %b",
+                     address, data, error, value, expect_error));
+  endtask
+
+  function automatic logic [31:0] window_value(settings_t s);
+    return {18'd0, s.windows, 3'd0, s.window_reps};
+  endfunction
+
+  function automatic logic [31:0] zone_value(settings_t s);
+    return {9'd0, s.zone_count, 6'd0, s.zone_len};
+  endfunction
+
+  task automatic write_settings(settings_t s);
+    apb_write(ADDR_WINDOW, window_value(s), 1'b0);
+    apb_write(ADDR_POWER, {27'd0, s.shift}, 1'b0);
+    apb_write(ADDR_ZONE, zone_value(s), 1'b0);
+    apb_write(ADDR_THRESHOLD, s.threshold, 1'b0);
+    for (int h = 0; h < LANES; h++)
+      apb_write(ADDR_STEP + 12'(4 * h), {16'd0, step_of(s, h)}, 1'b0);
+    cfg_apb = s;
+  endtask
+
+  task automatic check_settings_readback();
+    apb_expect(ADDR_WINDOW, window_value(cfg_apb), 1'b0);
+    apb_expect(ADDR_POWER, {27'd0, cfg_apb.shift}, 1'b0);
+    apb_expect(ADDR_ZONE, zone_value(cfg_apb), 1'b0);
+    apb_expect(ADDR_THRESHOLD, cfg_apb.threshold, 1'b0);
+    for (int h = 0; h < LANES; h++)
+      apb_expect(ADDR_STEP + 12'(4 * h), {16'd0, step_of(cfg_apb, h)}, 1'b0);
+  endtask
+
+  // wait until the transfer has ended and the core runs on the apb configuration
+  task automatic wait_loaded();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_CFG_STATUS, data);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 2000);
+    if (data[0] !== 1'b0)
+      fail("configuration transfer never ended");
+    cfg_core = cfg_apb;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 100);
+    if (data[0] !== 1'b1)
+      fail("STATUS.cfg_loaded never set");
+  endtask
+
+  task automatic configure(settings_t s);
+    write_settings(s);
+    wait_loaded();
+  endtask
+
+  function automatic settings_t random_settings(int reps, int windows);
+    settings_t s;
+    s = default_settings();
+    s.window_reps = 5'(reps);
+    s.windows = 6'(windows);
+    s.shift = 5'($urandom_range(6, 0));
+    s.zone_len = 10'($urandom_range(60, 13));
+    s.zone_count = 7'($urandom_range(839 / int'(s.zone_len), 1));
+    if (s.zone_count > 64)
+      s.zone_count = 64;
+    s.threshold = '0;
+    for (int h = 0; h < LANES; h++)
+      s.step[16*h +: 16] = 16'($urandom_range(65535, 1));
+    return s;
+  endfunction
+
+  // traffic
+  task automatic start_traffic(int replays);
+    int samples;
+    samples = replays * int'(cfg_core.window_reps) * int'(cfg_core.windows) * SUBCARRIERS;
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = fe_budget[b] + samples;
+  endtask
+
+  function automatic bit model_idle();
+    for (int b = 0; b < 4; b++)
+      if (fe_budget[b] != 0 || fe_valid[b] || pos_sc[b] != 0 || pos_rep[b] != 0 ||
+          readout_expected[b].size() != 0)
+        return 1'b0;
+    if (engine_active || engine_queue.size() != 0)
+      return 1'b0;
+    if (det_mode != DET_HOLD && record_expected.size() != 0)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drained(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!model_idle() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!model_idle())
+      fail($sformatf("traffic did not drain: budget %0d pos %0d/%0d readouts %0d engine %0d/%0d records %0d",
+                     fe_budget[0], pos_sc[0], pos_rep[0], readout_expected[0].size(),
+                     engine_active, engine_queue.size(), record_expected.size()));
+    repeat (40) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  // status registers against the model, after the snapshot has caught up
+  task automatic check_status(bit busy);
+    logic [31:0] data;
+    repeat (40) @(posedge apb_pclk);
+    apb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1 || data[1] !== busy || data[2] !== 1'b0)
+      fail($sformatf("STATUS %h, expected cfg_loaded 1 busy %0d bist idle", data, busy));
+    apb_expect(ADDR_TAG_ERR01, {16'(tag_errors[1]), 16'(tag_errors[0])}, 1'b0);
+    apb_expect(ADDR_TAG_ERR23, {16'(tag_errors[3]), 16'(tag_errors[2])}, 1'b0);
+    apb_expect(ADDR_DETECT, {8'd0, 8'(replay_number), 16'(records_dropped)}, 1'b0);
+    apb_expect(ADDR_PROFILE_ERR, {16'd0, 16'(profile_errors)}, 1'b0);
+  endtask
+
+  // resets
+  task automatic core_reset(int cycles = 4);
+    #($urandom_range(90, 10) * core_period / 100.0);
+    rst_core_n = 1'b0;
+    count_reset++;
+    model_core_reset();
+    cfg_core = cfg_apb;
+    #(cycles * core_period);
+    rst_core_n = 1'b1;
+    fe_wait_ready_after_reset = 1'b1;
+  endtask
+
+  task automatic apb_reset(int cycles = 4);
+    @(posedge apb_pclk);
+    #(apb_period / 4.0);
+    apb_presetn = 1'b0;
+    count_reset++;
+    cfg_apb = default_settings();
+    #(cycles * apb_period);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic jtag_reset(int cycles = 4);
+    @(posedge test_clk);
+    #(test_period / 4.0);
+    jtag_tms = 1'b1;
+    jtag_trst_n = 1'b0;
+    count_reset++;
+    #(cycles * test_period);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // all three resets together, each at its own minimum length
+  task automatic reset_all();
+    @(posedge clk_core);
+    #(0.37 * core_period);
+    fork
+      begin
+        rst_core_n = 1'b0;
+        #(4 * core_period);
+        rst_core_n = 1'b1;
+      end
+      begin
+        apb_presetn = 1'b0;
+        #(4 * apb_period);
+        apb_presetn = 1'b1;
+      end
+      begin
+        jtag_tms = 1'b1;
+        jtag_trst_n = 1'b0;
+        #(4 * test_period);
+        jtag_trst_n = 1'b1;
+      end
+    join_none
+    count_reset++;
+    model_core_reset();
+    cfg_apb = default_settings();
+    cfg_core = cfg_apb;
+    fe_wait_ready_after_reset = 1'b1;
+    #(4 * apb_period);
+  endtask
+
+  // jtag master
+  task automatic jtag_clock(input bit tms, input bit tdi, output bit tdo);
+    @(negedge test_clk);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge test_clk);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic jtag_idle(int n = 1);
+    bit tdo;
+    repeat (n) jtag_clock(1'b0, 1'b0, tdo);
+  endtask
+
+  // from run-test/idle (or test-logic-reset) back to run-test/idle
+  task automatic jtag_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    jtag_clock(1'b0, 1'b0, tdo);
+    jtag_clock(1'b1, 1'b0, tdo);
+    jtag_clock(1'b1, 1'b0, tdo);
+    jtag_clock(1'b0, 1'b0, tdo);
+    jtag_clock(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      jtag_clock(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    jtag_clock(1'b1, 1'b0, tdo);
+    jtag_clock(1'b0, 1'b0, tdo);
+    count_jtag++;
+  endtask
+
+  task automatic jtag_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    bit tdo;
+    captured = '0;
+    jtag_clock(1'b0, 1'b0, tdo);
+    jtag_clock(1'b1, 1'b0, tdo);
+    jtag_clock(1'b0, 1'b0, tdo);
+    jtag_clock(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      jtag_clock(i == length - 1, value[i], tdo);
+      captured[i] = tdo;
+    end
+    jtag_clock(1'b1, 1'b0, tdo);
+    jtag_clock(1'b0, 1'b0, tdo);
+    count_jtag++;
+  endtask
+
+  task automatic check_idcode();
+    logic [63:0] captured;
+    jtag_dr(32, 64'hFFFF_FFFF, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h, expected %h", captured[31:0], IDCODE_VALUE));
+  endtask
+
+  // right after trst: hold tms high through the synchronizer's two edges
+  task automatic idcode_after_trst();
+    bit tdo;
+    jtag_clock(1'b1, 1'b0, tdo);
+    jtag_clock(1'b1, 1'b0, tdo);
+    check_idcode();
+  endtask
+
+  // power-on: every reset at its minimum length, twice. The first clears the start state before
+  // any clock edge; the second gives every asynchronous reset a falling edge, which registers
+  // behind a clock gate need in simulation when the start state already held their reset low.
+  task automatic power_on();
+    cfg_apb = default_settings();
+    cfg_core = cfg_apb;
+    model_core_reset();
+    for (int b = 0; b < 4; b++) begin
+      fe_iq[b] = '0;
+      fe_sc[b] = '0;
+      fe_rep[b] = '0;
+    end
+    #0.5;
+    for (int pass = 0; pass < 2; pass++) begin
+      checking = (pass == 1);
+      rst_core_n = 1'b0;
+      apb_presetn = 1'b0;
+      jtag_trst_n = 1'b0;
+      fork
+        begin
+          #(4 * core_period);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(4 * apb_period);
+          apb_presetn = 1'b1;
+        end
+        begin
+          #(4 * test_period);
+          jtag_trst_n = 1'b1;
+        end
+      join
+      #(3 * apb_period);
+    end
+    count_reset++;
+    idcode_after_trst();
+    wait_loaded();
+  endtask
+
+  // a run passes only if it checked something of every kind it was meant to
+  task automatic require(int unsigned count, string what);
+    if (count == 0)
+      fail($sformatf("nothing checked: %s", what));
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(200);
+    require(count_accepted, "front-end samples");
+    require(count_readout, "readout words");
+    require(count_profile, "profile words");
+    require(count_feedthrough, "feedthrough words");
+    require(count_apb, "apb transfers");
+    require(count_jtag, "jtag scans");
+    if (record_expected.size() != 0 && det_mode != DET_HOLD)
+      fail($sformatf("%0d expected records never came", record_expected.size()));
+    for (int b = 0; b < 4; b++)
+      if (readout_expected[b].size() != 0)
+        fail($sformatf("branch %0d: %0d readout words never came", b, readout_expected[b].size()));
+    $display("checked: %0d samples, %0d readout words, %0d profile words, %0d records, %0d feedthrough cycles, %0d apb, %0d jtag, %0d resets",
+             count_accepted, count_readout, count_profile, count_record, count_feedthrough,
+             count_apb, count_jtag, count_reset);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  function automatic logic [WORD_BITS+11:0] case_word(readout_t word);
+    return {word.first, word.last, word.sc, word.data};
+  endfunction
+
+  // the model's expectations against the vector files
+  task automatic case_check_readout(int b, readout_t word);
+    if (!case_active)
+      return;
+    if (case_readout_index[b] >= int'(case_config[12]))
+      fail($sformatf("case: branch %0d has more readout words than the vectors", b));
+    else if (case_word(word) !== case_readout(b, case_readout_index[b]))
+      fail($sformatf("case: branch %0d readout %0d: bench model %h, vectors %h", b, case_readout_index[b],
+                     case_word(word), case_readout(b, case_readout_index[b])));
+    else
+      count_case_words++;
+    case_readout_index[b]++;
+  endtask
+
+  task automatic case_check_record(record_t record);
+    logic [59:0] expected;
+    if (!case_active)
+      return;
+    if (case_record_index >= int'(case_config[13])) begin
+      fail("case: more records than the vectors");
+      return;
+    end
+    expected = case_record[case_record_index];
+    expected[57:50] = 8'(int'(expected[57:50]) + case_replay_base);
+    if ({2'b00, record.replay, record.zone, record.lag, record.hyp, record.peak} !== expected)
+      fail($sformatf("case: record %0d: bench model %h, vectors %h", case_record_index,
+                     {2'b00, record.replay, record.zone, record.lag, record.hyp, record.peak}, expected));
+    else
+      count_case_words++;
+    case_record_index++;
+  endtask
+
+  task automatic run_case(string name);
+    string path;
+    settings_t s;
+    int tag_errors_before [4];
+    path = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 18; i++)
+      case_config[i] = 'x;
+    $readmemh({path, "config.hex"}, case_config);
+    if ($isunknown(case_config[17]) || int'(case_config[0]) != LANES) begin
+      fail($sformatf("case %s: vectors missing or made for another LANES", name));
+      return;
+    end
+    $readmemh({path, "input_b0.hex"}, case_input0, 0, int'(case_config[11]) - 1);
+    $readmemh({path, "input_b1.hex"}, case_input1, 0, int'(case_config[11]) - 1);
+    $readmemh({path, "input_b2.hex"}, case_input2, 0, int'(case_config[11]) - 1);
+    $readmemh({path, "input_b3.hex"}, case_input3, 0, int'(case_config[11]) - 1);
+    $readmemh({path, "readout_b0.hex"}, case_readout0, 0, int'(case_config[12]) - 1);
+    $readmemh({path, "readout_b1.hex"}, case_readout1, 0, int'(case_config[12]) - 1);
+    $readmemh({path, "readout_b2.hex"}, case_readout2, 0, int'(case_config[12]) - 1);
+    $readmemh({path, "readout_b3.hex"}, case_readout3, 0, int'(case_config[12]) - 1);
+    for (int b = 0; b < 4; b++) begin
+      case_readout_index[b] = 0;
+      case_input_index[b] = 0;
+    end
+    if (int'(case_config[13]) > 0)
+      $readmemh({path, "records.hex"}, case_record, 0, int'(case_config[13]) - 1);
+    note($sformatf("case %s", name));
+
+    s = default_settings();
+    s.window_reps = 5'(case_config[1]);
+    s.windows = 6'(case_config[2]);
+    s.shift = 5'(case_config[3]);
+    s.zone_len = 10'(case_config[4]);
+    s.zone_count = 7'(case_config[5]);
+    s.threshold = case_config[6];
+    for (int h = 0; h < LANES; h++)
+      s.step[16*h +: 16] = case_config[7 + h][15:0];
+    configure(s);
+
+    for (int b = 0; b < 4; b++)
+      tag_errors_before[b] = tag_errors[b];
+    case_record_index = 0;
+    case_replay_base = replay_number;
+    case_active = 1'b1;
+    fe_source = SOURCE_VECTORS;
+    start_traffic(1);
+    wait_drained();
+    case_active = 1'b0;
+    fe_source = SOURCE_RANDOM;
+    for (int b = 0; b < 4; b++) begin
+      if (case_readout_index[b] != int'(case_config[12]))
+        fail($sformatf("case %s: branch %0d gave %0d readout words, vectors have %0d", name, b,
+                       case_readout_index[b], case_config[12]));
+      if (tag_errors[b] - tag_errors_before[b] != int'(case_config[14 + b]))
+        fail($sformatf("case %s: branch %0d tag errors %0d, vectors %0d", name, b,
+                       tag_errors[b] - tag_errors_before[b], case_config[14 + b]));
+    end
+    if (case_record_index != int'(case_config[13]))
+      fail($sformatf("case %s: %0d records, vectors have %0d", name, case_record_index, case_config[13]));
+    apb_expect(ADDR_TAG_ERR01, {16'(tag_errors[1]), 16'(tag_errors[0])}, 1'b0);
+    apb_expect(ADDR_TAG_ERR23, {16'(tag_errors[3]), 16'(tag_errors[2])}, 1'b0);
+  endtask
+
+  // sustained traffic for throughput and power
+  task automatic test_workload();
+    settings_t s;
+    real last_accept_ns;
+    s = random_settings(4, 2);
+    s.shift = 2;
+    s.zone_len = 13;
+    s.zone_count = 64;
+    s.threshold = '0;
+    configure(s);
+    dl_mode = 1;
+    engine_latency_min = 600;
+    engine_latency_max = 700;
+    measure_reps = 1'b1;
+    engine_first_word_ns = -1.0;
+    start_traffic(4);
+    while (fe_budget[0] != 0 || fe_budget[1] != 0 || fe_budget[2] != 0 || fe_budget[3] != 0 || fe_valid != 0)
+      @(posedge clk_core);
+    last_accept_ns = $realtime;
+    measure_reps = 1'b0;
+    wait_drained();
+    dl_mode = 2;
+    check_status(1'b0);
+    $display("FIGURE repetition_cycles %0d", max_rep_cycles);
+    $display("FIGURE steady_start_ns %0d", int'(engine_first_word_ns));
+    $display("FIGURE steady_end_ns %0d", int'(last_accept_ns));
+    if (max_rep_cycles > SUBCARRIERS)
+      fail($sformatf("a repetition took %0d cycles", max_rep_cycles));
+    require(max_rep_cycles, "repetition timing");
+    require(count_readout, "readout");
+    require(count_record, "records");
+    require(count_feedthrough, "feedthrough");
+  endtask
+
+  // full-scale products, 16 and 4 repetitions a window
+  task automatic test_fullscale();
+    settings_t s;
+    engine_latency_min = 1;
+    engine_latency_max = 300;
+    dl_mode = 2;
+    run_case("fullscale45");
+    run_case("saturate_w16n2");
+    run_case("random_w4n2");
+
+    s = default_settings();
+    s.window_reps = 4;
+    s.windows = 4;
+    s.step = {16'd40960, 16'd24576, 16'd57344, 16'd8192};
+    s.threshold = '0;
+    configure(s);
+    fe_source = SOURCE_FULLSCALE;
+    start_traffic(1);
+    wait_drained();
+    fe_source = SOURCE_RANDOM;
+    check_status(1'b0);
+    require(count_case_words, "vectors");
+    require(count_record, "records");
+  endtask
+
+  // both kinds of repetition edge, with stalls
+  task automatic test_edges();
+    settings_t s;
+    s = random_settings(4, 2);
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 400;
+    dl_mode = 2;
+    fe_start_delay = '{0, 1, 2, 3};
+    start_traffic(1);
+    wait_drained();
+
+    fe_stall_pct = 3;
+    fe_edge_stall_pct = 40;
+    start_traffic(2);
+    wait_drained();
+
+    s = random_settings(5, 2);
+    configure(s);
+    fe_start_delay = '{1, 0, 1, 0};
+    fe_stall_pct = 2;
+    fe_edge_stall_pct = 60;
+    det_mode = DET_RANDOM;
+    det_ready_pct = 50;
+    start_traffic(1);
+    wait_drained();
+    fe_stall_pct = 0;
+    fe_edge_stall_pct = 0;
+    det_mode = DET_READY;
+    check_status(1'b0);
+    require(count_readout, "readout");
+    require(count_record, "records");
+  endtask
+
+  // one-window replays back to back
+  task automatic test_replays();
+    settings_t s;
+    int records_before;
+    s = random_settings(4, 1);
+    s.zone_len = 13;
+    s.zone_count = 64;
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 20;
+    dl_mode = 2;
+
+    records_before = records_this_run;
+    start_traffic(4);
+    wait_drained();
+    if (records_this_run - records_before != 4 * ZONES)
+      fail($sformatf("%0d records from four replays", records_this_run - records_before));
+    check_status(1'b0);
+
+    // no reader: the fifo keeps its first 64 records
+    det_mode = DET_HOLD;
+    start_traffic(2);
+    wait_drained();
+    if (records_dropped != ZONES)
+      fail($sformatf("bench model drops %0d records", records_dropped));
+    check_status(1'b0);
+    det_mode = DET_READY;
+    wait_drained();
+
+    // reader at half rate
+    det_mode = DET_RANDOM;
+    det_ready_pct = 50;
+    start_traffic(2);
+    wait_drained();
+    det_mode = DET_READY;
+
+    // a replay without records still counts
+    s.threshold = 32'hFFFF_FFFF;
+    configure(s);
+    start_traffic(1);
+    wait_drained();
+    s.threshold = '0;
+    configure(s);
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+    require(count_record, "records");
+  endtask
+
+  // core reset alone, in mid-traffic
+  task automatic test_resets_core();
+    settings_t s;
+    logic [31:0] data;
+    logic error;
+    s = random_settings(5, 1);
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 100;
+    engine_latency_max = 300;
+    dl_mode = 2;
+
+    // pslverr on core-backed registers from the first cycle
+    start_traffic(2);
+    wait_cycles(5000);
+    fork
+      core_reset(4);
+      begin
+        @(negedge rst_core_n);
+        apb_access(1'b0, ADDR_STATUS, '0, data, error);
+        if (error !== 1'b1 || data !== '0)
+          fail($sformatf("STATUS read in core reset: %h pslverr %b", data, error));
+      end
+    join
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = 0;
+    start_traffic(1);
+    wait_drained();
+    check_settings_readback();
+    check_status(1'b0);
+
+    // the reset seen by the apb side at once
+    start_traffic(1);
+    wait_cycles(3000);
+    fork
+      core_reset(4);
+      begin
+        @(negedge rst_core_n);
+        apb_access(1'b0, ADDR_CFG_STATUS, '0, data, error);
+        if (error !== 1'b0 || data[1] !== 1'b1)
+          fail($sformatf("CFG_STATUS read in core reset: %h pslverr %b", data, error));
+      end
+    join
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = 0;
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+
+    // apb access in the first cycle after the core reset
+    start_traffic(1);
+    wait_cycles(1500);
+    fork
+      core_reset(4);
+      begin
+        @(posedge rst_core_n);
+        apb_expect(ADDR_WINDOW, window_value(cfg_apb), 1'b0);
+        apb_access(1'b0, ADDR_STATUS, '0, data, error);
+        if (error === 1'b1 && data !== '0)
+          fail($sformatf("STATUS refused with prdata %h", data));
+        repeat (4) @(posedge apb_pclk);
+        apb_access(1'b0, ADDR_PROFILE_ERR, '0, data, error);
+        if (error !== 1'b0)
+          fail("core-backed register still refused four cycles after the core reset");
+      end
+    join
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = 0;
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+
+    // stale profiles after a core reset: the tail of a window, then a window marked as not first
+    s = random_settings(4, 2);
+    configure(s);
+    engine_latency_min = 10;
+    engine_latency_max = 20;
+    start_traffic(1);
+    while (!(engine_active && engine_hyp == 1))
+      @(posedge clk_core);
+    wait_cycles($urandom_range(500, 1));
+    engine_keep_on_reset = 1'b1;
+    begin
+      return_t stale;
+      stale.slot = engine_slot;
+      stale.first = 1'b0;
+      stale.last = 1'b1;
+      stale.start = 0;
+      core_reset(4);
+      engine_queue.push_back(stale);
+    end
+    engine_keep_on_reset = 1'b0;
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = 0;
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+
+    // configuration written while the engine holds the last window's profiles
+    s = random_settings(4, 1);
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 1500;
+    engine_latency_max = 2000;
+    start_traffic(1);
+    while (engine_queue.size() == 0)
+      @(posedge clk_core);
+    s = random_settings(5, 1);
+    s.shift = 5'(int'(cfg_core.shift) + 3);
+    s.threshold = 32'h0010_0000;
+    write_settings(s);
+    apb_read(ADDR_CFG_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail("configuration transfer not pending while profiles are outstanding");
+    if (engine_active)
+      fail("bench: engine started before the configuration was written");
+    wait_drained();
+    wait_loaded();
+    start_traffic(1);
+    wait_drained();
+    check_settings_readback();
+    check_status(1'b0);
+    require(count_first_accept, "first sample after reset");
+    require(count_record, "records");
+    require(count_reset, "resets");
+  endtask
+
+  task automatic start_memory_test();
+    logic [3:0] captured;
+    logic [63:0] status;
+    jtag_ir(4'b1000, captured);
+    jtag_dr(24, 64'd1, status);
+  endtask
+
+  // poll STATUS until the memory test has run; fe_ready must stay low meanwhile
+  task automatic wait_memory_test(bit jtag_reset_midway);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[2] !== 1'b1 && polls < 200);
+    if (data[2] !== 1'b1)
+      fail("memory test never started");
+    bist_ready_ns = -1.0;
+    bist_window = 1'b1;
+    @(posedge clk_core);
+    if (!bist_window)
+      fail("fe_ready high while STATUS shows the memory test running");
+    if (jtag_reset_midway) begin
+      jtag_reset(4);
+      idcode_after_trst();
+    end
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while ((data[2] !== 1'b0 || data[3] !== 1'b1) && polls < 2000);
+    // ready may only return with the end of the test, which the snapshot shows a little later
+    if (bist_window || bist_ready_ns < 0.0)
+      fail("fe_ready did not return after the memory test");
+    else if ($realtime - bist_ready_ns > 40 * apb_period)
+      fail($sformatf("fe_ready returned %0.1f ns before STATUS showed the memory test done",
+                     $realtime - bist_ready_ns));
+    bist_window = 1'b0;
+    if (data[2] !== 1'b0 || data[3] !== 1'b1 || data[4] !== 1'b0)
+      fail($sformatf("STATUS after the memory test %h, expected done and no fail", data));
+    apb_expect(ADDR_BIST_FAIL, '0, 1'b0);
+  endtask
+
+  // apb and jtag resets alone, and all three together
+  task automatic test_resets_domains();
+    settings_t s;
+    logic [31:0] data;
+    logic error;
+    logic [31:0] value;
+    s = random_settings(4, 2);
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 50;
+    engine_latency_max = 500;
+    dl_mode = 2;
+
+    // apb reset alone: the core finishes on its own copy
+    start_traffic(1);
+    wait_cycles(2000);
+    ready_must_hold = 1'b1;
+    fork
+      apb_reset(4);
+      begin
+        @(posedge apb_presetn);
+        apb_access(1'b0, ADDR_WINDOW, '0, data, error);
+        if (!((error === 1'b0 && data === 32'h0000_0104) || (error === 1'b1 && data === '0)))
+          fail($sformatf("WINDOW in the first cycle after apb reset: %h pslverr %b", data, error));
+        note($sformatf("first access after apb reset: pslverr %b", error));
+      end
+    join
+    wait_cycles(50);
+    ready_must_hold = 1'b0;
+    wait_drained();
+    wait_loaded();
+    check_settings_readback();
+    start_traffic(1);
+    wait_drained();
+
+    // a write in the first cycle after apb reset either lands or is refused
+    value = $urandom;
+    fork
+      apb_reset(4);
+      begin
+        @(posedge apb_presetn);
+        apb_access(1'b1, ADDR_THRESHOLD, value, data, error);
+      end
+    join
+    note($sformatf("first write after apb reset: pslverr %b", error));
+    if (error === 1'b0)
+      cfg_apb.threshold = value;
+    wait_loaded();
+    check_settings_readback();
+    start_traffic(1);
+    wait_drained();
+
+    // jtag reset alone
+    s = random_settings(4, 2);
+    configure(s);
+    start_traffic(1);
+    wait_cycles(1000);
+    ready_must_hold = 1'b1;
+    jtag_reset(4);
+    idcode_after_trst();
+    ready_must_hold = 1'b0;
+    wait_drained();
+
+    // test-logic-reset by tms
+    begin
+      logic [3:0] captured;
+      bit tdo;
+      jtag_ir(4'b1111, captured);
+      repeat (5) jtag_clock(1'b1, 1'b0, tdo);
+      check_idcode();
+    end
+
+    // jtag reset while the memory test runs
+    start_memory_test();
+    wait_memory_test(1'b1);
+    start_traffic(1);
+    wait_drained();
+
+    // all three together in mid-traffic
+    s = random_settings(5, 2);
+    configure(s);
+    start_traffic(1);
+    wait_cycles(3000);
+    fork
+      reset_all();
+      begin
+        @(posedge jtag_trst_n);
+        idcode_after_trst();
+      end
+      begin
+        @(posedge apb_presetn);
+        apb_access(1'b0, ADDR_ZONE, '0, data, error);
+        if (!((error === 1'b0 && data === 32'h0040_000D) || (error === 1'b1 && data === '0)))
+          fail($sformatf("ZONE in the first cycle after all resets: %h pslverr %b", data, error));
+      end
+    join
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = 0;
+    start_traffic(1);
+    wait_drained();
+    wait_loaded();
+    check_settings_readback();
+    check_status(1'b0);
+    require(count_first_accept, "first sample after reset");
+    require(count_record, "records");
+    require(count_jtag, "jtag");
+  endtask
+
+  // resets swept over the cycles of a configuration and of a status transfer
+  task automatic test_resets_sweep();
+    settings_t s;
+    logic [31:0] data;
+    realtime written;
+    realtime span;
+    int points;
+    engine_latency_min = 1;
+    engine_latency_max = 4;
+    dl_mode = 2;
+
+    // length of one configuration transfer
+    s = random_settings(4, 1);
+    configure(s);
+    apb_write(ADDR_THRESHOLD, 32'd7, 1'b0);
+    cfg_apb.threshold = 32'd7;
+    written = $realtime;
+    do
+      apb_read(ADDR_CFG_STATUS, data);
+    while (data[0] !== 1'b0 && $realtime - written < 20000.0);
+    span = $realtime - written + 2 * apb_period;
+    cfg_core = cfg_apb;
+    note($sformatf("configuration transfer within %0.1f ns", span));
+
+    // core reset over a configuration transfer
+    points = 0;
+    for (realtime offset = 0.0; offset <= span; offset += core_period) begin
+      s = random_settings(4 + points % 2, 1);
+      write_settings(s);
+      #(offset);
+      rst_core_n = 1'b0;
+      model_core_reset();
+      cfg_core = cfg_apb;
+      #(4 * core_period);
+      rst_core_n = 1'b1;
+      count_reset++;
+      wait_loaded();
+      check_settings_readback();
+      start_traffic(1);
+      wait_drained();
+      points++;
+    end
+
+    // apb reset over a configuration transfer
+    for (realtime offset = 0.0; offset <= span; offset += apb_period) begin
+      s = random_settings(5, 1);
+      write_settings(s);
+      #(offset);
+      apb_presetn = 1'b0;
+      cfg_apb = default_settings();
+      #(4 * apb_period);
+      apb_presetn = 1'b1;
+      count_reset++;
+      repeat (3) @(posedge apb_pclk);
+      wait_loaded();
+      check_settings_readback();
+      start_traffic(1);
+      wait_drained();
+      points++;
+    end
+    count_sweep = points;
+
+    // core reset over status transfers: counts from before the reset must not survive
+    for (realtime offset = 0.0; offset <= 20 * apb_period; offset += core_period) begin
+      tag_error_pending = '{1, 1, 1, 1};
+      fe_stall_pct = 0;
+      for (int b = 0; b < 4; b++)
+        fe_budget[b] = 300;
+      while (fe_budget[0] != 0 || fe_valid != 0)
+        @(posedge clk_core);
+      #(offset + 0.37 * core_period);
+      rst_core_n = 1'b0;
+      for (int b = 0; b < 4; b++)
+        tag_error_pending[b] = 0;
+      model_core_reset();
+      cfg_core = cfg_apb;
+      #(4 * core_period);
+      rst_core_n = 1'b1;
+      count_reset++;
+      wait_loaded();
+      check_status(1'b0);
+    end
+
+    // apb reset over status transfers: the core's counts must reappear
+    tag_error_pending = '{2, 3, 4, 5};
+    start_traffic(1);
+    wait_drained();
+    for (int b = 0; b < 4; b++)
+      tag_error_pending[b] = 0;
+    check_status(1'b0);
+    for (realtime offset = 0.0; offset <= 20 * apb_period; offset += core_period) begin
+      #(offset);
+      apb_presetn = 1'b0;
+      cfg_apb = default_settings();
+      #(4 * apb_period);
+      apb_presetn = 1'b1;
+      count_reset++;
+      repeat (3) @(posedge apb_pclk);
+      check_status(1'b0);
+      wait_loaded();
+    end
+    start_traffic(1);
+    wait_drained();
+    require(count_sweep, "sweep points");
+    require(count_record, "records");
+  endtask
+
+  // registers, tap, memory test, stalls, wrong tags and profile errors
+  task automatic test_control();
+    settings_t s;
+    logic [31:0] data;
+    logic [3:0] captured;
+    logic [63:0] shifted;
+    logic [11:0] unmapped [11] = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C,
+                                   12'h058, 12'h05C, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only [8] = '{ADDR_ID, ADDR_CFG_STATUS, ADDR_STATUS, ADDR_TAG_ERR01,
+                                   ADDR_TAG_ERR23, ADDR_DETECT, ADDR_PROFILE_ERR, ADDR_BIST_FAIL};
+
+    // reset values
+    apb_expect(ADDR_ID, ID_VALUE, 1'b0);
+    apb_expect(ADDR_WINDOW, 32'h0000_0104, 1'b0);
+    apb_expect(ADDR_POWER, '0, 1'b0);
+    apb_expect(ADDR_ZONE, 32'h0040_000D, 1'b0);
+    apb_expect(ADDR_THRESHOLD, '0, 1'b0);
+    for (int h = 0; h < 4; h++)
+      apb_expect(ADDR_STEP + 12'(4 * h), '0, h >= LANES);
+    apb_expect(ADDR_CFG_STATUS, '0, 1'b0);
+    repeat (40) @(posedge apb_pclk);
+    apb_expect(ADDR_STATUS, 32'h1, 1'b0);
+    apb_expect(ADDR_TAG_ERR01, '0, 1'b0);
+    apb_expect(ADDR_TAG_ERR23, '0, 1'b0);
+    apb_expect(ADDR_DETECT, '0, 1'b0);
+    apb_expect(ADDR_PROFILE_ERR, '0, 1'b0);
+    apb_expect(ADDR_BIST_FAIL, '0, 1'b0);
+
+    // fields, reserved bits and ranges
+    apb_write(ADDR_WINDOW, 32'hFFFF_D0E8, 1'b0);
+    apb_expect(ADDR_WINDOW, 32'h0000_1008, 1'b0);
+    apb_read(ADDR_CFG_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail("CFG_STATUS not pending after a configuration write");
+    apb_write(ADDR_WINDOW, 32'h0000_0103, 1'b1);
+    apb_write(ADDR_WINDOW, 32'h0000_0111, 1'b1);
+    apb_write(ADDR_WINDOW, 32'h0000_0004, 1'b1);
+    apb_write(ADDR_WINDOW, 32'h0000_2104, 1'b1);
+    apb_write(ADDR_WINDOW, 32'h0000_0910, 1'b1);
+    apb_write(ADDR_WINDOW, 32'h0000_3F1F, 1'b1);
+    apb_expect(ADDR_WINDOW, 32'h0000_1008, 1'b0);
+    apb_write(ADDR_WINDOW, 32'h0000_2004, 1'b0);
+    apb_expect(ADDR_WINDOW, 32'h0000_2004, 1'b0);
+    apb_write(ADDR_WINDOW, 32'h0000_0810, 1'b0);
+    apb_expect(ADDR_WINDOW, 32'h0000_0810, 1'b0);
+    apb_write(ADDR_POWER, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(ADDR_POWER, 32'h0000_001F, 1'b0);
+    apb_write(ADDR_ZONE, 32'hFF80_FC0D | 32'h0001_0000, 1'b0);
+    apb_expect(ADDR_ZONE, 32'h0001_000D, 1'b0);
+    apb_write(ADDR_ZONE, 32'h0040_0347, 1'b0);
+    apb_expect(ADDR_ZONE, 32'h0040_0347, 1'b0);
+    apb_write(ADDR_ZONE, 32'h0001_000C, 1'b1);
+    apb_write(ADDR_ZONE, 32'h0001_0348, 1'b1);
+    apb_write(ADDR_ZONE, 32'h0000_0020, 1'b1);
+    apb_write(ADDR_ZONE, 32'h0041_0020, 1'b1);
+    apb_write(ADDR_ZONE, 32'h0001_03FF, 1'b1);
+    apb_expect(ADDR_ZONE, 32'h0040_0347, 1'b0);
+    apb_write(ADDR_THRESHOLD, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(ADDR_THRESHOLD, 32'hFFFF_FFFF, 1'b0);
+    for (int h = 0; h < 4; h++) begin
+      apb_write(ADDR_STEP + 12'(4 * h), 32'hABCD_0000 | 32'(16'h1357 * (h + 1)), h >= LANES);
+      apb_expect(ADDR_STEP + 12'(4 * h), h < LANES ? 32'(16'h1357 * (h + 1)) : 32'h0, h >= LANES);
+    end
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+      apb_expect(unmapped[i], '0, 1'b1);
+    end
+    foreach (read_only[i]) begin
+      apb_read(read_only[i], data);
+      apb_write(read_only[i], ~data, 1'b1);
+      if (read_only[i] != ADDR_CFG_STATUS && read_only[i] != ADDR_STATUS)
+        apb_expect(read_only[i], data, 1'b0);
+    end
+    apb_expect(ADDR_ID, ID_VALUE, 1'b0);
+    apb_expect(ADDR_WINDOW, 32'h0000_0810, 1'b0);
+    apb_expect(ADDR_POWER, 32'h0000_001F, 1'b0);
+    apb_expect(ADDR_ZONE, 32'h0040_0347, 1'b0);
+    apb_expect(ADDR_THRESHOLD, 32'hFFFF_FFFF, 1'b0);
+
+    // tap
+    jtag_reset(4);
+    idcode_after_trst();
+    jtag_ir(4'b1111, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR capture %b", captured));
+    shifted = '0;
+    jtag_dr(9, 64'h1A5, shifted);
+    if (shifted[0] !== 1'b0 || shifted[8:1] !== 8'hA5)
+      fail($sformatf("BYPASS shifted out %b", shifted[8:0]));
+    jtag_ir(4'b0101, captured);
+    jtag_dr(9, 64'h0C3, shifted);
+    if (shifted[0] !== 1'b0 || shifted[8:1] !== 8'hC3)
+      fail($sformatf("unused instruction shifted out %b, expected BYPASS", shifted[8:0]));
+    jtag_ir(4'b0001, captured);
+    check_idcode();
+    jtag_ir(4'b1000, captured);
+    jtag_dr(24, 64'd0, shifted);
+    if (shifted[23:0] !== 24'd0)
+      fail($sformatf("MBIST register before any run %h", shifted[23:0]));
+
+    // memory test: every bank passes
+    start_memory_test();
+    wait_memory_test(1'b0);
+    jtag_dr(24, 64'd1, shifted);
+    if (shifted[2:0] !== 3'b010 || shifted[23:3] !== '0)
+      fail($sformatf("MBIST register after the run %h", shifted[23:0]));
+    jtag_dr(24, 64'd0, shifted);
+    jtag_idle(10);
+    jtag_dr(24, 64'd0, shifted);
+    if (shifted[1:0] !== 2'b00)
+      fail($sformatf("MBIST register after start cleared %h", shifted[23:0]));
+    repeat (40) @(posedge apb_pclk);
+    apb_read(ADDR_STATUS, data);
+    if (data[4:2] !== 3'b000)
+      fail($sformatf("STATUS after start cleared %h", data));
+
+    // stalls on every link and wrong tags
+    s = random_settings(4, 2);
+    s.shift = 4;
+    s.threshold = 32'h0100_0000;
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 1000;
+    engine_gap_pct = 10;
+    fe_stall_pct = 20;
+    det_mode = DET_RANDOM;
+    det_ready_pct = 60;
+    dl_mode = 2;
+    tag_error_pending = '{1, 2, 3, 5};
+    start_traffic(2);
+    wait_drained();
+    if (tag_error_pending[0] != 0 || tag_error_pending[3] != 0)
+      fail("bench: wrong tags were not all sent");
+    check_status(1'b0);
+    engine_gap_pct = 0;
+    fe_stall_pct = 0;
+    det_mode = DET_READY;
+
+    // model vectors with wrong tags
+    run_case("tagerr_w4n1");
+
+    // profile order errors, then clean replays
+    s = random_settings(4, 2);
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 50;
+    for (int i = 0; i < 4; i++) begin
+      fault_window = engine_sent + (i % 2);
+      fault_kind = i + 1;
+      fault_hyp = (i == 1) ? 1 : i;
+      fault_lag = (i == 1) ? 5 : 100 + 200 * i;
+      if (fault_kind >= 3 && fault_hyp == 0 && fault_lag == 0)
+        fault_lag = 1;
+      start_traffic(1);
+      wait_drained();
+      start_traffic(1);
+      wait_drained();
+    end
+    check_status(1'b0);
+    if (profile_errors != 4)
+      fail($sformatf("bench model counted %0d profile errors", profile_errors));
+
+    // the datapath must come back to idle after abandoned replays, or no configuration loads
+    s = random_settings(5, 1);
+    configure(s);
+    start_traffic(1);
+    wait_drained();
+    require(count_apb, "apb");
+    require(count_jtag, "jtag");
+    require(count_record, "records");
+    require(count_case_words, "vectors");
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    for (int i = 0; i < 4; i++) begin
+      dl_hist_valid[i] = 1'b0;
+      dl_hist_data[i] = '0;
+      dl_hist_known[i] = 1'b0;
+    end
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "fullscale": test_fullscale();
+      "edges": test_edges();
+      "replays": test_replays();
+      "resets_core": test_resets_core();
+      "resets_domains": test_resets_domains();
+      "resets_sweep": test_resets_sweep();
+      "control": test_control();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
