@@ -30,3 +30,67 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement"
+
+[timing]
+max_fanout = 8
+
+# budgets in function, derived from the top's
+[[timing.port]]
+name = ["fe_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["corr_*", "sts_*", "bist_fail*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["bist_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# budgets in shift and capture, from the 5 ns stagger of the groups
+[[timing.port]]
+name = ["fe_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["corr_*", "sts_*", "bist_fail*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 23.0]
+
+[[timing.port]]
+name = ["cfg_*", "bist_*"]
+modes = ["shift", "capture"]
+input_ns = [20.0, 37.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift", "capture"]
+input_ns = [5.0, 28.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -36,3 +36,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement"
+
+[timing]
+max_fanout = 8
+
+[[timing.port]]
+name = ["jtag_tms", "jtag_tdi"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["jtag_tdo"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["test_phase"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
