@@ -1,0 +1,11 @@
+set mode func
+set constraints [file dirname [info script]]
+
+source $constraints/clocks.sdc
+
+# function: scan off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/environment.sdc
+source $constraints/interfaces.sdc

@@ -1,0 +1,30 @@
+# function clocks
+if {$mode in {func bist}} {
+  create_clock -name clk_core -period 7.84 [get_ports clk_core]
+  create_clock -name clk_apb -period 20.0 [get_ports apb_pclk]
+}
+
+# test access clock
+create_clock -name test_clk -period 10.0 [get_ports test_clk]
+
+# staggered shift clocks
+if {$mode in {shift capture}} {
+  foreach {name root edges} {
+    shift_clk_top u_clock_core {1 5 9}
+    shift_clk_b3 u_clock_branch3 {2 6 10}
+    shift_clk_b2 u_clock_branch2 {3 7 11}
+    shift_clk_b1 u_clock_branch1 {4 8 12}
+    shift_clk_b0 u_clock_branch0 {5 9 13}
+  } {
+    set register [get_pins -of_objects [get_nets -of_objects [get_pins $root.u_mux/A1]] -filter "direction == output"]
+    # each group shifts on its own divide-by-4 register in the test clock generator, 5 ns after the group before
+    create_generated_clock -name $name -source [get_ports test_clk] -edges $edges $register
+  }
+}
+
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

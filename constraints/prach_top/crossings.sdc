@@ -1,0 +1,27 @@
+if {$mode in {func bist}} {
+  foreach {from to} {
+    clk_apb clk_core
+    clk_core clk_apb
+    test_clk clk_core
+    clk_core test_clk
+  } {
+    # asynchronous clocks meet only at two-flop synchronizers and at data held stable by a four-phase handshake,
+    # so each path is bounded to one core period instead of being cut
+    set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] 7.84
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+
+  # raw resets reach only their synchronizers, whose release is timed
+  set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}] 7.84
+  set_false_path -hold -from [get_ports {rst_core_n apb_presetn}]
+}
+
+if {$mode in {shift capture}} {
+  # the synchronizers are bypassed, so the tester's reset reaches every scanned register while the clocks are still
+  set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}] 20.0
+  set_false_path -hold -from [get_ports {rst_core_n apb_presetn}]
+}
+
+# the tap's reset is asserted asynchronously and released through its own synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports jtag_trst_n] 10.0
+set_false_path -hold -from [get_ports jtag_trst_n]
