@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a stitched netlist and write the tester's scan description."""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from collections import defaultdict
+
+SHIFT_PERIOD_NS = 40.0
+
+# group edges within one tester cycle, which starts at the test_clk rising edge where test_phase rises
+GROUP_EDGES_NS = {"top": 10.0, "u_branch3": 15.0, "u_branch2": 20.0, "u_branch1": 25.0, "u_branch0": 30.0}
+GROUP_CLOCKS = {"top": "shift_clk_top", "u_branch3": "shift_clk_b3", "u_branch2": "shift_clk_b2",
+                "u_branch1": "shift_clk_b1", "u_branch0": "shift_clk_b0"}
+CAPTURE_ORDER = ["top", "u_branch3", "u_branch2", "u_branch1", "u_branch0"]
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+TRANSPARENT = {
+    re.compile(r"sg13g2_buf_\d+$"): ("A", "X", False),
+    re.compile(r"sg13g2_dlygate4sd\d_\d+$"): ("A", "X", False),
+    re.compile(r"sg13g2_inv_\d+$"): ("A", "Y", True),
+}
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w*$")
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.module = None
+        self.ports = {}
+        self.widths = {}
+        self.instances = []
+        self.alias = {}
+        self.parse(open(path).read())
+
+    def parse(self, text):
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+        tokens = TOKEN.findall(text)
+        statement = []
+        for token in tokens:
+            if token == ";":
+                self.statement(statement)
+                statement = []
+            else:
+                statement.append(token)
+        if self.module is None:
+            sys.exit(f"{self.path}: no module found")
+
+    def statement(self, tokens):
+        if not tokens:
+            return
+        head = tokens[0]
+        if head == "module":
+            self.module = tokens[1]
+            return
+        if head == "endmodule":
+            tokens = tokens[1:]
+            if not tokens:
+                return
+            head = tokens[0]
+        if head in ("input", "output", "inout", "wire"):
+            width = (0, 0)
+            rest = tokens[1:]
+            if rest and rest[0] == "[":
+                width = (int(rest[1]), int(rest[3]))
+                rest = rest[5:]
+            for name in [t for t in rest if t != ","]:
+                name = net_name(name)
+                self.widths[name] = width
+                if head != "wire":
+                    self.ports[name] = head
+            return
+        if head == "assign":
+            left, right = split_at(tokens[1:], "=")
+            left_bits = self.expand(left)
+            right_bits = self.expand(right)
+            for target, source in zip(left_bits, right_bits):
+                self.alias[target] = source
+            return
+        cell = head
+        name = net_name(tokens[1])
+        pins = {}
+        index = 3
+        while index < len(tokens) and tokens[index] == ".":
+            pin = tokens[index + 1]
+            depth = 0
+            end = index + 2
+            while True:
+                if tokens[end] == "(":
+                    depth += 1
+                elif tokens[end] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            pins[pin] = tokens[index + 3:end]
+            index = end + 1
+            if index < len(tokens) and tokens[index] == ",":
+                index += 1
+        self.instances.append((cell, name, pins))
+
+    def expand(self, tokens):
+        if not tokens:
+            return []
+        if tokens[0] == "{":
+            bits = []
+            for part in split_all(tokens[1:-1], ","):
+                bits.extend(self.expand(part))
+            return bits
+        if re.match(r"\d+'", tokens[0]):
+            return ["'const"]
+        name = net_name(tokens[0])
+        if len(tokens) > 1 and tokens[1] == "[":
+            return [f"{name}[{tokens[2]}]"]
+        if name in self.widths and self.widths[name] != (0, 0):
+            msb, lsb = self.widths[name]
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+        return [name]
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.alias and net not in seen:
+            seen.add(net)
+            net = self.alias[net]
+        return net
+
+
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+def split_at(tokens, separator):
+    index = tokens.index(separator)
+    return tokens[:index], tokens[index + 1:]
+
+
+def split_all(tokens, separator):
+    parts = [[]]
+    depth = 0
+    for token in tokens:
+        if token in "{(":
+            depth += 1
+        elif token in "})":
+            depth -= 1
+        if token == separator and depth == 0:
+            parts.append([])
+        else:
+            parts[-1].append(token)
+    return parts
+
+
+def transparent(cell):
+    for pattern, pins in TRANSPARENT.items():
+        if pattern.match(cell):
+            return pins
+    return None
+
+
+class Connectivity:
+    """Loads of every net, for the pins that can carry a chain."""
+
+    def __init__(self, netlist, blocks):
+        self.netlist = netlist
+        self.loads = defaultdict(list)
+        self.drivers = {}
+        self.visited = set()
+        for cell, name, pins in netlist.instances:
+            bits = {}
+            width = blocks[cell].widths if cell in blocks else {}
+            for pin, expr in pins.items():
+                nets = [netlist.resolve(n) for n in netlist.expand(expr)]
+                if pin in width and width[pin] != (0, 0):
+                    msb, lsb = width[pin]
+                    step = -1 if msb >= lsb else 1
+                    for bit, net in zip(range(msb, lsb + step, step), nets):
+                        bits[f"{pin}[{bit}]"] = net
+                elif nets:
+                    bits[pin] = nets[0]
+            if SCAN_FLOP.match(cell):
+                if "SCD" in bits:
+                    self.loads[bits["SCD"]].append(("flop", name, None))
+                for pin, inverted in (("Q", False), ("Q_N", True)):
+                    if pin in bits:
+                        self.drivers[bits[pin]] = ("flop", name, inverted)
+            elif cell in blocks:
+                for pin, net in bits.items():
+                    if pin.startswith("scan_in["):
+                        self.loads[net].append(("block", name, pin))
+                    elif pin.startswith("scan_out["):
+                        self.drivers[net] = ("block", name, pin)
+            else:
+                pins_used = transparent(cell)
+                if pins_used and pins_used[0] in bits and pins_used[1] in bits:
+                    self.loads[bits[pins_used[0]]].append(("buffer", bits[pins_used[1]], pins_used[2]))
+        for port, direction in netlist.ports.items():
+            if direction != "output":
+                continue
+            for bit in netlist.expand([port]):
+                self.loads[netlist.resolve(bit)].append(("port", bit, None))
+
+    # the next chain element behind a net, through buffers and inverters
+    def next_element(self, net):
+        found = []
+        stack = [(net, False)]
+        while stack:
+            current, inverted = stack.pop()
+            for kind, target, extra in self.loads.get(current, []):
+                if kind == "buffer":
+                    stack.append((target, inverted ^ extra))
+                elif kind == "port" and not target.startswith("scan_out["):
+                    continue
+                else:
+                    found.append((kind, target, extra, inverted))
+        return found
+
+
+def trace(connectivity, start_net, partition_chains, where):
+    """Follow one chain from a net to an output port; a partition counts as one segment."""
+    netlist = connectivity.netlist
+    segments = []
+    own = {"group": "top", "cells": []}
+    inverted = False
+    since_segment = False
+    net = netlist.resolve(start_net)
+    while True:
+        found = connectivity.next_element(net)
+        if len(found) != 1:
+            names = ", ".join(f"{k} {t}" for k, t, _, _ in found) or "nothing"
+            sys.exit(f"{where}: net {net} continues to {names}")
+        kind, target, pin, polarity = found[0]
+        inverted ^= polarity
+        since_segment ^= polarity
+        if kind == "port":
+            if own["cells"]:
+                own["inverted"] = since_segment
+                segments.append(own)
+            return segments, target, inverted
+        if kind == "flop":
+            if target in connectivity.visited:
+                sys.exit(f"{where}: {target} is reached twice")
+            connectivity.visited.add(target)
+            own["cells"].append(target)
+            net, flop_inversion = connectivity.flop_output(target)
+            inverted ^= flop_inversion
+            since_segment ^= flop_inversion
+            continue
+        if own["cells"]:
+            sys.exit(f"{where}: flops of the top sit between partitions, before {target}")
+        index = int(pin[len("scan_in["):-1])
+        chain = partition_chains[index]
+        out_pin = chain["scan_out"]
+        inverted ^= chain["inverted"]
+        since_segment ^= chain["inverted"]
+        segments.append({"group": target, "partition_chain": index, "scan_in": pin, "scan_out": out_pin,
+                         "length": chain["length"], "inverted": since_segment})
+        since_segment = False
+        net = connectivity.block_output(target, out_pin)
+        if net is None:
+            sys.exit(f"{where}: {target}.{out_pin} is open")
+
+
+def attach_outputs(connectivity):
+    flop_out = {}
+    block_out = {}
+    for net, (kind, name, extra) in connectivity.drivers.items():
+        if kind == "flop":
+            flop_out.setdefault(name, []).append((net, extra))
+        else:
+            block_out[(name, extra)] = net
+
+    def flop_output(name):
+        outputs = flop_out.get(name, [])
+        for net, inverted in outputs:
+            if connectivity.next_element(net):
+                return net, inverted
+        sys.exit(f"flop {name} drives no chain element")
+
+    connectivity.flop_output = flop_output
+    connectivity.block_output = lambda name, pin: block_out.get((name, pin))
+
+
+def describe_chains(netlist, partition_chains, blocks):
+    connectivity = Connectivity(netlist, blocks)
+    attach_outputs(connectivity)
+    chains = []
+    for bit in sorted(netlist.expand(["scan_in"]), key=lambda b: int(b[len("scan_in["):-1])):
+        segments, out_port, inverted = trace(connectivity, bit, partition_chains, f"{netlist.module} {bit}")
+        for segment in segments:
+            if "cells" in segment:
+                segment["length"] = len(segment["cells"])
+        chains.append({
+            "index": int(bit[len("scan_in["):-1]),
+            "scan_in": bit,
+            "scan_out": out_port,
+            "length": sum(s["length"] for s in segments),
+            "inverted": inverted,
+            "segments": segments,
+        })
+    outputs = [c["scan_out"] for c in chains]
+    if len(set(outputs)) != len(outputs):
+        sys.exit(f"{netlist.module}: two chains end on one output")
+    return chains
+
+
+def digest(path):
+    return hashlib.md5(open(path, "rb").read()).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--partition", action="append", default=[],
+                        help="netlist of a hardened partition instantiated by the top")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    blocks = {}
+    partition_descriptions = {}
+    for path in args.partition:
+        block = Netlist(path)
+        chains = describe_chains(block, {}, {})
+        for chain in chains:
+            chain["segments"][0]["group"] = block.module
+        blocks[block.module] = block
+        partition_descriptions[block.module] = {"netlist": path, "md5": digest(path), "chains": chains}
+
+    netlist = Netlist(args.netlist)
+    instances = {name: cell for cell, name, _ in netlist.instances if cell in blocks}
+    if len(set(instances.values())) > 1:
+        sys.exit("more than one partition module")
+    partition_chains = {}
+    if instances:
+        module = next(iter(instances.values()))
+        for chain in partition_descriptions[module]["chains"]:
+            index = int(chain["scan_in"][len("scan_in["):-1])
+            partition_chains[index] = {"scan_out": chain["scan_out"], "length": chain["length"],
+                                    "inverted": chain["inverted"]}
+    chains = describe_chains(netlist, partition_chains, blocks)
+    if not instances:
+        for chain in chains:
+            chain["segments"][0]["group"] = netlist.module
+
+    order = [s["group"] for s in chains[0]["segments"]]
+    for chain in chains:
+        if [s["group"] for s in chain["segments"]] != order:
+            sys.exit(f"{chain['scan_in']} passes the groups in another order")
+
+    if instances:
+        groups = [{"name": g, "module": instances.get(g, netlist.module), "clock": GROUP_CLOCKS[g],
+                   "edge_ns": GROUP_EDGES_NS[g]} for g in order]
+        capture = [{"order": i + 1, "group": g, "clock": GROUP_CLOCKS[g], "edge_ns": GROUP_EDGES_NS[g]}
+                   for i, g in enumerate(CAPTURE_ORDER)]
+        timing = {
+            "period_ns": SHIFT_PERIOD_NS,
+            "test_clock": {"port": "test_clk", "period_ns": 10.0},
+            "cycle_start": "test_clk rising edge at which test_phase rises",
+            "scan_out_strobe_ns": 0.0,
+            "scan_in_drive_ns": [GROUP_EDGES_NS["top"], GROUP_EDGES_NS["top"] + 5.0],
+            "scan_en_change_ns": GROUP_EDGES_NS["top"] + 25.0,
+        }
+        ports = {"scan_in": "scan_in[15:0]", "scan_out": "scan_out[15:0]", "scan_enable": "scan_en",
+                 "test_clock": "test_clk", "test_phase": "test_phase"}
+        held = {"test_mode": 1, "rst_core_n": 1, "apb_presetn": 1, "jtag_trst_n": 1, "jtag_tms": 1}
+        setup = ("with test_mode = 1, jtag_trst_n low for at least 4 test_clk cycles, then high; "
+                 "the shift clocks start at the fourth test_clk rising edge after the release")
+    else:
+        groups = [{"name": netlist.module, "module": netlist.module, "clock": "shift_clk (port clk)",
+                   "edge_ns": 10.0}]
+        capture = [{"order": 1, "group": netlist.module, "clock": "shift_clk (port clk)", "edge_ns": 10.0}]
+        timing = {
+            "period_ns": SHIFT_PERIOD_NS,
+            "cycle_start": "10 ns before each rising edge of clk",
+            "scan_out_strobe_ns": 0.0,
+            "scan_in_drive_ns": [0.0, 5.0],
+            "scan_en_change_ns": 30.0,
+        }
+        ports = {"scan_in": "scan_in[15:0]", "scan_out": "scan_out[15:0]", "scan_enable": "scan_en",
+                 "shift_clock": "clk"}
+        held = {"test_mode": 1, "rst_n": 1}
+        setup = "clk is the shift clock itself; the top's clock mux selects it in test mode"
+
+    description = {
+        "generated": f"by scripts/scan_description.py from {args.netlist}; do not edit",
+        "design": netlist.module,
+        "netlist": {"path": args.netlist, "md5": digest(args.netlist)},
+        "ports": ports,
+        "held": held,
+        "setup": setup,
+        "shift": dict(timing, scan_en=1),
+        "capture_scan_en": 0,
+        "groups": groups,
+        "capture": capture,
+        "chain_count": len(chains),
+        "longest_chain": max(c["length"] for c in chains),
+        "cell_order": "from scan_in to scan_out",
+        "chains": chains,
+    }
+    if partition_descriptions:
+        description["partitions"] = partition_descriptions
+
+    with open(args.output, "w") as handle:
+        json.dump(description, handle, indent=1)
+        handle.write("\n")
+    lengths = " ".join(str(c["length"]) for c in chains)
+    print(f"{netlist.module}: {len(chains)} chains, lengths {lengths}")
+
+
+if __name__ == "__main__":
+    main()
