@@ -1,0 +1,30 @@
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/macro.tcl
+source flow/lib/scan.tcl
+source flow/lib/region.tcl
+
+set ::design $::env(LEVEL)
+set ::out $::env(OUT)
+set stage $::env(STAGE)
+set previous $::env(PREVIOUS)
+set ::level(blocks) {}
+source flow/$::design/setup.tcl
+
+read_kit_liberty
+if {$previous eq "synth"} {
+    read_kit_lef
+    read_verilog $::out/synth.v
+    link_design $::design
+} else {
+    read_db $::out/$previous.odb
+}
+set ::clock_tree_built [expr {$previous ni {synth floorplan pdn place}}]
+read_sdc $::env(SDC)
+set_rc
+set_dont_use $::kit(dont_use)
+
+source flow/$::design/$::env(SCRIPT).tcl
+
+save_stage $stage
+report_stage $stage

@@ -1,0 +1,217 @@
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Flops become scan flops of the same drive, the scan data pin left open until the stitch; those
+# whose names match a pattern of except stay plain. This runs before the grid because the kit's
+# own replacement fails once the grid is built.
+proc swap_scan_flops {enable_port {except {}}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable_net [port_net $enable_port]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_dfrbp(q?)_([0-9])$} [[$inst getMaster] getName] -> q_only drive]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[matches_any $except $name]} {
+            continue
+        }
+        set scan_flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp${q_only}_$drive] "${name}__scan"]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                [$scan_flop findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        [$scan_flop findITerm SCE] connect $enable_net
+        odb::dbInst_destroy $inst
+        $scan_flop rename $name
+        incr swapped
+    }
+    return $swapped
+}
+
+# clock gates whose test enable is tied or open go onto scan_en
+proc gate_test_enables {enable_port} {
+    set enable_net [port_net $enable_port]
+    set moved 0
+    foreach gate [instances_of sg13g2_slgcp_*] {
+        set iterm [$gate findITerm SCE]
+        set net [$iterm getNet]
+        if {$net eq $enable_net} {
+            continue
+        }
+        if {$net ne "NULL" && ![net_is_tied $net]} {
+            puts "clock gate [$gate getName]: test enable on [$net getName], left as it is"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $enable_net
+        incr moved
+    }
+    return $moved
+}
+
+proc net_is_tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc remove_if_tied {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return
+        }
+        lappend ties [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach tie $ties {
+        odb::dbInst_destroy $tie
+    }
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each chain is a loop from the ports: its flops are a strip of the die of equal count, taken
+# upward in the strip's west half and back down in its east half, in bands of alternating direction.
+proc order_strip {flops band} {
+    set placed {}
+    foreach flop $flops {
+        lappend placed [list $flop {*}[location $flop]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set ordered {}
+    foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] direction {up down} {
+        set bands {}
+        foreach item $part {
+            dict lappend bands [expr {[lindex $item 2] / $band}] $item
+        }
+        set keys [lsort -integer [dict keys $bands]]
+        if {$direction eq "down"} {
+            set keys [lreverse $keys]
+        }
+        set flip 0
+        foreach key $keys {
+            set row [lsort -integer -index 1 [dict get $bands $key]]
+            if {$flip} {
+                set row [lreverse $row]
+            }
+            set flip [expr {!$flip}]
+            foreach item $row {
+                lappend ordered [lindex $item 0]
+            }
+        }
+    }
+    return $ordered
+}
+
+# a flop whose reset pin is driven by logic, not tied off
+proc has_reset {flop} {
+    set iterm [$flop findITerm RESET_B]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && ![net_is_tied $net]}]
+}
+
+# Chain i runs from the net heads(i) to the output port tails(i). A chain never ends on the first
+# stage of a synchronizer, whose capture of the chain's last bit would be a new crossing. With
+# tail_reset set, it ends on a flop with a reset, so that scan_out is known after reset.
+proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0}} {
+    set block [ord::get_db_block]
+    set flops [instances_of sg13g2_sdf*]
+    set count [llength $heads]
+    set placed {}
+    foreach flop $flops {
+        lappend placed [list $flop {*}[location $flop]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set band [ord::microns_to_dbu 20]
+
+    set total [llength $placed]
+    set start 0
+    set chains {}
+    for {set i 0} {$i < $count} {incr i} {
+        set size [expr {$total / $count + ($i < $total % $count ? 1 : 0)}]
+        set strip {}
+        foreach item [lrange $placed $start [expr {$start + $size - 1}]] {
+            lappend strip [lindex $item 0]
+        }
+        incr start $size
+        set chain [order_strip $strip $band]
+        for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+            set flop [lindex $chain $k]
+            if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop])} {
+                break
+            }
+        }
+        if {$k >= 0} {
+            lappend chain [lindex $chain $k]
+            set chain [lreplace $chain $k $k]
+        }
+        lappend chains $chain
+    }
+
+    foreach chain $chains head $heads tail $tails {
+        set net $head
+        foreach flop $chain {
+            set scan_in [$flop findITerm SCD]
+            $scan_in disconnect
+            $scan_in connect $net
+            set net [output_net $flop Q]
+        }
+        set old [$tail getNet]
+        $tail disconnect
+        $tail connect $net
+        if {$old ne "NULL"} {
+            remove_if_tied $old
+        }
+    }
+
+    set lengths {}
+    foreach chain $chains {
+        lappend lengths [llength $chain]
+    }
+    return $lengths
+}

@@ -1,0 +1,21 @@
+# the kit's views as the open flow's platform packs them, which sign-off reads too
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set ::kit(site) CoreSite
+set ::kit(site_width) 0.48
+set ::kit(row_height) 3.78
+set ::kit(tech_lef) $platform_dir/lef/sg13g2_tech.lef
+set ::kit(cell_lef) $platform_dir/lef/sg13g2_stdcell.lef
+set ::kit(sram) RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::kit(sram_lef) $platform_dir/lef/$::kit(sram).lef
+set ::kit(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $platform_dir/lib/$::kit(sram)_slow_1p08V_125C.lib]
+set ::kit(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $platform_dir/lib/$::kit(sram)_fast_1p32V_m55C.lib]
+set ::kit(rc) $platform_dir/setRC.tcl
+
+# clock gates come from the RTL only, scan flops are swapped in after the floorplan
+set ::kit(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1}
+set ::kit(dont_use_synthesis) [concat $::kit(dont_use) {sg13g2_sdf* sg13g2_dlygate*}]
+set ::kit(tie_high) {sg13g2_tiehi L_HI}
+set ::kit(tie_low) {sg13g2_tielo L_LO}

@@ -1,0 +1,166 @@
+set_routing_layers -signal $::level(min_layer)-$::level(max_layer)
+set block [ord::get_db_block]
+
+# SRAM clock pins come off the net while the register tree is built, and go back on an early branch
+set banks [instances_of $::kit(sram)]
+foreach bank $banks {
+    foreach pin $::level(sram_clock_pins) {
+        [$bank findITerm $pin] disconnect
+    }
+}
+
+# One build from the clock ports: the clock muxes are gates of each port's tree, and the tree
+# builder balances the branches behind them, the partitions' with the insertion delay of their views.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -max_skew 0.15
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+proc rise_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# the view's max_clock_tree_path at the pin's slew
+proc view_insertion {lib_file pin slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set start [string first "max_clock_tree_path" $text $start]
+    if {$start < 0} {
+        return 0.0
+    }
+    regexp -start $start {cell_rise\((\w+)\)[^v]*values\("([^"]+)"\)} $text -> template values
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+        return [lindex $values 0]
+    }
+    set start [string first "lu_table_template($template)" $text]
+    regexp -start $start {index_1\("([^"]+)"\)} $text -> index
+    set index [split $index ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+    lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+set register_arrival [mean_clock_arrival clk_core slow]
+puts [format "top registers: mean clock arrival %.3f ns" $register_arrival]
+foreach partition [instances_of prach_branch] {
+    set name [$partition getName]
+    set pin_arrival [rise_arrival $name/clk]
+    set slew [get_property [get_pins $name/clk] slew_max_rise]
+    set insertion [view_insertion build/prach_branch/prach_branch_slow.lib clk $slew]
+    puts [format "%s: clock pin at %.3f ns, view insertion %.3f ns, registers at %.3f ns (%+.3f ns from the top's)" \
+        $name $pin_arrival $insertion [expr {$pin_arrival + $insertion}] \
+        [expr {$pin_arrival + $insertion - $register_arrival}]]
+}
+
+# The SRAMs' inputs need about 1 ns of hold at the slow corner and their read data arrive 6.5 ns
+# after the clock, so their clock pins lead the registers by sram_clock_lead. Each bank gets one
+# buffer at its pin edge, fed from the nearest net of the core tree whose arrival leaves room for
+# that buffer and its wire.
+proc core_tree_nets {root_net} {
+    set nets [list $root_net]
+    set found {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc distance {point iterm} {
+    set box [$iterm getBBox]
+    return [expr {abs([lindex $point 0] - ([$box xMin] + [$box xMax]) / 2) + abs([lindex $point 1] - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+set root_net [[[$block findInst u_clock_core.u_mux] findITerm X] getNet]
+set taps {}
+foreach net [core_tree_nets $root_net] {
+    set driver [$net getFirstOutput]
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lappend taps [list $net [rise_arrival $name] [location [$driver getInst]]]
+}
+set target [expr {$register_arrival - $::level(sram_clock_lead) - $::level(sram_branch_delay)}]
+foreach bank $banks {
+    set pin [$bank findITerm A_CLK]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net arrival point
+        if {$arrival > $target + 0.05} {
+            continue
+        }
+        set cost [expr {[ord::dbu_to_microns [distance $point $pin]] / 1000.0 + 2.0 * ($target - $arrival)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$bank getName]_clock"]
+    set branch [odb::dbNet_create $block "[$bank getName]_clock"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    foreach pin_name $::level(sram_clock_pins) {
+        [$bank findITerm $pin_name] connect $branch
+    }
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 4000}]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach bank $banks {
+    set name [$bank getName]
+    puts [format "%s: clock at %.3f ns, registers at %.3f ns, lead %.3f ns" $name \
+        [rise_arrival $name/A_CLK] $register_arrival [expr {$register_arrival - [rise_arrival $name/A_CLK]}]]
+}
+
+# In the test modes the APB registers shift with the core's on shift_clk_top, but their tree is
+# the short one of a 20 ns clock. Delay cells at its root bring them to the core registers' mean.
+set apb_root [[[$block findInst u_clock_apb.u_mux] findITerm X] getNet]
+set core_mean [mean_clock_arrival clk_core slow]
+set apb_mean [mean_clock_arrival clk_apb slow]
+set mux_location [location [$block findInst u_clock_apb.u_mux]]
+set delays 0
+while {$apb_mean < $core_mean - $::level(apb_balance) && $delays < 12} {
+    insert_buffer -net [$apb_root getName] -buffer_cell $::level(clock_delay_cell) \
+        -buffer_name apb_clock_delay_$delays -net_name apb_clock_delay_$delays \
+        -location [list [ord::dbu_to_microns [lindex $mux_location 0]] [ord::dbu_to_microns [lindex $mux_location 1]]]
+    incr delays
+    estimate_parasitics -placement
+    set apb_mean [mean_clock_arrival clk_apb slow]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "APB registers: mean clock arrival %.3f ns after %d delay cells, core %.3f ns" \
+    [mean_clock_arrival clk_apb slow] $delays $core_mean]
+
+# setup first, then hold at the fast corner with margin for the SRAM inputs
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::level(hold_margin)
+
+# Hold in shift mode, where chains hop between branches of the tree. The branch links and the tap's
+# outputs are left out: their hold there comes from the constraints' reference and a crossing.
+read_sdc [file join [file dirname $::env(SDC)] shift.sdc]
+set_false_path -hold -to [get_pins u_branch*/fe_*]
+set_false_path -hold -from [get_clocks test_clk]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::level(shift_hold_margin)
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew

@@ -1,0 +1,160 @@
+set block [ord::get_db_block]
+lassign $::level(die) die_width die_height
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {ceil($::level(core_margin) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::level(core_margin) / $row_height) * $row_height}]
+set core_top [expr {$margin_y + floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+initialize_floorplan -site $::kit(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $core_top]
+make_kit_tracks
+
+# partitions: one row along the north edge, u_branch0 at the west, on a pitch of whole sites so
+# that every channel is the same and no wider than the limit
+set partitions [instances_of prach_branch]
+lassign [macro_size [lindex $partitions 0]] block_width block_height
+set pitch [expr {floor(($block_width + $::level(channel)) / $site_width) * $site_width}]
+set row_width [expr {3 * $pitch + $block_width}]
+set block_west [expr {round(($die_width - $row_width) / 2.0 / $site_width) * $site_width}]
+set block_south [expr {floor(($die_height - $::level(north_margin) - $block_height) / $row_height) * $row_height}]
+set x $block_west
+foreach partition $partitions {
+    place_macro_at $partition $x $block_south R0
+    set x [expr {$x + $pitch}]
+}
+
+# the partition's south pins, whose middle each gap in the SRAM row is centred under
+set master [[lindex $partitions 0] getMaster]
+set pin_x {}
+foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box yMin] == 0} {
+                lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            }
+        }
+    }
+}
+set pin_middle [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$pin_x] / [llength $pin_x])}]]
+
+# SRAMs: one row under the partitions, R0 so that the pins face the band; bank h sits west of
+# the gap under partition h
+set banks [instances_of $::kit(sram)]
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set gap [expr {$pitch - $bank_width}]
+set bank_south [expr {floor(($block_south - $::level(sram_halo) - $bank_height) / $row_height) * $row_height}]
+set gaps {}
+foreach bank $banks partition $partitions {
+    set partition_x [ord::dbu_to_microns [lindex [$partition getLocation] 0]]
+    set gap_west [expr {$partition_x + $pin_middle - $gap / 2.0}]
+    place_macro_at $bank [expr {$gap_west - $bank_width}] $bank_south R0
+    lappend gaps [list $gap_west [expr {$gap_west + $gap}]]
+}
+set halo $::level(sram_halo)
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# plain channels: no cells between the partitions
+set dbu [$block getDbUnitsPerMicron]
+foreach partition [lrange $partitions 0 end-1] {
+    set east [ord::dbu_to_microns [[$partition getBBox] xMax]]
+    odb::dbBlockage_create $block [expr {round($east * $dbu)}] [expr {round($block_south * $dbu)}] \
+        [expr {round(($east + $pitch - $block_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+}
+
+# pins by edge
+set band_top [expr {$bank_south - $halo}]
+set middle [expr {$die_width / 2.0}]
+proc edge_pins {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+foreach partition $partitions branch {0 1 2 3} {
+    set box [$partition getBBox]
+    set west [ord::dbu_to_microns [$box xMin]]
+    set east [ord::dbu_to_microns [$box xMax]]
+    set_io_pin_constraint -pin_names [edge_pins fe${branch}_*] -region top:$west-$east
+}
+foreach branch {0 1 2 3} span $gaps {
+    lassign $span gap_west gap_east
+    set_io_pin_constraint -pin_names [edge_pins corr_out${branch}_*] -region bottom:[expr {$gap_east - 300}]-[expr {$gap_east}]
+}
+lassign [lindex $gaps 1] gap_west gap_east
+set_io_pin_constraint -pin_names [edge_pins {clk_core rst_core_n}] -region bottom:[expr {$gap_east + 5}]-[expr {$gap_east + 35}]
+set_io_pin_constraint -pin_names [edge_pins corr_in_*] -region bottom:[expr {$gap_east + 40}]-[expr {$gap_east + 640}]
+# The feedthrough enters and leaves in the band. Test access and detections use the side columns
+# beside the partitions, where their logic is placed.
+set feed_south 20.0
+set feed_north [expr {$band_top - 10}]
+set column_south [expr {$block_south + 10}]
+set column_north [expr {$core_top - 10}]
+set_io_pin_constraint -pin_names [edge_pins dl_in_*] -region left:$feed_south-$feed_north
+set_io_pin_constraint -pin_names [edge_pins {apb_* jtag_* test_* scan_*}] -region left:$column_south-$column_north
+set_io_pin_constraint -pin_names [edge_pins dl_out_*] -region right:$feed_south-$feed_north
+set_io_pin_constraint -pin_names [edge_pins det_*] -region right:$column_south-$column_north
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# scan flops go in before the grid; the tap and the shift clock generator stay plain flops
+puts "scan flops swapped: [swap_scan_flops scan_en $::level(unscanned)]"
+puts "clock gates moved onto scan_en: [gate_test_enables scan_en]"
+
+# Placement regions hold the registers of each unit near its pins, macros and partners. Other cells
+# may not enter a region, so each is sized to its unit, and the peak detector and record FIFO, the
+# largest units, are left to follow their east pins.
+proc region_for {name boxes patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region $name: $members instances"
+}
+
+set south $margin_y
+set east_edge [expr {$die_width - $margin_x}]
+set accumulator_south [expr {$band_top - 80}]
+set spine_top [expr {$accumulator_south - 5}]
+
+foreach branch {0 1 2 3} span $gaps {
+    lassign $span gap_west gap_east
+    region_for correlation_output$branch [list [list $gap_west [expr {$spine_top + 5}] $gap_east [expr {$band_top + 40}]]] \
+        [list u_correlation_output$branch.*]
+}
+foreach hypothesis {0 1 2 3} bank $banks {
+    set box [$bank getBBox]
+    region_for accumulator$hypothesis \
+        [list [list [ord::dbu_to_microns [$box xMin]] $accumulator_south [ord::dbu_to_microns [$box xMax]] $band_top]] \
+        [list "g_hypothesis*$hypothesis*.u_accumulator.*"]
+}
+region_for profile [list [list [expr {$middle - 350}] $south [expr {$middle + 350}] [expr {$spine_top - 45}]]] \
+    {u_profile_input.* u_power_combiner.*}
+region_for feedthrough_mid [list [list [expr {$middle - 250}] [expr {$spine_top - 40}] [expr {$middle + 250}] $spine_top]] \
+    {u_downlink_feedthrough.mid_*}
+region_for feedthrough_west [list [list $margin_x $feed_south [expr {$margin_x + 60}] $feed_north]] \
+    {u_downlink_feedthrough.west_*}
+region_for feedthrough_east [list [list [expr {$east_edge - 60}] $feed_south $east_edge $feed_north]] \
+    {u_downlink_feedthrough.out_*}
+region_for test_access [list [list $margin_x $block_south [expr {$block_west - 5}] $core_top]] \
+    {u_apb_registers.* u_apb_reset.* u_jtag_tap.* u_mbist_controller.* u_test_clock_generator.* u_config_shadow.* u_status_counters.*}
+puts [format "die %.2f x %.2f, partitions from x %.2f on a pitch of %.2f (channel %.2f), SRAM row at y %.2f, gap %.2f" \
+    $die_width $die_height $block_west $pitch [expr {$pitch - $block_width}] $bank_south $gap]

@@ -1,0 +1,42 @@
+set ::level(blocks) prach_branch
+
+# 3942 x 1971 um: the top's synthesized cells (850,000 um2, 1,025,000 um2 once the flops take
+# scan) fill 63% of the rows left by four 880 x 1480 partitions, their channels and the SRAMs
+set ::level(die) {3942 1971}
+set ::level(core_margin) 10.0
+set ::level(min_layer) Metal2
+set ::level(max_layer) TopMetal1
+
+# partitions along the north edge
+set ::level(north_margin) 10.0
+set ::level(channel) 40.0
+set ::level(block_halo) 10.0
+
+# SRAM row below the partitions, pins facing south
+set ::level(sram_halo) 10.0
+
+set ::level(scan_chains) 16
+set ::level(sync_first_stage) {*.meta*}
+set ::level(unscanned) {u_jtag_tap.* u_test_clock_generator.*}
+set ::level(target_util) 0.63
+set ::level(max_row_util) 0.80
+
+# the SRAMs' clock pins lead the registers' mean clock arrival by this much at slow; the branch
+# buffer and its wire take about sram_branch_delay of it
+set ::level(sram_clock_pins) {A_CLK A_BIST_CLK}
+set ::level(sram_clock_lead) 0.7
+set ::level(sram_branch_delay) 0.25
+set ::level(hold_margin) 0.1
+
+# routing
+set ::level(route_adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set ::level(antenna_cell) sg13g2_antennanp
+set ::level(filler_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ports wired straight to the partitions, without a port buffer
+set ::level(direct_ports) {fe[0-3]_*}
+
+# test modes: the APB tree is delayed to within apb_balance of the core registers; hold margin of the shift paths
+set ::level(apb_balance) 0.1
+set ::level(clock_delay_cell) sg13g2_dlygate4sd3_1
+set ::level(shift_hold_margin) 0.05

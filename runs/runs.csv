@@ -1,0 +1,19 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,record
+constraints_early_1,prach_branch,synthesis,,,,,,,,constraints_early.rst
+constraints_early_2,prach_branch,synthesis,,,,,,,,constraints_early.rst
+prach_top_place_1,prach_top,detailed placement (failed),,,,0.088,,1348928,93.8,prach_top_place.rst
+prach_top_place_2,prach_top,global placement (failed),,,,,,,,prach_top_place.rst
+prach_top_place_3,prach_top,placement,0.000,0.00,-0.289,0.0975,,1100022,68.3,prach_top_place.rst
+prach_branch_pdn_1,prach_branch,power grid (failed),,,,,,,,prach_branch_place.rst
+prach_branch_place_1,prach_branch,placement,-0.077,-0.56,-0.292,0.099,,340557,55.4,prach_branch_place.rst
+prach_branch_place_2,prach_branch,placement,0.000,0.00,-0.298,0.099,,365683,59.5,prach_branch_place.rst
+prach_branch_place_3,prach_branch,placement,-0.287,-0.68,-0.291,0.099,,368321,59.9,prach_branch_place.rst
+prach_branch_place_4,prach_branch,placement,0.000,0.00,-0.290,0.099,,367354,59.7,prach_branch_place.rst
+prach_branch_cts_1,prach_branch,clock tree,0.000,0.00,0.100,,,382483,62.2,prach_branch_cts.rst
+prach_branch_place_5,prach_branch,placement,0.000,0.00,-0.293,0.097,,365776,59.5,prach_branch_congestion.rst
+prach_branch_cts_2,prach_branch,clock tree,0.000,0.00,0.100,,,380378,61.9,prach_branch_congestion.rst
+prach_branch_place_6,prach_branch,placement,0.000,0.00,-0.287,0.097,,365502,59.2,prach_branch_congestion.rst
+prach_branch_cts_3,prach_branch,clock tree,0.000,0.00,0.099,,,380416,61.6,prach_branch_congestion.rst
+prach_branch_route_trial_1,prach_branch,detailed routing (trial),,,,,0,,,prach_branch_congestion.rst
+prach_branch_place_7,prach_branch,placement,0.000,0.00,-0.291,0.097,,365821,59.2,prach_branch_congestion.rst
+prach_branch_cts_4,prach_branch,clock tree,0.000,0.00,0.100,,,381423,61.7,prach_branch_congestion.rst
