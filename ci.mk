@@ -1,0 +1,38 @@
+# continuous integration: function checks, the flow at full size, early sign-off, equivalence
+CI_OUT := build/ci
+CI_JOBS ?= 6
+LEVELS := prach_branch prach_top
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-equivalence
+
+ci: ci-model ci-function ci-flow ci-early ci-equivalence
+
+ci-model:
+	python3 model/check_model.py
+
+# the two levels' function checks run side by side
+ci-function:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/prach_branch.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_OUT)/prach_branch_function > $(CI_OUT)/prach_branch_function.txt 2>&1 & branch=$$!; \
+	signoff run signoff/prach_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_OUT)/prach_top_function > $(CI_OUT)/prach_top_function.txt 2>&1 & top=$$!; \
+	wait $$branch; first=$$?; wait $$top; second=$$?; \
+	cat $(CI_OUT)/prach_branch_function.txt $(CI_OUT)/prach_top_function.txt; \
+	test $$first -eq 0 -a $$second -eq 0
+
+# the partition first, because the top is placed with its views
+ci-flow:
+	$(MAKE) LEVEL=prach_branch place abstract check
+	$(MAKE) LEVEL=prach_top place check
+
+ci-early:
+	@mkdir -p $(CI_OUT)
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --early build/$$level/place.def \
+			--out $(CI_OUT)/$${level}_early || exit 1; \
+	done
+
+ci-equivalence:
+	$(MAKE) LEVEL=prach_branch equivalence
+	$(MAKE) LEVEL=prach_top equivalence
