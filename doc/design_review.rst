@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+and again after the changes that followed. Each case below was shown with a
+failing example and changed the plan as stated. Testbench runs are named by
+their ``+test=`` argument. Runs on the final netlist and layout do not exist
+yet and are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - a = b = -2,048 rotated by 45 degrees gives an imaginary part of
+       -2,896, outside 12 bits. Wrapped it reads +1,200, and kept at 13 bits
+       16 repetitions sum to -46,341 and wrap the 16-bit accumulator, at the
+       strongest matched terminal.
+     - high
+     - Product rounded at half the input's scale, at most 1,449 a component,
+       so 16 repetitions sum to at most 23,184.
+     - Reference model check at the lane (16 repetitions at 45 degrees).
+       ``+test=fullscale``, whose case rotates full-scale corners by odd
+       multiples of 45 degrees, because a fixed 45-degree phasor over a whole
+       window can't be driven through the ports.
+   * - DR-2
+     - Repetition 1 ends in odd cycle 1,677, a write slot. A read of the next
+       repetition's first pair placed in the free cycle before it meets the
+       write of pair 416, so one pair per lane is wrong every other
+       repetition.
+     - high
+     - Reads only in even cycles and writes only in odd ones. A pair is read
+       in the first even cycle at or after it completes. Subcarrier 838 is
+       accumulated in a register.
+     - ``+test=edges`` (both kinds of repetition edge, with stalls). The
+       wrapper's assertion that no cycle has a read and a write, in every
+       run.
+   * - DR-3
+     - W = 4 and one-window replays: the zone table completes at the last
+       lag of hypothesis 3 and the next replay overwrites it in the next
+       cycle. Up to 64 records need 64 cycles, so all are lost with
+       ``det_ready`` high.
+     - high
+     - Each zone's record enters a 64-entry FIFO as the zone completes. A
+       record that finds the FIFO full is dropped and counted.
+     - ``+test=replays`` (back to back, with ``det_ready`` high, held low and
+       at half rate).
+   * - DR-4
+     - Toggle handshake: after two writes a core reset leaves the core on
+       defaults while APB reads back the written values. A core reset during
+       a transfer reads as an acknowledge. An APB reset alone loads defaults
+       into a running replay.
+     - high
+     - Four-phase level handshake with idle reset values. Loads blocked
+       while APB is in reset and only while the datapath is idle. The
+       configuration is resent after every reset. The APB side's copy of the
+       core reset asserts at once.
+     - ``+test=resets_core``, ``+test=resets_domains`` and
+       ``+test=resets_sweep`` (each domain alone and together, random start
+       state, every cycle of a configuration and a status transfer, an access
+       in the first cycle after each reset).
+   * - DR-5
+     - The slow Liberty asks about 1.0 ns of hold on ``A_DIN`` and 0.9 ns on
+       ``A_ADDR``. Each input is about 0.7 ns short, and 20 banks of 73
+       inputs need 24,000 to 42,000 um2 of delay cells, against a budget of
+       about 25,700 um2.
+     - high
+     - SRAM clock pins on an early branch of the tree, about 0.7 ns ahead at
+       the slow corner. The remaining hold cells are budgeted by source.
+     - Hold at the SRAM pins at both corners in every mode (planned).
+       Hold-buffer area script (planned).
+   * - DR-6
+     - Clock to ``A_DOUT`` is about 6.5 ns at slow, leaving about 0.55 ns.
+       BIST collars at the partition's corner, 1 to 1.7 mm away, and a 64-bit
+       compare fail at core clock. 128 read-data nets would overflow the east
+       column.
+     - high
+     - Read data go into a register beside the pins with nothing in front.
+       That register is the compare register. Only the command bus and fail
+       bits cross the column.
+     - Slow-corner setup in ``bist`` mode (planned). BIST simulation on the
+       final netlist (planned). ``+test=control`` runs BIST on the RTL.
+   * - DR-7
+     - TopMetal2 runs east-west, so the south taps feed only the band. A
+       partition's TopMetal1 fed from one end drops about 0.8%, and neither
+       level's IR run sees that drop.
+     - high
+     - Vertical TopMetal1 straps in the channels and margins join both rows
+       of taps. A partition's IR run takes its sources at the TopMetal2
+       crossings. The 1.6% is split 0.6% partition, 1.0% top.
+     - IR runs at both levels (planned). Flat IR script in function and in
+       shift (planned).
+   * - DR-8
+     - The partition's ``clk`` and ``rst_n`` were placed on its north edge,
+       away from the top's clock and reset.
+     - medium
+     - Every partition pin except the branch link is on the south edge.
+     - Floorplan target check of pin sides (planned).
+   * - DR-9
+     - The top's 335 um band was a sketch, and one reading put the top's
+       logic at about 84% of it.
+     - medium
+     - The band height is set from the synthesized area at RTL freeze.
+     - Floorplan target check of utilization (planned).
+   * - DR-10
+     - The SRAM forbids any access in the cycle before and after
+       ``A_BIST_EN`` changes.
+     - high
+     - The BIST controller keeps every bank idle around each change.
+     - BIST simulation on the final netlist (planned). ``+test=control`` at
+       RTL.
+   * - R2-1
+     - After a core reset ``fe*_ready`` rose before the configuration was
+       resent, so the first samples were processed with the default window
+       and steps.
+     - high
+     - ``fe*_ready`` stays low until the core has loaded a configuration.
+     - ``+test=resets_core``.
+   * - R2-2
+     - Profiles still inside the engine at a core reset arrive after it and
+       are taken as the start of a new window, which misaligns every later
+       window.
+     - high
+     - First and last window marks go out on ``corr_out*`` and come back on
+       ``corr_in``. After a reset the top ignores profiles until hypothesis
+       0, lag 0 of a first window.
+     - ``+test=resets_core`` (a stale window tail, then a window not marked
+       first).
+   * - R2-3
+     - A configuration could load with the partitions idle while the last
+       replay's profiles were still in the engine, so they were combined
+       with the new shift, zones and threshold.
+     - high
+     - The idle condition includes windows outstanding in the engine and the
+       top's profile pipeline. A profile sequence error restarts the count,
+       so after one the configuration is changed only with the engine empty.
+     - ``+test=resets_core`` (configuration written while the engine holds
+       the last window).
+   * - R2-4
+     - Detection records did not say which replay, and so which beam, they
+       belong to.
+     - medium
+     - ``det_replay``, an 8-bit replay number counted from core reset.
+     - ``+test=replays`` (including a replay without records), and the record
+       comparison in every run.
+   * - R2-5
+     - In capture the partitions clock 5 to 20 ns after the top in the same
+       period, so they take the top's new state and patterns made for one
+       capture edge fail.
+     - high
+     - Capture is defined in the scan description as five ordered clock
+       events, top first, and the patterns are generated for that order.
+     - Capture simulation on the final netlist (planned).
+   * - R2-6
+     - The tester sees only ``test_clk`` and can't tell which ``test_clk``
+       cycle carries the top's shift edge, so it can't place ``scan_in`` or
+       strobe ``scan_out``.
+     - medium
+     - ``test_phase`` output, with the scan ports constrained against the
+       edges it marks.
+     - Shift simulation on the final netlist (planned).

@@ -1,0 +1,1891 @@
+=======================================
+Mestre-PRACH combiner specification
+=======================================
+
+Design
+======
+
+Mestre-PRACH combines repeated PRACH preambles for the receiver of an LTE-M
+satellite base station. Terminals pre-compensate their Doppler shift, and the
+payload replays the preamble repetitions from its buffer, one beam at a time.
+The block searches a grid of residual frequency-offset hypotheses across those
+repetitions for four receive branches, returns the combined delay profiles'
+peaks to the MAC, and passes the downlink scheduler's bus from west to east.
+
+It is implemented in IHP SG13G2 with a 127.5 MHz core clock (7.84 ns). The
+design has two levels. The partition is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate
+     - SRAMs
+   * - partition
+     - ``prach_branch``
+     - ``u_branch0`` to ``u_branch3``
+     - 21,000 cells, 1.3 mm2
+     - 4, one per lane
+   * - top
+     - ``prach_top``
+     - 1
+     - 28,000 cells of its own, 1.45 mm2
+     - 4, one per hypothesis
+
+Every SRAM is the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind the wrapper
+``sram_512x64``. The number of hypotheses is ``prach_pkg::LANES``, the number
+of lanes in a partition. It is 4, and the RTL works for 2, 3 and 4. The top
+has as many hypotheses as a partition has lanes. The ``hyp`` ports are 2 bits
+wide whatever ``LANES`` is.
+
+Data flow
+=========
+
+Partition
+---------
+
+Each partition serves one receive branch. It takes one 24-bit complex
+subcarrier per cycle on a valid/ready link at its north edge, with the
+subcarrier index (0 to 838) and the repetition number as tags. A repetition
+is 839 subcarriers in order, and repetitions follow each other with no idle
+cycle at window edges.
+
+``branch_input_buffer``
+  registers the link beside the north pins, keeps the expected position
+  (subcarrier and repetition), compares the tags with it, and broadcasts each
+  sample with its position and window marks to every lane through a second
+  register.
+
+``phasor_generator``
+  keeps a phase for each hypothesis. From subcarrier 4 of every repetition it
+  advances each phase by its configured step, or restarts it at 0 after the
+  last repetition of a window, reads the table, and precomputes the three
+  terms of the next repetition's complex product (``c``, ``d - c`` and
+  ``c + d``). Every lane loads its terms with the repetition's subcarrier 0.
+  After reset the terms are those of phase 0.
+
+``lane``
+  registers the broadcast sample again, because one register driving four
+  multipliers does not meet timing, rotates it by its hypothesis's phasor with
+  three multipliers, rounds the product, and accumulates it over the
+  repetitions of a coherent window in its own bank.
+
+``branch_readout``
+  registers the completed sums of the window's last repetition and sends one
+  32-bit complex word per lane each cycle out of the south edge, with the
+  subcarrier index and the window marks.
+
+Top
+---
+
+The top registers each partition's readout once more beside the south pins
+(``correlation_output``) and drives it to the correlation engine outside the
+block. The engine returns delay profiles of 839 lags, one hypothesis at a
+time and one lag per cycle, as one 128-bit word that carries the four
+branches.
+
+``profile_input``
+  registers the returned words at the pins and checks their order.
+
+``power_combiner``
+  squares each branch (eight 16-bit squarers), adds the four branches,
+  shifts the sum right by the configured amount and saturates it to 32 bits.
+
+``hypothesis_accumulator``
+  adds the power into the hypothesis's bank (two lags a word) across the
+  windows of one replay, with saturation.
+
+``peak_detector``
+  takes the final value of each lag in the last window of a replay and keeps
+  the largest value of each preamble zone across lags and hypotheses.
+
+``record_fifo``
+  holds up to 64 detection records for the MAC, which takes them on a
+  valid/ready link at the east edge.
+
+The top also contains the APB registers (``apb_registers``, with
+``config_shadow`` and ``status_counters`` on the core side), the memory BIST
+controller (``mbist_controller``), the JTAG TAP (``jtag_tap``), the shift
+clock generator (``test_clock_generator``), the downlink feedthrough
+(``downlink_feedthrough``) and the activity monitor (``datapath_activity``).
+Clock gates, clock multiplexers, reset synchronizers and two-flop
+synchronizers are used only through the wrappers ``clock_gate``,
+``clock_mux``, ``reset_sync`` and ``sync_2ff``.
+
+Throughput
+----------
+
+A partition accepts one sample per cycle, window edges included, so a
+repetition takes 839 cycles for all ``LANES`` hypotheses. The shortest window
+is 4 repetitions (3,356 cycles). Its ``LANES`` profiles of 839 lags take at
+most 4 x 839 = 3,356 cycles to return, so the top accepts a profile word in
+every cycle and never needs to hold the engine back. The readout and the
+profile return are valid-qualified streams without backpressure.
+
+Downlink feedthrough
+--------------------
+
+The feedthrough carries a 128-bit bus and its valid from the west edge to the
+east edge through three registers: one beside the west pins, one at mid-die
+and one beside the east pins. Its latency is 3 cycles, within the 4 cycles
+that the transmit chain allows. It shares the top's spine with the
+correlation buses. The feedthrough runs east-west on Metal3 and Metal5 and the
+correlation buses run north-south on Metal2 and Metal4, so they cross rather
+than compete for tracks.
+
+Number formats
+==============
+
+Sample and phasor
+-----------------
+
+A sample ``fe_iq`` holds I (``a``) in bits [11:0] and Q (``b``) in bits
+[23:12], each a 12-bit two's complement number (-2,048 to 2,047).
+
+A phase is a 16-bit unsigned fraction of a full turn (65,536 is one turn).
+Hypothesis ``h`` has a configured step ``step_h``. The phase of repetition
+``k`` of a window, counted from 0 at the window's first repetition, is::
+
+   phase_h(k) = (k * step_h) mod 65536
+
+The phase restarts at 0 with every window. Software programs the negative of
+the offset to be removed, because the lane rotates the sample by ``c + jd``.
+
+Phasor table
+------------
+
+The table holds one quarter of a sine at 1024 points a turn, rounded half away
+from zero::
+
+   S[n] = round(1024 * sin(2 * pi * n / 1024)),   n = 0 .. 256
+
+so S[0] = 0, S[128] = 724 and S[256] = 1024. The generator in ``rtl/gen``
+writes ``phasor_table`` from this formula. The 16-bit phase is rounded to a
+10-bit index, which is split into a quadrant and a position::
+
+   i = ((phase + 32) >> 6) mod 1024
+   q = i >> 8
+   k = i & 255
+
+.. list-table:: Phasor by quadrant
+   :header-rows: 1
+
+   * - q
+     - c
+     - d
+   * - 0
+     - S[256 - k]
+     - S[k]
+   * - 1
+     - -S[k]
+     - S[256 - k]
+   * - 2
+     - -S[256 - k]
+     - -S[k]
+   * - 3
+     - S[k]
+     - -S[256 - k]
+
+``c`` and ``d`` are 12-bit signed numbers from -1,024 to 1,024. Over the whole
+table the largest value of ``|c| + |d|``, ``|d - c|`` and ``|c + d|`` is
+1,449, so ``d - c`` and ``c + d`` also fit in 12 bits.
+
+Complex product
+---------------
+
+The lane forms ``(a + jb)(c + jd)`` with three multipliers. This is the
+three-product split of the hybrid Karatsuba multiplier in "FPGA Based Crypto
+Processor for Elliptic Curve Point Multiplication (ECPM) Over GF(2^233)",
+Section 6.3, applied to complex numbers::
+
+   k1 = c * (a + b)        a + b is 13 bits
+   k2 = a * (d - c)
+   k3 = b * (c + d)
+   re = k1 - k3 = a*c - b*d
+   im = k1 + k2 = a*d + b*c
+
+``re`` and ``im`` are exact 25-bit signed numbers. The phasor generator
+computes ``d - c`` and ``c + d`` once per repetition, so a lane needs no
+adder in front of two of its multipliers.
+
+Rounding and the 1,449 bound
+----------------------------
+
+A full-scale sample rotated by 45 degrees has a component of
+sqrt(2) x 2,048 = 2,896, which does not fit in 12 bits. The product is
+therefore rounded to half the input's scale. The phasor's unit is 1,024
+(2^10), so the shift is 11 bits, rounding halves up::
+
+   y = (v + 1024) >>> 11
+
+For either component ``|v| <= 2048 * (|c| + |d|) <= 2048 * 1449``, so
+``|y| <= 1,449`` and the rounded component fits in 12 bits. The bound is
+reached: a = b = -2,048 with the table's largest ``|c| + |d|`` gives 1,449.
+
+Lane accumulator and the 23,184 bound
+-------------------------------------
+
+Each lane accumulates I and Q in 16-bit two's complement. A window has at most
+16 repetitions, so a sum is at most 16 x 1,449 = 23,184 in magnitude, below
+32,767. The addition can't overflow and needs no saturation.
+
+A bank word holds two subcarriers: ``2j`` in bits [31:0] and ``2j + 1`` in
+bits [63:32]. Each half, and each readout word, is ``{Q[15:0], I[15:0]}``
+with I in the low half. ``corr_data`` carries lane ``h`` in bits
+[32h + 31 : 32h].
+
+Profile power and the 34-bit sum
+--------------------------------
+
+A profile word ``corr_in_data`` carries branch ``b`` in bits [32b + 31 : 32b]
+as ``{Q[15:0], I[15:0]}``, signed. A 16-bit square is at most
+(-32,768)^2 = 2^30, so one branch gives at most 2^31 and the four branches
+sum to at most 2^33. The unsigned sum therefore needs 34 bits::
+
+   P = sum over b of (I_b^2 + Q_b^2)              0 .. 2^33
+   power = min(P >> shift, 2^32 - 1)              shift = 0 .. 31
+
+The hypothesis accumulator adds ``power`` across the windows of one replay in
+32 bits, unsigned, saturating at 0xFFFF_FFFF.
+
+Partition operation
+===================
+
+Windows and replays
+-------------------
+
+``W`` repetitions form a coherent window (4 to 16) and ``N`` windows form a
+replay (1 to 32), with ``W x N <= 128`` so that the repetition tag fits in 7
+bits. The repetition tag counts 0 to ``W x N - 1`` across the replay.
+
+In the first repetition of a window a lane writes its products without
+reading. In a middle repetition it reads, adds and writes. In the last
+repetition it reads and adds, sends the sum to the readout and writes nothing.
+Because ``W >= 4``, the first and last repetitions are never the same one.
+No bank is cleared between windows, because the first repetition overwrites
+every word.
+
+Tag rule
+--------
+
+The partition keeps an expected position (subcarrier, repetition). It is
+(0, 0) after reset, advances by one with every accepted sample, and wraps to
+(0, 0) after (838, ``W x N - 1``). Every sample is processed at the expected
+position. A sample whose ``fe_sc`` or ``fe_rep`` differs from the expected
+position is still processed there and counted once as a tag error
+(``sts_tag_error`` pulses for one cycle, and the top counts the pulses per
+branch). Tags never move the expected position, so a wrong tag can't
+desynchronise the stream, and a lost or extra sample shows as a run of tag
+errors until the stream is realigned by a core reset.
+
+Subcarrier 838
+--------------
+
+The 419 pairs 0 to 837 need 838 of the 839 cycles of a repetition. Subcarrier
+838 has no partner, and a 420th read-modify-write would not fit. Each lane
+accumulates it in a register instead, with the same first, middle and last
+rule.
+
+Bank schedule
+-------------
+
+The bank is single-ported, so reads and writes alternate. Every lane has a
+parity bit that is 0 after reset and toggles every cycle. Reads are issued
+only in even cycles (parity 0) and writes only in odd cycles (parity 1), so a
+read and a write never meet in one cycle. The wrapper ``sram_512x64`` carries
+an assertion of this.
+
+A sample accepted at the link in cycle ``A`` is in the link register in
+``A + 1``, in the broadcast register in ``A + 2``, in the lane's multiplier
+input register in ``A + 3``, in the partial-product registers in ``A + 4``
+and, rounded, in the rotated-product register in ``A + 5``. A pair is
+complete in the cycle ``P`` in which its second subcarrier (``2j + 1``) is in
+the rotated-product register.
+
+.. list-table:: Accesses of pair ``j``
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``R``
+     - read of word ``j`` issued, in the first even cycle at or after ``P``
+   * - ``R + 1``
+     - read data leave the bank and go into the read-data register
+   * - ``R + 2``
+     - old sum plus both rounded products into the sum register
+   * - ``R + 3``
+     - write of word ``j`` issued (odd)
+
+Pairs complete at least two cycles apart, so the read of a pair waits at most
+one cycle and writes never queue. In a first repetition the read slot is
+taken but no read is issued, and the old sum is taken as 0. In a last
+repetition no write is issued, and the sum goes to the readout: subcarrier
+``2j`` in ``R + 3`` and ``2j + 1`` in ``R + 4`` at the lane's output register.
+
+The tables give lane 0 of a partition, cycle by cycle. ``E`` is the cycle in
+which subcarrier 0 of the new repetition is in the rotated-product register.
+The input sample is the subcarrier accepted on the ``fe_*`` pins in that
+cycle, the product is the subcarrier in the rotated-product register, read
+and write give the pair at the bank pins, and the readout is ``corr_sc`` while
+``corr_valid`` is 1. ``r`` marks the old repetition, and the other numbers
+belong to the new one.
+
+A repetition is 839 cycles, an odd number, so with a continuous input the
+pairs of successive repetitions complete alternately in odd and even cycles.
+This gives two kinds of repetition edge.
+
+.. list-table:: Middle repetition into middle repetition, E even
+   :header-rows: 1
+
+   * - Cycle
+     - Parity
+     - Input sample
+     - Product
+     - Read
+     - Write
+   * - E - 5
+     - odd
+     - 0
+     - 834 (r)
+     - -
+     - 415
+   * - E - 4
+     - even
+     - 1
+     - 835 (r)
+     - 417
+     - -
+   * - E - 3
+     - odd
+     - 2
+     - 836 (r)
+     - -
+     - 416
+   * - E - 2
+     - even
+     - 3
+     - 837 (r)
+     - 418
+     - -
+   * - E - 1
+     - odd
+     - 4
+     - 838 (r)
+     - -
+     - 417
+   * - E
+     - even
+     - 5
+     - 0
+     - -
+     - -
+   * - E + 1
+     - odd
+     - 6
+     - 1
+     - -
+     - 418
+   * - E + 2
+     - even
+     - 7
+     - 2
+     - 0
+     - -
+   * - E + 3
+     - odd
+     - 8
+     - 3
+     - -
+     - -
+   * - E + 4
+     - even
+     - 9
+     - 4
+     - 1
+     - -
+   * - E + 5
+     - odd
+     - 10
+     - 5
+     - -
+     - 0
+   * - E + 6
+     - even
+     - 11
+     - 6
+     - 2
+     - -
+   * - E + 7
+     - odd
+     - 12
+     - 7
+     - -
+     - 1
+
+At this edge pair 0 of the new repetition completes in an odd cycle and its
+read waits one cycle. The new repetition's reads stay one cycle after
+completion until the next edge.
+
+.. list-table:: Middle repetition into middle repetition, E odd
+   :header-rows: 1
+
+   * - Cycle
+     - Parity
+     - Input sample
+     - Product
+     - Read
+     - Write
+   * - E - 5
+     - even
+     - 0
+     - 834 (r)
+     - 416
+     - -
+   * - E - 4
+     - odd
+     - 1
+     - 835 (r)
+     - -
+     - 415
+   * - E - 3
+     - even
+     - 2
+     - 836 (r)
+     - 417
+     - -
+   * - E - 2
+     - odd
+     - 3
+     - 837 (r)
+     - -
+     - 416
+   * - E - 1
+     - even
+     - 4
+     - 838 (r)
+     - 418
+     - -
+   * - E
+     - odd
+     - 5
+     - 0
+     - -
+     - 417
+   * - E + 1
+     - even
+     - 6
+     - 1
+     - 0
+     - -
+   * - E + 2
+     - odd
+     - 7
+     - 2
+     - -
+     - 418
+   * - E + 3
+     - even
+     - 8
+     - 3
+     - 1
+     - -
+   * - E + 4
+     - odd
+     - 9
+     - 4
+     - -
+     - 0
+   * - E + 5
+     - even
+     - 10
+     - 5
+     - 2
+     - -
+   * - E + 6
+     - odd
+     - 11
+     - 6
+     - -
+     - 1
+   * - E + 7
+     - even
+     - 12
+     - 7
+     - 3
+     - -
+
+Here the read of pair 0 falls between the writes of pairs 417 and 418 of the
+old repetition. This is the edge at which a read placed in the last free
+cycle of the old repetition would have met the write of pair 416.
+
+At a window edge the last repetition reads and does not write, and the first
+repetition of the next window writes without reading. The readout words of the
+last repetition leave the partition at the same time.
+
+.. list-table:: Last repetition into the first repetition of the next window, E odd
+   :header-rows: 1
+
+   * - Cycle
+     - Parity
+     - Input sample
+     - Product
+     - Read
+     - Write
+     - Readout
+   * - E - 5
+     - even
+     - 0
+     - 834 (r)
+     - 416
+     - -
+     - 828
+   * - E - 4
+     - odd
+     - 1
+     - 835 (r)
+     - -
+     - -
+     - 829
+   * - E - 3
+     - even
+     - 2
+     - 836 (r)
+     - 417
+     - -
+     - 830
+   * - E - 2
+     - odd
+     - 3
+     - 837 (r)
+     - -
+     - -
+     - 831
+   * - E - 1
+     - even
+     - 4
+     - 838 (r)
+     - 418
+     - -
+     - 832
+   * - E
+     - odd
+     - 5
+     - 0
+     - -
+     - -
+     - 833
+   * - E + 1
+     - even
+     - 6
+     - 1
+     - -
+     - -
+     - 834
+   * - E + 2
+     - odd
+     - 7
+     - 2
+     - -
+     - -
+     - 835
+   * - E + 3
+     - even
+     - 8
+     - 3
+     - -
+     - -
+     - 836
+   * - E + 4
+     - odd
+     - 9
+     - 4
+     - -
+     - 0
+     - 837
+   * - E + 5
+     - even
+     - 10
+     - 5
+     - -
+     - -
+     - 838
+   * - E + 6
+     - odd
+     - 11
+     - 6
+     - -
+     - 1
+     - -
+
+.. list-table:: Last repetition into the first repetition of the next replay, E even
+   :header-rows: 1
+
+   * - Cycle
+     - Parity
+     - Input sample
+     - Product
+     - Read
+     - Write
+     - Readout
+   * - E - 5
+     - odd
+     - 0
+     - 834 (r)
+     - -
+     - -
+     - 829
+   * - E - 4
+     - even
+     - 1
+     - 835 (r)
+     - 417
+     - -
+     - 830
+   * - E - 3
+     - odd
+     - 2
+     - 836 (r)
+     - -
+     - -
+     - 831
+   * - E - 2
+     - even
+     - 3
+     - 837 (r)
+     - 418
+     - -
+     - 832
+   * - E - 1
+     - odd
+     - 4
+     - 838 (r)
+     - -
+     - -
+     - 833
+   * - E
+     - even
+     - 5
+     - 0
+     - -
+     - -
+     - 834
+   * - E + 1
+     - odd
+     - 6
+     - 1
+     - -
+     - -
+     - 835
+   * - E + 2
+     - even
+     - 7
+     - 2
+     - -
+     - -
+     - 836
+   * - E + 3
+     - odd
+     - 8
+     - 3
+     - -
+     - -
+     - 837
+   * - E + 4
+     - even
+     - 9
+     - 4
+     - -
+     - -
+     - 838
+   * - E + 5
+     - odd
+     - 10
+     - 5
+     - -
+     - 0
+     - -
+
+An idle input cycle only inserts a bubble into the pipeline, and the rule
+stays the same. After an odd number of idle cycles the pairs behind them
+complete in the other parity, and their reads move by one cycle. In the next
+table the input is idle for two cycles between subcarriers 100 and 101 of a
+middle repetition, and ``E`` is the first idle cycle.
+
+.. list-table:: Two idle input cycles in the middle of pair 50
+   :header-rows: 1
+
+   * - Cycle
+     - Parity
+     - Input sample
+     - Product
+     - Read
+     - Write
+   * - E - 1
+     - even
+     - 100
+     - 95
+     - 47
+     - -
+   * - E
+     - odd
+     - idle
+     - 96
+     - -
+     - 46
+   * - E + 1
+     - even
+     - idle
+     - 97
+     - 48
+     - -
+   * - E + 2
+     - odd
+     - 101
+     - 98
+     - -
+     - 47
+   * - E + 3
+     - even
+     - 102
+     - 99
+     - 49
+     - -
+   * - E + 4
+     - odd
+     - 103
+     - 100
+     - -
+     - 48
+   * - E + 5
+     - even
+     - 104
+     - bubble
+     - -
+     - -
+   * - E + 6
+     - odd
+     - 105
+     - bubble
+     - -
+     - 49
+   * - E + 7
+     - even
+     - 106
+     - 101
+     - 50
+     - -
+   * - E + 8
+     - odd
+     - 107
+     - 102
+     - -
+     - -
+   * - E + 9
+     - even
+     - 108
+     - 103
+     - 51
+     - -
+   * - E + 10
+     - odd
+     - 109
+     - 104
+     - -
+     - 50
+   * - E + 11
+     - even
+     - 110
+     - 105
+     - 52
+     - -
+   * - E + 12
+     - odd
+     - 111
+     - 106
+     - -
+     - 51
+   * - E + 13
+     - even
+     - 112
+     - 107
+     - 53
+     - -
+
+In the next table the input is idle for one cycle after subcarrier 5 of a
+middle repetition. ``E`` is odd, and it is also the cycle before the idle
+one. Pairs 0 to 2 complete in even cycles and are read at once. From pair 3
+on the pairs complete in odd cycles and are read one cycle later.
+
+.. list-table:: One idle input cycle after subcarrier 5
+   :header-rows: 1
+
+   * - Cycle
+     - Parity
+     - Input sample
+     - Product
+     - Read
+     - Write
+   * - E
+     - odd
+     - 5
+     - 0
+     - -
+     - -
+   * - E + 1
+     - even
+     - idle
+     - 1
+     - 0
+     - -
+   * - E + 2
+     - odd
+     - 6
+     - 2
+     - -
+     - -
+   * - E + 3
+     - even
+     - 7
+     - 3
+     - 1
+     - -
+   * - E + 4
+     - odd
+     - 8
+     - 4
+     - -
+     - 0
+   * - E + 5
+     - even
+     - 9
+     - 5
+     - 2
+     - -
+   * - E + 6
+     - odd
+     - 10
+     - bubble
+     - -
+     - 1
+   * - E + 7
+     - even
+     - 11
+     - 6
+     - -
+     - -
+   * - E + 8
+     - odd
+     - 12
+     - 7
+     - -
+     - 2
+   * - E + 9
+     - even
+     - 13
+     - 8
+     - 3
+     - -
+   * - E + 10
+     - odd
+     - 14
+     - 9
+     - -
+     - -
+   * - E + 11
+     - even
+     - 15
+     - 10
+     - 4
+     - -
+   * - E + 12
+     - odd
+     - 16
+     - 11
+     - -
+     - 3
+
+
+Readout and window marks
+------------------------
+
+In the last repetition of a window each lane emits the sums of pair ``j`` in
+two consecutive cycles (``R + 3`` and ``R + 4``) and the sum of subcarrier 838
+in the first odd cycle at least four cycles after its product, which is the
+cycle after the high word of pair 418 when the input is continuous. All lanes
+of a partition run the same schedule, so ``branch_readout`` registers one word
+per lane into ``corr_data`` with the subcarrier index in ``corr_sc``. A
+window's readout is 839 words in subcarrier order. Idle input cycles in the
+last repetition give gaps in ``corr_valid``.
+
+A readout word is on ``corr_valid`` 10 cycles after its sample was accepted
+when its pair completes in an even cycle, and 11 cycles when it completes in
+an odd one. With a continuous input every word of one readout, subcarrier 838
+included, has the same latency, and successive windows alternate when ``W``
+is odd. An idle input cycle adds its own length to the samples behind it and
+may add one cycle of parity wait. The top's correlation output register adds
+one cycle.
+
+Each readout carries two window marks, constant over its 839 words.
+``corr_first`` is 1 for window 0 of a replay and ``corr_last`` is 1 for window
+``N - 1``. A one-window replay carries both. The engine copies the marks back
+onto the profiles of the window (``corr_in_first``, ``corr_in_last``). The top
+takes the window kind from the returned marks and uses them to resynchronise
+after a reset.
+
+Busy
+----
+
+``sts_busy`` rises in the cycle after the first sample of a replay is
+accepted and falls in the cycle after the last readout word of the replay's
+last window has been on ``corr_*``. The top uses it in the activity rule.
+``sts_tag_error`` pulses two cycles after the sample with the wrong tag is
+accepted.
+
+Top operation
+=============
+
+Profile order and resynchronisation
+-----------------------------------
+
+The engine returns, for every window, ``LANES`` profiles in hypothesis order,
+each in lag order: hypothesis 0 lags 0 to 838, then hypothesis 1, and so on to
+hypothesis ``LANES - 1`` lag 838. The next window follows with hypothesis 0
+lag 0. The marks are constant over a window's ``LANES`` profiles.
+
+After a core reset the top is unsynchronised. It drops every profile word
+until a word with hypothesis 0, lag 0 and ``corr_in_first`` set, which starts
+a synchronised window. Profiles still inside the engine when the core was
+reset are dropped this way, so a window is never assembled from two replays.
+Words dropped while unsynchronised are not counted as errors.
+
+While synchronised the top expects the exact order above, with the marks of
+every word equal to those of the window's first word. A word that breaks the
+order is dropped and counted in ``PROFILE_ERR``, and the top becomes
+unsynchronised. The window and its replay are abandoned: the replay gives no
+further records, and the count of outstanding windows is cleared. Records of
+zones that completed before the error stay in the FIFO. The top takes up
+again at the next window that starts with hypothesis 0, lag 0 and
+``corr_in_first`` set. A word that breaks the order is dropped even if it
+could itself start a window.
+
+Hypothesis accumulator
+----------------------
+
+Each hypothesis has its own bank and uses the lanes' schedule: pairs of lags,
+reads in even cycles and writes in odd ones, with lag 838 in a register. A
+first window writes without reading, a middle window reads, adds and writes,
+and a last window reads and adds and sends the final value to the peak
+detector without writing. A one-window replay (first and last) sends the
+power straight on with no bank access. The final values leave at a fixed
+time: an even lag six cycles after its pair completes, an odd lag seven
+cycles, and lag 838 seven cycles after it arrives.
+
+Zones and records
+-----------------
+
+A replay's profiles are divided into zones of ``zone_len`` lags (13 to 839),
+``zone_count`` of them (1 to 64). Lag ``l`` belongs to zone
+``z = l / zone_len`` if ``l < zone_len x zone_count``. Other lags are
+ignored. A zone that runs past lag 838 ends at lag 838, and a zone that would
+start at or past lag 839 holds no lag and never gives a record. The last lag
+of zone ``z`` is therefore::
+
+   last(z) = min((z + 1) * zone_len, 839) - 1
+
+The peak detector keeps, for each zone, the largest final value of the last
+window with its lag and hypothesis. The first value of the zone loads the
+entry, and a later value replaces it only if strictly greater, so the first of
+equal maxima in arrival order wins. Values arrive in the order hypothesis 0
+lag 0 to hypothesis ``LANES - 1`` lag 838, so a zone is complete when
+hypothesis ``LANES - 1`` passes ``last(z)``. If the zone's maximum is strictly
+greater than ``threshold``, its record (zone, lag, hypothesis, peak and replay
+number) is written into the record FIFO. The zone's entry is then free for the
+next replay.
+
+Record FIFO
+-----------
+
+The record FIFO holds 64 records and drives ``det_*``. A record that finds the
+FIFO full is dropped and counted in ``records_dropped``.
+
+With ``det_ready`` held high the FIFO never fills. A zone is at least 13 lags,
+so the peak detector completes at most one zone every 13 profile words, and
+profile words arrive at most one per cycle. The FIFO sends one record per
+cycle while ``det_ready`` is high, so it never holds more than one or two
+records. This holds for one-window replays back to back, where the last zone
+of one replay and the first zone of the next are still 13 lags apart. 64
+entries are the records of one whole replay (at most 64 zones), so a MAC that
+stalls for up to one replay loses nothing as long as the FIFO was empty when
+the replay's first zone completed.
+
+Replay number
+-------------
+
+The replay counter is 0 after a core reset and advances by one (modulo 256)
+at the end of every replay, when the final value of hypothesis ``LANES - 1``
+lag 838 of the replay's last window has passed the peak detector, whether or
+not the replay gave records. A replay abandoned after a profile sequence
+error never reaches that point and does not advance the counter. Every record
+carries the number of the replay it belongs to in ``det_replay``, so the MAC
+can tell which beam a detection came from. ``DETECT`` shows the current
+number.
+
+Activity and configuration loads
+--------------------------------
+
+The configuration reaches the core as a whole and is loaded into shadow
+registers only while the datapath is idle. The datapath is idle when all of
+these hold:
+
+* no partition is busy and no correlation output is valid,
+* no window is outstanding, where a window is outstanding from the cycle in
+  which ``corr_out0`` shows subcarrier 838 of its readout until the sequence
+  check takes its last profile word (hypothesis ``LANES - 1``, lag 838),
+* no word is in the profile pin register, and 20 cycles have passed since the
+  last accepted profile word, which covers a word's way from the sequence
+  check to the record FIFO and the replay counter.
+
+Idle therefore includes windows still inside the engine. A configuration
+written during a replay takes effect after that replay and all its profiles
+have been processed. Under traffic that never pauses between replays there is
+no idle point, so the payload pauses between replays when the configuration
+changes.
+
+Records waiting in the FIFO do not count as activity. The outstanding count
+is 4 bits wide and saturates, so the engine may hold at most 15 windows at a
+time. A profile sequence error clears the count, because every window of the
+abandoned replay is then dropped. Windows of the next replay that were
+already read out and waiting in the engine at that moment are not counted
+either, so a configuration written then can load before they return. After a
+sequence error the configuration is therefore changed only once the engine is
+known to be empty.
+
+Busy and idle are registered, so a load can still take effect on the clock
+edge that accepts the first sample of a new replay or on either of the two
+edges after it. That replay then runs entirely on the new configuration,
+because the partition uses ``W`` and ``N`` only at the end of a repetition and
+reads the phase steps from subcarrier 4 of a repetition on. The partition
+registers the configuration at its pins, so the window marks taken with the
+first three samples may follow the old ``N``, but the marks of a first
+repetition are never read out.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Used by
+   * - ``clk_core``
+     - port ``clk_core`` (top), port ``clk`` (partition)
+     - 7.84 ns
+     - datapath, BIST, partitions
+   * - ``clk_apb``
+     - port ``apb_pclk``
+     - 20 ns
+     - APB registers
+   * - ``test_clk``
+     - port ``test_clk``
+     - 10 ns
+     - JTAG TAP, shift clock generator
+   * - ``shift_clk_top``, ``shift_clk_b0`` to ``shift_clk_b3``
+     - ``test_clk`` divided by 4
+     - 40 ns
+     - scan shift and capture of the top and of each partition
+   * - ``shift_clk``
+     - port ``clk`` (partition)
+     - 40 ns
+     - scan shift and capture inside the partition
+
+The three primary clocks are asynchronous to each other. Every crossing goes
+through ``sync_2ff`` (two flops, nothing between them) or through a holding
+register qualified by a synchronized four-phase handshake.
+
+Clock multiplexers
+------------------
+
+A ``clock_mux`` at the root of each tree selects the function clock when
+``test_mode`` is 0 and the group's shift clock when it is 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``test_mode`` = 0
+     - ``test_mode`` = 1
+   * - partition ``u_branch<b>`` (its ``clk`` port)
+     - ``clk_core``
+     - ``shift_clk_b<b>``
+   * - top core registers
+     - ``clk_core``
+     - ``shift_clk_top``
+   * - APB registers
+     - ``apb_pclk``
+     - ``shift_clk_top``
+
+The wrapper holds a kit multiplexer cell under a fixed instance name so that
+the constraints can name its pins. The core and partition multiplexers sit
+beside the ``clk_core`` pin in the middle of the south edge, so each tree
+starts from the middle of the die. The TAP and the shift clock generator stay
+on ``test_clk`` and are not scanned.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``. Their test enable
+is ``scan_en``, so every gated register shifts.
+
+Early SRAM clock
+----------------
+
+The SRAM clock pins hang on an early branch of each tree, about 0.7 ns ahead
+of the registers at the slow corner. The early clock moves the read data
+earlier (see the SRAM read budget) and gives the SRAM inputs the hold time
+that they need without delay cells (see the SRAM hold budget).
+
+Partition clock
+---------------
+
+A partition's clock insertion, from its ``clk`` pin to its registers, is at
+most 1.2 ns at the slow corner. The top balances its own registers to the
+partitions' insertion, so a path across a partition boundary sees the same
+skew as a path inside a level.
+
+Shift clocks
+------------
+
+``test_clock_generator`` divides ``test_clk`` by 4 with a 2-bit counter and
+makes five 25 MHz clocks of 50% duty, each from its own register, 5 ns apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rising edge
+     - From
+   * - ``shift_clk_top``
+     - 0 ns
+     - the ``test_clk`` rising edge that wraps the counter to 0
+   * - ``shift_clk_b3``
+     - 5 ns
+     - the following falling edge
+   * - ``shift_clk_b2``
+     - 10 ns
+     - the next rising edge
+   * - ``shift_clk_b1``
+     - 15 ns
+     - the following falling edge
+   * - ``shift_clk_b0``
+     - 20 ns
+     - the next rising edge
+
+All five are 0 while the TAP is in reset. After the reset ends the counter
+counts 1, 2 and 3, and the first ``shift_clk_top`` edge is the fourth
+``test_clk`` rising edge after the release. ``test_phase`` is 1 while the
+counter is 3, that is in the ``test_clk`` cycle that ends with the top's
+shift edge.
+
+Resets
+======
+
+There are three resets: ``rst_core_n``, ``apb_presetn`` and ``jtag_trst_n``.
+Each is asserted asynchronously and released through a ``reset_sync`` in its
+own domain on the second rising clock edge after the pin rises. In test mode
+``reset_sync`` passes the pin straight through so that scan controls the
+resets. A partition's ``rst_n`` is the top's synchronized core reset.
+
+Each domain also keeps its own copy of the other reset that it depends on:
+
+* the APB side has a copy of the core reset, asserted at once with
+  ``rst_core_n`` and released through a ``reset_sync`` on ``apb_pclk``,
+* the core side has a copy of the APB reset, asserted at once with
+  ``apb_presetn`` and released through a ``reset_sync`` on ``clk_core``,
+* the TAP's synchronized reset also resets the shift clock generator.
+
+Configuration handshake
+-----------------------
+
+The configuration registers live in the APB domain. A transfer is a four-phase
+level handshake whose idle state is the reset state on both sides:
+
+#. The APB side copies the configuration into a holding register and raises
+   ``req``.
+#. The core sees ``req`` through ``sync_2ff``. When the datapath is idle and
+   its copy of the APB reset is released, it loads its shadow registers from
+   the holding register, sets ``cfg_loaded`` and raises ``ack``.
+#. The APB side sees ``ack`` and drops ``req``.
+#. The core sees ``req`` low and drops ``ack``.
+
+The holding register does not change while ``req`` or ``ack`` is high, so the
+core never loads a register in change. The APB side starts a transfer whenever
+its configuration is dirty and the handshake is idle. Dirty is set by every
+configuration write, by the end of an APB reset and by the APB side's copy of
+the core reset. After any reset, of either domain, the whole configuration is
+sent again without software action, so the core's shadow always converges to
+what APB reads back.
+
+Status crosses the other way by a second four-phase handshake. The APB side
+requests, the core captures its status into a holding register and
+acknowledges, and the APB side keeps the snapshot. The snapshot is refreshed
+continuously, at least every 16 ``apb_pclk`` cycles while the core runs.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Cleared
+     - Other domains
+   * - core
+     - Datapath and partitions, expected positions, window and replay state,
+       shadow configuration (``cfg_loaded`` = 0), profile synchronisation,
+       record FIFO, counters, replay number, BIST controller, feedthrough
+       valid. ``fe*_ready``, ``det_valid``, ``corr_out*_valid`` and
+       ``dl_out_valid`` are low.
+     - The APB side sees the reset at once through its copy: accesses to
+       core-backed registers end with ``apb_pslverr``, and the configuration
+       is resent after the reset. The TAP is unaffected. ``start`` in the
+       MBIST register is a level, so if it is still set a new BIST run
+       follows the reset.
+   * - APB
+     - APB registers to their reset values, both handshakes idle,
+       configuration marked dirty.
+     - The core keeps running on its shadow configuration. Loads are blocked
+       while its copy of the APB reset is asserted. The reset values that APB
+       then resends are loaded at the next idle point.
+   * - JTAG
+     - TAP to Test-Logic-Reset, shift clock generator counter to 0, MBIST data
+       register to 0 (start cleared).
+     - A BIST run already in progress completes. Its result stays in the core
+       status registers until the next run starts.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum asserted length
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles (31.4 ns)
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles (80 ns)
+   * - ``jtag_trst_n``
+     - 4 ``test_clk`` cycles (40 ns)
+
+The clocks run during reset. Every register that a reset clears does so
+asynchronously at assertion, so the lengths are set by what another domain
+must see before the reset ends, not by pipeline depth.
+
+A reset must last until the handshake signals that it returns to idle have
+crossed into the other domain and been answered there. That is two
+synchronizer stages plus one cycle for the answering register, in the other
+domain's clock:
+
+* APB reset alone: ``req`` drops at assertion. The core drops ``ack`` on the
+  third ``clk_core`` edge after that (two synchronizer stages and the ``ack``
+  register), at most 3 x 7.84 = 23.5 ns after assertion. The APB side leaves
+  reset two ``apb_pclk`` edges after the pin rises, at least 80 + 20 ns after
+  assertion, so its own synchronizer, which restarts from 0, never takes an
+  ``ack`` left from before the reset. The core's copy of the APB reset keeps
+  loads blocked for two more ``clk_core`` edges after the release.
+* Core reset alone: ``ack`` drops at assertion, and the APB side's copy of the
+  core reset clears the APB half of the handshake at once. The APB copy is
+  released two ``apb_pclk`` edges after the pin rises (20 to 40 ns), later
+  than the core itself (two ``clk_core`` edges, 8 to 16 ns), so the core never
+  sees a ``req`` left from before the reset. The same holds for the status
+  handshake. Here the length only has to cover the asynchronous assertion of
+  both copies, and 4 core cycles does so with margin.
+* JTAG reset alone: ``start`` drops at assertion. The core sees it after two
+  ``clk_core`` edges, far sooner than the TAP can set ``start`` again, which
+  takes an instruction and a 24-bit data register shift (more than 30
+  ``test_clk`` cycles).
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Other case values
+     - Clocks timed
+   * - ``func``
+     - 0
+     - 0
+     -
+     - ``clk_core``, ``clk_apb``, ``test_clk``
+   * - ``bist``
+     - 0
+     - 0
+     - ``A_BIST_EN`` driver 1
+     - ``clk_core``, ``clk_apb``, ``test_clk``
+   * - ``shift``
+     - 1
+     - 1
+     -
+     - five shift clocks, ``test_clk``
+   * - ``capture``
+     - 1
+     - 0
+     -
+     - five shift clocks, ``test_clk``
+
+In ``func`` and ``bist`` the clock multiplexers pass ``clk_core`` and
+``apb_pclk`` and block the shift clocks. In ``func`` the bank enable is left
+free, so paths through both the functional and the BIST pins of the SRAMs are
+timed. In ``bist`` the register that drives every bank's ``A_BIST_EN`` is held
+at 1, so the SRAMs are timed through their BIST pins only, with the read-data
+register as the compare register. In
+``shift`` and ``capture`` the multiplexers pass the shift clocks, and
+``clk_core`` and ``clk_apb`` reach no register. ``reset_sync`` passes the
+reset pins straight through in both test modes. Capture is stuck-at test at
+the shift clocks.
+
+Memory BIST
+===========
+
+``mbist_controller`` runs March C- on the core clock over all 512 addresses of
+all 20 banks in parallel, with data backgrounds all 0 and all 1::
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+It broadcasts a narrow command (enable, access, 9-bit address and one data
+bit) to the partitions and its own four banks. Every bank gets its command
+through two register stages, the second beside the bank. The expected value
+of a read, 64 copies of the data bit, travels with the command. The read-data
+register beside the SRAM pins is the compare register, and a mismatch sets
+the bank's sticky fail bit. Only the fail bits return. The SRAM forbids any
+access in the cycle before and after ``A_BIST_EN`` changes. The datapath is
+idle on the functional side of each change, and the controller issues no
+access for two cycles after ``A_BIST_EN`` rises and for twelve cycles before
+it falls. The twelve cycles also let the last compare land before the
+controller samples the fail bits.
+
+A run is started from the JTAG MBIST register. The request holds a partition's
+``fe*_ready`` low while that partition is not busy, so a replay in progress
+finishes and no new one starts. After nine cycles, which let a sample accepted
+just before ``fe*_ready`` fell show up as activity, the controller waits for
+the datapath to be idle. With an idle datapath a run takes 5,147 core cycles
+(40.4 us) from request to done. A front end that starts its next replay before
+``fe*_ready`` has fallen keeps its partition busy, so with replays back to back
+the run starts only once the front ends pause. Clearing ``start`` before the
+run begins withdraws the request. Bank ``4b + h`` is lane ``h`` of branch ``b``
+and bank ``16 + h`` is the top's hypothesis bank ``h``.
+
+Scan
+====
+
+Groups and shift phases
+-----------------------
+
+Scan is full scan with placement-ordered, balanced chains. There are five
+stagger groups: the top and each partition. Each group shifts on its own
+phase of the divided ``test_clk``, so that no two groups switch within 5 ns
+of each other and the tester supply sees one group's peak current at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shift clock
+     - Edge in the 40 ns period
+   * - top
+     - ``shift_clk_top``
+     - 0 ns
+   * - ``u_branch3``
+     - ``shift_clk_b3``
+     - 5 ns
+   * - ``u_branch2``
+     - ``shift_clk_b2``
+     - 10 ns
+   * - ``u_branch1``
+     - ``shift_clk_b1``
+     - 15 ns
+   * - ``u_branch0``
+     - ``shift_clk_b0``
+     - 20 ns
+
+Chains
+------
+
+Sixteen chains (``scan_in[15:0]`` to ``scan_out[15:0]``) each pass through all
+five groups in the order ``u_branch0``, ``u_branch1``, ``u_branch2``,
+``u_branch3``, top. Within a group the segments are ordered by placement and
+balanced. In the RTL the partitions' ports are chained in that order and the
+top's ``scan_out`` is the last partition's. Scan insertion adds the top's own
+segment after it.
+
+Hand-over margin
+----------------
+
+Every hand-over between groups goes from a later edge to an earlier one. The
+capturing group has already clocked when the launching group changes its
+output, so a hand-over has 5 ns of hold margin by design and 35 ns for setup
+(the capturing edge 40 ns after the previous one, less the 5 ns stagger). No
+lockup latch is needed. The constraints time the five phases as separate
+generated clocks, because one shared shift clock would hide exactly this
+margin. These are the only chains that cross between groups, and they must
+still hold at the fast corner with 5 ns of skew.
+
+Capture
+-------
+
+In capture the five groups clock in the same 40 ns period at their own
+phases, top first. A partition's register fed by the top therefore takes the
+top's new state, not the state that was shifted in. Capture is defined as five
+ordered clock events, one per group, in the order top, ``u_branch3``,
+``u_branch2``, ``u_branch1``, ``u_branch0``. Each event clocks one group, and
+that group's registers capture values computed from the state left by the
+events before it. The scan description states this order, and the patterns
+are generated for it.
+
+The timing follows the same order. A path from the top to a partition is
+timed from the top's edge to the partition's edge in the same period (5 to
+20 ns). A path from a partition to the top is timed to the top's next edge
+(35 to 20 ns), with the hold margin of a hand-over.
+
+Test phase port
+---------------
+
+The tester sees only ``test_clk``, not the phase of the divided clocks.
+``test_phase`` is registered on ``test_clk`` and is 1 in the ``test_clk`` cycle
+that ends with the top's shift edge. From it the tester places every group's
+edge: the top at the rising edge where ``test_phase`` falls, then 5, 10, 15 and
+20 ns later. The scan description counts the tester cycle from the ``test_clk``
+rising edge at which ``test_phase`` rises, so the group edges fall 10 ns (top),
+15, 20, 25 and 30 ns (``u_branch0``) into it. The scan ports are constrained
+against those edges:
+
+* the tester drives ``scan_in`` within 5 ns of the top's shift edge and holds
+  it for the 40 ns period, and ``u_branch0`` samples it 20 ns after the top's
+  edge (input delay 5.0 ns against ``shift_clk_top``),
+* ``scan_out`` is launched by the top's shift edge and must be stable 10 ns
+  before the next one, where the tester strobes it at the rising edge at which
+  ``test_phase`` rises, 30 ns after the top's edge (output delay 10.0 ns),
+* the other inputs and outputs have 10.0 ns against their group's shift clock
+  (``fe<b>_*`` against ``shift_clk_b<b>``, the rest against ``shift_clk_top``),
+* ``scan_en`` changes at the ``test_clk`` falling edge 25 ns after the top's
+  shift edge, inside the 20 ns gap between ``u_branch0``'s edge and the next
+  top edge. This leaves 5 ns after the last group's edge and 15 ns for the
+  ``scan_en`` tree before the first group's edge,
+* ``test_mode`` is static and changes only with ``test_clk`` stopped or the
+  block in reset.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle twice as wide as it is tall. A partition is 880 um wide,
+set by its SRAM width and the column beside it, and about 1,480 um tall. Its
+height is fixed at RTL freeze together with the die. The die is sized so that
+the top's own standard cells, with scan flops, fill 63% of the rows left by the
+four partitions, their channels, the SRAM row and the halos. The statement of
+work's estimate of 6.8 mm2 as placed corresponds to about 3,690 x 1,845 um. The
+top's trial synthesis (about 1,025,000 um2 of cells once the flops take scan)
+gives 3,942 x 1,971 um, which the floorplan uses until RTL freeze. The outline
+is fixed at RTL freeze from the synthesized areas and does not change
+afterwards.
+
+Partitions
+----------
+
+The four partitions stand in a row along the north edge, 10 um below it,
+``u_branch0`` in the west to ``u_branch3`` in the east, all in the same
+orientation. Their pitch is 919.68 um, a whole number of 0.48 um sites, so
+every channel is 39.68 um wide, within the 40 um limit, and holds no cells.
+Four partitions and three channels take 3,639 um, and the row is centred in
+the die. Each branch link enters from north pins straight above its
+partition.
+
+Inside a partition the four SRAMs (784.48 x 191.34 um each, pins on a long
+edge) are stacked as two facing pairs on the west side, lanes 0 to 3 from
+north to south. In each pair the upper bank keeps its pins on its south edge
+and the lower one is mirrored, so both pin rows face the channel between them
+that holds the pair's two lanes. Each lane's read-data register and BIST
+compare sit at its SRAM's pins. The input buffer lies in a 50 um band along
+the north edge. The phasor generator takes the east end of the upper channel,
+because from the north band its terms would have to pass the top bank in the
+column. The remaining column on the east side, about 75 um wide once the
+SRAMs' 6 um keep-outs are taken from the 95.5 um (880 - 784.48 um), carries
+the sample and tags down to the lanes and the readout words back south. Only narrow buses use it: the BIST command goes to
+the lanes and only fail bits come back. The readout and the south pins sit at
+the south-east corner.
+
+Top band
+--------
+
+The top's own logic fills a band along the south edge, below the
+partitions. Its height is the die height less the partitions' 1,480 um and
+the north margin, and so follows from the top's synthesized area. Its four
+SRAMs stand in one row on the band's north side, 10 um below the partitions,
+in orientation R0 so that their pins face south toward the logic. The SRAMs
+block Metal1 to Metal4 and nothing can cross them north to south, so the row
+is broken by gaps. The SRAMs are placed at the partition pitch, so each gap is
+135.2 um wide (919.68 - 784.48 um). Each gap is centred under the middle of a
+partition's south pins, and bank ``h`` stands west of the gap under partition
+``h``.
+
+The rest of the band is the spine:
+
+* the correlation output registers below each gap, next to the pins,
+* the profile input and ``power_combiner`` near the middle of the south edge,
+  with the clock multiplexers beside ``clk_core``,
+* each ``hypothesis_accumulator`` below its SRAM's pins,
+* ``peak_detector`` and the record FIFO toward the east pins,
+* APB registers, TAP, BIST controller and shift clock generator at the west
+  end,
+* the three feedthrough stages at the west edge, at mid-die and at the east
+  edge.
+
+Pins
+----
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - ``fe0_*`` to ``fe3_*``, each group above its partition
+     - 4 x 43
+   * - south
+     - ``corr_out0_*`` to ``corr_out3_*`` below each gap, ``corr_in_*``,
+       ``clk_core`` and ``rst_core_n`` in the middle
+     - 4 x 141 + 143 + 2
+   * - west
+     - ``dl_in_*``, ``apb_*``, ``jtag_*``, ``test_*``, ``scan_*``
+     - 129 + 83 + 41
+   * - east
+     - ``dl_out_*``, ``det_*``
+     - 129 + 60
+
+A partition has its ``fe_*`` link (43 pins) on its north edge and its other
+274 pins on its south edge, in the 110 um at the south-east corner over the
+top's gap, on every Metal2 and Metal4 track there. Its side edges have no
+pins.
+
+Power grid
+==========
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+   * - partition
+     - Metal1 to Metal5
+     - Metal1 rails joined directly to TopMetal1 stripes (4 um wide, 50 um
+       pitch), which are the supply pins. Metal5 stripes (2 um wide, 16 um
+       pitch) over each SRAM join its Metal4 supply pins to TopMetal1.
+   * - top
+     - Metal1 to TopMetal1
+     - Metal1 rails. Vertical TopMetal1 pairs (10 um wide, 10 um apart)
+       outside the partitions on a ninth of the partition pitch (about
+       102 um), placed so that one pair runs up each channel and each side
+       margin, and two narrower pairs (6 um wide, 6 um apart) between them,
+       so that TopMetal1 lies every 34 um in the band. Horizontal TopMetal2
+       lines (15 um wide, 10 um apart, 50 um pitch) across the whole die,
+       partitions included. Metal5 stripes over each SRAM as in the
+       partition.
+
+The top's TopMetal2 straps cross the partitions' TopMetal1 pins and connect to
+them. TopMetal2 runs east-west, so a strap lies either over the band or over
+the partitions and can't carry current between them. The TopMetal1 pairs in
+the three channels and the two side margins run from the south edge to the
+north edge for that, so every TopMetal2 strap is fed from both rows of taps.
+Metal5 runs east-west like the Metal1 rails and never crosses them, so the
+band's rails are fed by TopMetal1 directly, within 17 um of a strap.
+
+The block is fed from the chip's core ring at ten TopMetal2 taps per rail,
+five on the northmost and five on the southmost TopMetal2 strap of the rail,
+at 1/10, 3/10, 5/10, 7/10 and 9/10 of the die width. These ten points per rail
+are the only sources of the top's IR analysis. A partition's own IR analysis
+takes as sources the points where the top's TopMetal2 straps cross its
+TopMetal1 pins, not the whole pins, so the drop along its TopMetal1 falls in
+its share.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um are
+kept at least 5 um apart (the kit's TM2.bR), in straps, rings and taps alike.
+The TopMetal2 lines are 15 um wide and 10 um apart, so they keep twice the
+spacing, and they fill 60% of the layer, under its 70% density limit. The
+spacing is measured on the final layout.
+
+IR limit and its split
+----------------------
+
+Static drop must stay under 2% per rail at 1.25 times the peak workload's
+power. Drop is linear in current, so that is 1.6% at the workload's own power,
+which is the specification's limit at each level. The drops of the two levels
+add, so the 1.6% is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Path
+   * - partition
+     - 0.6%
+     - from the TopMetal2 crossings through its TopMetal1 to its Metal1 rails,
+       and through Metal5 to its SRAMs
+   * - top
+     - 1.0%
+     - from the taps along TopMetal2 and the channel TopMetal1 straps to the
+       crossings over the partitions, and to the band's own cells
+
+The top takes the larger share because its path is longer and carries the
+whole block's current: TopMetal2 runs up to half a tap pitch, and the channel
+straps run the full height of the die. A partition's current only travels from
+the nearest crossing, and its crossings lie every 50 um along each of its
+TopMetal1 stripes, so its share is smaller. A partition fed from one end
+would drop about 0.8% along its TopMetal1 alone, which is why the sources sit
+at the crossings.
+
+Each level's IR run checks its own share. A flat script of the project adds
+the two levels' drops against 1.6%, in function with the workload's activity,
+and a second run checks shift mode at the activity of a staggered
+random-pattern shift.
+
+The SRAMs' power comes from the kit's Liberty and their grid from the LEF
+abstract, so the drop inside an SRAM is not modelled and every IR figure that
+includes SRAM current is an estimate.
+
+Budgets
+=======
+
+The budgets below are targets for synthesis and layout. They are derived from
+the kit's slow Liberty at moderate slew and load. None of them is a measured
+result.
+
+Stage timing
+------------
+
+.. list-table:: One register stage at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 7.84
+   * - setup uncertainty
+     - -0.24
+   * - clock-to-output of a scan flop
+     - -0.50
+   * - setup
+     - -0.20
+   * - scan multiplexer in front of every flop
+     - -0.18
+   * - 5% derate on clock-to-output, logic and the unshared clock path
+     - -0.36
+   * - logic and wire
+     - about 6.3
+
+Placed timing before routing must be no worse than -0.39 ns of worst setup
+slack (5% of the period) at the slow corner, with scan flops, clock gates,
+derate and uncertainty in place.
+
+SRAM read
+---------
+
+The clock-to-data time of the SRAM is 6.5 ns at the slow corner (kit
+Liberty). With the SRAM clock 0.7 ns early, the data reach the pins 5.8 ns
+after the registers' clock, which leaves::
+
+   7.84 - 5.8 - 0.24 (uncertainty) - 0.20 (setup) - 0.18 (scan mux)
+        - 0.33 (5% of the read time) = about 1.1 ns
+
+for the wire to the read-data register. The read data therefore go into a
+register within 100 um of the pins with no logic in front of it, and the lane
+adds in the next cycle. In ``bist`` mode the same register is the compare
+register, and the compare is in the following stage.
+
+SRAM input hold
+---------------
+
+At the slow corner the SRAM needs about 1.0 ns of hold on ``A_DIN`` and
+0.9 ns on ``A_ADDR``, and about 0.4 ns on the enables. A register's
+clock-to-output is about 0.33 ns, so with a common clock each data and address
+input would be about 0.7 ns short. 20 banks of 73 data and address inputs
+would take 24,000 to 42,000 um2 of delay cells, most of the hold-buffer
+budget. The early SRAM clock moves the hold window 0.7 ns earlier, which
+covers the shortfall without delay cells at the nominal lead. Pins where the
+lead or the launch delay comes out short are covered by the residue budgeted
+below.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the registers and apply
+in ``func`` and ``bist``. What is left inside is the period less the external
+delay, uncertainty, the register's setup or clock-to-output, and derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - External delay
+     - Left inside
+     - Consequence
+   * - ``fe*_`` inputs and ``fe*_ready``
+     - north
+     - 3.1 ns
+     - about 3.9 ns
+     - port registers within 200 um of their pins
+   * - ``corr_out*_``, ``corr_in_``
+     - south
+     - 3.5 ns
+     - about 3.5 ns
+     - registers below the gaps and at the middle of the south edge
+   * - ``det_``
+     - east
+     - 3.9 ns
+     - about 3.1 ns
+     - record FIFO output registers at the east pins
+   * - ``dl_in_``, ``dl_out_``
+     - west, east
+     - 3.9 ns each side
+     - about 3.1 ns
+     - first and last feedthrough registers at the pins
+   * - ``apb_``
+     - west
+     - 8 ns of 20 ns
+     - about 11 ns
+     - APB registers at the west end
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``test_phase``
+     - west
+     - 4.0 ns in, 2.0 ns out (``jtag_tdo``), 4.0 ns out (``test_phase``),
+       against ``test_clk``
+     - about 5 ns, 2 ns for ``jtag_tdo`` from the falling edge
+     - TAP and shift clock generator at the west end
+
+The partition's ports are budgeted from the top's. The branch link passes
+from the top's north pins straight into the partition's north pins, so the
+partition takes the top's 3.1 ns with 0.4 ns added for that wire. Paths
+between the top and a partition's south pins are one register stage split at
+the partition's pin.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, ``bist``
+     - ``shift``, ``capture``
+   * - ``fe_*`` in and out
+     - 3.5 ns
+     - 11.0 ns
+   * - ``corr_*``, ``sts_*``, ``bist_fail`` out
+     - 4.5 ns
+     - 23.0 ns
+   * - ``cfg_*`` in
+     - 4.0 ns
+     - 20 to 37 ns
+   * - ``bist_*`` in
+     - 5.0 ns
+     - 20 to 37 ns
+   * - ``rst_n``
+     - 3.0 ns
+     - 15 ns maximum delay
+   * - ``scan_in`` in, ``scan_out`` out
+     - 3.9 ns
+     - 5 to 28 ns in, 20.0 ns out
+
+The ``cfg_*`` inputs are registered beside the south pins before they travel
+1.5 mm up the east column to the input buffer and the phasor generator. The
+BIST command is registered beside the pins as well, and again beside each
+bank. ``bist_en`` also reaches the ``fe_ready`` register at the north edge
+directly, within its 5.0 ns budget. In ``shift`` and ``capture`` a path from
+the top reaches ``u_branch3`` only 5 ns after the top's edge, so the 37 ns
+input delay leaves about 2.8 ns inside the partition, enough for a register
+beside the pins.
+
+``apb_pslverr`` is a registered error gated by ``apb_psel`` and
+``apb_penable``. These two gates are the only logic from pins to pins, and
+the path is budgeted at the APB's 8 ns on each side.
+
+Feedthrough segment
+-------------------
+
+The die is about 3.7 mm wide and the feedthrough has registers at the west
+pins, at mid-die and at the east pins, so each of the two inner segments is
+about 1.85 mm of wire in one 7.84 ns stage. On Metal3 and Metal5 with
+repeaters this is within the 6.3 ns of a stage. The outer segments fit the
+3.9 ns port budgets because the end registers sit at the pins.
+
+Partition clock insertion
+-------------------------
+
+At most 1.2 ns at the slow corner, from the partition's ``clk`` pin to its
+registers. The top balances its own registers to it.
+
+Hold buffers
+------------
+
+Hold buffers and delay cells added for hold must stay under 2% of the cell
+area in every mode at both corners, about 25,700 um2 at the estimate. The
+budget is shared by source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Basis
+     - Budget (um2)
+   * - SRAM data and address inputs
+     - residue after the early clock, up to a quarter of the 1,460 inputs
+       with one delay cell
+     - 6,000
+   * - SRAM BIST inputs
+     - one cell per command bit per bank at most
+     - 1,500
+   * - scan shift within a group
+     - direct flop-to-flop hops at the fast corner
+     - 6,000
+   * - scan hand-over between groups
+     - 5 ns of margin by design
+     - 0
+   * - ports
+     - about 480 inputs with zero minimum delay, and the outputs
+     - 2,000
+   * - paths across the partition boundary
+     - insertion mismatch between the levels
+     - 2,000
+   * - other
+     - reserve for everything not above
+     - 8,200
+   * - total
+     - 2% of about 1.29 mm2
+     - 25,700
+
+The table is set at the statement of work's estimate of about 1.29 mm2 of
+cells. The limit itself is 2% of the synthesized cell area, and the top's
+trial synthesis alone already has about 1.0 mm2 with scan flops, so the
+limit grows at RTL freeze and the difference goes to the reserve. The hold
+cells of the final netlists are summed by source against this table.
+
+Estimates
+=========
+
+The figures in this document are budgets and estimates. The cell counts and
+areas are the statement of work's estimates until synthesis reports them. The
+SRAM timing comes from the kit's Liberty, and the SRAM power and grid from the
+kit's Liberty and LEF abstract, so IR figures that include SRAM current are
+estimates. No layout run has yet measured timing, hold-buffer area or IR
+drop, and the hold-buffer area script, the IR runs and the shift, capture and
+BIST simulations on the final netlist are still to run.
