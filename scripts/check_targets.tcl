@@ -34,6 +34,9 @@ proc read_sizes {file} {
 }
 read_sizes $::kit(cell_lef)
 read_sizes $::kit(sram_lef)
+foreach block $::level(blocks) {
+    read_sizes build/$block/$block.lef
+}
 
 # DEF statements of one section, each as a list of words
 proc section {text name} {
@@ -77,6 +80,7 @@ foreach {all x y count step} [regexp -all -inline {\nROW \S+ \S+ (-?\d+) (-?\d+)
 set cell_area 0.0
 set macro_area 0.0
 set banks {}
+set blocks {}
 set cells {}
 set unplaced 0
 foreach words [section $text COMPONENTS] {
@@ -99,6 +103,9 @@ foreach words [section $text COMPONENTS] {
     if {$master eq $::kit(sram)} {
         set macro_area [expr {$macro_area + $width * $height}]
         lappend banks [list $name $orient {*}$box]
+    } elseif {$master in $::level(blocks)} {
+        set macro_area [expr {$macro_area + $width * $height}]
+        lappend blocks [list $name $orient {*}$box]
     } elseif {![string match sg13g2_fill* $master] && ![string match sg13g2_decap* $master]} {
         set cell_area [expr {$cell_area + $width * $height}]
         lappend cells [list $name {*}$box]
@@ -107,6 +114,20 @@ foreach words [section $text COMPONENTS] {
 check placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
 
 # utilization of the rows left after the keep-outs
+if {[llength $blocks] > 0} {
+    set row_area 0.0
+    foreach row $rows {
+        lassign $row x0 y0 x1 y1
+        set free [expr {$x1 - $x0}]
+        foreach block $blocks {
+            lassign [lrange $block 2 5] bx0 by0 bx1 by1
+            if {$y0 < $by1 && $by0 < $y1} {
+                set free [expr {$free - max(0.0, min($x1, $bx1) - max($x0, $bx0))}]
+            }
+        }
+        set row_area [expr {$row_area + $free * ($y1 - $y0)}]
+    }
+}
 set row_util [expr {$cell_area / $row_area}]
 check utilization [expr {$row_util <= $::level(max_row_util)}] \
     [format "cells %.0f um2 on %.0f um2 of rows: %.1f%% (at most %.0f%%), with SRAMs %.1f%% of the die" \
@@ -138,6 +159,7 @@ foreach bank $banks {
 check sram_keepout [expr {[llength $intruders] == 0}] \
     "[llength $banks] SRAMs, halo $halo um, [llength $intruders] rows or cells inside[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
+if {[llength $::level(blocks)] == 0} {
 # one SRAM a lane, stacked on the west edge in facing pairs from north to south
 set channel [open rtl/prach_pkg.sv]
 regexp {LANES\s*=\s*(\d+)} [read $channel] -> lanes
@@ -199,6 +221,96 @@ foreach words [section $text PINS] {
 check pin_sides [expr {[llength $misplaced] == 0}] \
     "$count pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 
+} else {
+# top: partitions in a row on the north edge, SRAM row below, pins by edge
+proc edge_of {patterns pin} {
+    foreach {edge list} $patterns {
+        foreach pattern $list {
+            if {[string match $pattern $pin]} {
+                return $edge
+            }
+        }
+    }
+    return ""
+}
+
+set channel [open rtl/prach_pkg.sv]
+regexp {LANES\s*=\s*(\d+)} [read $channel] -> lanes
+close $channel
+check sram_count [expr {[llength $banks] == $lanes}] "[llength $banks] SRAMs for $lanes hypotheses"
+
+set banks [lsort -real -index 2 $banks]
+set row_ok 1
+set gaps {}
+set previous ""
+foreach bank $banks {
+    if {[lindex $bank 1] ne "N" || abs([lindex $bank 3] - [lindex $banks 0 3]) > 1e-3} {
+        set row_ok 0
+    }
+    if {$previous ne ""} {
+        lappend gaps [format %.1f [expr {[lindex $bank 2] - [lindex $previous 4]}]]
+    }
+    set previous $bank
+}
+set narrowest [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
+check sram_row [expr {$row_ok && $narrowest >= $::level(min_sram_gap)}] \
+    "orientations [lmap bank $banks {lindex $bank 1}] in one row, gaps $gaps um (at least $::level(min_sram_gap))"
+
+set blocks [lsort -real -index 2 $blocks]
+set order [lmap block $blocks {lindex $block 0}]
+set expected {}
+for {set branch 0} {$branch < [llength $blocks]} {incr branch} {
+    lappend expected u_branch$branch
+}
+set channels {}
+set north_ok 1
+set previous ""
+foreach block $blocks {
+    if {[lindex $block 5] < $die_y1 - $::level(north_margin) - 1.0} {
+        set north_ok 0
+    }
+    if {$previous ne ""} {
+        lappend channels [format %.2f [expr {[lindex $block 2] - [lindex $previous 4]}]]
+    }
+    set previous $block
+}
+set widest [expr {[llength $channels] ? [tcl::mathfunc::max {*}$channels] : 0}]
+check partitions [expr {$order eq $expected && $north_ok && $widest <= $::level(channel)}] \
+    "west to east $order on the north edge, channels $channels um (at most $::level(channel))"
+
+set misplaced {}
+set count 0
+foreach words [section $text PINS] {
+    set pin [lindex $words 1]
+    if {[lsearch -regexp $words {^(POWER|GROUND)$}] >= 0} {
+        continue
+    }
+    set at [lsearch -regexp $words {^(PLACED|FIXED)$}]
+    if {$at < 0} {
+        lappend misplaced "$pin unplaced"
+        continue
+    }
+    incr count
+    set x [expr {[lindex $words $at+2] / double($dbu)}]
+    set y [expr {[lindex $words $at+3] / double($dbu)}]
+    set edge [edge_of $::level(pin_edges) $pin]
+    set on_edge [expr {$y >= $die_y1 - 1.0 ? "north" : $y <= $die_y0 + 1.0 ? "south" : $x <= $die_x0 + 1.0 ? "west" : $x >= $die_x1 - 1.0 ? "east" : "inside"}]
+    if {$edge eq ""} {
+        lappend misplaced "$pin has no edge"
+    } elseif {$edge ne $on_edge} {
+        lappend misplaced "$pin on $on_edge, not $edge"
+    } elseif {[regexp {^fe(\d)_} $pin -> branch]} {
+        set block [lindex $blocks $branch]
+        if {$x < [lindex $block 2] || $x > [lindex $block 4]} {
+            lappend misplaced "$pin not above u_branch$branch"
+        }
+    }
+}
+check pin_sides [expr {[llength $misplaced] == 0}] \
+    "$count pins, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+
+}
+
 # scan chains, traced through the netlist from each scan_in to its scan_out
 set pins_of_net {}
 set net_of {}
@@ -236,6 +348,10 @@ proc next_in_chain {net port} {
                 continue
             }
             set master $::master_of($instance)
+            if {$master in $::level(blocks) && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+                lappend nets [list [dict get $::net_of "$instance scan_out\[$bit\]"] $inverted]
+                continue
+            }
             if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
                 return [list $instance $inverted [dict get $::net_of "$instance Q"]]
             }
@@ -309,8 +425,12 @@ foreach words [section $text SPECIALNETS] {
     }
 }
 set supply_layers [lsort [dict keys $layers]]
-check routing_layers [expr {$::level(min_layer) eq "Metal2" && $::level(max_layer) eq "Metal5" \
-        && [dict size $stray] == 0 && "TopMetal2" ni $supply_layers}] \
+if {[llength $::level(blocks)] == 0} {
+    set layers_ok [expr {$::level(max_layer) eq "Metal5" && "TopMetal2" ni $supply_layers}]
+} else {
+    set layers_ok [expr {$::level(max_layer) eq "TopMetal1" && "TopMetal2" in $supply_layers}]
+}
+check routing_layers [expr {$::level(min_layer) eq "Metal2" && $layers_ok && [dict size $stray] == 0}] \
     "signals $::level(min_layer) to $::level(max_layer)[expr {[dict size $stray] ? ", wires on [dict keys $stray]" : ""}], supplies on $supply_layers"
 
 puts "$passed passed, $failed failed"
