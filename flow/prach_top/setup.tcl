@@ -40,3 +40,12 @@ set ::level(direct_ports) {fe[0-3]_*}
 set ::level(apb_balance) 0.1
 set ::level(clock_delay_cell) sg13g2_dlygate4sd3_1
 set ::level(shift_hold_margin) 0.05
+
+# floorplan targets held by the project's check
+set ::level(min_sram_gap) 100.0
+set ::level(pin_edges) {
+    north {fe[0-3]_*}
+    south {corr_* clk_core rst_core_n}
+    west {dl_in_* apb_* jtag_* test_* scan_*}
+    east {dl_out_* det_*}
+}
