@@ -7,7 +7,6 @@ module datapath_activity (
   input  logic       profile_pending,
   input  logic       profile_accept,
   input  logic       window_done,
-  input  logic       profile_error,
   output logic       datapath_idle
 );
 
@@ -22,8 +21,6 @@ module datapath_activity (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 4'd0;
-    end else if (profile_error) begin
-      outstanding <= 4'(readout_done);
     end else if (readout_done && !window_done) begin
       outstanding <= outstanding == 4'd15 ? outstanding : outstanding + 4'd1;
     end else if (window_done && !readout_done) begin

@@ -697,7 +697,6 @@ module prach_top
     .profile_pending (profile_pending),
     .profile_accept  (word_valid),
     .window_done     (window_done),
-    .profile_error   (profile_error),
     .datapath_idle   (datapath_idle)
   );
 

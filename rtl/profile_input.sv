@@ -94,7 +94,9 @@ module profile_input
       window_done <= 1'b0;
       profile_error <= 1'b0;
     end else begin
-      window_done <= accept && word_hyp == LAST_HYP && word_lag == LAST_LAG;
+      // a window ends with its last word, also when that word is dropped, so that an abandoned
+      // window never holds the datapath busy
+      window_done <= pin_valid && word_hyp == LAST_HYP && word_lag == LAST_LAG;
       profile_error <= error;
     end
   end
