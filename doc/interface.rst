@@ -12,9 +12,10 @@ Mestre-PRACH combiner specification.
 
 ``LANES`` is the number of hypotheses (``prach_pkg::LANES``, 4, with 2 and 3
 also supported). Unless a table says otherwise a port is active high, every
-output except ``apb_pslverr`` and ``apb_pready`` is driven from a register,
-and inputs are sampled on the rising edge of their clock. "Core" is ``clk_core``, "APB" is ``apb_pclk`` and "test" is
-``test_clk``. The edge is the die edge of the pin.
+output except ``apb_pslverr`` and ``apb_pready`` is driven from a register, and
+inputs are sampled on the rising edge of their clock. "Core" is ``clk_core``,
+"APB" is ``apb_pclk`` and "test" is ``test_clk``. The edge is the die edge of
+the pin.
 
 Top ports
 =========

@@ -1141,7 +1141,9 @@ Early SRAM clock
 ----------------
 
 The SRAM clock pins hang on an early branch of each tree, about 0.7 ns ahead
-of the registers at the slow corner. The early clock moves the read data
+of the registers at the slow corner. The branch is a root buffer at the
+partition's clock pin and one buffer per bank, each sized for that lead. Taps
+on the register tree would slow the registers instead. The early clock moves the read data
 earlier (see the SRAM read budget) and gives the SRAM inputs the hold time
 that they need without delay cells (see the SRAM hold budget).
 
@@ -1509,18 +1511,18 @@ the die. Each branch link enters from north pins straight above its
 partition.
 
 Inside a partition the four SRAMs (784.48 x 191.34 um each, pins on a long
-edge) are stacked as two facing pairs on the west side, lanes 0 to 3 from
-north to south. In each pair the upper bank keeps its pins on its south edge
-and the lower one is mirrored, so both pin rows face the channel between them
-that holds the pair's two lanes. Each lane's read-data register and BIST
-compare sit at its SRAM's pins. The input buffer lies in a 50 um band along
-the north edge. The phasor generator takes the east end of the upper channel,
-because from the north band its terms would have to pass the top bank in the
-column. The remaining column on the east side, about 75 um wide once the
-SRAMs' 6 um keep-outs are taken from the 95.5 um (880 - 784.48 um), carries
-the sample and tags down to the lanes and the readout words back south. Only narrow buses use it: the BIST command goes to
-the lanes and only fail bits come back. The readout and the south pins sit at
-the south-east corner.
+edge) are stacked as two facing pairs on the west side, lanes 0 to 3 from north
+to south. In each pair the upper bank keeps its pins on its south edge and the
+lower one is mirrored, so both pin rows face the channel between them that
+holds the pair's two lanes. Each lane's read-data register and BIST compare sit
+at its SRAM's pins. The input buffer lies in a 50 um band along the north edge.
+The phasor generator takes the east end of the upper channel, because from the
+north band its terms would have to pass the top bank in the column. The
+remaining column on the east side, about 75 um wide once the SRAMs' 6 um
+keep-outs are taken from the 95.5 um (880 - 784.48 um), carries the sample and
+tags down to the lanes and the readout words back south. Only narrow buses use
+it: the BIST command goes to the lanes and only fail bits come back. The
+readout and the south pins sit at the south-east corner.
 
 Top band
 --------
@@ -1657,10 +1659,11 @@ TopMetal1 stripes, so its share is smaller. A partition fed from one end
 would drop about 0.8% along its TopMetal1 alone, which is why the sources sit
 at the crossings.
 
-Each level's IR run checks its own share. A flat script of the project adds
-the two levels' drops against 1.6%, in function with the workload's activity,
-and a second run checks shift mode at the activity of a staggered
-random-pattern shift.
+Each level's IR run in sign-off holds it to the specification's 1.6%. A
+flat script of the project adds the two levels' drops against 1.6% and holds
+each level to its share, in function with the workload's activity, and a
+second run checks shift mode at the activity of a staggered random-pattern
+shift.
 
 The SRAMs' power comes from the kit's Liberty and their grid from the LEF
 abstract, so the drop inside an SRAM is not modelled and every IR figure that
