@@ -1041,8 +1041,9 @@ these hold:
 
 * no partition is busy and no correlation output is valid,
 * no window is outstanding, where a window is outstanding from the cycle in
-  which ``corr_out0`` shows subcarrier 838 of its readout until the sequence
-  check takes its last profile word (hypothesis ``LANES - 1``, lag 838),
+  which ``corr_out0`` shows subcarrier 838 of its readout until its last
+  profile word (hypothesis ``LANES - 1``, lag 838) reaches the sequence check,
+  whether that word is processed or dropped,
 * no word is in the profile pin register, and 20 cycles have passed since the
   last accepted profile word, which covers a word's way from the sequence
   check to the record FIFO and the replay counter.
@@ -1055,12 +1056,13 @@ changes.
 
 Records waiting in the FIFO do not count as activity. The outstanding count
 is 4 bits wide and saturates, so the engine may hold at most 15 windows at a
-time. A profile sequence error clears the count, because every window of the
-abandoned replay is then dropped. Windows of the next replay that were
-already read out and waiting in the engine at that moment are not counted
-either, so a configuration written then can load before they return. After a
-sequence error the configuration is therefore changed only once the engine is
-known to be empty.
+time. A window of a replay abandoned after a profile sequence error still ends
+the count with its last word, although its words are dropped. An engine that
+loses a window's last word leaves the count above zero, and the datapath then
+stays busy until a core reset. After a core reset the count starts at zero, so
+the last word of a window that the engine held across the reset can end the
+count of a newer window early. The configuration is therefore changed after a
+core reset only once the engine is known to be empty.
 
 Busy and idle are registered, so a load can still take effect on the clock
 edge that accepts the first sample of a new replay or on either of the two
