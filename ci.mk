@@ -36,3 +36,11 @@ ci-early:
 ci-equivalence:
 	$(MAKE) LEVEL=prach_branch equivalence
 	$(MAKE) LEVEL=prach_top equivalence
+
+# the README's picture, from the top's placed design
+.PHONY: figure
+figure:
+	@mkdir -p doc/figures
+	DEF=build/prach_top/place.def BLOCK_LEFS=build/prach_branch/prach_branch.lef RESOLUTION=2.5 \
+		IMAGE=doc/figures/prach_top_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/figure.tcl > build/figure.log 2>&1
