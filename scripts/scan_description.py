@@ -222,7 +222,7 @@ def trace(connectivity, start_net, partition_chains, where):
     """Follow one chain from a net to an output port; a partition counts as one segment."""
     netlist = connectivity.netlist
     segments = []
-    own = {"group": "top", "cells": []}
+    own = {"group": "top", "cells": [], "inverted_cells": []}
     inverted = False
     since_segment = False
     net = netlist.resolve(start_net)
@@ -243,6 +243,8 @@ def trace(connectivity, start_net, partition_chains, where):
             if target in connectivity.visited:
                 sys.exit(f"{where}: {target} is reached twice")
             connectivity.visited.add(target)
+            if since_segment:
+                own["inverted_cells"].append(len(own["cells"]))
             own["cells"].append(target)
             net, flop_inversion = connectivity.flop_output(target)
             inverted ^= flop_inversion
@@ -397,6 +399,7 @@ def main():
         "chain_count": len(chains),
         "longest_chain": max(c["length"] for c in chains),
         "cell_order": "from scan_in to scan_out",
+        "inverted_cells": "indices into a segment's cells of the flops that load the complement of the segment's input",
         "chains": chains,
     }
     if partition_descriptions:

@@ -15,16 +15,17 @@ NETSIM_MODELS := \
 NETSIM_RTL := rtl/prach_pkg.sv $(sort $(filter-out rtl/prach_pkg.sv,$(wildcard rtl/*.sv)))
 
 # faults for the failing runs, such as SHIFT_FAULT='+swap_a=3 +swap_b=12', XCHECK_FAULT=+no_reset,
-# BIST_FAULT='+fault_bank=9 +expect_fail_bank=4' or BIST_FAULT=+force_bist_read
+# BIST_FAULT='+fault_bank=9 +expect_fail_bank=4', BIST_FAULT=+force_bist_read or CAPTURE_FAULT=+single_event
 SHIFT_FAULT ?=
 XCHECK_FAULT ?=
 BIST_FAULT ?= +fault_bank=9
+CAPTURE_FAULT ?=
 
 # a run passes on a clean exit whose log carries the verdict line
-netsim_verdict = status=$$?; grep -E '^(XCHECK|BIST) (PASS|FAIL)' $(1) | tail -1; \
+netsim_verdict = status=$$?; grep -E '^(XCHECK|BIST|CAPTURE) (PASS|FAIL)' $(1) | tail -1; \
 	[ $$status = 0 ] && grep -qx '$(2) PASS' $(1)
 
-.PHONY: scan-description netsim-shift netsim-xcheck netsim-bist netsim-bist-rtl netsim-all FORCE
+.PHONY: scan-description netsim-shift netsim-xcheck netsim-bist netsim-bist-rtl netsim-capture netsim-all FORCE
 
 # scan description, remade on every call because NETLIST may name another file for the same level
 SCAN_DESCRIPTION := build/$(LEVEL)/scan.json
@@ -82,8 +83,25 @@ netsim-bist:
 netsim-bist-rtl:
 	$(call bist_runs,$(NETSIM_DIR)/bist_rtl,$(BIST_RTL_SOURCES))
 
+# capture as five ordered events: a partition register takes the new value of the top register before it
+CAPTURE_DIR := $(NETSIM_DIR)/capture_$(basename $(notdir $(TOP_NETLIST)))
+CAPTURE_TOP_SCAN ?= build/prach_top/scan.json
+CAPTURE_PARTITION_SCAN ?= build/prach_branch/scan.json
+CAPTURE_SOURCES := $(NETSIM_MODELS) $(PARTITION_NETLIST) $(TOP_NETLIST) tests/netlist/capture_top_tb.sv
+CAPTURE_ARGUMENTS = +cells=$(CAPTURE_DIR)/capture.cells $(CAPTURE_FAULT)
+
+netsim-capture:
+	python3 scripts/scan_description.py $(PARTITION_NETLIST) -o $(CAPTURE_PARTITION_SCAN)
+	python3 scripts/scan_description.py $(TOP_NETLIST) --partition $(PARTITION_NETLIST) -o $(CAPTURE_TOP_SCAN)
+	$(call netsim_files,$(CAPTURE_DIR)/capture.f,$(CAPTURE_SOURCES))
+	python3 tests/netlist/capture_cells.py $(CAPTURE_TOP_SCAN) $(CAPTURE_PARTITION_SCAN) -o $(CAPTURE_DIR)/capture.cells
+	$(call netsim_run,capture_top_tb,$(CAPTURE_DIR)/capture.f,$(CAPTURE_DIR)/capture.log,$(CAPTURE_ARGUMENTS)); \
+		$(call netsim_verdict,$(CAPTURE_DIR)/capture.log,CAPTURE); status=$$?; \
+		grep -E '^capture: (event|u_branch|branch|checked)' $(CAPTURE_DIR)/capture.log; exit $$status
+
 # every run goes ahead after a failure, and the target fails if any did
-NETSIM_RUNS := "netsim-shift LEVEL=prach_branch" "netsim-shift LEVEL=prach_top" netsim-xcheck netsim-bist
+NETSIM_RUNS := "netsim-shift LEVEL=prach_branch" "netsim-shift LEVEL=prach_top" netsim-xcheck netsim-bist \
+	netsim-capture
 
 netsim-all:
 	@status=0; for run in $(NETSIM_RUNS); do \
