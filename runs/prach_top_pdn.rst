@@ -56,5 +56,29 @@ top's own worst, VDD / VSS                  13.8 / 15.2%   2.0 / 5.1%
 nodes of the top over 1.0%, VDD / VSS                      27 / 33
 ==========================================  =============  ============
 
-The nodes over 1.0% are all at the clock muxes, for the reason above. Not checked: the drop after
-the clock tree, the shift mode, and the TopMetal2 spacing check.
+The nodes over 1.0% are all at the clock muxes, for the reason above.
+
+After the clock tree
+--------------------
+
+With the tree built the partitions draw 75.2 mW each and the whole block 482.8 mW (estimated
+activity, placement parasitics)::
+
+  top's own worst drop: VDD 0.648%, VSS 1.035%
+  partition terminals, top's part: VDD 0.56 to 0.57%, VSS 0.79 to 0.85%
+
+The clock muxes' hot spot is gone. Fifteen VSS nodes of 54,702 stay over 1.0%, all in the east
+side column (x 3807, y 600 to 850), under a cluster of the record FIFO's clock buffers, which lie
+about 250 um east and 600 um north of the nearest taps. The flat sum fails on the partition's own
+VDD drop (0.79% against its 0.6% share), which is the partition's to close. The TopMetal2 spacing
+check passes (1,056 pairs of wide lines, closest 10 um apart).
+
+With the partition's routed views and the layout kept in the global-route record (run 8), the
+whole block draws 476.8 mW, the flat sum passes on every partition and rail (worst 1.086% against
+1.6%), and the top's own worst drop is 0.625% (VDD) and 1.143% (VSS). The 21 VSS nodes over 1.0%
+lie in the same cluster of clock buffers in the east column. Most of the VSS figure comes from
+the TopMetal2 network: the partitions' terminals alone drop 0.78 to 0.84% on VSS against 0.55 to
+0.56% on VDD. Spreading the taps towards the die's corners (x 200, 1085.5, 1971, 2856.5 and 3742 um
+instead of tenths of the width) lowered the worst VSS node only to 1.129%, so the taps stay where
+they are. Not checked: the shift mode, the drop with extracted parasitics and the workload's
+activity.

@@ -17,3 +17,19 @@ prach_branch_cts_3,prach_branch,clock tree,0.000,0.00,0.099,,,380416,61.6,prach_
 prach_branch_route_trial_1,prach_branch,detailed routing (trial),,,,,0,,,prach_branch_congestion.rst
 prach_branch_place_7,prach_branch,placement,0.000,0.00,-0.291,0.097,,365821,59.2,prach_branch_congestion.rst
 prach_branch_cts_4,prach_branch,clock tree,0.000,0.00,0.100,,,381423,61.7,prach_branch_congestion.rst
+prach_top_pdn_1,prach_top,power grid (failed),,,,,,,,prach_top_pdn.rst
+prach_top_pdn_2,prach_top,power grid,,,,,,,,prach_top_pdn.rst
+prach_top_cts_1,prach_top,clock tree,0.000,0.00,0.100,,,1210869,75.1,prach_top_cts.rst
+prach_top_cts_2,prach_top,clock tree,-0.662,-7.68,-0.078,,,1224733,,prach_top_cts.rst
+prach_top_cts_3,prach_top,clock tree,-1.111,-70.03,-1.436,,,,,prach_top_cts.rst
+prach_top_groute_1,prach_top,global route (overflow),-1.498,-125.44,-0.297,23%,,1227592,76.2,prach_top_groute.rst
+prach_top_groute_2,prach_top,global route (overflow),,,,26%,,,,prach_top_groute.rst
+prach_top_groute_3,prach_top,global route (overflow),-1.937,-277.66,-0.070,23%,,1258618,78.1,prach_top_groute.rst
+prach_top_groute_4,prach_top,global route (overflow),-14.914,-651.89,-0.351,27%,,1211208,75.2,prach_top_groute.rst
+prach_top_groute_5,prach_top,global route (overflow),-1.414,-24.01,-0.254,11%,,1215946,75.5,prach_top_groute.rst
+prach_top_groute_6,prach_top,global route (overflow),,,,18%,,,,prach_top_groute.rst
+prach_top_groute_7,prach_top,global route (overflow),-2.870,-91.86,-0.305,12%,,1221490,75.8,prach_top_groute.rst
+prach_top_groute_outline,prach_top,global route (outline trial),-2.990,-25.97,0.100,4%,,1176051,44.4,prach_top_groute.rst
+prach_top_groute_8,prach_top,global route (overflow),-1.434,-44.97,-0.612,9%,,1204805,74.8,prach_top_groute.rst
+prach_top_groute_9,prach_top,global route (overflow),-2.841,-203.41,-0.203,11%,,1268418,78.7,prach_top_groute.rst
+prach_top_cts_4,prach_top,clock tree,0.000,0.00,0.100,,,1189795,73.8,prach_top_cts.rst

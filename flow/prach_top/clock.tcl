@@ -10,7 +10,8 @@ foreach bank $banks {
 }
 
 # One build from the clock ports: the clock muxes are gates of each port's tree, and the tree
-# builder balances the branches behind them, the partitions' with the insertion delay of their views.
+# builder balances the branches behind them, the partitions' with the insertion delay of their
+# views. Without that delay it spread the core registers over 2.5 ns.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -max_skew 0.15
 set ::clock_tree_built 1
@@ -45,13 +46,51 @@ proc view_insertion {lib_file pin slew} {
     return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
+proc partition_arrivals {} {
+    set arrivals {}
+    foreach partition [instances_of prach_branch] {
+        set name [$partition getName]
+        set slew [get_property [get_pins $name/clk] slew_max_rise]
+        set insertion [view_insertion build/prach_branch/prach_branch_slow.lib clk $slew]
+        dict set arrivals $name [list [rise_arrival $name/clk] $insertion]
+    }
+    return $arrivals
+}
+
+proc partition_mean {arrivals} {
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        set sum [expr {$sum + [tcl::mathop::+ {*}$arrival]}]
+    }
+    return [expr {$sum / [dict size $arrivals]}]
+}
+
+# delay cells at a tree's root until its registers reach the target at slow
+proc delay_root {mux clock target name} {
+    set block [ord::get_db_block]
+    set root [[[$block findInst $mux] findITerm X] getNet]
+    set point [location [$block findInst $mux]]
+    set point [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+    set delays 0
+    while {[set gap [expr {$target - [mean_clock_arrival $clock slow]}]] > $::level(root_balance) && $delays < 16} {
+        set cell [expr {$gap > $::level(delay_step) ? $::level(clock_delay_cell) : $::level(clock_buffer_cell)}]
+        insert_buffer -net [$root getName] -buffer_cell $cell \
+            -buffer_name ${name}_$delays -net_name ${name}_$delays -location $point
+        incr delays
+        estimate_parasitics -placement
+    }
+    return $delays
+}
+
+# the top's registers to the partitions' mean register arrival
+set partition_target [partition_mean [partition_arrivals]]
+set delays [delay_root u_clock_core.u_mux clk_core $partition_target core_clock_delay]
+detailed_placement
+estimate_parasitics -placement
 set register_arrival [mean_clock_arrival clk_core slow]
-puts [format "top registers: mean clock arrival %.3f ns" $register_arrival]
-foreach partition [instances_of prach_branch] {
-    set name [$partition getName]
-    set pin_arrival [rise_arrival $name/clk]
-    set slew [get_property [get_pins $name/clk] slew_max_rise]
-    set insertion [view_insertion build/prach_branch/prach_branch_slow.lib clk $slew]
+puts [format "top registers: mean clock arrival %.3f ns after %d delay cells" $register_arrival $delays]
+dict for {name arrival} [partition_arrivals] {
+    lassign $arrival pin_arrival insertion
     puts [format "%s: clock pin at %.3f ns, view insertion %.3f ns, registers at %.3f ns (%+.3f ns from the top's)" \
         $name $pin_arrival $insertion [expr {$pin_arrival + $insertion}] \
         [expr {$pin_arrival + $insertion - $register_arrival}]]
@@ -70,7 +109,7 @@ proc core_tree_nets {root_net} {
         lappend found $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
@@ -127,35 +166,17 @@ foreach bank $banks {
         [rise_arrival $name/A_CLK] $register_arrival [expr {$register_arrival - [rise_arrival $name/A_CLK]}]]
 }
 
-# In the test modes the APB registers shift with the core's on shift_clk_top, but their tree is
-# the short one of a 20 ns clock. Delay cells at its root bring them to the core registers' mean.
-set apb_root [[[$block findInst u_clock_apb.u_mux] findITerm X] getNet]
-set core_mean [mean_clock_arrival clk_core slow]
-set apb_mean [mean_clock_arrival clk_apb slow]
-set mux_location [location [$block findInst u_clock_apb.u_mux]]
-set delays 0
-while {$apb_mean < $core_mean - $::level(apb_balance) && $delays < 12} {
-    insert_buffer -net [$apb_root getName] -buffer_cell $::level(clock_delay_cell) \
-        -buffer_name apb_clock_delay_$delays -net_name apb_clock_delay_$delays \
-        -location [list [ord::dbu_to_microns [lindex $mux_location 0]] [ord::dbu_to_microns [lindex $mux_location 1]]]
-    incr delays
-    estimate_parasitics -placement
-    set apb_mean [mean_clock_arrival clk_apb slow]
-}
-detailed_placement
-estimate_parasitics -placement
-puts [format "APB registers: mean clock arrival %.3f ns after %d delay cells, core %.3f ns" \
-    [mean_clock_arrival clk_apb slow] $delays $core_mean]
-
 # setup first, then hold at the fast corner with margin for the SRAM inputs
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::level(hold_margin)
 
-# Hold in shift mode, where chains hop between branches of the tree. The branch links and the tap's
-# outputs are left out: their hold there comes from the constraints' reference and a crossing.
+# Hold of the scan data pins in shift mode, where chains hop between branches of the tree and
+# between the core and APB trees. Only the scan data pins are repaired here: delay on the other
+# ends in shift mode would be delay on function paths.
 read_sdc [file join [file dirname $::env(SDC)] shift.sdc]
-set_false_path -hold -to [get_pins u_branch*/fe_*]
-set_false_path -hold -from [get_clocks test_clk]
+set_false_path -hold -to [get_pins -hierarchical */D]
+set_false_path -hold -to [get_pins {u_branch*/* *u_macro/*}]
+set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::level(shift_hold_margin)
 read_sdc $::env(SDC)

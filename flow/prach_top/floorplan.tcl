@@ -87,25 +87,37 @@ foreach branch {0 1 2 3} span $gaps {
 lassign [lindex $gaps 1] gap_west gap_east
 set_io_pin_constraint -pin_names [edge_pins {clk_core rst_core_n}] -region bottom:[expr {$gap_east + 5}]-[expr {$gap_east + 35}]
 set_io_pin_constraint -pin_names [edge_pins corr_in_*] -region bottom:[expr {$gap_east + 40}]-[expr {$gap_east + 640}]
-# The feedthrough enters and leaves in the band. Test access and detections use the side columns
-# beside the partitions, where their logic is placed.
-set feed_south 20.0
-set feed_north [expr {$band_top - 10}]
-set column_south [expr {$block_south + 10}]
-set column_north [expr {$core_top - 10}]
+set feed_south [expr {$band_top - 100}]
+set feed_north [expr {$band_top + 300}]
 set_io_pin_constraint -pin_names [edge_pins dl_in_*] -region left:$feed_south-$feed_north
-set_io_pin_constraint -pin_names [edge_pins {apb_* jtag_* test_* scan_*}] -region left:$column_south-$column_north
+set_io_pin_constraint -pin_names [edge_pins {apb_* jtag_* test_* scan_*}] -region left:20-[expr {$feed_south - 5}]
 set_io_pin_constraint -pin_names [edge_pins dl_out_*] -region right:$feed_south-$feed_north
-set_io_pin_constraint -pin_names [edge_pins det_*] -region right:$column_south-$column_north
+set_io_pin_constraint -pin_names [edge_pins det_*] -region right:20-[expr {$feed_south - 5}]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# each branch link's port stands straight above its pin on the partition, on the same layer
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach partition $partitions branch {0 1 2 3} {
+    set partition_x [lindex [$partition getLocation] 0]
+    foreach iterm [$partition getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set port fe${branch}_[string range $pin 3 end]
+        if {![string match fe_* $pin] || [$block findBTerm $port] eq "NULL"} {
+            continue
+        }
+        set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set x [ord::dbu_to_microns [expr {$partition_x + ([$box xMin] + [$box xMax]) / 2}]]
+        place_pin -pin_name $port -layer [[$box getTechLayer] getName] -location [list $x $die_top] -force_to_die_boundary
+    }
+}
 
 # scan flops go in before the grid; the tap and the shift clock generator stay plain flops
 puts "scan flops swapped: [swap_scan_flops scan_en $::level(unscanned)]"
 puts "clock gates moved onto scan_en: [gate_test_enables scan_en]"
 
 # Placement regions hold the registers of each unit near its pins, macros and partners. Other cells
-# may not enter a region, so each is sized to its unit, and the peak detector and record FIFO, the
-# largest units, are left to follow their east pins.
+# may not enter a region, so each is sized to its unit. The profile input, the power combiner and
+# the test access logic have none: packed into boxes they made the worst congestion of the band.
 proc region_for {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -146,15 +158,11 @@ foreach hypothesis {0 1 2 3} bank $banks {
         [list [list [ord::dbu_to_microns [$box xMin]] $accumulator_south [ord::dbu_to_microns [$box xMax]] $band_top]] \
         [list "g_hypothesis*$hypothesis*.u_accumulator.*"]
 }
-region_for profile [list [list [expr {$middle - 350}] $south [expr {$middle + 350}] [expr {$spine_top - 45}]]] \
-    {u_profile_input.* u_power_combiner.*}
 region_for feedthrough_mid [list [list [expr {$middle - 250}] [expr {$spine_top - 40}] [expr {$middle + 250}] $spine_top]] \
     {u_downlink_feedthrough.mid_*}
 region_for feedthrough_west [list [list $margin_x $feed_south [expr {$margin_x + 60}] $feed_north]] \
     {u_downlink_feedthrough.west_*}
 region_for feedthrough_east [list [list [expr {$east_edge - 60}] $feed_south $east_edge $feed_north]] \
     {u_downlink_feedthrough.out_*}
-region_for test_access [list [list $margin_x $block_south [expr {$block_west - 5}] $core_top]] \
-    {u_apb_registers.* u_apb_reset.* u_jtag_tap.* u_mbist_controller.* u_test_clock_generator.* u_config_shadow.* u_status_counters.*}
 puts [format "die %.2f x %.2f, partitions from x %.2f on a pitch of %.2f (channel %.2f), SRAM row at y %.2f, gap %.2f" \
     $die_width $die_height $block_west $pitch [expr {$pitch - $block_width}] $bank_south $gap]

@@ -3,13 +3,14 @@ set block [ord::get_db_block]
 
 # The partitions' abstract has no antenna values, so a net across a partition's edge can break the
 # rule while the checker passes it. Each partition input and each gate that a partition drives
-# gets a diode beside it.
+# gets a diode beside it. The branch links are left out: they run a few microns from the north
+# ports, where no rows lie, and a diode would draw them into a channel.
 set diode [[ord::get_db] findMaster $::level(antenna_cell)]
 set diodes 0
 foreach partition [instances_of prach_branch] {
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
             continue
         }
         if {[$iterm isInputSignal]} {

@@ -31,7 +31,8 @@ buffer_ports
 
 # The branch links run straight from the north ports into the partition below them, where no rows
 # lie, so a port buffer would sit in a channel and draw each link down and back up. Their buffers
-# come out again: the partition registers the links on both sides.
+# come out again, and the nets are kept from later repairs for the same reason: the partition
+# registers the links on both sides.
 set bypassed 0
 foreach bterm [$block getBTerms] {
     if {![string match $::level(direct_ports) [$bterm getName]]} {
@@ -54,6 +55,7 @@ foreach bterm [$block getBTerms] {
         odb::dbNet_destroy $inner
         incr bypassed
     }
+    $net setDoNotTouch 1
 }
 puts "port buffers taken out of the branch links: $bypassed"
 repair_design

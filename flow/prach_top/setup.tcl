@@ -36,9 +36,11 @@ set ::level(filler_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ports wired straight to the partitions, without a port buffer
 set ::level(direct_ports) {fe[0-3]_*}
 
-# test modes: the APB tree is delayed to within apb_balance of the core registers; hold margin of the shift paths
-set ::level(apb_balance) 0.1
+# a tree delayed at its root stops within root_balance of its target; hold margin of the scan data pins
+set ::level(root_balance) 0.05
 set ::level(clock_delay_cell) sg13g2_dlygate4sd3_1
+set ::level(clock_buffer_cell) sg13g2_buf_8
+set ::level(delay_step) 0.3
 set ::level(shift_hold_margin) 0.05
 
 # floorplan targets held by the project's check
