@@ -316,6 +316,7 @@ module hypothesis_accumulator
 
   sram_512x64 u_bank (
     .clk          (clk),
+    .rst_n        (rst_n),
     .mem_enable   (ram_men),
     .write_enable (ram_wen),
     .read_enable  (ram_ren),

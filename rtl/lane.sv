@@ -304,6 +304,7 @@ module lane (
   // bank
   sram_512x64 u_bank (
     .clk          (clk),
+    .rst_n        (rst_n),
     .mem_enable   (mem_enable),
     .write_enable (mem_write),
     .read_enable  (mem_read),

@@ -1,5 +1,6 @@
 module sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        mem_enable,
   input  logic        write_enable,
   input  logic        read_enable,
@@ -34,9 +35,12 @@ module sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // a read and a write in one cycle would be a write-through on this macro
+  // a read and a write in one cycle would be a write-through on this macro. The check waits for
+  // reset, because the enables hold their power-up state until the first clock edge in reset.
   always @(posedge clk) begin
-    assert (!(mem_enable && read_enable && write_enable));
+    if (rst_n) begin
+      assert (!(mem_enable && read_enable && write_enable));
+    end
   end
 
 endmodule
