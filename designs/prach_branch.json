@@ -64,7 +64,8 @@
       "+test=resets_core +seed=1",
       "+test=resets_domains +seed=1",
       "+test=resets_sweep +seed=1",
-      "+test=control +seed=1"
+      "+test=control +seed=1",
+      "+test=capture +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

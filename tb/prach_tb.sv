@@ -309,6 +309,16 @@ module prach_tb;
   real bist_ready_ns = -1.0;
   bit ready_must_hold = 1'b0;
 
+  // test mode
+  realtime top_edge_ns = -1.0;
+  realtime core_release_ns = -1.0;
+  int phase_edges = 0;
+  int phase_last = 0;
+  bit phase_seen = 1'b0;
+  logic [3:0] fe_ready_before = '0;
+  int unsigned count_phase = 0;
+  int unsigned count_stagger = 0;
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -581,7 +591,7 @@ module prach_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
 
-    if (!checking) begin
+    if (!checking || test_mode) begin
       core_reset_age <= 0;
     end else if (!rst_core_n) begin
       core_reset_age <= 0;
@@ -703,15 +713,17 @@ module prach_tb;
 
   // core-side drivers
   always @(negedge clk_core) begin
-    for (int b = 0; b < 4; b++)
-      drive_front_end(b);
-    drive_engine();
-    drive_feedthrough();
-    case (det_mode)
-      DET_READY: det_ready = 1'b1;
-      DET_RANDOM: det_ready = ($urandom_range(99, 0) < det_ready_pct);
-      default: det_ready = 1'b0;
-    endcase
+    if (!test_mode) begin
+      for (int b = 0; b < 4; b++)
+        drive_front_end(b);
+      drive_engine();
+      drive_feedthrough();
+      case (det_mode)
+        DET_READY: det_ready = 1'b1;
+        DET_RANDOM: det_ready = ($urandom_range(99, 0) < det_ready_pct);
+        default: det_ready = 1'b0;
+      endcase
+    end
   end
 
   task automatic drive_front_end(int b);
@@ -824,18 +836,100 @@ module prach_tb;
       dl_in_data = {$urandom, $urandom, $urandom, $urandom};
   endtask
 
+  // test_phase: one test_clk cycle in four, its fall marks the top's shift edge
+  always @(negedge test_phase)
+    top_edge_ns = $realtime;
+
+  always @(negedge jtag_trst_n) begin
+    phase_edges = 0;
+    phase_seen = 1'b0;
+  end
+
+  always @(posedge test_clk)
+    if (jtag_trst_n)
+      phase_edges++;
+
+  // with the synchronizer bypassed, the first top edge is the fourth rising edge after the release
+  always @(negedge test_clk) begin
+    if (checking) begin
+      if (!jtag_trst_n) begin
+        if (test_phase !== 1'b0)
+          fail($sformatf("test_phase %b during the TAP reset", test_phase));
+      end else if (test_phase === 1'b1) begin
+        if (phase_seen && phase_edges - phase_last != 4)
+          fail($sformatf("test_phase high again after %0d test_clk cycles", phase_edges - phase_last));
+        else if (!phase_seen && test_mode && phase_edges != 3)
+          fail($sformatf("first test_phase after the TAP reset at rising edge %0d", phase_edges));
+        phase_seen = 1'b1;
+        phase_last = phase_edges;
+        count_phase++;
+      end else if (test_phase !== 1'b0) begin
+        fail($sformatf("test_phase %b", test_phase));
+      end else if (phase_seen && phase_edges - phase_last > 4) begin
+        fail("test_phase missed a period");
+      end else if (!phase_seen && test_mode && phase_edges > 3) begin
+        fail("no test_phase after the TAP reset");
+      end
+    end
+  end
+
+  // in test mode a partition's ready rises at its own shift edge, 5 ns per group after the top's
+  always @(fe_ready) begin
+    if (checking && test_mode)
+      for (int b = 0; b < 4; b++)
+        if (fe_ready[b] === 1'b1 && fe_ready_before[b] !== 1'b1) begin
+          if (top_edge_ns < 0.0 || $realtime - top_edge_ns < 5.0 * (4 - b) - 0.5 ||
+              $realtime - top_edge_ns > 5.0 * (4 - b) + 0.5)
+            fail($sformatf("fe%0d_ready rose %0.2f ns after the top's shift edge, expected %0d ns",
+                           b, $realtime - top_edge_ns, 5 * (4 - b)));
+          else
+            count_stagger++;
+          if (core_release_ns >= 0.0 && $realtime < core_release_ns + 80.0)
+            fail($sformatf("fe%0d_ready rose %0.2f ns after a core reset, before any load",
+                           b, $realtime - core_release_ns));
+        end
+    fe_ready_before = fe_ready;
+  end
+
+  // 27.5 ns after the next top shift edge, clear of every group's edge and of test_clk's
+  task automatic shift_slot();
+    logic previous;
+    previous = test_phase;
+    for (int i = 0; i < 8; i++) begin
+      @(negedge test_clk);
+      if (previous === 1'b1 && test_phase === 1'b0) begin
+        #(test_period * 2.25);
+        return;
+      end
+      previous = test_phase;
+    end
+    fail("no top shift edge in eight test_clk cycles");
+  endtask
+
+  // in test mode the apb registers run on the top's shift clock
+  task automatic apb_step();
+    if (test_mode) begin
+      shift_slot();
+    end else begin
+      @(negedge apb_pclk);
+    end
+  endtask
+
   // apb master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
-    @(negedge apb_pclk);
+    apb_step();
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
-    @(negedge apb_pclk);
+    apb_step();
     apb_penable = 1'b1;
-    @(posedge apb_pclk);
+    if (test_mode)
+      #10;
+    else
+      @(posedge apb_pclk);
     if (apb_pready !== 1'b1)
       fail($sformatf("apb_pready %b at %h", apb_pready, address));
     rdata = apb_prdata;
@@ -843,7 +937,7 @@ module prach_tb;
     if ($isunknown(error) || (!write && $isunknown(rdata)))
       fail($sformatf("unknown apb response at %h: prdata %h pslverr %b", address, rdata, error));
     count_apb++;
-    @(negedge apb_pclk);
+    apb_step();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
@@ -1563,6 +1657,7 @@ module prach_tb;
   // poll STATUS until the memory test has run; fe_ready must stay low meanwhile
   task automatic wait_memory_test(bit jtag_reset_midway);
     logic [31:0] data;
+    logic [63:0] shifted;
     int polls;
     polls = 0;
     do begin
@@ -1576,6 +1671,9 @@ module prach_tb;
     @(posedge clk_core);
     if (!bist_window)
       fail("fe_ready high while STATUS shows the memory test running");
+    jtag_dr(24, 64'd1, shifted);
+    if (shifted[1:0] !== 2'b01)
+      fail($sformatf("MBIST register during the run %h, expected running and not done", shifted[23:0]));
     if (jtag_reset_midway) begin
       jtag_reset(4);
       idcode_after_trst();
@@ -1875,6 +1973,11 @@ module prach_tb;
       apb_write(ADDR_STEP + 12'(4 * h), 32'hABCD_0000 | 32'(16'h1357 * (h + 1)), h >= LANES);
       apb_expect(ADDR_STEP + 12'(4 * h), h < LANES ? 32'(16'h1357 * (h + 1)) : 32'h0, h >= LANES);
     end
+    for (int h = LANES - 1; h >= 0; h--)
+      apb_write(ADDR_STEP + 12'(4 * h), 32'(16'h0F1E + 16'h2222 * h), 1'b0);
+    apb_write(ADDR_THRESHOLD, 32'hFFFF_FFFF, 1'b0);
+    for (int h = 0; h < LANES; h++)
+      apb_expect(ADDR_STEP + 12'(4 * h), 32'(16'h0F1E + 16'h2222 * h), 1'b0);
     foreach (unmapped[i]) begin
       apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
       apb_expect(unmapped[i], '0, 1'b1);
@@ -1986,6 +2089,188 @@ module prach_tb;
     require(count_case_words, "vectors");
   endtask
 
+  // test_mode changes only with the block in reset
+  task automatic set_test_mode(bit value);
+    @(negedge test_clk);
+    #(test_period / 4.0);
+    rst_core_n = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_tms = 1'b1;
+    jtag_trst_n = 1'b0;
+    count_reset++;
+    model_core_reset();
+    cfg_apb = default_settings();
+    cfg_core = cfg_apb;
+    dl_mode = 0;
+    dl_in_valid = 1'b0;
+    corr_in_valid = 1'b0;
+    #(4 * apb_period);
+    test_mode = value;
+    #(4 * apb_period);
+    @(negedge test_clk);
+    jtag_trst_n = 1'b1;
+    rst_core_n = 1'b1;
+    apb_presetn = 1'b1;
+    core_release_ns = $realtime;
+    fe_wait_ready_after_reset = 1'b1;
+  endtask
+
+  task automatic wait_ready_shift();
+    int periods;
+    periods = 0;
+    while (fe_ready !== 4'b1111 && periods < 200) begin
+      shift_slot();
+      periods++;
+    end
+    if (fe_ready !== 4'b1111)
+      fail($sformatf("fe_ready %b in test mode, expected every partition ready", fe_ready));
+  endtask
+
+  // one sample a shift period on every link, with a wrong subcarrier tag on one of them
+  task automatic capture_samples(int samples, int wrong);
+    int sent [4];
+    int periods;
+    logic [3:0] ready;
+    sent = '{0, 0, 0, 0};
+    periods = 0;
+    ready = '0;
+    do begin
+      shift_slot();
+      periods++;
+      for (int b = 0; b < 4; b++) begin
+        if (fe_valid[b] && ready[b]) begin
+          sent[b]++;
+          count_accepted++;
+        end
+        fe_valid[b] = (sent[b] < samples);
+        fe_iq[b] = 24'($urandom);
+        fe_sc[b] = 10'(sent[b] % SUBCARRIERS) ^ ((sent[b] == wrong) ? 10'h200 : 10'h000);
+        fe_rep[b] = 7'(sent[b] / SUBCARRIERS);
+      end
+      ready = fe_ready;
+    end while (fe_valid != 4'b0000 && periods < samples + 200);
+    if (fe_valid != 4'b0000)
+      fail($sformatf("front ends in capture took %0d, %0d, %0d and %0d of %0d samples",
+                     sent[0], sent[1], sent[2], sent[3], samples));
+    fe_valid = '0;
+  endtask
+
+  // the feedthrough, three top shift edges
+  task automatic capture_feedthrough(int periods);
+    logic valid [$];
+    logic [127:0] data [$];
+    for (int i = 0; i < periods; i++) begin
+      shift_slot();
+      if (i >= 3) begin
+        if (dl_out_valid !== valid[i-3] || (valid[i-3] && dl_out_data !== data[i-3]))
+          fail($sformatf("feedthrough in capture: valid %b data %h, expected valid %b data %h",
+                         dl_out_valid, dl_out_data, valid[i-3], data[i-3]));
+        else if (valid[i-3])
+          count_feedthrough++;
+      end
+      dl_in_valid = (i < periods - 3) ? 1'($urandom) : 1'b0;
+      dl_in_data = {$urandom, $urandom, $urandom, $urandom};
+      valid.push_back(dl_in_valid);
+      data.push_back(dl_in_data);
+    end
+  endtask
+
+  // core reset of 38 ns in capture
+  // It must span a top edge: the apb side takes the reset on that edge, and without it the
+  // configuration is never resent. It misses the edge of one partition on purpose.
+  task automatic capture_reset();
+    rst_core_n = 1'b0;
+    count_reset++;
+    model_core_reset();
+    cfg_core = cfg_apb;
+    #38;
+    if (fe_ready !== 4'b0 || corr_valid !== 4'b0 || det_valid !== 1'b0 || dl_out_valid !== 1'b0)
+      fail($sformatf("outputs in a core reset in capture: fe_ready %b corr_valid %b det_valid %b dl_out_valid %b",
+                     fe_ready, corr_valid, det_valid, dl_out_valid));
+    rst_core_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  // capture mode: every group clocked on its own phase of test_clk divided by 4
+  task automatic test_capture();
+    settings_t s;
+    logic [3:0] captured;
+
+    set_test_mode(1'b1);
+    wait_ready_shift();
+    wait_loaded();
+    apb_expect(ADDR_ID, ID_VALUE, 1'b0);
+    s = random_settings(4, 1);
+    configure(s);
+    check_settings_readback();
+    capture_feedthrough(12);
+
+    // core resets that span the top's edge and miss one partition's, right after a sample
+    for (int b = 0; b < 4; b++) begin
+      wait_ready_shift();
+      capture_samples(2, 1);
+      repeat (24) shift_slot();
+      apb_expect(ADDR_TAG_ERR01, 32'h0001_0001, 1'b0);
+      apb_expect(ADDR_TAG_ERR23, 32'h0001_0001, 1'b0);
+      shift_slot();
+      fe_valid = 4'b1111;
+      fe_sc = '{10'd2, 10'd2, 10'd2, 10'd2};
+      #(13.5 + 5.0 * (4 - b));
+      fe_valid = 4'b0000;
+      capture_reset();
+      repeat (24) shift_slot();
+      apb_expect(ADDR_TAG_ERR01, '0, 1'b0);
+      apb_expect(ADDR_TAG_ERR23, '0, 1'b0);
+    end
+
+    // the same in the middle of a readout, which must stop with the reset
+    wait_ready_shift();
+    capture_samples(4 * SUBCARRIERS, -1);
+    for (int i = 0; i < 2000 && corr_valid[0] !== 1'b1; i++)
+      shift_slot();
+    if (corr_valid[0] !== 1'b1)
+      fail("no readout in capture");
+    repeat (100) shift_slot();
+    #33.5;
+    capture_reset();
+    repeat (30) begin
+      shift_slot();
+      if (corr_valid !== 4'b0)
+        fail($sformatf("corr_out valid %b after a core reset in capture", corr_valid));
+    end
+    if (errors > 0)
+      return;
+    wait_ready_shift();
+
+    // tap reset from its pin, with tms low so that only the reset leaves BYPASS
+    jtag_ir(4'b1111, captured);
+    @(posedge test_clk);
+    #(test_period / 4.0);
+    jtag_tms = 1'b0;
+    jtag_trst_n = 1'b0;
+    count_reset++;
+    #(4 * test_period);
+    jtag_trst_n = 1'b1;
+    check_idcode();
+    wait_ready_shift();
+
+    // back to function
+    set_test_mode(1'b0);
+    idcode_after_trst();
+    wait_loaded();
+    s = random_settings(4, 1);
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 50;
+    dl_mode = 2;
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+    require(count_phase, "test_phase periods");
+    require(count_stagger, "ready edges in test mode");
+    require(count_record, "records");
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -2007,6 +2292,7 @@ module prach_tb;
       "resets_domains": test_resets_domains();
       "resets_sweep": test_resets_sweep();
       "control": test_control();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
