@@ -1283,6 +1283,11 @@ Minimum reset lengths
    * - ``jtag_trst_n``
      - 4 ``test_clk`` cycles (40 ns)
 
+In the test modes the core and APB registers are clocked by the shift clocks,
+25 MHz, so there ``rst_core_n`` must be held across at least one rising edge
+of the top group's shift clock (more than 40 ns), or the APB side does not see
+the reset and does not send the configuration again.
+
 The clocks run during reset. Every register that a reset clears does so
 asynchronously at assertion, so the lengths are set by what another domain
 must see before the reset ends, not by pipeline depth.
