@@ -6,7 +6,8 @@ The plan was reviewed against the statement of work before design work began,
 and again after the changes that followed. Each case below was shown with a
 failing example and changed the plan as stated. Testbench runs are named by
 their ``+test=`` argument. Runs on the final netlist and layout do not exist
-yet and are marked planned.
+yet and are marked planned. The netlist simulations named below ran on the
+placed netlists; their runs on the final netlists are planned.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +74,8 @@ yet and are marked planned.
      - high
      - SRAM clock pins on an early branch of the tree, about 0.7 ns ahead at
        the slow corner. The remaining hold cells are budgeted by source.
-     - Hold at the SRAM pins at both corners in every mode (planned).
-       Hold-buffer area script (planned).
+     - Hold at the SRAM pins at both corners in every mode: partition sign-off
+       (top planned). Hold-buffer area script (``check-holdarea``).
    * - DR-6
      - Clock to ``A_DOUT`` is about 6.5 ns at slow, leaving about 0.55 ns.
        BIST collars at the partition's corner, 1 to 1.7 mm away, and a 64-bit
@@ -84,8 +85,9 @@ yet and are marked planned.
      - Read data go into a register beside the pins with nothing in front.
        That register is the compare register. Only the command bus and fail
        bits cross the column.
-     - Slow-corner setup in ``bist`` mode (planned). BIST simulation on the
-       final netlist (planned). ``+test=control`` runs BIST on the RTL.
+     - Slow-corner setup in ``bist`` mode: partition sign-off (top planned).
+       BIST simulation of all 20 banks on the placed netlist, clean and with
+       a stuck cell (``netsim-bist``). ``+test=control`` runs BIST on the RTL.
    * - DR-7
      - TopMetal2 runs east-west, so the south taps feed only the band. A
        partition's TopMetal1 fed from one end drops about 0.8%, and neither
@@ -94,27 +96,30 @@ yet and are marked planned.
      - Vertical TopMetal1 straps in the channels and margins join both rows
        of taps. A partition's IR run takes its sources at the TopMetal2
        crossings. The 1.6% is split 0.6% partition, 1.0% top.
-     - IR runs at both levels (planned). Flat IR script in function and in
-       shift (planned).
+     - IR run of the partition's sign-off. Flat IR script in function and in
+       shift (``check-ir-flat``, ``check-ir-shift``) at the clock-tree stage
+       with estimated activity. The top's own sign-off IR run is planned.
    * - DR-8
      - The partition's ``clk`` and ``rst_n`` were placed on its north edge,
        away from the top's clock and reset.
      - medium
      - Every partition pin except the branch link is on the south edge.
-     - Floorplan target check of pin sides (planned).
+     - Floorplan target check of pin sides (``make check``, in CI).
    * - DR-9
      - The top's 335 um band was a sketch, and one reading put the top's
        logic at about 84% of it.
      - medium
      - The band height is set from the synthesized area at RTL freeze.
-     - Floorplan target check of utilization (planned).
+     - Floorplan target check of utilization (``make check``, in CI). Open:
+       the top's measured logic is 39,000 cells against 28,000 planned, and
+       its global route overflows (see the run records).
    * - DR-10
      - The SRAM forbids any access in the cycle before and after
        ``A_BIST_EN`` changes.
      - high
      - The BIST controller keeps every bank idle around each change.
-     - BIST simulation on the final netlist (planned). ``+test=control`` at
-       RTL.
+     - Assertion in the BIST simulation on the placed netlist
+       (``netsim-bist``). ``+test=control`` at RTL.
    * - R2-1
      - After a core reset ``fe*_ready`` rose before the configuration was
        resent, so the first samples were processed with the default window
@@ -156,7 +161,9 @@ yet and are marked planned.
      - high
      - Capture is defined in the scan description as five ordered clock
        events, top first, and the patterns are generated for that order.
-     - Capture simulation on the final netlist (planned).
+     - Capture simulation on the placed netlist (``netsim-capture``), which
+       also fails a check written for one common capture event.
+       ``+test=capture`` at RTL. Pattern generation is planned.
    * - R2-6
      - The tester sees only ``test_clk`` and can't tell which ``test_clk``
        cycle carries the top's shift edge, so it can't place ``scan_in`` or
@@ -164,4 +171,6 @@ yet and are marked planned.
      - medium
      - ``test_phase`` output, with the scan ports constrained against the
        edges it marks.
-     - Shift simulation on the final netlist (planned).
+     - Shift simulation on the placed netlist, timed from ``test_phase``
+       alone (``netsim-shift``). ``test_phase`` is checked in every testbench
+       run.
