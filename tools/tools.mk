@@ -1,7 +1,7 @@
 SYNTH := gatesyn
 ROUTER := laypnr
 EQCHECK := eqcheck
-THREADS := 8
+THREADS ?= 6
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(ROUTER) -version 2>&1; $(EQCHECK) --version 2>&1)
 
@@ -12,12 +12,12 @@ synthesize = $(SYNTH) tools/synth.tcl $(LEVEL) $(OUT) $(SDC) $(RTL_FILES) > $(OU
 synthesis_summary = grep -h "FLOW-040" $(OUT)/logs/synth.log
 
 # one layout stage: flow/lib/run.tcl loads the previous database and sources the level's script of the stage
-run_stage = LEVEL=$(LEVEL) STAGE=$(1) PREVIOUS=$(2) SCRIPT=$(or $(3),$(1)) SDC=$(SDC) OUT=$(OUT) \
+run_stage = LEVEL=$(LEVEL) STAGE=$(1) PREVIOUS=$(2) SCRIPT=$(or $(3),$(1)) SDC=$(SDC) OUT=$(OUT) HOOKS=tools/router_hooks.tcl \
 	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/$(1).log flow/lib/run.tcl \
 	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/$(1).log; exit 1; }
 
-# timing views of a placed block, one session a corner
-write_view = LEVEL=$(LEVEL) VIEW=$(1) SDC=$(SDC) OUT=$(OUT) \
+# a block's abstract and timing views, one session a corner
+write_view = LEVEL=$(LEVEL) VIEW=$(1) STAGE=$(ABSTRACT_STAGE) SDC=$(SDC) OUT=$(OUT) \
 	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/abstract_$(1).log flow/lib/abstract.tcl \
 	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/abstract_$(1).log; exit 1; }
 
