@@ -16,22 +16,18 @@ BLACKBOXES := $(BLACKBOXES_$(LEVEL))
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 EQ_STAGE ?= cts
+VIEW_CORNERS := slow typ fast
 LEVEL_SETUP := flow/$(LEVEL)/setup.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts groute route gds abstract picture check equivalence early clean-level FORCE
+.PHONY: all synth floorplan pdn place cts groute repair antenna route fill final gds abstract picture check \
+	equivalence early signoff clean-level FORCE
 all: place
 
 synth: $(OUT)/synth.v
-floorplan: $(OUT)/floorplan.odb
-pdn: $(OUT)/pdn.odb
-place: $(OUT)/place.odb
-cts: $(OUT)/cts.odb
-groute: $(OUT)/groute.odb
-route: $(OUT)/route.odb
-gds: $(OUT)/$(LEVEL).gds
-abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_fast.lib
+gds: $(OUT)/final.gds
+abstract: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)
 picture: $(OUT)/reports/place.png
 check: $(OUT)/place.odb
 	tclsh scripts/check_targets.tcl $(LEVEL) $(OUT)/place.def
@@ -54,55 +50,42 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 	$(synthesize) || { tail -20 $(OUT)/logs/synth.log; exit 1; }
 	$(synthesis_summary)
 
-$(OUT)/floorplan.sum: $(OUT)/synth.v $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) flow/$(LEVEL)/floorplan.tcl FORCE
-	$(call checksum,$(TOOL_VERSIONS))
+# Layout stages in order, each loading the database of the one before. The partition routes in
+# more stages than the top, and its last one (final) holds the fillers and writes the netlist.
+STAGES_prach_branch := floorplan pdn place cts groute repair antenna route fill final
+STAGES_prach_top := floorplan pdn place cts groute route
+STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
+FINAL_STAGE := $(lastword $(STAGES))
+STAGE_SCRIPT_cts := clock
 
-$(OUT)/floorplan.odb: $(OUT)/floorplan.sum
-	$(call run_stage,floorplan,synth)
+# $(1) stage, $(2) the stage before it
+define layout_stage
+$(OUT)/$(1).sum: $(if $(filter synth,$(2)),$(OUT)/synth.v,$(OUT)/$(2).odb) $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) \
+		flow/$(LEVEL)/$(or $(STAGE_SCRIPT_$(1)),$(1)).tcl FORCE
+	$$(call checksum,$$(TOOL_VERSIONS))
 
-$(OUT)/pdn.sum: $(OUT)/floorplan.odb $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) flow/$(LEVEL)/pdn.tcl FORCE
-	$(call checksum,$(TOOL_VERSIONS))
+$(OUT)/$(1).odb: $(OUT)/$(1).sum
+	$$(call run_stage,$(1),$(2),$(STAGE_SCRIPT_$(1)))
+	@cat $(OUT)/reports/$(1).metrics
 
-$(OUT)/pdn.odb: $(OUT)/pdn.sum
-	$(call run_stage,pdn,floorplan)
+$(1): $(OUT)/$(1).odb
+endef
 
-$(OUT)/place.sum: $(OUT)/pdn.odb $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) flow/$(LEVEL)/place.tcl FORCE
-	$(call checksum,$(TOOL_VERSIONS))
+$(foreach pair,$(filter-out :%,$(join $(STAGES),$(addprefix :,synth $(STAGES)))),\
+	$(eval $(call layout_stage,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 
-$(OUT)/place.odb: $(OUT)/place.sum
-	$(call run_stage,place,pdn)
-	cat $(OUT)/reports/place.metrics
-
-$(OUT)/cts.sum: $(OUT)/place.odb $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) flow/$(LEVEL)/clock.tcl FORCE
-	$(call checksum,$(TOOL_VERSIONS))
-
-$(OUT)/cts.odb: $(OUT)/cts.sum
-	$(call run_stage,cts,place,clock)
-	cat $(OUT)/reports/cts.metrics
-
-$(OUT)/groute.sum: $(OUT)/cts.odb $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) flow/$(LEVEL)/groute.tcl FORCE
-	$(call checksum,$(TOOL_VERSIONS))
-
-$(OUT)/groute.odb: $(OUT)/groute.sum
-	$(call run_stage,groute,cts)
-	cat $(OUT)/reports/groute.metrics
-
-$(OUT)/route.sum: $(OUT)/groute.odb $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) flow/$(LEVEL)/route.tcl FORCE
-	$(call checksum,$(TOOL_VERSIONS))
-
-$(OUT)/route.odb: $(OUT)/route.sum
-	$(call run_stage,route,groute)
-	cat $(OUT)/reports/route.metrics
-
-# the routed DEF streamed with the cells', SRAMs' and partitions' layouts
-$(OUT)/$(LEVEL).gds: $(OUT)/route.odb flow/lib/gds.py
-	LEVEL=$(LEVEL) DEF=$(OUT)/route.def GDS=$@ BLOCK_GDS="$(foreach block,$(BLACKBOXES),build/$(block)/$(block).gds)" \
+# the last stage's DEF streamed with the cells', SRAMs' and partitions' layouts
+$(OUT)/final.gds: $(OUT)/$(FINAL_STAGE).odb flow/lib/gds.py
+	LEVEL=$(LEVEL) DEF=$(OUT)/$(FINAL_STAGE).def GDS=$@ BLOCK_GDS="$(foreach block,$(BLACKBOXES),build/$(block)/final.gds)" \
 		klayout -b -zz -r flow/lib/gds.py > $(OUT)/logs/gds.log 2>&1 || { tail -20 $(OUT)/logs/gds.log; exit 1; }
 
-$(OUT)/$(LEVEL).lef: $(OUT)/place.odb flow/lib/abstract.tcl
+# views of the routed block, or of an earlier stage with ABSTRACT_STAGE=place for a quick start
+ABSTRACT_STAGE ?= $(FINAL_STAGE)
+
+$(OUT)/$(LEVEL).lef: $(OUT)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 	$(call write_view,lef)
 
-$(OUT)/$(LEVEL)_%.lib: $(OUT)/place.odb $(SDC_FILES) flow/lib/abstract.tcl
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/$(ABSTRACT_STAGE).odb $(SDC_FILES) flow/lib/abstract.tcl flow/lib/views.tcl
 	$(call write_view,$*)
 
 $(OUT)/reports/%.png: $(OUT)/%.odb flow/lib/picture.tcl
@@ -111,6 +94,29 @@ $(OUT)/reports/%.png: $(OUT)/%.odb flow/lib/picture.tcl
 
 early: $(OUT)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(OUT)/place.def
+
+# The level is rebuilt to GDS and views, then judged by the sign-off command and by the project's own
+# checks on its final netlist and database. Every part runs after a failure, and the target fails if
+# any did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
+CHECKS_prach_branch := check-holdarea check-clockslew
+CHECKS_prach_top := check-holdarea check-clockslew check-tm2 check-channels check-ir-flat check-ir-shift check-flat-timing
+NETSIMS := netsim-shift netsim-xcheck
+
+signoff: gds abstract
+	@status=0; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(LEVEL) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(CHECKS_$(LEVEL)); do \
+		$(MAKE) --no-print-directory -f scripts/checks.mk $$check LEVEL=$(LEVEL) CHECK_STAGE=$(FINAL_STAGE) \
+			SIGNOFF_OUT=$(SIGNOFF_OUT) ROUTER=$(ROUTER) || status=1; \
+	done; \
+	for run in $(NETSIMS); do \
+		$(MAKE) --no-print-directory -f tests/netlist/netsim.mk $$run LEVEL=$(LEVEL) NETLIST=$(OUT)/$(FINAL_STAGE).v \
+			$(if $(filter prach_branch,$(LEVEL)),PARTITION_NETLIST=$(OUT)/$(FINAL_STAGE).v) || status=1; \
+	done; \
+	exit $$status
 
 clean-level:
 	rm -rf $(OUT)

@@ -21,10 +21,13 @@ ci-function:
 	cat $(CI_OUT)/prach_branch_function.txt $(CI_OUT)/prach_top_function.txt; \
 	test $$first -eq 0 -a $$second -eq 0
 
-# the partition first, because the top is placed with its views
+# the partition first, because the top is placed with its routed views; the top goes as far as
+# it routes
 ci-flow:
-	$(MAKE) LEVEL=prach_branch place abstract check
-	$(MAKE) LEVEL=prach_top place check
+	$(MAKE) LEVEL=prach_branch final abstract check
+	tclsh scripts/flow_gate.tcl prach_branch final
+	$(MAKE) LEVEL=prach_top groute check
+	tclsh scripts/flow_gate.tcl prach_top groute
 
 ci-early:
 	@mkdir -p $(CI_OUT)

@@ -33,3 +33,14 @@ prach_top_groute_outline,prach_top,global route (outline trial),-2.990,-25.97,0.
 prach_top_groute_8,prach_top,global route (overflow),-1.434,-44.97,-0.612,9%,,1204805,74.8,prach_top_groute.rst
 prach_top_groute_9,prach_top,global route (overflow),-2.841,-203.41,-0.203,11%,,1268418,78.7,prach_top_groute.rst
 prach_top_cts_4,prach_top,clock tree,0.000,0.00,0.100,,,1189795,73.8,prach_top_cts.rst
+prach_branch_cts_5,prach_branch,clock tree (Metal4-Metal5 tree; SRAM branch from the pin),0.000,0.00,-0.920,,,377141,61.0,prach_branch_route.rst
+prach_branch_groute_1,prach_branch,global route (no adjustment),-0.673,-1.40,-0.181,,,381846,61.8,prach_branch_route.rst
+prach_branch_route_1,prach_branch,detailed routing,0.000,0.00,0.102,,0,391880,63.4,prach_branch_route.rst
+prach_branch_signoff_1,prach_branch,sign-off (FAIL),0.000,0.00,0.079,,0,391880,63.4,prach_branch_route.rst
+prach_branch_route_2,prach_branch,detailed routing,0.000,0.00,0.102,,0,392627,63.5,prach_branch_route.rst
+prach_branch_groute_3,prach_branch,global route (no adjustment),-0.365,-0.73,-0.207,,,377979,61.2,prach_branch_route.rst
+prach_branch_route_3,prach_branch,detailed routing,0.000,0.00,0.101,,0,386048,62.5,prach_branch_route.rst
+prach_branch_signoff_2,prach_branch,sign-off (FAIL),0.000,0.00,0.089,,0,386048,62.5,prach_branch_route.rst
+prach_branch_groute_4,prach_branch,global route (no adjustment),-1.721,-6.52,-0.246,,,377334,61.1,prach_branch_route.rst
+prach_branch_route_4,prach_branch,detailed routing,0.000,0.00,0.101,,0,388055,62.8,prach_branch_route.rst
+prach_branch_signoff_3,prach_branch,sign-off (FAIL),-0.319,-0.32,0.096,,0,388055,62.8,prach_branch_route.rst

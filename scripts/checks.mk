@@ -20,7 +20,7 @@ CONSTRAINTS ?= constraints/$(LEVEL)
 # placed netlists and parasitics estimated from placement
 TOP_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_OUT)/prach_top/layout/final.v) build/prach_top/$(CHECK_STAGE).v)
 BLOCK_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_OUT)/prach_branch/layout/final.v) build/prach_branch/$(CHECK_STAGE).v)
-extracted = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
+extracted = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2)*.spef)
 
 # activity for the drop: a simulation's VCD or SAIF where one exists, else the stated estimate
 IR_ACTIVITY_prach_branch_func ?=
@@ -47,7 +47,7 @@ check-channels:
 check-clockslew:
 	@mkdir -p $(CHECK_OUT)/clockslew
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-		spef=$$(ls $(SIGNOFF_OUT)/$(LEVEL)/parasitics/$$corner.spef 2>/dev/null); \
+		spef=$$(ls $(SIGNOFF_OUT)/$(LEVEL)/parasitics/$$corner*.spef 2>/dev/null); \
 		LEVEL=$(LEVEL) LAYOUT=$(CHECK_LAYOUT) MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINTS) \
 		SPEF=$$spef BLOCK_LIB_DIR=$(BLOCK_LIB_DIR) REQUIRE_LIMIT=$(REQUIRE_LIMIT) \
 		$(call run_check,scripts/clock_slew.tcl,$(CHECK_OUT)/clockslew/$(LEVEL)_$${mode}_$${corner}.log) || failed=1; \

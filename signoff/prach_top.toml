@@ -13,7 +13,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "prach_branch"
 lef = "build/prach_branch/prach_branch.lef"
 gds = "build/prach_branch/final.gds"
-lib = { slow = "build/prach_branch/prach_branch_slow.lib", fast = "build/prach_branch/prach_branch_fast.lib" }
+lib = { slow = "build/prach_branch/prach_branch_slow.lib", typical = "build/prach_branch/prach_branch_typ.lib", fast = "build/prach_branch/prach_branch_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -13,7 +13,7 @@ lef_files = [
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(platform, "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
 ]
-lef_files += [os.path.join(os.path.dirname(block), os.path.basename(block)[:-4] + ".lef") for block in blocks]
+lef_files += [os.path.join(os.path.dirname(block), os.path.basename(os.path.dirname(block)) + ".lef") for block in blocks]
 cell_layouts = [
     os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(kit, "sg13g2_sram", "gds", "RM_IHPSG13_1P_512x64_c2_bm_bist.gds"),

@@ -4,6 +4,11 @@ source flow/lib/macro.tcl
 source flow/lib/scan.tcl
 source flow/lib/region.tcl
 
+# steps that only the router in use has, called where a proc of that name exists
+if {[info exists ::env(HOOKS)]} {
+    source $::env(HOOKS)
+}
+
 set ::design $::env(LEVEL)
 set ::out $::env(OUT)
 set stage $::env(STAGE)
@@ -26,5 +31,8 @@ set_dont_use $::kit(dont_use)
 
 source flow/$::design/$::env(SCRIPT).tcl
 
-save_stage $stage
+# a stage that must save before a later step has done so itself
+if {![info exists ::saved($stage)]} {
+    save_stage $stage
+}
 report_stage $stage

@@ -89,20 +89,34 @@ proc net_is_tied {net} {
     return 0
 }
 
-proc remove_if_tied {net} {
+# The constant that a chain's port carried before the stitch: the net, and each buffer or tie behind
+# it that then drives nothing, back to the tie. Left in place, the net keeps the port's name and
+# reads as a second driver of the port in a netlist written from the DEF.
+proc remove_constant_cone {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
     }
-    set ties {}
     foreach iterm [$net getITerms] {
-        if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal]} {
             return
         }
-        lappend ties [$iterm getInst]
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf_[0-9]+|tiehi|tielo)$} [[$inst getMaster] getName]]} {
+            return
+        }
+        lappend drivers $inst
     }
     odb::dbNet_destroy $net
-    foreach tie $ties {
-        odb::dbInst_destroy $tie
+    foreach inst $drivers {
+        set input [$inst findITerm A]
+        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        if {$upstream ne "NULL"} {
+            remove_constant_cone $upstream
+        }
     }
 }
 
@@ -205,7 +219,7 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0}} {
         $tail disconnect
         $tail connect $net
         if {$old ne "NULL"} {
-            remove_if_tied $old
+            remove_constant_cone $old
         }
     }
 

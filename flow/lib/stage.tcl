@@ -1,6 +1,7 @@
 proc save_stage {name} {
     write_db $::out/$name.odb
     write_def $::out/$name.def
+    set ::saved($name) 1
 }
 
 proc cell_class {master} {

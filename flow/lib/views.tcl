@@ -12,7 +12,10 @@ set ::kit(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                       $platform_dir/lib/$::kit(sram)_slow_1p08V_125C.lib]
 set ::kit(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                       $platform_dir/lib/$::kit(sram)_fast_1p32V_m55C.lib]
+set ::kit(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $platform_dir/lib/$::kit(sram)_typ_1p20V_25C.lib]
 set ::kit(rc) $platform_dir/setRC.tcl
+set ::kit(rcx) $platform_dir/rcx_patterns.rules
 
 # clock gates come from the RTL only, scan flops are swapped in after the floorplan
 set ::kit(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1}

@@ -3,6 +3,9 @@ set ::level(core_margin) 4.0
 set ::level(min_layer) Metal2
 set ::level(max_layer) Metal5
 
+# Metal4 and Metal5 have a quarter of Metal2's resistance a micron, so the tree runs on them
+set ::level(clock_layers) Metal4-Metal5
+
 # keep-out around each SRAM; rows stop this far from its outline
 set ::level(sram_halo) 6.0
 
@@ -20,7 +23,17 @@ set ::level(scan_chains) 16
 set ::level(sync_first_stage) {*.meta*}
 set ::level(max_row_util) 0.70
 
-# the SRAMs' clock pins lead the registers' mean clock arrival by this much at slow
+# the SRAMs' clock pins, each bank's driven by its own buffer at the clock pin
 set ::level(sram_clock_pins) {A_CLK A_BIST_CLK}
-set ::level(sram_clock_lead) 0.7
+set ::level(sram_clock_buffer) sg13g2_buf_16
 set ::level(hold_margin) 0.1
+
+# Repair keeps slews under 1 ns at slow, where the library allows 2.5 ns: on the long nets between
+# the channels sign-off read 0.75 ns more than the router's extraction at such slews. The load
+# margin covers sign-off's 12% more capacitance at the slow corner.
+set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
+
+# routing
+set ::level(antenna_cell) sg13g2_antennanp
+set ::level(antenna_margin) 30
+set ::level(filler_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,82 @@
+#!/usr/bin/env tclsh
+# usage: flow_gate.tcl LEVEL STAGE
+
+lassign $argv level stage
+set reports build/$level/reports
+
+proc read_metrics {file} {
+    if {![file exists $file]} {
+        puts "FAIL $file is missing"
+        exit 1
+    }
+    set channel [open $file]
+    set metrics [dict create]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+(\S+)$} $line -> key value]} {
+            dict set metrics $key $value
+        } elseif {[string trim $line] ne ""} {
+            puts "FAIL $file: unparsed line '$line'"
+            exit 1
+        }
+    }
+    close $channel
+    return $metrics
+}
+
+# open items of this level
+set pending {}
+set channel [open signoff/pending]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)} $line -> key]} {
+        lappend pending $key
+    }
+}
+close $channel
+proc listed {key} {
+    foreach row $::pending {
+        if {[string match $row $key] || [string match "$key:*" $row]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set failed 0
+proc judge {key ok detail} {
+    if {$ok} {
+        puts "PASS $key: $detail"
+    } elseif {[listed $key]} {
+        puts "OPEN $key: $detail (listed in signoff/pending)"
+    } else {
+        puts "FAIL $key: $detail"
+        incr ::failed
+    }
+}
+
+set metrics [read_metrics $reports/$stage.metrics]
+foreach key {worst_setup_slack_ns hold_ns} {
+    if {![dict exists $metrics $key]} {
+        puts "FAIL $reports/$stage.metrics has no $key"
+        exit 1
+    }
+}
+set setup [dict get $metrics worst_setup_slack_ns]
+set hold [dict get $metrics hold_ns]
+judge $level:slack [expr {$setup >= 0.0 && $hold >= 0.0}] "setup $setup ns, hold $hold ns at $stage"
+
+# router violations, once the level is routed
+if {$stage in {route fill final}} {
+    set file $reports/route_drc.rpt
+    if {![file exists $file]} {
+        puts "FAIL $file is missing"
+        exit 1
+    }
+    set channel [open $file]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    judge $level:routing [expr {$violations == 0}] "$violations router violations"
+} else {
+    judge $level:routing 0 "not routed, the flow stops at $stage"
+}
+
+exit [expr {$failed > 0}]
