@@ -12,30 +12,40 @@ four more SRAMs), with full scan in five staggered shift groups.
 
 The picture is the placed top: the four partitions along the north edge, the
 top's SRAM row below them with a gap under each partition's south pins, and the
-top's logic band along the south edge.
+top's logic band along the south edge and in the side columns.
 
 ## Status
 
 **Not signed off.** The RTL, the testbench, the constraints and the flow are at
-full size. Both levels are placed at the slow corner with scan and meet the
-placement target. Routing, the full sign-off and RTL freeze are still open; the
-open items stand in [signoff/pending](signoff/pending).
+full size. The partition is routed to GDS and its first full sign-off run ends
+FAIL on one input path (setup -0.319 ns on `bist_addr[0]`, whose pin lies under
+the lowest bank), with DRC, LVS, antennas, routing, IR drop and equivalence
+passing. The top is placed, scanned and clocked but does not route: its global
+route leaves 9% of the die over capacity, because its own logic is 39,000 cells
+against the 28,000 planned and a third of its rows lie in the side columns. RTL
+freeze is not declared, so the outline is not fixed. Every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
-Figures from commit `5e49c8c`, runs named in [runs/runs.csv](runs/runs.csv).
+Figures from commit `32d48f3`, from the runs named in
+[runs/runs.csv](runs/runs.csv) and the records beside it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| placed worst setup slack, partition (slow, scan, 5% derate, 0.24 ns uncertainty) | at least -0.39 ns | +0.247 ns | prach_branch_place_6 |
-| placed worst setup slack, top | at least -0.39 ns | +0.059 ns | prach_top_place |
-| cells, partition at `LANES` = 4 | about 21,000 (2 to 4 lanes) | 18,720 synthesized, 21,609 placed | synthesis, prach_branch_place_6 |
-| cells, top's own | about 28,000 | 38,865 synthesized, 49,284 placed | synthesis, prach_top_place |
-| outline | twice as wide as tall | 3,942 x 1,971 um | prach_top_place |
+| core clock, partition, routed (slow, 5% derate, 0.24 ns uncertainty, every mode) | no negative slack | setup -0.319 ns (one path), hold +0.096 ns | partition sign-off, run 4 |
+| placed worst setup slack (slow, with scan) | at least -0.39 ns | partition +0.247 ns, top +0.131 ns | prach_branch_place_6, prach_top place |
+| top, global route | no overflow, no negative slack | 9% of the die over, setup -1.434 ns | prach_top groute run 8 |
+| cells, partition at `LANES` = 4 | about 21,000 (2 to 4 lanes) | 18,720 synthesized, 22,922 routed | synthesis, partition run 4 |
+| cells, top's own | about 28,000 | 38,865 synthesized, 55,296 at global route | synthesis, prach_top groute |
+| outline | twice as wide as tall, from 63% starting utilization | 3,942 x 1,971 um (not frozen) | check_targets |
 | channels between partitions | at most 40 um | 39.68 um | check_targets |
-| hold buffers | under 2% of cell area | 0.013% (partition), 0.016% (top), placement stage | check-holdarea |
-| static IR drop | 1.6% per rail at the workload's power | estimate only, see runs/ | check-ir-flat |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 (top), 23 of 30 (partition); control passes | CI |
-| line and branch coverage | 90% | passes | CI |
+| partition clock insertion (slow) | at most 1.2 ns | 1.183 to 1.243 ns | partition run 4 |
+| hold buffers | under 2% of cell area | partition 1.55% | check-holdarea, partition run 4 |
+| static IR drop, partition | its 0.6% share of 1.6% | 0.12% | partition sign-off |
+| static IR drop, both levels added, function | 1.6% per rail | 1.086% (estimated activity, clock-tree stage) | check-ir-flat |
+| partition DRC and LVS | clean | clean | partition sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 and 18, partition 24 and 17 | CI |
+| line and branch coverage | 90% | 97.5% lines, 93.6% branches (top) | CI |
 
 ## Building and testing
 
@@ -44,10 +54,15 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's checks, the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels, the flow at full size through
-placement at both levels, the floorplan and scan target check, the sign-off
-command's early run on each placed design, and the equivalence check of each
-placed netlist against the RTL.
+coverage and mutant checks at both levels, the flow at full size (the
+partition through detailed routing and its views, the top as far as it routes,
+which is global routing), the floorplan and scan target check, a gate that
+fails on router violations or negative slack that signoff/pending doesn't list,
+the sign-off command's early run on each placed design, and the equivalence
+check of each level's netlist against the RTL.
+
+`make signoff LEVEL=prach_branch` rebuilds the level to GDS, runs the sign-off
+command and the project's own checks and simulations on it; it runs outside CI.
 
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
