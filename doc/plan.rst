@@ -1892,10 +1892,10 @@ cells of the final netlists are summed by source against this table.
 Estimates
 =========
 
-The figures in this document are budgets and estimates. The cell counts and
-areas are the statement of work's estimates until synthesis reports them. The
-SRAM timing comes from the kit's Liberty, and the SRAM power and grid from the
-kit's Liberty and LEF abstract, so IR figures that include SRAM current are
-estimates. No layout run has yet measured timing, hold-buffer area or IR
-drop, and the hold-buffer area script, the IR runs and the shift, capture and
-BIST simulations on the final netlist are still to run.
+The figures in this document are budgets and estimates. The SRAM timing comes
+from the kit's Liberty, and the SRAM power and grid from the kit's Liberty and
+LEF abstract, so IR figures that include SRAM current are estimates. Measured
+cell counts, timing, hold-buffer area and IR drop are in the run records, which
+name the run that made each figure. The first synthesis kept four lanes: the
+partition synthesized to 18,720 cells and the top's own logic to 38,865 cells,
+against the 28,000 estimated.
