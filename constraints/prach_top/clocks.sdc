@@ -7,6 +7,19 @@ if {$mode in {func bist}} {
 # test access clock
 create_clock -name test_clk -period 10.0 [get_ports test_clk]
 
+# the divider register behind a mux input, through any buffers that repair put on the way
+proc shift_clock_register {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  while 1 {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {[llength [get_pins -quiet $cell/CLK]] > 0} {
+      return $driver
+    }
+    set net [get_nets -of_objects [get_pins $cell/A]]
+  }
+}
+
 # staggered shift clocks
 if {$mode in {shift capture}} {
   foreach {name root edges} {
@@ -16,7 +29,7 @@ if {$mode in {shift capture}} {
     shift_clk_b1 u_clock_branch1 {4 8 12}
     shift_clk_b0 u_clock_branch0 {5 9 13}
   } {
-    set register [get_pins -of_objects [get_nets -of_objects [get_pins $root.u_mux/A1]] -filter "direction == output"]
+    set register [shift_clock_register $root.u_mux/A1]
     # each group shifts on its own divide-by-4 register in the test clock generator, 5 ns after the group before
     create_generated_clock -name $name -source [get_ports test_clk] -edges $edges $register
   }
