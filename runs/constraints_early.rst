@@ -38,3 +38,23 @@ The top's early run on a scratch synthesis passed lock, constrained and exceptio
 check failed only on derates of the partitions, because the scratch partition view stood for
 all three corners and was read as a typical-only view. Slack, clock latencies and reference
 pins were not judged, since an early run uses ideal clocks.
+
+Top, placed design
+------------------
+
+The first early run on the placed top (CI, with the partition's routed views) failed
+constrained in shift and capture::
+
+  fail clock/shift: 435 register clock pins have no clock: u_apb_registers.access_core$_DFFE_PP0P_/CLK, ...
+
+The shift clocks were created on the driver of the net at each clock mux's second input. After
+placement repair a buffer drove u_clock_core's mux input, so shift_clk_top was defined on that
+buffer and never reached u_clock_apb's mux, which hangs on another buffer of the same register.
+The constraints now walk back through buffers to the divider register itself.
+
+======================  ============  ==============
+run                     constrained   verdict
+======================  ============  ==============
+placed top, before      31 of 33      FAIL
+placed top, after       33 of 33      PARTIAL
+======================  ============  ==============

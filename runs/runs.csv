@@ -44,3 +44,4 @@ prach_branch_signoff_2,prach_branch,sign-off (FAIL),0.000,0.00,0.089,,0,386048,6
 prach_branch_groute_4,prach_branch,global route (no adjustment),-1.721,-6.52,-0.246,,,377334,61.1,prach_branch_route.rst
 prach_branch_route_4,prach_branch,detailed routing,0.000,0.00,0.101,,0,388055,62.8,prach_branch_route.rst
 prach_branch_signoff_3,prach_branch,sign-off (FAIL),-0.319,-0.32,0.096,,0,388055,62.8,prach_branch_route.rst
+constraints_early_3,prach_top,placement,,,,,,,,constraints_early.rst
