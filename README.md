@@ -34,7 +34,7 @@ Figures from commit `32d48f3`, from the runs named in
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
 | core clock, partition, routed (slow, 5% derate, 0.24 ns uncertainty, every mode) | no negative slack | setup -0.319 ns (one path), hold +0.096 ns | partition sign-off, run 4 |
 | placed worst setup slack (slow, with scan) | at least -0.39 ns | partition +0.247 ns, top +0.131 ns | prach_branch_place_6, prach_top place |
-| top, global route | no overflow, no negative slack | 9% of the die over, setup -1.434 ns | prach_top groute run 8 |
+| top, global route | no overflow, no negative slack | 9% of the die over; setup -1.4 ns (run 8) to -6.2 ns (CI) | prach_top groute run 8, CI |
 | cells, partition at `LANES` = 4 | about 21,000 (2 to 4 lanes) | 18,720 synthesized, 22,922 routed | synthesis, partition run 4 |
 | cells, top's own | about 28,000 | 38,865 synthesized, 55,296 at global route | synthesis, prach_top groute |
 | outline | twice as wide as tall, from 63% starting utilization | 3,942 x 1,971 um (not frozen) | check_targets |
