@@ -61,6 +61,9 @@ fails on router violations or negative slack that signoff/pending doesn't list,
 the sign-off command's early run on each placed design, and the equivalence
 check of each level's netlist against the RTL.
 
+On a clean checkout of this machine (15 cores) `make ci` took 23 minutes and
+passed, with the open items of signoff/pending reported as open.
+
 `make signoff LEVEL=prach_branch` rebuilds the level to GDS, runs the sign-off
 command and the project's own checks and simulations on it; it runs outside CI.
 
