@@ -718,26 +718,61 @@ Records leave in the order in which their zones completed: by zone within a
 replay, and replay after replay. A zone completes when the final value of
 hypothesis ``LANES - 1`` at the zone's last lag has been processed, and its
 record is written if the zone's maximum is strictly greater than
-``THRESHOLD``. A zone that runs past lag 838 completes at lag 838 and can
-give a record. The record FIFO holds 64 records, the output register included.
-A record that finds it full is dropped and counted in ``DETECT``. Fullness is
-taken from the count at the start of the cycle, so a record that arrives in
-the cycle in which a record leaves a full FIFO is dropped. Records of one
-replay never exceed 64, so with ``det_ready`` held at 1 none is ever dropped.
-Records of zones that completed before a profile sequence error stay in the
-FIFO and are sent.
+``THRESHOLD``. The record holds the zone's largest final value, and among
+equal values the lowest hypothesis and then the lowest lag. A zone that runs
+past lag 838 completes at lag 838 and can give a record. The record FIFO holds
+64 records, the output register included. A record that finds it full is
+dropped and counted in ``DETECT``. Fullness is taken from the count at the
+start of the cycle, so a record that arrives in the cycle in which a record
+leaves a full FIFO is dropped. Records of one replay never exceed 64, so with
+``det_ready`` held at 1 none is ever dropped. Records of zones that completed
+before a profile sequence error stay in the FIFO and are sent.
 
-With the FIFO empty and ``det_ready`` at 1, let ``m`` be the cycle in which
-the word of hypothesis ``LANES - 1`` at lag ``2j + 1`` is on the ``corr_in_*``
-pins, where the zone's last lag is ``2j`` or ``2j + 1``. ``det_valid`` rises
-in cycle ``m + 16`` if the last lag is ``2j`` and in ``m + 17`` if it is
-``2j + 1``. A zone that ends at lag 838 gives ``det_valid`` 17 cycles after
-the word of lag 838.
+The FIFO's records are held in the last hypothesis's bank, whose port serves
+the accumulator first, so the time from a zone's end to ``det_valid`` depends
+on the bank's own accesses. Let ``m`` be the cycle in which the word of
+hypothesis ``LANES - 1`` at lag ``2j + 1`` is on the ``corr_in_*`` pins, where
+the zone's last lag is ``2j`` or ``2j + 1``. With the FIFO empty and
+``det_ready`` at 1:
+
+* The record enters the write buffer in cycle ``b = m + LANES + 15`` if the
+  last lag is ``2j``, and ``b = m + LANES + 16`` if it is ``2j + 1``.
+* It is written into the bank in the first cycle ``w >= b`` in which the bank
+  has no access of its own, and read back in the next such cycle ``r > w``.
+* ``det_valid`` rises in cycle ``r + 8 - LANES``.
+
+In a last window that is not also a first window the bank reads the last
+hypothesis's pairs, one read every second cycle while its profile streams.
+The pair whose odd word is on the pins in cycle ``m`` is read in cycle
+``m + 6``, or in ``m + 7`` when it waits for an even cycle. In a one-window
+replay the last hypothesis has no bank access. At ``LANES`` = 4 this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replay and slot
+     - Last lag ``2j``
+     - Last lag ``2j + 1``
+   * - pair read in ``m + 6``
+     - ``m + 25``
+     - ``m + 27``
+   * - pair read in ``m + 7``
+     - ``m + 26``
+     - ``m + 26``
+   * - one-window replay
+     - ``m + 24``
+     - ``m + 25``
+
+A zone that ends at lag 838 enters the write buffer ``LANES + 16`` cycles after
+the word of lag 838 is on the pins. The bank's own reads have ended by then,
+so ``det_valid`` rises 25 cycles after that word for every ``LANES`` value and
+slot parity.
 
 ``det_replay`` is the replay number: 0 after a core reset and increased by one
 (modulo 256) after the last lag of every completed replay, whether or not it
-gave records. The counter holds the new number from 16 cycles after hypothesis
-``LANES - 1`` lag 838 of the replay's last window is on the pins, and
+gave records. The counter holds the new number from ``LANES + 16`` cycles
+(20 at ``LANES`` = 4) after hypothesis ``LANES - 1`` lag 838 of the replay's
+last window is on the pins, for either slot parity, and
 ``DETECT`` shows it after the next status refresh. Every record of that
 replay, its last zone's included, carries the number from before the
 increment. A replay abandoned after a profile
@@ -994,6 +1029,20 @@ Clearing ``start`` while the request waits withdraws it and releases
 access to a bank never meets a BIST access, because the datapath is idle from
 the moment the BIST ports are enabled until they are disabled, and the engine
 has no window outstanding to return.
+
+Records waiting in the FIFO do not delay a run, but the FIFO's records are
+held in the last hypothesis's bank, which the run overwrites. The request
+blocks the record port of that bank from two cycles after the controller
+raises it, at least nine cycles before the bank's ``A_BIST_EN`` rises, until
+at least a cycle after ``A_BIST_EN`` has fallen at the end of the run, and
+also while a withdrawn request was pending. When the block begins, the
+records waiting in the bank or in its write buffer are discarded and added to
+``records_dropped``. A record that completes during the block is dropped and
+counted. Refill reads issued before the block reach the output register, and
+the two output entries are kept, so ``det_valid`` and ``det_*`` hold until the
+MAC takes them, during the run too. At most two records therefore survive a
+run. No functional access reaches any bank in the cycle before, the cycle of,
+or the cycle after a change of its ``A_BIST_EN``.
 
 Scan
 ====

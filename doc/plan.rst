@@ -975,12 +975,52 @@ Hypothesis accumulator
 
 Each hypothesis has its own bank and uses the lanes' schedule: pairs of lags,
 reads in even cycles and writes in odd ones, with lag 838 in a register. A
-first window writes without reading, a middle window reads, adds and writes,
-and a last window reads and adds and sends the final value to the peak
-detector without writing. A one-window replay (first and last) sends the
-power straight on with no bank access. The final values leave at a fixed
-time: an even lag six cycles after its pair completes, an odd lag seven
-cycles, and lag 838 seven cycles after it arrives.
+first window writes without reading, and every later window reads, adds and
+writes back. The last window writes back too, so that a bank holds the final
+values of its hypothesis when the replay ends. The one exception is the last
+hypothesis (``LANES - 1``) in a replay's last window: its final values go
+straight on to the compare chain and are never written. A one-window replay
+therefore writes the power of hypotheses 0 to ``LANES - 2`` without reading,
+and sends the power of hypothesis ``LANES - 1`` on with no bank access.
+
+Compare chain
+-------------
+
+While the last hypothesis of a last window returns, the other hypotheses'
+profiles are complete and their banks are idle. Each of them takes the last
+hypothesis's words as well: it reads the same pair address in the same even
+cycle as the last hypothesis's own read, adds nothing and writes nothing. Lag
+838 is taken from each accumulator's register. The words that the banks then
+hold for one pair (or for lag 838) are compared along the band from west to
+east, one register stage per hop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the pair's odd word reaches the accumulators
+     - Action
+   * - 4 to 5 (or 5 to 6 when the pair waits for an even slot)
+     - the pair's sum, or the read word of a compare bank, is in the sum
+       register
+   * - 6
+     - every bank copies it into its hold register, which keeps it for two
+       cycles although the next access overwrites the read data register
+   * - 6 + k
+     - the chain register of bank ``k`` (``k`` = 1 to ``LANES - 1``) holds
+       the larger of the chain's word from bank ``k - 1`` and its own; bank 3
+       compares from a second hold register, one cycle later
+   * - ``LANES`` + 6
+     - the chain's end gives the even lag to the peak detector
+   * - ``LANES`` + 7
+     - the odd lag
+
+Lag 838 follows the same stages one cycle later, so it leaves ``LANES + 7``
+cycles after its own word. The chain's word is a value and its hypothesis for
+each of the two lags. A hop replaces the word only on a strictly greater
+value, so the lower hypothesis keeps its place on equal values. The sum
+register of a pair is valid in the fifth cycle for either slot parity, so
+the chain works at fixed times and the final values leave in lag order for
+either parity.
 
 Zones and records
 -----------------
@@ -994,31 +1034,56 @@ of zone ``z`` is therefore::
 
    last(z) = min((z + 1) * zone_len, 839) - 1
 
-The peak detector keeps, for each zone, the largest final value of the last
-window with its lag and hypothesis. The first value of the zone loads the
-entry, and a later value replaces it only if strictly greater, so the first of
-equal maxima in arrival order wins. Values arrive in the order hypothesis 0
-lag 0 to hypothesis ``LANES - 1`` lag 838, so a zone is complete when
-hypothesis ``LANES - 1`` passes ``last(z)``. If the zone's maximum is strictly
-greater than ``threshold``, its record (zone, lag, hypothesis, peak and replay
-number) is written into the record FIFO. The zone's entry is then free for the
-next replay.
+A zone's record holds the largest final value of the last window across the
+zone's lags and all hypotheses. Among equal values the lowest hypothesis wins
+and then the lowest lag. The compare chain gives, for each lag, the largest
+value and its hypothesis, and the peak detector keeps one running maximum for
+the zone in progress. The zone's first lag loads it, and a later lag replaces
+it when its value is greater, or equal with a lower hypothesis (one compare of
+``{value, LANES - 1 - hypothesis}``). Lags arrive in increasing order, so an
+equal value from the same hypothesis at a later lag never replaces. At the
+zone's last lag the record (zone, lag, hypothesis, peak and replay number) is
+written into the record FIFO if the maximum is strictly greater than
+``threshold``. No per-zone storage is kept between replays.
 
 Record FIFO
 -----------
 
-The record FIFO holds 64 records and drives ``det_*``. A record that finds the
-FIFO full is dropped and counted in ``records_dropped``.
+The record FIFO holds 64 records in words 448 to 511 of the last
+hypothesis's bank (bank ``LANES - 1``, the one nearest the east pins), which
+the 420 pairs of a profile leave unused. A two-entry output register at the
+``det_`` pins drives ``det_*``. The 64 records include the write buffer, the
+records in the bank, the refill reads in flight and the two output entries. A
+record that finds the FIFO full is dropped and counted in
+``records_dropped``.
+
+The bank's port serves, in this order: its own accumulator, the write of a
+record from a one-record write buffer, and a read that refills the output
+register. A refill read is issued only while fewer than two records are in
+the output entries or in flight. Records are produced only while the last
+hypothesis of a last window returns. The bank then reads in even cycles and
+writes nothing, so the odd cycles are free for the record port. The drain can
+wait for at most one profile (839 cycles), while the bank serves its own
+hypothesis in an earlier window. Refill data go from the read data register
+straight into the output register when ``LANES`` is 4, and through one
+register stage per 1.85 mm of wire (``4 - LANES`` stages) when the bank lies
+further from the pins.
 
 With ``det_ready`` held high the FIFO never fills. A zone is at least 13 lags,
-so the peak detector completes at most one zone every 13 profile words, and
-profile words arrive at most one per cycle. The FIFO sends one record per
-cycle while ``det_ready`` is high, so it never holds more than one or two
-records. This holds for one-window replays back to back, where the last zone
-of one replay and the first zone of the next are still 13 lags apart. 64
-entries are the records of one whole replay (at most 64 zones), so a MAC that
-stalls for up to one replay loses nothing as long as the FIFO was empty when
-the replay's first zone completed.
+so the peak detector completes at most one zone every 13 cycles, and a record
+needs at most five cycles to reach the output register. This holds for
+one-window replays back to back. 64 records are those of one whole replay (at
+most 64 zones), so a MAC that stalls for up to one replay loses nothing as
+long as the FIFO was empty when the replay's first zone completed.
+
+A BIST run owns the bank. The BIST request blocks the record port from the
+moment it reaches the bank, at least nine cycles before the bank's
+``A_BIST_EN`` rises, until a cycle after ``A_BIST_EN`` has fallen. When the
+block begins, the records in the bank and in the write buffer are discarded
+and counted in ``records_dropped``, and records that complete during the block
+are dropped and counted too. Refill reads issued before the block land as
+usual, and the output entries are kept, so ``det_valid`` and ``det_*`` hold
+until the MAC takes them.
 
 Replay number
 -------------
@@ -1389,6 +1454,13 @@ the datapath to be idle. With an idle datapath a run takes 5,147 core cycles
 the run starts only once the front ends pause. Clearing ``start`` before the
 run begins withdraws the request. Bank ``4b + h`` is lane ``h`` of branch ``b``
 and bank ``16 + h`` is the top's hypothesis bank ``h``.
+
+Bank ``16 + LANES - 1`` also holds the record FIFO, whose port does not wait
+for an idle datapath. The BIST request therefore reaches that bank through the
+same two register stages as the enable and blocks its record port, with the
+enable's last cycle added, so that the port stays off from nine cycles before
+``A_BIST_EN`` rises to at least one cycle after it falls. The records in the
+bank are discarded when the block begins (Record FIFO).
 
 Scan
 ====

@@ -1,16 +1,31 @@
 module hypothesis_accumulator
   import prach_pkg::*;
-(
+#(
+  parameter int HYP = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
+  input  logic [1:0]  in_hyp,
   input  logic [9:0]  in_lag,
   input  logic        in_first,
   input  logic        in_last,
   input  logic [31:0] in_power,
+  input  logic [67:0] chain_in,
+  output logic [67:0] chain_out,
   output logic        out_valid,
   output logic [9:0]  out_lag,
+  output logic [1:0]  out_hyp,
   output logic [31:0] out_value,
+  input  logic        fifo_write_request,
+  input  logic        fifo_read_request,
+  input  logic [5:0]  fifo_address,
+  input  logic [57:0] fifo_write_data,
+  output logic        fifo_write_grant,
+  output logic        fifo_read_grant,
+  output logic        fifo_block,
+  output logic [63:0] bank_read_data,
+  input  logic        bist_request,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -22,12 +37,33 @@ module hypothesis_accumulator
 );
 
   localparam logic [9:0] LAST_LAG = 10'(SUBCARRIERS - 1);
+  localparam logic [1:0] LAST_HYP = 2'(LANES - 1);
+  localparam bit IS_LAST = HYP == LANES - 1;
+  localparam logic [2:0] FIFO_BASE = 3'b111;
+
+  // chain timing, in cycles after the word that completes a pair
+  localparam int HOLD_DELAY = 5;
+  localparam int OUT_DELAY = LANES + 5;
+  localparam int ADDRESS_STAGES = LANES > 2 ? LANES - 2 : 0;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] sum;
     sum = {1'b0, a} + {1'b0, b};
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
+
+  // a lower hypothesis keeps its place on equal values
+  function automatic logic [33:0] larger(input logic [33:0] lower, input logic [31:0] value);
+    return value > lower[33:2] ? {value, 2'(HYP)} : lower;
+  endfunction
+
+  logic        own_word;
+  logic        chain_word;
+  logic        compare_word;
+  logic        word_valid;
+  logic        word_read;
+  logic        word_write;
+  logic [31:0] word_power;
 
   logic        parity;
   logic [31:0] even_power;
@@ -67,18 +103,28 @@ module hypothesis_accumulator
   logic [63:0] sum;
   logic [8:0]  sum_addr;
 
+  logic        own_access;
+  logic        fifo_write_cycle;
   logic        ram_men;
   logic        ram_wen;
   logic        ram_ren;
+  logic        ram_fifo;
   logic [8:0]  ram_addr;
+  logic [63:0] ram_din;
   logic [63:0] ram_dout;
 
-  logic [4:0]  pair_delay;
-  logic [5:0]  single_delay;
-  logic        odd_pending;
-  logic [31:0] odd_value;
+  logic [OUT_DELAY-1:0] pair_delay;
+  logic [OUT_DELAY:0] single_delay;
   logic [31:0] single_value;
+  logic [63:0] hold;
+  logic [8:0]  hold_addr;
+  logic [63:0] operand;
+  logic [8:0]  out_addr;
+  logic        odd_pending;
+  logic [33:0] odd_entry;
 
+  logic        bist_request_p;
+  logic        bist_request_q;
   logic        bist_en_p;
   logic        bist_men_p;
   logic        bist_wen_p;
@@ -87,6 +133,7 @@ module hypothesis_accumulator
   logic        bist_data_p;
   logic        bist_clear_p;
   logic        bist_en_q;
+  logic        bist_en_last;
   logic        bist_men_q;
   logic        bist_wen_q;
   logic        bist_ren_q;
@@ -98,6 +145,15 @@ module hypothesis_accumulator
   logic        check_second;
   logic        check_second_data;
 
+  // words this bank takes: its own, and the last hypothesis's in a last window for the compare
+  assign own_word = in_valid && in_hyp == 2'(HYP);
+  assign chain_word = in_valid && in_hyp == LAST_HYP && in_last;
+  assign compare_word = chain_word && !IS_LAST;
+  assign word_valid = own_word || compare_word;
+  assign word_read = compare_word || !in_first;
+  assign word_write = own_word && !(in_last && IS_LAST);
+  assign word_power = compare_word ? 32'd0 : in_power;
+
   // slot parity, reads on 0 and writes on 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,13 +164,13 @@ module hypothesis_accumulator
   end
 
   // pair assembly
-  assign pair_in = in_valid && in_lag[0];
-  assign single_in = in_valid && in_lag == LAST_LAG;
+  assign pair_in = word_valid && in_lag[0];
+  assign single_in = own_word && in_lag == LAST_LAG;
   assign read_slot_next = parity;
 
   always_ff @(posedge clk) begin
-    if (in_valid && !in_lag[0]) begin
-      even_power <= in_power;
+    if (word_valid && !in_lag[0]) begin
+      even_power <= word_power;
     end
   end
 
@@ -130,17 +186,17 @@ module hypothesis_accumulator
   always_ff @(posedge clk) begin
     if (pair_in) begin
       wait_addr <= in_lag[9:1];
-      wait_read <= !in_first;
-      wait_write <= !in_last;
-      wait_data <= {in_power, even_power};
+      wait_read <= word_read;
+      wait_write <= word_write;
+      wait_data <= {word_power, even_power};
     end
   end
 
   assign slot_load = wait_valid || (pair_in && read_slot_next);
   assign slot_addr_next = wait_valid ? wait_addr : in_lag[9:1];
-  assign slot_read_next = wait_valid ? wait_read : !in_first;
-  assign slot_write_next = wait_valid ? wait_write : !in_last;
-  assign slot_data_next = wait_valid ? wait_data : {in_power, even_power};
+  assign slot_read_next = wait_valid ? wait_read : word_read;
+  assign slot_write_next = wait_valid ? wait_write : word_write;
+  assign slot_data_next = wait_valid ? wait_data : {word_power, even_power};
 
   // slot pipeline: read, read data, sum
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,6 +242,8 @@ module hypothesis_accumulator
     read_data <= ram_dout;
   end
 
+  assign bank_read_data = read_data;
+
   always_ff @(posedge clk) begin
     if (c_valid) begin
       sum[31:0] <= c_read ? saturating_add(read_data[31:0], c_data[31:0]) : c_data[31:0];
@@ -194,26 +252,37 @@ module hypothesis_accumulator
     end
   end
 
-  // bank command, the write goes three cycles after the read
+  // bank port: own accesses first, then a record write, then a refill read
+  assign own_access = (slot_load && slot_read_next) || (c_valid && c_write);
+  assign fifo_write_grant = IS_LAST && fifo_write_request && !own_access;
+  assign fifo_read_grant = IS_LAST && fifo_read_request && !fifo_write_request && !own_access;
+
+  // the write goes three cycles after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_men <= 1'b0;
       ram_ren <= 1'b0;
       ram_wen <= 1'b0;
+      ram_fifo <= 1'b0;
     end else begin
-      ram_men <= (slot_load && slot_read_next) || (c_valid && c_write);
-      ram_ren <= slot_load && slot_read_next;
-      ram_wen <= c_valid && c_write;
+      ram_men <= own_access || fifo_write_grant || fifo_read_grant;
+      ram_ren <= (slot_load && slot_read_next) || fifo_read_grant;
+      ram_wen <= (c_valid && c_write) || fifo_write_grant;
+      ram_fifo <= fifo_write_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_load) begin
+    if (slot_load && slot_read_next) begin
       ram_addr <= slot_addr_next;
-    end else if (c_valid) begin
+    end else if (c_valid && c_write) begin
       ram_addr <= c_addr;
+    end else if (fifo_write_grant || fifo_read_grant) begin
+      ram_addr <= {FIFO_BASE, fifo_address};
     end
   end
+
+  assign ram_din = ram_fifo ? {6'd0, fifo_write_data} : sum;
 
   // lag 838 has no pair and stays in a register
   always_ff @(posedge clk) begin
@@ -222,38 +291,89 @@ module hypothesis_accumulator
     end
   end
 
-  // fixed output timing keeps the merged stream to the detector in lag order: even lag 6 cycles
-  // after its pair completes, odd lag 7, lag 838 7 cycles after it arrives
+  // compare chain, at fixed times after the last hypothesis's words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_delay <= '0;
       single_delay <= '0;
     end else begin
-      pair_delay <= {pair_delay[3:0], pair_in && in_last};
-      single_delay <= {single_delay[4:0], single_in && in_last};
+      pair_delay <= {pair_delay[OUT_DELAY-2:0], chain_word && in_lag[0]};
+      single_delay <= {single_delay[OUT_DELAY-1:0], chain_word && in_lag == LAST_LAG};
     end
   end
 
+  // the sum of a pair is valid in the fifth cycle for either slot parity
+  always_ff @(posedge clk) begin
+    if (pair_delay[HOLD_DELAY-1]) begin
+      hold <= sum;
+      hold_addr <= sum_addr;
+    end else if (single_delay[HOLD_DELAY]) begin
+      hold <= {32'd0, single_value};
+    end
+  end
+
+  // banks from 3 on compare a cycle after their hold register has been replaced
+  if (HYP >= 3) begin : g_late
+    logic [63:0] hold_late;
+
+    always_ff @(posedge clk) begin
+      hold_late <= hold;
+    end
+
+    assign operand = hold_late;
+  end else begin : g_early
+    assign operand = hold;
+  end
+
+  if (HYP == 0) begin : g_chain_start
+    assign chain_out = {hold[63:32], 2'd0, hold[31:0], 2'd0};
+  end else begin : g_chain_hop
+    always_ff @(posedge clk) begin
+      chain_out[67:34] <= larger(chain_in[67:34], operand[63:32]);
+      chain_out[33:0] <= larger(chain_in[33:0], operand[31:0]);
+    end
+  end
+
+  // pair address beside the chain's end
+  if (ADDRESS_STAGES > 0) begin : g_address
+    logic [8:0] address_stage [ADDRESS_STAGES];
+
+    always_ff @(posedge clk) begin
+      address_stage[0] <= hold_addr;
+      for (int s = 1; s < ADDRESS_STAGES; s++) begin
+        address_stage[s] <= address_stage[s-1];
+      end
+    end
+
+    assign out_addr = address_stage[ADDRESS_STAGES-1];
+  end else begin : g_no_address
+    assign out_addr = hold_addr;
+  end
+
+  // final values in lag order: even lag, odd lag, and lag 838 a cycle after its arrival
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_pending <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      odd_pending <= pair_delay[4];
-      out_valid <= pair_delay[4] || odd_pending || single_delay[5];
+      odd_pending <= pair_delay[OUT_DELAY-1];
+      out_valid <= pair_delay[OUT_DELAY-1] || odd_pending || single_delay[OUT_DELAY];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_delay[4]) begin
-      out_value <= sum[31:0];
-      out_lag <= {sum_addr, 1'b0};
-      odd_value <= sum[63:32];
+    if (pair_delay[OUT_DELAY-1]) begin
+      out_value <= chain_out[33:2];
+      out_hyp <= chain_out[1:0];
+      out_lag <= {out_addr, 1'b0};
+      odd_entry <= chain_out[67:34];
     end else if (odd_pending) begin
-      out_value <= odd_value;
+      out_value <= odd_entry[33:2];
+      out_hyp <= odd_entry[1:0];
       out_lag <= {out_lag[9:1], 1'b1};
-    end else if (single_delay[5]) begin
-      out_value <= single_value;
+    end else if (single_delay[OUT_DELAY]) begin
+      out_value <= chain_out[33:2];
+      out_hyp <= chain_out[1:0];
       out_lag <= LAST_LAG;
     end
   end
@@ -261,23 +381,29 @@ module hypothesis_accumulator
   // bist command, two register stages like the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_request_p <= 1'b0;
       bist_en_p <= 1'b0;
       bist_men_p <= 1'b0;
       bist_wen_p <= 1'b0;
       bist_ren_p <= 1'b0;
       bist_clear_p <= 1'b0;
+      bist_request_q <= 1'b0;
       bist_en_q <= 1'b0;
+      bist_en_last <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
       bist_clear_q <= 1'b0;
     end else begin
+      bist_request_p <= bist_request;
       bist_en_p <= bist_en;
       bist_men_p <= bist_men;
       bist_wen_p <= bist_wen;
       bist_ren_p <= bist_ren;
       bist_clear_p <= bist_clear;
+      bist_request_q <= bist_request_p;
       bist_en_q <= bist_en_p;
+      bist_en_last <= bist_en_q;
       bist_men_q <= bist_men_p;
       bist_wen_q <= bist_wen_p;
       bist_ren_q <= bist_ren_p;
@@ -291,6 +417,10 @@ module hypothesis_accumulator
     bist_addr_q <= bist_addr_p;
     bist_data_q <= bist_data_p;
   end
+
+  // the request leads the enable by the controller's settling time, and the enable's last cycle
+  // keeps the record port off for one more cycle after the bank's enable falls
+  assign fifo_block = bist_request_q || bist_en_q || bist_en_last;
 
   // compare in the read data register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,7 +451,7 @@ module hypothesis_accumulator
     .write_enable (ram_wen),
     .read_enable  (ram_ren),
     .address      (ram_addr),
-    .write_data   (sum),
+    .write_data   (ram_din),
     .read_data    (ram_dout),
     .bist_en      (bist_en_q),
     .bist_men     (bist_men_q),

@@ -154,13 +154,19 @@ module prach_top
   logic                power_last;
   logic [31:0]         power;
 
-  logic [LANES-1:0]    final_valid;
-  logic [9:0]          final_lag [LANES];
-  logic [31:0]         final_value [LANES];
-  logic                peak_in_valid;
-  logic [1:0]          peak_in_hyp;
-  logic [9:0]          peak_in_lag;
-  logic [31:0]         peak_in_value;
+  logic [67:0]         compare_chain [LANES+1];
+  logic                final_valid;
+  logic [9:0]          final_lag;
+  logic [1:0]          final_hyp;
+  logic [31:0]         final_value;
+  logic                fifo_write_request;
+  logic                fifo_read_request;
+  logic [5:0]          fifo_address;
+  logic [57:0]         fifo_write_data;
+  logic                fifo_write_grant;
+  logic                fifo_read_grant;
+  logic                fifo_block;
+  logic [63:0]         fifo_read_data;
 
   logic                record_valid;
   logic [5:0]          record_zone;
@@ -169,7 +175,7 @@ module prach_top
   logic [31:0]         record_peak;
   logic [7:0]          record_replay;
   logic [7:0]          replay_number;
-  logic                record_dropped;
+  logic [6:0]          records_lost;
 
   logic                datapath_idle;
 
@@ -308,7 +314,7 @@ module prach_top
     .cfg_loaded     (cfg_loaded),
     .datapath_idle  (datapath_idle),
     .tag_error      (tag_error),
-    .record_dropped (record_dropped),
+    .records_lost   (records_lost),
     .profile_error  (profile_error),
     .replay         (replay_number),
     .bist_busy      (bist_busy),
@@ -608,56 +614,92 @@ module prach_top
     .out_power (power)
   );
 
-  // one accumulator and bank per hypothesis
-  for (genvar h = 0; h < LANES; h++) begin : g_hypothesis
-    hypothesis_accumulator u_accumulator (
-      .clk        (core_clk),
-      .rst_n      (core_rst_n),
-      .in_valid   (power_valid && power_hyp == 2'(h)),
-      .in_lag     (power_lag),
-      .in_first   (power_first),
-      .in_last    (power_last),
-      .in_power   (power),
-      .out_valid  (final_valid[h]),
-      .out_lag    (final_lag[h]),
-      .out_value  (final_value[h]),
-      .bist_en    (bist_en),
-      .bist_men   (bist_men),
-      .bist_wen   (bist_wen),
-      .bist_ren   (bist_ren),
-      .bist_addr  (bist_addr),
-      .bist_data  (bist_data),
-      .bist_clear (bist_clear),
-      .bist_fail  (bist_fail_top[h])
-    );
-  end
+  // one accumulator and bank per hypothesis, the compare chain running east along the banks
+  assign compare_chain[0] = '0;
 
-  // at most one accumulator delivers a final value per cycle
-  always_comb begin
-    peak_in_hyp = 2'd0;
-    peak_in_lag = 10'd0;
-    peak_in_value = 32'd0;
-    for (int h = 0; h < LANES; h++) begin
-      peak_in_hyp = peak_in_hyp | (final_valid[h] ? 2'(h) : 2'd0);
-      peak_in_lag = peak_in_lag | (final_valid[h] ? final_lag[h] : 10'd0);
-      peak_in_value = peak_in_value | (final_valid[h] ? final_value[h] : 32'd0);
+  for (genvar h = 0; h < LANES; h++) begin : g_hypothesis
+    if (h == LANES - 1) begin : g_last
+      hypothesis_accumulator #(.HYP(h)) u_accumulator (
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .in_valid           (power_valid),
+        .in_hyp             (power_hyp),
+        .in_lag             (power_lag),
+        .in_first           (power_first),
+        .in_last            (power_last),
+        .in_power           (power),
+        .chain_in           (compare_chain[h]),
+        .chain_out          (compare_chain[h+1]),
+        .out_valid          (final_valid),
+        .out_lag            (final_lag),
+        .out_hyp            (final_hyp),
+        .out_value          (final_value),
+        .fifo_write_request (fifo_write_request),
+        .fifo_read_request  (fifo_read_request),
+        .fifo_address       (fifo_address),
+        .fifo_write_data    (fifo_write_data),
+        .fifo_write_grant   (fifo_write_grant),
+        .fifo_read_grant    (fifo_read_grant),
+        .fifo_block         (fifo_block),
+        .bank_read_data     (fifo_read_data),
+        .bist_request       (bist_busy),
+        .bist_en            (bist_en),
+        .bist_men           (bist_men),
+        .bist_wen           (bist_wen),
+        .bist_ren           (bist_ren),
+        .bist_addr          (bist_addr),
+        .bist_data          (bist_data),
+        .bist_clear         (bist_clear),
+        .bist_fail          (bist_fail_top[h])
+      );
+    end else begin : g_compare
+      hypothesis_accumulator #(.HYP(h)) u_accumulator (
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .in_valid           (power_valid),
+        .in_hyp             (power_hyp),
+        .in_lag             (power_lag),
+        .in_first           (power_first),
+        .in_last            (power_last),
+        .in_power           (power),
+        .chain_in           (compare_chain[h]),
+        .chain_out          (compare_chain[h+1]),
+        .out_valid          (),
+        .out_lag            (),
+        .out_hyp            (),
+        .out_value          (),
+        .fifo_write_request (1'b0),
+        .fifo_read_request  (1'b0),
+        .fifo_address       (6'd0),
+        .fifo_write_data    (58'd0),
+        .fifo_write_grant   (),
+        .fifo_read_grant    (),
+        .fifo_block         (),
+        .bank_read_data     (),
+        .bist_request       (1'b0),
+        .bist_en            (bist_en),
+        .bist_men           (bist_men),
+        .bist_wen           (bist_wen),
+        .bist_ren           (bist_ren),
+        .bist_addr          (bist_addr),
+        .bist_data          (bist_data),
+        .bist_clear         (bist_clear),
+        .bist_fail          (bist_fail_top[h])
+      );
     end
   end
-
-  assign peak_in_valid = |final_valid;
 
   // detection
   peak_detector u_peak_detector (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
     .cfg_zone_len   (cfg_zone_len),
     .cfg_zone_count (cfg_zone_count),
     .cfg_threshold  (cfg_threshold),
-    .in_valid       (peak_in_valid),
-    .in_hyp         (peak_in_hyp),
-    .in_lag         (peak_in_lag),
-    .in_value       (peak_in_value),
+    .in_valid       (final_valid),
+    .in_hyp         (final_hyp),
+    .in_lag         (final_lag),
+    .in_value       (final_value),
     .record_valid   (record_valid),
     .record_zone    (record_zone),
     .record_lag     (record_lag),
@@ -668,23 +710,30 @@ module prach_top
   );
 
   record_fifo u_record_fifo (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .write_valid  (record_valid),
-    .write_zone   (record_zone),
-    .write_lag    (record_lag),
-    .write_hyp    (record_hyp),
-    .write_peak   (record_peak),
-    .write_replay (record_replay),
-    .det_valid    (det_valid),
-    .det_ready    (det_ready),
-    .det_zone     (det_zone),
-    .det_lag      (det_lag),
-    .det_hyp      (det_hyp),
-    .det_peak     (det_peak),
-    .det_replay   (det_replay),
-    .dropped      (record_dropped)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .write_valid        (record_valid),
+    .write_zone         (record_zone),
+    .write_lag          (record_lag),
+    .write_hyp          (record_hyp),
+    .write_peak         (record_peak),
+    .write_replay       (record_replay),
+    .bank_block         (fifo_block),
+    .bank_write_request (fifo_write_request),
+    .bank_read_request  (fifo_read_request),
+    .bank_address       (fifo_address),
+    .bank_write_data    (fifo_write_data),
+    .bank_write_grant   (fifo_write_grant),
+    .bank_read_grant    (fifo_read_grant),
+    .bank_read_data     (fifo_read_data),
+    .det_valid          (det_valid),
+    .det_ready          (det_ready),
+    .det_zone           (det_zone),
+    .det_lag            (det_lag),
+    .det_hyp            (det_hyp),
+    .det_peak           (det_peak),
+    .det_replay         (det_replay),
+    .dropped            (records_lost)
   );
 
   // activity

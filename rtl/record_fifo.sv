@@ -1,13 +1,22 @@
-module record_fifo (
+module record_fifo
+  import prach_pkg::LANES;
+(
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [5:0]  write_zone,
   input  logic [9:0]  write_lag,
   input  logic [1:0]  write_hyp,
   input  logic [31:0] write_peak,
   input  logic [7:0]  write_replay,
+  input  logic        bank_block,
+  output logic        bank_write_request,
+  output logic        bank_read_request,
+  output logic [5:0]  bank_address,
+  output logic [57:0] bank_write_data,
+  input  logic        bank_write_grant,
+  input  logic        bank_read_grant,
+  input  logic [63:0] bank_read_data,
   output logic        det_valid,
   input  logic        det_ready,
   output logic [5:0]  det_zone,
@@ -15,83 +24,163 @@ module record_fifo (
   output logic [1:0]  det_hyp,
   output logic [31:0] det_peak,
   output logic [7:0]  det_replay,
-  output logic        dropped
+  output logic [6:0]  dropped
 );
 
   localparam int DEPTH = 64;
   localparam int WIDTH = 58;
 
-  logic [WIDTH-1:0] ring [DEPTH];
-  logic [DEPTH-1:0] entry_clock;
-  logic [WIDTH-1:0] write_data;
-  logic [WIDTH-1:0] head;
+  // from the read command to the read data register, plus a stage per 1.85 mm to the pins
+  localparam int REFILL_STAGES = 4 - LANES;
+  localparam int FLIGHT = 3 + REFILL_STAGES;
+
+  logic             buffer_valid;
+  logic [6:0]       ring_count;
   logic [5:0]       write_pointer;
   logic [5:0]       read_pointer;
-  logic [6:0]       ring_count;
   logic [6:0]       held;
   logic             full;
   logic             accept;
-  logic             load;
+  logic             block_last;
+  logic             block_start;
+  logic [6:0]       discard;
+  logic [FLIGHT-1:0] flight;
+  logic [WIDTH-1:0] refill_data;
+  logic             refill_valid;
+  logic [1:0]       outstanding;
   logic             pop;
+  logic             head_valid;
+  logic             spare_valid;
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] spare;
+  logic             head_take;
 
-  // the output register counts toward the 64 records held
+  // the two output entries and the reads in flight count toward the 64 records
   assign full = held == 7'(DEPTH);
-  assign accept = write_valid && !full;
-  assign pop = det_valid && det_ready;
-  assign load = ring_count != 7'd0 && (!det_valid || det_ready);
+  assign accept = write_valid && !full && !bank_block;
+  assign block_start = bank_block && !block_last;
+  assign discard = block_start ? ring_count + 7'(buffer_valid) : 7'd0;
+  assign pop = head_valid && det_ready;
 
+  // records waiting in the bank are lost to a bist run, the output entries are kept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      block_last <= 1'b0;
       held <= 7'd0;
+      dropped <= 7'd0;
+    end else begin
+      block_last <= bank_block;
+      held <= held + 7'(accept) - 7'(pop) - discard;
+      dropped <= discard + 7'(write_valid && !accept);
+    end
+  end
+
+  // write buffer, one record until the bank port is free
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_valid <= 1'b0;
+    end else if (accept) begin
+      buffer_valid <= 1'b1;
+    end else if (bank_write_grant || block_start) begin
+      buffer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      bank_write_data <= {write_replay, write_peak, write_hyp, write_lag, write_zone};
+    end
+  end
+
+  // ring in words 448 to 511 of the bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ring_count <= 7'd0;
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
-      det_valid <= 1'b0;
-      dropped <= 1'b0;
+    end else if (block_start) begin
+      ring_count <= 7'd0;
+      read_pointer <= write_pointer;
     end else begin
-      held <= held + 7'(accept) - 7'(pop);
-      ring_count <= ring_count + 7'(accept) - 7'(load);
-      if (accept) begin
+      ring_count <= ring_count + 7'(bank_write_grant) - 7'(bank_read_grant);
+      if (bank_write_grant) begin
         write_pointer <= write_pointer + 6'd1;
       end
-      if (load) begin
+      if (bank_read_grant) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      det_valid <= ring_count != 7'd0 || (det_valid && !det_ready);
-      dropped <= write_valid && full;
     end
   end
 
-  // storage, one gated clock per entry
-  assign write_data = {write_replay, write_peak, write_hyp, write_lag, write_zone};
+  assign outstanding = 2'(head_valid) + 2'(spare_valid) + 2'($countones(flight));
+  assign bank_write_request = buffer_valid && !bank_block;
+  assign bank_read_request = ring_count != 7'd0 && outstanding < 2'd2 && !bank_block;
+  assign bank_address = bank_write_request ? write_pointer : read_pointer;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (accept && write_pointer == 6'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[i])
-    );
-
-    logic [WIDTH-1:0] stored;
-
-    always_ff @(posedge entry_clock[i]) begin
-      stored <= write_data;
+  // refill reads in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight <= '0;
+    end else begin
+      flight <= {flight[FLIGHT-2:0], bank_read_grant};
     end
-
-    assign ring[i] = stored;
   end
 
-  // output register
-  assign head = ring[read_pointer];
+  if (REFILL_STAGES > 0) begin : g_refill_stages
+    logic [WIDTH-1:0] stage [REFILL_STAGES];
+
+    always_ff @(posedge clk) begin
+      stage[0] <= bank_read_data[WIDTH-1:0];
+      for (int s = 1; s < REFILL_STAGES; s++) begin
+        stage[s] <= stage[s-1];
+      end
+    end
+
+    assign refill_data = stage[REFILL_STAGES-1];
+  end else begin : g_refill_direct
+    assign refill_data = bank_read_data[WIDTH-1:0];
+  end
+
+  assign refill_valid = flight[FLIGHT-1];
+
+  // two output entries at the pins
+  assign head_take = !head_valid || pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_take) begin
+      head_valid <= spare_valid || refill_valid;
+      spare_valid <= spare_valid && refill_valid;
+    end else begin
+      spare_valid <= spare_valid || refill_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      det_zone <= head[5:0];
-      det_lag <= head[15:6];
-      det_hyp <= head[17:16];
-      det_peak <= head[49:18];
-      det_replay <= head[57:50];
+    if (head_take) begin
+      head <= spare_valid ? spare : refill_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take ? spare_valid && refill_valid : !spare_valid && refill_valid) begin
+      spare <= refill_data;
+    end
+  end
+
+  assign det_valid = head_valid;
+  assign det_zone = head[5:0];
+  assign det_lag = head[15:6];
+  assign det_hyp = head[17:16];
+  assign det_peak = head[49:18];
+  assign det_replay = head[57:50];
+
+  // zones are at least 13 lags long, so a record never finds the buffer still waiting
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_valid && buffer_valid));
     end
   end
 

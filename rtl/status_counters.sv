@@ -9,7 +9,7 @@ module status_counters (
   input  logic         cfg_loaded,
   input  logic         datapath_idle,
   input  logic [3:0]   tag_error,
-  input  logic         record_dropped,
+  input  logic [6:0]   records_lost,
   input  logic         profile_error,
   input  logic [7:0]   replay,
   input  logic         bist_busy,
@@ -23,6 +23,9 @@ module status_counters (
   logic [15:0] records_dropped;
   logic [15:0] profile_errors;
   logic capture;
+  logic [16:0] drop_sum;
+
+  assign drop_sum = {1'b0, records_dropped} + 17'(records_lost);
 
   sync_2ff u_req_sync (
     .clk(clk),
@@ -45,9 +48,7 @@ module status_counters (
           tag_errors[b] <= tag_errors[b] + 16'd1;
         end
       end
-      if (record_dropped && (records_dropped != 16'hFFFF)) begin
-        records_dropped <= records_dropped + 16'd1;
-      end
+      records_dropped <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
       if (profile_error && (profile_errors != 16'hFFFF)) begin
         profile_errors <= profile_errors + 16'd1;
       end
