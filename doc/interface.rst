@@ -728,45 +728,41 @@ leaves a full FIFO is dropped. Records of one replay never exceed 64, so with
 ``det_ready`` held at 1 none is ever dropped. Records of zones that completed
 before a profile sequence error stay in the FIFO and are sent.
 
-The FIFO's records are held in the last hypothesis's bank, whose port serves
-the accumulator first, so the time from a zone's end to ``det_valid`` depends
-on the bank's own accesses. Let ``m`` be the cycle in which the word of
-hypothesis ``LANES - 1`` at lag ``2j + 1`` is on the ``corr_in_*`` pins, where
-the zone's last lag is ``2j`` or ``2j + 1``. With the FIFO empty and
-``det_ready`` at 1:
+The FIFO's records are held in the last hypothesis's bank. Its port serves
+the accumulator first and gives the record port only odd cycles, the bank's
+write cycles, so the time from a zone's end to ``det_valid`` depends on the
+slot parity. Let ``m`` be the cycle in which the word of hypothesis
+``LANES - 1`` at lag ``2j + 1`` is on the ``corr_in_*`` pins, where the zone's
+last lag is ``2j`` or ``2j + 1``. With the FIFO empty and ``det_ready`` at 1:
 
 * The record enters the write buffer in cycle ``b = m + LANES + 15`` if the
   last lag is ``2j``, and ``b = m + LANES + 16`` if it is ``2j + 1``.
-* It is written into the bank in the first cycle ``w >= b`` in which the bank
-  has no access of its own, and read back in the next such cycle ``r > w``.
-* ``det_valid`` rises in cycle ``r + 8 - LANES``.
+* It is written into the bank in the first odd cycle ``w >= b`` and read back
+  in the next odd cycle, ``w + 2``. The bank writes nothing for its own
+  hypothesis in a last window, so no odd cycle is taken.
+* ``det_valid`` rises in cycle ``w + 10 - LANES``.
 
-In a last window that is not also a first window the bank reads the last
-hypothesis's pairs, one read every second cycle while its profile streams.
-The pair whose odd word is on the pins in cycle ``m`` is read in cycle
-``m + 6``, or in ``m + 7`` when it waits for an even cycle. In a one-window
-replay the last hypothesis has no bank access. At ``LANES`` = 4 this gives:
+The pair whose odd word is on the pins in cycle ``m`` is read in an even
+cycle, ``m + 6``, or ``m + 7`` when it waits for one, in a one-window replay
+too, where the read is not issued but its slot is the same. At ``LANES`` = 4
+this gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Replay and slot
+   * - Pair's read slot
      - Last lag ``2j``
      - Last lag ``2j + 1``
-   * - pair read in ``m + 6``
+   * - ``m + 6``
      - ``m + 25``
      - ``m + 27``
-   * - pair read in ``m + 7``
+   * - ``m + 7``
      - ``m + 26``
      - ``m + 26``
-   * - one-window replay
-     - ``m + 24``
-     - ``m + 25``
 
 A zone that ends at lag 838 enters the write buffer ``LANES + 16`` cycles after
-the word of lag 838 is on the pins. The bank's own reads have ended by then,
-so ``det_valid`` rises 25 cycles after that word for every ``LANES`` value and
-slot parity.
+the word of lag 838 is on the pins, and the same rule gives ``det_valid``
+26 or 27 cycles after that word at ``LANES`` = 4.
 
 ``det_replay`` is the replay number: 0 after a core reset and increased by one
 (modulo 256) after the last lag of every completed replay, whether or not it

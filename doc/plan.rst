@@ -1059,7 +1059,9 @@ record that finds the FIFO full is dropped and counted in
 
 The bank's port serves, in this order: its own accumulator, the write of a
 record from a one-record write buffer, and a read that refills the output
-register. A refill read is issued only while fewer than two records are in
+register. The record port takes odd cycles only, in which the accumulator's
+own access can only be a registered write, so the profile bus stays out of
+the grant. A refill read is issued only while fewer than two records are in
 the output entries or in flight. Records are produced only while the last
 hypothesis of a last window returns. The bank then reads in even cycles and
 writes nothing, so the odd cycles are free for the record port. The drain can

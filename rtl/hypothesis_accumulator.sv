@@ -104,6 +104,7 @@ module hypothesis_accumulator
   logic [8:0]  sum_addr;
 
   logic        own_access;
+  logic        record_slot;
   logic        fifo_write_cycle;
   logic        ram_men;
   logic        ram_wen;
@@ -252,10 +253,13 @@ module hypothesis_accumulator
     end
   end
 
-  // bank port: own accesses first, then a record write, then a refill read
+  // bank port: own accesses first, then a record write, then a refill read. The record port uses
+  // write slots only, where the own access is a registered write, to keep the profile bus out of
+  // the grant.
   assign own_access = (slot_load && slot_read_next) || (c_valid && c_write);
-  assign fifo_write_grant = IS_LAST && fifo_write_request && !own_access;
-  assign fifo_read_grant = IS_LAST && fifo_read_request && !fifo_write_request && !own_access;
+  assign record_slot = !read_slot_next && !(c_valid && c_write);
+  assign fifo_write_grant = IS_LAST && fifo_write_request && record_slot;
+  assign fifo_read_grant = IS_LAST && fifo_read_request && !fifo_write_request && record_slot;
 
   // the write goes three cycles after the read
   always_ff @(posedge clk or negedge rst_n) begin
