@@ -54,13 +54,38 @@ foreach bank $banks partition $partitions {
 set halo $::level(sram_halo)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# plain channels: no cells between the partitions
-set dbu [$block getDbUnitsPerMicron]
-foreach partition [lrange $partitions 0 end-1] {
-    set east [ord::dbu_to_microns [[$partition getBBox] xMax]]
-    odb::dbBlockage_create $block [expr {round($east * $dbu)}] [expr {round($block_south * $dbu)}] \
-        [expr {round(($east + $pitch - $block_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+# no rows beside the partitions: the channels and the side columns carry only the TopMetal1
+# straps and the branch links, and cells there were the top's worst congestion
+set cut 0
+foreach row [$block getRows] {
+    if {[ord::dbu_to_microns [[$row getBBox] yMin]] >= $block_south - $::level(block_halo)} {
+        odb::dbRow_destroy $row
+        incr cut
+    }
 }
+puts "rows removed beside the partitions: $cut"
+
+# no rows in the gaps of the SRAM row either: each gap carries a partition's 274 south pins down
+# to the band, and cells there took the vertical tracks those wires need
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_south [ord::dbu_to_microns [$box yMin]]
+    set row_west [ord::dbu_to_microns [$box xMin]]
+    set row_east [ord::dbu_to_microns [$box xMax]]
+    if {$row_south < $bank_south - $halo} {
+        continue
+    }
+    foreach span $gaps {
+        lassign $span gap_west gap_east
+        if {$row_west < $gap_east && $row_east > $gap_west} {
+            odb::dbRow_destroy $row
+            incr cut
+            break
+        }
+    }
+}
+puts "rows removed in the SRAM row's gaps: $cut"
 
 # pins by edge
 set band_top [expr {$bank_south - $halo}]
@@ -115,9 +140,10 @@ foreach partition $partitions branch {0 1 2 3} {
 puts "scan flops swapped: [swap_scan_flops scan_en $::level(unscanned)]"
 puts "clock gates moved onto scan_en: [gate_test_enables scan_en]"
 
-# Placement regions hold the registers of each unit near its pins, macros and partners. Other cells
-# may not enter a region, so each is sized to its unit. The profile input, the power combiner and
-# the test access logic have none: packed into boxes they made the worst congestion of the band.
+# Placement regions hold registers next to their pins or macros. Other cells may not enter a
+# region, and a flat netlist names only the registers of a unit, so a region around a whole unit
+# split it from its own logic and every wire between them crossed the region's edge. Only the
+# banks' read data registers, the correlation outputs and the feedthrough stages get one.
 proc region_for {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -139,30 +165,51 @@ proc region_for {name boxes patterns} {
             }
         }
     }
-    puts "region $name: $members instances"
+    puts "region $name: $members instances in $boxes"
 }
 
 set south $margin_y
 set east_edge [expr {$die_width - $margin_x}]
-set accumulator_south [expr {$band_top - 80}]
-set spine_top [expr {$accumulator_south - 5}]
 
+# each region's height holds its cells at about 60% of its rows
+proc region_height {patterns width} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            set master [$inst getMaster]
+            if {[string match $pattern [$inst getName]] && ![$master isBlock]} {
+                set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    return [expr {ceil($area / 0.6 / $width / 3.78) * 3.78}]
+}
+
+set spine_top $band_top
 foreach branch {0 1 2 3} span $gaps {
     lassign $span gap_west gap_east
-    region_for correlation_output$branch [list [list $gap_west [expr {$spine_top + 5}] $gap_east [expr {$band_top + 40}]]] \
-        [list u_correlation_output$branch.*]
+    set patterns [list u_correlation_output$branch.*]
+    set height [region_height $patterns [expr {$gap_east - $gap_west}]]
+    region_for correlation_output$branch [list [list $gap_west [expr {$band_top - $height}] $gap_east $band_top]] $patterns
+    set spine_top [expr {min($spine_top, $band_top - $height - 5)}]
 }
 foreach hypothesis {0 1 2 3} bank $banks {
     set box [$bank getBBox]
-    region_for accumulator$hypothesis \
-        [list [list [ord::dbu_to_microns [$box xMin]] $accumulator_south [ord::dbu_to_microns [$box xMax]] $band_top]] \
-        [list "g_hypothesis*$hypothesis*.u_accumulator.*"]
+    set bank_west [ord::dbu_to_microns [$box xMin]]
+    set bank_east [ord::dbu_to_microns [$box xMax]]
+    set patterns [list "g_hypothesis*$hypothesis*.u_accumulator.read_data*"]
+    set accumulator_south [expr {$band_top - [region_height $patterns [expr {$bank_east - $bank_west}]]}]
+    region_for bank_read$hypothesis [list [list $bank_west $accumulator_south $bank_east $band_top]] $patterns
 }
 region_for feedthrough_mid [list [list [expr {$middle - 250}] [expr {$spine_top - 40}] [expr {$middle + 250}] $spine_top]] \
     {u_downlink_feedthrough.mid_*}
-region_for feedthrough_west [list [list $margin_x $feed_south [expr {$margin_x + 60}] $feed_north]] \
+# the outer stages fill the SRAM row's ends, beside their pins
+set row_west [expr {[ord::dbu_to_microns [[[lindex $banks 0] getBBox] xMin]] - $halo}]
+set row_east [lindex $gaps end 1]
+region_for feedthrough_west [list [list $margin_x $feed_south $row_west $feed_north]] \
     {u_downlink_feedthrough.west_*}
-region_for feedthrough_east [list [list [expr {$east_edge - 60}] $feed_south $east_edge $feed_north]] \
+region_for feedthrough_east [list [list $row_east $feed_south $east_edge $feed_north]] \
     {u_downlink_feedthrough.out_*}
 puts [format "die %.2f x %.2f, partitions from x %.2f on a pitch of %.2f (channel %.2f), SRAM row at y %.2f, gap %.2f" \
     $die_width $die_height $block_west $pitch [expr {$pitch - $block_width}] $bank_south $gap]

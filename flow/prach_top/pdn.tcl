@@ -23,13 +23,9 @@ define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset $offset
 
-# Metal5 runs east-west like the Metal1 rails, so it never crosses them and can't feed the band.
-# Two narrower TopMetal1 pairs between the long ones bring every rail within 17 um of a strap
-# instead; over the partitions they stop at the blocks' own grid.
-foreach third {1 2} {
-    set band_offset [expr {round(fmod($pair_west + $third * $pitch / 3.0 + 4.0, $pitch) / 0.005) * 0.005}]
-    add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch $pitch -offset $band_offset
-}
+# Metal5 runs east-west like the Metal1 rails, so it never crosses them and can't feed the band;
+# the rails reach a TopMetal1 pair every 102 um. Each strap's via stacks down to the rails block
+# Metal2 to Metal5 under it, so the band keeps no more straps than the partitions need.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # TopMetal2 across the whole die, over the partitions too; 15 um lines 10 um apart keep the 5 um

@@ -1,8 +1,9 @@
 set ::level(blocks) prach_branch
 
-# 3942 x 1971 um: the top's synthesized cells (850,000 um2, 1,025,000 um2 once the flops take
-# scan) fill 63% of the rows left by four 880 x 1480 partitions, their channels and the SRAMs
-set ::level(die) {3942 1971}
+# outline at RTL freeze: the synthesized top (494,600 um2 of cells, 581,500 um2 once the flops
+# take scan) fills 63% of the rows of the band and the SRAM row, twice as wide as tall; no rows
+# lie beside the partitions
+set ::level(die) {3904 1952}
 set ::level(core_margin) 10.0
 set ::level(min_layer) Metal2
 set ::level(max_layer) TopMetal1
