@@ -124,3 +124,4 @@ clean-level:
 FORCE:
 
 include ci.mk
+include handoff.mk

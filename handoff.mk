@@ -1,0 +1,82 @@
+# hand-off to chip integration: make handoff LEVEL=...
+
+HANDOFF := build/handoff/$(LEVEL)
+HANDOFF_DATABASE := $(OUT)/$(FINAL_STAGE).odb
+HANDOFF_SCRIPT := scripts/handoff_views.tcl
+HANDOFF_MODES := func bist shift capture
+HANDOFF_BLOCK_FILES := $(foreach block,$(BLACKBOXES),build/$(block)/final.v \
+	$(foreach corner,$(VIEW_CORNERS),build/$(block)/$(block)_$(corner).lib))
+
+HANDOFF_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_pins.csv $(LEVEL)_scan.json \
+	$(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(LEVEL)_$(mode).sdc) \
+	$(addprefix constraints/,$(notdir $(SDC_FILES))) sources.md5
+
+.PHONY: handoff
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && md5sum $(HANDOFF_FILES) > manifest.md5
+	@echo "$(HANDOFF): $(words $(HANDOFF_FILES)) files and manifest.md5"
+
+# The handoff takes the layout that the flow left and reruns no stage, so that what is handed over
+# is the layout that sign-off judged. The views that it writes itself follow the sums of the
+# database and of the files they are written from.
+$(HANDOFF)/sources.md5: FORCE
+	@test -f $(HANDOFF_DATABASE) || { echo "no $(HANDOFF_DATABASE): $(LEVEL) is not laid out to its last stage"; exit 1; }
+	@mkdir -p $(HANDOFF)/constraints $(OUT)/logs
+	@md5sum $(HANDOFF_DATABASE) $(HANDOFF_BLOCK_FILES) $(SDC_FILES) $(HANDOFF_SCRIPT) flow/lib/kit.tcl \
+		flow/lib/views.tcl $(LEVEL_SETUP) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# what the flow writes, copied only where it differs and refused where it is older than the database
+# $(1) the flow's file, $(2) its name in the handoff
+define handoff_copy
+$(HANDOFF)/$(2): $(HANDOFF)/sources.md5 FORCE
+	@test -f $(1) || { echo "no $(1): the flow has not written it"; exit 1; }
+	@test ! $(1) -ot $(HANDOFF_DATABASE) || { echo "$(1) is older than $(HANDOFF_DATABASE)"; exit 1; }
+	@cmp -s $(1) $$@ || cp $(1) $$@
+endef
+
+HANDOFF_COPIES := $(OUT)/final.gds:$(LEVEL).gds $(OUT)/$(LEVEL).lef:$(LEVEL).lef
+
+# The last stage named final writes the netlist. The flow's timing views read no block's views, so
+# a level with blocks gets its own.
+ifeq ($(FINAL_STAGE),final)
+HANDOFF_COPIES += $(OUT)/final.v:$(LEVEL).v
+endif
+ifeq ($(BLACKBOXES),)
+HANDOFF_COPIES += $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib:$(LEVEL)_$(corner).lib)
+endif
+
+$(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+$(HANDOFF)/constraints/%.sdc: constraints/$(LEVEL)/%.sdc $(HANDOFF)/sources.md5
+	cp $< $@
+
+# views written from the database, one session each
+# $(1) view, $(2) corner, mode or view, $(3) more settings for the script
+handoff_view = LEVEL=$(LEVEL) OUT=$(OUT) STAGE=$(FINAL_STAGE) VIEW=$(1) NAME=$(2) TARGET=$@ HANDOFF=$(HANDOFF) $(3) \
+	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/handoff_$(1)_$(2).log $(HANDOFF_SCRIPT) \
+	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/handoff_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF)/sources.md5
+	$(call handoff_view,spef,$*)
+
+$(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef
+	$(call handoff_view,sdc,$*)
+
+$(HANDOFF)/$(LEVEL)_pins.csv: $(HANDOFF)/sources.md5
+	$(call handoff_view,pins,pins)
+
+ifneq ($(FINAL_STAGE),final)
+$(HANDOFF)/$(LEVEL).v: $(HANDOFF)/sources.md5
+	$(call handoff_view,netlist,netlist)
+endif
+
+ifneq ($(BLACKBOXES),)
+$(HANDOFF)/$(LEVEL)_%.lib: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_%.spef
+	$(call handoff_view,lib,$*,SDC=$(SDC) SPEF=$(HANDOFF)/$(LEVEL)_$*.spef)
+endif
+
+$(HANDOFF)/$(LEVEL)_scan.json: $(HANDOFF)/$(LEVEL).v scripts/scan_description.py
+	python3 scripts/scan_description.py $< $(foreach block,$(BLACKBOXES),--partition build/$(block)/final.v) -o $@
