@@ -51,9 +51,9 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 	$(synthesis_summary)
 
 # Layout stages in order, each loading the database of the one before. The partition routes in
-# more stages than the top, and its last one (final) holds the fillers and writes the netlist.
+# more stages than the top, and the last one (final) at both levels writes the netlist and SPEF.
 STAGES_prach_branch := floorplan pdn place cts groute repair antenna route fill final
-STAGES_prach_top := floorplan pdn place cts groute route
+STAGES_prach_top := floorplan pdn place cts groute route final
 STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock
