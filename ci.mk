@@ -21,13 +21,12 @@ ci-function:
 	cat $(CI_OUT)/prach_branch_function.txt $(CI_OUT)/prach_top_function.txt; \
 	test $$first -eq 0 -a $$second -eq 0
 
-# the partition first, because the top is placed with its routed views; the top goes as far as
-# it routes
+# the partition first, because the top is placed with its routed views
 ci-flow:
 	$(MAKE) LEVEL=prach_branch final abstract check
 	tclsh scripts/flow_gate.tcl prach_branch final
-	$(MAKE) LEVEL=prach_top groute check
-	tclsh scripts/flow_gate.tcl prach_top groute
+	$(MAKE) LEVEL=prach_top final check
+	tclsh scripts/flow_gate.tcl prach_top final
 
 ci-early:
 	@mkdir -p $(CI_OUT)
@@ -40,10 +39,10 @@ ci-equivalence:
 	$(MAKE) LEVEL=prach_branch equivalence
 	$(MAKE) LEVEL=prach_top equivalence
 
-# the README's picture, from the top's placed design
+# the README's picture, from the top's routed design
 .PHONY: figure
 figure:
 	@mkdir -p doc/figures
-	DEF=build/prach_top/place.def BLOCK_LEFS=build/prach_branch/prach_branch.lef RESOLUTION=2.5 \
-		IMAGE=doc/figures/prach_top_place.png QT_QPA_PLATFORM=offscreen \
+	DEF=build/prach_top/final.def BLOCK_LEFS=build/prach_branch/prach_branch.lef RESOLUTION=2.5 \
+		IMAGE=doc/figures/prach_top.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/figure.tcl > build/figure.log 2>&1

@@ -8,7 +8,7 @@ It is built in IHP SG13G2 at 127.5 MHz as four hardened partitions
 (`prach_branch`, four lanes and four 512x64 SRAMs each) and a top (`prach_top`,
 four more SRAMs), with full scan in five staggered shift groups.
 
-![placed top level](doc/figures/prach_top_place.png)
+![routed top level](doc/figures/prach_top.png)
 
 The picture is the placed top: the four partitions along the north edge, the
 top's SRAM row below them with a gap under each partition's south pins, and the
