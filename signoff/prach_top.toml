@@ -37,6 +37,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "apb_presetn", "jtag_trst_n"]
+modes = ["capture"]
+reason = "in test mode every reset synchronizer is bypassed, so each reset follows the tester's reset pin, which changes only while the shift clocks are still"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "apb_presetn", "jtag_trst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every domain it clears: the core reset in the core and in the APB side's copy, the APB reset in the APB domain and in the core's load block, the TAP reset in the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.cfg_req", "u_apb_registers.status_req", "u_config_shadow.cfg_ack", "u_status_counters.status_ack", "u_jtag_tap.mbist_start", "u_mbist_controller.bist_busy", "u_mbist_controller.bist_done", "u_mbist_controller.bist_fail"]
+reason = "level request and acknowledge of the four-phase configuration and status transfers, and the BIST start and status, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.cfg_data"]
+reason = "held in the APB domain from the request until the acknowledge; the core's shadow loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_counters.status_data"]
+reason = "held in the core from the capture until the request falls; the APB side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_controller.bank_fail"]
+reason = "stable from done until the next run starts; the TAP takes it only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_registers.snapshot"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "in function a scan output carries the last register of its chain, which nothing outside samples; the port keeps a delay only to bound its wire"
+
 [timing]
 max_fanout = 8
 

@@ -21,8 +21,25 @@ proc read_kit_liberty {} {
     }
 }
 
+# Sign-off times the slow corner with the kit's maximum RC and the fast one with the minimum, about
+# 11% either side of the platform's nominal values, so the flow's estimates follow the same corners.
 proc set_rc {} {
-    source $::kit(rc)
+    set channel [open $::kit(rc)]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach {corner scale} {slow 1.11 fast 0.89} {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
+                    -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+                set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc -corner $corner $kind -resistance [expr {$resistance * $scale}] \
+                    -capacitance [expr {$capacitance * $scale}]
+            }
+        }
+    }
 }
 
 proc make_kit_tracks {} {

@@ -18,83 +18,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-proc rise_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# the view's max_clock_tree_path at the pin's slew
-proc view_insertion {lib_file pin slew} {
-    set channel [open $lib_file]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    set start [string first "max_clock_tree_path" $text $start]
-    if {$start < 0} {
-        return 0.0
-    }
-    regexp -start $start {cell_rise\((\w+)\)[^v]*values\("([^"]+)"\)} $text -> template values
-    set values [split $values ,]
-    if {$template eq "scalar"} {
-        return [lindex $values 0]
-    }
-    set start [string first "lu_table_template($template)" $text]
-    regexp -start $start {index_1\("([^"]+)"\)} $text -> index
-    set index [split $index ,]
-    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-    lassign [lrange $index [expr {$i - 1}] $i] x0 x1
-    lassign [lrange $values [expr {$i - 1}] $i] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
-proc partition_arrivals {} {
-    set arrivals {}
-    foreach partition [instances_of prach_branch] {
-        set name [$partition getName]
-        set slew [get_property [get_pins $name/clk] slew_max_rise]
-        set insertion [view_insertion build/prach_branch/prach_branch_slow.lib clk $slew]
-        dict set arrivals $name [list [rise_arrival $name/clk] $insertion]
-    }
-    return $arrivals
-}
-
-proc partition_mean {arrivals} {
-    set sum 0.0
-    dict for {name arrival} $arrivals {
-        set sum [expr {$sum + [tcl::mathop::+ {*}$arrival]}]
-    }
-    return [expr {$sum / [dict size $arrivals]}]
-}
-
-# delay cells at a tree's root until its registers reach the target at slow
-proc delay_root {mux clock target name} {
-    set block [ord::get_db_block]
-    set root [[[$block findInst $mux] findITerm X] getNet]
-    set point [location [$block findInst $mux]]
-    set point [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
-    set delays 0
-    while {[set gap [expr {$target - [mean_clock_arrival $clock slow]}]] > $::level(root_balance) && $delays < 16} {
-        set cell [expr {$gap > $::level(delay_step) ? $::level(clock_delay_cell) : $::level(clock_buffer_cell)}]
-        insert_buffer -net [$root getName] -buffer_cell $cell \
-            -buffer_name ${name}_$delays -net_name ${name}_$delays -location $point
-        incr delays
-        estimate_parasitics -placement
-    }
-    return $delays
-}
+source flow/lib/balance.tcl
 
 # the top's registers to the partitions' mean register arrival
 set partition_target [partition_mean [partition_arrivals]]
 set delays [delay_root u_clock_core.u_mux clk_core $partition_target core_clock_delay]
 detailed_placement
 estimate_parasitics -placement
+report_balance "after $delays delay cells"
 set register_arrival [mean_clock_arrival clk_core slow]
-puts [format "top registers: mean clock arrival %.3f ns after %d delay cells" $register_arrival $delays]
-dict for {name arrival} [partition_arrivals] {
-    lassign $arrival pin_arrival insertion
-    puts [format "%s: clock pin at %.3f ns, view insertion %.3f ns, registers at %.3f ns (%+.3f ns from the top's)" \
-        $name $pin_arrival $insertion [expr {$pin_arrival + $insertion}] \
-        [expr {$pin_arrival + $insertion - $register_arrival}]]
-}
 
 # The SRAMs' inputs need about 1 ns of hold at the slow corner and their read data arrive 6.5 ns
 # after the clock, so their clock pins lead the registers by sram_clock_lead. Each bank gets one
@@ -144,7 +76,7 @@ foreach bank $banks {
             set best_cost $cost
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$bank getName]_clock"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$bank getName]_clock_buffer"]
     set branch [odb::dbNet_create $block "[$bank getName]_clock"]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $best

@@ -44,7 +44,16 @@ foreach {layer adjustment} $::level(route_adjustment) {
 global_route -congestion_report_file $::out/reports/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+
+# With its routed wires the top's tree reached its registers 0.6 to 0.8 ns later than the placement
+# estimate at the tree's build, while the partitions' clock pins moved little. The partitions'
+# clocks are delayed here to the top's registers, on the global routes.
+source flow/lib/balance.tcl
+report_balance "at global route"
+set delays [delay_partitions [top_register_arrival] partition_clock_delay]
+report_balance "after $delays partition delay cells"
+repair_design {*}$::level(repair_margins)
+repair_timing -setup -skip_pin_swap -setup_margin $::level(setup_margin)
 repair_timing -hold -hold_margin $::level(hold_margin)
 repair_antennas $::level(antenna_cell) -iterations 5 -ratio_margin 30
 detailed_placement

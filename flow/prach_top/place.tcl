@@ -58,7 +58,10 @@ foreach bterm [$block getBTerms] {
     $net setDoNotTouch 1
 }
 puts "port buffers taken out of the branch links: $bypassed"
-repair_design
+
+# The configuration, BIST and compare buses run up to 3.6 mm along the band. Buffered only for slew
+# they were strung with weak repair cells and missed setup by up to 0.25 ns at sign-off.
+repair_design -max_wire_length $::level(max_wire_length)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
