@@ -1570,15 +1570,33 @@ Outline
 -------
 
 The die is a rectangle twice as wide as it is tall. A partition is 880 um wide,
-set by its SRAM width and the column beside it, and about 1,480 um tall. Its
-height is fixed at RTL freeze together with the die. The die is sized so that
-the top's own standard cells, with scan flops, fill 63% of the rows left by the
-four partitions, their channels, the SRAM row and the halos. The statement of
-work's estimate of 6.8 mm2 as placed corresponds to about 3,690 x 1,845 um. The
-top's trial synthesis (about 1,025,000 um2 of cells once the flops take scan)
-gives 3,942 x 1,971 um, which the floorplan uses until RTL freeze. The outline
-is fixed at RTL freeze from the synthesized areas and does not change
-afterwards.
+set by its SRAM width and the column beside it, and 1,480 um tall. The die is
+sized so that the top's own standard cells, with scan flops, fill 63% of the
+rows that may hold cells: the band along the south edge and the two ends of
+the SRAM row. Rows beside the partitions (channels and side columns) and in
+the SRAM row's gaps are removed, because those areas carry the partitions'
+wires and supply straps. The top's synthesis with the record FIFO and zone search in the banks
+(494,569 um2 of cells, about 581,500 um2 once the flops take scan) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 3,904 x 1,952 um (7.62 mm2)
+   * - row utilization at the floorplan
+     - 62.5%
+   * - band below the SRAM row
+     - 232 um of rows (11.3 to 243.3 um)
+   * - side columns
+     - 118 um wide, no cells
+   * - channels
+     - 39.68 um, no cells
+
+The statement of work's estimate of 6.8 mm2 as placed corresponds to about
+3,690 x 1,845 um. The die is larger because the SRAMs (784.48 um wide) set the
+partition pitch and the band must hold the top's cells below them.
 
 Partitions
 ----------
@@ -1621,13 +1639,16 @@ partition's south pins, and bank ``h`` stands west of the gap under partition
 
 The rest of the band is the spine:
 
-* the correlation output registers below each gap, next to the pins,
+* the correlation output registers below each gap, next to the pins (the
+  gaps themselves hold no cells),
 * the profile input and ``power_combiner`` near the middle of the south edge,
   with the clock multiplexers beside ``clk_core``,
 * each ``hypothesis_accumulator`` below its SRAM's pins,
 * ``peak_detector`` and the record FIFO toward the east pins,
-* APB registers, TAP, BIST controller and shift clock generator at the west
-  end,
+* APB registers and TAP at the west end, the BIST controller and the
+  configuration shadow at mid-band, half the way to either end of the buses
+  that they drive into all four partitions, and the shift clock generator
+  beside the clock multiplexers,
 * the three feedthrough stages at the west edge, at mid-die and at the east
   edge.
 

@@ -21,3 +21,16 @@ The top's own logic is 39% over the plan's 28,000 cells. Most of the excess is i
 FIFO (7,510 cells, 3,798 flops) and the zone table of the peak detector (6,678 cells, 3,046
 flops), both of 64 entries in flip-flops, and in the power combiner's eight squarers (5,620
 cells). This excess is what the top's floorplan could not absorb (prach_top_groute.rst).
+
+After the record FIFO and the zone search moved into the hypothesis banks (specification, Compare
+chain and Record FIFO), the top was synthesized again on the same settings:
+
+=====================  ==========  =======  =========================
+level                  cells       flops    cell area
+=====================  ==========  =======  =========================
+prach_top, own logic   27,912      5,980    494,569 um2
+=====================  ==========  =======  =========================
+
+That is 0.3% under the plan's 28,000 cells, so no unit carries an excess. The power combiner
+holds the most registers (638), then the four accumulators (about 720 each with their hold and
+compare chain registers), the APB registers (433) and the feedthrough (387).

@@ -45,3 +45,25 @@ prach_branch_groute_4,prach_branch,global route (no adjustment),-1.721,-6.52,-0.
 prach_branch_route_4,prach_branch,detailed routing,0.000,0.00,0.101,,0,388055,62.8,prach_branch_route.rst
 prach_branch_signoff_3,prach_branch,sign-off (FAIL),-0.319,-0.32,0.096,,0,388055,62.8,prach_branch_route.rst
 constraints_early_3,prach_top,placement,,,,,,,,constraints_early.rst
+prach_top_synth_2,prach_top,synthesis (record FIFO and zone search in the banks),,,,,,494569,,lanes.rst
+prach_top_groute_A,prach_top,global route (overflow),0.000,0.00,0.075,8%,,,71.5,prach_top_route.rst
+prach_top_groute_B,prach_top,global route (overflow),0.000,0.00,0.094,,,,71.4,prach_top_route.rst
+prach_top_groute_C,prach_top,global route,0.000,0.00,0.101,0%,,,70.6,prach_top_route.rst
+prach_top_route_1,prach_top,detailed routing,0.000,0.00,0.101,,0,655383,70.6,prach_top_route.rst
+prach_top_signoff_slack_1,prach_top,sign-off timing (first routed),-1.324,,-4.837,,0,655383,70.6,prach_top_route.rst
+prach_top_route_9,prach_top,detailed routing,0.000,0.00,0.069,0%,0,672141,72.4,prach_top_route.rst
+prach_top_signoff_slack_5,prach_top,sign-off timing (func and bist met),-0.991,,-3.865,,0,672141,72.4,prach_top_route.rst
+prach_branch_groute_5,prach_branch,global route (scan pins under the bank; clock pin by place_pins),0.000,0.00,-0.197,580 edges,,377930,61.2,prach_branch_closure.rst
+prach_branch_route_5,prach_branch,detailed routing (same pins; run 4's tree),0.000,0.00,0.101,,0,,,prach_branch_closure.rst
+prach_branch_signoff_4,prach_branch,sign-off slack and electrical (FAIL electrical),0.000,0.00,0.094,,0,,,prach_branch_closure.rst
+prach_branch_groute_6,prach_branch,global route (trial: scan pins reversed; clock pin by place_pins),-1.920,,,1148 edges,,,,prach_branch_closure.rst
+prach_branch_groute_7,prach_branch,global route (trial: run 4's pins one track east),0.000,,,32 edges,,,,prach_branch_closure.rst
+prach_branch_groute_8,prach_branch,global route (clock pin at 813 um; run 4's tree),-0.885,,,0 edges,,,,prach_branch_closure.rst
+prach_branch_route_6,prach_branch,detailed routing (run D: inverter tree; banks behind a root buffer),0.000,0.00,0.108,,0,391433,63.4,prach_branch_closure.rst
+prach_branch_signoff_5,prach_branch,sign-off slack and electrical (run D),0.000,0.00,0.126,,0,391433,63.4,prach_branch_closure.rst
+prach_branch_cts_6,prach_branch,clock tree (run 5: inverters; north band branch; bank buffers on the port),0.000,0.00,-0.969,,,376071,60.9,prach_branch_closure.rst
+prach_branch_groute_9,prach_branch,global route (run 5),-0.311,-1.02,-0.192,0 edges,,376931,61.0,prach_branch_closure.rst
+prach_branch_route_7,prach_branch,detailed routing (run 5),0.000,0.00,0.100,,0,386640,62.6,prach_branch_closure.rst
+prach_branch_signoff_6,prach_branch,sign-off (OPEN: mutants),0.000,0.00,0.104,,0,386640,62.6,prach_branch_closure.rst
+prach_branch_route_8,prach_branch,detailed routing (trial: bank buffers buf_8 and buf_4),0.000,0.00,0.101,,0,388545,62.9,prach_branch_closure.rst
+prach_branch_route_9,prach_branch,detailed routing (trial: bank buffers buf_8),0.000,0.00,0.139,,0,388713,62.9,prach_branch_closure.rst

@@ -46,10 +46,60 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 set south_start [expr {$die_width - $::level(south_region)}]
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_start-$die_width
 
-# about 280 pins share the 110 um over the top's gap, so they take every track of both layers
+# The lowest bank covers the west end of the south pins (x = 770 to 795 um) from y = 15 um and blocks
+# Metal2 to Metal4 above it, so a pin there reaches the logic only along the strip below the bank, on
+# Metal3 and Metal5 (about 66 tracks). With 104 pins there the strip overflowed, and the router sent
+# bist_addr[0] and corr_data[22] 1.7 to 1.9 mm round it. Only the scan ports go under the bank:
+# scan_en is constant in every mode, test_mode is read by nothing here, and scan_in and scan_out have
+# their whole shift period. Each takes a track of its own, alternating layers westward from the
+# bank's edge, so 34 wires share the strip. The other pins start at the bank's edge, where they run
+# north at once.
+set bank_east 0.0
+foreach bank $banks {
+    set bank_east [expr {max($bank_east, [ord::dbu_to_microns [[$bank getBBox] xMax]])}]
+}
+set under_bank {}
+foreach pattern $::level(south_pins_under_bank) {
+    foreach port [get_ports $pattern] {
+        lappend under_bank [get_name $port]
+    }
+}
+set track [expr {floor($bank_east / $::kit(site_width)) * $::kit(site_width)}]
+if {$track > $bank_east - $::kit(site_width) / 2} {
+    set track [expr {$track - $::kit(site_width)}]
+}
+set layer_index 0
+foreach pin [lreverse [lsort -dictionary $under_bank]] {
+    if {$track < $south_start} {
+        error "the ports under the bank do not fit between $south_start and $bank_east um"
+    }
+    place_pin -pin_name $pin -layer [lindex {Metal2 Metal4} $layer_index] -location [list $track 0] \
+        -force_to_die_boundary
+    set layer_index [expr {1 - $layer_index}]
+    set track [expr {$track - $::kit(site_width)}]
+}
+puts [format "south pins under the bank: %d, from x = %.2f um" [llength $under_bank] \
+    [expr {$track + $::kit(site_width)}]]
+
+# The clock pin keeps its place of run 4, at the west side of the column next to the bank's keep-out,
+# where the tree's root and the banks' clock buffers stand nearest the channels. Left to place_pins
+# among the pins east of the bank it went to x = 851 um.
+set clock_x [expr {ceil(($bank_east + $::level(sram_halo) + $::level(clock_pin_offset)) / $::kit(site_width)) \
+    * $::kit(site_width)}]
+place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -force_to_die_boundary
+puts [format "clock pin at x = %.2f um" $clock_x]
+
+set east_pins {}
+foreach pin $south_pins {
+    if {$pin ni $under_bank && $pin ne "clk"} {
+        lappend east_pins $pin
+    }
+}
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $east_pins -region bottom:[format %.2f $bank_east]-$die_width
+
+# 239 pins share the 85 um east of the bank over the top's gap, on tracks of both layers
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
     -exclude left:* -exclude right:*
 

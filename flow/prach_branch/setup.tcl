@@ -6,6 +6,11 @@ set ::level(max_layer) Metal5
 # Metal4 and Metal5 have a quarter of Metal2's resistance a micron, so the tree runs on them
 set ::level(clock_layers) Metal4-Metal5
 
+# Cells of the register tree. At the slow corner a buffer costs 0.13 to 0.17 ns whatever it drives,
+# and the library's fanout limit of 8 holds on clocks too, so a tree of buffers alone was 8 deep and
+# 1.16 to 1.25 ns long. An inverter stage costs 0.07 to 0.09 ns, and the tree builder pairs them.
+set ::level(clock_cells) {sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
+
 # keep-out around each SRAM; rows stop this far from its outline
 set ::level(sram_halo) 6.0
 
@@ -19,13 +24,20 @@ set ::level(phasor_width) 200.0
 
 set ::level(north_ports) {fe_*}
 set ::level(south_region) 110.0
+# the only south pins under the lowest bank's corner: untimed in function, or with a whole shift period
+set ::level(south_pins_under_bank) {scan_in* scan_out* scan_en test_mode}
+# the clock pin, this far east of the lowest bank's keep-out
+set ::level(clock_pin_offset) 12.0
 set ::level(scan_chains) 16
 set ::level(sync_first_stage) {*.meta*}
 set ::level(max_row_util) 0.70
 
-# the SRAMs' clock pins, each bank's driven by its own buffer at the clock pin
+# the SRAMs' clock pins, each bank's driven by its own buffer on the clock port, large for the far banks
 set ::level(sram_clock_pins) {A_CLK A_BIST_CLK}
 set ::level(sram_clock_buffer) sg13g2_buf_16
+set ::level(sram_clock_buffer_near) sg13g2_buf_8
+set ::level(sram_clock_far) 1000.0
+set ::level(north_clock_buffer) sg13g2_buf_16
 set ::level(hold_margin) 0.1
 
 # Repair keeps slews under 1 ns at slow, where the library allows 2.5 ns: on the long nets between
