@@ -1701,9 +1701,8 @@ Layers
      - Metal1 to TopMetal1
      - Metal1 rails. Vertical TopMetal1 pairs (10 um wide, 10 um apart)
        outside the partitions on a ninth of the partition pitch (about
-       102 um), placed so that one pair runs up each channel and each side
-       margin, and two narrower pairs (6 um wide, 6 um apart) between them,
-       so that TopMetal1 lies every 34 um in the band. Horizontal TopMetal2
+       102 um), placed so that one pair runs up the middle of each channel
+       and each side margin. Horizontal TopMetal2
        lines (15 um wide, 10 um apart, 50 um pitch) across the whole die,
        partitions included. Metal5 stripes over each SRAM as in the
        partition.
@@ -1714,7 +1713,10 @@ the partitions and can't carry current between them. The TopMetal1 pairs in
 the three channels and the two side margins run from the south edge to the
 north edge for that, so every TopMetal2 strap is fed from both rows of taps.
 Metal5 runs east-west like the Metal1 rails and never crosses them, so the
-band's rails are fed by TopMetal1 directly, within 17 um of a strap.
+band's rails are fed by TopMetal1 directly, within 51 um of a strap. Each
+strap's via stacks down to the rails block Metal2 to Metal5 under it, so the
+band has no more straps than the partitions need (run record of the top's
+route).
 
 The block is fed from the chip's core ring at ten TopMetal2 taps per rail,
 five on the northmost and five on the southmost TopMetal2 strap of the rail,

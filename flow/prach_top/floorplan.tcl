@@ -206,19 +206,20 @@ region_for feedthrough_mid [list [list [expr {$middle - 250}] [expr {$spine_top 
     {u_downlink_feedthrough.mid_*}
 # The shift clock generator stands beside the clock muxes at the clock pin, so that its divided
 # clocks reach the muxes over a few microns; from the west end they took up to 4 ns of repair
-# buffers. The BIST controller and the configuration shadow stand at mid-band, half the way to
-# either end of the buses they drive into all four partitions.
+# buffers. The BIST controller and the configuration shadow stand half way between the first and
+# the last partition's pins, the two ends of the buses that they drive into all four partitions.
 set clock_pin [[$block findBTerm clk_core] getBBox]
 set clock_x [ord::dbu_to_microns [$clock_pin xMin]]
 set patterns {u_test_clock_generator.*}
 set height [region_height $patterns 120.0]
 region_for shift_clocks [list [list [expr {$clock_x - 80}] $south [expr {$clock_x + 40}] [expr {$south + $height}]]] $patterns
+set broadcast [expr {([lindex $gaps 0 0] + [lindex $gaps 0 1] + [lindex $gaps end 0] + [lindex $gaps end 1]) / 4.0}]
 set patterns {u_mbist_controller.*}
 set height [region_height $patterns 200.0]
-region_for bist_controller [list [list [expr {$middle - 100}] [expr {$spine_top - 45 - $height}] [expr {$middle + 100}] [expr {$spine_top - 45}]]] $patterns
+region_for bist_controller [list [list [expr {$broadcast - 100}] [expr {$spine_top - 45 - $height}] [expr {$broadcast + 100}] [expr {$spine_top - 45}]]] $patterns
 set patterns {u_config_shadow.*}
 set height [region_height $patterns 300.0]
-region_for configuration [list [list [expr {$middle - 400}] [expr {$spine_top - 45 - $height}] [expr {$middle - 100}] [expr {$spine_top - 45}]]] $patterns
+region_for configuration [list [list [expr {$broadcast - 400}] [expr {$spine_top - 45 - $height}] [expr {$broadcast - 100}] [expr {$spine_top - 45}]]] $patterns
 
 # the outer stages fill the SRAM row's ends, beside their pins
 set row_west [expr {[ord::dbu_to_microns [[[lindex $banks 0] getBBox] xMin]] - $halo}]

@@ -16,7 +16,9 @@ set strap_width 10.0
 set strap_spacing 10.0
 set core_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set channel_middle [expr {($first + $second) / 2.0}]
-set pair_west [expr {$channel_middle - $strap_width - $strap_spacing / 2.0 - $core_west}]
+# the offset places a strap's centre: a pair centred in the channel clears both partitions by 4.8 um,
+# where a strap that touched a partition was cut at its edge
+set pair_west [expr {$channel_middle - $strap_width / 2.0 - $strap_spacing / 2.0 - $core_west}]
 set offset [expr {round(fmod($pair_west, $pitch) / 0.005) * 0.005}]
 
 define_pdn_grid -name core -pins TopMetal2

@@ -31,7 +31,7 @@ set ::level(hold_margin) 0.1
 set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
 # sign-off read 0.5 to 0.9 ns less slack than the router's extraction on the long BIST command
 # nets, so setup is repaired at global route with this much in hand
-set ::level(setup_margin) 0.3
+set ::level(setup_margin) 0.5
 set ::level(max_wire_length) 400
 
 # routing
@@ -47,8 +47,10 @@ set ::level(root_balance) 0.05
 set ::level(clock_delay_cell) sg13g2_dlygate4sd3_1
 set ::level(clock_buffer_cell) sg13g2_buf_8
 set ::level(delay_step) 0.3
-# delay cells ahead of a partition's clock buffer, each used while the gap exceeds the first figure
-set ::level(partition_delay_cells) {0.7 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd1_1}
+# Cells ahead of a partition's clock buffer, each used while the gap exceeds the first figure. None:
+# delay cells balanced the slow corner and left the partitions 0.14 ns late at the fast one, where
+# the branch links' hold has no other margin, so plain buffers, which scale like the tree, are used.
+set ::level(partition_delay_cells) {}
 set ::level(shift_hold_margin) 0.05
 
 # floorplan targets held by the project's check
