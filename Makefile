@@ -103,7 +103,8 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 CHECKS_prach_branch := check-holdarea check-clockslew
 CHECKS_prach_top := check-holdarea check-clockslew check-tm2 check-channels check-ir-flat check-ir-shift check-flat-timing
-NETSIMS := netsim-shift netsim-xcheck
+NETSIMS_prach_branch := netsim-shift netsim-xcheck
+NETSIMS_prach_top := netsim-shift netsim-xcheck netsim-bist netsim-capture
 
 signoff: gds abstract
 	@status=0; \
@@ -112,9 +113,9 @@ signoff: gds abstract
 		$(MAKE) --no-print-directory -f scripts/checks.mk $$check LEVEL=$(LEVEL) CHECK_STAGE=$(FINAL_STAGE) \
 			SIGNOFF_OUT=$(SIGNOFF_OUT) ROUTER=$(ROUTER) || status=1; \
 	done; \
-	for run in $(NETSIMS); do \
+	for run in $(NETSIMS_$(LEVEL)); do \
 		$(MAKE) --no-print-directory -f tests/netlist/netsim.mk $$run LEVEL=$(LEVEL) NETLIST=$(OUT)/$(FINAL_STAGE).v \
-			$(if $(filter prach_branch,$(LEVEL)),PARTITION_NETLIST=$(OUT)/$(FINAL_STAGE).v) || status=1; \
+			PARTITION_NETLIST=build/prach_branch/final.v || status=1; \
 	done; \
 	exit $$status
 

@@ -37,6 +37,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement"
 
+# The flat top holds about 110,000 cells. The kit's extra rules on it ran out of memory beside a
+# second run (killed after two hours), and a release leaves them out at this size, as here; the
+# partition's own runs keep them.
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB slave has no wait states, so pready is tied high (interface reference, APB protocol)"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "apb_presetn", "jtag_trst_n"]

@@ -14,6 +14,16 @@ for {set i 0} {$i < $::level(scan_chains)} {incr i} {
 }
 puts "scan chains: [stitch_scan_chains $heads $tails $::level(sync_first_stage) 1]"
 
+# A link from the last partition that kept a port's name reads as a second driver of that port in
+# a netlist written from the DEF.
+set index 0
+foreach head $heads {
+    if {[llength [$head getBTerms]] == 0 && [$block findBTerm [$head getName]] ne "NULL"} {
+        $head rename "scan_link_$index"
+    }
+    incr index
+}
+
 global_placement -timing_driven -density 0.70 -incremental
 
 # The core and partition clock muxes go beside the clock pin in the middle of the south edge, so
