@@ -24,6 +24,11 @@ proc read_kit_liberty {} {
 # Sign-off times the slow corner with the kit's maximum RC and the fast one with the minimum, about
 # 11% either side of the platform's nominal values, so the flow's estimates follow the same corners.
 proc set_rc {} {
+    # a session of one view loads no corners by name and takes the nominal values
+    if {[catch {sta::find_corner slow} corner] || $corner eq "NULL" || $corner eq ""} {
+        source $::kit(rc)
+        return
+    }
     set channel [open $::kit(rc)]
     set lines [split [read $channel] "\n"]
     close $channel
