@@ -86,7 +86,9 @@
       "+test=resets_domains +seed=1",
       "+test=resets_sweep +seed=1",
       "+test=control +seed=1",
-      "+test=capture +seed=1"
+      "+test=capture +seed=1",
+      "+test=bist +seed=1",
+      "+test=records +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

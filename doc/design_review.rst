@@ -174,3 +174,72 @@ placed netlists; their runs on the final netlists are planned.
      - Shift simulation on the placed netlist, timed from ``test_phase``
        alone (``netsim-shift``). ``test_phase`` is checked in every testbench
        run.
+   * - AR-1
+     - The MAC holds ``det_ready`` low with ten records in the FIFO's bank,
+       and JTAG starts BIST with the datapath idle. ``det_ready`` rises a
+       cycle before ``bist_en``, and a refill read reaches the bank in the
+       cycles around the change of ``A_BIST_EN`` or while BIST owns the port,
+       so BIST patterns leave as detections (zone 63, lag 1023, peak
+       0xFFFFFFFF).
+     - high
+     - The BIST request blocks the record port of the FIFO's bank from at
+       least nine cycles before ``A_BIST_EN`` rises until a cycle after it
+       falls. The records in the bank and the write buffer are discarded when
+       the block begins and counted in ``records_dropped``. The two output
+       entries are kept.
+     - ``+test=bist``: ten records waiting with ``det_ready`` rising from 7
+       cycles before to 2 cycles after ``A_BIST_EN`` rises, during the run
+       and around its fall, a full FIFO, and records that complete while the
+       request waits for the last profiles, all checked against the
+       testbench model. An assertion in the bank wrapper, in every
+       simulation, that no bank sees a functional access in the cycle
+       before, the cycle of or the cycle after a change of its
+       ``A_BIST_EN``, or while it is 1. The offsets from ``A_BIST_EN`` and
+       the faulted banks need the testbench's probes inside the design, so
+       they run in the project's own simulations and not in the sign-off
+       bench, which may not reach inside.
+   * - AR-2
+     - At LANES = 3 with the FIFO in bank 1, bank 0's pair reaches bank 1 a
+       cycle after a refill read has replaced bank 1's read data, so
+       hypothesis 0 is compared with record bits and a false peak is
+       recorded. Taking bank 0's output straight to a register beside bank 1
+       leaves 1.1 ns for up to 920 um of wire.
+     - medium-high
+     - Each bank copies its compare pair into a hold register the cycle
+       after its read, and each hop has its own register stage.
+     - ``+test=records``: two-window replays at LANES = 4 that start with 64
+       records waiting, with a reader at 35% and then 6% while the last
+       hypothesis returns, so that refill reads fall in the odd cycles
+       between the compare reads. Records, their order and the drops are
+       checked against the testbench model. Routed timing of the hop
+       registers at the top: +0.92 ns setup at slow by the router's timing
+       after extraction (run record of the top's route).
+   * - AR-3
+     - Bank ``LANES - 2`` lies 1.2 to 2.0 mm from the ``det_`` pins at
+       LANES = 4 and up to 3.8 mm at LANES = 2, more than one 1.85 mm stage,
+       and its refill word is overwritten a cycle after it leaves the read
+       data register.
+     - medium
+     - The last hypothesis writes nothing back in the last window, which
+       frees its bank's odd cycles, and the FIFO moves to bank
+       ``LANES - 1``, with a register stage per 1.85 mm where LANES is below
+       4.
+     - Routed timing of the refill path from bank 3's read data register to
+       the ``det_`` output register: +3.97 ns setup at slow and +0.51 ns hold
+       at fast by the router's timing after extraction; the top's sign-off
+       lists no path of it among its misses (run record of the top's
+       route).
+   * - AR-4
+     - Zone 0 (lags 0 to 12) has 900 at hypothesis 3, lag 2 and at
+       hypothesis 0, lag 7. Arrival order gives lag 7 and hypothesis 0, but
+       a running maximum in lag order with a strictly-greater test gives lag
+       2 and hypothesis 3. Saturated sums (0xFFFFFFFF) make such ties common.
+     - medium
+     - A hop of the compare chain replaces only on a greater value, so the
+       lower hypothesis wins a tie. The running maximum replaces on a greater
+       value, or an equal one from a lower hypothesis.
+     - Reference model checks of equal maxima and saturated sums.
+       ``+test=records`` with the cases ``ties_w4n1`` (the failing case in
+       zone 0, ties across hypotheses and lags, saturated sums) and
+       ``ties_w4n2`` (sums that saturate over two windows, and ties at lag
+       838 in a zone that ends there), checked against the model's vectors.

@@ -246,6 +246,48 @@ def ties_keep_first_maximum():
 
 
 @check
+def equal_maxima_lowest_hypothesis_then_lowest_lag():
+    cfg = m.Config(zone_len=13, zone_count=4, threshold=0)
+    saturated = [(-32768, -32768)] * 4
+    all_ones = [(-32768, 22), (-32768, 5), (-32768, 0), (32767, 255)]
+    designed = {
+        # zone 0: a running maximum in lag order with a strictly-greater test picks lag 2
+        (3, 2): [(30, 0)], (0, 7): [(18, 24)],
+        # zone 1: saturated sums, and one that is 0xFFFFFFFF without saturating
+        (3, 14): saturated, (1, 20): [(32767, -32768)] * 4, (1, 16): all_ones, (2, 16): saturated,
+        # zone 2: equal values replace only with a lower hypothesis
+        (2, 27): [(70, 0)], (3, 28): [(0, 70)], (1, 31): [(42, 56)], (3, 31): [(56, 42)],
+        (1, 35): [(70, 0)], (0, 38): [(0, 70)],
+    }
+    words = [(h, lag, 1, 1, make_cases.branches(designed.get((h, lag), [(1, 0)])))
+             for h in range(m.LANES) for lag in range(m.SUBCARRIERS)]
+    records, _ = m.profile_path([words], cfg)
+    found = [(r.zone, r.lag, r.hyp, r.peak) for r in records]
+    expect(found[:3] == [(0, 7, 0, 900), (1, 16, 1, m.POWER_MAX), (2, 38, 0, 4900)], f"got {found}")
+
+
+@check
+def tie_cases_follow_the_rule():
+    for name in ("ties_w4n1", "ties_w4n2"):
+        cfg, _, _, records, _, final, _ = make_cases.build_case(name, m.LANES)
+        expected = []
+        tied = saturated = 0
+        for zone in range(cfg.zone_count):
+            lags = range(zone * cfg.zone_len, m.zone_last_lag(zone, cfg) + 1)
+            if not lags:
+                continue
+            peak = max(final[h][lag] for h in range(m.LANES) for lag in lags)
+            best = sorted((h, lag) for h in range(m.LANES) for lag in lags if final[h][lag] == peak)
+            tied += len(best) > 1
+            saturated += len(best) > 1 and peak == m.POWER_MAX
+            if peak > cfg.threshold:
+                expected.append((zone, best[0][1], best[0][0], peak))
+        found = [(r.zone, r.lag, r.hyp, r.peak) for r in records]
+        expect(found == expected, f"{name}: model {found[:4]}, rule {expected[:4]}")
+        expect(tied >= 8 and saturated >= 1, f"{name}: {tied} zones with equal maxima, {saturated} saturated")
+
+
+@check
 def threshold_is_strict():
     for threshold, count in ((2500, 0), (2499, 1)):
         cfg = m.Config(zone_len=839, zone_count=1, threshold=threshold)

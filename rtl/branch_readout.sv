@@ -44,4 +44,11 @@ module branch_readout
     end
   end
 
+  // nothing leaves while the partition is in reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      assert (!corr_valid);
+    end
+  end
+
 endmodule

@@ -28,6 +28,7 @@ module prach_tb;
   localparam int DET_READY = 0;
   localparam int DET_RANDOM = 1;
   localparam int DET_HOLD = 2;
+  localparam int DET_FROM = 3;
 
   localparam int SOURCE_RANDOM = 0;
   localparam int SOURCE_FULLSCALE = 1;
@@ -216,7 +217,7 @@ module prach_tb;
   readout_t readout_expected [4][$];
 
   // model vectors of one case
-  logic [31:0] case_config [18];
+  logic [31:0] case_config [19];
   logic [43:0] case_input0 [2*16*SUBCARRIERS];
   logic [43:0] case_input1 [2*16*SUBCARRIERS];
   logic [43:0] case_input2 [2*16*SUBCARRIERS];
@@ -226,6 +227,9 @@ module prach_tb;
   logic [WORD_BITS+11:0] case_readout2 [2*SUBCARRIERS];
   logic [WORD_BITS+11:0] case_readout3 [2*SUBCARRIERS];
   logic [59:0] case_record [FIFO_DEPTH];
+  logic [127:0] case_profile [2*LANES*SUBCARRIERS];
+  int case_profile_windows = 0;
+  int case_profile_base = 0;
   int case_readout_index [4];
   int case_input_index [4];
   int case_record_index = 0;
@@ -289,12 +293,44 @@ module prach_tb;
     logic [7:0] replay;
   } record_t;
 
+  // records on their way to the fifo: in the write buffer in cycle due, timed from the profile
+  // word of cycle word, with kind 0 for an even last lag, 1 for an odd one and 2 for lag 838
+  typedef struct {
+    record_t record;
+    longint word;
+    longint due;
+    int kind;
+  } arrival_t;
+
+  arrival_t arrivals [$];
+  arrival_t arrival_held;
+  bit arrival_waiting = 1'b0;
   record_t record_expected [$];
+  arrival_t record_arrival [$];
   int det_mode = DET_READY;
   int det_ready_pct = 100;
+  longint det_ready_from = -1;
+  int det_switch_mode = -1;
+  int det_switch_pct = 100;
   bit det_pending = 1'b0;
+  bit det_ready_last = 1'b0;
+  longint det_rise = -1;
   record_t det_previous;
   int records_this_run = 0;
+
+  // det_ timing against the slot parity of the fifo's bank
+  bit det_timing = 1'b0;
+  int slot_phase = -1;
+  int unsigned count_timed [2][2][3];
+
+  // record port blocked by the memory test
+  longint block_from = -1;
+  bit block_guard = 1'b0;
+  longint last_due = -1;
+
+  // replay number steps
+  longint replay_due = -1;
+  int unsigned count_replay_steps = 0;
 
   // feedthrough
   int dl_mode = 0;
@@ -308,6 +344,10 @@ module prach_tb;
   bit bist_window = 1'b0;
   real bist_ready_ns = -1.0;
   bit ready_must_hold = 1'b0;
+  bit fe_fall_armed = 1'b0;
+  longint fe_fall = -1;
+  longint det_plan = -1;
+  logic [3:0] fe_ready_last = '0;
 
   // test mode
   realtime top_edge_ns = -1.0;
@@ -414,6 +454,14 @@ module prach_tb;
     record_t record;
     count_profile++;
 
+    // a zone that ends on an even lag is timed from its pair's odd word
+    if (arrival_waiting) begin
+      arrival_held.word = longint'(cycle);
+      arrival_held.due = longint'(cycle) + LANES + 15;
+      arrivals.push_back(arrival_held);
+      arrival_waiting = 1'b0;
+    end
+
     if (!top_sync) begin
       if (hyp != 0 || lag != 0 || !first)
         return;
@@ -449,7 +497,7 @@ module prach_tb;
         zone_lag[zone] = lag;
         zone_hyp[zone] = hyp;
       end
-      if (hyp == LANES - 1 && lag == (zone + 1) * zone_len - 1) begin
+      if (hyp == LANES - 1 && lag == zone_last_lag(zone)) begin
         if (zone_max[zone] > cfg_core.threshold) begin
           record.zone = 6'(zone);
           record.lag = 10'(zone_lag[zone]);
@@ -457,18 +505,17 @@ module prach_tb;
           record.peak = zone_max[zone];
           record.replay = 8'(replay_number);
           case_check_record(record);
-          if (det_mode == DET_HOLD && record_expected.size() >= FIFO_DEPTH)
-            records_dropped = (records_dropped < 65535) ? records_dropped + 1 : 65535;
-          else
-            record_expected.push_back(record);
+          record_arrives(record, lag);
           records_this_run++;
         end
         zone_max[zone] = '0;
       end
     end
 
-    if (hyp == LANES - 1 && lag == SUBCARRIERS - 1 && last)
+    if (hyp == LANES - 1 && lag == SUBCARRIERS - 1 && last) begin
       replay_number = (replay_number + 1) % 256;
+      replay_due = longint'(cycle) + LANES + 16;
+    end
 
     top_lag = lag + 1;
     top_hyp = hyp;
@@ -476,6 +523,106 @@ module prach_tb;
       top_lag = 0;
       top_hyp = (hyp + 1) % LANES;
     end
+  endtask
+
+  // a zone that runs past lag 838 ends there
+  function automatic int zone_last_lag(int zone);
+    int end_lag;
+    end_lag = (zone + 1) * int'(cfg_core.zone_len);
+    return (end_lag < SUBCARRIERS ? end_lag : SUBCARRIERS) - 1;
+  endfunction
+
+  task automatic record_arrives(record_t record, int lag);
+    arrival_t arrival;
+    arrival.record = record;
+    arrival.word = longint'(cycle);
+    if (lag == SUBCARRIERS - 1) begin
+      arrival.kind = 2;
+      arrival.due = longint'(cycle) + LANES + 16;
+      arrivals.push_back(arrival);
+    end else if (lag % 2 == 1) begin
+      arrival.kind = 1;
+      arrival.due = longint'(cycle) + LANES + 16;
+      arrivals.push_back(arrival);
+    end else begin
+      arrival.kind = 0;
+      arrival_held = arrival;
+      arrival_waiting = 1'b1;
+    end
+  endtask
+
+  function automatic void drop_record();
+    records_dropped = (records_dropped < 65535) ? records_dropped + 1 : 65535;
+  endfunction
+
+  // A record arrives in the cycle before it is in the write buffer, as a transfer counts in the
+  // cycle at whose end it is taken. Fullness is the count at the start of that cycle, so a record
+  // that leaves in the same cycle still counts.
+  task automatic fifo_arrivals();
+    arrival_t arrival;
+    if (block_from >= 0 && longint'(cycle) == block_from)
+      while (record_expected.size() > 2) begin
+        void'(record_expected.pop_back());
+        void'(record_arrival.pop_back());
+        drop_record();
+      end
+    while (arrivals.size() > 0 && arrivals[0].due - 1 <= longint'(cycle)) begin
+      arrival = arrivals.pop_front();
+      last_due = arrival.due;
+      if (block_guard && arrival.due >= block_from - 24 && arrival.due <= block_from)
+        fail($sformatf("bench: zone %0d reaches the fifo in cycle %0d, too close to the memory test request (%0d)",
+                       arrival.record.zone, arrival.due, block_from - 12));
+      if (block_from >= 0 && arrival.due >= block_from) begin
+        drop_record();
+      end else if (record_expected.size() >= FIFO_DEPTH) begin
+        drop_record();
+      end else begin
+        record_expected.push_back(arrival.record);
+        record_arrival.push_back(arrival);
+      end
+    end
+  endtask
+
+  function automatic longint record_shown(arrival_t arrival, int phase);
+    longint write;
+    write = ((arrival.due + phase) % 2 == 1) ? arrival.due : arrival.due + 1;
+    return write + 10 - LANES;
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "even last lag";
+      1: return "odd last lag";
+      default: return "lag 838";
+    endcase
+  endfunction
+
+  // first cycle of a record on det_*, with the fifo empty and det_ready at 1
+  task automatic check_record_timing(arrival_t arrival);
+    longint seen;
+    longint shown [2];
+    string where;
+    seen = longint'(cycle);
+    shown[0] = record_shown(arrival, 0);
+    shown[1] = record_shown(arrival, 1);
+    where = kind_name(arrival.kind);
+    if (slot_phase < 0) begin
+      if (seen == shown[0])
+        slot_phase = 0;
+      else if (seen == shown[1])
+        slot_phase = 1;
+      else
+        fail($sformatf("zone %0d (%s): det_valid rose %0d cycles after its word, expected %0d or %0d",
+                       arrival.record.zone, where, seen - arrival.word, shown[0] - arrival.word,
+                       shown[1] - arrival.word));
+    end
+    if (slot_phase < 0)
+      return;
+    if (seen != shown[slot_phase])
+      fail($sformatf("zone %0d (%s): det_valid rose %0d cycles after its word, expected %0d",
+                     arrival.record.zone, where, seen - arrival.word, shown[slot_phase] - arrival.word));
+    else
+      count_timed[cfg_core.windows > 1][(arrival.word + slot_phase) % 2][arrival.kind]++;
   endtask
 
   task automatic abandon_replay();
@@ -534,9 +681,15 @@ module prach_tb;
     for (int z = 0; z < ZONES; z++)
       zone_max[z] = '0;
     replay_number = 0;
+    replay_due = -1;
     profile_errors = 0;
     records_dropped = 0;
     record_expected.delete();
+    record_arrival.delete();
+    arrivals.delete();
+    arrival_waiting = 1'b0;
+    block_from = -1;
+    slot_phase = -1;
     det_pending = 1'b0;
     for (int i = 0; i < 4; i++)
       dl_hist_known[i] = 1'b0;
@@ -626,6 +779,18 @@ module prach_tb;
     if (ready_must_hold && fe_ready != 4'b1111)
       fail($sformatf("fe_ready %b dropped while only another domain was in reset", fe_ready));
 
+    // fe_ready falls with the memory test request, the reference for det_ready in the bist run
+    if (fe_fall_armed && fe_ready_last == 4'b1111 && fe_ready != 4'b1111) begin
+      fe_fall = longint'(cycle);
+      fe_fall_armed = 1'b0;
+      if (det_plan >= 0) begin
+        det_ready_from = fe_fall + det_plan;
+        block_from = det_ready_from;
+        det_plan = -1;
+      end
+    end
+    fe_ready_last = fe_ready;
+
     // front end
     for (int b = 0; b < 4; b++)
       if (fe_valid[b] && fe_ready[b]) begin
@@ -663,13 +828,20 @@ module prach_tb;
     if (corr_in_valid && core_reset_age >= 2)
       model_profile(int'(corr_in_hyp), int'(corr_in_lag), corr_in_first, corr_in_last, corr_in_data);
 
+
     // detections
+    fifo_arrivals();
+    if (det_ready && !det_ready_last)
+      det_rise = longint'(cycle);
+    det_ready_last = det_ready;
     if (det_pending) begin
       if (!det_valid)
         fail("det_valid dropped without a transfer");
       else if ({det_zone, det_lag, det_hyp, det_peak, det_replay} !== det_previous)
         fail("det_* changed while det_ready was low");
     end
+    if (det_valid && !det_pending && det_timing && record_arrival.size() > 0)
+      check_record_timing(record_arrival[0]);
     det_pending = 1'b0;
     if (det_valid) begin
       seen = {det_zone, det_lag, det_hyp, det_peak, det_replay};
@@ -684,8 +856,11 @@ module prach_tb;
                          record_expected[0].zone, record_expected[0].lag, record_expected[0].hyp,
                          record_expected[0].peak, record_expected[0].replay));
           void'(record_expected.pop_front());
-        end else
+          void'(record_arrival.pop_front());
+        end else begin
           void'(record_expected.pop_front());
+          void'(record_arrival.pop_front());
+        end
       end else begin
         det_pending = 1'b1;
         det_previous = seen;
@@ -721,6 +896,7 @@ module prach_tb;
       case (det_mode)
         DET_READY: det_ready = 1'b1;
         DET_RANDOM: det_ready = ($urandom_range(99, 0) < det_ready_pct);
+        DET_FROM: det_ready = (det_ready_from >= 0 && longint'(cycle) >= det_ready_from);
         default: det_ready = 1'b0;
       endcase
     end
@@ -800,6 +976,14 @@ module prach_tb;
     first = engine_mark_first;
     last = engine_mark_last;
     word = engine_profile_word(engine_slot, engine_hyp, engine_lag);
+    if (case_profile_windows > 0 && engine_sent - case_profile_base >= 0 &&
+        engine_sent - case_profile_base < case_profile_windows)
+      word = case_profile[((engine_sent - case_profile_base) * LANES + hyp) * SUBCARRIERS + lag];
+    if (det_switch_mode >= 0 && last && hyp == LANES - 1 && lag == 0) begin
+      det_mode = det_switch_mode;
+      det_ready_pct = det_switch_pct;
+      det_switch_mode = -1;
+    end
     if (engine_sent == fault_window && engine_hyp == fault_hyp && engine_lag == fault_lag) begin
       case (fault_kind)
         1: lag = (lag + 2) % SUBCARRIERS;
@@ -835,6 +1019,116 @@ module prach_tb;
     if (dl_mode != 0)
       dl_in_data = {$urandom, $urandom, $urandom, $urandom};
   endtask
+
+  // The SRAM forbids any access in the cycle before and after A_BIST_EN changes. Every bank is
+  // checked on its own clock, in every run, and also while the enable is 1.
+  localparam int BANKS = 20;
+  localparam int FIFO_BANK = 16 + LANES - 1;
+  logic bank_access_last [BANKS];
+  logic bank_bist_last [BANKS];
+  bit bank_known [BANKS];
+  bit bank_after_change [BANKS];
+  bit bank_read_seen [BANKS];
+  longint bank_rise [BANKS];
+  longint bank_fall [BANKS];
+  int unsigned count_bank_cycles = 0;
+  int unsigned count_bank_changes = 0;
+  int unsigned count_fifo_bank_reads = 0;
+  logic fifo_bank_read_last = 1'b0;
+
+  function automatic int index_after(string path, string key);
+    for (int i = 0; i + key.len() < path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key)
+        return path.getc(i + key.len()) - "0";
+    return -1;
+  endfunction
+
+  function automatic int bank_of(string path);
+    if (index_after(path, "u_branch") >= 0 && index_after(path, "g_lane[") >= 0)
+      return 4 * index_after(path, "u_branch") + index_after(path, "g_lane[");
+    if (index_after(path, "g_hypothesis[") >= 0)
+      return 16 + index_after(path, "g_hypothesis[");
+    return -1;
+  endfunction
+
+  task automatic check_bank(int bank, logic access, logic bist, logic bist_read, logic read);
+    string edge_name;
+    if (!checking || $isunknown({access, bist})) begin
+      bank_known[bank] = 1'b0;
+      bank_after_change[bank] = 1'b0;
+      return;
+    end
+    count_bank_cycles++;
+    assert (!(bist && access))
+    else fail($sformatf("bank %0d: functional access while A_BIST_EN is 1", bank));
+    if (bank_known[bank] && bist != bank_bist_last[bank]) begin
+      edge_name = bist ? "rises" : "falls";
+      count_bank_changes++;
+      if (bist)
+        bank_rise[bank] = longint'(cycle);
+      else
+        bank_fall[bank] = longint'(cycle);
+      assert (!bank_access_last[bank])
+      else fail($sformatf("bank %0d: functional access in the cycle before A_BIST_EN %s", bank, edge_name));
+      assert (!access)
+      else fail($sformatf("bank %0d: functional access in the cycle in which A_BIST_EN %s", bank, edge_name));
+      bank_after_change[bank] = 1'b1;
+    end else if (bank_after_change[bank]) begin
+      edge_name = bist ? "rises" : "falls";
+      assert (!access)
+      else fail($sformatf("bank %0d: functional access in the cycle after A_BIST_EN %s", bank, edge_name));
+      bank_after_change[bank] = 1'b0;
+    end
+    if (bank == FIFO_BANK) begin
+      if (read === 1'b1 && fifo_bank_read_last)
+        count_fifo_bank_reads++;
+      fifo_bank_read_last = read === 1'b1;
+    end
+    if (bist_read === 1'b1)
+      bank_read_seen[bank] = 1'b1;
+    bank_access_last[bank] = access;
+    bank_bist_last[bank] = bist;
+    bank_known[bank] = 1'b1;
+  endtask
+
+  // partition readout in reset, from a probe bound into every partition
+  int unsigned count_readout_resets = 0;
+
+  task automatic check_readout_reset(int b, logic reset_n, logic valid);
+    if (checking && reset_n === 1'b0)
+      assert (valid === 1'b0)
+      else fail($sformatf("partition %0d: corr_valid %b while its reset is asserted", b, valid));
+  endtask
+
+  // replay number, from the probe in the peak detector
+  task automatic check_replay_number(logic [7:0] counter);
+    int shown;
+    shown = (replay_due >= 0 && longint'(cycle) < replay_due) ? (replay_number + 255) % 256 : replay_number;
+    if (counter !== 8'(shown))
+      fail($sformatf("replay number %0d, expected %0d%s", counter, shown,
+                     replay_due >= 0 ? $sformatf(" (%0d cycles before the step)", replay_due - longint'(cycle)) : ""));
+    if (replay_due >= 0 && longint'(cycle) >= replay_due) begin
+      count_replay_steps++;
+      replay_due = -1;
+    end
+  endtask
+
+  // The probes reach inside the design, which the sign-off bench may not do. They are loaded in
+  // the project's own runs; without them the checks that need them are skipped and say so.
+  bit probes = 1'b0;
+
+  task automatic require_probed(int unsigned count, string what);
+    if (probes)
+      require(count, what);
+    else
+      note($sformatf("not checked without the probes: %s", what));
+  endtask
+
+  // bank faults, placed by the probe bound into the bank's SRAM
+  int fault_bank = -1;
+  int fault_address = 300;
+  int fault_bit = 17;
+  int unsigned count_faults = 0;
 
   // test_phase: one test_clk cycle in four, its fall marks the top's shift edge
   always @(negedge test_phase)
@@ -1050,7 +1344,9 @@ module prach_tb;
         return 1'b0;
     if (engine_active || engine_queue.size() != 0)
       return 1'b0;
-    if (det_mode != DET_HOLD && record_expected.size() != 0)
+    if (arrivals.size() != 0 || arrival_waiting)
+      return 1'b0;
+    if ((det_mode == DET_READY || det_mode == DET_RANDOM) && record_expected.size() != 0)
       return 1'b0;
     return 1'b1;
   endfunction
@@ -1263,7 +1559,8 @@ module prach_tb;
     require(count_feedthrough, "feedthrough words");
     require(count_apb, "apb transfers");
     require(count_jtag, "jtag scans");
-    if (record_expected.size() != 0 && det_mode != DET_HOLD)
+    require_probed(count_bank_cycles, "bank probes");
+    if (record_expected.size() != 0 && (det_mode == DET_READY || det_mode == DET_RANDOM))
       fail($sformatf("%0d expected records never came", record_expected.size()));
     for (int b = 0; b < 4; b++)
       if (readout_expected[b].size() != 0)
@@ -1319,10 +1616,10 @@ module prach_tb;
     settings_t s;
     int tag_errors_before [4];
     path = {"tests/cases/", name, "/"};
-    for (int i = 0; i < 18; i++)
+    for (int i = 0; i < 19; i++)
       case_config[i] = 'x;
     $readmemh({path, "config.hex"}, case_config);
-    if ($isunknown(case_config[17]) || int'(case_config[0]) != LANES) begin
+    if ($isunknown(case_config[18]) || int'(case_config[0]) != LANES) begin
       fail($sformatf("case %s: vectors missing or made for another LANES", name));
       return;
     end
@@ -1340,6 +1637,8 @@ module prach_tb;
     end
     if (int'(case_config[13]) > 0)
       $readmemh({path, "records.hex"}, case_record, 0, int'(case_config[13]) - 1);
+    if (int'(case_config[18]) > 0)
+      $readmemh({path, "profiles.hex"}, case_profile, 0, int'(case_config[18]) - 1);
     note($sformatf("case %s", name));
 
     s = default_settings();
@@ -1358,10 +1657,13 @@ module prach_tb;
     case_record_index = 0;
     case_replay_base = replay_number;
     case_active = 1'b1;
+    case_profile_base = engine_scheduled;
+    case_profile_windows = int'(case_config[18]) / (LANES * SUBCARRIERS);
     fe_source = SOURCE_VECTORS;
     start_traffic(1);
     wait_drained();
     case_active = 1'b0;
+    case_profile_windows = 0;
     fe_source = SOURCE_RANDOM;
     for (int b = 0; b < 4; b++) begin
       if (case_readout_index[b] != int'(case_config[12]))
@@ -1642,9 +1944,24 @@ module prach_tb;
     wait_drained();
     check_settings_readback();
     check_status(1'b0);
+
+    // core reset while the partitions stream their readout
+    s = random_settings(4, 1);
+    configure(s);
+    start_traffic(1);
+    while (corr_valid !== 4'b1111)
+      @(posedge clk_core);
+    wait_cycles($urandom_range(200, 20));
+    core_reset(4);
+    for (int b = 0; b < 4; b++)
+      fe_budget[b] = 0;
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
     require(count_first_accept, "first sample after reset");
     require(count_record, "records");
     require(count_reset, "resets");
+    require_probed(count_readout_resets, "core reset during a readout");
   endtask
 
   task automatic start_memory_test();
@@ -1655,7 +1972,7 @@ module prach_tb;
   endtask
 
   // poll STATUS until the memory test has run; fe_ready must stay low meanwhile
-  task automatic wait_memory_test(bit jtag_reset_midway);
+  task automatic wait_memory_test(bit jtag_reset_midway, logic [19:0] fail_mask = '0);
     logic [31:0] data;
     logic [63:0] shifted;
     int polls;
@@ -1690,9 +2007,9 @@ module prach_tb;
       fail($sformatf("fe_ready returned %0.1f ns before STATUS showed the memory test done",
                      $realtime - bist_ready_ns));
     bist_window = 1'b0;
-    if (data[2] !== 1'b0 || data[3] !== 1'b1 || data[4] !== 1'b0)
-      fail($sformatf("STATUS after the memory test %h, expected done and no fail", data));
-    apb_expect(ADDR_BIST_FAIL, '0, 1'b0);
+    if (data[2] !== 1'b0 || data[3] !== 1'b1 || data[4] !== (fail_mask != '0))
+      fail($sformatf("STATUS after the memory test %h, expected done and fail %b", data, fail_mask != '0));
+    apb_expect(ADDR_BIST_FAIL, {12'd0, fail_mask}, 1'b0);
   endtask
 
   // apb and jtag resets alone, and all three together
@@ -2089,6 +2406,232 @@ module prach_tb;
     require(count_case_words, "vectors");
   endtask
 
+  // memory test with one bit of one bank flipped between its write and its read
+  task automatic bank_fault(int bank);
+    logic [63:0] shifted;
+    logic [19:0] mask;
+    mask = '0;
+    mask[bank] = 1'b1;
+    bank_read_seen[bank] = 1'b0;
+    fault_bank = bank;
+    start_memory_test();
+    wait_memory_test(1'b0, mask);
+    jtag_dr(24, 64'd1, shifted);
+    if (shifted[2:0] !== 3'b110 || shifted[22:3] !== mask)
+      fail($sformatf("MBIST register after a fault in bank %0d: %h", bank, shifted[23:0]));
+    if (fault_bank != -1)
+      fail($sformatf("bench: no fault was placed in bank %0d", bank));
+    fault_bank = -1;
+    jtag_dr(24, 64'd0, shifted);
+  endtask
+
+  longint rise_delay = -1;
+  longint run_length = -1;
+  bit [2:0] offsets_rise = '0;
+  bit [2:0] offsets_fall = '0;
+
+  // Records wait in the fifo with det_ready low when the memory test starts. det_ready rises after
+  // the run (reference 0), or offset cycles from A_BIST_EN of the fifo's bank rising (1) or falling
+  // (2). Only the two output entries may leave, and the rest are dropped and counted.
+  task automatic waiting_records(int reference, int offset, int replays);
+    logic [63:0] shifted;
+    longint seen;
+    det_mode = DET_HOLD;
+    det_ready_from = -1;
+    start_traffic(replays);
+    wait_drained();
+    note($sformatf("%0d records waiting, %0d dropped", record_expected.size(), records_dropped));
+
+    det_mode = DET_FROM;
+    fe_fall = -1;
+    fe_fall_armed = 1'b1;
+    if (reference == 1)
+      det_plan = rise_delay + offset;
+    else if (reference == 2)
+      det_plan = rise_delay + run_length + offset;
+    if (reference != 0 && det_plan < 1)
+      det_plan = 1;
+    start_memory_test();
+    wait_memory_test(1'b0);
+    if (reference == 0) begin
+      det_ready_from = longint'(cycle) + 20;
+      block_from = det_ready_from;
+      rise_delay = bank_rise[FIFO_BANK] - fe_fall;
+      run_length = bank_fall[FIFO_BANK] - bank_rise[FIFO_BANK];
+      note($sformatf("A_BIST_EN of the fifo's bank rises %0d cycles after fe_ready falls and stays %0d cycles",
+                     rise_delay, run_length));
+    end
+    while (det_ready_from < 0 || longint'(cycle) < det_ready_from + 4)
+      @(posedge clk_core);
+    block_from = -1;
+
+    if (reference == 1) begin
+      seen = det_rise - bank_rise[FIFO_BANK];
+      note($sformatf("det_ready rose %0d cycles from A_BIST_EN rising", seen));
+      offsets_rise[(seen > 0) ? 2 : (seen == 0) ? 1 : 0] = 1'b1;
+    end else if (reference == 2) begin
+      seen = det_rise - bank_fall[FIFO_BANK];
+      note($sformatf("det_ready rose %0d cycles from A_BIST_EN falling", seen));
+      offsets_fall[(seen > 0) ? 2 : (seen == 0) ? 1 : 0] = 1'b1;
+    end
+    det_mode = DET_READY;
+    jtag_dr(24, 64'd0, shifted);
+    wait_drained();
+    check_status(1'b0);
+  endtask
+
+  // request while the last hypothesis returns, so that records complete during the block
+  task automatic records_during_block(bit ready);
+    logic [3:0] captured;
+    logic [63:0] shifted;
+    if (!ready) begin
+      det_mode = DET_HOLD;
+      start_traffic(1);
+      wait_drained();
+    end
+    start_traffic(1);
+    jtag_ir(4'b1000, captured);
+    while (!(engine_active && engine_hyp == LANES - 1 && engine_lag >= 310))
+      @(posedge clk_core);
+    jtag_dr(24, 64'd1, shifted);
+    block_from = longint'(cycle) + 12;
+    block_guard = ready;
+    if (ready && last_due >= block_from - 24)
+      fail($sformatf("bench: a record reached the fifo in cycle %0d, too close to the request", last_due));
+    wait_memory_test(1'b0);
+    block_from = -1;
+    block_guard = 1'b0;
+    det_mode = DET_READY;
+    jtag_dr(24, 64'd0, shifted);
+    wait_drained();
+    check_status(1'b0);
+  endtask
+
+  // memory test: bank faults, and the record fifo in the bank that the test takes over
+  task automatic test_bist();
+    settings_t s;
+    int offsets_before [] = '{-7, -4, -2, -1, 0, 1, 2, 1500};
+    int offsets_after [] = '{-1, 0, 1};
+    engine_latency_min = 1;
+    engine_latency_max = 20;
+    dl_mode = 2;
+
+    // a flipped bit fails exactly its own bank
+    if (probes) begin
+      bank_fault(LANES - 1);
+      bank_fault(LANES - 2);
+      bank_fault(FIFO_BANK);
+    end
+
+    // ten records in the bank and two in the output entries
+    s = random_settings(4, 1);
+    s.zone_len = 13;
+    s.zone_count = 12;
+    s.threshold = '0;
+    configure(s);
+    waiting_records(0, 0, 1);
+    foreach (offsets_before[i])
+      waiting_records(1, offsets_before[i], 1);
+    foreach (offsets_after[i])
+      waiting_records(2, offsets_after[i], 1);
+
+    // a full fifo that has already dropped records
+    s.zone_count = 64;
+    configure(s);
+    waiting_records(1, -1, 2);
+
+    // records that complete while the request waits for the profiles
+    s = random_settings(4, 1);
+    s.zone_len = 60;
+    s.zone_count = 13;
+    s.threshold = '0;
+    configure(s);
+    records_during_block(1'b0);
+    records_during_block(1'b1);
+
+    if (probes && (offsets_rise != 3'b111 || offsets_fall != 3'b111))
+      fail($sformatf("det_ready rose before, at and after A_BIST_EN rising %b and falling %b, expected 111",
+                     offsets_rise, offsets_fall));
+    require_probed(count_faults, "bank faults");
+    require_probed(count_bank_changes, "A_BIST_EN changes");
+    require(count_record, "records");
+  endtask
+
+  function automatic bit timing_covered();
+    foreach (count_timed[windows, row, kind])
+      if (count_timed[windows][row][kind] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // record timing, equal maxima and a reader that lags behind the last hypothesis
+  task automatic test_records();
+    settings_t s;
+    int replays;
+    int unsigned reads_before;
+    engine_latency_min = 1;
+    engine_latency_max = 30;
+    dl_mode = 2;
+
+    // equal maxima, saturated sums and a zone that ends at lag 838, from the model's vectors
+    run_case("ties_w4n1");
+    run_case("ties_w4n2");
+
+    // det_ timing with the fifo empty and det_ready at 1, until every slot parity, kind of last
+    // lag and kind of replay has been seen
+    foreach (count_timed[windows, row, kind])
+      count_timed[windows][row][kind] = 0;
+    det_timing = 1'b1;
+    replays = 0;
+    do begin
+      s = random_settings(4, 1 + replays / 2 % 2);
+      s.zone_len = 15;
+      s.zone_count = 56;
+      s.threshold = '0;
+      configure(s);
+      engine_latency_min = 1 + replays;
+      engine_latency_max = 1 + replays;
+      start_traffic(1);
+      wait_drained();
+      replays++;
+    end while (replays < 12 && !timing_covered());
+    det_timing = 1'b0;
+    for (int windows = 0; windows < 2; windows++)
+      for (int row = 0; row < 2; row++)
+        for (int kind = 0; kind < 3; kind++)
+          require(count_timed[windows][row][kind],
+                  $sformatf("det_valid timing, %0d-window replay, pair read in m + %0d, %s", windows + 1, 6 + row,
+                            kind_name(kind)));
+    require_probed(count_replay_steps, "replay number steps");
+    engine_latency_min = 1;
+    engine_latency_max = 30;
+
+    // records waiting while the last hypothesis of a last window returns, so that refill reads
+    // fall in the odd cycles between the compare reads, with a fast and then a slow reader
+    s = random_settings(4, 2);
+    s.zone_len = 13;
+    s.zone_count = 64;
+    s.threshold = '0;
+    configure(s);
+    reads_before = count_fifo_bank_reads;
+    for (int i = 0; i < 2; i++) begin
+      det_mode = DET_HOLD;
+      start_traffic(1);
+      wait_drained();
+      det_switch_mode = DET_RANDOM;
+      det_switch_pct = (i == 0) ? 35 : 6;
+      start_traffic(1);
+      wait_drained();
+      note($sformatf("reader at %0d%%: %0d records dropped so far", det_switch_pct, records_dropped));
+    end
+    det_mode = DET_READY;
+    wait_drained();
+    check_status(1'b0);
+    require_probed(count_fifo_bank_reads - reads_before, "refill reads between compare reads");
+    require(records_dropped, "records dropped by a full fifo");
+    require(count_case_words, "vectors");
+  endtask
+
   // test_mode changes only with the block in reset
   task automatic set_test_mode(bit value);
     @(negedge test_clk);
@@ -2293,6 +2836,8 @@ module prach_tb;
       "resets_sweep": test_resets_sweep();
       "control": test_control();
       "capture": test_capture();
+      "bist": test_bist();
+      "records": test_records();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
