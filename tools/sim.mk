@@ -6,10 +6,10 @@ SIM_SEED ?= 1
 SIM_THREADS ?= 3
 SIM_PERIOD_NS ?= 7.84
 
-SIM_RUNS := workload fullscale edges replays resets_core resets_domains resets_sweep control capture
+SIM_RUNS := workload fullscale edges replays resets_core resets_domains resets_sweep control capture bist records
 
 SIM_RTL ?= rtl/prach_pkg.sv $(sort $(filter-out rtl/prach_pkg.sv,$(wildcard rtl/*.sv)))
-SIM_TB := tb/prach_model_pkg.sv tb/prach_tb.sv
+SIM_TB := tb/prach_model_pkg.sv tb/prach_tb.sv tb/prach_probes.sv
 SIM_TB_DEPS := $(SIM_TB)
 
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
