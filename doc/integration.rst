@@ -1,0 +1,943 @@
+==============================
+Mestre-PRACH chip integration
+==============================
+
+Mestre-PRACH is placed in the chip as one hard block, ``prach_top``. The four
+``prach_branch`` partitions (``u_branch0`` to ``u_branch3``) and the top's four
+SRAMs are macros inside it, so the chip sees only the top's outline, its pins
+on the four die edges, its supply straps on TopMetal2 and its views. What the
+ports carry, their protocols and the registers behind them are given in the
+interface reference. The figures below were taken from the flow's scripts and
+from the top's routed database (``build/prach_top/final.odb``), and each
+section names its source.
+
+The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
+27,912 standard cells of its own, against the 28,000 planned, and is routed
+with no violations.
+
+Outline
+=======
+
+The die is a rectangle twice as wide as it is tall. It is sized so that the
+top's own standard cells, with scan flops, fill 63% of the rows that may hold
+cells, in the band along the south edge and at the ends of the SRAM row
+(Mestre-PRACH combiner specification, section Outline). The synthesized top
+has 494,569 um2 of cells, about 581,500 um2 once the flops take scan, and the
+floorplan's report gives a row utilization of 62.4%. The die is set in
+``flow/prach_top/setup.tcl``. ``flow/prach_top/floorplan.tcl`` places the
+partitions and the SRAMs, removes rows and reports the result in its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 3,904 x 1,952 um (7.62 mm2), origin at the south-west corner
+   * - core margin
+     - 10.08 um at the west and east edges, 11.34 um at the south edge (10 um
+       rounded up to whole sites and rows)
+   * - partitions
+     - 880 x 1,480 um each, in one row at y = 461.16 um (10.84 um below the
+       north edge), from x = 132.48 um on a pitch of 919.68 um (channels of
+       39.68 um)
+   * - SRAM row
+     - four SRAMs of 784.48 x 191.34 um at y = 257.04 um, 12.78 um below the
+       partitions, bank ``h`` at x = 100.80 + ``h`` x 919.68 um
+   * - gaps in the SRAM row
+     - 135.20 um wide, the first from x = 885.30 to 1,020.50 um and each of
+       the others 919.68 um further east, centred under the partition's south
+       pins
+   * - rows
+     - 62 over the whole width (y = 11.34 to 245.70 um), the west end of the
+       SRAM row (x = 10.08 to 90.72 um) up to y = 453.60 um, and one row at
+       the SRAM row's east end (y = 449.82 um)
+
+No rows lie beside the partitions, in the channels and side columns, nor in
+the gaps of the SRAM row, because those areas carry the partitions' wires and
+the TopMetal1 straps. The floorplan removes every row that overlaps a gap,
+and with them all but the top row at the east end of the SRAM row. The
+statement of work's estimate of 6.8 mm2 as placed, about 3,690 x 1,845 um, is
+superseded by the synthesized top.
+
+The block uses every layer from Metal1 to TopMetal2. Its abstract blocks all
+of them over the whole die, so the chip routes no wire across the block and
+reaches it only at its pins and straps.
+
+Pins
+====
+
+Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, 1,322 in all.
+North and south pins lie on Metal2 and Metal4, west and east pins on Metal3
+and Metal5. ``flow/prach_top/floorplan.tcl`` places them, and the tables were
+taken from the top's routed database by the pin list of the handoff
+(``scripts/handoff_views.tcl``). A position is the pin's centre in um from the
+south-west corner, along the edge (x on the north and south edges, y on the
+west and east edges). The pin list in the handoff gives every pin.
+
+The north and south positions follow the partitions' own pins, and the gaps
+in the SRAM row are centred under the partitions' south pins. A change to the
+partition's pins therefore moves the top's pins.
+
+North edge
+----------
+
+Each branch link enters straight above its partition. Every ``fe<b>_x`` pin
+stands over the partition's ``fe_x`` pin, on the same layer. The table gives
+branch 0. The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and
+2,759.04 um further east.
+
+.. list-table:: North edge, branch 0 (43 of 172 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Pins
+     - Layers
+     - Position
+   * - ``fe0_rep[6:0]``
+     - in
+     - 7
+     - Metal2
+     - 489.12 to 515.04
+   * - ``fe0_iq[23:0]``
+     - in
+     - 24
+     - Metal2 and Metal4
+     - 519.84 to 672.96
+   * - ``fe0_sc[9:0]``
+     - in
+     - 10
+     - Metal2 and Metal4
+     - 527.52 to 566.40
+   * - ``fe0_valid``
+     - in
+     - 1
+     - Metal2
+     - 720.48
+   * - ``fe0_ready``
+     - out
+     - 1
+     - Metal2
+     - 768.48
+
+South edge
+----------
+
+Each partition's readout leaves within the 300 um that end at the east side
+of the SRAM row's gap under that partition. The core clock and reset sit 5 to
+35 um east of the gap under ``u_branch1``, and the profile input takes the
+600 um east of them.
+
+.. list-table:: South edge (709 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Pins
+     - Layers
+     - Position
+   * - ``corr_out0_data[127:0]``
+     - out
+     - 128
+     - Metal2 and Metal4
+     - 899.04 to 1,001.76
+   * - ``corr_out0_last``
+     - out
+     - 1
+     - Metal2
+     - 910.08
+   * - ``corr_out0_first``
+     - out
+     - 1
+     - Metal2
+     - 972.96
+   * - ``corr_out0_sc[9:0]``
+     - out
+     - 10
+     - Metal2 and Metal4
+     - 996.96 to 1,001.28
+   * - ``corr_out0_valid``
+     - out
+     - 1
+     - Metal2
+     - 1,019.04
+   * - ``corr_out1_data[127:0]``
+     - out
+     - 128
+     - Metal2 and Metal4
+     - 1,811.04 to 1,903.68
+   * - ``corr_out1_sc[9:0]``
+     - out
+     - 10
+     - Metal2 and Metal4
+     - 1,841.28 to 1,897.92
+   * - ``corr_out1_first``
+     - out
+     - 1
+     - Metal2
+     - 1,886.40
+   * - ``corr_out1_last``
+     - out
+     - 1
+     - Metal2
+     - 1,895.04
+   * - ``corr_out1_valid``
+     - out
+     - 1
+     - Metal2
+     - 1,907.52
+   * - ``clk_core``
+     - in
+     - 1
+     - Metal2
+     - 1,945.44
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Metal4
+     - 1,945.44
+   * - ``corr_in_first``
+     - in
+     - 1
+     - Metal2
+     - 1,980.48
+   * - ``corr_in_hyp[1:0]``
+     - in
+     - 2
+     - Metal2 and Metal4
+     - 1,980.48 to 1,980.96
+   * - ``corr_in_lag[9:0]``
+     - in
+     - 10
+     - Metal2 and Metal4
+     - 1,980.96 to 1,983.36
+   * - ``corr_in_last``
+     - in
+     - 1
+     - Metal4
+     - 1,983.36
+   * - ``corr_in_valid``
+     - in
+     - 1
+     - Metal4
+     - 2,549.28
+   * - ``corr_in_data[127:0]``
+     - in
+     - 128
+     - Metal2 and Metal4
+     - 2,549.76 to 2,580.00
+   * - ``corr_out2_valid``
+     - out
+     - 1
+     - Metal2
+     - 2,580.48
+   * - ``corr_out2_data[127:0]``
+     - out
+     - 128
+     - Metal2 and Metal4
+     - 2,747.04 to 2,837.28
+   * - ``corr_out2_sc[9:0]``
+     - out
+     - 10
+     - Metal2 and Metal4
+     - 2,810.40 to 2,832.48
+   * - ``corr_out2_first``
+     - out
+     - 1
+     - Metal4
+     - 2,816.64
+   * - ``corr_out2_last``
+     - out
+     - 1
+     - Metal2
+     - 2,819.04
+   * - ``corr_out3_valid``
+     - out
+     - 1
+     - Metal2
+     - 3,480.00
+   * - ``corr_out3_data[127:0]``
+     - out
+     - 128
+     - Metal2 and Metal4
+     - 3,669.60 to 3,768.48
+   * - ``corr_out3_sc[9:0]``
+     - out
+     - 10
+     - Metal2 and Metal4
+     - 3,683.52 to 3,768.00
+   * - ``corr_out3_last``
+     - out
+     - 1
+     - Metal2
+     - 3,700.32
+   * - ``corr_out3_first``
+     - out
+     - 1
+     - Metal2
+     - 3,737.76
+
+West edge
+---------
+
+The APB, test, scan and JTAG pins lie between 39 and 142 um, below the
+downlink input.
+
+.. list-table:: West edge (252 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Pins
+     - Layers
+     - Position
+   * - ``apb_pready``
+     - out
+     - 1
+     - Metal5
+     - 39.06
+   * - ``apb_prdata[31:0]``
+     - out
+     - 32
+     - Metal3 and Metal5
+     - 44.94 to 112.14
+   * - ``apb_pwdata[31:0]``
+     - in
+     - 32
+     - Metal3 and Metal5
+     - 46.20 to 134.40
+   * - ``apb_presetn``
+     - in
+     - 1
+     - Metal3
+     - 48.30
+   * - ``test_mode``
+     - in
+     - 1
+     - Metal3
+     - 71.82
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Metal3
+     - 74.34
+   * - ``apb_paddr[11:0]``
+     - in
+     - 12
+     - Metal3 and Metal5
+     - 74.76 to 83.58
+   * - ``apb_psel``
+     - in
+     - 1
+     - Metal5
+     - 75.60
+   * - ``apb_penable``
+     - in
+     - 1
+     - Metal3
+     - 76.02
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - Metal3
+     - 79.80
+   * - ``apb_pclk``
+     - in
+     - 1
+     - Metal3
+     - 132.72
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - Metal3 and Metal5
+     - 133.98 to 137.76
+   * - ``test_clk``
+     - in
+     - 1
+     - Metal5
+     - 135.66
+   * - ``test_phase``
+     - out
+     - 1
+     - Metal3
+     - 135.66
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - Metal3 and Metal5
+     - 137.76 to 141.12
+   * - ``scan_en``
+     - in
+     - 1
+     - Metal5
+     - 141.12
+   * - ``jtag_tms``
+     - in
+     - 1
+     - Metal5
+     - 141.54
+   * - ``jtag_trst_n``
+     - in
+     - 1
+     - Metal3
+     - 141.54
+   * - ``jtag_tdi``
+     - in
+     - 1
+     - Metal5
+     - 141.96
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - Metal3
+     - 141.96
+   * - ``dl_in_data[127:0]``
+     - in
+     - 128
+     - Metal3 and Metal5
+     - 147.42 to 249.06
+   * - ``dl_in_valid``
+     - in
+     - 1
+     - Metal5
+     - 232.26
+
+East edge
+---------
+
+The detection pins lie between 85 and 142 um, below the downlink output.
+
+.. list-table:: East edge (189 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Pins
+     - Layers
+     - Position
+   * - ``det_ready``
+     - in
+     - 1
+     - Metal3
+     - 85.26
+   * - ``det_valid``
+     - out
+     - 1
+     - Metal3
+     - 86.94
+   * - ``det_peak[31:0]``
+     - out
+     - 32
+     - Metal3 and Metal5
+     - 89.04 to 140.70
+   * - ``det_hyp[1:0]``
+     - out
+     - 2
+     - Metal3
+     - 92.82 to 93.24
+   * - ``det_zone[5:0]``
+     - out
+     - 6
+     - Metal3 and Metal5
+     - 93.66 to 105.00
+   * - ``det_replay[7:0]``
+     - out
+     - 8
+     - Metal3 and Metal5
+     - 105.00 to 141.96
+   * - ``det_lag[9:0]``
+     - out
+     - 10
+     - Metal3 and Metal5
+     - 120.54 to 140.28
+   * - ``dl_out_data[127:0]``
+     - out
+     - 128
+     - Metal3 and Metal5
+     - 147.42 to 249.90
+   * - ``dl_out_valid``
+     - out
+     - 1
+     - Metal5
+     - 234.36
+
+Supply
+======
+
+Straps
+------
+
+The block's supply pins are its TopMetal2 straps, ``VDD`` and ``VSS``, 39 of
+each. They run east-west across the whole die, over the partitions too, from
+x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - Width
+     - Spacing
+     - Pitch
+     - Direction
+   * - TopMetal2
+     - ``VSS`` and ``VDD`` in turn
+     - 15 um
+     - 10 um
+     - 50 um for each net
+     - east-west
+   * - TopMetal1
+     - pairs of ``VSS`` and ``VDD``
+     - 10 um
+     - 10 um
+     - 102.185 um (a ninth of the partition pitch)
+     - north-south
+
+The lowest TopMetal2 strap is ``VSS`` at y = 5.84 to 20.84 um and the highest
+is ``VDD`` at 1,930.84 to 1,945.84 um.
+
+The band keeps one TopMetal1 pair, ``VSS`` to the west, in every 102 um, and
+the pairs stop below the partitions (at y = 448.04 um for ``VDD`` and
+457.52 um for ``VSS``). One pair stands in each channel and in each side
+margin. Both straps of the west margin's pair (centres at x = 97.66 and
+117.66 um) run up to the highest TopMetal2 strap of their net, but only the
+``VDD`` strap of each channel pair and of the east margin's pair does. Their
+``VSS`` straps overlap the edge of the partition to the west by 0.16 to
+0.21 um and stop below the partitions like the band's. A further ``VSS``
+strap, centred at x = 3,878.50 um, runs from the lowest to the highest
+``VSS`` strap at the east edge. Over the partitions the partitions' own grid
+joins the TopMetal2 straps. TopMetal1 is not a supply pin of the block.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must
+be at least 5 um apart (the kit's TM2.bR). This holds for the chip's ring and
+taps where they meet the straps.
+
+Taps
+----
+
+The block is fed from the chip's core ring at ten points a net, five on its
+lowest and five on its highest TopMetal2 strap, at 1/10, 3/10, 5/10, 7/10 and
+9/10 of the die width. The top's IR analysis takes these points as its only
+sources, each at the full supply, and holds the drop of both levels together
+to 1.6% (specification, section IR limit and its split). Any drop between the
+ring and a tap therefore comes on top of the block's.
+``flow/prach_top/pdn.tcl`` writes the points into its report ``taps.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (y)
+     - Tap positions (x)
+   * - ``VDD``
+     - 38.34 and 1,938.34 um
+     - 390.40, 1,171.20, 1,952.00, 2,732.80 and 3,513.60 um
+   * - ``VSS``
+     - 13.34 and 1,913.34 um
+     - 390.40, 1,171.20, 1,952.00, 2,732.80 and 3,513.60 um
+
+The lowest ``VDD`` strap lies north of the lowest ``VSS`` strap, and the
+highest ``VSS`` strap south of the highest ``VDD`` strap. The inner strap of
+each pair can't be reached from outside the block on TopMetal2 without
+crossing the outer one.
+
+Timing environment
+==================
+
+Clocks
+------
+
+The three primary clocks are asynchronous to each other. The five shift clocks
+are made inside the block from ``test_clk`` and need nothing from the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock (SDC)
+     - Period
+     - Frequency
+     - Drives
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.84 ns
+     - 127.5 MHz
+     - the datapath, the BIST and the partitions
+   * - ``apb_pclk``
+     - ``clk_apb``
+     - 20 ns
+     - 50 MHz
+     - the APB registers
+   * - ``test_clk``
+     - ``test_clk``
+     - 10 ns
+     - 100 MHz
+     - the TAP and the shift clock generator, which divides it by 4
+
+Every clock has 0.24 ns of setup and 0.05 ns of hold uncertainty
+(``constraints/prach_top/clocks.sdc``). The partitions' insertion delay, from
+their ``clk`` pin to their registers, is budgeted at 1.2 ns at the slow corner
+(specification, section Partition clock). The routed partition measured
+1.198 ns at slow and 0.543 ns at fast as sign-off's mean, and its latest
+register 1.32 ns at slow (run record Partition closure: south pins and clock
+insertion).
+
+The top's registers and the partitions' registers are balanced after global
+route. ``flow/prach_top/groute.tcl`` inserts delay cells
+(``flow/lib/balance.tcl``) ahead of the buffer that drives each partition's
+``clk`` pin, until the partition's registers, at the insertion of its timing
+model, reach the mean clock arrival of the top's own registers at the slow
+corner. At global route of the current layout, 19 delay cells bring the four
+partitions within -0.060 to +0.039 ns of that mean, which lies 2.654 ns after
+the ``clk_core`` pin. The chip therefore sees an insertion of about 2.65 ns at
+``clk_core`` by the global route's estimate. The routed figure will be given
+by the top's timing models.
+
+Resets
+------
+
+All three resets are active low, asserted asynchronously and released through
+a synchronizer on the second rising edge of their own clock after the pin
+rises. The clocks must run during a reset. In ``shift`` and ``capture`` the
+synchronizers are bypassed and the pins reach the registers directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum asserted length
+     - Bound on the pin's path
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 4 cycles (31.4 ns), and in ``shift`` and ``capture`` across at least
+       one rising edge of ``shift_clk_top`` (more than 40 ns)
+     - 7.84 ns to the synchronizer in ``func`` and ``bist``, 20 ns to every
+       register in ``shift`` and ``capture``
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 4 cycles (80 ns)
+     - as ``rst_core_n``
+   * - ``jtag_trst_n``
+     - ``test_clk``
+     - 4 cycles (40 ns)
+     - 10 ns in every mode
+
+The lengths are derived in the specification, section Minimum reset lengths,
+and the behaviour at the ports during and after each reset is in the interface
+reference, section Reset behaviour at the ports. The bounds are maximum delays
+from the pin with no hold check (``constraints/prach_top/crossings.sdc``).
+
+Drivers and loads
+-----------------
+
+The block's budgets assume the environment below at every port
+(``constraints/prach_top/environment.sdc``). The timing views are written
+without the driving cell, so the chip's own driver is timed at its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - driver of every input
+     - ``sg13g2_buf_4``, pin ``X``
+   * - load on every output
+     - 0.01 pF
+   * - largest fanout
+     - 8
+   * - derate on cell and net delays
+     - 0.95 early, 1.05 late
+
+External delays
+---------------
+
+The budgets split each path that crosses a port into the block's share and the
+chip's share. The delays below are the chip's share, counted from the mean
+clock arrival at the block's registers
+(``constraints/prach_top/interfaces.sdc``). The written constraints of the
+handoff name a register's clock pin as the reference for that arrival. Minimum
+delays are 0 throughout. The derivation of the ``func`` figures is in the
+specification, section Port budgets.
+
+.. list-table:: ``func`` and ``bist``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+   * - ``fe<b>_valid``, ``fe<b>_iq``, ``fe<b>_sc``, ``fe<b>_rep``,
+       ``fe<b>_ready``
+     - ``clk_core``
+     - 3.1 ns
+     - 3.1 ns
+   * - ``corr_out<b>_*``, ``corr_in_*``
+     - ``clk_core``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``det_*``
+     - ``clk_core``
+     - 3.9 ns
+     - 3.9 ns
+   * - ``dl_in_*``, ``dl_out_*``
+     - ``clk_core``
+     - 3.9 ns
+     - 3.9 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 3.9 ns
+     - 3.9 ns
+   * - ``apb_*`` except ``apb_pclk`` and ``apb_presetn``
+     - ``clk_apb``
+     - 8.0 ns
+     - 8.0 ns
+
+.. list-table:: every mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+   * - ``jtag_tms``, ``jtag_tdi``
+     - ``test_clk``
+     - 4.0 ns
+     -
+   * - ``jtag_tdo``
+     - ``test_clk``
+     -
+     - 2.0 ns
+   * - ``test_phase``
+     - ``test_clk``
+     -
+     - 4.0 ns
+
+.. list-table:: ``shift`` and ``capture``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+   * - ``scan_in``, ``scan_out``
+     - ``shift_clk_top``
+     - 5.0 ns
+     - 10.0 ns
+   * - ``fe<b>_*``
+     - ``shift_clk_b<b>``
+     - 10.0 ns
+     - 10.0 ns
+   * - every other functional port
+     - ``shift_clk_top``
+     - 10.0 ns
+     - 10.0 ns
+
+``scan_in`` and ``scan_out`` carry nothing in ``func`` and ``bist`` and are
+held to the feedthrough's budget there rather than cut. ``test_mode`` and
+``scan_en`` are held by case analysis in each mode and have no delay. The only
+path from pin to pin runs from ``apb_psel`` and ``apb_penable`` to
+``apb_pslverr`` and is budgeted at 8.0 ns on each side.
+
+Test access
+===========
+
+Modes
+-----
+
+Two static pins select the mode, and the chip holds both at 0 in function.
+When they may change is given in the interface reference, section Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks that reach the registers
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``apb_pclk``, ``test_clk``
+   * - ``bist``
+     - 0
+     - 0
+     - as ``func``, with the SRAMs on their BIST ports
+   * - ``shift``
+     - 1
+     - 1
+     - the five shift clocks and ``test_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - the five shift clocks and ``test_clk``
+
+In ``shift`` and ``capture`` the clock multiplexers at the roots of the trees
+pass the shift clocks, so ``clk_core`` and ``apb_pclk`` reach no register.
+
+JTAG and memory BIST
+--------------------
+
+The block has its own IEEE 1149.1 TAP on ``jtag_*`` and ``test_clk``. The
+memory BIST of all 20 SRAMs is started and read through its ``MBIST``
+instruction, and the result can also be read over APB. The instructions, the
+data register, the run and its length are in the interface reference, section
+JTAG and memory BIST. A run uses ``clk_core`` and needs the core out of reset.
+Whether the TAP gets pins of its own on the chip or joins the chip's JTAG
+chain is not decided.
+
+Scan
+----
+
+Scan is full scan in five stagger groups, the top and each partition, each
+shifting on its own phase of ``test_clk`` divided by 4 (40 ns). Sixteen chains
+run from ``scan_in[i]`` to ``scan_out[i]``, each through the groups in the
+order ``u_branch0``, ``u_branch1``, ``u_branch2``, ``u_branch3``, top. The
+tester's timing of ``scan_in``, ``scan_out`` and ``scan_en`` against
+``test_phase`` is in the interface reference, section Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shift clock
+     - Edge after the top's
+     - Edge in the tester cycle
+     - Flops a chain
+   * - ``u_branch0``
+     - ``shift_clk_b0``
+     - 20 ns
+     - 30 ns
+     - 194 or 195
+   * - ``u_branch1``
+     - ``shift_clk_b1``
+     - 15 ns
+     - 25 ns
+     - 194 or 195
+   * - ``u_branch2``
+     - ``shift_clk_b2``
+     - 10 ns
+     - 20 ns
+     - 194 or 195
+   * - ``u_branch3``
+     - ``shift_clk_b3``
+     - 5 ns
+     - 15 ns
+     - 194 or 195
+   * - top
+     - ``shift_clk_top``
+     - 0 ns
+     - 10 ns
+     - 368 or 369
+
+The tester cycle starts at the ``test_clk`` rising edge at which
+``test_phase`` rises. The chains hold 1,144 to 1,149 flops each. The counts
+come from the scan description of the routed top and partition netlists
+(``scripts/scan_description.py``) and change with each layout.
+
+In capture (``scan_en`` = 0) the five groups clock in one 40 ns period, and
+each group captures from the state that the groups before it left. The
+patterns are generated for five ordered events:
+
+#. top, on ``shift_clk_top``
+#. ``u_branch3``, on ``shift_clk_b3``
+#. ``u_branch2``, on ``shift_clk_b2``
+#. ``u_branch1``, on ``shift_clk_b1``
+#. ``u_branch0``, on ``shift_clk_b0``
+
+The reasons for this order are given in the specification, section Capture.
+
+Views
+=====
+
+``make handoff LEVEL=prach_top`` and ``make handoff LEVEL=prach_branch``
+collect each level's views into ``build/handoff/<level>/``. The handoff takes
+the layout that the flow left and reruns no stage. The top's netlist and
+parasitics stop at the partitions, so the chip takes the partition's views
+too wherever it reads the netlist or the parasitics flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``<level>.gds``
+     - layout, with the SRAMs' and the partitions' layouts merged
+   * - ``<level>.lef``
+     - abstract with the pins and supply straps, every layer blocked
+   * - ``<level>.v``
+     - netlist of the last stage
+   * - ``<level>_<corner>.lib``
+     - timing model of one corner, from the ``func`` constraints
+   * - ``<level>_<corner>.spef``
+     - extracted parasitics of one corner
+   * - ``<level>_<mode>.sdc``
+     - constraints of one mode, written by the timer from the sources
+   * - ``constraints/``
+     - the constraint sources of every mode
+   * - ``<level>_pins.csv``
+     - every pin with its direction, edge, layer and centre
+   * - ``<level>_scan.json``
+     - scan description, with the chains cell by cell, the groups and the
+       capture order
+   * - ``sources.md5``
+     - sums of the database and of the files that the views were written from
+   * - ``manifest.md5``
+     - sums of every file above, checked with ``md5sum -c``
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times the extraction
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - as extracted
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times the extraction
+
+The extraction uses the platform's rules, which sign-off takes as typical.
+The slow and fast SPEF files differ from it only in the capacitance unit of
+their header, which every reader applies, and resistance stays as extracted.
+Each timing model is written in a session of its own, because with several
+corners loaded every view takes the slow clock-to-output. The written
+constraints are plain SDC, while the sources take the mean clock arrival from
+the sign-off command's ``sdc.tcl``.
+
+Open items
+==========
+
+- Timing at the top is open. The sign-off of this layout misses setup by
+  0.050 ns on one path and hold by 0.049 ns at slow and 0.095 ns at fast in
+  ``func`` and ``bist``, and leaves -1.21 ns of setup and -3.06 ns of hold in
+  ``shift`` and ``capture`` (signoff/pending, run record Top: outline, global
+  route and first routed sign-off). Setup in the test modes fails on the
+  configuration bus from the top's group to ``u_branch3``, which the
+  specification times in the same 40 ns period. Hold fails on the branch
+  links, whose input delay refers to a partition's group clock that reaches
+  the partition's pin 1.5 to 2.3 ns after the reference.
+- The top's handoff holds only its pin list and its constraint sources. Its
+  layout, abstract, netlist, parasitics, timing models and scan description are
+  still to be written from the routed database, so the insertion from the
+  ``clk_core`` pin is known only from the global route's estimate. The
+  partition's handoff was written from an earlier database than the one that
+  the top was built on.
+- How the chip's ring reaches the inner strap of each TopMetal2 pair at the
+  taps is not decided.
+- Whether the TAP joins the chip's JTAG chain or gets pins of its own on the
+  chip is not decided.
+- The partition's timing models are written from the typical extraction at
+  every corner, while the top's take each corner's parasitics.
+- The top's timing models leave out the exceptions that name ``-to`` or
+  ``-through`` (among them the clock crossings), so they can be tighter than
+  the constraints on the paths that these exceptions cover.
