@@ -2,16 +2,16 @@ name,figure,value
 prach_branch,bench_repetition_cycles,839
 prach_branch,bench_steady_end_ns,212060
 prach_branch,bench_steady_start_ns,33257
-prach_branch,cell_area_um2,386640
+prach_branch,cell_area_um2,387119
 prach_branch,core_area_um2,1.27444e+06
 prach_branch,die_area_um2,1.3024e+06
 prach_branch,excepted_endpoints,1476
 prach_branch,exceptions,11
-prach_branch,hold_slack_ns,0.10364
+prach_branch,hold_slack_ns,0.072082
 prach_branch,max_delays_ns,15
 prach_branch,period_ns,7.84
-prach_branch,power_mw,54.4105
-prach_branch,setup_slack_ns,0.299333
+prach_branch,power_mw,54.4234
+prach_branch,setup_slack_ns,0.002974
 prach_branch,synth_cells,18716
 prach_branch,timed_endpoints,29548
-prach_branch,wire_length_um,1.67698e+06
+prach_branch,wire_length_um,1.6105e+06
