@@ -40,6 +40,24 @@ of lanes in a partition. It is 4, and the RTL works for 2, 3 and 4. The top
 has as many hypotheses as a partition has lanes. The ``hyp`` ports are 2 bits
 wide whatever ``LANES`` is.
 
+RTL freeze
+----------
+
+The RTL is frozen with the top's first routed layout, and the outline with it:
+3,904 x 1,952 um (7.62 mm2), derived in Floorplan. The last changes before the
+freeze, each with its reason:
+
+* the record FIFO and the zone search moved into the hypothesis banks, because
+  the top's flip-flop tables made 36% of its cells and its global route
+  overflowed (Compare chain, Record FIFO),
+* the record port uses the bank's write cycles only, because synthesis found
+  the profile bus's path into the FIFO's count with 0.01 ns to spare,
+* a zone that runs past lag 838 ends at lag 838, as Zones and records states,
+  which the RTL did not do.
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded with it in the run records.
+
 Data flow
 =========
 

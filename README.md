@@ -10,42 +10,43 @@ four more SRAMs), with full scan in five staggered shift groups.
 
 ![routed top level](doc/figures/prach_top.png)
 
-The picture is the placed top: the four partitions along the north edge, the
+The picture is the routed top: the four partitions along the north edge, the
 top's SRAM row below them with a gap under each partition's south pins, and the
-top's logic band along the south edge and in the side columns.
+top's logic band along the south edge.
 
 ## Status
 
-**Not signed off.** The RTL, the testbench, the constraints and the flow are at
-full size. The partition is routed to GDS and its first full sign-off run ends
-FAIL on one input path (setup -0.319 ns on `bist_addr[0]`, whose pin lies under
-the lowest bank), with DRC, LVS, antennas, routing, IR drop and equivalence
-passing. The top is placed, scanned and clocked but does not route: its global
-route leaves 9% of the die over capacity, because its own logic is 39,000 cells
-against the 28,000 planned and a third of its rows lie in the side columns. RTL
-freeze is not declared, so the outline is not fixed. Every open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+**Not signed off.** RTL freeze is declared (below) and the outline is fixed at
+3,904 x 1,952 um (7.62 mm2). Both levels are routed to GDS with 0 router
+violations. The partition passes every check of its full sign-off run but
+`design` (the testbench reaches inside the design, see below). The top passes
+DRC, LVS, equivalence, the RTL match, crossings, clocks, structure and the
+constraint checks on its final layout, and misses setup and hold by up to
+0.095 ns in function and BIST, and by up to 3.06 ns in shift and capture.
+Every open item stands in [signoff/pending](signoff/pending) with its figure
+and cause.
 
-Figures from commit `32d48f3`, from the runs named in
+Figures from commit `FIGURES_COMMIT`, from the runs named in
 [runs/runs.csv](runs/runs.csv) and the records beside it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| core clock, partition, routed (slow, 5% derate, 0.24 ns uncertainty, every mode) | no negative slack | setup -0.319 ns (one path), hold +0.096 ns | partition sign-off, run 4 |
-| placed worst setup slack (slow, with scan) | at least -0.39 ns | partition +0.247 ns, top +0.131 ns | prach_branch_place_6, prach_top place |
-| top, global route | no overflow, no negative slack | 9% of the die over; setup -1.4 ns (run 8) to -6.2 ns (CI) | prach_top groute run 8, CI |
-| cells, partition at `LANES` = 4 | about 21,000 (2 to 4 lanes) | 18,720 synthesized, 22,922 routed | synthesis, partition run 4 |
-| cells, top's own | about 28,000 | 38,865 synthesized, 55,296 at global route | synthesis, prach_top groute |
-| outline | twice as wide as tall, from 63% starting utilization | 3,942 x 1,971 um (not frozen) | check_targets |
+| core clock, partition (slow, 5% derate, 0.24 ns uncertainty, every mode) | no negative slack | setup +0.003 ns, hold +0.072 ns | partition sign-off |
+| core clock, top, function and BIST | no negative slack | setup -0.050 ns (1 path), hold -0.049 ns slow, -0.095 ns fast | top sign-off |
+| core clock, top, shift and capture | no negative slack | setup -1.21 ns, hold -3.06 ns | top sign-off |
+| top, global and detailed route | no overflow, no violation | none over capacity, 0 violations | prach_top_route_9 |
+| cells, partition at `LANES` = 4 | about 21,000 (2 to 4 lanes) | 17,889 synthesized, 23,020 placed | partition sign-off |
+| cells, top's own | about 28,000 | 27,912 synthesized, 39,123 placed | top sign-off |
+| outline | twice as wide as tall, from 63% starting utilization | 3,904 x 1,952 um, 62.5% of the rows at the floorplan | prach_top floorplan |
 | channels between partitions | at most 40 um | 39.68 um | check_targets |
-| partition clock insertion (slow) | at most 1.2 ns | 1.183 to 1.243 ns | partition run 4 |
-| hold buffers | under 2% of cell area | partition 1.55% | check-holdarea, partition run 4 |
-| static IR drop, partition | its 0.6% share of 1.6% | 0.12% | partition sign-off |
-| static IR drop, both levels added, function | 1.6% per rail | 1.086% (estimated activity, clock-tree stage) | check-ir-flat |
-| partition DRC and LVS | clean | clean | partition sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 and 18, partition 24 and 17 | CI |
-| line and branch coverage | 90% | 97.5% lines, 93.6% branches (top) | CI |
+| partition clock insertion (slow) | at most 1.2 ns | 1.173 ns mean | partition sign-off |
+| hold buffers | under 2% of cell area | partition HOLD_BRANCH, top HOLD_TOP | check-holdarea |
+| static IR drop, partition | its 0.6% share of 1.6% | 0.163% | partition sign-off |
+| static IR drop, both levels added, function | 1.6% per rail | IR_FLAT | check-ir-flat |
+| DRC and LVS | clean | clean at both levels | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | sign-off |
+| line and branch coverage | 90% | COVERAGE | sign-off |
 
 ## Building and testing
 
@@ -54,18 +55,26 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's checks, the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels, the flow at full size (the
-partition through detailed routing and its views, the top as far as it routes,
-which is global routing), the floorplan and scan target check, a gate that
-fails on router violations or negative slack that signoff/pending doesn't list,
-the sign-off command's early run on each placed design, and the equivalence
-check of each level's netlist against the RTL.
+coverage and mutant checks at both levels, the flow at full size (both levels
+through detailed routing, and the partition's views), the floorplan and scan
+target check, a gate that fails on router violations or negative slack that
+signoff/pending doesn't list, the sign-off command's early run on each placed
+design, and the equivalence check of each level's netlist against the RTL.
 
-On a clean checkout of this machine (15 cores) `make ci` took 23 minutes and
-passed, with the open items of signoff/pending reported as open.
+On a clean checkout of this machine (15 cores) `make ci` took CI_MINUTES
+minutes and passed, with the open items of signoff/pending reported as open.
 
-`make signoff LEVEL=prach_branch` rebuilds the level to GDS, runs the sign-off
-command and the project's own checks and simulations on it; it runs outside CI.
+`make signoff LEVEL=prach_branch`, then `make signoff LEVEL=prach_top`,
+rebuild each level to GDS, run the sign-off command and the project's own
+checks and netlist simulations on it (shift through every chain, a four-state
+check after reset, and at the top BIST of all 20 banks with a planted fault
+and the ordered capture); they run outside CI. `make handoff LEVEL=...`
+collects the views that chip integration needs (doc/integration.rst).
+
+The testbench runs with the probes of tb/prach_probes.sv in the project's own
+simulations (the targets of tools/sim.mk), and without them in the
+sign-off command's bench, which may not reach inside the design; the checks
+that need them are listed in runs/bench_amendment.rst.
 
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
@@ -87,4 +96,5 @@ everything that names them lies in `tools/`.
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan, clocking, power grid and budgets.
 - [doc/interface.rst](doc/interface.rst): ports, links and registers.
 - [doc/design_review.rst](doc/design_review.rst): the review cases and what covers each.
+- [doc/integration.rst](doc/integration.rst): outline, pins, supplies, clocks and test access for chip integration.
 - [runs/](runs/): the table of runs and a record of each run that decided something.
