@@ -111,7 +111,7 @@ signoff: gds abstract
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(LEVEL) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(CHECKS_$(LEVEL)); do \
 		$(MAKE) --no-print-directory -f scripts/checks.mk $$check LEVEL=$(LEVEL) CHECK_STAGE=$(FINAL_STAGE) \
-			SIGNOFF_OUT=$(SIGNOFF_OUT) ROUTER=$(ROUTER) || status=1; \
+			SIGNOFF_OUT=$(SIGNOFF_OUT) ROUTER=$(ROUTER) TIMER=$(ROUTER) || status=1; \
 	done; \
 	for run in $(NETSIMS_$(LEVEL)); do \
 		$(MAKE) --no-print-directory -f tests/netlist/netsim.mk $$run LEVEL=$(LEVEL) NETLIST=$(OUT)/$(FINAL_STAGE).v \

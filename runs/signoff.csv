@@ -15,3 +15,19 @@ prach_branch,setup_slack_ns,0.002974
 prach_branch,synth_cells,18716
 prach_branch,timed_endpoints,29548
 prach_branch,wire_length_um,1.6105e+06
+prach_top,bench_repetition_cycles,839
+prach_top,bench_steady_end_ns,212060
+prach_top,bench_steady_start_ns,33257
+prach_top,cell_area_um2,682695
+prach_top,core_area_um2,1.7176e+06
+prach_top,die_area_um2,7.62061e+06
+prach_top,excepted_endpoints,7580
+prach_top,exceptions,17
+prach_top,hold_slack_ns,-3.05811
+prach_top,max_delays_ns,37.84
+prach_top,period_ns,7.84
+prach_top,power_mw,283.268
+prach_top,setup_slack_ns,-1.21399
+prach_top,synth_cells,27912
+prach_top,timed_endpoints,59278
+prach_top,wire_length_um,4.27075e+06

@@ -99,6 +99,7 @@ flat_spef = $(or $(call extracted,$(1),$(2)),$(CHECK_OUT)/timing/$(1).estimated.
 flat_label = $(if $(call extracted,prach_top,$(1)),extracted,estimated from placement)
 
 check-flat-timing: $(foreach corner,$(CHECK_CORNERS),$(call flat_spef,prach_top,$(corner)) $(call flat_spef,prach_branch,$(corner)))
+	@mkdir -p $(CHECK_OUT)/timing
 	@failed=0; for mode in $(CHECK_MODES); do \
 		$(foreach corner,$(CHECK_CORNERS),MODE=$$mode CORNER=$(corner) TOP_NETLIST=$(TOP_NETLIST) BLOCK_NETLIST=$(BLOCK_NETLIST) \
 		TOP_SPEF=$(call flat_spef,prach_top,$(corner)) BLOCK_SPEF=$(call flat_spef,prach_branch,$(corner)) \

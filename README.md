@@ -18,15 +18,18 @@ top's logic band along the south edge.
 
 **Not signed off.** RTL freeze is declared (below) and the outline is fixed at
 3,904 x 1,952 um (7.62 mm2). Both levels are routed to GDS with 0 router
-violations. The partition passes every check of its full sign-off run but
-`design` (the testbench reaches inside the design, see below). The top passes
-DRC, LVS, equivalence, the RTL match, crossings, clocks, structure and the
-constraint checks on its final layout, and misses setup and hold by up to
-0.095 ns in function and BIST, and by up to 3.06 ns in shift and capture.
-Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause.
+violations, and both full sign-off runs end OPEN, every failure listed. The
+partition passes every check but its mutant score (24 of 30 caught, 26
+needed). The top passes 27 checks, DRC, LVS, IR, equivalence, the RTL match,
+crossings, clocks and mutants among them, and stays open on timing (misses of
+up to 0.095 ns in function and BIST, and up to 3.06 ns in shift and capture),
+on the port-buffer item that its check reads wrongly for the partitions' pins,
+and on the levels check, which waits for the partition's run to pass. The
+project's own flat IR estimate also puts the partitions' VDD rails over their
+share. Every open item stands in [signoff/pending](signoff/pending) with its
+figure and cause.
 
-Figures from commit `FIGURES_COMMIT`, from the runs named in
+Figures from commit `c0aa0d9`, from the runs named in
 [runs/runs.csv](runs/runs.csv) and the records beside it.
 
 | target | specification | measured | run |
@@ -41,12 +44,13 @@ Figures from commit `FIGURES_COMMIT`, from the runs named in
 | outline | twice as wide as tall, from 63% starting utilization | 3,904 x 1,952 um, 62.5% of the rows at the floorplan | prach_top floorplan |
 | channels between partitions | at most 40 um | 39.68 um | check_targets |
 | partition clock insertion (slow) | at most 1.2 ns | 1.173 ns mean | partition sign-off |
-| hold buffers | under 2% of cell area | partition HOLD_BRANCH, top HOLD_TOP | check-holdarea |
+| hold buffers | under 2% of cell area | partition 1.58%, top 1.95% | check-holdarea |
 | static IR drop, partition | its 0.6% share of 1.6% | 0.163% | partition sign-off |
-| static IR drop, both levels added, function | 1.6% per rail | IR_FLAT | check-ir-flat |
+| static IR drop, top | its 1.0% share of 1.6% | 0.196% | top sign-off |
+| static IR drop, both levels added, function | 1.6% per rail | 0.94% on the partitions' VDD rails, over the partition's 0.6% share, with activity estimated at a quarter of the clock on every net (75 mW a partition against 54 mW in the workload); shift 0.43% | check-ir-flat, check-ir-shift |
 | DRC and LVS | clean | clean at both levels | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | sign-off |
-| line and branch coverage | 90% | COVERAGE | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 24 of 30 and 17 of 20 | sign-off |
+| line and branch coverage | 90% | top 98.0% lines, 94.7% branches; partition 97.0% and 95.3% | sign-off |
 
 ## Building and testing
 
@@ -61,7 +65,7 @@ target check, a gate that fails on router violations or negative slack that
 signoff/pending doesn't list, the sign-off command's early run on each placed
 design, and the equivalence check of each level's netlist against the RTL.
 
-On a clean checkout of this machine (15 cores) `make ci` took CI_MINUTES
+On a clean checkout of this machine (15 cores) `make ci` took 16
 minutes and passed, with the open items of signoff/pending reported as open.
 
 `make signoff LEVEL=prach_branch`, then `make signoff LEVEL=prach_top`,
