@@ -104,3 +104,35 @@ period. Hold in shift and capture is on the branch links, whose input delay refe
 partition's group clock that reaches the partition's pin 1.5 to 2.3 ns after the reference.
 Both are test-mode constraint items, in signoff/pending. The first full sign-off of the routed
 top was run on the first of these databases and is recorded in runs/signoff.csv.
+
+Full sign-off of the final layout
+---------------------------------
+
+The flow was then fixed for this outline: the channel pairs of TopMetal1 centred (the VSS strap of
+each pair had touched the partition to its west and was cut at its edge), the partitions' clocks
+balanced with plain buffers, which scale like the tree, setup repaired at global route with
+0.5 ns in hand and hold with 0.1 ns (0.2 ns took the hold buffers to 5.4% of the cell area, with
+1,301 cells on ports alone), and the scan links renamed off the port names. Both levels then ran
+the whole sign-off, recorded in runs/signoff.csv:
+
+=================================  ==================  ==================
+figure                             prach_branch        prach_top
+=================================  ==================  ==================
+verdict                            OPEN (mutants)      OPEN (slack, electrical, levels)
+checks passed                      28                  27
+setup, func, slow (ns)             +0.003              -0.050
+hold, func, slow / fast (ns)       +0.133 / +0.072     -0.049 / -0.095
+setup / hold, shift (ns)           +0.814 / +0.072     -1.214 / -3.058
+static IR drop                     0.163%              0.196%
+hold buffers (own check)           1.58%               1.95%
+DRC, LVS                           clean               clean
+=================================  ==================  ==================
+
+The project's own checks at the top: TopMetal2 spacing, channels, shift IR (0.43% summed), the
+shift simulation through all 16 chains, the four-state check, BIST of all 20 banks with a planted
+fault and the ordered capture pass. Flat timing across the hierarchy reads -0.149 ns of setup and
+-0.058 ns of hold at slow in function, and the flat function IR estimate puts the partitions'
+VDD rails at 0.94%, over their share; both are listed in signoff/pending. The refill path from
+bank 3's read data register to the det_ output register has +3.97 ns of setup at slow and
++0.51 ns of hold at fast, and the compare chain's hops +0.92 ns of setup, by the router's timing
+after extraction; neither appears among sign-off's misses.
