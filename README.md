@@ -16,7 +16,7 @@ top's logic band along the south edge.
 
 ## Status
 
-**Not signed off.** RTL freeze is declared (below) and the outline is fixed at
+**Not signed off.** RTL freeze is declared (see RTL freeze) and the outline is fixed at
 3,904 x 1,952 um (7.62 mm2). Both levels are routed to GDS with 0 router
 violations, and both full sign-off runs end OPEN, every failure listed. The
 partition passes every check but its mutant score (24 of 30 caught, 26
@@ -51,6 +51,14 @@ Figures from commit `c0aa0d9`, from the runs named in
 | DRC and LVS | clean | clean at both levels | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 24 of 30 and 17 of 20 | sign-off |
 | line and branch coverage | 90% | top 98.0% lines, 94.7% branches; partition 97.0% and 95.3% | sign-off |
+
+## RTL freeze
+
+The RTL is frozen with the top's first routed layout (commit `771badf` holds
+its last change, assertions only), and the outline with it: 3,904 x 1,952 um.
+The specification (doc/plan.rst, RTL freeze) lists the last changes and their
+reasons. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in runs/.
 
 ## Building and testing
 
