@@ -44,11 +44,8 @@ module branch_readout
     end
   end
 
-  // nothing leaves while the partition is in reset
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      assert (!corr_valid);
-    end
-  end
+  // nothing leaves while the partition is in reset; sampled at the falling edge, which follows the
+  // first rising edge of a reset that starts at power-up
+  assert property (@(negedge clk) !rst_n |-> !corr_valid);
 
 endmodule

@@ -45,7 +45,7 @@ module sram_512x64 (
 
   // The macro forbids a functional access in the cycle before and after a change of its BIST
   // enable, and while the enable is set.
-  assert property (@(posedge clk) disable iff (!rst_n) mem_enable |-> !bist_en && !$past(bist_en));
+  assert property (@(posedge clk) disable iff (!rst_n) mem_enable |-> !bist_en && !$past(bist_en) && !$past(bist_en, 2));
   assert property (@(posedge clk) disable iff (!rst_n) $past(mem_enable) |-> !bist_en);
 
 endmodule

@@ -46,6 +46,16 @@ full_early         FIFO full at 63 records                records: 175 errors
 old_zone_end       bench model without the lag 838 end    records: 20 errors
 =================  =====================================  ====================================
 
+The bank wrapper's assertion first covered the cycle after a change only when A_BIST_EN rose, and
+the readout's assertion fired under a random start state, before the reset's first clock edge.
+Both were corrected (the cycle after a fall is covered, and the readout's check samples at the
+falling clock edge); all 11 runs then passed again with and without the probes, resets_core and
+bist also from a random start state, and the corr_valid mutant above still fails the assertion.
+
+The partition's mutant score in the sign-off bench is 24 of 30. With the probes in the sign-off
+bench it was 29 of 30, but the bench then fails the sign-off command's rule that it may not
+reach inside the design.
+
 Not run in the sign-off bench, for the reason above: the faulted-bank cases (each fail bit set for
 its own bank only) and the det_ready offsets around A_BIST_EN. The replay counter's step at
 ``LANES + 16`` cycles is checked only with the probes; records carry its value in every run.

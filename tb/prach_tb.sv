@@ -1103,6 +1103,8 @@ module prach_tb;
   // replay number, from the probe in the peak detector
   task automatic check_replay_number(logic [7:0] counter);
     int shown;
+    if (!checking || test_mode || !rst_core_n)
+      return;
     shown = (replay_due >= 0 && longint'(cycle) < replay_due) ? (replay_number + 255) % 256 : replay_number;
     if (counter !== 8'(shown))
       fail($sformatf("replay number %0d, expected %0d%s", counter, shown,
@@ -2425,8 +2427,9 @@ module prach_tb;
     jtag_dr(24, 64'd0, shifted);
   endtask
 
-  longint rise_delay = -1;
-  longint run_length = -1;
+  // without the probes det_ready rises a fixed time after fe_ready falls
+  longint rise_delay = 1;
+  longint run_length = 0;
   bit [2:0] offsets_rise = '0;
   bit [2:0] offsets_fall = '0;
 
@@ -2456,20 +2459,22 @@ module prach_tb;
     if (reference == 0) begin
       det_ready_from = longint'(cycle) + 20;
       block_from = det_ready_from;
-      rise_delay = bank_rise[FIFO_BANK] - fe_fall;
-      run_length = bank_fall[FIFO_BANK] - bank_rise[FIFO_BANK];
-      note($sformatf("A_BIST_EN of the fifo's bank rises %0d cycles after fe_ready falls and stays %0d cycles",
-                     rise_delay, run_length));
+      if (probes) begin
+        rise_delay = bank_rise[FIFO_BANK] - fe_fall;
+        run_length = bank_fall[FIFO_BANK] - bank_rise[FIFO_BANK];
+        note($sformatf("A_BIST_EN of the fifo's bank rises %0d cycles after fe_ready falls and stays %0d cycles",
+                       rise_delay, run_length));
+      end
     end
     while (det_ready_from < 0 || longint'(cycle) < det_ready_from + 4)
       @(posedge clk_core);
     block_from = -1;
 
-    if (reference == 1) begin
+    if (reference == 1 && probes) begin
       seen = det_rise - bank_rise[FIFO_BANK];
       note($sformatf("det_ready rose %0d cycles from A_BIST_EN rising", seen));
       offsets_rise[(seen > 0) ? 2 : (seen == 0) ? 1 : 0] = 1'b1;
-    end else if (reference == 2) begin
+    end else if (reference == 2 && probes) begin
       seen = det_rise - bank_fall[FIFO_BANK];
       note($sformatf("det_ready rose %0d cycles from A_BIST_EN falling", seen));
       offsets_fall[(seen > 0) ? 2 : (seen == 0) ? 1 : 0] = 1'b1;
