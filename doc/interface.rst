@@ -723,7 +723,8 @@ equal values the lowest hypothesis and then the lowest lag. A zone that runs
 past lag 838 completes at lag 838 and can give a record. The record FIFO holds
 64 records, the output register included. A record that finds it full is
 dropped and counted in ``DETECT``. Fullness is taken from the count at the
-start of the cycle, so a record that arrives in the cycle in which a record
+start of the cycle in which the zone's record is presented to the FIFO, the
+cycle before ``b`` below, so a record presented in the cycle in which a record
 leaves a full FIFO is dropped. Records of one replay never exceed 64, so with
 ``det_ready`` held at 1 none is ever dropped. Records of zones that completed
 before a profile sequence error stay in the FIFO and are sent.
