@@ -67,3 +67,8 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_repetition_cycles"
 max = 839
+
+# outline fixed at RTL freeze: 3,904 x 1,952 um, twice as wide as tall, from 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7620608
