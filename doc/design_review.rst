@@ -243,3 +243,83 @@ placed netlists; their runs on the final netlists are planned.
        zone 0, ties across hypotheses and lags, saturated sums) and
        ``ties_w4n2`` (sums that saturate over two windows, and ties at lag
        838 in a zone that ends there), checked against the model's vectors.
+   * - CR-1
+     - The tester protocol puts every port on the tester's clock. Then
+       ``apb_psel`` to ``apb_pslverr`` (two gates) arrives at 35 ns against
+       a strobe window that ends at 30 ns (-5.3 ns), and the TAP would
+       sample ``jtag_tms`` at 30 ns inside the 25 to 35 ns drive window.
+     - high
+     - The JTAG ports and ``test_phase`` keep their ``test_clk`` timing and
+       ``jtag_trst_n`` stays high. ``apb_pslverr`` is strobed 15 to 25 ns
+       after the top's edge, against the tester's rising edge.
+     - The top's sign-off in ``shift`` and ``capture`` at both corners.
+   * - CR-2
+     - Counted from the rise of ``test_phase``, the scan description forces
+       inputs at 35 ns and strobes at 45 ns, in the next cycle, so every
+       vector is one cycle off.
+     - medium
+     - The tester cycle starts at the ``test_clk`` falling edge 15 ns
+       before the top's edge: inputs at 0 ns, strobe at 10 ns, group edges
+       at 15 to 35 ns.
+     - Scan description written from the final netlist, and the netlist
+       shift simulation that follows it (run record of the hand-off).
+   * - CR-3
+     - The port reference still gave the old protocol (``scan_in`` within
+       5 ns of the top's edge, strobe at 30 ns).
+     - medium
+     - The protocol is stated once, in the port reference's Scan section,
+       and the plan derives the constraints from it.
+     - Reading of both documents.
+   * - CR-4
+     - In ``capture`` an input into the top's registers has 5 ns plus the
+       top's latency (about 7.9 ns at slow), where ``func`` budgets an APB
+       input at 11 ns inside.
+     - medium
+     - The plan states the capture bound; the APB input paths are timed
+       against it.
+     - The top's sign-off in ``capture``.
+   * - CR-5
+     - The partition's test budgets left out the top's latency to the
+       partition's clock pin: ``fe_ready`` at 31 ns reaches the top's pin
+       2.3 ns late, and ``u_branch0`` takes ``scan_in`` about 3 ns after its
+       pin's edge, under the 5 ns minimum.
+     - medium
+     - ``fe_ready`` has 34 ns of output delay and ``scan_in`` a minimum of
+       2 ns in the partition's constraints. (The reset pin is not under the
+       tester's clock: it changes only while the shift clocks are still.)
+     - The partition's sign-off in ``shift`` and ``capture``.
+   * - CR-6
+     - The partitions' configuration fields have no reader in the top, so a
+       shadow copy would be dead, and equal registers can be merged back
+       into one.
+     - medium
+     - The shadow no longer holds those fields. Synthesis keeps every
+       register by name, and the floorplan check counts each partition's
+       91 port registers in its region.
+     - Synthesis (4 x 91 registers) and the floorplan check.
+   * - CR-7
+     - If the APB holding register were reset by ``apb_presetn``, an APB
+       reset during a load could give each partition's copy a different
+       mix of old and reset bits.
+     - medium
+     - None needed: the holding register has no reset and changes only when
+       a transfer starts with request and acknowledge low. The plan says so.
+     - ``+test=resets_domains`` and ``+test=resets_sweep``.
+   * - CR-8
+     - A two-row strip can't lie under both a VDD and a VSS TopMetal2 line,
+       and above the partitions it has no TopMetal1, so the plan's feed of
+       the strip was wrong.
+     - medium
+     - The plan states the feed that the grid gives the strip, and the
+       strip's cells are in every IR run of the top.
+     - The top's sign-off IR at its ten taps per rail, and the flat IR
+       check.
+   * - CR-9
+     - Smaller points: the port registers lie 220 to 300 um from the pins,
+       not 100 um; "first stage" for the BIST copy read as a removed
+       register; the band's own utilization; ``scan_en`` is not timed; the
+       boundary hold budget; the partitions' IR crossings move with them.
+     - low
+     - Each is stated in the plan; the partition's IR sources are written
+       again from the new top.
+     - The hold-buffer area check and the partition's sign-off IR.

@@ -1051,16 +1051,42 @@ ends with the top's shift edge. The other groups follow at 5 ns
 (``u_branch0``). The first top shift edge is the fourth ``test_clk`` rising
 edge after the TAP reset ends.
 
-The tester drives ``scan_in`` within 5 ns after the top's shift edge and holds
-it for the 40 ns period. ``scan_out`` changes after the top's shift edge and is
-strobed 30 ns later, at the rising edge at which ``test_phase`` rises.
-``scan_en`` changes at the ``test_clk`` falling edge 25 ns after the top's
-shift edge, where no group has an edge within 5 ns. ``test_mode`` is static and
-changes only with ``test_clk`` stopped or the block in reset. In capture
-(``scan_en`` = 0) the groups capture in the order top, ``u_branch3``,
-``u_branch2``, ``u_branch1``, ``u_branch0``, each from the state left by the
-groups before it. The reset pins reach the registers directly in test mode and
-are held inactive while shifting.
+The tester applies its inputs and strobes the outputs once per 40 ns shift
+cycle, clear of every group's edge and its latency. The scan description
+counts its tester cycle from the ``test_clk`` falling edge 15 ns before the
+top's shift edge, which is 5 ns before ``test_phase`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time in the tester cycle
+     - Event
+   * - 0 ns
+     - the tester changes ``scan_in``, ``scan_en`` and every functional input
+       (``fe<b>_*``, ``corr_in_*``, ``det_ready``, ``dl_in_*``, the APB
+       inputs); each is stable by 10 ns
+   * - 10 ns
+     - the tester strobes ``scan_out`` and every functional output except
+       ``apb_pslverr``; each is valid from 5 ns to 15 ns
+   * - 15, 20, 25, 30, 35 ns
+     - shift or capture edges of the top, ``u_branch3``, ``u_branch2``,
+       ``u_branch1`` and ``u_branch0`` at the ``test_clk`` pin; each group's
+       registers clock 1.5 to 3.5 ns later
+   * - 35 ns
+     - the tester strobes ``apb_pslverr``, valid from 30 ns to 40 ns
+
+``apb_pslverr`` is gated by ``apb_psel`` and ``apb_penable``, so it is
+strobed after the top's edge and before those inputs change again. An output
+strobed at 10 ns shows what the group edges of the previous tester cycle
+launched. The JTAG ports keep their ``test_clk`` timing (``jtag_tms`` and
+``jtag_tdi`` within 4 ns after each rising edge, ``jtag_tdo`` from the
+falling edge, ``test_phase`` within 4 ns of the rising edge), and
+``jtag_trst_n`` stays high. ``test_mode`` is static and changes only with
+``test_clk`` stopped or the block in reset. In capture (``scan_en`` = 0) the
+groups capture in the order top, ``u_branch3``, ``u_branch2``, ``u_branch1``,
+``u_branch0``, each from the state left by the groups before it. The reset
+pins reach the registers directly in test mode and change only while the
+shift clocks are still.
 
 Reset behaviour at the ports
 ============================

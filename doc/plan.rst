@@ -1158,291 +1158,45 @@ registers the configuration at its pins, so the window marks taken with the
 first three samples may follow the old ``N``, but the marks of a first
 repetition are never read out.
 
-Clocks
-======
+Partition port registers
+------------------------
+
+One register of the top used to drive each configuration and BIST command bit
+into all four partitions, across 3.6 mm of the band. Each partition now has
+its own registers for them (``branch_port_register``), placed in the band
+beside its correlation outputs, 220 to 300 um below its south pins:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock (SDC name)
-     - Source
-     - Period
-     - Used by
-   * - ``clk_core``
-     - port ``clk_core`` (top), port ``clk`` (partition)
-     - 7.84 ns
-     - datapath, BIST, partitions
-   * - ``clk_apb``
-     - port ``apb_pclk``
-     - 20 ns
-     - APB registers
-   * - ``test_clk``
-     - port ``test_clk``
-     - 10 ns
-     - JTAG TAP, shift clock generator
-   * - ``shift_clk_top``, ``shift_clk_b0`` to ``shift_clk_b3``
-     - ``test_clk`` divided by 4
-     - 40 ns
-     - scan shift and capture of the top and of each partition
-   * - ``shift_clk``
-     - port ``clk`` (partition)
-     - 40 ns
-     - scan shift and capture inside the partition
-
-The three primary clocks are asynchronous to each other. Every crossing goes
-through ``sync_2ff`` (two flops, nothing between them) or through a holding
-register qualified by a synchronized four-phase handshake.
-
-Clock multiplexers
-------------------
-
-A ``clock_mux`` at the root of each tree selects the function clock when
-``test_mode`` is 0 and the group's shift clock when it is 1:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - ``test_mode`` = 0
-     - ``test_mode`` = 1
-   * - partition ``u_branch<b>`` (its ``clk`` port)
-     - ``clk_core``
-     - ``shift_clk_b<b>``
-   * - top core registers
-     - ``clk_core``
-     - ``shift_clk_top``
-   * - APB registers
-     - ``apb_pclk``
-     - ``shift_clk_top``
-
-The wrapper holds a kit multiplexer cell under a fixed instance name so that
-the constraints can name its pins. The core and partition multiplexers sit
-beside the ``clk_core`` pin in the middle of the south edge, so each tree
-starts from the middle of the die. The TAP and the shift clock generator stay
-on ``test_clk`` and are not scanned.
-
-Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``. Their test enable
-is ``scan_en``, so every gated register shifts.
-
-Early SRAM clock
-----------------
-
-The SRAM clock pins hang on an early branch of each tree, about 0.7 ns ahead
-of the registers at the slow corner. The branch is a root buffer at the
-partition's clock pin and one buffer per bank, each sized for that lead. Taps
-on the register tree would slow the registers instead. The early clock moves the read data
-earlier (see the SRAM read budget) and gives the SRAM inputs the hold time
-that they need without delay cells (see the SRAM hold budget).
-
-Partition clock
----------------
-
-A partition's clock insertion, from its ``clk`` pin to its registers, is at
-most 1.2 ns at the slow corner. The top balances its own registers to the
-partitions' insertion, so a path across a partition boundary sees the same
-skew as a path inside a level.
-
-Shift clocks
-------------
-
-``test_clock_generator`` divides ``test_clk`` by 4 with a 2-bit counter and
-makes five 25 MHz clocks of 50% duty, each from its own register, 5 ns apart:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Rising edge
-     - From
-   * - ``shift_clk_top``
-     - 0 ns
-     - the ``test_clk`` rising edge that wraps the counter to 0
-   * - ``shift_clk_b3``
-     - 5 ns
-     - the following falling edge
-   * - ``shift_clk_b2``
-     - 10 ns
-     - the next rising edge
-   * - ``shift_clk_b1``
-     - 15 ns
-     - the following falling edge
-   * - ``shift_clk_b0``
-     - 20 ns
-     - the next rising edge
-
-All five are 0 while the TAP is in reset. After the reset ends the counter
-counts 1, 2 and 3, and the first ``shift_clk_top`` edge is the fourth
-``test_clk`` rising edge after the release. ``test_phase`` is 1 while the
-counter is 3, that is in the ``test_clk`` cycle that ends with the top's
-shift edge.
-
-Resets
-======
-
-There are three resets: ``rst_core_n``, ``apb_presetn`` and ``jtag_trst_n``.
-Each is asserted asynchronously and released through a ``reset_sync`` in its
-own domain on the second rising clock edge after the pin rises. In test mode
-``reset_sync`` passes the pin straight through so that scan controls the
-resets. A partition's ``rst_n`` is the top's synchronized core reset.
-
-Each domain also keeps its own copy of the other reset that it depends on:
-
-* the APB side has a copy of the core reset, asserted at once with
-  ``rst_core_n`` and released through a ``reset_sync`` on ``apb_pclk``,
-* the core side has a copy of the APB reset, asserted at once with
-  ``apb_presetn`` and released through a ``reset_sync`` on ``clk_core``,
-* the TAP's synchronized reset also resets the shift clock generator.
-
-Configuration handshake
------------------------
-
-The configuration registers live in the APB domain. A transfer is a four-phase
-level handshake whose idle state is the reset state on both sides:
-
-#. The APB side copies the configuration into a holding register and raises
-   ``req``.
-#. The core sees ``req`` through ``sync_2ff``. When the datapath is idle and
-   its copy of the APB reset is released, it loads its shadow registers from
-   the holding register, sets ``cfg_loaded`` and raises ``ack``.
-#. The APB side sees ``ack`` and drops ``req``.
-#. The core sees ``req`` low and drops ``ack``.
-
-The holding register does not change while ``req`` or ``ack`` is high, so the
-core never loads a register in change. The APB side starts a transfer whenever
-its configuration is dirty and the handshake is idle. Dirty is set by every
-configuration write, by the end of an APB reset and by the APB side's copy of
-the core reset. After any reset, of either domain, the whole configuration is
-sent again without software action, so the core's shadow always converges to
-what APB reads back.
-
-Status crosses the other way by a second four-phase handshake. The APB side
-requests, the core captures its status into a holding register and
-acknowledges, and the APB side keeps the snapshot. The snapshot is refreshed
-continuously, at least every 16 ``apb_pclk`` cycles while the core runs.
-
-Reset of one domain alone
--------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 44
-
-   * - Reset
-     - Cleared
-     - Other domains
-   * - core
-     - Datapath and partitions, expected positions, window and replay state,
-       shadow configuration (``cfg_loaded`` = 0), profile synchronisation,
-       record FIFO, counters, replay number, BIST controller, feedthrough
-       valid. ``fe*_ready``, ``det_valid``, ``corr_out*_valid`` and
-       ``dl_out_valid`` are low.
-     - The APB side sees the reset at once through its copy: accesses to
-       core-backed registers end with ``apb_pslverr``, and the configuration
-       is resent after the reset. The TAP is unaffected. ``start`` in the
-       MBIST register is a level, so if it is still set a new BIST run
-       follows the reset.
-   * - APB
-     - APB registers to their reset values, both handshakes idle,
-       configuration marked dirty.
-     - The core keeps running on its shadow configuration. Loads are blocked
-       while its copy of the APB reset is asserted. The reset values that APB
-       then resends are loaded at the next idle point.
-   * - JTAG
-     - TAP to Test-Logic-Reset, shift clock generator counter to 0, MBIST data
-       register to 0 (start cleared).
-     - A BIST run already in progress completes. Its result stays in the core
-       status registers until the next run starts.
-
-Minimum reset lengths
----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum asserted length
-   * - ``rst_core_n``
-     - 4 ``clk_core`` cycles (31.4 ns)
-   * - ``apb_presetn``
-     - 4 ``apb_pclk`` cycles (80 ns)
-   * - ``jtag_trst_n``
-     - 4 ``test_clk`` cycles (40 ns)
-
-In the test modes the core and APB registers are clocked by the shift clocks,
-25 MHz, so there ``rst_core_n`` must be held across at least one rising edge
-of the top group's shift clock (more than 40 ns), or the APB side does not see
-the reset and does not send the configuration again.
-
-The clocks run during reset. Every register that a reset clears does so
-asynchronously at assertion, so the lengths are set by what another domain
-must see before the reset ends, not by pipeline depth.
-
-A reset must last until the handshake signals that it returns to idle have
-crossed into the other domain and been answered there. That is two
-synchronizer stages plus one cycle for the answering register, in the other
-domain's clock:
-
-* APB reset alone: ``req`` drops at assertion. The core drops ``ack`` on the
-  third ``clk_core`` edge after that (two synchronizer stages and the ``ack``
-  register), at most 3 x 7.84 = 23.5 ns after assertion. The APB side leaves
-  reset two ``apb_pclk`` edges after the pin rises, at least 80 + 20 ns after
-  assertion, so its own synchronizer, which restarts from 0, never takes an
-  ``ack`` left from before the reset. The core's copy of the APB reset keeps
-  loads blocked for two more ``clk_core`` edges after the release.
-* Core reset alone: ``ack`` drops at assertion, and the APB side's copy of the
-  core reset clears the APB half of the handshake at once. The APB copy is
-  released two ``apb_pclk`` edges after the pin rises (20 to 40 ns), later
-  than the core itself (two ``clk_core`` edges, 8 to 16 ns), so the core never
-  sees a ``req`` left from before the reset. The same holds for the status
-  handshake. Here the length only has to cover the asynchronous assertion of
-  both copies, and 4 core cycles does so with margin.
-* JTAG reset alone: ``start`` drops at assertion. The core sees it after two
-  ``clk_core`` edges, far sooner than the TAP can set ``start`` again, which
-  takes an instruction and a 24-bit data register shift (more than 30
-  ``test_clk`` cycles).
-
-Modes
-=====
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - Other case values
-     - Clocks timed
-   * - ``func``
-     - 0
-     - 0
-     -
-     - ``clk_core``, ``clk_apb``, ``test_clk``
-   * - ``bist``
-     - 0
-     - 0
-     - ``A_BIST_EN`` driver 1
-     - ``clk_core``, ``clk_apb``, ``test_clk``
-   * - ``shift``
+   * - Register
+     - Bits
+     - Loaded from
+   * - ``cfg_window_reps``, ``cfg_windows``, ``cfg_step``
+     - 5 + 6 + 16 x ``LANES``
+     - the APB holding register, on the configuration shadow's load
+   * - ``cfg_loaded``
      - 1
-     - 1
-     -
-     - five shift clocks, ``test_clk``
-   * - ``capture``
-     - 1
-     - 0
-     -
-     - five shift clocks, ``test_clk``
+     - the shadow's loaded flag, held low during a pending BIST run
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
+       ``bist_data``, ``bist_clear``
+     - 15
+     - the BIST controller's next command
 
-In ``func`` and ``bist`` the clock multiplexers pass ``clk_core`` and
-``apb_pclk`` and block the shift clocks. In ``func`` the bank enable is left
-free, so paths through both the functional and the BIST pins of the SRAMs are
-timed. In ``bist`` the register that drives every bank's ``A_BIST_EN`` is held
-at 1, so the SRAMs are timed through their BIST pins only, with the read-data
-register as the compare register. In
-``shift`` and ``capture`` the multiplexers pass the shift clocks, and
-``clk_core`` and ``clk_apb`` reach no register. ``reset_sync`` passes the
-reset pins straight through in both test modes. Capture is stuck-at test at
-the shift clocks.
+The partitions' configuration fields have no other reader, so the shadow no
+longer holds them. The four registers of a field load on the same edge from
+the same data, with the same reset value, as the single register did, and the
+BIST command copies take the next value that the controller's own command
+register takes. Every partition therefore sees exactly what it saw before, in
+the same cycle. No cycle is added, and the model and the ports are unchanged.
+The long wire moves to the registers' inputs. The configuration's comes from
+the APB holding register, a crossing bounded to one core period, which has no
+reset, so an APB reset can't change it under a load. The BIST command's comes
+from the controller's state, element and index registers through a few gates.
+A copy's output travels only its 220 to 300 um to its partition's pins, so the
+same path also fits the 5 ns from the top's shift edge to ``u_branch3``'s in
+``capture``. Synthesis keeps every register of the RTL by name, so the copies
+are not merged, and the floorplan check counts them in their regions.
 
 Memory BIST
 ===========
@@ -1454,7 +1208,10 @@ all 20 banks in parallel, with data backgrounds all 0 and all 1::
 
 It broadcasts a narrow command (enable, access, 9-bit address and one data
 bit) to the partitions and its own four banks. Every bank gets its command
-through two register stages, the second beside the bank. The expected value
+through two register stages, the second beside the bank. A partition's banks
+take the command from that partition's copy of the controller's command
+register, which changes in the same cycle as the controller's own (Partition
+port registers). The expected value
 of a read, 64 copies of the data bit, travels with the command. The read-data
 register beside the SRAM pins is the compare register, and a mismatch sets
 the bank's sticky fail bit. Only the fail bits return. The SRAM forbids any
@@ -1563,23 +1320,56 @@ that ends with the top's shift edge. From it the tester places every group's
 edge: the top at the rising edge where ``test_phase`` falls, then 5, 10, 15 and
 20 ns later. The scan description counts the tester cycle from the ``test_clk``
 rising edge at which ``test_phase`` rises, so the group edges fall 10 ns (top),
-15, 20, 25 and 30 ns (``u_branch0``) into it. The scan ports are constrained
-against those edges:
+15, 20, 25 and 30 ns (``u_branch0``) into it.
 
-* the tester drives ``scan_in`` within 5 ns of the top's shift edge and holds
-  it for the 40 ns period, and ``u_branch0`` samples it 20 ns after the top's
-  edge (input delay 5.0 ns against ``shift_clk_top``),
-* ``scan_out`` is launched by the top's shift edge and must be stable 10 ns
-  before the next one, where the tester strobes it at the rising edge at which
-  ``test_phase`` rises, 30 ns after the top's edge (output delay 10.0 ns),
-* the other inputs and outputs have 10.0 ns against their group's shift clock
-  (``fe<b>_*`` against ``shift_clk_b<b>``, the rest against ``shift_clk_top``),
-* ``scan_en`` changes at the ``test_clk`` falling edge 25 ns after the top's
-  shift edge, inside the 20 ns gap between ``u_branch0``'s edge and the next
-  top edge. This leaves 5 ns after the last group's edge and 15 ns for the
-  ``scan_en`` tree before the first group's edge,
-* ``test_mode`` is static and changes only with ``test_clk`` stopped or the
-  block in reset.
+Tester protocol
+---------------
+
+In ``shift`` and ``capture`` the tester drives every input and strobes every
+output once in each 40 ns cycle, at fixed points clear of all five group
+edges (Mestre-PRACH port reference, section Scan). Counted from the top's
+shift edge at the ``test_clk`` pin, the groups' edges fall at 0 to 20 ns. Each
+group's registers clock later by its propagated latency (the shift clock
+generator, the clock multiplexer, the top's tree and, for a partition, its own
+insertion), 1.5 to 3.5 ns, so the groups clock between 0 and about 24 ns. Only
+the TAP and the shift clock generator run on ``test_clk`` after that, and
+their ports keep their ``test_clk`` timing.
+
+The tester changes its inputs at 25 ns, and each is stable by 35 ns. Every
+group captures an input at its next edge, 5 to 25 ns after it is stable, and
+the input changes at least 1.5 ns after the last group has clocked at the
+slow corner. An input into the top's registers therefore has 5 ns plus the
+top's latency in ``capture``, about 7.9 ns at the slow corner less setup and
+uncertainty, where ``func`` gives an APB input about 11 ns. Outputs are valid
+from 30 ns to the top's next edge at 40 ns and are strobed at 35 ns. An output
+launched by any group has at least 10 ns, less its group's latency, to reach
+its pin, and it changes again only after the top's next edge and latency.
+``apb_pslverr`` is the one output gated by inputs (``apb_psel`` and
+``apb_penable``), so it can't settle between a drive and the strobe of the
+same cycle. It is valid from 15 ns to 25 ns instead, after its register has
+settled and before its inputs change, and is strobed at 20 ns. ``scan_en`` is
+held by case analysis in both modes, so its change at 25 ns is not timed. The
+tester places it there, with the other inputs, at least 1.5 ns after the last
+group's clock and 15 ns before the first.
+
+The constraints state the protocol with a virtual clock ``tester`` of 40 ns,
+rising at 25 ns and falling at 40 ns. Every input has 10 ns of maximum and
+0 ns of minimum delay against its rising edge, and every output 10 ns and
+0 ns against its falling edge, ``apb_pslverr`` against its rising edge. The
+reference is the time at the ``test_clk`` pin, and the group clocks are
+generated from ``test_clk`` and propagated, so every check counts the
+capturing or launching group's full latency.
+
+A partition sees the same events against its own edge, which lies 5 ns
+(``u_branch3``) to 20 ns (``u_branch0``) after the top's. Its ``fe_*`` inputs
+change 5 to 30 ns after its edge, and its ``fe_ready`` must reach the top's
+pin 10 to 25 ns after its edge. The partition's constraints take the worst
+copy of each, with 1 ns for the top's port buffer and wire and, for
+``fe_ready``, the top's latency to the partition's clock pin (about 3 ns):
+31 ns of maximum and 0 ns of minimum input delay on ``fe_*``, and 34 ns of
+output delay on ``fe_ready``. ``u_branch0`` takes ``scan_in`` from the tester
+5 ns after its edge less that latency, so the partition's ``scan_in`` has a
+minimum input delay of 2 ns.
 
 Floorplan
 =========
@@ -1604,9 +1394,12 @@ wires and supply straps. The top's synthesis with the record FIFO and zone searc
    * - die
      - 3,904 x 1,952 um (7.62 mm2)
    * - row utilization at the floorplan
-     - 62.5%
+     - 65.7% of the band and the SRAM row's ends (62.4% before the port
+       buffer strip and the partition port registers)
    * - band below the SRAM row
-     - 232 um of rows (11.3 to 243.3 um)
+     - 230.6 um of rows (11.34 to 241.92 um)
+   * - port buffer strip
+     - two rows along the north edge (7.56 um), 1.76 um above the partitions
    * - side columns
      - 118 um wide, no cells
    * - channels
@@ -1619,13 +1412,38 @@ partition pitch and the band must hold the top's cells below them.
 Partitions
 ----------
 
-The four partitions stand in a row along the north edge, 10 um below it,
-``u_branch0`` in the west to ``u_branch3`` in the east, all in the same
-orientation. Their pitch is 919.68 um, a whole number of 0.48 um sites, so
+The four partitions stand in a row below the port buffer strip along the
+north edge, ``u_branch0`` in the west to ``u_branch3`` in the east, all in the
+same orientation. Their pitch is 919.68 um, a whole number of 0.48 um sites, so
 every channel is 39.68 um wide, within the 40 um limit, and holds no cells.
 Four partitions and three channels take 3,639 um, and the row is centred in
 the die. Each branch link enters from north pins straight above its
 partition.
+
+Port buffer strip
+-----------------
+
+Every port that switches has a buffer of the top's own, and a partition's pin
+is not one. The branch links' 172 ports (``fe<b>_*``) would otherwise run
+straight from the die's pins onto the partitions' pins. Two rows of cells
+(7.56 um) run along the core's north edge, 1.76 um above the partitions. Each
+``fe<b>_*`` port has its buffer in the strip straight above its pin on the
+partition, so the link stays a vertical wire of about 20 um. The strip also
+holds the delay cells that repair hold on the links, because with no cell of
+the top in front of them the links into ``u_branch0`` missed hold at the fast
+corner by up to 0.1 ns. A soft placement blockage keeps the band's logic out
+of the strip during global placement.
+
+The northmost VDD TopMetal2 strap lies over the strip, and TopMetal1 stubs on
+the 102 um strap pitch join it to the strip's rails. No VSS TopMetal2 strap
+crosses the strip, so its VSS rails are fed along Metal1 from the TopMetal1
+straps of the channels and side margins, 920 um apart. The strip holds only a
+few hundred cells, and its drop is part of the top's IR analysis.
+
+The strip moves the partitions 11.34 um south. The SRAM row has no pins on its
+north edge and the partitions' south pins lie over the gaps, so the row now
+stands 2 um under the partitions instead of 10 um, and the band below it keeps
+all its rows. The SRAM row's ends lose 15,300 um2 of rows.
 
 Inside a partition the four SRAMs (784.48 x 191.34 um each, pins on a long
 edge) are stacked as two facing pairs on the west side, lanes 0 to 3 from north
@@ -1646,8 +1464,8 @@ Top band
 
 The top's own logic fills a band along the south edge, below the
 partitions. Its height is the die height less the partitions' 1,480 um and
-the north margin, and so follows from the top's synthesized area. Its four
-SRAMs stand in one row on the band's north side, 10 um below the partitions,
+the port buffer strip, and so follows from the top's synthesized area. Its four
+SRAMs stand in one row on the band's north side, 2 um below the partitions,
 in orientation R0 so that their pins face south toward the logic. The SRAMs
 block Metal1 to Metal4 and nothing can cross them north to south, so the row
 is broken by gaps. The SRAMs are placed at the partition pitch, so each gap is
@@ -1663,10 +1481,11 @@ The rest of the band is the spine:
   with the clock multiplexers beside ``clk_core``,
 * each ``hypothesis_accumulator`` below its SRAM's pins,
 * ``peak_detector`` and the record FIFO toward the east pins,
+* each partition's port registers beside its correlation output registers,
 * APB registers and TAP at the west end, the BIST controller and the
-  configuration shadow at mid-band, half the way to either end of the buses
-  that they drive into all four partitions, and the shift clock generator
-  beside the clock multiplexers,
+  configuration shadow at mid-band, half the way to either end of the load
+  and command nets that they drive into the four partitions' port registers,
+  and the shift clock generator beside the clock multiplexers,
 * the three feedthrough stages at the west edge, at mid-die and at the east
   edge.
 
@@ -1680,7 +1499,8 @@ Pins
      - Ports
      - Pins
    * - north
-     - ``fe0_*`` to ``fe3_*``, each group above its partition
+     - ``fe0_*`` to ``fe3_*``, each group above its partition, each pin
+       straight above its buffer in the port buffer strip
      - 4 x 43
    * - south
      - ``corr_out0_*`` to ``corr_out3_*`` below each gap, ``corr_in_*``,
@@ -1901,8 +1721,9 @@ delay, uncertainty, the register's setup or clock-to-output, and derate.
      - TAP and shift clock generator at the west end
 
 The partition's ports are budgeted from the top's. The branch link passes
-from the top's north pins straight into the partition's north pins, so the
-partition takes the top's 3.1 ns with 0.4 ns added for that wire. Paths
+from the top's north pins through one buffer in the port buffer strip into
+the partition's north pins, so the partition takes the top's 3.1 ns with
+0.4 ns added for the buffer and its wire. Paths
 between the top and a partition's south pins are one register stage split at
 the partition's pin.
 
@@ -1914,7 +1735,7 @@ the partition's pin.
      - ``shift``, ``capture``
    * - ``fe_*`` in and out
      - 3.5 ns
-     - 11.0 ns
+     - 31.0 ns in, 34.0 ns out (Tester protocol)
    * - ``corr_*``, ``sts_*``, ``bist_fail`` out
      - 4.5 ns
      - 23.0 ns
@@ -1929,7 +1750,7 @@ the partition's pin.
      - 15 ns maximum delay
    * - ``scan_in`` in, ``scan_out`` out
      - 3.9 ns
-     - 5 to 28 ns in, 20.0 ns out
+     - 2 to 28 ns in, 20.0 ns out
 
 The ``cfg_*`` inputs are registered beside the south pins before they travel
 1.5 mm up the east column to the input buffer and the phasor generator. The
