@@ -12,6 +12,7 @@
     "rtl/prach_branch.sv",
     "rtl/apb_registers.sv",
     "rtl/clock_mux.sv",
+    "rtl/branch_port_register.sv",
     "rtl/config_shadow.sv",
     "rtl/correlation_output.sv",
     "rtl/datapath_activity.sv",

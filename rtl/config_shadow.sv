@@ -12,19 +12,16 @@ module config_shadow
 
   input  logic                     datapath_idle,
 
+  output logic                     cfg_load,
   output logic                     cfg_loaded,
-  output logic [4:0]               cfg_window_reps,
-  output logic [5:0]               cfg_windows,
   output logic [4:0]               cfg_shift,
   output logic [9:0]               cfg_zone_len,
   output logic [6:0]               cfg_zone_count,
-  output logic [31:0]              cfg_threshold,
-  output logic [16*LANES-1:0]      cfg_step
+  output logic [31:0]              cfg_threshold
 );
 
   logic apb_rst_n;
   logic req_sync;
-  logic load;
 
   // apb reset as seen on the core clock, asserted at once
   reset_sync u_apb_reset (
@@ -41,30 +38,25 @@ module config_shadow
     .q(req_sync)
   );
 
-  // the holding register is stable while req is high, and a reset of the apb side blocks the load
-  assign load = req_sync && !cfg_ack && datapath_idle && apb_rst_n;
+  // The holding register is stable while req is high, and a reset of the apb side blocks the load.
+  // Each partition's copy of its fields loads on the same cycle.
+  assign cfg_load = req_sync && !cfg_ack && datapath_idle && apb_rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_loaded <= 1'b0;
-      cfg_window_reps <= 5'd4;
-      cfg_windows <= 6'd1;
       cfg_shift <= 5'd0;
       cfg_zone_len <= 10'd13;
       cfg_zone_count <= 7'd64;
       cfg_threshold <= 32'd0;
-      cfg_step <= '0;
-    end else if (load) begin
+    end else if (cfg_load) begin
       cfg_ack <= 1'b1;
       cfg_loaded <= 1'b1;
-      cfg_window_reps <= cfg_data[4:0];
-      cfg_windows <= cfg_data[10:5];
       cfg_shift <= cfg_data[15:11];
       cfg_zone_len <= cfg_data[25:16];
       cfg_zone_count <= cfg_data[32:26];
       cfg_threshold <= cfg_data[64:33];
-      cfg_step <= cfg_data[65+16*LANES-1:65];
     end else if (!req_sync) begin
       cfg_ack <= 1'b0;
     end

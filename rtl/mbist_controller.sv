@@ -16,6 +16,14 @@ module mbist_controller
   output logic             bist_data,
   output logic             bist_clear,
 
+  output logic             bist_en_next,
+  output logic             bist_men_next,
+  output logic             bist_wen_next,
+  output logic             bist_ren_next,
+  output logic [8:0]       bist_addr_next,
+  output logic             bist_data_next,
+  output logic             bist_clear_next,
+
   input  logic [LANES-1:0] bist_fail_branch0,
   input  logic [LANES-1:0] bist_fail_branch1,
   input  logic [LANES-1:0] bist_fail_branch2,
@@ -55,6 +63,8 @@ module mbist_controller
   logic write_value;
   logic last_op;
   logic [19:0] fail_inputs;
+  logic enable_begins;
+  logic enable_ends;
 
   sync_2ff u_start_sync (
     .clk(clk),
@@ -82,6 +92,22 @@ module mbist_controller
   assign write_value = (element == 3'd1) || (element == 3'd3);
   assign last_op = (element == 3'd5) && (index == 9'd511);
 
+  // bist_en rises with the clear pulse once the datapath is idle, and falls after the drain
+  assign enable_begins = (state == SETTLE) && start_sync && (wait_count == SETTLE_CYCLES) && datapath_idle;
+  assign enable_ends = (state == DRAIN) && (wait_count == DRAIN_CYCLES - 4'd1);
+  assign bist_en_next = enable_begins || (bist_en && !enable_ends);
+  assign bist_clear_next = enable_begins;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_clear <= 1'b0;
+    end else begin
+      bist_en <= bist_en_next;
+      bist_clear <= bist_clear_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -91,14 +117,11 @@ module mbist_controller
       index <= 9'd0;
       second_op <= 1'b0;
       bist_busy <= 1'b0;
-      bist_en <= 1'b0;
-      bist_clear <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
       bank_fail <= '0;
     end else begin
       start_last <= start_sync;
-      bist_clear <= 1'b0;
       if (start_sync != start_last) begin
         bist_done <= 1'b0;
       end
@@ -120,8 +143,6 @@ module mbist_controller
             wait_count <= wait_count + 4'd1;
           end else if (datapath_idle) begin
             state <= ENABLE;
-            bist_en <= 1'b1;
-            bist_clear <= 1'b1;
             bist_fail <= 1'b0;
             bank_fail <= '0;
             wait_count <= 4'd0;
@@ -159,7 +180,6 @@ module mbist_controller
           wait_count <= wait_count + 4'd1;
           if (wait_count == DRAIN_CYCLES - 4'd1) begin
             state <= DISABLE;
-            bist_en <= 1'b0;
             bank_fail <= fail_inputs;
             bist_fail <= |fail_inputs;
             wait_count <= 4'd0;
@@ -182,7 +202,22 @@ module mbist_controller
     end
   end
 
-  // command bus
+  // command bus, registered here for the top's banks and in each partition's copy
+  always_comb begin
+    bist_men_next = 1'b0;
+    bist_wen_next = 1'b0;
+    bist_ren_next = 1'b0;
+    bist_addr_next = bist_addr;
+    bist_data_next = bist_data;
+    if (state == MARCH) begin
+      bist_men_next = 1'b1;
+      bist_wen_next = !op_read;
+      bist_ren_next = op_read;
+      bist_addr_next = ((element == 3'd3) || (element == 3'd4)) ? ~index : index;
+      bist_data_next = op_read ? read_value : write_value;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
@@ -190,16 +225,12 @@ module mbist_controller
       bist_ren <= 1'b0;
       bist_addr <= 9'd0;
       bist_data <= 1'b0;
-    end else if (state == MARCH) begin
-      bist_men <= 1'b1;
-      bist_wen <= !op_read;
-      bist_ren <= op_read;
-      bist_addr <= ((element == 3'd3) || (element == 3'd4)) ? ~index : index;
-      bist_data <= op_read ? read_value : write_value;
     end else begin
-      bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
+      bist_men <= bist_men_next;
+      bist_wen <= bist_wen_next;
+      bist_ren <= bist_ren_next;
+      bist_addr <= bist_addr_next;
+      bist_data <= bist_data_next;
     end
   end
 

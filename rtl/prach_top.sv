@@ -99,15 +99,16 @@ module prach_top
   logic                status_req;
   logic                status_ack;
   logic [128:0]        status_data;
+  logic                cfg_load;
   logic                cfg_loaded;
   logic [3:0]          branch_cfg_loaded;
-  logic [4:0]          cfg_window_reps;
-  logic [5:0]          cfg_windows;
+  logic [4:0]          branch_window_reps [4];
+  logic [5:0]          branch_windows [4];
   logic [4:0]          cfg_shift;
   logic [9:0]          cfg_zone_len;
   logic [6:0]          cfg_zone_count;
   logic [31:0]         cfg_threshold;
-  logic [LANES*16-1:0] cfg_step;
+  logic [LANES*16-1:0] branch_step [4];
 
   logic                mbist_start;
   logic                bist_busy;
@@ -121,6 +122,20 @@ module prach_top
   logic [8:0]          bist_addr;
   logic                bist_data;
   logic                bist_clear;
+  logic                bist_en_next;
+  logic                bist_men_next;
+  logic                bist_wen_next;
+  logic                bist_ren_next;
+  logic [8:0]          bist_addr_next;
+  logic                bist_data_next;
+  logic                bist_clear_next;
+  logic [3:0]          branch_bist_en;
+  logic [3:0]          branch_bist_men;
+  logic [3:0]          branch_bist_wen;
+  logic [3:0]          branch_bist_ren;
+  logic [8:0]          branch_bist_addr [4];
+  logic [3:0]          branch_bist_data;
+  logic [3:0]          branch_bist_clear;
   logic [LANES-1:0]    bist_fail_branch [4];
   logic [LANES-1:0]    bist_fail_top;
 
@@ -295,14 +310,12 @@ module prach_top
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
     .datapath_idle   (datapath_idle),
+    .cfg_load        (cfg_load),
     .cfg_loaded      (cfg_loaded),
-    .cfg_window_reps (cfg_window_reps),
-    .cfg_windows     (cfg_windows),
     .cfg_shift       (cfg_shift),
     .cfg_zone_len    (cfg_zone_len),
     .cfg_zone_count  (cfg_zone_count),
-    .cfg_threshold   (cfg_threshold),
-    .cfg_step        (cfg_step)
+    .cfg_threshold   (cfg_threshold)
   );
 
   status_counters u_status_counters (
@@ -337,6 +350,13 @@ module prach_top
     .bist_addr         (bist_addr),
     .bist_data         (bist_data),
     .bist_clear        (bist_clear),
+    .bist_en_next      (bist_en_next),
+    .bist_men_next     (bist_men_next),
+    .bist_wen_next     (bist_wen_next),
+    .bist_ren_next     (bist_ren_next),
+    .bist_addr_next    (bist_addr_next),
+    .bist_data_next    (bist_data_next),
+    .bist_clear_next   (bist_clear_next),
     .bist_fail_branch0 (bist_fail_branch[0]),
     .bist_fail_branch1 (bist_fail_branch[1]),
     .bist_fail_branch2 (bist_fail_branch[2]),
@@ -347,16 +367,36 @@ module prach_top
     .bank_fail         (bist_bank_fail)
   );
 
-  // partitions take the branch link only after a configuration load. A pending bist holds a
-  // partition only between replays, so that a replay in progress can finish and let bist start.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      branch_cfg_loaded <= '0;
-    end else begin
-      for (int branch = 0; branch < 4; branch++) begin
-        branch_cfg_loaded[branch] <= cfg_loaded && !(bist_busy && !branch_busy[branch]);
-      end
-    end
+  // Each partition's configuration and BIST command come from its own copy of the registers, placed
+  // below its south pins, so that no single register drives a bus across the whole band.
+  for (genvar branch = 0; branch < 4; branch++) begin : g_port
+    branch_port_register u_port_register (
+      .clk             (core_clk),
+      .rst_n           (core_rst_n),
+      .cfg_load        (cfg_load),
+      .cfg_data        (cfg_data),
+      .cfg_loaded_in   (cfg_loaded),
+      .bist_busy       (bist_busy),
+      .branch_busy     (branch_busy[branch]),
+      .bist_en_next    (bist_en_next),
+      .bist_men_next   (bist_men_next),
+      .bist_wen_next   (bist_wen_next),
+      .bist_ren_next   (bist_ren_next),
+      .bist_addr_next  (bist_addr_next),
+      .bist_data_next  (bist_data_next),
+      .bist_clear_next (bist_clear_next),
+      .cfg_loaded      (branch_cfg_loaded[branch]),
+      .cfg_window_reps (branch_window_reps[branch]),
+      .cfg_windows     (branch_windows[branch]),
+      .cfg_step        (branch_step[branch]),
+      .bist_en         (branch_bist_en[branch]),
+      .bist_men        (branch_bist_men[branch]),
+      .bist_wen        (branch_bist_wen[branch]),
+      .bist_ren        (branch_bist_ren[branch]),
+      .bist_addr       (branch_bist_addr[branch]),
+      .bist_data       (branch_bist_data[branch]),
+      .bist_clear      (branch_bist_clear[branch])
+    );
   end
 
   // partitions, scan chains in series from u_branch0
@@ -377,18 +417,18 @@ module prach_top
     .corr_first      (branch_corr_first[0]),
     .corr_last       (branch_corr_last[0]),
     .cfg_loaded      (branch_cfg_loaded[0]),
-    .cfg_window_reps (cfg_window_reps),
-    .cfg_windows     (cfg_windows),
-    .cfg_step        (cfg_step),
+    .cfg_window_reps (branch_window_reps[0]),
+    .cfg_windows     (branch_windows[0]),
+    .cfg_step        (branch_step[0]),
     .sts_busy        (branch_busy[0]),
     .sts_tag_error   (branch_tag_error[0]),
-    .bist_en         (bist_en),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_clear      (bist_clear),
+    .bist_en         (branch_bist_en[0]),
+    .bist_men        (branch_bist_men[0]),
+    .bist_wen        (branch_bist_wen[0]),
+    .bist_ren        (branch_bist_ren[0]),
+    .bist_addr       (branch_bist_addr[0]),
+    .bist_data       (branch_bist_data[0]),
+    .bist_clear      (branch_bist_clear[0]),
     .bist_fail       (bist_fail_branch[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -410,18 +450,18 @@ module prach_top
     .corr_first      (branch_corr_first[1]),
     .corr_last       (branch_corr_last[1]),
     .cfg_loaded      (branch_cfg_loaded[1]),
-    .cfg_window_reps (cfg_window_reps),
-    .cfg_windows     (cfg_windows),
-    .cfg_step        (cfg_step),
+    .cfg_window_reps (branch_window_reps[1]),
+    .cfg_windows     (branch_windows[1]),
+    .cfg_step        (branch_step[1]),
     .sts_busy        (branch_busy[1]),
     .sts_tag_error   (branch_tag_error[1]),
-    .bist_en         (bist_en),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_clear      (bist_clear),
+    .bist_en         (branch_bist_en[1]),
+    .bist_men        (branch_bist_men[1]),
+    .bist_wen        (branch_bist_wen[1]),
+    .bist_ren        (branch_bist_ren[1]),
+    .bist_addr       (branch_bist_addr[1]),
+    .bist_data       (branch_bist_data[1]),
+    .bist_clear      (branch_bist_clear[1]),
     .bist_fail       (bist_fail_branch[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -443,18 +483,18 @@ module prach_top
     .corr_first      (branch_corr_first[2]),
     .corr_last       (branch_corr_last[2]),
     .cfg_loaded      (branch_cfg_loaded[2]),
-    .cfg_window_reps (cfg_window_reps),
-    .cfg_windows     (cfg_windows),
-    .cfg_step        (cfg_step),
+    .cfg_window_reps (branch_window_reps[2]),
+    .cfg_windows     (branch_windows[2]),
+    .cfg_step        (branch_step[2]),
     .sts_busy        (branch_busy[2]),
     .sts_tag_error   (branch_tag_error[2]),
-    .bist_en         (bist_en),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_clear      (bist_clear),
+    .bist_en         (branch_bist_en[2]),
+    .bist_men        (branch_bist_men[2]),
+    .bist_wen        (branch_bist_wen[2]),
+    .bist_ren        (branch_bist_ren[2]),
+    .bist_addr       (branch_bist_addr[2]),
+    .bist_data       (branch_bist_data[2]),
+    .bist_clear      (branch_bist_clear[2]),
     .bist_fail       (bist_fail_branch[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -476,18 +516,18 @@ module prach_top
     .corr_first      (branch_corr_first[3]),
     .corr_last       (branch_corr_last[3]),
     .cfg_loaded      (branch_cfg_loaded[3]),
-    .cfg_window_reps (cfg_window_reps),
-    .cfg_windows     (cfg_windows),
-    .cfg_step        (cfg_step),
+    .cfg_window_reps (branch_window_reps[3]),
+    .cfg_windows     (branch_windows[3]),
+    .cfg_step        (branch_step[3]),
     .sts_busy        (branch_busy[3]),
     .sts_tag_error   (branch_tag_error[3]),
-    .bist_en         (bist_en),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_clear      (bist_clear),
+    .bist_en         (branch_bist_en[3]),
+    .bist_men        (branch_bist_men[3]),
+    .bist_wen        (branch_bist_wen[3]),
+    .bist_ren        (branch_bist_ren[3]),
+    .bist_addr       (branch_bist_addr[3]),
+    .bist_data       (branch_bist_data[3]),
+    .bist_clear      (branch_bist_clear[3]),
     .bist_fail       (bist_fail_branch[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),

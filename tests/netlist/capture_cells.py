@@ -73,7 +73,7 @@ def main():
     cells = [("loaded",) + top_cell(description, r"u_config_shadow\.cfg_loaded\$"),
              ("bist",) + top_cell(description, r"u_mbist_controller\.bist_busy\$")]
     for branch, group in enumerate(PARTITIONS):
-        cells.append((f"source{branch}",) + top_cell(description, rf"branch_cfg_loaded\[{branch}\]\$"))
+        cells.append((f"source{branch}",) + top_cell(description, rf"g_port\\?\[{branch}\\?\]\.u_port_register\.cfg_loaded\$"))
         cells.append((f"sink{branch}",) + partition_cell(description, partition, group, r"cfg_loaded_q\$"))
 
     order = [event["group"] for event in sorted(description["capture"], key=lambda e: e["order"])]

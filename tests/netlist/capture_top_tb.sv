@@ -203,14 +203,14 @@ module capture_top_tb;
       strobes[k] = scan_out;
     end
 
-    // D of branch_cfg_loaded is cfg_loaded && !(bist_busy && !sts_busy)
+    // D of each partition's cfg_loaded port register is cfg_loaded && !(bist_busy && !sts_busy)
     check_edges();
     source_new = value["loaded"] && !value["bist"];
     for (int branch = 0; branch < 4; branch++) begin
       automatic string group = $sformatf("u_branch%0d", branch);
       automatic string source = $sformatf("source%0d", branch);
       automatic string sink = $sformatf("sink%0d", branch);
-      compare($sformatf("branch_cfg_loaded[%0d]", branch), unloaded(source, strobes), source_new,
+      compare($sformatf("g_port[%0d].u_port_register.cfg_loaded", branch), unloaded(source, strobes), source_new,
               "its D input");
       compare({group, ".cfg_loaded_q"}, unloaded(sink, strobes),
               sees_new_top(group) ? source_new : value[source],
