@@ -1,4 +1,5 @@
 # the project's own layout checks run as Tcl in the router's shell, three threads at most
+ROUTER ?= laypnr
 CHECK_THREADS := 3
 
 # $(1) script, $(2) log; the log keeps the router's messages and the console shows the check's lines
