@@ -22,7 +22,13 @@ TOP_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_OUT)/prach_top/layout/final.v) b
 BLOCK_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_OUT)/prach_branch/layout/final.v) build/prach_branch/$(CHECK_STAGE).v)
 extracted = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2)*.spef)
 
-# activity for the drop: a simulation's VCD or SAIF where one exists, else the stated estimate
+# power for the drop. In function it is each level's sign-off run of the workload, instance by
+# instance, and in shift a simulation's VCD or SAIF where one exists, else the stated estimate. An
+# empty IR_POWER takes the estimate in function too.
+IR_POWER_prach_branch_func ?= $(SIGNOFF_OUT)/prach_branch/power/instances.tsv
+IR_POWER_prach_top_func ?= $(SIGNOFF_OUT)/prach_top/power/instances.tsv
+IR_POWER_prach_branch_shift ?=
+IR_POWER_prach_top_shift ?=
 IR_ACTIVITY_prach_branch_func ?=
 IR_ACTIVITY_prach_top_func ?=
 IR_ACTIVITY_prach_branch_shift ?=
@@ -53,35 +59,36 @@ check-clockslew:
 		$(call run_check,scripts/clock_slew.tcl,$(CHECK_OUT)/clockslew/$(LEVEL)_$${mode}_$${corner}.log) || failed=1; \
 	done; done; test $$failed -eq 0
 
+ir_failed = { echo "FAIL see $(1)"; exit 1; }
+
 # sources of the partition's own analysis: the crossings of the top's straps over its pins
 $(CHECK_OUT)/ir/prach_branch.sources.toml: $(TOP_LAYOUT) scripts/ir_sources.tcl
 	@mkdir -p $(CHECK_OUT)/ir
 	TOP_LAYOUT=$(TOP_LAYOUT) BLOCK=prach_branch OUT=$(CHECK_OUT)/ir \
-		$(call run_check,scripts/ir_sources.tcl,$(CHECK_OUT)/ir/sources.log)
+		$(call run_check,scripts/ir_sources.tcl,$(CHECK_OUT)/ir/sources.log) || $(call ir_failed,$(CHECK_OUT)/ir/sources.log)
 
 # $(1) mode: the partition fed at the crossings, then the top fed at its taps with each
-# partition drawing the partition's power, then the two drops added
+# partition drawing the partition's power, then the two drops added. The top's drop is always this
+# analysis, because the top's sign-off run feeds every TopMetal2 strap along its whole length.
 define ir_flat
 	python3 scripts/ir_flat.py taps --taps $(TAPS) --level prach_top --out $(CHECK_OUT)/ir
 	LEVEL=prach_branch LAYOUT=$(BLOCK_LAYOUT) MODE=$(1) SOURCES=$(CHECK_OUT)/ir OUT=$(CHECK_OUT)/ir/prach_branch_$(1) \
-		SPEF=$(firstword $(call extracted,prach_branch,typ*)) ACTIVITY=$(IR_ACTIVITY_prach_branch_$(1)) ACTIVITY_SCOPE=$(IR_SCOPE) \
-		$(call run_check,scripts/ir_analysis.tcl,$(CHECK_OUT)/ir/prach_branch_$(1).log)
+		SPEF=$(firstword $(call extracted,prach_branch,typ*)) INSTANCE_POWER=$(IR_POWER_prach_branch_$(1)) \
+		ACTIVITY=$(IR_ACTIVITY_prach_branch_$(1)) ACTIVITY_SCOPE=$(IR_SCOPE) \
+		$(call run_check,scripts/ir_analysis.tcl,$(CHECK_OUT)/ir/prach_branch_$(1).log) || $(call ir_failed,$(CHECK_OUT)/ir/prach_branch_$(1).log)
 	python3 scripts/ir_flat.py block-power --summary $(CHECK_OUT)/ir/prach_branch_$(1)/summary.txt \
 		--crossings $(CHECK_OUT)/ir/crossings.csv --out $(CHECK_OUT)/ir/block_power_$(1).txt
 	LEVEL=prach_top LAYOUT=$(TOP_LAYOUT) MODE=$(1) SOURCES=$(CHECK_OUT)/ir OUT=$(CHECK_OUT)/ir/prach_top_$(1) \
 		BLOCK_POWER=$(CHECK_OUT)/ir/block_power_$(1).txt BLOCK_LIB_DIR=$(BLOCK_LIB_DIR) \
-		SPEF=$(firstword $(call extracted,prach_top,typ*)) ACTIVITY=$(IR_ACTIVITY_prach_top_$(1)) ACTIVITY_SCOPE=$(IR_SCOPE) \
-		$(call run_check,scripts/ir_analysis.tcl,$(CHECK_OUT)/ir/prach_top_$(1).log)
+		SPEF=$(firstword $(call extracted,prach_top,typ*)) INSTANCE_POWER=$(IR_POWER_prach_top_$(1)) \
+		ACTIVITY=$(IR_ACTIVITY_prach_top_$(1)) ACTIVITY_SCOPE=$(IR_SCOPE) \
+		$(call run_check,scripts/ir_analysis.tcl,$(CHECK_OUT)/ir/prach_top_$(1).log) || $(call ir_failed,$(CHECK_OUT)/ir/prach_top_$(1).log)
 	python3 scripts/ir_flat.py combine --mode $(1) \
 		--block-summary $(CHECK_OUT)/ir/prach_branch_$(1)/summary.txt --top-summary $(CHECK_OUT)/ir/prach_top_$(1)/summary.txt \
-		--top-voltages $(TOP_VOLTAGES_$(1)) --crossings $(CHECK_OUT)/ir/crossings.csv \
+		--top-voltages $(CHECK_OUT)/ir/prach_top_$(1) --crossings $(CHECK_OUT)/ir/crossings.csv \
 		--limits signoff/prach_top.limits.toml --plan doc/plan.rst | tee $(CHECK_OUT)/ir/flat_$(1).txt; \
 		test "$$(tail -1 $(CHECK_OUT)/ir/flat_$(1).txt)" = PASS
 endef
-
-# the top's node voltages: the top's sign-off run in function once it exists, else this analysis
-TOP_VOLTAGES_func ?= $(firstword $(patsubst %/VDD.voltage.csv,%,$(wildcard $(SIGNOFF_OUT)/prach_top/ir/VDD.voltage.csv)) $(CHECK_OUT)/ir/prach_top_func)
-TOP_VOLTAGES_shift ?= $(CHECK_OUT)/ir/prach_top_shift
 
 check-ir-flat: $(CHECK_OUT)/ir/prach_branch.sources.toml
 	$(call ir_flat,func)

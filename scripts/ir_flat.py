@@ -15,11 +15,16 @@ def fail(message):
     sys.exit(1)
 
 
-def read_summary(path):
-    if not path.exists():
+def read_text(path):
+    path = Path(path)
+    if not path.is_file():
         fail(f"missing {path}")
+    return path.read_text()
+
+
+def read_summary(path):
     values = {}
-    for line in path.read_text().splitlines():
+    for line in read_text(path).splitlines():
         key, _, value = line.partition(" ")
         values[key] = value
     for key in ("power_mw", "drop_VDD_pct", "drop_VSS_pct", "supply_volts", "activity"):
@@ -29,7 +34,7 @@ def read_summary(path):
 
 
 def taps(arguments):
-    rows = [line.split() for line in Path(arguments.taps).read_text().splitlines() if line.strip()]
+    rows = [line.split() for line in read_text(arguments.taps).splitlines() if line.strip()]
     out = Path(arguments.out)
     for net, volts in (("VDD", arguments.volts), ("VSS", 0.0)):
         points = [row for row in rows if len(row) == 3 and row[0] == net]
@@ -45,7 +50,7 @@ def taps(arguments):
 
 def block_power(arguments):
     summary = read_summary(Path(arguments.summary))
-    instances = sorted({row["instance"] for row in csv.DictReader(open(arguments.crossings))})
+    instances = sorted({row["instance"] for row in csv.DictReader(read_text(arguments.crossings).splitlines())})
     if not instances:
         fail(f"no instances in {arguments.crossings}")
     text = "".join(f"{instance} {summary['power_mw']}\n" for instance in instances)
@@ -98,7 +103,7 @@ def combine(arguments):
     block = read_summary(Path(arguments.block_summary))
     top = read_summary(Path(arguments.top_summary))
     supply = float(top["supply_volts"])
-    limits = tomllib.loads(Path(arguments.limits).read_text())
+    limits = tomllib.loads(read_text(arguments.limits))
     try:
         limit = float(limits["limits"]["ir_drop_pct"])
     except KeyError:
@@ -117,7 +122,7 @@ def combine(arguments):
     split = {level: share * scale for level, share in split.items()}
 
     crossings = {}
-    for row in csv.DictReader(open(arguments.crossings)):
+    for row in csv.DictReader(read_text(arguments.crossings).splitlines()):
         if int(row["cuts"]) == 0:
             continue
         x, y = float(row["x_top_um"]), float(row["y_top_um"])
@@ -150,9 +155,22 @@ def combine(arguments):
         failed += bool(misses)
         result = "FAIL " + ", ".join(misses) if misses else "pass"
         print(f"{instance:10} {net:4} {top_pct:7.3f} {block_pct:8.3f} {total:7.3f}  {result:6}  {where}")
-    print(f"top's own worst drop: VDD {float(top['drop_VDD_pct']):.3f}%, VSS {float(top['drop_VSS_pct']):.3f}% (its own sign-off judges it)")
+
+    # the top's own cells, held here because the top's sign-off run is fed along every strap
+    for net in ("VDD", "VSS"):
+        top_pct = float(top[f"drop_{net}_pct"])
+        misses = []
+        if top_pct > limit:
+            misses.append("sum")
+        if top_pct > split["top"]:
+            misses.append("top share")
+        failed += bool(misses)
+        result = "FAIL " + ", ".join(misses) if misses else "pass"
+        print(f"{'top':10} {net:4} {top_pct:7.3f} {'-':>8} {top_pct:7.3f}  {result:6}  worst at {top.get(f'worst_{net}', 'not given')}")
+    for net in ("VDD", "VSS"):
+        print(f"partition's own worst on {net}: {block.get(f'worst_{net}', 'not given')}")
     if failed:
-        fail(f"{failed} partition rails over the limit or a share")
+        fail(f"{failed} rails over the limit or a share")
     print("PASS")
 
 
