@@ -7,7 +7,7 @@ HANDOFF_MODES := func bist shift capture
 HANDOFF_BLOCK_FILES := $(foreach block,$(BLACKBOXES),build/$(block)/final.v \
 	$(foreach corner,$(VIEW_CORNERS),build/$(block)/$(block)_$(corner).lib))
 
-HANDOFF_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_pins.csv $(LEVEL)_scan.json \
+HANDOFF_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_pins.csv $(LEVEL)_scan.json $(LEVEL)_bist.json \
 	$(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(LEVEL)_$(mode).sdc) \
 	$(addprefix constraints/,$(notdir $(SDC_FILES))) sources.md5
@@ -78,5 +78,12 @@ $(HANDOFF)/$(LEVEL)_%.lib: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_%.spef
 	$(call handoff_view,lib,$*,SDC=$(SDC) SPEF=$(HANDOFF)/$(LEVEL)_$*.spef)
 endif
 
-$(HANDOFF)/$(LEVEL)_scan.json: $(HANDOFF)/$(LEVEL).v scripts/scan_description.py
-	python3 scripts/scan_description.py $< $(foreach block,$(BLACKBOXES),--partition build/$(block)/final.v) -o $@
+# scan and memory BIST descriptions, from the handed-over netlist and the partitions' final netlists
+HANDOFF_PARTITIONS := $(foreach block,$(BLACKBOXES),build/$(block)/final.v)
+
+$(HANDOFF)/$(LEVEL)_scan.json: $(HANDOFF)/$(LEVEL).v $(HANDOFF_PARTITIONS) scripts/scan_description.py
+	python3 scripts/scan_description.py $< $(addprefix --partition ,$(HANDOFF_PARTITIONS)) -o $@
+
+$(HANDOFF)/$(LEVEL)_bist.json: $(HANDOFF)/$(LEVEL).v $(HANDOFF_PARTITIONS) scripts/bist_description.py \
+		scripts/scan_description.py $(RTL_FILES) doc/plan.rst
+	python3 scripts/bist_description.py $< $(addprefix --partition ,$(HANDOFF_PARTITIONS)) -o $@

@@ -11,6 +11,14 @@ interface reference. The figures below were taken from the flow's scripts and
 from the top's routed database (``build/prach_top/final.odb``), and each
 section names its source.
 
+The routed database is that of the last full sign-off (run record Top:
+outline, global route and first routed sign-off). The final layout adds a
+strip of port buffers for the branch links along the north edge, moves the
+partitions and the SRAM row south and gives each partition its own port
+registers. Figures that depend on the layout are marked *(layout, to be
+refreshed)* and will be taken again from the final layout. The outline, the
+pins' edges and the supply taps stay as they are.
+
 The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
 27,912 standard cells of its own, against the 28,000 planned, and is routed
 with no violations.
@@ -53,6 +61,9 @@ partitions and the SRAMs, removes rows and reports the result in its log.
        SRAM row (x = 10.08 to 90.72 um) up to y = 453.60 um, and one row at
        the SRAM row's east end (y = 449.82 um)
 
+The positions of the partitions, the SRAM row, its gaps and the rows are the
+current layout's *(layout, to be refreshed)*.
+
 No rows lie beside the partitions, in the channels and side columns, nor in
 the gaps of the SRAM row, because those areas carry the partitions' wires and
 the TopMetal1 straps. The floorplan removes every row that overlaps a gap,
@@ -73,7 +84,9 @@ and Metal5. ``flow/prach_top/floorplan.tcl`` places them, and the tables were
 taken from the top's routed database by the pin list of the handoff
 (``scripts/handoff_views.tcl``). A position is the pin's centre in um from the
 south-west corner, along the edge (x on the north and south edges, y on the
-west and east edges). The pin list in the handoff gives every pin.
+west and east edges). The pin list in the handoff gives every pin. Each pin
+keeps its edge, layer and order in the final layout, and the positions are
+*(layout, to be refreshed)*.
 
 The north and south positions follow the partitions' own pins, and the gaps
 in the SRAM row are centred under the partitions' south pins. A change to the
@@ -550,6 +563,8 @@ Clocks
 
 The three primary clocks are asynchronous to each other. The five shift clocks
 are made inside the block from ``test_clk`` and need nothing from the chip.
+In ``shift`` and ``capture`` they replace ``clk_core`` and ``apb_pclk`` at
+every register (Test access).
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +606,28 @@ model, reach the mean clock arrival of the top's own registers at the slow
 corner. At global route of the current layout, 19 delay cells bring the four
 partitions within -0.060 to +0.039 ns of that mean, which lies 2.654 ns after
 the ``clk_core`` pin. The chip therefore sees an insertion of about 2.65 ns at
-``clk_core`` by the global route's estimate. The routed figure will be given
-by the top's timing models.
+``clk_core`` by the global route's estimate.
+
+The top's timing models in the handoff, written from the routed database (run
+record Hand-off descriptions and the first complete hand-off), give the clock
+tree path from the ``clk_core`` pin at an input transition of 0.1 ns
+*(layout, to be refreshed)*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest path, rise and fall
+     - Longest path, rise and fall
+   * - slow
+     - 1.68 and 1.74 ns
+     - 3.13 and 3.10 ns
+   * - typ
+     - 1.11 and 1.17 ns
+     - 1.97 and 1.98 ns
+   * - fast
+     - 0.78 and 0.82 ns
+     - 1.32 and 1.36 ns
 
 Resets
 ------
@@ -644,7 +679,7 @@ without the driving cell, so the chip's own driver is timed at its port.
    * - driver of every input
      - ``sg13g2_buf_4``, pin ``X``
    * - load on every output
-     - 0.01 pF
+     - 10 fF
    * - largest fanout
      - 8
    * - derate on cell and net delays
@@ -734,6 +769,11 @@ specification, section Port budgets.
      - 10.0 ns
      - 10.0 ns
 
+The ``shift`` and ``capture`` delays are those of the current constraints,
+which time the tester cycle before the protocol of the interface reference,
+section Scan. The constraints of the final layout state that protocol with a
+tester clock of 40 ns, and this table will be refreshed with them.
+
 ``scan_in`` and ``scan_out`` carry nothing in ``func`` and ``bist`` and are
 held to the feedthrough's budget there rather than cut. ``test_mode`` and
 ``scan_en`` are held by case analysis in each mode and have no delay. The only
@@ -781,21 +821,51 @@ JTAG and memory BIST
 
 The block has its own IEEE 1149.1 TAP on ``jtag_*`` and ``test_clk``. The
 memory BIST of all 20 SRAMs is started and read through its ``MBIST``
-instruction, and the result can also be read over APB. The instructions, the
-data register, the run and its length are in the interface reference, section
-JTAG and memory BIST. A run uses ``clk_core`` and needs the core out of reset.
-Whether the TAP gets pins of its own on the chip or joins the chip's JTAG
-chain is not decided.
+instruction (0b1000, a 24-bit data register), and the result can also be read
+over APB in ``STATUS`` (0x040) and ``BIST_FAIL`` (0x054). The data register,
+the run and the rules for a run beside traffic are in the interface
+reference, section JTAG and memory BIST.
+
+A run needs ``test_mode`` at 0, the core out of reset and ``clk_core``
+running. It tests every bank with March C- over its 512 words, with
+backgrounds all 0 and all 1, all banks in parallel. With the datapath idle it
+takes 5,147 core cycles (40.4 us) from the request to done, and
+``fe<b>_ready`` is 0 throughout. A request waits for every replay in progress
+and its profiles, so a front end that never pauses delays the run. The record
+FIFO is held in bank 19. A run discards the records waiting in that bank and
+counts them in ``records_dropped``, and keeps the two output entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - SRAM
+   * - 4b + h (0 to 15)
+     - ``u_branch<b>/g_lane[h].u_lane.u_bank.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 512 x 64
+   * - 16 + h (16 to 18)
+     - ``g_hypothesis[h].g_compare.u_accumulator.u_bank.u_macro``
+     - as above
+   * - 19
+     - ``g_hypothesis[3].g_last.u_accumulator.u_bank.u_macro``, with the record
+       FIFO in words 448 to 511
+     - as above
+
+The bank number is the bit of ``BIST_FAIL`` and, plus 3, of the MBIST data
+register. Whether the TAP gets pins of its own on the chip or joins the chip's
+JTAG chain is not decided.
 
 Scan
 ----
 
 Scan is full scan in five stagger groups, the top and each partition, each
-shifting on its own phase of ``test_clk`` divided by 4 (40 ns). Sixteen chains
-run from ``scan_in[i]`` to ``scan_out[i]``, each through the groups in the
-order ``u_branch0``, ``u_branch1``, ``u_branch2``, ``u_branch3``, top. The
-tester's timing of ``scan_in``, ``scan_out`` and ``scan_en`` against
-``test_phase`` is in the interface reference, section Scan.
+shifting on its own phase of ``test_clk`` divided by 4 (25 MHz). Sixteen
+chains run from ``scan_in[i]`` to ``scan_out[i]``, each through the groups in
+the order ``u_branch0``, ``u_branch1``, ``u_branch2``, ``u_branch3``, top.
+Every hand-over between groups goes from a later edge to an earlier one and is
+captured in the next tester cycle, which leaves 35 ns of setup and 5 ns of
+hold, less the groups' clock delays.
 
 .. list-table::
    :header-rows: 1
@@ -808,33 +878,47 @@ tester's timing of ``scan_in``, ``scan_out`` and ``scan_en`` against
    * - ``u_branch0``
      - ``shift_clk_b0``
      - 20 ns
-     - 30 ns
+     - 35 ns
      - 194 or 195
    * - ``u_branch1``
      - ``shift_clk_b1``
      - 15 ns
-     - 25 ns
+     - 30 ns
      - 194 or 195
    * - ``u_branch2``
      - ``shift_clk_b2``
      - 10 ns
-     - 20 ns
+     - 25 ns
      - 194 or 195
    * - ``u_branch3``
      - ``shift_clk_b3``
      - 5 ns
-     - 15 ns
+     - 20 ns
      - 194 or 195
    * - top
      - ``shift_clk_top``
      - 0 ns
-     - 10 ns
+     - 15 ns
      - 368 or 369
 
-The tester cycle starts at the ``test_clk`` rising edge at which
-``test_phase`` rises. The chains hold 1,144 to 1,149 flops each. The counts
-come from the scan description of the routed top and partition netlists
-(``scripts/scan_description.py``) and change with each layout.
+The tester cycle of 40 ns starts at the ``test_clk`` falling edge 15 ns before
+the top's shift edge, 5 ns before ``test_phase`` rises. The edges are those at
+the ``test_clk`` pin, and each group's registers clock 1.5 to 3.5 ns later.
+When the tester changes each input and strobes each output, and the timing of
+the JTAG ports, are given in the interface reference, section Scan. The scan
+description in the handoff gives the same times port by port.
+
+Before the first pattern ``test_mode`` is set to 1 and ``jtag_trst_n`` is held
+low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
+``test_clk`` rising edge after the release. While patterns run,
+``jtag_trst_n``, ``rst_core_n`` and ``apb_presetn`` stay high and
+``jtag_tms`` stays at 1, so that the TAP remains in Test-Logic-Reset and the
+BIST request stays 0. A reset pin changes only while the shift clocks are
+still.
+
+The chains hold 1,144 to 1,149 flops each *(layout, to be refreshed)*. The
+counts come from the scan description of the routed top and partition
+netlists and change with each layout.
 
 In capture (``scan_en`` = 0) the five groups clock in one 40 ns period, and
 each group captures from the state that the groups before it left. The
@@ -879,12 +963,24 @@ too wherever it reads the netlist or the parasitics flat.
    * - ``<level>_pins.csv``
      - every pin with its direction, edge, layer and centre
    * - ``<level>_scan.json``
-     - scan description, with the chains cell by cell, the groups and the
-       capture order
+     - scan description: the chains cell by cell, the groups and their edges,
+       the hand-overs, the capture order and the tester's times for every port
+   * - ``<level>_bist.json``
+     - memory BIST description: the banks with their instances and sizes, and
+       at the top the algorithm, the run's length, its JTAG and APB access and
+       its effect on the record FIFO
    * - ``sources.md5``
      - sums of the database and of the files that the views were written from
    * - ``manifest.md5``
      - sums of every file above, checked with ``md5sum -c``
+
+``scripts/scan_description.py`` and ``scripts/bist_description.py`` write the
+two descriptions from the handed-over netlist and the partition's final
+netlist, the BIST description also from the RTL's constants and the
+specification's march. At the partition level the scan description gives the
+times of each port from the partition's own edge at each of its four places,
+and the BIST description gives only its four banks, its BIST ports and the
+compare.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -914,24 +1010,64 @@ corners loaded every view takes the slow clock-to-output. The written
 constraints are plain SDC, while the sources take the mean clock arrival from
 the sign-off command's ``sdc.tcl``.
 
+Runs behind the handoff
+=======================
+
+The handoff and the netlist simulations were run on the layout of the last
+full sign-off. Every simulation runs the cells without delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Run record
+   * - ``make handoff LEVEL=prach_branch``
+     - 24 files and the manifest
+     - Hand-off descriptions and the first complete hand-off
+   * - ``make handoff LEVEL=prach_top``
+     - 25 files and the manifest
+     - as above
+   * - scan shift through the 16 chains, partition alone and top
+     - SHIFT PASS, every chain at its described length
+     - Netlist simulations of the routed levels
+   * - memory BIST of the 20 banks, clean and with a stuck bit in bank 9
+     - BIST PASS, bank 9 alone failing, 5,147 cycles from request to done
+     - as above
+   * - capture at the top, five ordered events
+     - CAPTURE PASS
+     - as above
+   * - control outputs after reset, four states
+     - XCHECK PASS
+     - as above
+   * - full sign-off of both levels
+     - OPEN at the top (slack, electrical, levels), OPEN at the partition
+       (mutants)
+     - Top: outline, global route and first routed sign-off
+
+Not run: the layout flow and sign-off on the final layout, simulations with
+delays, timing of the tester protocol of the interface reference (section
+Scan), and IR analysis of the final layout.
+
 Open items
 ==========
 
-- Timing at the top is open. The sign-off of this layout misses setup by
-  0.050 ns on one path and hold by 0.049 ns at slow and 0.095 ns at fast in
-  ``func`` and ``bist``, and leaves -1.21 ns of setup and -3.06 ns of hold in
-  ``shift`` and ``capture`` (signoff/pending, run record Top: outline, global
-  route and first routed sign-off). Setup in the test modes fails on the
-  configuration bus from the top's group to ``u_branch3``, which the
-  specification times in the same 40 ns period. Hold fails on the branch
-  links, whose input delay refers to a partition's group clock that reaches
-  the partition's pin 1.5 to 2.3 ns after the reference.
-- The top's handoff holds only its pin list and its constraint sources. Its
-  layout, abstract, netlist, parasitics, timing models and scan description are
-  still to be written from the routed database, so the insertion from the
-  ``clk_core`` pin is known only from the global route's estimate. The
-  partition's handoff was written from an earlier database than the one that
-  the top was built on.
+- Timing at the top is open *(layout, to be refreshed)*. The sign-off of this
+  layout misses setup by 0.050 ns on one path and hold by 0.049 ns at slow and
+  0.095 ns at fast in ``func`` and ``bist``, and leaves -1.21 ns of setup and
+  -3.06 ns of hold in ``shift`` and ``capture`` (signoff/pending, run record
+  Top: outline, global route and first routed sign-off). Setup in the test
+  modes fails on the configuration bus from the top's group to ``u_branch3``,
+  which the specification times in the same 40 ns period. Hold fails on the
+  branch links, whose input delay refers to a partition's group clock that
+  reaches the partition's pin 1.5 to 2.3 ns after the reference.
+- The constraints of this layout time the tester cycle before the protocol of
+  the interface reference, section Scan. The scan description's times for
+  each port are therefore not yet checked by timing. In that protocol
+  ``scan_in`` changes 5 ns after ``u_branch0``'s edge and ``fe0_ready`` must be
+  valid 10 ns after it.
+- The handoff was written from the layout of the last full sign-off and will
+  be written again from the final layout.
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the

@@ -8,13 +8,60 @@ import re
 import sys
 from collections import defaultdict
 
-SHIFT_PERIOD_NS = 40.0
+# tester cycle, counted from the test_clk falling edge 15 ns before the top's shift edge
+TESTER_PERIOD_NS = 40.0
+TEST_CLOCK_PERIOD_NS = 10.0
+TEST_CLOCK_FALLING_NS = 0.0
+TEST_PHASE_NS = (5.0, 15.0)
+JTAG_SETTLE_NS = 4.0
 
-# group edges within one tester cycle, which starts at the test_clk rising edge where test_phase rises
-GROUP_EDGES_NS = {"top": 10.0, "u_branch3": 15.0, "u_branch2": 20.0, "u_branch1": 25.0, "u_branch0": 30.0}
+GROUP_EDGES_NS = {"top": 15.0, "u_branch3": 20.0, "u_branch2": 25.0, "u_branch1": 30.0, "u_branch0": 35.0}
 GROUP_CLOCKS = {"top": "shift_clk_top", "u_branch3": "shift_clk_b3", "u_branch2": "shift_clk_b2",
                 "u_branch1": "shift_clk_b1", "u_branch0": "shift_clk_b0"}
-CAPTURE_ORDER = ["top", "u_branch3", "u_branch2", "u_branch1", "u_branch0"]
+PARTITIONS = ["u_branch0", "u_branch1", "u_branch2", "u_branch3"]
+
+# from a group's edge at the test_clk pin to its registers
+REGISTER_DELAY_NS = (1.5, 3.5)
+
+INPUT_CHANGE_NS = 0.0
+INPUT_STABLE_NS = 10.0
+OUTPUT_STROBE_NS = 10.0
+OUTPUT_VALID_NS = (5.0, 15.0)
+
+# apb_pslverr is gated from apb_psel and apb_penable, so it is strobed in the cycle that drives them
+LATE_STROBE_NS = 35.0
+LATE_VALID_NS = (30.0, 40.0)
+
+# every port of a level falls in exactly one class
+TOP_PORTS = [
+    ("test_clock", r"test_clk"),
+    ("free_clock", r"clk_core|apb_pclk"),
+    ("static", r"test_mode|jtag_trst_n"),
+    ("reset", r"rst_core_n|apb_presetn"),
+    ("scan_in", r"scan_in"),
+    ("scan_enable", r"scan_en"),
+    ("scan_out", r"scan_out"),
+    ("jtag_input", r"jtag_tms|jtag_tdi"),
+    ("jtag_output", r"jtag_tdo"),
+    ("test_phase", r"test_phase"),
+    ("late_output", r"apb_pslverr"),
+    ("input", r"fe\d_(valid|iq|sc|rep)|corr_in_\w+|det_ready|dl_in_\w+|apb_(psel|penable|pwrite|paddr|pwdata)"),
+    ("output", r"fe\d_ready|corr_out\d_\w+|det_(valid|zone|lag|hyp|peak|replay)|dl_out_\w+|apb_(prdata|pready)"),
+]
+PARTITION_PORTS = [
+    ("shift_clock", r"clk"),
+    ("static", r"test_mode"),
+    ("reset", r"rst_n"),
+    ("scan_in", r"scan_in"),
+    ("scan_enable", r"scan_en"),
+    ("scan_out", r"scan_out"),
+    ("tester_input", r"fe_(valid|iq|sc|rep)"),
+    ("tester_output", r"fe_ready"),
+    ("top_input", r"cfg_\w+|bist_(en|men|wen|ren|addr|data|clear)"),
+    ("top_output", r"corr_\w+|sts_\w+|bist_fail"),
+]
+# jtag_tms at 1 keeps the TAP in Test-Logic-Reset, so MBIST start stays 0 and capture sees a known start
+HELD = {"test_mode": 1, "jtag_trst_n": 1, "rst_core_n": 1, "apb_presetn": 1, "jtag_tms": 1}
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -312,6 +359,138 @@ def digest(path):
     return hashlib.md5(open(path, "rb").read()).hexdigest()
 
 
+def classify(netlist, classes):
+    found = defaultdict(list)
+    for port in sorted(netlist.ports):
+        matches = [name for name, pattern in classes if re.fullmatch(pattern, port)]
+        if len(matches) != 1:
+            sys.exit(f"{netlist.module}: port {port} falls in {len(matches)} port classes")
+        found[matches[0]].append(port)
+    return found
+
+
+def port_text(netlist, port):
+    msb, lsb = netlist.widths[port]
+    return port if (msb, lsb) == (0, 0) else f"{port}[{msb}:{lsb}]"
+
+
+def port_group(port):
+    match = re.match(r"fe(\d)_", port)
+    return f"u_branch{match.group(1)}" if match else "top"
+
+
+def check_groups(order):
+    if sorted(order) != sorted(GROUP_EDGES_NS):
+        sys.exit(f"the chains pass the groups {', '.join(order)}, not the five stagger groups")
+    for launch, capture in zip(order, order[1:]):
+        if GROUP_EDGES_NS[launch] <= GROUP_EDGES_NS[capture]:
+            sys.exit(f"the chains pass from {launch} to {capture}, an earlier edge to a later one")
+
+
+def hand_overs(order):
+    links = [{"from": "scan_in", "to": order[0], "launch_ns": TESTER_PERIOD_NS + INPUT_CHANGE_NS,
+              "stable_ns": TESTER_PERIOD_NS + INPUT_STABLE_NS,
+              "capture_ns": TESTER_PERIOD_NS + GROUP_EDGES_NS[order[0]]}]
+    for launch, capture in zip(order, order[1:]):
+        links.append({"from": launch, "to": capture, "launch_ns": GROUP_EDGES_NS[launch],
+                      "capture_ns": TESTER_PERIOD_NS + GROUP_EDGES_NS[capture]})
+    links.append({"from": order[-1], "to": "scan_out", "launch_ns": GROUP_EDGES_NS[order[-1]],
+                  "capture_ns": TESTER_PERIOD_NS + OUTPUT_STROBE_NS})
+    for link in links:
+        link["setup_ns"] = link["capture_ns"] - link.get("stable_ns", link["launch_ns"])
+        link["hold_ns"] = link["launch_ns"] + TESTER_PERIOD_NS - link["capture_ns"]
+    return links
+
+
+def top_protocol(netlist, order):
+    ports = classify(netlist, TOP_PORTS)
+    for port in HELD:
+        if port not in netlist.ports:
+            sys.exit(f"{netlist.module}: no port {port} to hold")
+
+    drive = [{"ports": [port_text(netlist, p) for p in ports["scan_in"]], "taken_by": order[0]},
+             {"ports": [port_text(netlist, p) for p in ports["scan_enable"]], "taken_by": "every group"}]
+    strobe = [{"ports": [port_text(netlist, p) for p in ports["scan_out"]], "launched_by": order[-1]}]
+    for group in sorted(GROUP_EDGES_NS, key=GROUP_EDGES_NS.get):
+        inputs = [port_text(netlist, p) for p in ports["input"] if port_group(p) == group]
+        outputs = [port_text(netlist, p) for p in ports["output"] if port_group(p) == group]
+        if inputs:
+            drive.append({"ports": inputs, "taken_by": group})
+        if outputs:
+            strobe.append({"ports": outputs, "launched_by": group})
+    for entry in drive:
+        entry.update(change_ns=INPUT_CHANGE_NS, stable_ns=INPUT_STABLE_NS)
+    for entry in strobe:
+        entry.update(strobe_ns=OUTPUT_STROBE_NS, valid_ns=list(OUTPUT_VALID_NS),
+                     shows="the state after the group edges of the previous tester cycle")
+    strobe.append({"ports": ports["late_output"], "strobe_ns": LATE_STROBE_NS, "valid_ns": list(LATE_VALID_NS),
+                   "shows": "this tester cycle: the APB inputs driven at 0 ns and the top's state after its edge"})
+
+    rising = [TEST_CLOCK_FALLING_NS + TEST_CLOCK_PERIOD_NS / 2 + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
+    falling = [TEST_CLOCK_FALLING_NS + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
+    jtag = [
+        {"ports": ports["jtag_input"], "change": f"within {JTAG_SETTLE_NS} ns after a test_clk rising edge"},
+        {"ports": ports["jtag_output"], "change": "after a test_clk falling edge"},
+        {"ports": ports["test_phase"], "change": f"within {JTAG_SETTLE_NS} ns after a test_clk rising edge",
+         "rises_ns": TEST_PHASE_NS[0], "falls_ns": TEST_PHASE_NS[1]},
+    ]
+    return {
+        "period_ns": TESTER_PERIOD_NS,
+        "cycle_start": "test_clk falling edge 15 ns before the top's shift edge, 5 ns before test_phase rises",
+        "test_clock": {"port": "test_clk", "period_ns": TEST_CLOCK_PERIOD_NS, "rising_ns": rising,
+                       "falling_ns": falling},
+        "register_delay_ns": list(REGISTER_DELAY_NS),
+        "drive": drive,
+        "strobe": strobe,
+        "jtag": jtag,
+        "held": HELD,
+        "resets": {"ports": ports["reset"], "rule": "held inactive, changed only while the shift clocks are still"},
+        "free": {"ports": ports["free_clock"], "rule": "reach no register in shift and capture"},
+    }
+
+
+def partition_protocol(netlist):
+    ports = classify(netlist, PARTITION_PORTS)
+    chain_order = PARTITIONS + ["top"]
+    edges = {group: GROUP_EDGES_NS[group] for group in PARTITIONS}
+    top = GROUP_EDGES_NS["top"]
+
+    def span(values):
+        values = list(values)
+        return [min(values), max(values)]
+
+    def texts(name):
+        return [port_text(netlist, p) for p in ports[name]]
+
+    # times after the partition's own clk edge, over its four places in the top
+    relative = [
+        {"ports": texts("tester_input") + texts("scan_enable"), "from": "tester, through the top's pins",
+         "change_ns": span(TESTER_PERIOD_NS + INPUT_CHANGE_NS - e for e in edges.values()),
+         "stable_ns": span(TESTER_PERIOD_NS + INPUT_STABLE_NS - e for e in edges.values())},
+        {"ports": texts("tester_output"), "to": "tester, through the top's pins",
+         "valid_ns": span(TESTER_PERIOD_NS + OUTPUT_VALID_NS[0] - e for e in edges.values()),
+         "strobe_ns": span(TESTER_PERIOD_NS + OUTPUT_STROBE_NS - e for e in edges.values())},
+        {"ports": texts("top_input"), "from": "top registers",
+         "launch_ns": span(top - e for e in edges.values())},
+        {"ports": texts("top_output"), "to": "top registers",
+         "capture_ns": span(top + TESTER_PERIOD_NS - e for e in edges.values())},
+        {"ports": texts("scan_in"), "from": "the group before it in the chain, or the tester",
+         "change_ns": span(GROUP_EDGES_NS[chain_order[i - 1]] - e if i else TESTER_PERIOD_NS + INPUT_CHANGE_NS - e
+                           for i, e in enumerate(edges.values()))},
+        {"ports": texts("scan_out"), "to": "the group after it in the chain",
+         "capture_ns": span(TESTER_PERIOD_NS + GROUP_EDGES_NS[chain_order[i + 1]] - e
+                            for i, e in enumerate(edges.values()))},
+    ]
+    return {
+        "cycle": "the tester cycle of the top's scan description, in which each instance is one group",
+        "instances": [{"instance": group, "clock": GROUP_CLOCKS[group], "edge_ns": edge}
+                      for group, edge in edges.items()],
+        "relative_to_own_edge": relative,
+        "register_delay_ns": list(REGISTER_DELAY_NS),
+        "held": {port: 1 for port in ports["static"] + ports["reset"]},
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -340,7 +519,7 @@ def main():
         for chain in partition_descriptions[module]["chains"]:
             index = int(chain["scan_in"][len("scan_in["):-1])
             partition_chains[index] = {"scan_out": chain["scan_out"], "length": chain["length"],
-                                    "inverted": chain["inverted"]}
+                                       "inverted": chain["inverted"]}
     chains = describe_chains(netlist, partition_chains, blocks)
     if not instances:
         for chain in chains:
@@ -352,50 +531,38 @@ def main():
             sys.exit(f"{chain['scan_in']} passes the groups in another order")
 
     if instances:
+        check_groups(order)
         groups = [{"name": g, "module": instances.get(g, netlist.module), "clock": GROUP_CLOCKS[g],
-                   "edge_ns": GROUP_EDGES_NS[g]} for g in order]
+                   "edge_ns": GROUP_EDGES_NS[g],
+                   "registers_ns": [GROUP_EDGES_NS[g] + d for d in REGISTER_DELAY_NS]} for g in order]
         capture = [{"order": i + 1, "group": g, "clock": GROUP_CLOCKS[g], "edge_ns": GROUP_EDGES_NS[g]}
-                   for i, g in enumerate(CAPTURE_ORDER)]
-        timing = {
-            "period_ns": SHIFT_PERIOD_NS,
-            "test_clock": {"port": "test_clk", "period_ns": 10.0},
-            "cycle_start": "test_clk rising edge at which test_phase rises",
-            "scan_out_strobe_ns": 0.0,
-            "scan_in_drive_ns": [GROUP_EDGES_NS["top"], GROUP_EDGES_NS["top"] + 5.0],
-            "scan_en_change_ns": GROUP_EDGES_NS["top"] + 25.0,
-        }
-        ports = {"scan_in": "scan_in[15:0]", "scan_out": "scan_out[15:0]", "scan_enable": "scan_en",
-                 "test_clock": "test_clk", "test_phase": "test_phase"}
-        held = {"test_mode": 1, "rst_core_n": 1, "apb_presetn": 1, "jtag_trst_n": 1, "jtag_tms": 1}
-        setup = ("with test_mode = 1, jtag_trst_n low for at least 4 test_clk cycles, then high; "
-                 "the shift clocks start at the fourth test_clk rising edge after the release")
+                   for i, g in enumerate(sorted(order, key=GROUP_EDGES_NS.get))]
+        tester = top_protocol(netlist, order)
+        links = hand_overs(order)
+        setup = ("test_mode = 1 and jtag_trst_n low for at least 4 test_clk cycles, then high. The first top "
+                 "shift edge is the fourth test_clk rising edge after the release, and the first tester cycle "
+                 "starts at the test_clk falling edge 15 ns before it.")
     else:
-        groups = [{"name": netlist.module, "module": netlist.module, "clock": "shift_clk (port clk)",
-                   "edge_ns": 10.0}]
-        capture = [{"order": 1, "group": netlist.module, "clock": "shift_clk (port clk)", "edge_ns": 10.0}]
-        timing = {
-            "period_ns": SHIFT_PERIOD_NS,
-            "cycle_start": "10 ns before each rising edge of clk",
-            "scan_out_strobe_ns": 0.0,
-            "scan_in_drive_ns": [0.0, 5.0],
-            "scan_en_change_ns": 30.0,
-        }
-        ports = {"scan_in": "scan_in[15:0]", "scan_out": "scan_out[15:0]", "scan_enable": "scan_en",
-                 "shift_clock": "clk"}
-        held = {"test_mode": 1, "rst_n": 1}
-        setup = "clk is the shift clock itself; the top's clock mux selects it in test mode"
+        groups = [{"name": netlist.module, "module": netlist.module, "clock": "clk", "edge_ns": None}]
+        capture = [{"order": 1, "group": netlist.module, "clock": "clk", "edge_ns": None}]
+        tester = partition_protocol(netlist)
+        links = []
+        setup = "clk carries the group's shift clock from the top's clock multiplexer while test_mode is 1"
 
     description = {
         "generated": f"by scripts/scan_description.py from {args.netlist}; do not edit",
         "design": netlist.module,
         "netlist": {"path": args.netlist, "md5": digest(args.netlist)},
-        "ports": ports,
-        "held": held,
+        "ports": {"scan_in": port_text(netlist, "scan_in"), "scan_out": port_text(netlist, "scan_out"),
+                  "scan_enable": "scan_en", "test_mode": "test_mode"},
         "setup": setup,
-        "shift": dict(timing, scan_en=1),
+        "shift": {"scan_en": 1, "test_mode": 1, "cycles_per_load": max(c["length"] for c in chains)},
         "capture_scan_en": 0,
         "groups": groups,
+        "hand_over_rule": "from a later edge to an earlier one, which captures in the next tester cycle",
+        "hand_over": links,
         "capture": capture,
+        "tester": tester,
         "chain_count": len(chains),
         "longest_chain": max(c["length"] for c in chains),
         "cell_order": "from scan_in to scan_out",
