@@ -1080,8 +1080,9 @@ strobed after the top's edge and before those inputs change again. An output
 strobed at 10 ns shows what the group edges of the previous tester cycle
 launched. The JTAG ports keep their ``test_clk`` timing (``jtag_tms`` and
 ``jtag_tdi`` within 4 ns after each rising edge, ``jtag_tdo`` from the
-falling edge, ``test_phase`` within 4 ns of the rising edge), and
-``jtag_trst_n`` stays high. ``test_mode`` is static and changes only with
+falling edge, ``test_phase`` within 4 ns of the rising edge). The tester runs
+no JTAG operation while shifting or capturing, and ``jtag_trst_n`` stays
+high. ``test_mode`` is static and changes only with
 ``test_clk`` stopped or the block in reset. In capture (``scan_en`` = 0) the
 groups capture in the order top, ``u_branch3``, ``u_branch2``, ``u_branch1``,
 ``u_branch0``, each from the state left by the groups before it. The reset
