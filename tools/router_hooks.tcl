@@ -3,7 +3,15 @@
 
 # setup and hold on extracted wires after detailed routing, with a new route and extraction for
 # each round of repair
-proc repair_routed {hold_margin rules drc_report design_options} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-        -route_args [list -output_drc $drc_report] -design_args $design_options
+proc repair_routed {hold_margin rules drc_report design_options {setup_margin 0}} {
+    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report] \
+        -design_args $design_options
+}
+
+# The repairs price area against period. The top's band keeps about a quarter of its rows free,
+# so area counts for little there, and at the default price the repairs stopped with the clock
+# missed by a few hundred picoseconds.
+proc repair_effort {} {
+    set_opt_config -effort high -area_per_period 20 -close_reachable 1
 }
