@@ -11,7 +11,8 @@ proc repair_routed {hold_margin rules drc_report design_options {setup_margin 0}
 
 # The repairs price area against period. The top's band keeps about a quarter of its rows free,
 # so area counts for little there, and at the default price the repairs stopped with the clock
-# missed by a few hundred picoseconds.
+# missed by a few hundred picoseconds. At high effort the repairs also took out port buffers that
+# gained no time (jtag_tms, jtag_trst_n), and every switching port needs one of the level's own.
 proc repair_effort {} {
-    set_opt_config -effort high -area_per_period 20 -close_reachable 1
+    set_opt_config -effort high -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
 }

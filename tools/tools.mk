@@ -1,7 +1,7 @@
 SYNTH := gatesyn
 ROUTER := laypnr
 EQCHECK := eqcheck
-THREADS ?= 6
+THREADS ?= 8
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(ROUTER) -version 2>&1; $(EQCHECK) --version 2>&1)
 
@@ -11,8 +11,11 @@ synthesize = $(SYNTH) tools/synth.tcl $(LEVEL) $(OUT) $(SDC) $(RTL_FILES) > $(OU
 # the cell count line of the synthesis log
 synthesis_summary = grep -h "FLOW-040" $(OUT)/logs/synth.log
 
+# steps of the router that a layout stage calls where they exist, an input of every stage
+LAYOUT_HOOKS := tools/router_hooks.tcl
+
 # one layout stage: flow/lib/run.tcl loads the previous database and sources the level's script of the stage
-run_stage = LEVEL=$(LEVEL) STAGE=$(1) PREVIOUS=$(2) SCRIPT=$(or $(3),$(1)) SDC=$(SDC) OUT=$(OUT) HOOKS=tools/router_hooks.tcl \
+run_stage = LEVEL=$(LEVEL) STAGE=$(1) PREVIOUS=$(2) SCRIPT=$(or $(3),$(1)) SDC=$(SDC) OUT=$(OUT) HOOKS=$(LAYOUT_HOOKS) \
 	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/$(1).log flow/lib/run.tcl \
 	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/$(1).log; exit 1; }
 
