@@ -66,7 +66,7 @@
       "+test=resets_sweep +seed=1",
       "+test=control +seed=1",
       "+test=capture +seed=1",
-      "+test=bist +seed=1",
+      "+test=bist +seed=1 +fault=0,420,5,1:5,431,17,0:10,440,40,1:15,447,63,0",
       "+test=records +seed=1"
     ]
   },

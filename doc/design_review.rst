@@ -194,10 +194,12 @@ placed netlists; their runs on the final netlists are planned.
        testbench model. An assertion in the bank wrapper, in every
        simulation, that no bank sees a functional access in the cycle
        before, the cycle of or the cycle after a change of its
-       ``A_BIST_EN``, or while it is 1. The offsets from ``A_BIST_EN`` and
-       the faulted banks need the testbench's probes inside the design, so
-       they run in the project's own simulations and not in the sign-off
-       bench, which may not reach inside.
+       ``A_BIST_EN``, or while it is 1. The offsets from ``A_BIST_EN`` need
+       the testbench's probes inside the design, so they run in the
+       project's own simulations and not in the sign-off bench, which may
+       not reach inside. Faulted banks run in the sign-off bench through the
+       project's SRAM model with stuck-at cells (``+fault``), one cell in a
+       bank of each partition.
    * - AR-2
      - At LANES = 3 with the FIFO in bank 1, bank 0's pair reaches bank 1 a
        cycle after a refill read has replaced bank 1's read data, so

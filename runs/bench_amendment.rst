@@ -52,10 +52,11 @@ Both were corrected (the cycle after a fall is covered, and the readout's check 
 falling clock edge); all 11 runs then passed again with and without the probes, resets_core and
 bist also from a random start state, and the corr_valid mutant above still fails the assertion.
 
-The partition's mutant score in the sign-off bench is 24 of 30. With the probes in the sign-off
+The partition's mutant score in the sign-off bench was 24 of 30. With the probes in the sign-off
 bench it was 29 of 30, but the bench then fails the sign-off command's rule that it may not
-reach inside the design.
+reach inside the design. The faulted banks later came into the sign-off bench through the
+project's own model of the SRAM with stuck-at cells (run record of the partition's mutants), and
+the score is 29 of 30.
 
-Not run in the sign-off bench, for the reason above: the faulted-bank cases (each fail bit set for
-its own bank only) and the det_ready offsets around A_BIST_EN. The replay counter's step at
+Not run in the sign-off bench, for the reason above: the det_ready offsets around A_BIST_EN. The replay counter's step at
 ``LANES + 16`` cycles is checked only with the probes; records carry its value in every run.

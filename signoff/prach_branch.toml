@@ -8,6 +8,7 @@ gds = "build/prach_branch/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/kit_sram.sv"
 
 
 [power]

@@ -1132,6 +1132,44 @@ module prach_tb;
   int fault_bit = 17;
   int unsigned count_faults = 0;
 
+  // Stuck-at cells that the SRAM model places from +fault=BANK,ADDRESS,BIT,VALUE, with the cells of
+  // several banks joined by colons. Every memory test of the run must then fail exactly those
+  // banks, so only the bist run takes them. The cells go at addresses that the function never uses
+  // (420 to 447).
+  logic [19:0] placed_mask = '0;
+  int unsigned count_placed_runs = 0;
+
+  task automatic read_placed_faults();
+    string text;
+    string entry;
+    int start;
+    int bank;
+    int address;
+    int position;
+    int value;
+    if (!$value$plusargs("fault=%s", text))
+      return;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ":")
+        continue;
+      entry = text.substr(start, i - 1);
+      start = i + 1;
+      if ($sscanf(entry, "%d,%d,%d,%d", bank, address, position, value) != 4 || bank < 0 || bank >= BANKS ||
+          bank % 4 >= LANES || address < 0 || address > 511 || position < 0 || position > 63 ||
+          value < 0 || value > 1) begin
+        fail($sformatf("'%s' in +fault is not BANK,ADDRESS,BIT,VALUE of a bank of this design", entry));
+      end else if (placed_mask[bank]) begin
+        fail($sformatf("+fault places two cells in bank %0d", bank));
+      end else begin
+        placed_mask[bank] = 1'b1;
+        note($sformatf("bank %0d: bit %0d of word %0d stuck at %0d", bank, position, address, value));
+      end
+    end
+    if (test_name != "bist")
+      fail($sformatf("+fault given to the %s run, which does not expect failing banks", test_name));
+  endtask
+
   // test_phase: one test_clk cycle in four, its fall marks the top's shift edge
   always @(negedge test_phase)
     top_edge_ns = $realtime;
@@ -1978,6 +2016,9 @@ module prach_tb;
     logic [31:0] data;
     logic [63:0] shifted;
     int polls;
+    fail_mask |= placed_mask;
+    if (placed_mask != '0)
+      count_placed_runs++;
     polls = 0;
     do begin
       apb_read(ADDR_STATUS, data);
@@ -2408,23 +2449,28 @@ module prach_tb;
     require(count_case_words, "vectors");
   endtask
 
-  // memory test with one bit of one bank flipped between its write and its read
-  task automatic bank_fault(int bank);
+  // a memory test that must fail the banks of mask, in STATUS, BIST_FAIL and the MBIST register
+  task automatic failing_memory_test(logic [19:0] mask);
     logic [63:0] shifted;
-    logic [19:0] mask;
-    mask = '0;
-    mask[bank] = 1'b1;
-    bank_read_seen[bank] = 1'b0;
-    fault_bank = bank;
     start_memory_test();
     wait_memory_test(1'b0, mask);
     jtag_dr(24, 64'd1, shifted);
     if (shifted[2:0] !== 3'b110 || shifted[22:3] !== mask)
-      fail($sformatf("MBIST register after a fault in bank %0d: %h", bank, shifted[23:0]));
+      fail($sformatf("MBIST register after a run that must fail banks %h: %h", mask, shifted[23:0]));
+    jtag_dr(24, 64'd0, shifted);
+  endtask
+
+  // memory test with one bit of one bank flipped between its write and its read
+  task automatic bank_fault(int bank);
+    logic [19:0] mask;
+    mask = placed_mask;
+    mask[bank] = 1'b1;
+    bank_read_seen[bank] = 1'b0;
+    fault_bank = bank;
+    failing_memory_test(mask);
     if (fault_bank != -1)
       fail($sformatf("bench: no fault was placed in bank %0d", bank));
     fault_bank = -1;
-    jtag_dr(24, 64'd0, shifted);
   endtask
 
   // without the probes det_ready rises a fixed time after fe_ready falls
@@ -2521,6 +2567,10 @@ module prach_tb;
     engine_latency_max = 20;
     dl_mode = 2;
 
+    // stuck-at cells of the SRAM model fail exactly their own banks
+    if (placed_mask != '0)
+      failing_memory_test(placed_mask);
+
     // a flipped bit fails exactly its own bank
     if (probes) begin
       bank_fault(LANES - 1);
@@ -2560,6 +2610,8 @@ module prach_tb;
     require_probed(count_faults, "bank faults");
     require_probed(count_bank_changes, "A_BIST_EN changes");
     require(count_record, "records");
+    if (placed_mask != '0)
+      require(count_placed_runs, "memory tests with stuck-at cells");
   endtask
 
   function automatic bit timing_covered();
@@ -2743,6 +2795,7 @@ module prach_tb;
   task automatic test_capture();
     settings_t s;
     logic [3:0] captured;
+    int streamed;
 
     set_test_mode(1'b1);
     wait_ready_shift();
@@ -2790,6 +2843,41 @@ module prach_tb;
       return;
     wait_ready_shift();
 
+    // A core reset of the minimum length that falls between partition 3's edge and the top's next
+    // one, 35 ns later, in the middle of a readout. The top's register then takes the partition's
+    // corr_valid, which the reset must already have cleared. No other partition's gap holds the
+    // minimum length. The reset spans no edge of the top group, so the configuration is not sent
+    // again, and a reset across one follows.
+    capture_samples(4 * SUBCARRIERS, -1);
+    streamed = 0;
+    for (int i = 0; i < 2000 && streamed < 4; i++) begin
+      shift_slot();
+      streamed = (corr_valid[3] === 1'b1) ? streamed + 1 : 0;
+    end
+    if (streamed < 4)
+      fail("no readout of partition 3 in capture");
+    if (test_period / 2.0 + 1.5 + 4 * core_period >= 4 * test_period)
+      fail("bench: a core reset of the minimum length does not fit after partition 3's edge");
+    @(negedge test_phase);
+    #(test_period / 2.0 + 1.5);
+    rst_core_n = 1'b0;
+    count_reset++;
+    model_core_reset();
+    cfg_core = cfg_apb;
+    #(4 * core_period);
+    rst_core_n = 1'b1;
+    @(negedge test_phase);
+    #1.0;
+    if (corr_valid[3] !== 1'b0)
+      fail("corr_out3_valid 1 at the top's first edge after a core reset that missed partition 3's edges");
+    repeat (4) begin
+      shift_slot();
+      if (corr_valid !== 4'b0)
+        fail($sformatf("corr_out valid %b after a core reset in capture", corr_valid));
+    end
+    capture_reset();
+    wait_ready_shift();
+
     // tap reset from its pin, with tms low so that only the reset leaves BYPASS
     jtag_ir(4'b1111, captured);
     @(posedge test_clk);
@@ -2830,6 +2918,7 @@ module prach_tb;
       dl_hist_data[i] = '0;
       dl_hist_known[i] = 1'b0;
     end
+    read_placed_faults();
     power_on();
     case (test_name)
       "workload": test_workload();
