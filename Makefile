@@ -50,10 +50,11 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 	$(synthesize) || { tail -20 $(OUT)/logs/synth.log; exit 1; }
 	$(synthesis_summary)
 
-# Layout stages in order, each loading the database of the one before. The partition routes in
-# more stages than the top, and the last one (final) at both levels writes the netlist and SPEF.
+# Layout stages in order, each loading the database of the one before. The partition repairs its
+# routed timing within its route stage, the top in an ECO stage of its own, and the last one
+# (final) at both levels writes the netlist and SPEF.
 STAGES_prach_branch := floorplan pdn place cts groute repair antenna route fill final
-STAGES_prach_top := floorplan pdn place cts groute route final
+STAGES_prach_top := floorplan pdn place cts groute route eco eco_capture final
 STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock
@@ -61,7 +62,7 @@ STAGE_SCRIPT_cts := clock
 # $(1) stage, $(2) the stage before it
 define layout_stage
 $(OUT)/$(1).sum: $(if $(filter synth,$(2)),$(OUT)/synth.v,$(OUT)/$(2).odb) $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) \
-		flow/$(LEVEL)/$(or $(STAGE_SCRIPT_$(1)),$(1)).tcl FORCE
+		$(LAYOUT_HOOKS) flow/$(LEVEL)/$(or $(STAGE_SCRIPT_$(1)),$(1)).tcl FORCE
 	$$(call checksum,$$(TOOL_VERSIONS))
 
 $(OUT)/$(1).odb: $(OUT)/$(1).sum
@@ -73,6 +74,9 @@ endef
 
 $(foreach pair,$(filter-out :%,$(join $(STAGES),$(addprefix :,synth $(STAGES)))),\
 	$(eval $(call layout_stage,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+# the test-mode ECO times the capture constraints instead of the function's
+$(OUT)/eco_capture.odb: private SDC := $(dir $(SDC))capture.sdc
 
 # the last stage's DEF streamed with the cells', SRAMs' and partitions' layouts
 $(OUT)/final.gds: $(OUT)/$(FINAL_STAGE).odb flow/lib/gds.py

@@ -58,6 +58,13 @@ freeze, each with its reason:
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and is recorded with it in the run records.
 
+One change followed the freeze. The partitions take their configuration and
+BIST command from port registers of their own (Partition port registers),
+because the top's sign-off found the single configuration register's bus into
+``u_branch3`` 0.05 ns short in ``func`` and 1.21 ns short in ``capture``. No
+cycle at any port changed, and the run record of the top's closure has the
+reports before and after.
+
 Data flow
 =========
 
@@ -1482,7 +1489,9 @@ The rest of the band is the spine:
 * each ``hypothesis_accumulator`` below its SRAM's pins,
 * ``peak_detector`` and the record FIFO toward the east pins,
 * each partition's port registers beside its correlation output registers,
-* APB registers and TAP at the west end, the BIST controller and the
+* APB registers and TAP in a region at the west end below the feedthrough,
+  beside their pins, with a 30 um column along the edge left to the port
+  buffers, the BIST controller and the
   configuration shadow at mid-band, half the way to either end of the load
   and command nets that they drive into the four partitions' port registers,
   and the shift clock generator beside the clock multiplexers,

@@ -67,3 +67,13 @@ prach_branch_route_7,prach_branch,detailed routing (run 5),0.000,0.00,0.100,,0,3
 prach_branch_signoff_6,prach_branch,sign-off (OPEN: mutants),0.000,0.00,0.104,,0,386640,62.6,prach_branch_closure.rst
 prach_branch_route_8,prach_branch,detailed routing (trial: bank buffers buf_8 and buf_4),0.000,0.00,0.101,,0,388545,62.9,prach_branch_closure.rst
 prach_branch_route_9,prach_branch,detailed routing (trial: bank buffers buf_8),0.000,0.00,0.139,,0,388713,62.9,prach_branch_closure.rst
+prach_top_signoff_10,prach_top,sign-off slack (baseline at the frozen RTL; layout rebuilt),-1.214,,-3.058,,,,,prach_top_closure.rst
+prach_top_groute_11,prach_top,global route (run A: port registers under the banks; strip 3.78 um above the partitions),-1.008,-58.60,0.082,,,710256,78.9,prach_top_closure.rst
+prach_top_groute_12,prach_top,global route (run B: SRAM row 2 um under the partitions; port registers beside the correlation outputs),-0.408,-22.39,0.081,,,,,prach_top_closure.rst
+prach_top_signoff_13,prach_top,sign-off slack and electrical (run B; FAIL electrical),-0.716,,-1.007,,0,,,prach_top_closure.rst
+prach_top_signoff_14,prach_top,sign-off slack and electrical (run C: ECO stages; TAP bounded as a crossing in test),-0.585,,0.062,,0,,,prach_top_closure.rst
+prach_top_groute_15,prach_top,global route (run D: APB and TAP region; margin 0.25; repair effort),0.306,0.00,0.094,,,,,prach_top_closure.rst
+prach_top_signoff_16,prach_top,sign-off slack and electrical (run D),-0.126,,0.050,,0,,,prach_top_closure.rst
+prach_top_signoff_17,prach_top,sign-off slack and electrical (run E: ECO setup margin 0.5),0.146,,-0.0005,,0,,,prach_top_closure.rst
+prach_top_signoff_18,prach_top,sign-off slack and electrical (run F: APB mux at the clock pin),0.150,,-0.099,,0,,,prach_top_closure.rst
+prach_top_signoff_19,prach_top,sign-off slack and electrical (run G: every clock mux fixed at the clock pin; PASS),0.022,0.00,0.092,,0,707485,75.0,prach_top_closure.rst

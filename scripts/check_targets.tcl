@@ -109,6 +109,9 @@ foreach words [section $text COMPONENTS] {
     } elseif {![string match sg13g2_fill* $master] && ![string match sg13g2_decap* $master]} {
         set cell_area [expr {$cell_area + $width * $height}]
         lappend cells [list $name {*}$box]
+        if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} {
+            set ::is_flop($name) 1
+        }
     }
 }
 check placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
@@ -277,6 +280,27 @@ foreach block $blocks {
 set widest [expr {[llength $channels] ? [tcl::mathfunc::max {*}$channels] : 0}]
 check partitions [expr {$order eq $expected && $north_ok && $widest <= $::level(channel)}] \
     "west to east $order on the north edge, channels $channels um (at most $::level(channel))"
+
+# each partition's port registers stand in the band below it, not merged into one set
+set counts {}
+set astray 0
+set bank_south [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 3}]]
+for {set branch 0} {$branch < [llength $blocks]} {incr branch} {
+    lassign [lindex $blocks $branch] name orient x0 y0 x1 y1
+    set count 0
+    foreach cell $cells {
+        if {[regexp "^g_port\\\\?\\\[$branch\\\\?\\\]\\.u_port_register\\." [lindex $cell 0]] && [info exists ::is_flop([lindex $cell 0])]} {
+            incr count
+            lassign [lrange $cell 1 4] cx0 cy0 cx1 cy1
+            if {$cx0 < $x0 || $cx1 > $x1 || $cy1 > $bank_south} {
+                incr astray
+            }
+        }
+    }
+    lappend counts $count
+}
+check port_registers [expr {[llength [lsort -unique $counts]] == 1 && [lindex $counts 0] == $::level(port_registers) && $astray == 0}] \
+    "port registers of u_branch0 to u_branch3: $counts (each $::level(port_registers)), $astray outside the band below their partition"
 
 set misplaced {}
 set count 0

@@ -15,6 +15,18 @@ lef = "build/prach_branch/prach_branch.lef"
 gds = "build/prach_branch/final.gds"
 lib = { slow = "build/prach_branch/prach_branch_slow.lib", typical = "build/prach_branch/prach_branch_typ.lib", fast = "build/prach_branch/prach_branch_fast.lib" }
 
+[power]
+# the chip's core ring feeds each rail at ten TopMetal2 taps, five on its southmost and five on its
+# northmost strap (the power grid stage lists them in reports/taps.txt)
+sources.VDD = [
+    ["TopMetal2", 390.40, 38.34], ["TopMetal2", 1171.20, 38.34], ["TopMetal2", 1952.00, 38.34], ["TopMetal2", 2732.80, 38.34], ["TopMetal2", 3513.60, 38.34],
+    ["TopMetal2", 390.40, 1938.34], ["TopMetal2", 1171.20, 1938.34], ["TopMetal2", 1952.00, 1938.34], ["TopMetal2", 2732.80, 1938.34], ["TopMetal2", 3513.60, 1938.34]
+]
+sources.VSS = [
+    ["TopMetal2", 390.40, 13.34], ["TopMetal2", 1171.20, 13.34], ["TopMetal2", 1952.00, 13.34], ["TopMetal2", 2732.80, 13.34], ["TopMetal2", 3513.60, 13.34],
+    ["TopMetal2", 390.40, 1913.34], ["TopMetal2", 1171.20, 1913.34], ["TopMetal2", 1952.00, 1913.34], ["TopMetal2", 2732.80, 1913.34], ["TopMetal2", 3513.60, 1913.34]
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_top/func.sdc"]

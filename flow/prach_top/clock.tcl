@@ -12,8 +12,12 @@ foreach bank $banks {
 # One build from the clock ports: the clock muxes are gates of each port's tree, and the tree
 # builder balances the branches behind them, the partitions' with the insertion delay of their
 # views. Without that delay it spread the core registers over 2.5 ns.
+set tree_options {}
+if {[llength [info procs clock_tree_options]] > 0} {
+    set tree_options [clock_tree_options]
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -max_skew 0.15
+    -sink_clustering_size 8 -max_skew 0.15 {*}$tree_options
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement

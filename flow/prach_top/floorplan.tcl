@@ -10,14 +10,15 @@ initialize_floorplan -site $::kit(site) \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $core_top]
 make_kit_tracks
 
-# partitions: one row along the north edge, u_branch0 at the west, on a pitch of whole sites so
-# that every channel is the same and no wider than the limit
+# partitions: one row under the port buffer strip, u_branch0 at the west, on a pitch of whole sites
+# so that every channel is the same and no wider than the limit
 set partitions [instances_of prach_branch]
 lassign [macro_size [lindex $partitions 0]] block_width block_height
 set pitch [expr {floor(($block_width + $::level(channel)) / $site_width) * $site_width}]
 set row_width [expr {3 * $pitch + $block_width}]
 set block_west [expr {round(($die_width - $row_width) / 2.0 / $site_width) * $site_width}]
-set block_south [expr {floor(($die_height - $::level(north_margin) - $block_height) / $row_height) * $row_height}]
+set strip_south [expr {$core_top - $::level(port_strip_rows) * $row_height}]
+set block_south [expr {floor(($strip_south - $::level(port_strip_gap) - $block_height) / $row_height) * $row_height}]
 set x $block_west
 foreach partition $partitions {
     place_macro_at $partition $x $block_south R0
@@ -43,7 +44,7 @@ set pin_middle [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$pin_x] / [l
 set banks [instances_of $::kit(sram)]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set gap [expr {$pitch - $bank_width}]
-set bank_south [expr {floor(($block_south - $::level(sram_halo) - $bank_height) / $row_height) * $row_height}]
+set bank_south [expr {floor(($block_south - $::level(sram_partition_gap) - $bank_height) / $row_height) * $row_height}]
 set gaps {}
 foreach bank $banks partition $partitions {
     set partition_x [ord::dbu_to_microns [lindex [$partition getLocation] 0]]
@@ -55,15 +56,39 @@ set halo $::level(sram_halo)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # no rows beside the partitions: the channels and the side columns carry only the TopMetal1
-# straps and the branch links, and cells there were the top's worst congestion
+# straps, and cells there were the top's worst congestion. The strip's rows above them stay.
 set cut 0
 foreach row [$block getRows] {
-    if {[ord::dbu_to_microns [[$row getBBox] yMin]] >= $block_south - $::level(block_halo)} {
+    set row_south [ord::dbu_to_microns [[$row getBBox] yMin]]
+    if {$row_south >= $block_south - $::level(block_halo) && $row_south < $strip_south - 0.01} {
         odb::dbRow_destroy $row
         incr cut
     }
 }
 puts "rows removed beside the partitions: $cut"
+
+# The strip's rows run the whole core width. The partitions' halo cut them above each partition,
+# which is where the branch links' buffers belong, so they are laid again.
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set strip_rows {}
+foreach row [$block getRows] {
+    set row_south [ord::dbu_to_microns [[$row getBBox] yMin]]
+    if {$row_south >= $strip_south - 0.01} {
+        dict set strip_rows [[$row getBBox] yMin] [$row getOrient]
+        odb::dbRow_destroy $row
+    }
+}
+set sites [expr {[$core dx] / [$site getWidth]}]
+dict for {y orient} $strip_rows {
+    odb::dbRow_create $block "port_strip_$y" $site [$core xMin] $y $orient HORIZONTAL $sites [$site getWidth]
+}
+puts "port buffer strip: [dict size $strip_rows] rows of $sites sites"
+
+# The global placer spread the band's logic into the empty strip, 1.7 mm from its own nets. A soft
+# blockage keeps it out, while the branch links' buffers and their repairs are still legalized there.
+set strip_blockage [odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu $strip_south] [$core xMax] [$core yMax]]
+$strip_blockage setSoft
 
 # no rows in the gaps of the SRAM row either: each gap carries a partition's 274 south pins down
 # to the band, and cells there took the vertical tracks those wires need
@@ -73,7 +98,7 @@ foreach row [$block getRows] {
     set row_south [ord::dbu_to_microns [$box yMin]]
     set row_west [ord::dbu_to_microns [$box xMin]]
     set row_east [ord::dbu_to_microns [$box xMax]]
-    if {$row_south < $bank_south - $halo} {
+    if {$row_south < $bank_south - $halo || $row_south >= $strip_south - 0.01} {
         continue
     }
     foreach span $gaps {
@@ -186,6 +211,17 @@ proc region_height {patterns width} {
     return [expr {ceil($area / 0.6 / $width / 3.78) * 3.78}]
 }
 
+foreach hypothesis {0 1 2 3} bank $banks {
+    set box [$bank getBBox]
+    set bank_west [ord::dbu_to_microns [$box xMin]]
+    set bank_east [ord::dbu_to_microns [$box xMax]]
+    set patterns [list "g_hypothesis*$hypothesis*.u_accumulator.read_data*"]
+    set accumulator_south($hypothesis) [expr {$band_top - [region_height $patterns [expr {$bank_east - $bank_west}]]}]
+    region_for bank_read$hypothesis [list [list $bank_west $accumulator_south($hypothesis) $bank_east $band_top]] $patterns
+}
+
+# Each partition's correlation outputs fill the band below its gap, and its port registers stand
+# west of them, under the bank beside the gap, so that both are within 200 um of the south pins.
 set spine_top $band_top
 foreach branch {0 1 2 3} span $gaps {
     lassign $span gap_west gap_east
@@ -193,14 +229,12 @@ foreach branch {0 1 2 3} span $gaps {
     set height [region_height $patterns [expr {$gap_east - $gap_west}]]
     region_for correlation_output$branch [list [list $gap_west [expr {$band_top - $height}] $gap_east $band_top]] $patterns
     set spine_top [expr {min($spine_top, $band_top - $height - 5)}]
-}
-foreach hypothesis {0 1 2 3} bank $banks {
-    set box [$bank getBBox]
-    set bank_west [ord::dbu_to_microns [$box xMin]]
-    set bank_east [ord::dbu_to_microns [$box xMax]]
-    set patterns [list "g_hypothesis*$hypothesis*.u_accumulator.read_data*"]
-    set accumulator_south [expr {$band_top - [region_height $patterns [expr {$bank_east - $bank_west}]]}]
-    region_for bank_read$hypothesis [list [list $bank_west $accumulator_south $bank_east $band_top]] $patterns
+    set patterns [list "g_port*$branch*.u_port_register.*"]
+    set registers_top [expr {$accumulator_south($branch) - 5}]
+    set height [region_height $patterns $::level(port_register_width)]
+    region_for port_registers$branch [list [list [expr {$gap_west - $::level(port_register_width)}] \
+        [expr {$registers_top - $height}] $gap_west $registers_top]] $patterns
+    set spine_top [expr {min($spine_top, $registers_top - $height - 5)}]
 }
 region_for feedthrough_mid [list [list [expr {$middle - 250}] [expr {$spine_top - 40}] [expr {$middle + 250}] $spine_top]] \
     {u_downlink_feedthrough.mid_*}
@@ -221,6 +255,16 @@ set patterns {u_config_shadow.*}
 set height [region_height $patterns 300.0]
 region_for configuration [list [list [expr {$broadcast - 400}] [expr {$spine_top - 45 - $height}] [expr {$broadcast - 100}] [expr {$spine_top - 45}]]] $patterns
 
+# The APB registers and the TAP stand at the west end below the feedthrough, beside their pins.
+# Placed freely they spread 2 mm east, and in capture an APB input has only the 5 ns between the
+# tester's drive and the top's edge. The width holds their cells at 60% of the rows, and a column
+# along the edge stays outside for the port buffers of the west pins.
+set patterns {u_apb_registers.* u_jtag_tap.*}
+set west_top [expr {$feed_south - 5}]
+set west_x [expr {$margin_x + 30}]
+set width [region_height $patterns [expr {$west_top - $south}]]
+region_for west_end [list [list $west_x $south [expr {$west_x + $width}] $west_top]] $patterns
+
 # the outer stages fill the SRAM row's ends, beside their pins
 set row_west [expr {[ord::dbu_to_microns [[[lindex $banks 0] getBBox] xMin]] - $halo}]
 set row_east [lindex $gaps end 1]
@@ -228,5 +272,5 @@ region_for feedthrough_west [list [list $margin_x $feed_south $row_west $feed_no
     {u_downlink_feedthrough.west_*}
 region_for feedthrough_east [list [list $row_east $feed_south $east_edge $feed_north]] \
     {u_downlink_feedthrough.out_*}
-puts [format "die %.2f x %.2f, partitions from x %.2f on a pitch of %.2f (channel %.2f), SRAM row at y %.2f, gap %.2f" \
-    $die_width $die_height $block_west $pitch [expr {$pitch - $block_width}] $bank_south $gap]
+puts [format "die %.2f x %.2f, partitions from x %.2f on a pitch of %.2f (channel %.2f) at y %.2f, SRAM row at y %.2f, gap %.2f, strip from y %.2f" \
+    $die_width $die_height $block_west $pitch [expr {$pitch - $block_width}] $block_south $bank_south $gap $strip_south]

@@ -3,8 +3,7 @@ set block [ord::get_db_block]
 
 # The partitions' abstract has no antenna values, so a net across a partition's edge can break the
 # rule while the checker passes it. Each partition input and each gate that a partition drives
-# gets a diode beside it. The branch links are left out: they run a few microns from the north
-# ports, where no rows lie, and a diode would draw them into a channel.
+# gets a diode beside it, in the strip for a pin on the partition's north edge.
 set diode [[ord::get_db] findMaster $::level(antenna_cell)]
 set diodes 0
 foreach partition [instances_of prach_branch] {
@@ -27,7 +26,11 @@ foreach partition [instances_of prach_branch] {
             set cell [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
             [$cell findITerm A] connect $net
             set box [$pin getBBox]
-            $cell setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+            if {[$box yMax] >= [[$partition getBBox] yMax]} {
+                $cell setLocation [$box xMin] [expr {[$box yMax] + 2000}]
+            } else {
+                $cell setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+            }
             $cell setPlacementStatus PLACED
             incr diodes
         }
@@ -52,6 +55,9 @@ source flow/lib/balance.tcl
 report_balance "at global route"
 set delays [delay_partitions [top_register_arrival] partition_clock_delay]
 report_balance "after $delays partition delay cells"
+if {[llength [info procs repair_effort]] > 0} {
+    repair_effort
+}
 repair_design {*}$::level(repair_margins)
 repair_timing -setup -skip_pin_swap -setup_margin $::level(setup_margin)
 repair_timing -hold -hold_margin $::level(hold_margin)

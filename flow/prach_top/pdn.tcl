@@ -35,8 +35,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_stripe -grid core -layer TopMetal2 -width 15.0 -spacing 10.0 -pitch 50.0 -offset 2.0
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# the partitions' supply pins are TopMetal1 stripes, joined to the straps above them
-define_pdn_grid -macro -name partition -cells prach_branch -halo 2.0 -grid_over_boundary
+# the partitions' supply pins are TopMetal1 stripes, joined to the straps above them; the halo
+# stays inside the 1.76 um to the port buffer strip's rows
+define_pdn_grid -macro -name partition -cells prach_branch -halo 1.5 -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # SRAM supply pins run upright on Metal4, so dense Metal5 crosses both pin groups

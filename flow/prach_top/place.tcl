@@ -26,48 +26,50 @@ foreach head $heads {
 
 global_placement -timing_driven -density 0.70 -incremental
 
-# The core and partition clock muxes go beside the clock pin in the middle of the south edge, so
-# that every tree starts there; the placer would pull them west to the shift clock generator.
+# The clock muxes go beside the clock pin in the middle of the south edge, where the shift clock
+# generator stands, so that every tree starts there and the shift clocks reach the muxes over a
+# few microns. The placer would pull the APB mux to its registers at the west end.
 set pin_box [[$block findBTerm clk_core] getBBox]
 set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 20]}]
 set y [expr {[$pin_box yMax] + [ord::microns_to_dbu 20]}]
-foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clock_branch3} {
+foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clock_branch3 u_clock_apb} {
     set mux [$block findInst $name.u_mux]
     $mux setLocation $x $y
     set x [expr {$x + [ord::microns_to_dbu 10]}]
 }
 estimate_parasitics -placement
+if {[llength [info procs keep_port_buffers]] > 0} {
+    keep_port_buffers
+}
 buffer_ports
 
-# The branch links run straight from the north ports into the partition below them, where no rows
-# lie, so a port buffer would sit in a channel and draw each link down and back up. Their buffers
-# come out again, and the nets are kept from later repairs for the same reason: the partition
-# registers the links on both sides.
-set bypassed 0
+# Each branch link's buffer goes into the strip straight above its port's pin on the partition,
+# where the placer, which sees only the port and the partition's far edge, need not put it.
+set strip_south [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $::level(port_strip_rows) * 3.78}]]
+set moved 0
 foreach bterm [$block getBTerms] {
-    if {![string match $::level(direct_ports) [$bterm getName]]} {
+    if {![string match $::level(strip_ports) [$bterm getName]]} {
         continue
     }
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$bterm getNet] getITerms] {
         set buffer [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-            continue
+        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            set pin_x [[$bterm getBBox] xCenter]
+            $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $strip_south
+            $buffer setPlacementStatus PLACED
+            incr moved
         }
-        set inner [[$buffer findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]] getNet]
-        foreach pin [$inner getITerms] {
-            if {[$pin getInst] ne $buffer} {
-                $pin disconnect
-                $pin connect $net
-            }
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $inner
-        incr bypassed
     }
-    $net setDoNotTouch 1
 }
-puts "port buffers taken out of the branch links: $bypassed"
+puts "branch link buffers placed in the strip: $moved"
+detailed_placement
+
+# The muxes stay where they were legalized. Left free, later steps drew each to its partition or
+# registers, and in test mode the shift clocks then ran up to 1.9 mm to them as data nets through
+# repair buffers: u_branch0's clock pin came 4.9 ns after its edge, after the tester's drive.
+foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clock_branch3 u_clock_apb} {
+    [$block findInst $name.u_mux] setPlacementStatus FIRM
+}
 
 # The configuration, BIST and compare buses run up to 3.6 mm along the band. Buffered only for slew
 # they were strung with weak repair cells and missed setup by up to 0.25 ns at sign-off.

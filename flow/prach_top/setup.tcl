@@ -8,13 +8,22 @@ set ::level(core_margin) 10.0
 set ::level(min_layer) Metal2
 set ::level(max_layer) TopMetal1
 
-# partitions along the north edge
-set ::level(north_margin) 10.0
+# partitions along the north edge, under two rows for the branch links' port buffers and one
+# row's gap; the floorplan check holds their north edges within north_margin of the die's
+set ::level(port_strip_rows) 2
+set ::level(port_strip_gap) 0.0
+set ::level(north_margin) 23.0
 set ::level(channel) 40.0
 set ::level(block_halo) 10.0
 
-# SRAM row below the partitions, pins facing south
+# SRAM row below the partitions, pins facing south. The SRAMs' north edges have no pins, and the
+# partitions' south pins lie over the gaps, so the row stands close under the partitions.
 set ::level(sram_halo) 10.0
+set ::level(sram_partition_gap) 2.0
+
+# each partition's port registers, in a region of this width beside its correlation outputs
+set ::level(port_register_width) 200.0
+set ::level(port_registers) 91
 
 set ::level(scan_chains) 16
 set ::level(sync_first_stage) {*.meta*}
@@ -29,9 +38,10 @@ set ::level(sram_clock_lead) 0.7
 set ::level(sram_branch_delay) 0.25
 set ::level(hold_margin) 0.1
 set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
-# sign-off read 0.5 to 0.9 ns less slack than the router's extraction on the long BIST command
-# nets, so setup is repaired at global route with this much in hand
-set ::level(setup_margin) 0.5
+# Setup is repaired at global route with this much in hand, for the distance to sign-off's
+# extraction on long nets. At 0.5 ns the repair took a miss of 0.3 ns for one beyond its reach
+# (over 8% of the period from its aim) and made no change; the routed ECO takes the rest.
+set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
 
 # routing
@@ -39,8 +49,8 @@ set ::level(route_adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 Top
 set ::level(antenna_cell) sg13g2_antennanp
 set ::level(filler_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ports wired straight to the partitions, without a port buffer
-set ::level(direct_ports) {fe[0-3]_*}
+# ports whose buffers stand in the strip straight above the partition's pin
+set ::level(strip_ports) {fe[0-3]_*}
 
 # a tree delayed at its root stops within root_balance of its target; hold margin of the scan data pins
 set ::level(root_balance) 0.05

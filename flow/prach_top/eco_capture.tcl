@@ -1,0 +1,20 @@
+set_routing_layers -signal $::level(min_layer)-$::level(max_layer) -clock $::level(min_layer)-$::level(max_layer)
+
+# In capture the APB registers and the core share shift_clk_top through different trees, so the
+# holding register's paths into the shadow and the synchronizers, which the function timing
+# treats as crossings, need hold of their own. The APB inputs meet the tester's drive 5 ns before
+# the top's edge. This stage reads the capture constraints and repairs both on the routed top.
+if {[llength [info procs repair_effort]] > 0} {
+    repair_effort
+}
+# The router extracts at nominal RC and sign-off at its maximum at the slow corner; on the
+# configuration load's 1.4 mm nets that read 0.45 ns apart, so setup is repaired with this margin.
+set setup_margin 0.5
+remove_fillers
+if {[llength [info procs repair_routed]] > 0} {
+    repair_routed $::level(hold_margin) $::kit(rcx) $::out/reports/eco_capture_drc.rpt $::level(repair_margins) \
+        $setup_margin
+}
+filler_placement $::level(filler_cells)
+global_connect
+check_antennas -report_file $::out/reports/eco_capture_antenna.rpt
