@@ -11,8 +11,20 @@ proc repair_routed {hold_margin rules drc_report design_options {setup_margin 0}
 
 # The repairs price area against period. The top's band keeps about a quarter of its rows free,
 # so area counts for little there, and at the default price the repairs stopped with the clock
-# missed by a few hundred picoseconds. At high effort the repairs also took out port buffers that
-# gained no time (jtag_tms, jtag_trst_n), and every switching port needs one of the level's own.
+# missed by a few hundred picoseconds.
 proc repair_effort {} {
-    set_opt_config -effort high -area_per_period 20 -close_reachable 1 -keep_port_buffers 1
+    set_opt_config -effort high -area_per_period 20 -close_reachable 1
+    keep_port_buffers
+}
+
+# Repairs took out port buffers that gained no time (jtag_tms, jtag_trst_n), and every switching
+# port needs one of the level's own.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# Options of the clock tree build. Copies of a clock mux left the shift clock to run to each copy
+# as a data net, through repair buffers, in test mode.
+proc clock_tree_options {} {
+    return {-no_gate_clones}
 }
