@@ -58,6 +58,7 @@ STAGES_prach_top := floorplan pdn place cts groute route eco eco_capture final
 STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock
+STAGE_SCRIPT_eco_capture := eco
 
 # $(1) stage, $(2) the stage before it
 define layout_stage
