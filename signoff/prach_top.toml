@@ -102,6 +102,14 @@ reason = "in function a scan output carries the last register of its chain, whic
 [timing]
 max_fanout = 8
 
+# the tester's drive and strobe times in the 40 ns shift cycle, a virtual clock of the test
+# protocol, with the uncertainty of the shift clocks
+[[timing.clock]]
+name = ["tester"]
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.24]
+
 [[timing.port]]
 name = ["jtag_tms", "jtag_tdi"]
 input_ns = [0.0, 4.0]
