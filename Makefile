@@ -108,7 +108,9 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 CHECKS_prach_branch := check-holdarea check-clockslew
 CHECKS_prach_top := check-holdarea check-clockslew check-tm2 check-channels check-ir-flat check-ir-shift check-flat-timing
-NETSIMS_prach_branch := netsim-shift netsim-xcheck
+# The X check runs the top with its partitions' netlists, so it belongs to the top's list; at the
+# partition it needed the top's netlist before the top was built.
+NETSIMS_prach_branch := netsim-shift
 NETSIMS_prach_top := netsim-shift netsim-xcheck netsim-bist netsim-capture
 
 signoff: gds abstract

@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Write the figures of each level's sign-off report as rows of runs/signoff.csv."""
+
+import argparse
+import csv
+import json
+import sys
+
+FIGURES = [
+    "verdict", "bench_repetition_cycles", "synth_cells", "logic_cells", "registers", "placed_cells",
+    "cell_area_um2", "die_area_um2", "utilisation_pct", "setup_slack_ns", "hold_slack_ns",
+    "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "clock_slew_ps", "power_mw", "ir_drop_pct",
+    "ir_drop_mv", "drc_violations", "router_violations", "lines_percent", "branches_percent",
+    "mutants_percent", "control_mutants_percent", "all_levels_cells", "wire_length_um",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="LEVEL=path/to/report.json")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    rows = []
+    for item in args.reports:
+        level, _, path = item.partition("=")
+        if not path:
+            sys.exit(f"expected LEVEL=REPORT, got {item}")
+        report = json.load(open(path))
+        figures = dict(report["figures"], verdict=report["verdict"])
+        for name in FIGURES:
+            if name not in figures:
+                sys.exit(f"{path}: no figure {name}")
+            value = figures[name]
+            rows.append([level, name, f"{value:.6g}" if isinstance(value, float) else value])
+
+    with open(args.output, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["name", "figure", "value"])
+        writer.writerows(rows)
+
+
+if __name__ == "__main__":
+    main()
