@@ -94,21 +94,13 @@ reason = "stable from done until the next run starts; the TAP takes it only once
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.*"]
+from = ["u_apb_registers.*", "u_apb_reset.*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "in function a scan output carries the last register of its chain, which nothing outside samples; the port keeps a delay only to bound its wire"
 
 [timing]
 max_fanout = 8
-
-# the tester's drive and strobe times in the 40 ns shift cycle, a virtual clock of the test
-# protocol, with the uncertainty of the shift clocks
-[[timing.clock]]
-name = ["tester"]
-modes = ["shift", "capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.24]
 
 [[timing.port]]
 name = ["jtag_tms", "jtag_tdi"]

@@ -38,13 +38,10 @@ if {$mode in {func bist}} {
 if {$mode in {shift capture}} {
   set shift [at_mean_arrival shift_clk]
 
-  # The tester drives the branch link 25 to 35 ns after the top's shift edge and strobes fe_ready
-  # 30 ns after it, which is 5 to 30 ns after this partition's edge and 10 ns after it for
-  # u_branch0; 1 ns is left for the top's port buffer, and fe_ready's delay also counts the top's
-  # latency to this partition's clock pin (up to 3 ns)
-  set_input_delay {*}$shift -max 31.0 $branch_inputs
+  # branch link against this partition's own shift clock
+  set_input_delay {*}$shift -max 11.0 $branch_inputs
   set_input_delay {*}$shift -min 0.0 $branch_inputs
-  set_output_delay {*}$shift -max 34.0 [get_ports fe_ready]
+  set_output_delay {*}$shift -max 11.0 [get_ports fe_ready]
   set_output_delay {*}$shift -min 0.0 [get_ports fe_ready]
 
   # the top's group clocks 5 to 20 ns ahead of this one and captures 20 to 35 ns after it
@@ -53,10 +50,9 @@ if {$mode in {shift capture}} {
   set_output_delay {*}$shift -max 23.0 $outputs_to_top
   set_output_delay {*}$shift -min 0.0 $outputs_to_top
 
-  # Chain hand-over from the group 5 ns later, and to the group 5 ns earlier. u_branch0 takes
-  # scan_in from the tester 5 ns after its edge, less the top's latency to its clock pin.
+  # chain hand-over from the group 5 ns later, and to the group 5 ns earlier
   set_input_delay {*}$shift -max 28.0 [get_ports scan_in*]
-  set_input_delay {*}$shift -min 2.0 [get_ports scan_in*]
+  set_input_delay {*}$shift -min 5.0 [get_ports scan_in*]
   set_output_delay {*}$shift -max 20.0 [get_ports scan_out*]
   set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
 

@@ -35,13 +35,6 @@ if {$mode in {shift capture}} {
   }
 }
 
-# The tester drives every input 25 ns after the top's shift edge at the test_clk pin and strobes
-# every output before the next one, clear of all five group edges and their latency; its rising
-# edge is the drive and its falling edge the end of the strobe window (scan description)
-if {$mode in {shift capture}} {
-  create_clock -name tester -period 40.0 -waveform {25.0 40.0}
-}
-
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

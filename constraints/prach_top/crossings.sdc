@@ -19,14 +19,14 @@ if {$mode in {func bist}} {
 if {$mode in {shift capture}} {
   # The TAP stays on test_clk and is not scanned, and it meets the shift clocks only at the same
   # two-flop synchronizers as in function (BIST start in, BIST and status back). The tester runs
-  # no JTAG operation while shifting or capturing, so these paths are bounded like a crossing.
-  foreach {from to} {
-    test_clk shift_clk_top
-    shift_clk_top test_clk
-  } {
-    set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] 10.0
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-  }
+  # no JTAG operation while shifting or capturing, so the TAP's paths to and from the top's shift
+  # clock are bounded like a crossing. The clocks themselves stay related: the partitions' shift
+  # clocks come from test_clk too.
+  set tap [get_cells u_jtag_tap.*]
+  set_max_delay -ignore_clock_latency -from $tap -to [get_clocks shift_clk_top] 10.0
+  set_false_path -hold -from $tap -to [get_clocks shift_clk_top]
+  set_max_delay -ignore_clock_latency -from [get_clocks shift_clk_top] -to $tap 10.0
+  set_false_path -hold -from [get_clocks shift_clk_top] -to $tap
 
   # the synchronizers are bypassed, so the tester's reset reaches every scanned register while the clocks are still
   set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}] 20.0

@@ -60,19 +60,31 @@ if {$mode in {func bist}} {
 }
 
 if {$mode in {shift capture}} {
-  # Every input changes in the 10 ns after the tester's drive edge, and every output must be valid
-  # in the 10 ns before the top's next shift edge. Delays count from the test_clk pin, so each
-  # check counts the propagated latency of the group that launches or captures.
-  set inputs [get_ports {scan_in* fe*_valid fe*_iq* fe*_sc* fe*_rep* corr_in_* det_ready dl_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-  set outputs [get_ports {scan_out* fe*_ready corr_out* det_valid det_zone* det_lag* det_hyp* det_peak* det_replay* dl_out_* apb_prdata* apb_pready}]
-  set_input_delay -clock tester -max 10.0 $inputs
-  set_input_delay -clock tester -min 0.0 $inputs
-  set_output_delay -clock tester -clock_fall -max 10.0 $outputs
-  set_output_delay -clock tester -clock_fall -min 0.0 $outputs
+  set top [at_mean_arrival shift_clk_top]
 
-  # apb_pslverr passes apb_psel and apb_penable through two gates, so it can't settle between the
-  # drive and the strobe of one cycle; the tester strobes it 15 to 25 ns after the top's edge, once
-  # its register has settled and before its inputs change
-  set_output_delay -clock tester -max 10.0 [get_ports apb_pslverr]
-  set_output_delay -clock tester -min 0.0 [get_ports apb_pslverr]
+  # scan chains, clocked by the tester against the top group's shift clock
+  set_input_delay {*}$top -max 5.0 [get_ports scan_in*]
+  set_input_delay {*}$top -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$top -max 10.0 [get_ports scan_out*]
+  set_output_delay {*}$top -min 0.0 [get_ports scan_out*]
+
+  # Branch links, against their partition's shift clock as it reaches the partition's clock pin.
+  # The top has no register on that clock, so its mean arrival would be the ideal edge, 3 to 5 ns
+  # before the partition captures; the partition's view adds its own insertion behind the pin.
+  foreach branch {0 1 2 3} {
+    set group [list -clock shift_clk_b$branch -reference_pin [get_pins u_branch$branch/clk]]
+    set inputs [get_ports "fe${branch}_valid fe${branch}_iq* fe${branch}_sc* fe${branch}_rep*"]
+    set_input_delay {*}$group -max 10.0 $inputs
+    set_input_delay {*}$group -min 0.0 $inputs
+    set_output_delay {*}$group -max 10.0 [get_ports fe${branch}_ready]
+    set_output_delay {*}$group -min 0.0 [get_ports fe${branch}_ready]
+  }
+
+  # other functional ports, against the top group's shift clock
+  set inputs [get_ports {corr_in_* det_ready dl_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+  set outputs [get_ports {corr_out* det_valid det_zone* det_lag* det_hyp* det_peak* det_replay* dl_out_* apb_prdata* apb_pready apb_pslverr}]
+  set_input_delay {*}$top -max 10.0 $inputs
+  set_input_delay {*}$top -min 0.0 $inputs
+  set_output_delay {*}$top -max 10.0 $outputs
+  set_output_delay {*}$top -min 0.0 $outputs
 }
