@@ -251,18 +251,20 @@ placed netlists; their runs on the final netlists are planned.
        a strobe window that ends at 30 ns (-5.3 ns), and the TAP would
        sample ``jtag_tms`` at 30 ns inside the 25 to 35 ns drive window.
      - high
-     - The JTAG ports and ``test_phase`` keep their ``test_clk`` timing and
-       ``jtag_trst_n`` stays high. ``apb_pslverr`` is strobed 15 to 25 ns
-       after the top's edge, against the tester's rising edge.
+     - The JTAG ports and ``test_phase`` keep their ``test_clk`` timing,
+       ``jtag_trst_n`` stays high and no JTAG operation runs. Each input
+       changes 5 ns after its group's edge and each output is strobed 5 ns
+       before the group's next edge, so ``apb_pslverr`` has 35 ns from its
+       inputs' change to its strobe.
      - The top's sign-off in ``shift`` and ``capture`` at both corners.
    * - CR-2
      - Counted from the rise of ``test_phase``, the scan description forces
        inputs at 35 ns and strobes at 45 ns, in the next cycle, so every
        vector is one cycle off.
      - medium
-     - The tester cycle starts at the ``test_clk`` falling edge 15 ns
-       before the top's edge: inputs at 0 ns, strobe at 10 ns, group edges
-       at 15 to 35 ns.
+     - Every change and strobe is stated against its group's edge, and the
+       scan description gives each in its tester cycle, the strobes in the
+       cycle after the edge that launched the value.
      - Scan description written from the final netlist, and the netlist
        shift simulation that follows it (run record of the hand-off).
    * - CR-3
@@ -286,9 +288,10 @@ placed netlists; their runs on the final netlists are planned.
        2.3 ns late, and ``u_branch0`` takes ``scan_in`` about 3 ns after its
        pin's edge, under the 5 ns minimum.
      - medium
-     - ``fe_ready`` has 34 ns of output delay and ``scan_in`` a minimum of
-       2 ns in the partition's constraints. (The reset pin is not under the
-       tester's clock: it changes only while the shift clocks are still.)
+     - With the ports timed against their group's clock at the partition's
+       pin (CR-10), the partition's budgets are 11 ns on ``fe_*`` and 5 to
+       28 ns on ``scan_in`` again, with 1 ns for the top's buffer. (The reset
+       pin changes only while the shift clocks are still.)
      - The partition's sign-off in ``shift`` and ``capture``.
    * - CR-6
      - The partitions' configuration fields have no reader in the top, so a
@@ -325,3 +328,15 @@ placed netlists; their runs on the final netlists are planned.
      - Each is stated in the plan; the partition's IR sources are written
        again from the new top.
      - The hold-buffer area check and the partition's sign-off IR.
+   * - CR-10
+     - Stated against a virtual tester clock, the single drive and strobe
+       window read as -3.5 to 6.5 ns in and 3.5 to 13.5 ns out against the
+       mean clock arrival of the registers, which sign-off's port budgets
+       (0 ns at most and 10 ns at least) refuse.
+     - medium
+     - Each port is timed against the clock of the group that takes or
+       launches it, as it arrives: the top's registers for the top group,
+       the partition's clock pin for a branch link. The protocol's change
+       5 ns after and strobe 5 ns before the group's edge lie inside those
+       windows.
+     - The top's sign-off (sdc and slack in ``shift`` and ``capture``).

@@ -1052,37 +1052,57 @@ ends with the top's shift edge. The other groups follow at 5 ns
 edge after the TAP reset ends.
 
 The tester applies its inputs and strobes the outputs once per 40 ns shift
-cycle, clear of every group's edge and its latency. The scan description
-counts its tester cycle from the ``test_clk`` falling edge 15 ns before the
-top's shift edge, which is 5 ns before ``test_phase`` rises:
+cycle. Each input changes 5 ns after the edge of the group that takes it, when
+that group has clocked, and each output is strobed 5 ns before the next edge of
+the group that launches it. The scan description counts its tester cycle from
+the ``test_clk`` rising edge at which ``test_phase`` rises, 10 ns before the
+top's shift edge:
 
 .. list-table::
    :header-rows: 1
 
-   * - Time in the tester cycle
-     - Event
-   * - 0 ns
-     - the tester changes ``scan_in``, ``scan_en`` and every functional input
-       (``fe<b>_*``, ``corr_in_*``, ``det_ready``, ``dl_in_*``, the APB
-       inputs); each is stable by 10 ns
-   * - 10 ns
-     - the tester strobes ``scan_out`` and every functional output except
-       ``apb_pslverr``; each is valid from 5 ns to 15 ns
-   * - 15, 20, 25, 30, 35 ns
-     - shift or capture edges of the top, ``u_branch3``, ``u_branch2``,
-       ``u_branch1`` and ``u_branch0`` at the ``test_clk`` pin; each group's
-       registers clock 1.5 to 3.5 ns later
-   * - 35 ns
-     - the tester strobes ``apb_pslverr``, valid from 30 ns to 40 ns
+   * - Ports
+     - Group
+     - Change (ns)
+     - Strobe (ns, next cycle)
+   * - ``scan_in``, the APB inputs, ``corr_in_*``, ``det_ready``, ``dl_in_*``
+     - top, edge at 10 ns
+     - 15, stable by 20
+     -
+   * - ``scan_out``, the APB outputs, ``corr_out*``, ``det_*``, ``dl_out_*``
+     - top
+     -
+     - 5
+   * - ``fe3_*`` in, ``fe3_ready``
+     - ``u_branch3``, edge at 15 ns
+     - 20, stable by 25
+     - 10
+   * - ``fe2_*`` in, ``fe2_ready``
+     - ``u_branch2``, edge at 20 ns
+     - 25, stable by 30
+     - 15
+   * - ``fe1_*`` in, ``fe1_ready``
+     - ``u_branch1``, edge at 25 ns
+     - 30, stable by 35
+     - 20
+   * - ``fe0_*`` in, ``fe0_ready``
+     - ``u_branch0``, edge at 30 ns
+     - 35, stable by 40
+     - 25
+   * - ``scan_en``
+     - every group
+     - 35
+     -
 
-``apb_pslverr`` is gated by ``apb_psel`` and ``apb_penable``, so it is
-strobed after the top's edge and before those inputs change again. An output
-strobed at 10 ns shows what the group edges of the previous tester cycle
-launched. The JTAG ports keep their ``test_clk`` timing (``jtag_tms`` and
-``jtag_tdi`` within 4 ns after each rising edge, ``jtag_tdo`` from the
-falling edge, ``test_phase`` within 4 ns of the rising edge). The tester runs
-no JTAG operation while shifting or capturing, and ``jtag_trst_n`` stays
-high. ``test_mode`` is static and changes only with
+A group's registers, or its partition's clock pin, clock 1.5 to 3.5 ns after
+its edge at the ``test_clk`` pin, so every change comes after the clock of the
+group that takes it. ``scan_in`` is taken by ``u_branch0`` 15 ns after it
+changes. ``scan_en`` changes where no group clocks, after ``u_branch0``'s edge
+and 15 ns before the top's next one. The JTAG ports keep their ``test_clk``
+timing (``jtag_tms`` and ``jtag_tdi`` within 4 ns after each rising edge,
+``jtag_tdo`` from the falling edge, ``test_phase`` within 4 ns of the rising
+edge). The tester runs no JTAG operation while shifting or capturing, and
+``jtag_trst_n`` stays high. ``test_mode`` is static and changes only with
 ``test_clk`` stopped or the block in reset. In capture (``scan_en`` = 0) the
 groups capture in the order top, ``u_branch3``, ``u_branch2``, ``u_branch1``,
 ``u_branch0``, each from the state left by the groups before it. The reset

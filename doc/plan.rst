@@ -1333,50 +1333,34 @@ Tester protocol
 ---------------
 
 In ``shift`` and ``capture`` the tester drives every input and strobes every
-output once in each 40 ns cycle, at fixed points clear of all five group
-edges (Mestre-PRACH port reference, section Scan). Counted from the top's
-shift edge at the ``test_clk`` pin, the groups' edges fall at 0 to 20 ns. Each
-group's registers clock later by its propagated latency (the shift clock
-generator, the clock multiplexer, the top's tree and, for a partition, its own
-insertion), 1.5 to 3.5 ns, so the groups clock between 0 and about 24 ns. Only
-the TAP and the shift clock generator run on ``test_clk`` after that, and
-their ports keep their ``test_clk`` timing.
+output once in each 40 ns cycle (Mestre-PRACH port reference, section Scan).
+Each input changes 5 ns after the edge of the group that takes it and each
+output is strobed 5 ns before the next edge of the group that launches it. A
+group's clock reaches its registers, or its partition's clock pin, 1.5 to
+3.5 ns after its edge at the ``test_clk`` pin (the shift clock generator, the
+clock multiplexer beside the clock pin, the top's tree and the partition's
+delay cells), so an input changes after its group has clocked, and an output
+is strobed while it holds the value that the group's last edge launched.
 
-The tester changes its inputs at 25 ns, and each is stable by 35 ns. Every
-group captures an input at its next edge, 5 to 25 ns after it is stable, and
-the input changes at least 1.5 ns after the last group has clocked at the
-slow corner. An input into the top's registers therefore has 5 ns plus the
-top's latency in ``capture``, about 7.9 ns at the slow corner less setup and
-uncertainty, where ``func`` gives an APB input about 11 ns. Outputs are valid
-from 30 ns to the top's next edge at 40 ns and are strobed at 35 ns. An output
-launched by any group has at least 10 ns, less its group's latency, to reach
-its pin, and it changes again only after the top's next edge and latency.
-``apb_pslverr`` is the one output gated by inputs (``apb_psel`` and
-``apb_penable``), so it can't settle between a drive and the strobe of the
-same cycle. It is valid from 15 ns to 25 ns instead, after its register has
-settled and before its inputs change, and is strobed at 20 ns. ``scan_en`` is
-held by case analysis in both modes, so its change at 25 ns is not timed. The
-tester places it there, with the other inputs, at least 1.5 ns after the last
-group's clock and 15 ns before the first.
+The constraints state each port's delay against the clock of the group that
+takes or launches it, as it arrives: the top group's ports against the mean
+arrival of ``shift_clk_top`` at the top's registers, and each branch link
+against its partition's shift clock at the partition's ``clk`` pin, because
+the top has no register on that clock. Inputs have 10 ns of maximum and 0 ns
+of minimum delay (5 ns of maximum on ``scan_in``, which ``u_branch0`` takes
+20 ns later), and outputs 10 ns and 0 ns. The protocol's change at 5 ns and
+strobe at 5 ns before the edge lie inside these windows at both corners. The
+minimum of 0 ns is the port budgets' own; it holds each group to hold time
+at its clock's arrival, which the layout meets with delay cells in the port
+buffer strip. ``scan_en`` is held by case analysis in both modes, so its
+change between ``u_branch0``'s edge and the top's next one is not timed.
 
-The constraints state the protocol with a virtual clock ``tester`` of 40 ns,
-rising at 25 ns and falling at 40 ns. Every input has 10 ns of maximum and
-0 ns of minimum delay against its rising edge, and every output 10 ns and
-0 ns against its falling edge, ``apb_pslverr`` against its rising edge. The
-reference is the time at the ``test_clk`` pin, and the group clocks are
-generated from ``test_clk`` and propagated, so every check counts the
-capturing or launching group's full latency.
-
-A partition sees the same events against its own edge, which lies 5 ns
-(``u_branch3``) to 20 ns (``u_branch0``) after the top's. Its ``fe_*`` inputs
-change 5 to 30 ns after its edge, and its ``fe_ready`` must reach the top's
-pin 10 to 25 ns after its edge. The partition's constraints take the worst
-copy of each, with 1 ns for the top's port buffer and wire and, for
-``fe_ready``, the top's latency to the partition's clock pin (about 3 ns):
-31 ns of maximum and 0 ns of minimum input delay on ``fe_*``, and 34 ns of
-output delay on ``fe_ready``. ``u_branch0`` takes ``scan_in`` from the tester
-5 ns after its edge less that latency, so the partition's ``scan_in`` has a
-minimum input delay of 2 ns.
+A single window for every input and strobe, clear of all five group edges,
+was tried first with a virtual tester clock. Sign-off holds each test-mode
+port to its budget against the mean clock arrival of the registers that it
+reaches, and the single window read as -3.5 to 6.5 ns in and 3.5 to 13.5 ns
+out against that arrival, outside the port budgets (run record of the top's
+closure).
 
 Floorplan
 =========
@@ -1744,7 +1728,7 @@ the partition's pin.
      - ``shift``, ``capture``
    * - ``fe_*`` in and out
      - 3.5 ns
-     - 31.0 ns in, 34.0 ns out (Tester protocol)
+     - 11.0 ns
    * - ``corr_*``, ``sts_*``, ``bist_fail`` out
      - 4.5 ns
      - 23.0 ns
@@ -1759,7 +1743,7 @@ the partition's pin.
      - 15 ns maximum delay
    * - ``scan_in`` in, ``scan_out`` out
      - 3.9 ns
-     - 2 to 28 ns in, 20.0 ns out
+     - 5 to 28 ns in, 20.0 ns out
 
 The ``cfg_*`` inputs are registered beside the south pins before they travel
 1.5 mm up the east column to the input buffer and the phasor generator. The

@@ -8,29 +8,31 @@ import re
 import sys
 from collections import defaultdict
 
-# tester cycle, counted from the test_clk falling edge 15 ns before the top's shift edge
+# tester cycle, counted from the test_clk rising edge at which test_phase rises, 10 ns before the
+# top's shift edge
 TESTER_PERIOD_NS = 40.0
 TEST_CLOCK_PERIOD_NS = 10.0
-TEST_CLOCK_FALLING_NS = 0.0
-TEST_PHASE_NS = (5.0, 15.0)
+TEST_CLOCK_RISING_NS = 0.0
+TEST_PHASE_NS = (0.0, 10.0)
 JTAG_SETTLE_NS = 4.0
 
-GROUP_EDGES_NS = {"top": 15.0, "u_branch3": 20.0, "u_branch2": 25.0, "u_branch1": 30.0, "u_branch0": 35.0}
+GROUP_EDGES_NS = {"top": 10.0, "u_branch3": 15.0, "u_branch2": 20.0, "u_branch1": 25.0, "u_branch0": 30.0}
 GROUP_CLOCKS = {"top": "shift_clk_top", "u_branch3": "shift_clk_b3", "u_branch2": "shift_clk_b2",
                 "u_branch1": "shift_clk_b1", "u_branch0": "shift_clk_b0"}
 PARTITIONS = ["u_branch0", "u_branch1", "u_branch2", "u_branch3"]
 
-# from a group's edge at the test_clk pin to its registers
+# from a group's edge at the test_clk pin to its registers, or to its partition's clock pin
 REGISTER_DELAY_NS = (1.5, 3.5)
 
-INPUT_CHANGE_NS = 0.0
-INPUT_STABLE_NS = 10.0
-OUTPUT_STROBE_NS = 10.0
-OUTPUT_VALID_NS = (5.0, 15.0)
+# Each input changes this long after the edge of the group that takes it, once that group has
+# clocked, and each output is strobed this long before the next edge of the group that launches
+# it, inside the 10 ns that the constraints give either side of the group's clock.
+DRIVE_AFTER_EDGE_NS = 5.0
+STABLE_AFTER_EDGE_NS = 10.0
+STROBE_BEFORE_EDGE_NS = 5.0
 
-# apb_pslverr is gated from apb_psel and apb_penable, so it is strobed in the cycle that drives them
-LATE_STROBE_NS = 35.0
-LATE_VALID_NS = (30.0, 40.0)
+# scan_en changes between u_branch0's edge and the top's next one, where no group clocks
+SCAN_ENABLE_AFTER_TOP_NS = 25.0
 
 # every port of a level falls in exactly one class
 TOP_PORTS = [
@@ -44,9 +46,8 @@ TOP_PORTS = [
     ("jtag_input", r"jtag_tms|jtag_tdi"),
     ("jtag_output", r"jtag_tdo"),
     ("test_phase", r"test_phase"),
-    ("late_output", r"apb_pslverr"),
     ("input", r"fe\d_(valid|iq|sc|rep)|corr_in_\w+|det_ready|dl_in_\w+|apb_(psel|penable|pwrite|paddr|pwdata)"),
-    ("output", r"fe\d_ready|corr_out\d_\w+|det_(valid|zone|lag|hyp|peak|replay)|dl_out_\w+|apb_(prdata|pready)"),
+    ("output", r"fe\d_ready|corr_out\d_\w+|det_(valid|zone|lag|hyp|peak|replay)|dl_out_\w+|apb_(prdata|pready|pslverr)"),
 ]
 PARTITION_PORTS = [
     ("shift_clock", r"clk"),
@@ -388,14 +389,15 @@ def check_groups(order):
 
 
 def hand_overs(order):
-    links = [{"from": "scan_in", "to": order[0], "launch_ns": TESTER_PERIOD_NS + INPUT_CHANGE_NS,
-              "stable_ns": TESTER_PERIOD_NS + INPUT_STABLE_NS,
-              "capture_ns": TESTER_PERIOD_NS + GROUP_EDGES_NS[order[0]]}]
+    top = GROUP_EDGES_NS["top"]
+    links = [{"from": "scan_in", "to": order[0], "launch_ns": top + DRIVE_AFTER_EDGE_NS,
+              "stable_ns": top + STABLE_AFTER_EDGE_NS,
+              "capture_ns": GROUP_EDGES_NS[order[0]]}]
     for launch, capture in zip(order, order[1:]):
         links.append({"from": launch, "to": capture, "launch_ns": GROUP_EDGES_NS[launch],
                       "capture_ns": TESTER_PERIOD_NS + GROUP_EDGES_NS[capture]})
     links.append({"from": order[-1], "to": "scan_out", "launch_ns": GROUP_EDGES_NS[order[-1]],
-                  "capture_ns": TESTER_PERIOD_NS + OUTPUT_STROBE_NS})
+                  "capture_ns": TESTER_PERIOD_NS + GROUP_EDGES_NS[order[-1]] - STROBE_BEFORE_EDGE_NS})
     for link in links:
         link["setup_ns"] = link["capture_ns"] - link.get("stable_ns", link["launch_ns"])
         link["hold_ns"] = link["launch_ns"] + TESTER_PERIOD_NS - link["capture_ns"]
@@ -418,16 +420,21 @@ def top_protocol(netlist, order):
             drive.append({"ports": inputs, "taken_by": group})
         if outputs:
             strobe.append({"ports": outputs, "launched_by": group})
-    for entry in drive:
-        entry.update(change_ns=INPUT_CHANGE_NS, stable_ns=INPUT_STABLE_NS)
+    top = GROUP_EDGES_NS["top"]
+    drive[0].update(change_ns=top + DRIVE_AFTER_EDGE_NS, stable_ns=top + STABLE_AFTER_EDGE_NS,
+                    timed_against="top")
+    drive[1].update(change_ns=top + SCAN_ENABLE_AFTER_TOP_NS, timed_against="none: held by case analysis")
+    for entry in drive[2:]:
+        edge = GROUP_EDGES_NS[entry["taken_by"]]
+        entry.update(change_ns=edge + DRIVE_AFTER_EDGE_NS, stable_ns=edge + STABLE_AFTER_EDGE_NS,
+                     timed_against=entry["taken_by"])
     for entry in strobe:
-        entry.update(strobe_ns=OUTPUT_STROBE_NS, valid_ns=list(OUTPUT_VALID_NS),
-                     shows="the state after the group edges of the previous tester cycle")
-    strobe.append({"ports": ports["late_output"], "strobe_ns": LATE_STROBE_NS, "valid_ns": list(LATE_VALID_NS),
-                   "shows": "this tester cycle: the APB inputs driven at 0 ns and the top's state after its edge"})
+        edge = TESTER_PERIOD_NS + GROUP_EDGES_NS[entry["launched_by"]]
+        entry.update(strobe_ns=edge - STROBE_BEFORE_EDGE_NS, valid_ns=[edge - STABLE_AFTER_EDGE_NS, edge],
+                     shows="the state that the group's edge of this tester cycle launched")
 
-    rising = [TEST_CLOCK_FALLING_NS + TEST_CLOCK_PERIOD_NS / 2 + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
-    falling = [TEST_CLOCK_FALLING_NS + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
+    rising = [TEST_CLOCK_RISING_NS + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
+    falling = [TEST_CLOCK_RISING_NS + TEST_CLOCK_PERIOD_NS / 2 + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
     jtag = [
         {"ports": ports["jtag_input"], "change": f"within {JTAG_SETTLE_NS} ns after a test_clk rising edge"},
         {"ports": ports["jtag_output"], "change": "after a test_clk falling edge"},
@@ -436,7 +443,7 @@ def top_protocol(netlist, order):
     ]
     return {
         "period_ns": TESTER_PERIOD_NS,
-        "cycle_start": "test_clk falling edge 15 ns before the top's shift edge, 5 ns before test_phase rises",
+        "cycle_start": "test_clk rising edge at which test_phase rises, 10 ns before the top's shift edge",
         "test_clock": {"port": "test_clk", "period_ns": TEST_CLOCK_PERIOD_NS, "rising_ns": rising,
                        "falling_ns": falling},
         "register_delay_ns": list(REGISTER_DELAY_NS),
@@ -464,18 +471,20 @@ def partition_protocol(netlist):
 
     # times after the partition's own clk edge, over its four places in the top
     relative = [
-        {"ports": texts("tester_input") + texts("scan_enable"), "from": "tester, through the top's pins",
-         "change_ns": span(TESTER_PERIOD_NS + INPUT_CHANGE_NS - e for e in edges.values()),
-         "stable_ns": span(TESTER_PERIOD_NS + INPUT_STABLE_NS - e for e in edges.values())},
+        {"ports": texts("tester_input"), "from": "tester, through the top's pins",
+         "change_ns": [DRIVE_AFTER_EDGE_NS, DRIVE_AFTER_EDGE_NS],
+         "stable_ns": [STABLE_AFTER_EDGE_NS, STABLE_AFTER_EDGE_NS]},
+        {"ports": texts("scan_enable"), "from": "tester, through the top's pins",
+         "change_ns": span(top + SCAN_ENABLE_AFTER_TOP_NS - e for e in edges.values())},
         {"ports": texts("tester_output"), "to": "tester, through the top's pins",
-         "valid_ns": span(TESTER_PERIOD_NS + OUTPUT_VALID_NS[0] - e for e in edges.values()),
-         "strobe_ns": span(TESTER_PERIOD_NS + OUTPUT_STROBE_NS - e for e in edges.values())},
+         "valid_ns": [TESTER_PERIOD_NS - STABLE_AFTER_EDGE_NS, TESTER_PERIOD_NS],
+         "strobe_ns": [TESTER_PERIOD_NS - STROBE_BEFORE_EDGE_NS, TESTER_PERIOD_NS - STROBE_BEFORE_EDGE_NS]},
         {"ports": texts("top_input"), "from": "top registers",
          "launch_ns": span(top - e for e in edges.values())},
         {"ports": texts("top_output"), "to": "top registers",
          "capture_ns": span(top + TESTER_PERIOD_NS - e for e in edges.values())},
         {"ports": texts("scan_in"), "from": "the group before it in the chain, or the tester",
-         "change_ns": span(GROUP_EDGES_NS[chain_order[i - 1]] - e if i else TESTER_PERIOD_NS + INPUT_CHANGE_NS - e
+         "change_ns": span(GROUP_EDGES_NS[chain_order[i - 1]] - e if i else TESTER_PERIOD_NS + top + DRIVE_AFTER_EDGE_NS - e
                            for i, e in enumerate(edges.values()))},
         {"ports": texts("scan_out"), "to": "the group after it in the chain",
          "capture_ns": span(TESTER_PERIOD_NS + GROUP_EDGES_NS[chain_order[i + 1]] - e
