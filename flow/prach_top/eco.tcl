@@ -9,9 +9,10 @@ if {[llength [info procs repair_effort]] > 0} {
     repair_effort
 }
 
-# The router extracts at nominal RC and sign-off at its maximum at the slow corner; on the
-# configuration load's 1.4 mm nets that read 0.45 ns apart, so setup is repaired with this margin.
-set setup_margin 0.5
+# The router extracts at nominal RC and sign-off at its maximum at the slow corner. On the
+# configuration load's 1.4 mm nets that read 0.45 ns apart, and on det_ready's enable tree into
+# the record FIFO, with its slow edges, 0.9 ns; function repairs setup with that margin.
+set setup_margin [expr {$stage eq "eco" ? 0.9 : 0.5}]
 
 # The test modes time each branch link from its partition's clock pin, where the hold that the
 # partition's view states behind the pin needs delay in the link, and function gives the same
