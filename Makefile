@@ -51,10 +51,11 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 	$(synthesis_summary)
 
 # Layout stages in order, each loading the database of the one before. The partition repairs its
-# routed timing within its route stage, the top in an ECO stage of its own, and the last one
-# (final) at both levels writes the netlist and SPEF.
+# routed timing within its route stage, the top in two ECO stages, capture's and then function's,
+# which has the last word because its budgets are the tightest; the last stage (final) at both
+# levels writes the netlist and SPEF.
 STAGES_prach_branch := floorplan pdn place cts groute repair antenna route fill final
-STAGES_prach_top := floorplan pdn place cts groute route eco eco_capture final
+STAGES_prach_top := floorplan pdn place cts groute route eco_capture eco final
 STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock

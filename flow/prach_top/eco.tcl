@@ -1,7 +1,8 @@
 set_routing_layers -signal $::level(min_layer)-$::level(max_layer) -clock $::level(min_layer)-$::level(max_layer)
 
-# The misses left after routing are repaired on the routed top with extracted wires, once with the
-# function's constraints (stage eco) and once with capture's (stage eco_capture). In capture the
+# The misses left after routing are repaired on the routed top with extracted wires, once with
+# capture's constraints (stage eco_capture) and then with the function's (stage eco). Run last,
+# capture's repair undid function's on det_ready's enable tree (-0.45 ns at sign-off). In capture the
 # APB registers and the core share shift_clk_top through different trees, so the holding
 # register's paths into the shadow and the synchronizers, which function times as crossings, need
 # hold of their own, and the APB inputs meet the tester's drive 5 ns before the top's edge.
