@@ -26,11 +26,6 @@ if {$stage eq "eco"} {
     }
 }
 
-# Long nets that the repairs left on weak drivers, with edges of 1 ns, read up to 0.9 ns slower at
-# sign-off's maximum RC than in the router's extraction (the configuration load, det_ready's
-# enable tree). The routed repair holds edges to 0.5 ns, where the two agree more closely.
-set_max_transition 0.5 [current_design]
-
 # the fillers come out to make room for new cells and go back after the last route
 remove_fillers
 if {[llength [info procs repair_routed]] > 0} {
