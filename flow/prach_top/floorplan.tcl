@@ -241,7 +241,9 @@ region_for feedthrough_mid [list [list [expr {$middle - 250}] [expr {$spine_top 
 # The shift clock generator stands beside the clock muxes at the clock pin, so that its divided
 # clocks reach the muxes over a few microns; from the west end they took up to 4 ns of repair
 # buffers. The BIST controller and the configuration shadow stand half way between the first and
-# the last partition's pins, the two ends of the buses that they drive into all four partitions.
+# the last partition's port registers, which they load. The idle flag that enables the load
+# joins the shadow: placed freely it stood 900 um to the west, and the load's enables in
+# u_branch3's port registers missed setup by 0.38 ns.
 set clock_pin [[$block findBTerm clk_core] getBBox]
 set clock_x [ord::dbu_to_microns [$clock_pin xMin]]
 set patterns {u_test_clock_generator.*}
@@ -251,7 +253,7 @@ set broadcast [expr {([lindex $gaps 0 0] + [lindex $gaps 0 1] + [lindex $gaps en
 set patterns {u_mbist_controller.*}
 set height [region_height $patterns 200.0]
 region_for bist_controller [list [list [expr {$broadcast - 100}] [expr {$spine_top - 45 - $height}] [expr {$broadcast + 100}] [expr {$spine_top - 45}]]] $patterns
-set patterns {u_config_shadow.*}
+set patterns {u_config_shadow.* u_datapath_activity.*}
 set height [region_height $patterns 300.0]
 region_for configuration [list [list [expr {$broadcast - 400}] [expr {$spine_top - 45 - $height}] [expr {$broadcast - 100}] [expr {$spine_top - 45}]]] $patterns
 
