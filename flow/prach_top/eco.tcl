@@ -19,15 +19,11 @@ set setup_margin [expr {$stage eq "eco" ? 0.9 : 0.5}]
 # partition's view states behind the pin needs delay in the link, and function gives the same
 # link 3.1 ns of setup. The function stage carries that hold as well, so that one repair weighs
 # both; repaired in capture alone, fe_valid took 1.7 ns of delay and missed setup by 0.22 ns.
-# Capture's stage leaves these links alone: left to it, fe_valid took 1.5 ns of delay cells that
-# the function stage did not take back.
 if {$stage eq "eco"} {
     foreach branch {0 1 2 3} {
         set inputs [get_ports "fe${branch}_valid fe${branch}_iq* fe${branch}_sc* fe${branch}_rep*"]
         set_input_delay -clock clk_core -reference_pin [get_pins u_branch$branch/clk] -min 0.0 -add_delay $inputs
     }
-} else {
-    set_false_path -hold -from [get_ports {fe*_valid fe*_iq* fe*_sc* fe*_rep*}]
 }
 
 # the fillers come out to make room for new cells and go back after the last route
