@@ -77,3 +77,10 @@ prach_top_signoff_16,prach_top,sign-off slack and electrical (run D),-0.126,,0.0
 prach_top_signoff_17,prach_top,sign-off slack and electrical (run E: ECO setup margin 0.5),0.146,,-0.0005,,0,,,prach_top_closure.rst
 prach_top_signoff_18,prach_top,sign-off slack and electrical (run F: APB mux at the clock pin),0.150,,-0.099,,0,,,prach_top_closure.rst
 prach_top_signoff_19,prach_top,sign-off slack and electrical (run G: every clock mux fixed at the clock pin; PASS),0.022,0.00,0.092,,0,707485,75.0,prach_top_closure.rst
+prach_top_signoff_20,prach_top,sign-off slack (run H: group-clock test constraints),-0.218,,0.050,,0,,,prach_top_closure.rst
+prach_top_signoff_21,prach_top,sign-off slack (run I: function stage carries the links' test hold),-0.628,,,,0,,,prach_top_closure.rst
+prach_top_signoff_22,prach_top,sign-off slack (run J: function repair margin 0.9 ns),-0.448,,,,0,,,prach_top_closure.rst
+prach_top_signoff_23,prach_top,sign-off slack (run K: capture repair first),-0.384,,,,0,,,prach_top_closure.rst
+prach_top_eco_24,prach_top,routed repair (run L: 0.5 ns edge limit; stopped),,,,,,,,prach_top_closure.rst
+prach_top_signoff_25,prach_top,sign-off slack (run M: idle flag beside the shadow),-0.284,,,,0,,,prach_top_closure.rst
+prach_top_signoff_26,prach_top,sign-off slack (run N: links' test hold in the function stage),-2.689,,,,0,,,prach_top_closure.rst
