@@ -30,8 +30,9 @@ The die is a rectangle twice as wide as it is tall. It is sized so that the
 top's own standard cells, with scan flops, fill 63% of the rows that may hold
 cells, in the band along the south edge and at the ends of the SRAM row
 (Mestre-PRACH combiner specification, section Outline). The synthesized top
-has 494,569 um2 of cells, about 581,500 um2 once the flops take scan, and the
-floorplan's report gives a row utilization of 62.4%. The die is set in
+has 28,680 cells of its own with the partitions' port registers, about
+600,300 um2 once the flops take scan, and the floorplan's report gives 65.7%
+of the band and the SRAM row's ends. The die is set in
 ``flow/prach_top/setup.tcl``. ``flow/prach_top/floorplan.tcl`` places the
 partitions and the SRAMs, removes rows and reports the result in its log.
 
@@ -46,23 +47,25 @@ partitions and the SRAMs, removes rows and reports the result in its log.
      - 10.08 um at the west and east edges, 11.34 um at the south edge (10 um
        rounded up to whole sites and rows)
    * - partitions
-     - 880 x 1,480 um each, in one row at y = 461.16 um (10.84 um below the
+     - 880 x 1,480 um each, in one row at y = 449.82 um (22.18 um below the
        north edge), from x = 132.48 um on a pitch of 919.68 um (channels of
        39.68 um)
+   * - port buffer strip
+     - two rows over the whole core width at y = 1,931.58 to 1,939.14 um,
+       1.76 um above the partitions, holding the branch links' port buffers
+       and their delay cells
    * - SRAM row
-     - four SRAMs of 784.48 x 191.34 um at y = 257.04 um, 12.78 um below the
+     - four SRAMs of 784.48 x 191.34 um at y = 253.26 um, 5.22 um below the
        partitions, bank ``h`` at x = 100.80 + ``h`` x 919.68 um
    * - gaps in the SRAM row
      - 135.20 um wide, the first from x = 885.30 to 1,020.50 um and each of
        the others 919.68 um further east, centred under the partition's south
        pins
    * - rows
-     - 62 over the whole width (y = 11.34 to 245.70 um), the west end of the
-       SRAM row (x = 10.08 to 90.72 um) up to y = 453.60 um, and one row at
-       the SRAM row's east end (y = 449.82 um)
+     - 61 over the whole width (y = 11.34 to 241.92 um), the ends of the SRAM
+       row, and the strip
 
-The positions of the partitions, the SRAM row, its gaps and the rows are the
-current layout's *(layout, to be refreshed)*.
+These positions are those of the final layout, from the floorplan's log.
 
 No rows lie beside the partitions, in the channels and side columns, nor in
 the gaps of the SRAM row, because those areas carry the partitions' wires and

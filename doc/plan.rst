@@ -1433,7 +1433,8 @@ few hundred cells, and its drop is part of the top's IR analysis.
 
 The strip moves the partitions 11.34 um south. The SRAM row has no pins on its
 north edge and the partitions' south pins lie over the gaps, so the row now
-stands 2 um under the partitions instead of 10 um, and the band below it keeps
+stands 5.22 um under the partitions (at least 2 um, rounded to rows) instead of
+12.78 um, and the band below it keeps
 all its rows. The SRAM row's ends lose 15,300 um2 of rows.
 
 Inside a partition the four SRAMs (784.48 x 191.34 um each, pins on a long
@@ -1456,7 +1457,7 @@ Top band
 The top's own logic fills a band along the south edge, below the
 partitions. Its height is the die height less the partitions' 1,480 um and
 the port buffer strip, and so follows from the top's synthesized area. Its four
-SRAMs stand in one row on the band's north side, 2 um below the partitions,
+SRAMs stand in one row on the band's north side, 5.22 um below the partitions,
 in orientation R0 so that their pins face south toward the logic. The SRAMs
 block Metal1 to Metal4 and nothing can cross them north to south, so the row
 is broken by gaps. The SRAMs are placed at the partition pitch, so each gap is
