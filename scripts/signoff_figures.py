@@ -7,11 +7,10 @@ import json
 import sys
 
 FIGURES = [
-    "verdict", "bench_repetition_cycles", "synth_cells", "logic_cells", "registers", "placed_cells",
-    "cell_area_um2", "die_area_um2", "utilisation_pct", "setup_slack_ns", "hold_slack_ns",
-    "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "clock_slew_ps", "power_mw", "ir_drop_pct",
-    "ir_drop_mv", "drc_violations", "router_violations", "lines_percent", "branches_percent",
-    "mutants_percent", "control_mutants_percent", "all_levels_cells", "wire_length_um",
+    "bench_repetition_cycles", "bench_steady_start_ns", "bench_steady_end_ns", "synth_cells", "placed_cells",
+    "cell_area_um2", "core_area_um2", "die_area_um2", "wire_length_um", "power_mw", "ir_drop_pct", "period_ns",
+    "setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "timed_endpoints", "exceptions", "excepted_endpoints",
+    "max_delays_ns", "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent",
 ]
 
 
@@ -27,7 +26,7 @@ def main():
         if not path:
             sys.exit(f"expected LEVEL=REPORT, got {item}")
         report = json.load(open(path))
-        figures = dict(report["figures"], verdict=report["verdict"])
+        figures = report["figures"]
         for name in FIGURES:
             if name not in figures:
                 sys.exit(f"{path}: no figure {name}")
