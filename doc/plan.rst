@@ -64,6 +64,9 @@ because the top's sign-off found the single configuration register's bus into
 ``u_branch3`` 0.05 ns short in ``func`` and 1.21 ns short in ``capture``. No
 cycle at any port changed, and the run record of the top's closure has the
 reports before and after.
+The readout's reset assertion, which synthesis ignores, was corrected to start
+at a reset's second falling edge, because a gate simulation from a random
+state held the reset from time 0 with no edge of its own.
 
 Data flow
 =========

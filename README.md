@@ -10,52 +10,63 @@ four more SRAMs), with full scan in five staggered shift groups.
 
 ![routed top level](doc/figures/prach_top.png)
 
-The picture is the routed top: the four partitions along the north edge, the
-top's SRAM row below them with a gap under each partition's south pins, and the
-top's logic band along the south edge.
+The picture is the routed top: the four partitions along the north edge under
+the two-row port buffer strip, the top's SRAM row below them with a gap under
+each partition's south pins, and the top's logic band along the south edge.
 
 ## Status
 
-**Not signed off.** RTL freeze is declared (see RTL freeze) and the outline is fixed at
-3,904 x 1,952 um (7.62 mm2). Both levels are routed to GDS with 0 router
-violations, and both full sign-off runs end OPEN, every failure listed. The
-partition passes every check but its mutant score (24 of 30 caught, 26
-needed). The top passes 27 checks, DRC, LVS, IR, equivalence, the RTL match,
-crossings, clocks and mutants among them, and stays open on timing (misses of
-up to 0.095 ns in function and BIST, and up to 3.06 ns in shift and capture),
-on the port-buffer item that its check reads wrongly for the partitions' pins,
-and on the levels check, which waits for the partition's run to pass. The
-project's own flat IR estimate also puts the partitions' VDD rails over their
-share. Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause.
+**Not signed off.** The partition (`prach_branch`) is signed off: its full
+run gives SIGNOFF PASS with all 30 checks, and the project's own checks and
+shift simulation pass. The top (`prach_top`) passes 29 of the sign-off
+command's checks (DRC, LVS, IR, equivalence, the RTL match, crossings, clocks,
+electrical including a port buffer at every port, levels, mutants and
+coverage among them) and every mode's hold and its shift and capture setup,
+but its function and BIST setup misses by up to 0.284 ns at the slow corner
+on nine endpoints (the branch links' `fe_valid`, the profile input into the
+power combiner, the configuration acknowledge). Its record check also failed
+in that run, because runs/signoff.csv still held the figures of the layout
+before; the file now holds this run's. Of the project's own checks at the top,
+the hold-cell area (2.28% against 2%) and the flat timing fail, and the other
+checks and all netlist simulations pass. Every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause, and the run
+record runs/prach_top_closure.rst has the attempts behind them.
 
-Figures from commit `c0aa0d9`, from the runs named in
-[runs/runs.csv](runs/runs.csv) and the records beside it.
+Figures from the full sign-off runs of a clean checkout at commit `1c22c63`
+(the partition) and `f4a31e2` (the top), whose layouts are those of the
+current commit, recorded in [runs/signoff.csv](runs/signoff.csv) and
+[runs/runs.csv](runs/runs.csv) with the records beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| core clock, partition (slow, 5% derate, 0.24 ns uncertainty, every mode) | no negative slack | setup +0.003 ns, hold +0.072 ns | partition sign-off |
-| core clock, top, function and BIST | no negative slack | setup -0.050 ns (1 path), hold -0.049 ns slow, -0.095 ns fast | top sign-off |
-| core clock, top, shift and capture | no negative slack | setup -1.21 ns, hold -3.06 ns | top sign-off |
-| top, global and detailed route | no overflow, no violation | none over capacity, 0 violations | prach_top_route_9 |
-| cells, partition at `LANES` = 4 | about 21,000 (2 to 4 lanes) | 17,889 synthesized, 23,020 placed | partition sign-off |
-| cells, top's own | about 28,000 | 27,912 synthesized, 39,123 placed | top sign-off |
-| outline | twice as wide as tall, from 63% starting utilization | 3,904 x 1,952 um, 62.5% of the rows at the floorplan | prach_top floorplan |
-| channels between partitions | at most 40 um | 39.68 um | check_targets |
+| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.003 ns (function), +0.814 ns (test); hold +0.072 ns at fast | partition sign-off, PASS |
+| core clock, top, function and BIST | no negative slack | setup -0.284 ns at slow (9 endpoints), +2.408 ns at fast; hold +0.358 ns slow, +0.109 ns fast | top sign-off, open |
+| shift clocks, top, shift and capture | no negative slack | setup +1.118 ns; hold +0.229 ns slow, +0.097 ns fast | top sign-off |
+| port budgets | as the specification's tables | held by the constraints, sdc check passes at both levels | sign-off |
 | partition clock insertion (slow) | at most 1.2 ns | 1.173 ns mean | partition sign-off |
-| hold buffers | under 2% of cell area | partition 1.58%, top 1.95% | check-holdarea |
-| static IR drop, partition | its 0.6% share of 1.6% | 0.163% | partition sign-off |
-| static IR drop, top | its 1.0% share of 1.6% | 0.196% | top sign-off |
-| static IR drop, both levels added, function | 1.6% per rail | 0.94% on the partitions' VDD rails, over the partition's 0.6% share, with activity estimated at a quarter of the clock on every net (75 mW a partition against 54 mW in the workload); shift 0.43% | check-ir-flat, check-ir-shift |
-| DRC and LVS | clean | clean at both levels | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; partition 24 of 30 and 17 of 20 | sign-off |
-| line and branch coverage | 90% | top 98.0% lines, 94.7% branches; partition 97.0% and 95.3% | sign-off |
+| cells, partition at `LANES` = 4 | about 21,000 | 18,716 synthesized (17,889 logic), 23,020 placed | partition sign-off |
+| cells, top's own | about 28,000 | 28,672 synthesized (27,021 logic), 41,056 placed | top sign-off |
+| cells, all levels | about 112,000 | 98,577 logic cells synthesized | top sign-off |
+| outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um, 65.7% of the band's rows at the floorplan | top floorplan |
+| channels between partitions | at most 40 um | 39.68 um, no cells | check_targets, check-channels |
+| layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check_targets, check-tm2 |
+| static IR drop, function (workload's power) | 1.6% per rail | partition 0.166%, top 0.917% (ten taps per rail); both added 0.978% VDD, 0.521% VSS | sign-off, check-ir-flat |
+| static IR drop, shift (estimated staggered shift) | 2% per rail | both added 0.350% VDD | check-ir-shift |
+| hold buffers | under 2% of cell area | partition 1.58%, top 2.28% | check-holdarea |
+| DRC and LVS | clean, no waiver | clean at both levels | sign-off |
+| routing | no violation | 0 at both levels | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
+| line and branch coverage | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
+| netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make signoff |
 
 ## RTL freeze
 
-The RTL is frozen with the top's first routed layout (commit `771badf` holds
-its last change, assertions only), and the outline with it: 3,904 x 1,952 um.
+The RTL is frozen with the top's first routed layout, and the outline with it:
+3,904 x 1,952 um. One change followed, with the sign-off report as its reason:
+each partition takes its configuration and BIST command from port registers of
+its own, with no cycle added (specification, Partition port registers), and
+the readout's reset assertion starts at a reset's second falling edge.
 The specification (doc/plan.rst, RTL freeze) lists the last changes and their
 reasons. A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded in runs/.
@@ -73,8 +84,9 @@ target check, a gate that fails on router violations or negative slack that
 signoff/pending doesn't list, the sign-off command's early run on each placed
 design, and the equivalence check of each level's netlist against the RTL.
 
-On a clean checkout of this machine (15 cores) `make ci` took 16
-minutes and passed, with the open items of signoff/pending reported as open.
+On a clean checkout of this machine (15 cores) `make ci` took 17
+minutes and passed at commit `f4a31e2`, with the open items of signoff/pending
+reported as open.
 
 `make signoff LEVEL=prach_branch`, then `make signoff LEVEL=prach_top`,
 rebuild each level to GDS, run the sign-off command and the project's own
