@@ -146,3 +146,33 @@ delays, so the tester protocol's windows are checked only by the constraints, an
 constraints still time the previous protocol (run record Hand-off descriptions). The BIST runs
 cover an idle datapath only. What a run does to records in the FIFO's bank is tested by the RTL
 bench's bist run, which was not repeated here.
+
+Final layouts
+-------------
+
+The same simulations ran again, through ``make signoff`` at each level of a clean checkout
+(commit ``1c22c63`` for the partition, ``f4a31e2`` for the top), on the final netlists with the
+partition port registers and the port buffer strip. The X check now runs only with the top's
+list, because it simulates the top with its partitions.
+
+====================  ===============================================  ============
+run                   simulated                                        result
+====================  ===============================================  ============
+shift, prach_branch   16 chains of 194 and 195 flops, 454 shifts       SHIFT PASS
+shift, prach_top      16 chains of 1,162 to 1,167 flops, 2,398 shifts  SHIFT PASS
+BIST, final netlists  a clean run, and a stuck bit in bank 9           BIST PASS
+capture, prach_top    one capture cycle of five ordered events         CAPTURE PASS
+X check, prach_top    30 control outputs, cycles 4 to 400 after reset  XCHECK PASS
+====================  ===============================================  ============
+
+::
+
+   chain  0 scan_in[0] -> scan_out[0]: described 1167, measured 1167 (u_branch0 195, u_branch1 195, u_branch2 195, u_branch3 195, top 387)
+   chain 15 scan_in[15] -> scan_out[15]: described 1162, measured 1162 (u_branch0 194, u_branch1 194, u_branch2 194, u_branch3 194, top 386)
+   SHIFT PASS: prach_top, 16 chains, 2398 shifts, longest chain 1167
+   bist: after 8 polls, 42.3 us: running 0 done 1 fail 1 banks 00000000001000000000
+   bist: 5120 to 5120 BIST accesses a bank, 0 accesses next to an A_BIST_EN change
+
+The top's segment grew from 368 and 369 flops to 386 and 387 with the 364 port registers. The
+cells still run without delays, so these runs check connectivity, order and function; the
+tester protocol's timing is checked by the sign-off timing of ``shift`` and ``capture``.
