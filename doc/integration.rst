@@ -88,8 +88,10 @@ taken from the top's routed database by the pin list of the handoff
 (``scripts/handoff_views.tcl``). A position is the pin's centre in um from the
 south-west corner, along the edge (x on the north and south edges, y on the
 west and east edges). The pin list in the handoff gives every pin. Each pin
-keeps its edge, layer and order in the final layout, and the positions are
-*(layout, to be refreshed)*.
+keeps its edge, layer and order in the final layout. The positions in the
+tables were read before the port buffer strip; in the final layout the west
+and east pins lie 3.78 um further south with the band's top, and the north and
+south pins are unchanged. The pin list of the handoff gives the final ones.
 
 The north and south positions follow the partitions' own pins, and the gaps
 in the SRAM row are centred under the partitions' south pins. A change to the
@@ -558,6 +560,53 @@ highest ``VSS`` strap south of the highest ``VDD`` strap. The inner strap of
 each pair can't be reached from outside the block on TopMetal2 without
 crossing the outer one.
 
+Static drop
+-----------
+
+Measured on the final layouts. Function uses the workload's power per
+instance from each level's sign-off run (54.4 mW a partition, 286.6 mW for
+the whole block); the limit of 1.6% at that power is 2% at 1.25 times it.
+Shift uses an estimate of the staggered shift (every flop and its logic at
+half the 25 MHz shift rate), against 2%. The top is fed at the ten taps per
+rail, each partition at the crossings of the top's TopMetal2 over its
+TopMetal1 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and rail
+     - Partition's own
+     - Top, at the worst partition
+     - Both added
+     - Worst place
+   * - function, ``VDD``
+     - 0.203%
+     - 0.775%
+     - 0.978%
+     - top: ``u_branch2`` at (2,413.2, 1,189.0); partition: ``input3138``
+       at (804.0, 11.5)
+   * - function, ``VSS``
+     - 0.058%
+     - 0.463%
+     - 0.521%
+     - partition: ``output3293`` at (802.0, 7.8)
+   * - shift, ``VDD``
+     - 0.059%
+     - 0.291%
+     - 0.350%
+     - top: ``u_branch1`` at (1,493.5, 1,189.0)
+   * - shift, ``VSS``
+     - 0.035%
+     - 0.177%
+     - 0.212%
+     - top: ``u_branch1``
+
+The project's own analysis gives these figures (``check-ir-flat``,
+``check-ir-shift``). The sign-off command's own IR check, on each level alone
+with the same sources, reads 0.166% at the partition and 0.917% at the top.
+The SRAMs' currents come from their Liberty and their grid from the LEF
+abstract, so every figure that includes them is an estimate.
+
 Timing environment
 ==================
 
@@ -904,12 +953,13 @@ hold, less the groups' clock delays.
      - 15 ns
      - 368 or 369
 
-The tester cycle of 40 ns starts at the ``test_clk`` falling edge 15 ns before
-the top's shift edge, 5 ns before ``test_phase`` rises. The edges are those at
-the ``test_clk`` pin, and each group's registers clock 1.5 to 3.5 ns later.
-When the tester changes each input and strobes each output, and the timing of
-the JTAG ports, are given in the interface reference, section Scan. The scan
-description in the handoff gives the same times port by port.
+The tester cycle of 40 ns starts at the ``test_clk`` rising edge at which
+``test_phase`` rises, 10 ns before the top's shift edge. The edges are those
+at the ``test_clk`` pin, and each group's registers clock 1.5 to 3.5 ns later.
+Each input changes 5 ns after the edge of the group that takes it and each
+output is strobed 5 ns before the next edge of the group that launches it; the
+interface reference, section Scan, gives the times, and the scan description
+in the handoff gives them port by port.
 
 Before the first pattern ``test_mode`` is set to 1 and ``jtag_trst_n`` is held
 low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
@@ -919,9 +969,9 @@ low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
 BIST request stays 0. A reset pin changes only while the shift clocks are
 still.
 
-The chains hold 1,144 to 1,149 flops each *(layout, to be refreshed)*. The
-counts come from the scan description of the routed top and partition
-netlists and change with each layout.
+The chains hold 1,162 to 1,167 flops each in the final layout (194 or 195 in
+each partition and 386 or 387 in the top). The counts come from the scan
+description of the routed top and partition netlists.
 
 In capture (``scan_en`` = 0) the five groups clock in one 40 ns period, and
 each group captures from the state that the groups before it left. The
@@ -1043,34 +1093,30 @@ full sign-off. Every simulation runs the cells without delays.
    * - control outputs after reset, four states
      - XCHECK PASS
      - as above
-   * - full sign-off of both levels
-     - OPEN at the top (slack, electrical, levels), OPEN at the partition
-       (mutants)
-     - Top: outline, global route and first routed sign-off
+   * - full sign-off of both levels, final layouts
+     - PASS at the partition; at the top FAIL on its record (figures of the
+       earlier layout in runs/signoff.csv) and OPEN on function setup
+       (-0.284 ns at slow)
+     - Top: port registers, port buffer strip, tester protocol and timing
+       closure
 
-Not run: the layout flow and sign-off on the final layout, simulations with
-delays, timing of the tester protocol of the interface reference (section
-Scan), and IR analysis of the final layout.
+The netlist simulations above were run again on the final netlists and pass
+(run record Netlist simulations of the routed levels, section Final layouts).
+Not run: simulations with delays, and the flat timing of ``shift`` and
+``capture``, whose constraints refer to the partitions' clock pins, which a
+flat netlist makes module pins.
 
 Open items
 ==========
 
-- Timing at the top is open *(layout, to be refreshed)*. The sign-off of this
-  layout misses setup by 0.050 ns on one path and hold by 0.049 ns at slow and
-  0.095 ns at fast in ``func`` and ``bist``, and leaves -1.21 ns of setup and
-  -3.06 ns of hold in ``shift`` and ``capture`` (signoff/pending, run record
-  Top: outline, global route and first routed sign-off). Setup in the test
-  modes fails on the configuration bus from the top's group to ``u_branch3``,
-  which the specification times in the same 40 ns period. Hold fails on the
-  branch links, whose input delay refers to a partition's group clock that
-  reaches the partition's pin 1.5 to 2.3 ns after the reference.
-- The constraints of this layout time the tester cycle before the protocol of
-  the interface reference, section Scan. The scan description's times for
-  each port are therefore not yet checked by timing. In that protocol
-  ``scan_in`` changes 5 ns after ``u_branch0``'s edge and ``fe0_ready`` must be
-  valid 10 ns after it.
-- The handoff was written from the layout of the last full sign-off and will
-  be written again from the final layout.
+- Function and BIST setup at the top miss by up to 0.284 ns at the slow corner
+  on nine endpoints: the branch links' ``fe_valid``, whose test-mode hold needs
+  delay cells against the partition's clock pin, the profile input into the
+  power combiner and the configuration acknowledge (signoff/pending, run
+  record Top: port registers, port buffer strip, tester protocol and timing
+  closure). Every mode's hold and the test modes' setup pass.
+- The top's hold cells take 2.28% of its cell area, over the 2% budget, most
+  of them on the branch links (1.17%).
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the
