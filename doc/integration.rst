@@ -89,9 +89,10 @@ taken from the top's routed database by the pin list of the handoff
 south-west corner, along the edge (x on the north and south edges, y on the
 west and east edges). The pin list in the handoff gives every pin. Each pin
 keeps its edge, layer and order in the final layout. The positions in the
-tables were read before the port buffer strip; in the final layout the west
-and east pins lie 3.78 um further south with the band's top, and the north and
-south pins are unchanged. The pin list of the handoff gives the final ones.
+tables were read before the port buffer strip; in the final layout the
+regions of the west and east pins lie 3.78 um further south with the band's
+top, so those pins moved by up to that much, and the north and south pins are
+unchanged. The pin list of the handoff gives the final ones.
 
 The north and south positions follow the partitions' own pins, and the gaps
 in the SRAM row are centred under the partitions' south pins. A change to the
