@@ -656,15 +656,13 @@ route. ``flow/prach_top/groute.tcl`` inserts delay cells
 (``flow/lib/balance.tcl``) ahead of the buffer that drives each partition's
 ``clk`` pin, until the partition's registers, at the insertion of its timing
 model, reach the mean clock arrival of the top's own registers at the slow
-corner. At global route of the current layout, 19 delay cells bring the four
-partitions within -0.060 to +0.039 ns of that mean, which lies 2.654 ns after
-the ``clk_core`` pin. The chip therefore sees an insertion of about 2.65 ns at
-``clk_core`` by the global route's estimate.
+corner. The top's sign-off reads the mean clock arrival at its registers
+3.68 ns after the ``clk_core`` pin at the slow corner, with the registers'
+arrivals spread over 1.32 ns.
 
-The top's timing models in the handoff, written from the routed database (run
-record Hand-off descriptions and the first complete hand-off), give the clock
-tree path from the ``clk_core`` pin at an input transition of 0.1 ns
-*(layout, to be refreshed)*:
+The top's timing models in the handoff, written from the final routed
+database, give the clock tree path from the ``clk_core`` pin at an input
+transition of 0.1 ns:
 
 .. list-table::
    :header-rows: 1
@@ -673,14 +671,14 @@ tree path from the ``clk_core`` pin at an input transition of 0.1 ns
      - Shortest path, rise and fall
      - Longest path, rise and fall
    * - slow
-     - 1.68 and 1.74 ns
-     - 3.13 and 3.10 ns
+     - 1.93 and 2.05 ns
+     - 3.32 and 3.35 ns
    * - typ
-     - 1.11 and 1.17 ns
-     - 1.97 and 1.98 ns
+     - 1.25 and 1.31 ns
+     - 2.10 and 2.14 ns
    * - fast
-     - 0.78 and 0.82 ns
-     - 1.32 and 1.36 ns
+     - 0.84 and 0.88 ns
+     - 1.42 and 1.45 ns
 
 Resets
 ------
