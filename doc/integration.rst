@@ -657,8 +657,8 @@ route. ``flow/prach_top/groute.tcl`` inserts delay cells
 ``clk`` pin, until the partition's registers, at the insertion of its timing
 model, reach the mean clock arrival of the top's own registers at the slow
 corner. The top's sign-off reads the mean clock arrival at its registers
-3.68 ns after the ``clk_core`` pin at the slow corner, with the registers'
-arrivals spread over 1.32 ns.
+3.68 ns after the ``clk_core`` pin at the slow corner, and its clock skew
+report reads 1.32 ns.
 
 The top's timing models in the handoff, written from the final routed
 database, give the clock tree path from the ``clk_core`` pin at an input
