@@ -143,3 +143,22 @@ that edge. Both must be timed on the final layouts.
 The shift benches apply their own tester timing and not the description's. A copy of the top's
 bench with the description's times passed, but no bench of the project reads the ``drive`` and
 ``strobe`` entries.
+
+Final layouts
+-------------
+
+``make handoff`` ran again in the clean checkout of the final sign-off runs (the partition's
+layout of commit ``1c22c63``, the top's of ``f4a31e2``), after ``make signoff`` at both levels,
+with the scan description of the protocol in which each input changes 5 ns after the edge of the
+group that takes it and each output is strobed 5 ns before the group's next edge::
+
+   prach_branch: 16 chains, lengths 195 195 195 195 195 195 195 195 195 195 195 195 195 195 194 194
+   prach_branch: 4 banks of 512 x 64
+   build/handoff/prach_branch: 24 files and manifest.md5
+   prach_top: 16 chains, lengths 1167 1167 1167 1167 1167 1167 1166 1166 1166 1166 1166 1166 1166 1166 1162 1162
+   prach_top: 20 banks of 512 x 64, March C- of 5120 operations, 5147 core cycles from request to done
+   build/handoff/prach_top: 25 files and manifest.md5
+
+The top's hand-off holds its GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, the
+SDC of each of the four modes and their sources, the pin list, the scan and BIST descriptions,
+and the manifest of checksums.
