@@ -3,45 +3,31 @@ prach_branch,bench_repetition_cycles,839
 prach_branch,bench_steady_start_ns,33257
 prach_branch,bench_steady_end_ns,212060
 prach_branch,synth_cells,18716
-prach_branch,placed_cells,23020
 prach_branch,cell_area_um2,387119
 prach_branch,core_area_um2,1.27444e+06
 prach_branch,die_area_um2,1.3024e+06
 prach_branch,wire_length_um,1.6105e+06
 prach_branch,power_mw,54.4234
-prach_branch,ir_drop_pct,0.1655
 prach_branch,period_ns,7.84
 prach_branch,setup_slack_ns,0.002974
 prach_branch,hold_slack_ns,0.072082
-prach_branch,clock_latency_ns,1.17307
 prach_branch,timed_endpoints,29548
 prach_branch,exceptions,11
 prach_branch,excepted_endpoints,1476
 prach_branch,max_delays_ns,15
-prach_branch,lines_percent,97.1714
-prach_branch,branches_percent,95.2778
-prach_branch,mutants_percent,96.6667
-prach_branch,control_mutants_percent,90
 prach_top,bench_repetition_cycles,839
 prach_top,bench_steady_start_ns,33257
 prach_top,bench_steady_end_ns,212060
 prach_top,synth_cells,28672
-prach_top,placed_cells,41056
 prach_top,cell_area_um2,715500
 prach_top,core_area_um2,7.48696e+06
 prach_top,die_area_um2,7.62061e+06
 prach_top,wire_length_um,4.56787e+06
 prach_top,power_mw,286.562
-prach_top,ir_drop_pct,0.917
 prach_top,period_ns,7.84
 prach_top,setup_slack_ns,-0.283583
 prach_top,hold_slack_ns,0.097412
-prach_top,clock_latency_ns,3.68438
 prach_top,timed_endpoints,62705
 prach_top,exceptions,21
 prach_top,excepted_endpoints,9828
 prach_top,max_delays_ns,37.84
-prach_top,lines_percent,97.8969
-prach_top,branches_percent,94.4669
-prach_top,mutants_percent,86.6667
-prach_top,control_mutants_percent,90

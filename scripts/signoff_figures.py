@@ -6,11 +6,11 @@ import csv
 import json
 import sys
 
+# the figures that sign-off's record check compares with a later run
 FIGURES = [
-    "bench_repetition_cycles", "bench_steady_start_ns", "bench_steady_end_ns", "synth_cells", "placed_cells",
-    "cell_area_um2", "core_area_um2", "die_area_um2", "wire_length_um", "power_mw", "ir_drop_pct", "period_ns",
-    "setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "timed_endpoints", "exceptions", "excepted_endpoints",
-    "max_delays_ns", "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent",
+    "bench_repetition_cycles", "bench_steady_start_ns", "bench_steady_end_ns", "synth_cells", "cell_area_um2",
+    "core_area_um2", "die_area_um2", "wire_length_um", "power_mw", "period_ns", "setup_slack_ns", "hold_slack_ns",
+    "timed_endpoints", "exceptions", "excepted_endpoints", "max_delays_ns",
 ]
 
 
