@@ -68,6 +68,14 @@ The readout's reset assertion, which synthesis ignores, was corrected to start
 at a reset's second falling edge, because a gate simulation from a random
 state held the reset from time 0 with no edge of its own.
 
+Release 1.0
+-----------
+
+Release 1.0 is declared from the final layouts at commit ``2a2d830``. The
+partition is signed off. The top is not: its function and BIST setup misses
+by up to 0.284 ns at the slow corner on nine endpoints, and its hold cells
+take 2.28% of its cell area against 2% (run record Release 1.0).
+
 Data flow
 =========
 

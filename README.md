@@ -60,6 +60,16 @@ current commit, recorded in [runs/signoff.csv](runs/signoff.csv) and
 | line and branch coverage | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
 | netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make signoff |
 
+## Release 1.0
+
+Release 1.0 is declared from the final layouts at commit `2a2d830`: the
+partition signed off and the top not, with the misses listed above. Each
+level was rebuilt and signed off from a clean checkout with `make signoff`,
+then judged with `signoff run --release` (runs/release.rst). The partition's
+release verdict is SIGNOFF PASS (30 checks); the top's is FAIL, on its function setup alone
+(30 checks pass). The hand-off of both levels (`make handoff`) was written
+from the same layouts (runs/handoff.rst).
+
 ## RTL freeze
 
 The RTL is frozen with the top's first routed layout, and the outline with it:
