@@ -27,6 +27,26 @@ source flow/lib/balance.tcl
 # the top's registers to the partitions' mean register arrival
 set partition_target [partition_mean [partition_arrivals]]
 set delays [delay_root u_clock_core.u_mux clk_core $partition_target core_clock_delay]
+
+# The chain's last cell drives the band's tree and, below, the four SRAM branches along the SRAM
+# row. As a buf_8 it took 670 fF at 0.54 ns of slew (slow), so it is sized up and the chain
+# balanced again.
+set root_driver [$block findInst u_clock_core.u_mux]
+while 1 {
+    set loads {}
+    foreach iterm [[[$root_driver findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match core_clock_delay* [[lindex $loads 0] getName]]} break
+    set root_driver [lindex $loads 0]
+}
+if {[[$root_driver getMaster] getName] eq $::level(clock_buffer_cell)} {
+    $root_driver swapMaster [[ord::get_db] findMaster $::level(clock_root_cell)]
+    estimate_parasitics -placement
+    incr delays [delay_root u_clock_core.u_mux clk_core $partition_target core_clock_delay_balance]
+}
 detailed_placement
 estimate_parasitics -placement
 report_balance "after $delays delay cells"

@@ -56,6 +56,7 @@ set ::level(strip_ports) {fe[0-3]_*}
 set ::level(root_balance) 0.05
 set ::level(clock_delay_cell) sg13g2_dlygate4sd3_1
 set ::level(clock_buffer_cell) sg13g2_buf_8
+set ::level(clock_root_cell) sg13g2_buf_16
 set ::level(delay_step) 0.3
 # Cells ahead of a partition's clock buffer, each used while the gap exceeds the first figure. None:
 # delay cells balanced the slow corner and left the partitions 0.14 ns late at the fast one, where
