@@ -113,5 +113,7 @@ check-flat-timing: $(foreach corner,$(CHECK_CORNERS),$(call flat_spef,prach_top,
 		PARASITICS="$(call flat_label,$(corner))" PROPAGATED=$(if $(call extracted,prach_top,$(corner)),1,0) \
 		OUT=$(CHECK_OUT)/timing $(TIMER) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
 		> $(CHECK_OUT)/timing/$$mode.$(corner).log 2>&1 || failed=1; \
-		grep -e '^flat ' -e '^PASS' -e '^FAIL' -e '^Error' $(CHECK_OUT)/timing/$$mode.$(corner).log || { echo "no result in $(CHECK_OUT)/timing/$$mode.$(corner).log"; failed=1; };) \
+		grep -e '^flat ' -e '^PASS' -e '^FAIL' -e '^Error' $(CHECK_OUT)/timing/$$mode.$(corner).log; \
+		grep -q -e '^PASS' -e '^FAIL' $(CHECK_OUT)/timing/$$mode.$(corner).log || \
+			{ echo "FAIL flat_timing $$mode $(corner): not run to the end, see $(CHECK_OUT)/timing/$$mode.$(corner).log"; failed=1; };) \
 	done; test $$failed -eq 0
