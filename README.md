@@ -51,13 +51,13 @@ current commit, recorded in [runs/signoff.csv](runs/signoff.csv) and
 | outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um, 65.7% of the band's rows at the floorplan | top floorplan |
 | channels between partitions | at most 40 um | 39.68 um, no cells | check_targets, check-channels |
 | layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check_targets, check-tm2 |
-| static IR drop, function (workload's power) | 1.6% per rail | partition 0.166%, top 0.917% (ten taps per rail); both added 0.978% VDD, 0.521% VSS | sign-off, check-ir-flat |
-| static IR drop, shift (estimated staggered shift) | 2% per rail | both added 0.350% VDD | check-ir-shift |
+| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.166%, top 0.917% (ten taps per rail); both added 0.978% VDD, 0.521% VSS | sign-off, check-ir-flat |
+| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.350% VDD | check-ir-shift |
 | hold buffers | under 2% of cell area | partition 1.58%, top 2.28% | check-holdarea |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off |
 | routing | no violation | 0 at both levels | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
-| line and branch coverage | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
+| mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
+| line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
 | netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make signoff |
 
 ## Release 1.0
