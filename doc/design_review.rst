@@ -340,3 +340,56 @@ placed netlists; their runs on the final netlists are planned.
        5 ns after and strobe 5 ns before the group's edge lie inside those
        windows.
      - The top's sign-off (sdc and slack in ``shift`` and ``capture``).
+   * - CR-11
+     - With the partition's link stated from its clock pin (1.5 to 4.5 ns
+       in), its budget of 1.5 to 3.0 ns against the registers' arrival
+       would also pass ``-min 1.5`` counted from the registers, a change
+       stated 2.67 ns after the pin at slow where the protocol allows 1.5 ns
+       (insertion 1.17 ns left out), so hold 1.17 ns optimistic.
+     - medium
+     - The link is stated against the registers' mean arrival with the
+       bounds over the top's pin arrival (1.0 to 3.0 ns) and the
+       partition's insertion (up to 1.5 ns): 0 to 5.0 ns in, 5.5 to 10.5 ns
+       out, and the budgets are the same figures.
+     - The partition's sign-off (sdc, and slack in ``shift`` and
+       ``capture``).
+   * - CR-12
+     - The review's copy of the top's budgets held only the ``fe*`` entry,
+       so ``scan_in``, ``scan_out`` and the APB, ``corr``, ``det`` and
+       ``dl`` ports looked unchecked; stated 4.5 ns against the arrival,
+       the APB inputs would be 2.21 ns optimistic for hold at slow.
+     - medium
+     - None needed: the top's configuration holds those ports to 1.5 to
+       4.5 ns in and 5.5 to 8.5 ns out in ``shift`` and ``capture``.
+       ``scan_in`` is counted from the top group's arrival, like the other
+       inputs of the group, which is 3.71 ns or more after the edge at slow
+       and so earlier than the protocol's 4.5 ns.
+     - The top's sign-off (sdc in ``shift`` and ``capture``), the flat
+       timing of ``scan_in`` into ``u_branch0``.
+   * - CR-13
+     - The partition's latest change left out the top's port buffer (up to
+       0.4 ns): at a pin arrival of 1.0 ns the change reaches the pin at
+       4.92 ns against a maximum of 4.5 ns, and ``fe_ready`` must leave by
+       31.08 ns against the stated 31.5 ns.
+     - low
+     - 0.5 ns added to both maximum figures (5.0 ns in, 10.5 ns out).
+     - The partition's sign-off (sdc), the flat timing in ``shift`` and
+       ``capture``.
+   * - CR-14
+     - The specification gave three figures for the partition's ``fe_*`` in
+       the test modes: 11.0 ns in the partition's budget table, 1.5 to 4.5
+       and 5.5 to 8.5 ns in the protocol's table, and 1.5 to 3.0 and 7.0 to
+       8.5 ns in the sign-off configuration.
+     - low
+     - One figure, CR-11's, in both tables and the configuration.
+     - Reading of the specification against the partition's configuration.
+   * - CR-15
+     - ``scan_en`` is held by case analysis in each test mode, so its change
+       at 24.5 to 25.5 ns, about 1.2 ns after ``u_branch0``'s registers
+       clock at slow and some 17 ns before the top's next edge, is timed by
+       no run.
+     - low
+     - None in the constraints: the change falls where no group clocks, by
+       the protocol, with the margins stated.
+     - Not covered by timing. The netlist shift and capture simulations
+       change it in that window, without cell delays.

@@ -954,11 +954,12 @@ hold, less the groups' clock delays.
 
 The tester cycle of 40 ns starts at the ``test_clk`` rising edge at which
 ``test_phase`` rises, 10 ns before the top's shift edge. The edges are those
-at the ``test_clk`` pin, and each group's registers clock 1.5 to 3.5 ns later.
-Each input changes 5 ns after the edge of the group that takes it and each
-output is strobed 5 ns before the next edge of the group that launches it; the
-interface reference, section Scan, gives the times, and the scan description
-in the handoff gives them port by port.
+at the ``test_clk`` pin. The top's registers and the partitions' clock pins
+clock 1.0 to 3.0 ns later, and a partition's registers at most 1.5 ns after its
+pin. Each input changes 5 ns after the edge of the group that takes it and each
+output is strobed 5 ns before the next edge of the group that launches it, both
+within 0.5 ns. The interface reference, section Scan, gives the times, and the
+scan description in the handoff gives them port by port.
 
 Before the first pattern ``test_mode`` is set to 1 and ``jtag_trst_n`` is held
 low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth

@@ -1054,7 +1054,8 @@ edge after the TAP reset ends.
 The tester applies its inputs and strobes the outputs once per 40 ns shift
 cycle. Each input changes 5 ns after the edge of the group that takes it, when
 that group has clocked, and each output is strobed 5 ns before the next edge of
-the group that launches it. The scan description counts its tester cycle from
+the group that launches it. Every change and strobe is placed within 0.5 ns of
+its time. The scan description counts its tester cycle from
 the ``test_clk`` rising edge at which ``test_phase`` rises, 10 ns before the
 top's shift edge:
 
@@ -1067,7 +1068,7 @@ top's shift edge:
      - Strobe (ns, next cycle)
    * - ``scan_in``, the APB inputs, ``corr_in_*``, ``det_ready``, ``dl_in_*``
      - top, edge at 10 ns
-     - 15, stable by 20
+     - 15
      -
    * - ``scan_out``, the APB outputs, ``corr_out*``, ``det_*``, ``dl_out_*``
      - top
@@ -1075,28 +1076,29 @@ top's shift edge:
      - 5
    * - ``fe3_*`` in, ``fe3_ready``
      - ``u_branch3``, edge at 15 ns
-     - 20, stable by 25
+     - 20
      - 10
    * - ``fe2_*`` in, ``fe2_ready``
      - ``u_branch2``, edge at 20 ns
-     - 25, stable by 30
+     - 25
      - 15
    * - ``fe1_*`` in, ``fe1_ready``
      - ``u_branch1``, edge at 25 ns
-     - 30, stable by 35
+     - 30
      - 20
    * - ``fe0_*`` in, ``fe0_ready``
      - ``u_branch0``, edge at 30 ns
-     - 35, stable by 40
+     - 35
      - 25
    * - ``scan_en``
      - every group
      - 35
      -
 
-A group's registers, or its partition's clock pin, clock 1.5 to 3.5 ns after
-its edge at the ``test_clk`` pin, so every change comes after the clock of the
-group that takes it. ``scan_in`` is taken by ``u_branch0`` 15 ns after it
+The top's registers, or a partition's clock pin, clock 1.0 to 3.0 ns after
+their group's edge at the ``test_clk`` pin, and a partition's registers at most
+1.5 ns after its pin, so every change comes after the clock of the group that
+takes it. ``scan_in`` is taken by ``u_branch0`` 15 ns after it
 changes. ``scan_en`` changes where no group clocks, after ``u_branch0``'s edge
 and 15 ns before the top's next one. The JTAG ports keep their ``test_clk``
 timing (``jtag_tms`` and ``jtag_tdi`` within 4 ns after each rising edge,

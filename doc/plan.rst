@@ -1345,33 +1345,64 @@ Tester protocol
 
 In ``shift`` and ``capture`` the tester drives every input and strobes every
 output once in each 40 ns cycle (Mestre-PRACH port reference, section Scan).
-Each input changes 5 ns after the edge of the group that takes it and each
-output is strobed 5 ns before the next edge of the group that launches it. A
-group's clock reaches its registers, or its partition's clock pin, 1.5 to
-3.5 ns after its edge at the ``test_clk`` pin (the shift clock generator, the
-clock multiplexer beside the clock pin, the top's tree and the partition's
-delay cells), so an input changes after its group has clocked, and an output
-is strobed while it holds the value that the group's last edge launched.
+Each input changes 5 ns after the edge of the group that takes it, and each
+output is strobed 5 ns before the next edge of the group that launches it. The
+edges are the groups' own at the ``test_clk`` pin, and the tester places them
+within 0.5 ns. A group's clock reaches the top's registers, or its partition's
+clock pin, 1.0 to 3.0 ns after its edge (the shift clock generator, the clock
+multiplexer beside the clock pin and the top's tree), and a partition's
+registers clock at most 1.5 ns after its pin. An input therefore changes after
+its group has clocked, and an output is strobed while it still holds the value
+that the group's last edge launched.
 
-The constraints state each port's delay against the clock of the group that
-takes or launches it, as it arrives: the top group's ports against the mean
-arrival of ``shift_clk_top`` at the top's registers, and each branch link
-against its partition's shift clock at the partition's ``clk`` pin, because
-the top has no register on that clock. Inputs have 10 ns of maximum and 0 ns
-of minimum delay (5 ns of maximum on ``scan_in``, which ``u_branch0`` takes
-20 ns later), and outputs 10 ns and 0 ns. The protocol's change at 5 ns and
-strobe at 5 ns before the edge lie inside these windows at both corners. The
-minimum of 0 ns is the port budgets' own; it holds each group to hold time
-at its clock's arrival, which the layout meets with delay cells in the port
-buffer strip. ``scan_en`` is held by case analysis in both modes, so its
+The constraints state the protocol itself, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Input delay (ns)
+     - Output delay (ns)
+   * - Branch links at the top (``fe<b>_*``)
+     - the group's edge (``shift_clk_b<b>`` as an ideal clock)
+     - 4.5 to 5.5
+     - 4.5 to 5.5
+   * - Other ports of the top, ``scan_in`` and ``scan_out``
+     - mean arrival of ``shift_clk_top`` at the top's registers
+     - 1.5 to 4.5
+     - 5.5 to 8.5
+   * - Branch link at the partition (``fe_*``)
+     - mean arrival of the partition's clock at its registers
+     - 0 to 5.0
+     - 5.5 to 10.5
+
+The top's branch links are timed from the group's edge, so the top's tree to
+the partition and the partition's view count exactly. The top group's ports and
+the partition's link take the bounds of the protocol over the arrival range
+above (the change 4.5 ns after the edge lies 1.5 ns or more after an arrival of
+at most 3.0 ns). The partition's bounds also cover its own insertion of up to
+1.5 ns and the top's port buffer of up to 0.5 ns. Where a corner's arrival at the top's registers falls outside
+that range, the top's constraints take the protocol's own figure for that
+corner instead. The sign-off configurations hold the same figures as the port
+budgets of the test modes, with the protocol as their reason, and the flat
+timing of both levels times the links through the partitions' netlists against
+the groups' edges. ``scan_en`` is held by case analysis in both modes, so its
 change between ``u_branch0``'s edge and the top's next one is not timed.
 
+Earlier layouts stated every test-mode input with 0 ns of minimum delay
+against the arrival, a change at the clock edge that the protocol never makes.
+Against a partition's clock pin that asked for the partition's own hold behind
+the pin, and the top paid for it in delay cells on the branch links (648 cells,
+1.17% of its cell area) that the function's 3.1 ns link budget could not
+afford.
+
 A single window for every input and strobe, clear of all five group edges,
-was tried first with a virtual tester clock. Sign-off holds each test-mode
-port to its budget against the mean clock arrival of the registers that it
-reaches, and the single window read as -3.5 to 6.5 ns in and 3.5 to 13.5 ns
-out against that arrival, outside the port budgets (run record of the top's
-closure).
+was tried first with a virtual tester clock. Against the mean clock arrival of
+the registers that each port reaches, that window read as -3.5 to 6.5 ns in and
+3.5 to 13.5 ns out, outside the test-mode budgets that the sign-off
+configuration held then (0 to 10 ns), so each group's ports are stated against
+that group (run record of the top's closure).
 
 Floorplan
 =========
@@ -1740,7 +1771,7 @@ the partition's pin.
      - ``shift``, ``capture``
    * - ``fe_*`` in and out
      - 3.5 ns
-     - 11.0 ns
+     - 0 to 5.0 ns in, 5.5 to 10.5 ns out (Tester protocol)
    * - ``corr_*``, ``sts_*``, ``bist_fail`` out
      - 4.5 ns
      - 23.0 ns

@@ -21,15 +21,15 @@ GROUP_CLOCKS = {"top": "shift_clk_top", "u_branch3": "shift_clk_b3", "u_branch2"
                 "u_branch1": "shift_clk_b1", "u_branch0": "shift_clk_b0"}
 PARTITIONS = ["u_branch0", "u_branch1", "u_branch2", "u_branch3"]
 
-# from a group's edge at the test_clk pin to its registers, or to its partition's clock pin
-REGISTER_DELAY_NS = (1.5, 3.5)
+# from a group's edge at the test_clk pin to the top's registers, or to its partition's clock pin
+REGISTER_DELAY_NS = (1.0, 3.0)
 
 # Each input changes this long after the edge of the group that takes it, once that group has
 # clocked, and each output is strobed this long before the next edge of the group that launches
-# it, inside the 10 ns that the constraints give either side of the group's clock.
+# it, each within the tester's edge accuracy. The constraints state the same figures.
 DRIVE_AFTER_EDGE_NS = 5.0
-STABLE_AFTER_EDGE_NS = 10.0
 STROBE_BEFORE_EDGE_NS = 5.0
+EDGE_ACCURACY_NS = 0.5
 
 # scan_en changes between u_branch0's edge and the top's next one, where no group clocks
 SCAN_ENABLE_AFTER_TOP_NS = 25.0
@@ -391,7 +391,7 @@ def check_groups(order):
 def hand_overs(order):
     top = GROUP_EDGES_NS["top"]
     links = [{"from": "scan_in", "to": order[0], "launch_ns": top + DRIVE_AFTER_EDGE_NS,
-              "stable_ns": top + STABLE_AFTER_EDGE_NS,
+              "stable_ns": top + DRIVE_AFTER_EDGE_NS + EDGE_ACCURACY_NS,
               "capture_ns": GROUP_EDGES_NS[order[0]]}]
     for launch, capture in zip(order, order[1:]):
         links.append({"from": launch, "to": capture, "launch_ns": GROUP_EDGES_NS[launch],
@@ -421,16 +421,17 @@ def top_protocol(netlist, order):
         if outputs:
             strobe.append({"ports": outputs, "launched_by": group})
     top = GROUP_EDGES_NS["top"]
-    drive[0].update(change_ns=top + DRIVE_AFTER_EDGE_NS, stable_ns=top + STABLE_AFTER_EDGE_NS,
+    drive[0].update(change_ns=top + DRIVE_AFTER_EDGE_NS, stable_ns=top + DRIVE_AFTER_EDGE_NS + EDGE_ACCURACY_NS,
                     timed_against="top")
     drive[1].update(change_ns=top + SCAN_ENABLE_AFTER_TOP_NS, timed_against="none: held by case analysis")
     for entry in drive[2:]:
         edge = GROUP_EDGES_NS[entry["taken_by"]]
-        entry.update(change_ns=edge + DRIVE_AFTER_EDGE_NS, stable_ns=edge + STABLE_AFTER_EDGE_NS,
+        entry.update(change_ns=edge + DRIVE_AFTER_EDGE_NS, stable_ns=edge + DRIVE_AFTER_EDGE_NS + EDGE_ACCURACY_NS,
                      timed_against=entry["taken_by"])
     for entry in strobe:
         edge = TESTER_PERIOD_NS + GROUP_EDGES_NS[entry["launched_by"]]
-        entry.update(strobe_ns=edge - STROBE_BEFORE_EDGE_NS, valid_ns=[edge - STABLE_AFTER_EDGE_NS, edge],
+        entry.update(strobe_ns=edge - STROBE_BEFORE_EDGE_NS,
+                     valid_ns=[edge - STROBE_BEFORE_EDGE_NS - EDGE_ACCURACY_NS, edge - STROBE_BEFORE_EDGE_NS + EDGE_ACCURACY_NS],
                      shows="the state that the group's edge of this tester cycle launched")
 
     rising = [TEST_CLOCK_RISING_NS + k * TEST_CLOCK_PERIOD_NS for k in range(4)]
@@ -447,6 +448,7 @@ def top_protocol(netlist, order):
         "test_clock": {"port": "test_clk", "period_ns": TEST_CLOCK_PERIOD_NS, "rising_ns": rising,
                        "falling_ns": falling},
         "register_delay_ns": list(REGISTER_DELAY_NS),
+        "edge_accuracy_ns": EDGE_ACCURACY_NS,
         "drive": drive,
         "strobe": strobe,
         "jtag": jtag,
@@ -473,11 +475,12 @@ def partition_protocol(netlist):
     relative = [
         {"ports": texts("tester_input"), "from": "tester, through the top's pins",
          "change_ns": [DRIVE_AFTER_EDGE_NS, DRIVE_AFTER_EDGE_NS],
-         "stable_ns": [STABLE_AFTER_EDGE_NS, STABLE_AFTER_EDGE_NS]},
+         "stable_ns": [DRIVE_AFTER_EDGE_NS + EDGE_ACCURACY_NS] * 2},
         {"ports": texts("scan_enable"), "from": "tester, through the top's pins",
          "change_ns": span(top + SCAN_ENABLE_AFTER_TOP_NS - e for e in edges.values())},
         {"ports": texts("tester_output"), "to": "tester, through the top's pins",
-         "valid_ns": [TESTER_PERIOD_NS - STABLE_AFTER_EDGE_NS, TESTER_PERIOD_NS],
+         "valid_ns": [TESTER_PERIOD_NS - STROBE_BEFORE_EDGE_NS - EDGE_ACCURACY_NS,
+                      TESTER_PERIOD_NS - STROBE_BEFORE_EDGE_NS + EDGE_ACCURACY_NS],
          "strobe_ns": [TESTER_PERIOD_NS - STROBE_BEFORE_EDGE_NS, TESTER_PERIOD_NS - STROBE_BEFORE_EDGE_NS]},
         {"ports": texts("top_input"), "from": "top registers",
          "launch_ns": span(top - e for e in edges.values())},
@@ -496,6 +499,7 @@ def partition_protocol(netlist):
                       for group, edge in edges.items()],
         "relative_to_own_edge": relative,
         "register_delay_ns": list(REGISTER_DELAY_NS),
+        "edge_accuracy_ns": EDGE_ACCURACY_NS,
         "held": {port: 1 for port in ports["static"] + ports["reset"]},
     }
 

@@ -350,12 +350,16 @@ modes = ["func", "bist"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
-# budgets in shift and capture, from the 5 ns stagger of the groups
+# Budgets in shift and capture. The branch link follows the tester protocol (specification,
+# Tester protocol): a change 4.5 to 5.5 ns after the group's edge at test_clk and a strobe 5.5 to
+# 4.5 ns before the next, where the edge reaches this clock pin 1.0 to 3.0 ns after test_clk, the
+# registers at most 1.5 ns after the pin, and the top's port buffer adds at most 0.5 ns. The other
+# ports follow the 5 ns stagger of the groups.
 [[timing.port]]
 name = ["fe_*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 11.0]
-output_ns = [0.0, 11.0]
+input_ns = [0.0, 5.0]
+output_ns = [5.5, 10.5]
 
 [[timing.port]]
 name = ["corr_*", "sts_*", "bist_fail*"]

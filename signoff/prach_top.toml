@@ -120,16 +120,22 @@ modes = ["func", "bist"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
+# Budgets in shift and capture, by the tester protocol (specification, Tester protocol): each
+# input changes 4.5 to 5.5 ns after the edge of its group at test_clk, and each output is strobed
+# 5.5 to 4.5 ns before the group's next edge. The top's registers clock 1.0 to 3.0 ns after their
+# edge, and the budgets of the top group's ports are the bounds over that range. A partition's
+# group has no register of the top's, so its links count from the group's edge itself.
 [[timing.port]]
-name = ["scan_in*"]
+name = ["fe*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 5.0]
+input_ns = [4.5, 5.5]
+output_ns = [4.5, 5.5]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [1.5, 4.5]
+output_ns = [5.5, 8.5]
 
 [[timing.port]]
 name = ["*"]

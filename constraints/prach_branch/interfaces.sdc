@@ -38,11 +38,15 @@ if {$mode in {func bist}} {
 if {$mode in {shift capture}} {
   set shift [at_mean_arrival shift_clk]
 
-  # branch link against this partition's own shift clock
-  set_input_delay {*}$shift -max 11.0 $branch_inputs
+  # Branch link by the tester protocol: a change 4.5 to 5.5 ns after this group's edge at the top's
+  # test_clk pin and a strobe 5.5 to 4.5 ns before the next. The edge reaches this clock pin 1.0
+  # to 3.0 ns after test_clk and the registers up to 1.5 ns later, and the top's port buffer adds
+  # up to 0.5 ns, so against the registers' arrival the change lies 0 to 5.0 ns after it and the
+  # strobe 5.5 to 10.5 ns before the next.
   set_input_delay {*}$shift -min 0.0 $branch_inputs
-  set_output_delay {*}$shift -max 11.0 [get_ports fe_ready]
-  set_output_delay {*}$shift -min 0.0 [get_ports fe_ready]
+  set_input_delay {*}$shift -max 5.0 $branch_inputs
+  set_output_delay {*}$shift -min 5.5 [get_ports fe_ready]
+  set_output_delay {*}$shift -max 10.5 [get_ports fe_ready]
 
   # the top's group clocks 5 to 20 ns ahead of this one and captures 20 to 35 ns after it
   set_input_delay {*}$shift -max 37.0 $inputs_from_top

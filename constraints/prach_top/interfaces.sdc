@@ -60,31 +60,37 @@ if {$mode in {func bist}} {
 }
 
 if {$mode in {shift capture}} {
-  set top [at_mean_arrival shift_clk_top]
+  # Tester protocol: each input changes 5 ns after the edge of the group that takes it, and each
+  # output is strobed 5 ns before the next edge of the group that launches it, both within the
+  # tester's 0.5 ns edge accuracy, and both counted from the group's edge at test_clk.
+  set change {4.5 5.5}
+  set strobe {4.5 5.5}
 
-  # scan chains, clocked by the tester against the top group's shift clock
-  set_input_delay {*}$top -max 5.0 [get_ports scan_in*]
-  set_input_delay {*}$top -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$top -max 10.0 [get_ports scan_out*]
-  set_output_delay {*}$top -min 0.0 [get_ports scan_out*]
-
-  # Branch links, against their partition's shift clock as it reaches the partition's clock pin.
-  # The top has no register on that clock, so its mean arrival would be the ideal edge, 3 to 5 ns
-  # before the partition captures; the partition's view adds its own insertion behind the pin.
+  # Branch links against their partition's shift clock as an ideal clock, so that the edge is the
+  # group's own at test_clk and the tree to the partition's registers counts at every corner.
   foreach branch {0 1 2 3} {
-    set group [list -clock shift_clk_b$branch -reference_pin [get_pins u_branch$branch/clk]]
     set inputs [get_ports "fe${branch}_valid fe${branch}_iq* fe${branch}_sc* fe${branch}_rep*"]
-    set_input_delay {*}$group -max 10.0 $inputs
-    set_input_delay {*}$group -min 0.0 $inputs
-    set_output_delay {*}$group -max 10.0 [get_ports fe${branch}_ready]
-    set_output_delay {*}$group -min 0.0 [get_ports fe${branch}_ready]
+    set_input_delay -clock shift_clk_b$branch -min [lindex $change 0] $inputs
+    set_input_delay -clock shift_clk_b$branch -max [lindex $change 1] $inputs
+    set_output_delay -clock shift_clk_b$branch -min [lindex $strobe 0] [get_ports fe${branch}_ready]
+    set_output_delay -clock shift_clk_b$branch -max [lindex $strobe 1] [get_ports fe${branch}_ready]
   }
 
-  # other functional ports, against the top group's shift clock
-  set inputs [get_ports {corr_in_* det_ready dl_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-  set outputs [get_ports {corr_out* det_valid det_zone* det_lag* det_hyp* det_peak* det_replay* dl_out_* apb_prdata* apb_pready apb_pslverr}]
-  set_input_delay {*}$top -max 10.0 $inputs
-  set_input_delay {*}$top -min 0.0 $inputs
-  set_output_delay {*}$top -max 10.0 $outputs
-  set_output_delay {*}$top -min 0.0 $outputs
+  # The top group's ports count from its registers' mean clock arrival, which the protocol puts 1.0
+  # to 3.0 ns after the edge. Each delay is the bound over that range (an input changes 1.5 to
+  # 4.5 ns after the registers clock, an output is strobed 5.5 to 8.5 ns before their next
+  # clock), or the protocol's own figure where this corner's arrival lies outside it.
+  set top [at_mean_arrival shift_clk_top]
+  set arrival [mean_clock_arrival shift_clk_top]
+  set input_min [expr {min(1.5, [lindex $change 0] - $arrival)}]
+  set input_max [expr {max(4.5, [lindex $change 1] - $arrival)}]
+  set output_min [expr {min(5.5, [lindex $strobe 0] + $arrival)}]
+  set output_max [expr {max(8.5, [lindex $strobe 1] + $arrival)}]
+
+  set inputs [get_ports {scan_in* corr_in_* det_ready dl_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+  set outputs [get_ports {scan_out* corr_out* det_valid det_zone* det_lag* det_hyp* det_peak* det_replay* dl_out_* apb_prdata* apb_pready apb_pslverr}]
+  set_input_delay {*}$top -min $input_min $inputs
+  set_input_delay {*}$top -max $input_max $inputs
+  set_output_delay {*}$top -min $output_min $outputs
+  set_output_delay {*}$top -max $output_max $outputs
 }
