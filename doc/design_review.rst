@@ -331,14 +331,15 @@ placed netlists; their runs on the final netlists are planned.
    * - CR-10
      - Stated against a virtual tester clock, the single drive and strobe
        window read as -3.5 to 6.5 ns in and 3.5 to 13.5 ns out against the
-       mean clock arrival of the registers, which sign-off's port budgets
-       (0 ns at most and 10 ns at least) refuse.
+       mean clock arrival of the registers, which the test-mode budgets of
+       the project's own sign-off configuration then refused (0 ns at most
+       and 10 ns at least; those budgets were the project's, not the
+       specification's limits or a rule of sign-off).
      - medium
      - Each port is timed against the clock of the group that takes or
-       launches it, as it arrives: the top's registers for the top group,
-       the partition's clock pin for a branch link. The protocol's change
-       5 ns after and strobe 5 ns before the group's edge lie inside those
-       windows.
+       launches it. Later replaced by the protocol's own figures (CR-11 to
+       CR-15, specification, Tester protocol): the branch links from the
+       group's edge, the top group's ports from its registers' arrival.
      - The top's sign-off (sdc and slack in ``shift`` and ``capture``).
    * - CR-11
      - With the partition's link stated from its clock pin (1.5 to 4.5 ns
