@@ -15,17 +15,6 @@ if {[llength [info procs repair_effort]] > 0} {
 # the record FIFO, with its slow edges, 0.9 ns; function repairs setup with that margin.
 set setup_margin [expr {$stage eq "eco" ? 0.9 : 0.5}]
 
-# The test modes time each branch link from its partition's clock pin, where the hold that the
-# partition's view states behind the pin needs delay in the link, and function gives the same
-# link 3.1 ns of setup. The function stage carries that hold as well, so that one repair weighs
-# both; repaired in capture alone, fe_valid took 1.7 ns of delay and missed setup by 0.22 ns.
-if {$stage eq "eco"} {
-    foreach branch {0 1 2 3} {
-        set inputs [get_ports "fe${branch}_valid fe${branch}_iq* fe${branch}_sc* fe${branch}_rep*"]
-        set_input_delay -clock clk_core -reference_pin [get_pins u_branch$branch/clk] -min 0.0 -add_delay $inputs
-    }
-}
-
 # the fillers come out to make room for new cells and go back after the last route
 remove_fillers
 if {[llength [info procs repair_routed]] > 0} {
