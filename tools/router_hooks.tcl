@@ -28,3 +28,13 @@ proc keep_port_buffers {} {
 proc clock_tree_options {} {
     return {-no_gate_clones}
 }
+
+# A round of the top's routed ECO is taken back, wires and parasitics with it, where it made
+# timing worse.
+proc begin_round {} {
+    begin_trial
+}
+
+proc end_round {keep} {
+    end_trial [expr {$keep ? "-keep" : "-undo"}]
+}
