@@ -51,15 +51,13 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 	$(synthesis_summary)
 
 # Layout stages in order, each loading the database of the one before. The partition repairs its
-# routed timing within its route stage, the top in two ECO stages, capture's and then function's,
-# which has the last word because its budgets are the tightest; the last stage (final) at both
-# levels writes the netlist and SPEF.
+# routed timing within its route stage, the top in an ECO stage that times every mode at both
+# corners; the last stage (final) at both levels writes the netlist and SPEF.
 STAGES_prach_branch := floorplan pdn place cts groute repair antenna route fill final
-STAGES_prach_top := floorplan pdn place cts groute route eco_capture eco final
+STAGES_prach_top := floorplan pdn place cts groute route eco final
 STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock
-STAGE_SCRIPT_eco_capture := eco
 
 # $(1) stage, $(2) the stage before it
 define layout_stage
@@ -76,9 +74,6 @@ endef
 
 $(foreach pair,$(filter-out :%,$(join $(STAGES),$(addprefix :,synth $(STAGES)))),\
 	$(eval $(call layout_stage,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
-
-# the test-mode ECO times the capture constraints instead of the function's
-$(OUT)/eco_capture.odb: private SDC := $(dir $(SDC))capture.sdc
 
 # the last stage's DEF streamed with the cells', SRAMs' and partitions' layouts
 $(OUT)/final.gds: $(OUT)/$(FINAL_STAGE).odb flow/lib/gds.py

@@ -9,14 +9,22 @@ proc read_kit_lef {} {
     }
 }
 
-proc read_kit_liberty {} {
-    define_corners slow fast
+proc corner_libraries {corner} {
+    concat $::kit($corner) [lmap block $::level(blocks) {format build/%s/%s_%s.lib $block $block $corner}]
+}
+
+# A session of several modes takes its libraries without corners and names its scenes itself.
+proc read_kit_liberty {{scenes 0}} {
+    if {!$scenes} {
+        define_corners slow fast
+    }
     foreach corner {slow fast} {
-        foreach lib $::kit($corner) {
-            read_liberty -corner $corner $lib
-        }
-        foreach block $::level(blocks) {
-            read_liberty -corner $corner build/$block/${block}_$corner.lib
+        foreach lib [corner_libraries $corner] {
+            if {$scenes} {
+                read_liberty $lib
+            } else {
+                read_liberty -corner $corner $lib
+            }
         }
     }
 }
@@ -45,6 +53,50 @@ proc set_rc {} {
             }
         }
     }
+}
+
+proc set_via_resistance {} {
+    dict for {layer ohms} $::kit(via_resistance) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Each corner's wires are a copy of the SPEF whose C_UNIT carries its capacitance scale, read for
+# that corner, or under the name wires_CORNER for the scenes of a session of several modes.
+proc read_corner_spef {spef} {
+    foreach {corner scale} $::kit(corner_capacitance) {
+        set copy [file rootname $spef]_$corner.spef
+        set source [open $spef]
+        set target [open $copy w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $target "*C_UNIT [expr {$value * $scale}] $unit"
+                break
+            }
+            puts $target $line
+        }
+        if {[eof $source]} {
+            error "no C_UNIT line in $spef"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        if {[info exists ::scene_modes]} {
+            read_spef -name wires_$corner $copy
+        } else {
+            read_spef -corner $corner $copy
+        }
+    }
+}
+
+# The wires are extracted by OpenROAD, as at sign-off, because the router's own extraction read
+# 5% more capacitance on short nets, 0.2 ns on a long path. OpenROAD gets the layout as DEF.
+proc extract_corners {name} {
+    write_def $name.def
+    exec env LEVEL=$::design DEF=$name.def SPEF=$name.spef openroad -exit -no_init -no_splash -threads 1 \
+        flow/lib/extract.tcl >& $name.log
+    file delete $name.def
+    read_corner_spef $name.spef
 }
 
 proc make_kit_tracks {} {

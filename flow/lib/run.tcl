@@ -14,9 +14,10 @@ set ::out $::env(OUT)
 set stage $::env(STAGE)
 set previous $::env(PREVIOUS)
 set ::level(blocks) {}
+set ::level(scene_stages) {}
 source flow/$::design/setup.tcl
 
-read_kit_liberty
+read_kit_liberty [expr {$stage in $::level(scene_stages)}]
 if {$previous eq "synth"} {
     read_kit_lef
     read_verilog $::out/synth.v

@@ -62,9 +62,18 @@ proc report_stage {name} {
     }
     set rows [expr {[row_area $block] / $um2}]
 
-    set wns [sta::worst_slack -max -corner slow]
-    set tns [sta::total_negative_slack -max -corner slow]
-    set hold [sta::worst_slack -min -corner fast]
+    # a session of scenes reports the worst over its modes
+    if {[info exists ::scene_modes]} {
+        set wns [tcl::mathfunc::min {*}[lmap mode $::scene_modes {worst_slack -max -scene ${mode}_slow}]]
+        set tns [tcl::mathfunc::min {*}[lmap mode $::scene_modes {total_negative_slack -max -scene ${mode}_slow}]]
+        set hold [tcl::mathfunc::min {*}[lmap mode $::scene_modes {worst_slack -min -scene ${mode}_fast}]]
+        set paths [list -scenes [lindex $::scene_modes 0]_slow]
+    } else {
+        set wns [sta::worst_slack -max -corner slow]
+        set tns [sta::total_negative_slack -max -corner slow]
+        set hold [sta::worst_slack -min -corner fast]
+        set paths [list -corner slow]
+    }
 
     set metrics [dict create stage $name \
         wns_ns [format %.3f [expr {min($wns, 0.0)}]] worst_setup_slack_ns [format %.3f $wns] \
@@ -94,6 +103,6 @@ proc report_stage {name} {
     }
     close $report
 
-    report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $::out/reports/$name.rpt
-    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $::out/reports/$name.rpt
+    report_checks -path_delay max {*}$paths -group_path_count 10 -format end >> $::out/reports/$name.rpt
+    report_checks -path_delay max {*}$paths -fields {slew cap fanout} -digits 3 >> $::out/reports/$name.rpt
 }

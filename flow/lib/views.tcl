@@ -17,6 +17,11 @@ set ::kit(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 set ::kit(rc) $platform_dir/setRC.tcl
 set ::kit(rcx) $platform_dir/rcx_patterns.rules
 
+# Sign-off extracts once with these via resistances (ohms) and times the slow and fast corners on
+# that extraction with every capacitance scaled, resistance as extracted.
+set ::kit(via_resistance) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::kit(corner_capacitance) {slow 1.12 fast 0.88}
+
 # clock gates come from the RTL only, scan flops are swapped in after the floorplan
 set ::kit(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1}
 set ::kit(dont_use_synthesis) [concat $::kit(dont_use) {sg13g2_sdf* sg13g2_dlygate*}]
