@@ -81,16 +81,17 @@ if {$mode in {shift capture}} {
   # 4.5 ns after the registers clock, an output is strobed 5.5 to 8.5 ns before their next
   # clock), or the protocol's own figure where this corner's arrival lies outside it.
   set top [at_mean_arrival shift_clk_top]
-  if {[catch {mean_clock_arrival shift_clk_top} arrival]} {
-    # the flow times several corners in one session
-    set arrival [lmap corner [sta::corners] {mean_clock_arrival shift_clk_top [$corner name]}]
+  set input_min 1.5
+  set input_max 4.5
+  set output_min 5.5
+  set output_max 8.5
+  # a session of several corners, as in the flow, takes the bounds alone
+  if {![catch {mean_clock_arrival shift_clk_top} arrival]} {
+    set input_min [expr {min($input_min, [lindex $change 0] - $arrival)}]
+    set input_max [expr {max($input_max, [lindex $change 1] - $arrival)}]
+    set output_min [expr {min($output_min, [lindex $strobe 0] + $arrival)}]
+    set output_max [expr {max($output_max, [lindex $strobe 1] + $arrival)}]
   }
-  set latest [tcl::mathfunc::max {*}$arrival]
-  set earliest [tcl::mathfunc::min {*}$arrival]
-  set input_min [expr {min(1.5, [lindex $change 0] - $latest)}]
-  set input_max [expr {max(4.5, [lindex $change 1] - $earliest)}]
-  set output_min [expr {min(5.5, [lindex $strobe 0] + $earliest)}]
-  set output_max [expr {max(8.5, [lindex $strobe 1] + $latest)}]
 
   set inputs [get_ports {scan_in* corr_in_* det_ready dl_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
   set outputs [get_ports {scan_out* corr_out* det_valid det_zone* det_lag* det_hyp* det_peak* det_replay* dl_out_* apb_prdata* apb_pready apb_pslverr}]
