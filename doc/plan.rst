@@ -1816,6 +1816,22 @@ Partition clock insertion
 At most 1.2 ns at the slow corner, from the partition's ``clk`` pin to its
 registers. The top balances its own registers to it.
 
+Band insertion
+--------------
+
+The top's own registers clock at the partitions' registers' mean arrival at
+the slow corner: the arrival at the partitions' ``clk`` pins plus the
+insertion of their views (1.13 to 1.16 ns). Paths between the band and the
+partitions then see no skew but that of the two trees. The clock tree stage
+delays the core tree at its root, behind the clock multiplexer, until the
+band's mean arrival is within 0.05 ns of that target, and the chain's last
+cell, which drives the band's first level and the four SRAM branches, is a
+``buf_16``. After placement the target was 2.25 to 2.37 ns and the band's
+estimate 2.41 ns. On the routed top of run P, timed as sign-off times it at
+slow, the partitions' pins clock at 1.37 to 1.49 ns and so their registers at
+2.51 to 2.62 ns, the band's mean arrival is 2.68 ns, and the root cell drives
+613 fF at 0.23 ns of slew (as a ``buf_8`` it drove 670 fF at 0.54 ns).
+
 Hold buffers
 ------------
 
