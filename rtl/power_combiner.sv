@@ -19,7 +19,8 @@ module power_combiner (
   logic signed [7:0]  high [8];
   logic signed [8:0]  low [8];
   logic [14:0]        high_square [8];
-  logic signed [16:0] middle [8];
+  logic signed [11:0] middle_upper [8];
+  logic [11:0]        middle_lower [8];
   logic [15:0]        low_square [8];
   logic               part_valid;
   logic [1:0]         part_hyp;
@@ -53,10 +54,14 @@ module power_combiner (
     end
   end
 
+  // the cross product is taken in two 4 x 8 halves, on the upper and lower nibble of high, and the
+  // halves are added in the next stage, because a whole 8 x 9 product left no time for the wires
+  // from the input register
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       high_square[i] <= 15'(high[i] * high[i]);
-      middle[i] <= 17'(high[i] * low[i]);
+      middle_upper[i] <= 12'($signed(high[i][7:4]) * low[i]);
+      middle_lower[i] <= 12'(high[i][3:0] * low[i][7:0]);
       low_square[i] <= 16'(low[i] * low[i]);
     end
     part_hyp <= in_hyp;
@@ -76,7 +81,7 @@ module power_combiner (
   // power per branch
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      square[i] = {3'd0, high_square[i], 16'd0} + {{8{middle[i][16]}}, middle[i], 9'd0} + {18'd0, low_square[i]};
+      square[i] = {3'd0, high_square[i], low_square[i]} + {{9{middle_upper[i][11]}}, middle_upper[i], 13'd0} + {13'd0, middle_lower[i], 9'd0};
     end
   end
 
