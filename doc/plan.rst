@@ -68,6 +68,20 @@ The readout's reset assertion, which synthesis ignores, was corrected to start
 at a reset's second falling edge, because a gate simulation from a random
 state held the reset from time 0 with no edge of its own.
 
+A second change followed release 1.0. The power combiner's first stage formed
+the 8 x 9 cross product of each component straight from the profile input's
+register: 6.92 ns from clock to D at slow through 26 stages, -0.198 ns in the
+top's sign-off, its cells alone near 85% of the period less uncertainty. The
+cross product is now taken as two 4 x 8 products on the halves of ``h`` and
+added in the second stage, within the same two stages, so no port, value or
+latency changed. Synthesized alone, stage 1 went from 7.32 to 5.63 ns and stage
+2 from 8.29 to 7.86 ns (before repair). The testbench runs pass in both
+simulators, and a bounded model check of the old and new modules, each from a
+free state, found every port equal in cycles 4 to 7. The combiner has no
+feedback, so each output from cycle 4 on depends only on the last four inputs;
+no unbounded proof was run. The run record of the top's closure for release
+1.1 has the path on the layout.
+
 Release 1.0
 -----------
 
@@ -128,6 +142,9 @@ branches.
 ``power_combiner``
   squares each branch (eight 16-bit squarers), adds the four branches,
   shifts the sum right by the configured amount and saturates it to 32 bits.
+  A component ``x = 256 h + l`` (``h`` signed, ``l`` unsigned) is squared in
+  two register stages: the first forms ``h^2``, ``l^2`` and the cross product
+  as ``h[7:4] l`` and ``h[3:0] l``, the second adds them with their weights.
 
 ``hypothesis_accumulator``
   adds the power into the hypothesis's bank (two lags a word) across the
