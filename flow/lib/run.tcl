@@ -3,6 +3,7 @@ source flow/lib/stage.tcl
 source flow/lib/macro.tcl
 source flow/lib/scan.tcl
 source flow/lib/region.tcl
+source flow/lib/eco.tcl
 
 # steps that only the router in use has, called where a proc of that name exists
 if {[info exists ::env(HOOKS)]} {

@@ -44,9 +44,10 @@ set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
 set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
 
-# The routed ECO times as sign-off does, so its setup margin is none; the rounds end early once
-# a round gains nothing.
+# The routed ECO times as sign-off does, so its setup margin is none; the rounds end once setup
+# and hold are met, or early once a round gains nothing.
 set ::level(eco_setup_margin) 0.0
+set ::level(eco_hold_target) 0.0
 set ::level(eco_rounds) 4
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
