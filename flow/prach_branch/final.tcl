@@ -2,6 +2,6 @@
 save_stage final
 write_verilog $::out/final.v
 
-extract_parasitics -ext_model_file $::kit(rcx)
-write_spef $::out/final.spef
-read_spef $::out/final.spef
+# timed on the wires as sign-off extracts and scales them
+extract_corners $::out/final_wires
+file rename -force $::out/final_wires.spef $::out/final.spef

@@ -45,6 +45,14 @@ set ::level(hold_margin) 0.1
 # margin covers sign-off's 12% more capacitance at the slow corner.
 set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
 
+# The routed ECO times as sign-off does, so its setup margin is none. Its rounds go on until hold
+# has the full margin, which the SRAMs' inputs need, or until a round gains nothing.
+set ::level(eco_setup_margin) 0.0
+set ::level(eco_hold_target) $::level(hold_margin)
+set ::level(eco_rounds) 4
+set ::level(eco_modes) {func bist shift capture}
+set ::level(scene_stages) {eco}
+
 # routing
 set ::level(antenna_cell) sg13g2_antennanp
 set ::level(antenna_margin) 30
