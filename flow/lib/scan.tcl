@@ -120,6 +120,86 @@ proc remove_constant_cone {net} {
     }
 }
 
+# Buffers and inverters behind tie cells go, and each load is tied again to its value: the loads of
+# the tie's value on the tie's own net, the others on one new tie of the other kind beside it.
+# Returns the count of cells removed.
+proc flatten_tie_trees {} {
+    set block [ord::get_db_block]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            lappend ties $inst
+        }
+    }
+    set removed 0
+    foreach tie $ties {
+        set high [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi"}]
+        set root [[$tie findITerm [expr {$high ? "L_HI" : "L_LO"}]] getNet]
+        if {$root eq "NULL"} {
+            continue
+        }
+
+        # walk the tree, each net with the value it carries
+        set tree {}
+        set loads {}
+        set nets [list $root $high]
+        while {[llength $nets] > 0} {
+            lassign [lrange $nets end-1 end] net value
+            set nets [lrange $nets 0 end-2]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $cell]} {
+                    lappend tree $inst
+                    lappend nets [[$inst findITerm X] getNet] $value
+                } elseif {[string match sg13g2_inv_* $cell]} {
+                    lappend tree $inst
+                    lappend nets [[$inst findITerm Y] getNet] [expr {!$value}]
+                } else {
+                    lappend loads $iterm $value
+                }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                error "tie net [$net getName] reaches a port"
+            }
+        }
+        if {[llength $tree] == 0} {
+            continue
+        }
+
+        set other NULL
+        foreach {iterm value} $loads {
+            set target $root
+            if {$value != $high} {
+                if {$other eq "NULL"} {
+                    set master [[ord::get_db] findMaster [expr {$high ? "sg13g2_tielo" : "sg13g2_tiehi"}]]
+                    set other_tie [odb::dbInst_create $block $master [$tie getName]_other]
+                    set other [odb::dbNet_create $block [$root getName]_other]
+                    [$other_tie findITerm [expr {$high ? "L_LO" : "L_HI"}]] connect $other
+                    $other_tie setLocation {*}[$tie getLocation]
+                    $other_tie setPlacementStatus PLACED
+                }
+                set target $other
+            }
+            $iterm disconnect
+            $iterm connect $target
+        }
+        foreach inst $tree {
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            set net [$output getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed [llength $tree]
+    }
+    return $removed
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
