@@ -28,14 +28,16 @@ proc report_slack {label} {
 # nothing. Setup and hold are repaired in one call, so that hold repair keeps the other scenes'
 # setup and setup repair their hold.
 proc repair_routed_scenes {stage} {
+    # the scenes come first, so that each extraction is read into every one of them
     set ::scene_modes $::level(eco_modes)
-    set parasitics $::out/${stage}_parasitics
-    time_extracted $parasitics
     foreach mode $::level(eco_modes) {
+        read_sdc -mode $mode [file dirname $::env(SDC)]/$mode.sdc
         foreach corner {slow fast} {
-            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] -spef wires_$corner
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
         }
     }
+    set parasitics $::out/${stage}_parasitics
+    time_extracted $parasitics
     set setup [expr {[worst max] - $::level(eco_setup_margin)}]
     set hold [expr {[worst min] - $::level(eco_hold_target)}]
     report_slack extracted

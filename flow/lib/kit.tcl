@@ -64,7 +64,8 @@ proc set_via_resistance {} {
 }
 
 # Each corner's wires are a copy of the SPEF whose C_UNIT carries its capacitance scale, read for
-# that corner, or under the name wires_CORNER for the scenes of a session of several modes.
+# that corner, or for each scene MODE_CORNER of a session of several modes. A file read again under
+# a name that was read before is ignored without a warning, so the scenes take no named files.
 proc read_corner_spef {spef} {
     foreach {corner scale} $::kit(corner_capacitance) {
         set copy [file rootname $spef]_$corner.spef
@@ -84,7 +85,9 @@ proc read_corner_spef {spef} {
         close $source
         close $target
         if {[info exists ::scene_modes]} {
-            read_spef -name wires_$corner $copy
+            foreach mode $::scene_modes {
+                read_spef -corner ${mode}_$corner $copy
+            }
         } else {
             read_spef -corner $corner $copy
         }
