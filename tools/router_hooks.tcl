@@ -1,14 +1,6 @@
 # Steps of the router that OpenROAD lacks, sourced by flow/lib/run.tcl. A layout script calls
 # a hook only where it exists, so the flow runs without these on another router.
 
-# setup and hold on extracted wires after detailed routing, with a new route and extraction for
-# each round of repair
-proc repair_routed {hold_margin rules drc_report design_options {setup_margin 0}} {
-    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report] \
-        -design_args $design_options
-}
-
 # The repairs price area against period. The top's band keeps about a quarter of its rows free,
 # so area counts for little there, and at the default price the repairs stopped with the clock
 # missed by a few hundred picoseconds.
@@ -29,8 +21,7 @@ proc clock_tree_options {} {
     return {-no_gate_clones}
 }
 
-# A round of the top's routed ECO is taken back, wires and parasitics with it, where it made
-# timing worse.
+# A round of a routed ECO is taken back, wires and parasitics with it, where it made timing worse.
 proc begin_round {} {
     begin_trial
 }
