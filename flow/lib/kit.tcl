@@ -29,8 +29,9 @@ proc read_kit_liberty {{scenes 0}} {
     }
 }
 
-# Sign-off times the slow corner with the kit's maximum RC and the fast one with the minimum, about
-# 11% either side of the platform's nominal values, so the flow's estimates follow the same corners.
+# Sign-off times the slow corner with every extracted capacitance 12% over nominal and the fast one
+# 12% under, resistance as extracted and vias at its own resistances, so the estimates take the
+# platform's per-length values the same way and the vias from kit(via_resistance).
 proc set_rc {} {
     # a session of one view loads no corners by name and takes the nominal values
     if {[catch {sta::find_corner slow} corner] || $corner eq "NULL" || $corner eq ""} {
@@ -40,16 +41,17 @@ proc set_rc {} {
     set channel [open $::kit(rc)]
     set lines [split [read $channel] "\n"]
     close $channel
-    foreach {corner scale} {slow 1.11 fast 0.89} {
+    foreach {corner scale} $::kit(corner_capacitance) {
         foreach line $lines {
             if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-                set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance \
                     -capacitance [expr {$capacitance * $scale}]
-            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
-                set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
+            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance} $line -> via]} {
+                # in kilohms, as the platform's script gives them
+                set ohms [dict get $::kit(via_resistance) $via]
+                set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
             } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-                set_wire_rc -corner $corner $kind -resistance [expr {$resistance * $scale}] \
-                    -capacitance [expr {$capacitance * $scale}]
+                set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
             }
         }
     }
@@ -62,7 +64,8 @@ proc set_via_resistance {} {
 }
 
 # Each corner's wires are a copy of the SPEF whose C_UNIT carries its capacitance scale, read for
-# that corner, or under the name wires_CORNER for the scenes of a session of several modes.
+# that corner, or for each scene MODE_CORNER of a session of several modes. A file read again under
+# a name that was read before is ignored without a warning, so the scenes take no named files.
 proc read_corner_spef {spef} {
     foreach {corner scale} $::kit(corner_capacitance) {
         set copy [file rootname $spef]_$corner.spef
@@ -82,7 +85,9 @@ proc read_corner_spef {spef} {
         close $source
         close $target
         if {[info exists ::scene_modes]} {
-            read_spef -name wires_$corner $copy
+            foreach mode $::scene_modes {
+                read_spef -corner ${mode}_$corner $copy
+            }
         } else {
             read_spef -corner $corner $copy
         }
