@@ -29,9 +29,8 @@ proc read_kit_liberty {{scenes 0}} {
     }
 }
 
-# Sign-off times the slow corner with every extracted capacitance 12% over nominal and the fast one
-# 12% under, resistance as extracted and vias at its own resistances, so the estimates take the
-# platform's per-length values the same way and the vias from kit(via_resistance).
+# Sign-off times the slow corner with the kit's maximum RC and the fast one with the minimum, about
+# 11% either side of the platform's nominal values, so the flow's estimates follow the same corners.
 proc set_rc {} {
     # a session of one view loads no corners by name and takes the nominal values
     if {[catch {sta::find_corner slow} corner] || $corner eq "NULL" || $corner eq ""} {
@@ -41,17 +40,16 @@ proc set_rc {} {
     set channel [open $::kit(rc)]
     set lines [split [read $channel] "\n"]
     close $channel
-    foreach {corner scale} $::kit(corner_capacitance) {
+    foreach {corner scale} {slow 1.11 fast 0.89} {
         foreach line $lines {
             if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-                set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
                     -capacitance [expr {$capacitance * $scale}]
-            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance} $line -> via]} {
-                # in kilohms, as the platform's script gives them
-                set ohms [dict get $::kit(via_resistance) $via]
-                set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+                set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
             } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-                set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+                set_wire_rc -corner $corner $kind -resistance [expr {$resistance * $scale}] \
+                    -capacitance [expr {$capacitance * $scale}]
             }
         }
     }

@@ -15,12 +15,6 @@ puts "scan chains: [stitch_scan_chains $heads $tails $::level(sync_first_stage) 
 
 global_placement -timing_driven -density 0.60 -incremental
 remove_placement_regions
-
-# Timing-driven placement buffers the tie net of the registers without a reset (3,267 pins) for
-# fanout, 606 cells across the partition. The timer takes that tree as constant, so no repair
-# checks its slews, and sign-off failed a 290 um wire on a buf_1 in it at 2.7 ns against 2.5. The
-# tree goes, and repair_design shares ties among near loads instead.
-puts "cells behind tie cells removed: [flatten_tie_trees]"
 estimate_parasitics -placement
 buffer_ports
 repair_design
