@@ -21,7 +21,10 @@ if {$view eq "lef"} {
     set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
     read_sdc $::env(SDC)
     set_rc
-    if {[file exists $::out/$stage.spef]} {
+    # the wires as sign-off scales them at this corner, where the stage wrote them
+    if {[file exists $::out/${stage}_wires_$view.spef]} {
+        read_spef $::out/${stage}_wires_$view.spef
+    } elseif {[file exists $::out/$stage.spef]} {
         read_spef $::out/$stage.spef
     } else {
         estimate_parasitics -placement
