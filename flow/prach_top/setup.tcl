@@ -44,9 +44,11 @@ set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
 set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
 
-# The routed ECO times as sign-off does, so its setup margin is none; the rounds end once setup
-# and hold are met, or early once a round gains nothing.
-set ::level(eco_setup_margin) 0.0
+# The routed ECO times sign-off's parasitics, but its timer takes each gate's own input slew where
+# sign-off's takes the worst of the gate's inputs: on the configuration load into u_branch3's
+# port registers the stage read +0.013 ns and sign-off -0.077 ns. The rounds aim 0.1 ns past
+# zero for that, and end once setup and hold reach their targets or a round gains nothing.
+set ::level(eco_setup_margin) 0.1
 set ::level(eco_hold_target) 0.0
 set ::level(eco_rounds) 4
 set ::level(eco_modes) {func bist shift capture}
