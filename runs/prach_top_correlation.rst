@@ -156,14 +156,23 @@ constraint, which only the stage carries. Detailed routing left no violations in
 and no antenna violation remained. The layout has 721,356 um2 of cells, 0.8% more than the
 release's (715,500 um2).
 
-Open
-----
+After the trial
+---------------
 
-The new layout has not been through sign-off. Its one miss in the router's timing is hold at
-fast in shift and capture on u_branch0/fe_valid (-0.004 ns), a branch link on a generated shift
-clock, which the router read 57 ps below sign-off on the final layout (+0.154 against
-+0.211 ns), so sign-off is expected to pass it, but that is unchecked. The estimate change
-(capacitance scaled by corner, resistance unscaled, sign-off's vias) is a separate commit and
-was not part of the trial. The final stage still extracts with the router for ``final.spef``
-and its own report, and the partition's route stage keeps the router's routed repair. Neither
-was correlated here.
+The two stages became one (run record of the router's scenes), which times func, bist, shift
+and capture at slow and fast in one session; the final stage and the partitions' views take the
+same extraction, each corner's view its own scale; and the partition's routed repair runs the
+same rounds (run record of the partition's routed repair). Two faults were found on the way:
+
+* A SPEF read again under a name that was read before is ignored without a warning. Reading
+  each round's extraction under the first round's name timed every later round on the wires
+  from before its repair. Each extraction is now read into every scene by its corner.
+* The router's timer takes each gate's own input slew on a path, and sign-off's the worst of
+  the gate's inputs. On the configuration load into u_branch3's port registers, an a22oi whose
+  other inputs carry 0.79 and 1.39 ns of slew gave 0.29 ns at its output in sign-off against
+  0.11 ns in the router, and the path read +0.013 ns in the stage and -0.077 ns in sign-off
+  (run R). The top's rounds therefore aim 0.1 ns past zero setup (``eco_setup_margin``).
+
+The estimate change (capacitance scaled by corner, resistance unscaled, sign-off's vias) was
+built and not kept, because with it the partition missed its insertion target (run record of
+the partition's routed repair).
