@@ -84,3 +84,12 @@ prach_top_signoff_23,prach_top,sign-off slack (run K: capture repair first),-0.3
 prach_top_eco_24,prach_top,routed repair (run L: 0.5 ns edge limit; stopped),,,,,,,,prach_top_closure.rst
 prach_top_signoff_25,prach_top,sign-off slack (run M: idle flag beside the shadow),-0.284,,,,0,,,prach_top_closure.rst
 prach_top_signoff_26,prach_top,sign-off slack (run N: links' test hold in the function stage),-2.689,,,,0,,,prach_top_closure.rst
+prach_top_signoff_27,prach_top,sign-off slack (run P: tester protocol constraints and clock root),0.509,,0.056,,0,697415,,prach_top_protocol.rst
+prach_top_eco_28,prach_top,routed repair trial on sign-off's extraction (release 1.0's route),0.028,,0.040,,0,721356,,prach_top_correlation.rst
+prach_top_eco_29,prach_top,one ECO stage of four modes at two corners (run P's route),0.175,,0.105,,0,,,repair_scenes.rst
+prach_top_signoff_30,prach_top,sign-off slack (run Q: power combiner split and one ECO stage),0.460,,0.103,,0,712798,,prach_top_release11.rst
+prach_branch_signoff_31,prach_branch,sign-off slack (sign-off's estimates and tie trees removed; insertion 1.251 ns),0.202,,0.101,,0,390575,,prach_branch_eco.rst
+prach_branch_signoff_32,prach_branch,sign-off slack (tie trees removed; insertion 1.255 ns),0.468,,0.118,,0,,,prach_branch_eco.rst
+prach_branch_signoff_33,prach_branch,sign-off slack (release 1.0's estimates and placement with the ECO stage; insertion 1.175 ns),0.551,,0.125,,0,,,prach_branch_eco.rst
+prach_top_signoff_34,prach_top,sign-off slack (run R: rounds read each extraction; margin 0),-0.077,,0.110,,0,722748,,prach_top_release11.rst
+prach_top_signoff_35,prach_top,sign-off slack (run S: ECO aims 0.1 ns past zero),0.147,,0.110,,0,723106,,prach_top_release11.rst
