@@ -59,10 +59,13 @@ STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock
 
+# the partitions' views that a top is placed and timed with
+BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/$(block).lef $(foreach corner,slow fast,build/$(block)/$(block)_$(corner).lib))
+
 # $(1) stage, $(2) the stage before it
 define layout_stage
 $(OUT)/$(1).sum: $(if $(filter synth,$(2)),$(OUT)/synth.v,$(OUT)/$(2).odb) $(SDC_FILES) $(FLOW_LIB) $(LEVEL_SETUP) \
-		$(LAYOUT_HOOKS) flow/$(LEVEL)/$(or $(STAGE_SCRIPT_$(1)),$(1)).tcl FORCE
+		$(LAYOUT_HOOKS) flow/$(LEVEL)/$(or $(STAGE_SCRIPT_$(1)),$(1)).tcl $(BLOCK_VIEWS) FORCE
 	$$(call checksum,$$(TOOL_VERSIONS))
 
 $(OUT)/$(1).odb: $(OUT)/$(1).sum

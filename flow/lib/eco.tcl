@@ -50,7 +50,7 @@ proc repair_routed_scenes {stage} {
         }
         global_route -start_incremental
         repair_design {*}$::level(repair_margins)
-        repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(hold_margin)
+        repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
         detailed_placement
         global_route -end_incremental -allow_congestion
         detailed_route -output_drc $::out/reports/${stage}_drc.rpt -bottom_routing_layer $::level(min_layer) \

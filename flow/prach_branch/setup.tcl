@@ -45,10 +45,13 @@ set ::level(hold_margin) 0.1
 # margin covers sign-off's 12% more capacitance at the slow corner.
 set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
 
-# The routed ECO times as sign-off does, so its setup margin is none. Its rounds go on until hold
-# has the full margin, which the SRAMs' inputs need, or until a round gains nothing.
+# The routed ECO times as sign-off does, so its setup margin is none, and its hold aims 0.02 ns
+# past zero, which covers the 10 ps by which its hold differs from sign-off's. Aimed at the full
+# 0.1 ns of the repairs before routing, it put 360 more delay cells on the SRAMs' inputs and took
+# the hold cells to 2.34% of the cell area.
 set ::level(eco_setup_margin) 0.0
-set ::level(eco_hold_target) $::level(hold_margin)
+set ::level(eco_hold_target) 0.02
+set ::level(eco_hold_margin) 0.02
 set ::level(eco_rounds) 4
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}

@@ -50,6 +50,7 @@ set ::level(max_wire_length) 400
 # zero for that, and end once setup and hold reach their targets or a round gains nothing.
 set ::level(eco_setup_margin) 0.1
 set ::level(eco_hold_target) 0.0
+set ::level(eco_hold_margin) $::level(hold_margin)
 set ::level(eco_rounds) 4
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
