@@ -42,7 +42,8 @@ proc repair_routed_scenes {stage} {
     set hold [expr {[worst min] - $::level(eco_hold_target)}]
     report_slack extracted
 
-    # a round that gains under 5 ps is taken back where the router can, and ends the repair
+    # a round that gains under 5 ps and leaves a target unmet is taken back where the router can,
+    # and ends the repair
     set trials [expr {[llength [info procs begin_round]] > 0}]
     for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0)} {incr round} {
         if {$trials} {
@@ -61,8 +62,9 @@ proc repair_routed_scenes {stage} {
         set new_setup [expr {[worst max] - $::level(eco_setup_margin)}]
         set new_hold [expr {[worst min] - $::level(eco_hold_target)}]
         set gain [expr {min($new_setup, 0.0) + min($new_hold, 0.0) - $miss}]
+        set closed [expr {$new_setup >= 0 && $new_hold >= 0}]
         report_slack "round $round"
-        if {$gain < 0.005 && $trials} {
+        if {$gain < 0.005 && !$closed && $trials} {
             end_round 0
             puts "eco: round $round taken back"
             break
@@ -72,7 +74,7 @@ proc repair_routed_scenes {stage} {
         }
         set setup $new_setup
         set hold $new_hold
-        if {$gain < 0.005} {
+        if {$gain < 0.005 || $closed} {
             break
         }
     }
