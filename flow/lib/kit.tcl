@@ -32,8 +32,14 @@ proc read_kit_liberty {{scenes 0}} {
 # Sign-off times the slow corner with the kit's maximum RC and the fast one with the minimum, about
 # 11% either side of the platform's nominal values, so the flow's estimates follow the same corners.
 proc set_rc {} {
-    # a session of one view loads no corners by name and takes the nominal values
+    # A session of one view, or of scenes, loads no corners by name and takes the nominal values.
+    # Without a corner set_layer_rc also rewrites the database's layer resistances, which the
+    # stage puts back before it saves (the grid's drop is solved on them).
     if {[catch {sta::find_corner slow} corner] || $corner eq "NULL" || $corner eq ""} {
+        set ::layer_resistance {}
+        foreach layer [[ord::get_db_tech] getLayers] {
+            lappend ::layer_resistance $layer [$layer getResistance]
+        }
         source $::kit(rc)
         return
     }

@@ -1,4 +1,9 @@
 proc save_stage {name} {
+    if {[info exists ::layer_resistance]} {
+        foreach {layer ohms} $::layer_resistance {
+            $layer setResistance $ohms
+        }
+    }
     write_db $::out/$name.odb
     write_def $::out/$name.def
     set ::saved($name) 1
