@@ -3,14 +3,14 @@ prach_branch,bench_repetition_cycles,839
 prach_branch,bench_steady_start_ns,33257
 prach_branch,bench_steady_end_ns,212060
 prach_branch,synth_cells,18716
-prach_branch,cell_area_um2,387119
+prach_branch,cell_area_um2,388131
 prach_branch,core_area_um2,1.27444e+06
 prach_branch,die_area_um2,1.3024e+06
-prach_branch,wire_length_um,1.6105e+06
-prach_branch,power_mw,54.4234
+prach_branch,wire_length_um,1.61756e+06
+prach_branch,power_mw,54.4686
 prach_branch,period_ns,7.84
-prach_branch,setup_slack_ns,0.002974
-prach_branch,hold_slack_ns,0.072082
+prach_branch,setup_slack_ns,0.542753
+prach_branch,hold_slack_ns,0.069369
 prach_branch,timed_endpoints,29548
 prach_branch,exceptions,11
 prach_branch,excepted_endpoints,1476
@@ -18,16 +18,16 @@ prach_branch,max_delays_ns,15
 prach_top,bench_repetition_cycles,839
 prach_top,bench_steady_start_ns,33257
 prach_top,bench_steady_end_ns,212060
-prach_top,synth_cells,28672
-prach_top,cell_area_um2,715500
+prach_top,synth_cells,28911
+prach_top,cell_area_um2,725198
 prach_top,core_area_um2,7.48696e+06
 prach_top,die_area_um2,7.62061e+06
-prach_top,wire_length_um,4.56787e+06
-prach_top,power_mw,286.562
+prach_top,wire_length_um,4.68572e+06
+prach_top,power_mw,287.706
 prach_top,period_ns,7.84
-prach_top,setup_slack_ns,-0.283583
-prach_top,hold_slack_ns,0.097412
-prach_top,timed_endpoints,62705
+prach_top,setup_slack_ns,0.174269
+prach_top,hold_slack_ns,0.095296
+prach_top,timed_endpoints,63152
 prach_top,exceptions,21
-prach_top,excepted_endpoints,9828
+prach_top,excepted_endpoints,9836
 prach_top,max_delays_ns,37.84
