@@ -18,15 +18,20 @@ if {$mode in {func bist}} {
   set core [at_mean_arrival clk_core]
   set apb [at_mean_arrival clk_apb]
 
+  # The routed ECO times the core's outputs further than their budget (core_output_extra), for the
+  # flat timing of both levels, whose mean arrival takes in the partitions' registers. Sign-off
+  # reads the budgets alone.
+  set extra [expr {[info exists ::core_output_extra] ? $::core_output_extra : 0.0}]
+
   # branch links, north edge
   set branch_inputs [get_ports {fe*_valid fe*_iq* fe*_sc* fe*_rep*}]
   set_input_delay {*}$core -max 3.1 $branch_inputs
   set_input_delay {*}$core -min 0.0 $branch_inputs
-  set_output_delay {*}$core -max 3.1 [get_ports fe*_ready]
+  set_output_delay {*}$core -max [expr {3.1 + $extra}] [get_ports fe*_ready]
   set_output_delay {*}$core -min 0.0 [get_ports fe*_ready]
 
   # correlation outputs and profile input, south edge
-  set_output_delay {*}$core -max 3.5 [get_ports corr_out*]
+  set_output_delay {*}$core -max [expr {3.5 + $extra}] [get_ports corr_out*]
   set_output_delay {*}$core -min 0.0 [get_ports corr_out*]
   set_input_delay {*}$core -max 3.5 [get_ports corr_in_*]
   set_input_delay {*}$core -min 0.0 [get_ports corr_in_*]
@@ -35,13 +40,13 @@ if {$mode in {func bist}} {
   set_input_delay {*}$core -max 3.9 [get_ports det_ready]
   set_input_delay {*}$core -min 0.0 [get_ports det_ready]
   set detections [get_ports {det_valid det_zone* det_lag* det_hyp* det_peak* det_replay*}]
-  set_output_delay {*}$core -max 3.9 $detections
+  set_output_delay {*}$core -max [expr {3.9 + $extra}] $detections
   set_output_delay {*}$core -min 0.0 $detections
 
   # downlink feedthrough, west to east
   set_input_delay {*}$core -max 3.9 [get_ports dl_in_*]
   set_input_delay {*}$core -min 0.0 [get_ports dl_in_*]
-  set_output_delay {*}$core -max 3.9 [get_ports dl_out_*]
+  set_output_delay {*}$core -max [expr {3.9 + $extra}] [get_ports dl_out_*]
   set_output_delay {*}$core -min 0.0 [get_ports dl_out_*]
 
   # apb, west edge
@@ -55,7 +60,7 @@ if {$mode in {func bist}} {
   # scan ends carry nothing in function, and are held to the feedthrough's budget rather than cut
   set_input_delay {*}$core -max 3.9 [get_ports scan_in*]
   set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$core -max 3.9 [get_ports scan_out*]
+  set_output_delay {*}$core -max [expr {3.9 + $extra}] [get_ports scan_out*]
   set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 }
 

@@ -7,6 +7,12 @@ if {[llength [info procs repair_effort]] > 0} {
     repair_effort
 }
 
+# The flat timing of both levels counts the top's ports from the mean arrival of every core
+# register, partitions included. Its reference then shares only the tree's root with the band's
+# launching registers, and on release 1.1's first layout scan_out[12] read -0.081 ns flat where
+# the top's sign-off read +0.353 ns. The core's outputs are repaired 0.5 ns further for that.
+set ::core_output_extra $::level(eco_output_margin)
+
 # The fillers come out to make room for new cells and go back after the last route.
 remove_fillers
 repair_routed_scenes $stage

@@ -51,6 +51,7 @@ set ::level(max_wire_length) 400
 set ::level(eco_setup_margin) 0.1
 set ::level(eco_hold_target) 0.0
 set ::level(eco_hold_margin) $::level(hold_margin)
+set ::level(eco_output_margin) 0.5
 set ::level(eco_rounds) 4
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
