@@ -11,16 +11,14 @@ interface reference. The figures below were taken from the flow's scripts and
 from the top's routed database (``build/prach_top/final.odb``), and each
 section names its source.
 
-The routed database is that of the last full sign-off (run record Top:
-outline, global route and first routed sign-off). The final layout adds a
-strip of port buffers for the branch links along the north edge, moves the
-partitions and the SRAM row south and gives each partition its own port
-registers. Figures that depend on the layout are marked *(layout, to be
-refreshed)* and will be taken again from the final layout. The outline, the
-pins' edges and the supply taps stay as they are.
+The routed database is that of release 1.1 (run record Release 1.1), with
+the strip of port buffers for the branch links along the north edge, the
+partitions and the SRAM row south of it and each partition's own port
+registers. A figure that was read on an earlier layout says so. The outline,
+the pins' edges and the supply taps are the same in every layout.
 
 The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
-27,912 standard cells of its own, against the 28,000 planned, and is routed
+28,911 synthesized cells of its own (42,019 placed), against the 28,000 planned, and is routed
 with no violations.
 
 Outline
@@ -564,8 +562,8 @@ crossing the outer one.
 Static drop
 -----------
 
-Measured on the final layouts. Function uses the workload's power per
-instance from each level's sign-off run (54.4 mW a partition, 286.6 mW for
+Measured on release 1.1's layouts. Function uses the workload's power per
+instance from each level's sign-off run (54.5 mW a partition, 287.7 mW for
 the whole block); the limit of 1.6% at that power is 2% at 1.25 times it.
 Shift uses an estimate of the staggered shift (every flop and its logic at
 half the 25 MHz shift rate), against 2%. The top is fed at the ten taps per
@@ -582,20 +580,20 @@ TopMetal1 pins.
      - Worst place
    * - function, ``VDD``
      - 0.203%
-     - 0.775%
-     - 0.978%
+     - 0.776%
+     - 0.980%
      - top: ``u_branch2`` at (2,413.2, 1,189.0); partition: ``input3138``
        at (804.0, 11.5)
    * - function, ``VSS``
      - 0.058%
-     - 0.463%
-     - 0.521%
+     - 0.464%
+     - 0.522%
      - partition: ``output3293`` at (802.0, 7.8)
    * - shift, ``VDD``
-     - 0.059%
+     - 0.055%
      - 0.291%
-     - 0.350%
-     - top: ``u_branch1`` at (1,493.5, 1,189.0)
+     - 0.347%
+     - top: ``u_branch2`` at (2,413.2, 1,189.0)
    * - shift, ``VSS``
      - 0.035%
      - 0.177%
@@ -604,7 +602,7 @@ TopMetal1 pins.
 
 The project's own analysis gives these figures (``check-ir-flat``,
 ``check-ir-shift``). The sign-off command's own IR check, on each level alone
-with the same sources, reads 0.166% at the partition and 0.917% at the top.
+with the same sources, reads 0.166% at the partition and 0.919% at the top.
 The SRAMs' currents come from their Liberty and their grid from the LEF
 abstract, so every figure that includes them is an estimate.
 
@@ -646,21 +644,22 @@ every register (Test access).
 Every clock has 0.24 ns of setup and 0.05 ns of hold uncertainty
 (``constraints/prach_top/clocks.sdc``). The partitions' insertion delay, from
 their ``clk`` pin to their registers, is budgeted at 1.2 ns at the slow corner
-(specification, section Partition clock). The routed partition measured
-1.198 ns at slow and 0.543 ns at fast as sign-off's mean, and its latest
-register 1.32 ns at slow (run record Partition closure: south pins and clock
-insertion).
+(specification, section Partition clock). The released partition measures
+1.175 ns at slow as sign-off's mean.
 
-The top's registers and the partitions' registers are balanced after global
-route. ``flow/prach_top/groute.tcl`` inserts delay cells
-(``flow/lib/balance.tcl``) ahead of the buffer that drives each partition's
-``clk`` pin, until the partition's registers, at the insertion of its timing
-model, reach the mean clock arrival of the top's own registers at the slow
-corner. The top's sign-off reads the mean clock arrival at its registers
-3.68 ns after the ``clk_core`` pin at the slow corner, and its clock skew
-report reads 1.32 ns.
+The top's clock tree stage delays the core tree at its root, behind the clock
+multiplexer, until the mean arrival at the top's own registers meets the
+partitions' registers (their ``clk`` pins plus their views' insertion) at the
+slow corner (specification, Band insertion), and after global route
+``flow/prach_top/groute.tcl`` puts delay cells ahead of the buffer that drives
+a partition's ``clk`` pin where its registers are still early. On release
+1.1's first top,
+timed with sign-off's parasitics at slow, the top's registers clock 2.73 ns
+after the ``clk_core`` pin on average and the partitions' registers 2.52 to
+2.70 ns. The released top's sign-off gives a clock latency of 3.34 ns and a
+clock skew of 1.05 ns at slow.
 
-The top's timing models in the handoff, written from the final routed
+The top's timing models in release 1.0's handoff, written from its routed
 database, give the clock tree path from the ``clk_core`` pin at an input
 transition of 0.1 ns:
 
@@ -804,26 +803,26 @@ specification, section Port budgets.
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - Input (max)
-     - Output (max)
-   * - ``scan_in``, ``scan_out``
-     - ``shift_clk_top``
-     - 5.0 ns
-     - 10.0 ns
+     - Reference
+     - Input (min to max)
+     - Output (min to max)
    * - ``fe<b>_*``
-     - ``shift_clk_b<b>``
-     - 10.0 ns
-     - 10.0 ns
-   * - every other functional port
-     - ``shift_clk_top``
-     - 10.0 ns
-     - 10.0 ns
+     - ``shift_clk_b<b>``, the group's edge
+     - 4.5 to 5.5 ns
+     - 4.5 to 5.5 ns
+   * - ``scan_in``, ``scan_out`` and every other functional port
+     - ``shift_clk_top``, its registers' mean arrival
+     - 1.5 to 4.5 ns
+     - 5.5 to 8.5 ns
 
-The ``shift`` and ``capture`` delays are those of the current constraints,
-which time the tester cycle before the protocol of the interface reference,
-section Scan. The constraints of the final layout state that protocol with a
-tester clock of 40 ns, and this table will be refreshed with them.
+The ``shift`` and ``capture`` delays state the tester protocol of the
+interface reference, section Scan: each input changes 5 ns after its group's
+edge and each output is strobed 5 ns before the group's next edge, within
+0.5 ns. The branch links count from the group's edge itself. The top group's
+ports take the bounds of the protocol over its registers' arrival of 1.0 to
+3.0 ns after the edge, and a timing session of one corner takes the
+protocol's own figure where the arrival lies outside that range
+(specification, Tester protocol).
 
 ``scan_in`` and ``scan_out`` carry nothing in ``func`` and ``bist`` and are
 held to the feedthrough's budget there rather than cut. ``test_mode`` and
@@ -950,7 +949,7 @@ hold, less the groups' clock delays.
      - ``shift_clk_top``
      - 0 ns
      - 15 ns
-     - 368 or 369
+     - 389 or 390
 
 The tester cycle of 40 ns starts at the ``test_clk`` rising edge at which
 ``test_phase`` rises, 10 ns before the top's shift edge. The edges are those
@@ -969,8 +968,8 @@ low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
 BIST request stays 0. A reset pin changes only while the shift clocks are
 still.
 
-The chains hold 1,162 to 1,167 flops each in the final layout (194 or 195 in
-each partition and 386 or 387 in the top). The counts come from the scan
+The chains hold 1,165 to 1,170 flops each in the final layout (194 or 195 in
+each partition and 389 or 390 in the top). The counts come from the scan
 description of the routed top and partition netlists.
 
 In capture (``scan_en`` = 0) the five groups clock in one 40 ns period, and
@@ -1093,30 +1092,21 @@ full sign-off. Every simulation runs the cells without delays.
    * - control outputs after reset, four states
      - XCHECK PASS
      - as above
-   * - full sign-off of both levels, final layouts
-     - PASS at the partition; at the top FAIL on its record (figures of the
-       earlier layout in runs/signoff.csv) and OPEN on function setup
-       (-0.284 ns at slow)
-     - Top: port registers, port buffer strip, tester protocol and timing
-       closure
+   * - full sign-off of both levels under the release bars, release 1.1
+     - SIGNOFF PASS at both levels
+     - Release 1.1
 
-The netlist simulations above were run again on the final netlists and pass
-(run record Netlist simulations of the routed levels, section Final layouts).
-Not run: simulations with delays, and the flat timing of ``shift`` and
-``capture``, whose constraints refer to the partitions' clock pins, which a
-flat netlist makes module pins.
+The netlist simulations above ran on release 1.1's netlists within its
+``make signoff`` runs and pass, and the flat timing of both levels passes in
+every mode at both corners (run record Release 1.1). Not run: simulations with
+delays.
 
 Open items
 ==========
 
-- Function and BIST setup at the top miss by up to 0.284 ns at the slow corner
-  on nine endpoints: the branch links' ``fe_valid``, whose test-mode hold needs
-  delay cells against the partition's clock pin, the profile input into the
-  power combiner and the configuration acknowledge (signoff/pending, run
-  record Top: port registers, port buffer strip, tester protocol and timing
-  closure). Every mode's hold and the test modes' setup pass.
-- The top's hold cells take 2.28% of its cell area, over the 2% budget, most
-  of them on the branch links (1.17%).
+- The hand-off views (timing models, SPEF, SDC and pin lists) are those of
+  release 1.0's layouts until ``make handoff`` writes them again from release
+  1.1's, and the clock tree paths above come from them.
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the

@@ -82,13 +82,22 @@ feedback, so each output from cycle 4 on depends only on the last four inputs;
 no unbounded proof was run. The run record of the top's closure for release
 1.1 has the path on the layout.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is declared from the final layouts at commit ``2a2d830``. The
+Release 1.0 is declared from the layouts at commit ``2a2d830``. The
 partition is signed off. The top is not: its function and BIST setup misses
 by up to 0.284 ns at the slow corner on nine endpoints, and its hold cells
 take 2.28% of its cell area against 2% (run record Release 1.0).
+
+Release 1.1 is declared from the layouts at commit ``06088eb`` (the
+partition's inputs are those of ``bb3213d``, where it was judged). Both levels
+are signed off: each gave SIGNOFF PASS under the release bars, and the
+project's own checks and netlist simulations pass (run record Release 1.1).
+Its changes from release 1.0 are the test-mode port delays by the tester
+protocol (Tester protocol), the routed repairs on sign-off's parasitics in
+every mode at both corners, the power combiner's first stage (RTL freeze) and
+the core clock root (Band insertion).
 
 Data flow
 =========

@@ -83,7 +83,9 @@ other                                  reserve       1,422.5            473.6
 total                                  2% of cells   16,320.5 (2.281%)  4,635.8 (0.665%)
 =====================================  ============  =================  ================
 
-The ports are still slightly over their share: the function inputs keep a minimum delay of 0 ns
+The released top (run record Release 1.1) has 766 hold cells, 1.015% of its cell area, 233 of
+them (0.263%) across the partition boundary and 383 (0.556%) at the ports. The ports are still
+over their share: the function inputs keep a minimum delay of 0 ns
 against the core's mean arrival, which the specification's port budgets state.
 
 Not checked in run P: the full sign-off, the flat timing and the netlist simulations, which ran

@@ -69,5 +69,26 @@ The core clock tree's root, ``core_clock_delay_2``, is a ``buf_16`` since run P:
 613 fF at 0.23 ns of slew at slow, where the ``buf_8`` drove 670 fF at 0.54 ns (specification,
 Band insertion).
 
-Not run here: the full sign-off, the project's own checks and the netlist simulations of run S
-are in the run record of release 1.1.
+Release runs
+------------
+
+The layouts to be released were built from a clone of the project by make, and judged there with
+the release bars (run record of the release, section Release 1.1). The first top, of commit
+``bb3213d``, gave SIGNOFF PASS with 31 checks (function setup +0.174 ns at slow, hold +0.095 ns
+at fast), and every project check and netlist simulation passed but the flat timing, in function
+and BIST at slow:
+
+::
+
+   flat func slow: worst setup -0.081 ns, worst hold 0.112 ns (4 partitions, parasitics extracted)
+   scan_out[12] (output)                   6.13    6.21   -0.08 (VIOLATED)
+     capture reference u_branch0/...CLK at 2.397 ns, launch from the band at 2.949 ns
+
+The flat design's mean clock arrival takes in the partitions' registers, so the port budgets
+count from a partition's register, which shares only the tree's root with the band's launching
+register and loses the 5% derates on the rest of both paths. The same output read +0.353 ns in
+the top's sign-off, where the reference is one of the band's registers. The band itself is
+balanced: at slow its mean arrival is 2.73 ns and the partitions' registers 2.52 to 2.70 ns
+(pins at 1.35 to 1.53 ns plus 1.175 ns of insertion). The ECO now repairs the core's outputs
+0.5 ns past their budgets (``eco_output_margin``; the constraints add it only when a flow asks),
+and the release was built again from commit ``06088eb``.

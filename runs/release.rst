@@ -1,11 +1,14 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is declared from the final layouts, at commit ``2a2d830`` and after. The partition is
 signed off; the top is not (below).
 
 Runs
-----
+~~~~
 
 Both levels were built from a clean checkout in a folder of their own and judged there:
 
@@ -22,7 +25,7 @@ constraints, flow and tools) are the same at all of them, and the top's layout o
 the one that the later commits' flow rebuilds.
 
 Verdicts
---------
+~~~~~~~~
 
 ==============  =============================================================================
 level           release verdict
@@ -46,10 +49,88 @@ The release bars leave out the kit's extra DRC rules for a release of over 10,00
 levels; the partition's own full runs keep them.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 The top's function and BIST setup at the slow corner misses by 0.284 ns on nine endpoints
 (signoff/pending, run record Top: port registers, port buffer strip, tester protocol and timing
 closure). The project's own checks at the top fail on the hold-cell area (2.28% against 2%) and
 the flat timing (function setup -0.198 ns at slow; the test modes can't be read flat). Every other
 check of both levels, and every netlist simulation, passes.
+
+Release 1.1
+-----------
+
+Release 1.1 is declared from the layouts of commit ``06088eb``. Both levels are signed off.
+
+Runs
+~~~~
+
+A clone of the project was built by make into an empty build folder at commit ``737f748`` and
+brought up to each later commit by make, which reruns a stage when its inputs' content changes.
+Each level was then judged there by ``make signoff`` with the release bars, which rebuilds it to
+GDS and views, runs the sign-off command and the project's own checks and netlist simulations:
+
+::
+
+   make signoff LEVEL=prach_branch SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6    (commit bb3213d)
+   make signoff LEVEL=prach_top SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8       (commit bb3213d, then 06088eb)
+
+runs/signoff.csv was written before these runs from partial sign-off runs of the same layouts
+(bench, size, placement, routing, power, slack, constrained and exceptions). The top's power
+there is its own power plus the partitions' from their run, as the full run adds them, because
+the partial run could not take the partitions' power from a full run of theirs. Each release
+run's record check passed against that file, which was then written again from the release
+runs' own reports (``scripts/signoff_figures.py``).
+
+Verdicts
+~~~~~~~~
+
+==============  =========  =============================================================
+level           commit     release verdict
+==============  =========  =============================================================
+prach_branch    bb3213d    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+                           rebuilt, levels, faults
+prach_top       bb3213d    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen,
+                           rebuilt, faults; the project's flat timing failed
+prach_top       06088eb    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen,
+                           rebuilt, faults
+==============  =========  =============================================================
+
+The first top passed the sign-off command and every project check but the flat timing, in
+function and BIST at slow (``scan_out[12]`` -0.081 ns against the mean arrival of all core
+registers, partitions included; +0.353 ns in the top's own sign-off). The top's routed repair
+now takes the core's outputs 0.5 ns past their budgets, and the top was built and judged again
+at ``06088eb`` (run record of the top's closure for release 1.1). The partition's inputs are the
+same at both commits.
+
+Project checks and simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``make signoff`` ran the project's checks and netlist simulations after the sign-off
+command, on the same layouts:
+
+=================================  ====================================================
+check                              result
+=================================  ====================================================
+hold cells                         partition 1.494%, top 1.015% of cell area (limit 2%)
+flat timing, both levels           every mode passes at both corners; function and BIST
+                                   setup +0.193 ns at slow, hold +0.041 ns at fast;
+                                   shift and capture setup +1.138 ns, hold +0.071 ns
+static drop, function              both levels added 0.980% ``VDD``, 0.522% ``VSS``
+                                   (partition 0.203% of its 0.6%, top 0.776% of 1.0%)
+static drop, shift (estimate)      0.347% ``VDD``, 0.212% ``VSS``
+TopMetal2 spacing, channels        pass
+shift simulation                   16 chains at both levels (top 1,165 to 1,170 flops)
+X check, BIST, ordered capture     XCHECK PASS, BIST PASS (clean and bank 9 faulty),
+                                   CAPTURE PASS
+clock slew                         no limit in the constraints, so nothing judged
+=================================  ====================================================
+
+Sign-off's own figures: the partition's setup +0.543 ns (its ``corr_data`` outputs at slow) and
+hold +0.069 ns, insertion 1.175 ns, IR 0.166%; the top's setup +0.193 ns and hold +0.093 ns
+(shift at fast), IR 0.919%, power 287.7 mW. Mutants 29 of 30 and 18 of 20 at the partition, 26
+of 30 and 18 of 20 at the top; coverage 97.2% and 95.3% of lines and branches at the partition,
+97.9% and 94.5% at the top.
+
+The release bars leave out the kit's extra DRC rules for a release of over 10,000 cells, at both
+levels.

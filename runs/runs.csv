@@ -93,3 +93,6 @@ prach_branch_signoff_32,prach_branch,sign-off slack (tie trees removed; insertio
 prach_branch_signoff_33,prach_branch,sign-off slack (release 1.0's estimates and placement with the ECO stage; insertion 1.175 ns),0.551,,0.125,,0,,,prach_branch_eco.rst
 prach_top_signoff_34,prach_top,sign-off slack (run R: rounds read each extraction; margin 0),-0.077,,0.110,,0,722748,,prach_top_release11.rst
 prach_top_signoff_35,prach_top,sign-off slack (run S: ECO aims 0.1 ns past zero),0.147,,0.110,,0,723106,,prach_top_release11.rst
+prach_branch_release_36,prach_branch,release sign-off (commit bb3213d): SIGNOFF PASS,0.543,,0.069,,0,388131,,release.rst
+prach_top_release_37,prach_top,release sign-off (commit bb3213d): SIGNOFF PASS; flat timing -0.081,0.174,,0.095,,0,725198,,release.rst
+prach_top_release_38,prach_top,release sign-off (commit 06088eb): SIGNOFF PASS; own checks pass,0.193,,0.093,,0,725379,,release.rst

@@ -16,59 +16,70 @@ each partition's south pins, and the top's logic band along the south edge.
 
 ## Status
 
-**Not signed off.** The partition (`prach_branch`) is signed off: its full
-run gives SIGNOFF PASS with all 30 checks, and the project's own checks and
-shift simulation pass. The top (`prach_top`) passes 29 of the sign-off
-command's checks (DRC, LVS, IR, equivalence, the RTL match, crossings, clocks,
-electrical including a port buffer at every port, levels, mutants and
-coverage among them) and every mode's hold and its shift and capture setup,
-but its function and BIST setup misses by up to 0.284 ns at the slow corner
-on nine endpoints (the branch links' `fe_valid`, the profile input into the
-power combiner, the configuration acknowledge). Its record check also failed
-in that run, because runs/signoff.csv still held the figures of the layout
-before; the file now holds this run's. Of the project's own checks at the top,
-the hold-cell area (2.28% against 2%) and the flat timing fail, and the other
-checks and all netlist simulations pass. Every open item stands in
-[signoff/pending](signoff/pending) with its figure and cause, and the run
-record runs/prach_top_closure.rst has the attempts behind them.
+**Signed off at release 1.1.** Both levels were built to GDS in a clone of
+the project by `make signoff` with the sign-off command's release bars, and
+both gave SIGNOFF PASS (the partition 30 checks, the top 31). The project's own
+checks (hold-cell area, flat timing in every mode at both corners, flat and
+shift IR drop, TopMetal2 spacing, channels) and the netlist simulations pass
+at both levels. signoff/pending is empty.
 
-Figures from the full sign-off runs of a clean checkout at commit `1c22c63`
-(the partition) and `f4a31e2` (the top), whose layouts are those of the
-current commit, recorded in [runs/signoff.csv](runs/signoff.csv) and
-[runs/runs.csv](runs/runs.csv) with the records beside them.
+Release 1.0's top missed function setup by 0.284 ns and its hold-cell target.
+The causes and their fixes have run records: the test-mode port delays now
+follow the tester protocol (runs/prach_top_protocol.rst), the routed repairs
+time the parasitics that sign-off times (runs/prach_top_correlation.rst) and
+weigh every mode at both corners in one session (runs/repair_scenes.rst), the
+partition's routed repair does the same (runs/prach_branch_eco.rst), and the
+power combiner's first stage was split (runs/prach_top_release11.rst).
+
+Figures from the release runs of commits `bb3213d` (the partition) and
+`06088eb` (the top), recorded in
+[runs/signoff.csv](runs/signoff.csv) and [runs/runs.csv](runs/runs.csv) with
+the records beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.003 ns (function), +0.814 ns (test); hold +0.072 ns at fast | partition sign-off, PASS |
-| core clock, top, function and BIST | no negative slack | setup -0.284 ns at slow (9 endpoints), +2.408 ns at fast; hold +0.358 ns slow, +0.109 ns fast | top sign-off, open |
-| shift clocks, top, shift and capture | no negative slack | setup +1.118 ns; hold +0.229 ns slow, +0.097 ns fast | top sign-off |
-| port budgets | as the specification's tables | held by the constraints, sdc check passes at both levels | sign-off |
-| partition clock insertion (slow) | at most 1.2 ns | 1.173 ns mean | partition sign-off |
-| cells, partition at `LANES` = 4 | about 21,000 | 18,716 synthesized (17,889 logic), 23,020 placed | partition sign-off |
-| cells, top's own | about 28,000 | 28,672 synthesized (27,021 logic), 41,056 placed | top sign-off |
-| cells, all levels | about 112,000 | 98,577 logic cells synthesized | top sign-off |
-| outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um, 65.7% of the band's rows at the floorplan | top floorplan |
+| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.543 ns (function, at its `corr_data` outputs), +1.291 ns (test); hold +0.069 ns at fast | partition sign-off |
+| core clock, top, function and BIST | no negative slack | setup +0.193 ns at slow, +2.425 ns at fast; hold +0.326 ns slow, +0.103 ns fast | top sign-off |
+| shift clocks, top, shift and capture | no negative slack | setup +1.138 ns; hold +0.326 ns slow, +0.093 ns fast | top sign-off |
+| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.193 ns at slow, hold +0.041 ns at fast; shift and capture setup +1.138 ns, hold +0.071 ns at fast | check-flat-timing |
+| port budgets | as the specification's tables; test modes by the tester protocol | held by the constraints, sdc check passes at both levels | sign-off |
+| partition clock insertion (slow) | at most 1.2 ns | 1.175 ns mean | partition sign-off |
+| cells, partition at `LANES` = 4 | about 21,000 | 18,716 synthesized (17,889 logic), 23,111 placed | partition sign-off |
+| cells, top's own | about 28,000 | 28,911 synthesized, 42,019 placed | top sign-off |
+| cells, all levels | about 112,000 | 98,789 logic cells synthesized | top sign-off |
+| outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um | top floorplan |
 | channels between partitions | at most 40 um | 39.68 um, no cells | check_targets, check-channels |
 | layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check_targets, check-tm2 |
-| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.166%, top 0.917% (ten taps per rail); both added 0.978% VDD, 0.521% VSS | sign-off, check-ir-flat |
-| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.350% VDD | check-ir-shift |
-| hold buffers | under 2% of cell area | partition 1.58%, top 2.28% | check-holdarea |
+| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.166%, top 0.919% (ten taps per rail) by sign-off; both added 0.980% VDD, 0.522% VSS by the project's analysis | sign-off, check-ir-flat |
+| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.347% VDD, 0.212% VSS | check-ir-shift |
+| hold buffers | under 2% of cell area | partition 1.494%, top 1.015% | check-holdarea |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off |
 | routing | no violation | 0 at both levels | sign-off |
 | mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
 | line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
 | netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make signoff |
 
+## Release 1.1
+
+Release 1.1 is declared from the layouts of commit `06088eb` (the top) and
+`bb3213d` (the partition, whose inputs are the same at both commits). In a
+clone of the project, `make signoff` with the release bars
+(`SIGNOFF_FLAGS=--release`) rebuilt each level to GDS and gave SIGNOFF PASS at
+both levels, with 30 checks at the partition and 31 at the top, and the
+project's own checks and netlist simulations passed at both
+(runs/release.rst, section Release 1.1). The hand-off views in runs/handoff.rst
+are still those of release 1.0's layouts; `make handoff` writes them again
+from these.
+
 ## Release 1.0
 
-Release 1.0 is declared from the final layouts at commit `2a2d830`: the
-partition signed off and the top not, with the misses listed above. Each
-level was rebuilt and signed off from a clean checkout with `make signoff`,
-then judged with `signoff run --release` (runs/release.rst). The partition's
-release verdict is SIGNOFF PASS (30 checks); the top's is FAIL, on its function setup alone
-(30 checks pass). The hand-off of both levels (`make handoff`) was written
-from the same layouts (runs/handoff.rst).
+Release 1.0 is declared from the layouts at commit `2a2d830`: the partition
+signed off and the top not (function setup -0.284 ns at slow, hold cells
+2.28% of its cell area). Each level was rebuilt and signed off from a clean
+checkout with `make signoff`, then judged with `signoff run --release`
+(runs/release.rst). Its commit stays buildable, and its hand-off is recorded in
+runs/handoff.rst.
 
 ## RTL freeze
 
@@ -76,7 +87,10 @@ The RTL is frozen with the top's first routed layout, and the outline with it:
 3,904 x 1,952 um. One change followed, with the sign-off report as its reason:
 each partition takes its configuration and BIST command from port registers of
 its own, with no cycle added (specification, Partition port registers), and
-the readout's reset assertion starts at a reset's second falling edge.
+the readout's reset assertion starts at a reset's second falling edge. After
+release 1.0 the power combiner's first stage takes the squarer's cross product
+as two 4 x 8 products, within the same two stages, because that stage missed
+setup by 0.198 ns at the top (runs/prach_top_release11.rst).
 The specification (doc/plan.rst, RTL freeze) lists the last changes and their
 reasons. A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded in runs/.
@@ -94,9 +108,8 @@ target check, a gate that fails on router violations or negative slack that
 signoff/pending doesn't list, the sign-off command's early run on each placed
 design, and the equivalence check of each level's netlist against the RTL.
 
-On a clean checkout of this machine (15 cores) `make ci` took 17
-minutes and passed at commit `f4a31e2`, with the open items of signoff/pending
-reported as open.
+On a clean checkout of this machine (15 cores) with an empty HOME, `make ci`
+(through `.ci/run`) took 24.5 minutes and passed at commit `06088eb`.
 
 `make signoff LEVEL=prach_branch`, then `make signoff LEVEL=prach_top`,
 rebuild each level to GDS, run the sign-off command and the project's own
