@@ -31,6 +31,13 @@ weigh every mode at both corners in one session (runs/repair_scenes.rst), the
 partition's routed repair does the same (runs/prach_branch_eco.rst), and the
 power combiner's first stage was split (runs/prach_top_release11.rst).
 
+Open, and not part of the sign-off: the hand-off views have not been written
+again from release 1.1's layouts (`make handoff`); `scan_en`'s change between
+groups is held by case analysis and timed by no run (review case CR-15); the
+estimates before routing keep release 1.0's corner scaling, because sign-off's
+cost the partition its insertion target (runs/prach_branch_eco.rst); and the
+integration questions listed at the end of doc/integration.rst.
+
 Figures from the release runs of commits `bb3213d` (the partition) and
 `06088eb` (the top), recorded in
 [runs/signoff.csv](runs/signoff.csv) and [runs/runs.csv](runs/runs.csv) with
