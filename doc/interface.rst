@@ -409,9 +409,9 @@ Test and JTAG
    * - ``scan_en``
      - in
      - 1
-     - static
+     - test
      - west
-     - 1 shifts the scan chains
+     - 1 shifts the scan chains, changes between shift and capture (Scan)
    * - ``scan_in``
      - in
      - 16
@@ -594,12 +594,18 @@ shift clock in test, selected in the top.
      - clk
      - south
      - sticky compare fail per lane
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - in
-     - 1 each
+     - 1
      - static
      - south
      - as at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - as at the top, 0 to 19.5 ns after the registers' clock in capture
    * - ``scan_in``
      - in
      - 16
@@ -1100,7 +1106,9 @@ their group's edge at the ``test_clk`` pin, and a partition's registers at most
 1.5 ns after its pin, so every change comes after the clock of the group that
 takes it. ``scan_in`` is taken by ``u_branch0`` 15 ns after it
 changes. ``scan_en`` changes where no group clocks, after ``u_branch0``'s edge
-and 15 ns before the top's next one. The JTAG ports keep their ``test_clk``
+and 15 ns before the top's next one. It falls in the cycle of the last shift
+edges and rises in the cycle of the capture edges, each time at 35 ns, and the
+capture constraints time it at both levels against every group's edges. The JTAG ports keep their ``test_clk``
 timing (``jtag_tms`` and ``jtag_tdi`` within 4 ns after each rising edge,
 ``jtag_tdo`` from the falling edge, ``test_phase`` within 4 ns of the rising
 edge). The tester runs no JTAG operation while shifting or capturing, and

@@ -1402,6 +1402,14 @@ The constraints state the protocol itself, at every corner:
      - mean arrival of the partition's clock at its registers
      - 0 to 5.0
      - 5.5 to 10.5
+   * - ``scan_en`` at the top, ``capture``
+     - ``u_branch0``'s edge (``shift_clk_b0`` as an ideal clock)
+     - 4.5 to 5.5
+     -
+   * - ``scan_en`` at the partition, ``capture``
+     - mean arrival of the partition's clock at its registers
+     - 0 to 19.5
+     -
 
 The top's branch links are timed from the group's edge, so the top's tree to
 the partition and the partition's view count exactly. The top group's ports and
@@ -1413,8 +1421,22 @@ that range, the top's constraints take the protocol's own figure for that
 corner instead. The sign-off configurations hold the same figures as the port
 budgets of the test modes, with the protocol as their reason, and the flat
 timing of both levels times the links through the partitions' netlists against
-the groups' edges. ``scan_en`` is held by case analysis in both modes, so its
-change between ``u_branch0``'s edge and the top's next one is not timed.
+the groups' edges.
+
+``scan_en`` falls between the last shift edge and the capture edges and rises
+again after them, each time 5 ns after ``u_branch0``'s edge, where no group
+clocks. ``shift`` holds it at 1 by case analysis. ``capture`` times it as an
+input of ``u_branch0``'s group, in both directions: every scan register's
+scan enable and every clock gate's test enable takes it with hold against its
+group's edge before the change and setup against the group's next edge. The
+top's own registers see it 15 ns before their next edge, and the partitions
+20 to 35 ns before theirs. With the enable free, ``capture`` also times the
+scan paths at the capture clocks, the same paths and clocks as ``shift``. At
+the partition the change lies 4.5 to 20.5 ns after its group's edge in its
+four places (``u_branch0`` to ``u_branch3``), so 0 to 19.5 ns after its
+registers' arrival, with the bounds taken as for the link. The flat timing of
+both levels times the enable from the top's pin through the top's tree into
+every partition's registers.
 
 Earlier layouts stated every test-mode input with 0 ns of minimum delay
 against the arrival, a change at the clock edge that the protocol never makes.
@@ -1857,6 +1879,38 @@ estimate 2.41 ns. On the routed top of run P, timed as sign-off times it at
 slow, the partitions' pins clock at 1.37 to 1.49 ns and so their registers at
 2.51 to 2.62 ns, the band's mean arrival is 2.68 ns, and the root cell drives
 613 fF at 0.23 ns of slew (as a ``buf_8`` it drove 670 fF at 0.54 ns).
+
+Transition limits
+-----------------
+
+Every mode at both levels limits the transition at every data pin to 1.0 ns
+and at every pin of a clock path to 0.5 ns, at every corner. The constraints
+set both, and both sign-off configurations hold the data limit as their
+maximum slew, so that sign-off's electrical and constraint checks judge them.
+
+The library is characterized at input transitions from 0.019 to 2.507 ns,
+with points at 0.641 and 1.263 ns, and its own limit is the last point. The
+data limit is about an eighth of the 7.84 ns period. It keeps every delay
+below the 1.263 ns point, where the tables' last interval spans 1.24 ns and
+two timers that interpolate a slow edge differently part. On the release 1.1
+top the router's timer and sign-off's differed by 0.18 ns on one path whose
+nets had transitions of 1.39 and 0.79 ns.
+
+The clock trees are built from ``buf_8`` and ``buf_16`` cells, and reach
+the registers' clock pins within 0.1 ns at slow. The longest clock wires run
+from a partition's clock port to its far SRAM banks, up to 1.7 mm for the
+banks' early clock, and reach 0.37 ns at slow. The clock-path limit of 0.5 ns
+covers these with margin and stays below the library's 0.641 ns point.
+Sign-off holds every register's clock pin to 150 ps at typical besides, which
+the trees meet.
+
+``scan_en`` is held by case analysis in function, which hides its tree's
+transitions from the repairs of the function constraints. Placement therefore
+repairs the tree with the enable free, and the routed repair times
+``capture``, where the enable is an input. Placement and the routed repair aim
+20% inside the data limit, for the estimates' distance to sign-off's
+extraction, and the routed repair ends only once no transition is over a
+limit in any mode at either corner.
 
 Hold buffers
 ------------

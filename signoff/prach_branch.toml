@@ -316,6 +316,8 @@ reason = "scan flops are swapped after the floorplan and stitched by placement"
 
 [timing]
 max_fanout = 8
+# data transitions at most 1.0 ns at every corner, clock paths 0.5 ns (specification, Transition limits)
+max_slew_ns = 1.0
 
 # budgets in function, derived from the top's
 [[timing.port]]
@@ -370,6 +372,13 @@ output_ns = [0.0, 23.0]
 name = ["cfg_*", "bist_*"]
 modes = ["shift", "capture"]
 input_ns = [20.0, 37.0]
+
+# scan_en changes 4.5 to 5.5 ns after u_branch0's edge, 4.5 to 20.5 ns after this group's edge in
+# the partition's four places, and so 0 to 19.5 ns after the registers' arrival
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 19.5]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -101,6 +101,8 @@ reason = "in function a scan output carries the last register of its chain, whic
 
 [timing]
 max_fanout = 8
+# data transitions at most 1.0 ns at every corner, clock paths 0.5 ns (specification, Transition limits)
+max_slew_ns = 1.0
 
 [[timing.port]]
 name = ["jtag_tms", "jtag_tdi"]
@@ -130,6 +132,12 @@ name = ["fe*"]
 modes = ["shift", "capture"]
 input_ns = [4.5, 5.5]
 output_ns = [4.5, 5.5]
+
+# scan_en changes 4.5 to 5.5 ns after u_branch0's edge, between the last shift and capture and back
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [4.5, 5.5]
 
 [[timing.port]]
 name = ["*"]

@@ -7,6 +7,8 @@ set_load 0.01 [all_outputs]
 
 # design rules
 set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -104,4 +104,12 @@ if {$mode in {shift capture}} {
   set_input_delay {*}$top -max $input_max $inputs
   set_output_delay {*}$top -min $output_min $outputs
   set_output_delay {*}$top -max $output_max $outputs
+
+  # scan_en changes between the last shift and capture, and back, 5 ns after u_branch0's edge. Held
+  # by case analysis it is timed by nothing, so capture takes it as an input of u_branch0's group:
+  # hold against each group's edge before the change, setup against each group's next edge.
+  if {$mode eq "capture"} {
+    set_input_delay -clock shift_clk_b0 -min [lindex $change 0] [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0 -max [lindex $change 1] [get_ports scan_en]
+  }
 }
