@@ -12,21 +12,95 @@ proc worst {side} {
     tcl::mathfunc::min {*}[lmap scene [get_scenes *] {worst_slack -$side -scene [get_name $scene]}]
 }
 
+proc slew_violations {} {
+    return [sta::max_slew_violation_count]
+}
+
+# A net that the router took around an obstruction, such as the SRAM stack that has no vertical
+# routing layer over it, is far longer than its pins' box, so repair, which estimates from the pins,
+# buffers it nowhere near its wire. Each such net whose load is still over limit_ns gets a buffer
+# on the far side of its detour, halfway between its pins' rows or columns.
+proc repair_detours {limit_ns cell} {
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set routed [ord::dbu_to_microns [[$net getWire] getLength]]
+        if {$routed < 800} {
+            continue
+        }
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        lassign [lsort -integer $xs] pin_west pin_east
+        lassign [lsort -integer $ys] pin_south pin_north
+        set box_um [ord::dbu_to_microns [expr {$pin_east - $pin_west + $pin_north - $pin_south}]]
+        if {$routed < 1.5 * $box_um + 200} {
+            continue
+        }
+        set load [lindex $loads 0]
+        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        if {$slew eq "" || $slew < $limit_ns} {
+            continue
+        }
+
+        # the route's own extent
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set route_xs {}
+        set route_ys {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                lappend route_xs $x
+                lappend route_ys $y
+            }
+        }
+        set route_xs [lsort -integer $route_xs]
+        set route_ys [lsort -integer $route_ys]
+        set sides [list \
+            [list [expr {[lindex $route_xs end] - $pin_east}] [lindex $route_xs end] [expr {($pin_south + $pin_north) / 2}]] \
+            [list [expr {$pin_west - [lindex $route_xs 0]}] [lindex $route_xs 0] [expr {($pin_south + $pin_north) / 2}]] \
+            [list [expr {[lindex $route_ys end] - $pin_north}] [expr {($pin_west + $pin_east) / 2}] [lindex $route_ys end]] \
+            [list [expr {$pin_south - [lindex $route_ys 0]}] [expr {($pin_west + $pin_east) / 2}] [lindex $route_ys 0]]]
+        lassign [lindex [lsort -integer -decreasing -index 0 $sides] 0] detour x y
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name detour \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts [format "eco: %s routed %.0f um for a %.0f um box, %.3f ns at %s; buffer at %.1f %.1f" [$net getName] \
+            $routed $box_um $slew [[$load getInst] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr inserted
+    }
+    return $inserted
+}
+
 proc report_slack {label} {
     set figures {}
     foreach scene [lmap scene [get_scenes *] {get_name $scene}] {
         lappend figures [format "%s setup %.3f hold %.3f" $scene [worst_slack -max -scene $scene] \
             [worst_slack -min -scene $scene]]
     }
-    puts "eco: $label, [join $figures {, }] ns"
+    puts "eco: $label, [join $figures {, }] ns, [slew_violations] transition violations"
 }
 
 # The repair times what sign-off times: OpenROAD's extraction with sign-off's via resistances and
 # its capacitance scaled by corner, every mode of eco_modes at the slow and fast corners, each
 # pair a scene. Each round repairs on those wires, places, routes the changed nets and extracts
-# again, until setup and hold reach eco_setup_margin and eco_hold_target or a round gains
-# nothing. Setup and hold are repaired in one call, so that hold repair keeps the other scenes'
-# setup and setup repair their hold.
+# again, until setup and hold reach eco_setup_margin and eco_hold_target, no transition is over
+# the constraints' limits, or a round gains nothing. Setup and hold are repaired in one call, so
+# that hold repair keeps the other scenes' setup and setup repair their hold.
 proc repair_routed_scenes {stage} {
     # the scenes come first, so that each extraction is read into every one of them
     set ::scene_modes $::level(eco_modes)
@@ -40,16 +114,20 @@ proc repair_routed_scenes {stage} {
     time_extracted $parasitics
     set setup [expr {[worst max] - $::level(eco_setup_margin)}]
     set hold [expr {[worst min] - $::level(eco_hold_target)}]
+    set slews [slew_violations]
     report_slack extracted
 
     # a round that gains under 5 ps and leaves a target unmet is taken back where the router can,
     # and ends the repair
     set trials [expr {[llength [info procs begin_round]] > 0}]
-    for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0)} {incr round} {
+    for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0 || $slews > 0)} {incr round} {
         if {$trials} {
             begin_round
         }
         global_route -start_incremental
+        if {$slews > 0} {
+            repair_detours $::level(detour_slew) $::level(detour_buffer)
+        }
         repair_design {*}$::level(repair_margins)
         repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
         detailed_placement
@@ -61,8 +139,12 @@ proc repair_routed_scenes {stage} {
         set miss [expr {min($setup, 0.0) + min($hold, 0.0)}]
         set new_setup [expr {[worst max] - $::level(eco_setup_margin)}]
         set new_hold [expr {[worst min] - $::level(eco_hold_target)}]
+        set new_slews [slew_violations]
         set gain [expr {min($new_setup, 0.0) + min($new_hold, 0.0) - $miss}]
-        set closed [expr {$new_setup >= 0 && $new_hold >= 0}]
+        if {$new_slews < $slews} {
+            set gain [expr {max($gain, 0.005)}]
+        }
+        set closed [expr {$new_setup >= 0 && $new_hold >= 0 && $new_slews == 0}]
         report_slack "round $round"
         if {$gain < 0.005 && !$closed && $trials} {
             end_round 0
@@ -74,6 +156,7 @@ proc repair_routed_scenes {stage} {
         }
         set setup $new_setup
         set hold $new_hold
+        set slews $new_slews
         if {$gain < 0.005 || $closed} {
             break
         }

@@ -229,3 +229,11 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0}} {
     }
     return $lengths
 }
+
+# scan_en is held by case analysis in function, which hides its tree's transitions from repair;
+# capture times it from the tester, so its tree is repaired with the enable free
+proc repair_scan_enable {args} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+}

@@ -17,7 +17,8 @@ global_placement -timing_driven -density 0.60 -incremental
 remove_placement_regions
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design {*}$::level(repair_margins)
+repair_scan_enable {*}$::level(repair_margins)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

@@ -40,10 +40,12 @@ set ::level(sram_clock_far) 1000.0
 set ::level(north_clock_buffer) sg13g2_buf_16
 set ::level(hold_margin) 0.1
 
-# Repair keeps slews under 1 ns at slow, where the library allows 2.5 ns: on the long nets between
-# the channels sign-off read 0.75 ns more than the router's extraction at such slews. The load
-# margin covers sign-off's 12% more capacitance at the slow corner.
-set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
+# Repair aims 20% inside the constraints' 1.0 ns transition limit, for the estimates' distance to
+# sign-off's extraction on long nets. The load margin covers sign-off's 12% more capacitance at the
+# slow corner. A wire limit is no help here: the lanes' nets that cross the stacked SRAMs route
+# round them through the east column, and its buffers, placed on the straight line, left wires of
+# 2.4 mm that missed setup by 1.8 ns. The routed ECO buffers those detours instead.
+set ::level(repair_margins) {-slew_margin 20 -cap_margin 20}
 
 # The routed ECO times as sign-off does, so its setup margin is none, and its hold aims 0.02 ns
 # past zero, which covers the 10 ps by which its hold differs from sign-off's. Aimed at the full
@@ -53,6 +55,8 @@ set ::level(eco_setup_margin) 0.0
 set ::level(eco_hold_target) 0.02
 set ::level(eco_hold_margin) 0.02
 set ::level(eco_rounds) 4
+set ::level(detour_slew) 0.8
+set ::level(detour_buffer) sg13g2_buf_8
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
 

@@ -37,12 +37,12 @@ set ::level(sram_clock_pins) {A_CLK A_BIST_CLK}
 set ::level(sram_clock_lead) 0.7
 set ::level(sram_branch_delay) 0.25
 set ::level(hold_margin) 0.1
-set ::level(repair_margins) {-slew_margin 60 -cap_margin 20}
 # Setup is repaired at global route with this much in hand, for the distance to sign-off's
 # extraction on long nets. At 0.5 ns the repair took a miss of 0.3 ns for one beyond its reach
 # (over 8% of the period from its aim) and made no change; the routed ECO takes the rest.
 set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
+set ::level(repair_margins) [list -slew_margin 20 -cap_margin 20 -max_wire_length $::level(max_wire_length)]
 
 # The routed ECO times sign-off's parasitics, but its timer takes each gate's own input slew where
 # sign-off's takes the worst of the gate's inputs: on the configuration load into u_branch3's
@@ -53,6 +53,8 @@ set ::level(eco_hold_target) 0.0
 set ::level(eco_hold_margin) $::level(hold_margin)
 set ::level(eco_output_margin) 0.5
 set ::level(eco_rounds) 4
+set ::level(detour_slew) 0.8
+set ::level(detour_buffer) sg13g2_buf_8
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
 
