@@ -55,7 +55,7 @@ check-clockslew:
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		spef=$$(ls $(SIGNOFF_OUT)/$(LEVEL)/parasitics/$$corner*.spef 2>/dev/null); \
 		LEVEL=$(LEVEL) LAYOUT=$(CHECK_LAYOUT) MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINTS) \
-		SPEF=$$spef BLOCK_LIB_DIR=$(BLOCK_LIB_DIR) REQUIRE_LIMIT=$(REQUIRE_LIMIT) \
+		SPEF=$$spef BLOCK_LIB_DIR=$(BLOCK_LIB_DIR) \
 		$(call run_check,scripts/clock_slew.tcl,$(CHECK_OUT)/clockslew/$(LEVEL)_$${mode}_$${corner}.log) || failed=1; \
 	done; done; test $$failed -eq 0
 
@@ -110,7 +110,7 @@ check-flat-timing: $(foreach corner,$(CHECK_CORNERS),$(call flat_spef,prach_top,
 	@failed=0; for mode in $(CHECK_MODES); do \
 		$(foreach corner,$(CHECK_CORNERS),MODE=$$mode CORNER=$(corner) TOP_NETLIST=$(TOP_NETLIST) BLOCK_NETLIST=$(BLOCK_NETLIST) \
 		TOP_SPEF=$(call flat_spef,prach_top,$(corner)) BLOCK_SPEF=$(call flat_spef,prach_branch,$(corner)) \
-		PARASITICS="$(call flat_label,$(corner))" PROPAGATED=$(if $(call extracted,prach_top,$(corner)),1,0) \
+		PARASITICS="$(call flat_label,$(corner))" PROPAGATED=$(if $(call extracted,prach_top,$(corner)),1,0) CONSTRAINTS=$(CONSTRAINTS) \
 		OUT=$(CHECK_OUT)/timing $(TIMER) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
 		> $(CHECK_OUT)/timing/$$mode.$(corner).log 2>&1 || failed=1; \
 		grep -e '^flat ' -e '^PASS' -e '^FAIL' -e '^Error' $(CHECK_OUT)/timing/$$mode.$(corner).log; \

@@ -93,8 +93,8 @@ if {[llength $pins] == 0} {
 puts "$level $mode $corner: [llength $pins] clock network pins, parasitics $parasitics"
 puts [format "worst clock pin slew %.3f ns at %s" $worst_slew $worst_pin]
 if {[dict size $limits] == 0} {
-    puts "NO LIMIT clock_slew $mode $corner: the constraints set no set_max_transition -clock_path, so no pin is judged"
-    exit [expr {[info exists ::env(REQUIRE_LIMIT)] && $::env(REQUIRE_LIMIT) eq "1"}]
+    puts "FAIL clock_slew $mode $corner: the constraints set no set_max_transition -clock_path, so no pin is judged"
+    exit 1
 }
 puts "limits: $limits"
 if {[llength $over]} {

@@ -1,5 +1,5 @@
 # usage (timer shell): env MODE, CORNER, TOP_NETLIST, BLOCK_NETLIST, TOP_SPEF, BLOCK_SPEF, OUT;
-# optional PARASITICS (label), PROPAGATED (1 once the trees are built)
+# optional PARASITICS (label), PROPAGATED (1 once the trees are built), CONSTRAINTS (folder)
 # Both levels flat: the top's netlist with each partition's netlist under its instance, the
 # top's constraints, and each level's parasitics (the partitions' by instance path).
 
@@ -7,7 +7,8 @@ source scripts/check_views.tcl
 require_env {MODE CORNER TOP_NETLIST BLOCK_NETLIST TOP_SPEF BLOCK_SPEF OUT}
 set mode $::env(MODE)
 set corner $::env(CORNER)
-foreach file [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_SPEF) constraints/prach_top/$mode.sdc] {
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/prach_top"}]
+foreach file [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $constraints/$mode.sdc] {
     if {![file exists $file]} {
         error "missing $file"
     }
@@ -22,7 +23,7 @@ link_design prach_top
 if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/prach_top/$mode.sdc
+read_sdc $constraints/$mode.sdc
 
 # The top's BIST constraints hold only its own banks on their BIST port; the partitions' banks
 # get the same hold from the register that drives each A_BIST_EN, as their own constraints do.
@@ -65,6 +66,18 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 3 >> $report
 
 puts [format "flat %s %s: worst setup %.3f ns, worst hold %.3f ns (%d partitions, parasitics %s)" \
     $mode $corner $setup $hold [llength $instances] $label]
+
+# the scan enable's change, by group, where capture times it
+if {$mode eq "capture"} {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set figures {}
+        foreach {side delay} {hold min setup max} {
+            set path [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $delay]
+            lappend figures $side [expr {[llength $path] ? [format %.3f [get_property $path slack]] : "none"}]
+        }
+        puts "flat $mode $corner: scan_en to $clock, [join $figures { }] ns"
+    }
+}
 if {$setup < 0 || $hold < 0} {
     puts "FAIL flat_timing $mode $corner"
     exit 1
