@@ -87,3 +87,34 @@ $(HANDOFF)/$(LEVEL)_scan.json: $(HANDOFF)/$(LEVEL).v $(HANDOFF_PARTITIONS) scrip
 $(HANDOFF)/$(LEVEL)_bist.json: $(HANDOFF)/$(LEVEL).v $(HANDOFF_PARTITIONS) scripts/bist_description.py \
 		scripts/scan_description.py $(RTL_FILES) doc/plan.rst
 	python3 scripts/bist_description.py $< $(addprefix --partition ,$(HANDOFF_PARTITIONS)) -o $@
+
+# the top timed from the hand-off alone, as the chip will time it: make handoff-timing LEVEL=prach_top
+SIGNOFF_REPORT ?= build/signoff/prach_top/report.json
+HANDOFF_TIMING := $(HANDOFF)/timing
+TIMING_CORNERS := slow fast
+BLOCK_HANDOFF := $(foreach block,$(BLACKBOXES),build/handoff/$(block))
+TIMING_FIGURES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TIMING_CORNERS),$(HANDOFF_TIMING)/$(mode)_$(corner).txt))
+
+.PHONY: handoff-timing
+
+handoff-timing: $(HANDOFF_TIMING)/timing.rst
+
+# one session a mode and corner
+# $(1) mode, $(2) corner
+define handoff_timing
+$(HANDOFF_TIMING)/$(1)_$(2).txt: $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL)_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc \
+		$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).lef build/handoff/$(block)/$(block)_$(2).lib) \
+		scripts/integration_timing.tcl flow/lib/views.tcl
+	@test $(words $(BLACKBOXES)) -eq 1 || { echo "handoff-timing needs a level with one kind of partition (LEVEL=prach_top)"; exit 1; }
+	@mkdir -p $(HANDOFF_TIMING)
+	MODE=$(1) CORNER=$(2) TOP_VIEWS=$(HANDOFF) BLOCK_VIEWS=$(BLOCK_HANDOFF) FIGURES=$$@ \
+		$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(HANDOFF_TIMING)/$(1)_$(2).log \
+		scripts/integration_timing.tcl > /dev/null 2>&1 || { rm -f $$@; tail -30 $(HANDOFF_TIMING)/$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# the sign-off report is read on every call, because it may be another file each time
+$(HANDOFF_TIMING)/timing.rst: $(TIMING_FIGURES) scripts/integration_compare.py FORCE
+	python3 scripts/integration_compare.py $(TIMING_FIGURES) --signoff $(SIGNOFF_REPORT) \
+		--modes "$(HANDOFF_MODES)" --corners "$(TIMING_CORNERS)" -o $@ || { rm -f $@; exit 1; }

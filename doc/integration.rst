@@ -1034,6 +1034,16 @@ times of each port from the partition's own edge at each of its four places,
 and the BIST description gives only its four banks, its BIST ports and the
 compare.
 
+``make handoff-timing LEVEL=prach_top`` times the top from the handed-over files
+alone, as the chip would: the kit's views, the partition's LEF and Liberty, and
+the top's netlist, SPEF and SDC, in one router session for each mode at the
+slow and fast corners (``scripts/integration_timing.tcl``).
+``scripts/integration_compare.py`` sets the worst setup and hold slack beside
+the figures of the top's sign-off report (``SIGNOFF_REPORT``, by default
+``build/signoff/prach_top/report.json``) and marks every difference over
+20 ps, in ``build/handoff/prach_top/timing/timing.rst``. A missing figure or a
+line that can't be read fails the target.
+
 .. list-table:: Corners
    :header-rows: 1
 
