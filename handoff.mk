@@ -39,6 +39,11 @@ endef
 
 HANDOFF_COPIES := $(OUT)/final.gds:$(LEVEL).gds $(OUT)/$(LEVEL).lef:$(LEVEL).lef
 
+# parasitics as sign-off extracts them, which the last stage writes: the kit's rules and via
+# resistances, with sign-off's capacitance scaling at the slow and fast corners
+HANDOFF_COPIES += $(OUT)/$(FINAL_STAGE).spef:$(LEVEL)_typ.spef \
+	$(foreach corner,slow fast,$(OUT)/$(FINAL_STAGE)_wires_$(corner).spef:$(LEVEL)_$(corner).spef)
+
 # The last stage named final writes the netlist. The flow's timing views read no block's views, so
 # a level with blocks gets its own.
 ifeq ($(FINAL_STAGE),final)
@@ -58,9 +63,6 @@ $(HANDOFF)/constraints/%.sdc: constraints/$(LEVEL)/%.sdc $(HANDOFF)/sources.md5
 handoff_view = LEVEL=$(LEVEL) OUT=$(OUT) STAGE=$(FINAL_STAGE) VIEW=$(1) NAME=$(2) TARGET=$@ HANDOFF=$(HANDOFF) $(3) \
 	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/handoff_$(1)_$(2).log $(HANDOFF_SCRIPT) \
 	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/handoff_$(1)_$(2).log; exit 1; }
-
-$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF)/sources.md5
-	$(call handoff_view,spef,$*)
 
 $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef
 	$(call handoff_view,sdc,$*)

@@ -24,24 +24,6 @@ proc rewrite {written target command} {
 
 # One view a session: with several corners loaded, a timing view takes the slow clock-to-output.
 switch $view {
-    spef {
-        # The platform's rules, which sign-off takes as typical, give the typ file. The slow and
-        # fast files take sign-off's 12% more and 12% less capacitance as the unit in the header,
-        # which every reader applies, and keep the resistance as extracted.
-        set scale [dict get {slow 1.12 typ 1 fast 0.88} $name]
-        read_db $::out/$stage.odb
-        extract_parasitics -ext_model_file $::kit(rcx)
-        write_spef $target.extracted
-        rewrite $target.extracted $target [list apply {{scale line} {
-            if {![string match {[*]C_UNIT *} $line]} {
-                return $line
-            }
-            if {$line ne "*C_UNIT 1 PF"} {
-                error "unexpected unit: $line"
-            }
-            return "*C_UNIT $scale PF"
-        }} $scale]
-    }
     lib {
         foreach lib $::kit($name) {
             read_liberty $lib
