@@ -21,8 +21,10 @@ GROUP_CLOCKS = {"top": "shift_clk_top", "u_branch3": "shift_clk_b3", "u_branch2"
                 "u_branch1": "shift_clk_b1", "u_branch0": "shift_clk_b0"}
 PARTITIONS = ["u_branch0", "u_branch1", "u_branch2", "u_branch3"]
 
-# from a group's edge at the test_clk pin to the top's registers, or to its partition's clock pin
+# from a group's edge at the test_clk pin to the top's registers, or to its partition's clock pin,
+# and from that pin to the partition's registers
 REGISTER_DELAY_NS = (1.0, 3.0)
+PARTITION_INSERTION_NS = 1.5
 
 # Each input changes this long after the edge of the group that takes it, once that group has
 # clocked, and each output is strobed this long before the next edge of the group that launches
@@ -423,7 +425,7 @@ def top_protocol(netlist, order):
     top = GROUP_EDGES_NS["top"]
     drive[0].update(change_ns=top + DRIVE_AFTER_EDGE_NS, stable_ns=top + DRIVE_AFTER_EDGE_NS + EDGE_ACCURACY_NS,
                     timed_against="top")
-    drive[1].update(change_ns=top + SCAN_ENABLE_AFTER_TOP_NS, timed_against="none: held by case analysis")
+    drive[1].update(change_ns=top + SCAN_ENABLE_AFTER_TOP_NS, timed_against="every group, in capture, as an input of u_branch0's group")
     for entry in drive[2:]:
         edge = GROUP_EDGES_NS[entry["taken_by"]]
         entry.update(change_ns=edge + DRIVE_AFTER_EDGE_NS, stable_ns=edge + DRIVE_AFTER_EDGE_NS + EDGE_ACCURACY_NS,
@@ -547,14 +549,17 @@ def main():
         check_groups(order)
         groups = [{"name": g, "module": instances.get(g, netlist.module), "clock": GROUP_CLOCKS[g],
                    "edge_ns": GROUP_EDGES_NS[g],
-                   "registers_ns": [GROUP_EDGES_NS[g] + d for d in REGISTER_DELAY_NS]} for g in order]
+                   "registers_ns": [GROUP_EDGES_NS[g] + REGISTER_DELAY_NS[0],
+                                    GROUP_EDGES_NS[g] + REGISTER_DELAY_NS[1]
+                                    + (PARTITION_INSERTION_NS if g in PARTITIONS else 0.0)]} for g in order]
         capture = [{"order": i + 1, "group": g, "clock": GROUP_CLOCKS[g], "edge_ns": GROUP_EDGES_NS[g]}
                    for i, g in enumerate(sorted(order, key=GROUP_EDGES_NS.get))]
         tester = top_protocol(netlist, order)
         links = hand_overs(order)
         setup = ("test_mode = 1 and jtag_trst_n low for at least 4 test_clk cycles, then high. The first top "
                  "shift edge is the fourth test_clk rising edge after the release, and the first tester cycle "
-                 "starts at the test_clk falling edge 15 ns before it.")
+                 "starts at the test_clk rising edge 10 ns before it, at which test_phase rises. scan_en "
+                 "is 1 before that cycle starts.")
     else:
         groups = [{"name": netlist.module, "module": netlist.module, "clock": "clk", "edge_ns": None}]
         capture = [{"order": 1, "group": netlist.module, "clock": "clk", "edge_ns": None}]
