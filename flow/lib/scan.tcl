@@ -237,3 +237,102 @@ proc repair_scan_enable {args} {
     repair_design {*}$args
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# Synthesis ties every flop without a reset, and every other constant, to one tie cell, and
+# placement spreads that net over the block through buffers and inverters. The router times no
+# constant, so it never repairs their transitions, which sign-off judges (1.68 ns at slow on 438
+# pins). Each tie's tree is taken out and every load gets a tie cell of its own value, shared by at
+# most group_size loads within one tile of tile_um.
+proc tie_tree_loads {net value} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        set next [expr {$output eq "" ? "NULL" : [$output getNet]}]
+        if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+            if {$next ne "NULL" && [llength [$next getBTerms]] == 0 && ![$inst isDoNotTouch]} {
+                lappend ::tie_tree $inst
+                lappend loads {*}[tie_tree_loads $next [expr {[string match {sg13g2_inv_*} $master] ? !$value : $value}]]
+                continue
+            }
+        }
+        lappend loads [list $iterm $value]
+    }
+    return $loads
+}
+
+proc cluster_tie_loads {tile_um group_size} {
+    set block [ord::get_db_block]
+    set tile [ord::microns_to_dbu $tile_um]
+    set masters [dict create 1 [lindex $::kit(tie_high) 0] 0 [lindex $::kit(tie_low) 0]]
+    set pins [dict create 1 [lindex $::kit(tie_high) 1] 0 [lindex $::kit(tie_low) 1]]
+    set ties [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] in [dict values $masters] && ![$inst isDoNotTouch] ? $inst : [continue]}
+    }]
+    set made 0
+    set removed 0
+    foreach tie $ties {
+        set value [expr {[[$tie getMaster] getName] eq [dict get $masters 1]}]
+        set net [[$tie findITerm [dict get $pins $value]] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set ::tie_tree {}
+        set loads [tie_tree_loads $net $value]
+        if {[llength $loads] <= $group_size && [llength $::tie_tree] == 0} {
+            continue
+        }
+
+        array unset tiles
+        foreach load $loads {
+            lassign $load iterm load_value
+            set box [[$iterm getInst] getBBox]
+            lappend tiles($load_value,[expr {[$box xCenter] / $tile}],[expr {[$box yCenter] / $tile}]) $iterm
+        }
+        foreach key [lsort [array names tiles]] {
+            set load_value [lindex [split $key ,] 0]
+            set members $tiles($key)
+            for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+                set group [lrange $members $first [expr {$first + $group_size - 1}]]
+                set name tie_cluster_[incr ::tie_clusters]
+                set new [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $masters $load_value]] $name]
+                set new_net [odb::dbNet_create $block ${name}_net]
+                [$new findITerm [dict get $pins $load_value]] connect $new_net
+                set xs {}
+                set ys {}
+                foreach iterm $group {
+                    set box [[$iterm getInst] getBBox]
+                    lappend xs [$box xCenter]
+                    lappend ys [$box yCenter]
+                    $iterm disconnect
+                    $iterm connect $new_net
+                }
+                $new setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+                $new setPlacementStatus PLACED
+                incr made
+            }
+        }
+
+        # the old tree, now without loads
+        foreach inst [concat [list $tie] $::tie_tree] {
+            foreach iterm [$inst getITerms] {
+                set old [$iterm getNet]
+                if {$old ne "NULL" && [$old getSigType] eq "SIGNAL"} {
+                    $iterm disconnect
+                    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                        odb::dbNet_destroy $old
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    global_connect
+    return "$made made, $removed tie cells and buffers removed"
+}

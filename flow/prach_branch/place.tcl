@@ -15,6 +15,7 @@ puts "scan chains: [stitch_scan_chains $heads $tails $::level(sync_first_stage) 
 
 global_placement -timing_driven -density 0.60 -incremental
 remove_placement_regions
+puts "tie cells: [cluster_tie_loads $::level(tie_tile) 8]"
 estimate_parasitics -placement
 buffer_ports
 repair_design {*}$::level(repair_margins)

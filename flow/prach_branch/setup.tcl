@@ -57,6 +57,7 @@ set ::level(eco_hold_margin) 0.02
 set ::level(eco_rounds) 4
 set ::level(detour_slew) 0.8
 set ::level(detour_buffer) sg13g2_buf_8
+set ::level(tie_tile) 40.0
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
 
