@@ -411,7 +411,8 @@ Test and JTAG
      - 1
      - test
      - west
-     - 1 shifts the scan chains, changes between shift and capture (Scan)
+     - 1 shifts the scan chains. Changes between shift and capture, timed in
+       capture against ``u_branch0``'s shift edge (Scan)
    * - ``scan_in``
      - in
      - 16
@@ -605,7 +606,7 @@ shift clock in test, selected in the top.
      - 1
      - shift
      - south
-     - as at the top, 0 to 19.5 ns after the registers' clock in capture
+     - as at the top, 0 to 22.0 ns after the registers' clock in capture
    * - ``scan_in``
      - in
      - 16
@@ -1107,8 +1108,10 @@ their group's edge at the ``test_clk`` pin, and a partition's registers at most
 takes it. ``scan_in`` is taken by ``u_branch0`` 15 ns after it
 changes. ``scan_en`` changes where no group clocks, after ``u_branch0``'s edge
 and 15 ns before the top's next one. It falls in the cycle of the last shift
-edges and rises in the cycle of the capture edges, each time at 35 ns, and the
-capture constraints time it at both levels against every group's edges. The JTAG ports keep their ``test_clk``
+edges and rises in the cycle of the capture edges, each time at 35 ns. The
+capture constraints time it at the top's registers against the top's edges
+and at each partition from its pin, and the flat timing of both levels times
+it at every group. The JTAG ports keep their ``test_clk``
 timing (``jtag_tms`` and ``jtag_tdi`` within 4 ns after each rising edge,
 ``jtag_tdo`` from the falling edge, ``test_phase`` within 4 ns of the rising
 edge). The tester runs no JTAG operation while shifting or capturing, and

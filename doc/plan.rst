@@ -1408,7 +1408,7 @@ The constraints state the protocol itself, at every corner:
      -
    * - ``scan_en`` at the partition, ``capture``
      - mean arrival of the partition's clock at its registers
-     - 0 to 19.5
+     - 0 to 22.0
      -
 
 The top's branch links are timed from the group's edge, so the top's tree to
@@ -1434,9 +1434,14 @@ top's own registers see it 15 ns before their next edge, and the partitions
 scan paths at the capture clocks, the same paths and clocks as ``shift``. At
 the partition the change lies 4.5 to 20.5 ns after its group's edge in its
 four places (``u_branch0`` to ``u_branch3``), so 0 to 19.5 ns after its
-registers' arrival, with the bounds taken as for the link. The flat timing of
-both levels times the enable from the top's pin through the top's tree into
-every partition's registers.
+registers' arrival, with the bounds taken as for the link, and the top's tree
+to the partition's pin adds up to 2.5 ns to the latest change. The top's
+sign-off times the partitions by views written from the function constraints,
+which carry no scan enable check, so it times the enable at the top's own
+registers only. The flat timing (``check-flat-timing``, ``capture`` at slow
+and fast) times it from the top's pin through the top's tree into every
+partition's registers, and prints the worst setup and hold of the enable at
+each group.
 
 Earlier layouts stated every test-mode input with 0 ns of minimum delay
 against the arrival, a change at the clock edge that the protocol never makes.

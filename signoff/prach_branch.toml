@@ -374,11 +374,12 @@ modes = ["shift", "capture"]
 input_ns = [20.0, 37.0]
 
 # scan_en changes 4.5 to 5.5 ns after u_branch0's edge, 4.5 to 20.5 ns after this group's edge in
-# the partition's four places, and so 0 to 19.5 ns after the registers' arrival
+# the partition's four places, and so 0 to 19.5 ns after the registers' arrival, with up to 2.5 ns
+# of the top's tree to the pin
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [0.0, 19.5]
+input_ns = [0.0, 22.0]
 
 [[timing.port]]
 name = ["scan_*"]

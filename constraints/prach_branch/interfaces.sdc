@@ -61,10 +61,11 @@ if {$mode in {shift capture}} {
   set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
 
   # scan_en changes 4.5 to 5.5 ns after u_branch0's edge, which is 4.5 to 20.5 ns after this
-  # group's edge in the four places of the partition, so 0 to 19.5 ns after its registers' arrival
+  # group's edge in the four places of the partition, so 0 to 19.5 ns after its registers' arrival,
+  # and the top's tree to this pin adds up to 2.5 ns
   if {$mode eq "capture"} {
     set_input_delay {*}$shift -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$shift -max 19.5 [get_ports scan_en]
+    set_input_delay {*}$shift -max 22.0 [get_ports scan_en]
   }
 
   # the top bypasses its reset synchronizer, so rst_n follows the tester's reset pin while the clocks are still
