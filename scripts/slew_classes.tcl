@@ -1,8 +1,9 @@
 # usage (router shell): env LEVEL, LAYOUT, MODE, CORNER, SPEF; optional CONSTRAINTS (folder),
 # BLOCK_LIB_DIR, LIMITS (transitions counted over, ns), COUNT (nets listed a class, default 5)
 # The worst transition by net class, at the loads of each net: clock, the configuration broadcast,
-# the scan enable, scan data, and other data nets with their length. A survey for the run records,
-# not a check: it judges nothing and exits 1 only when it can't read its inputs.
+# the scan enable's tree, scan data, the tie cells' nets (constant, which the router does not time)
+# and other data nets with their length. A survey for the run records, not a check: it judges
+# nothing and exits 1 only when it can't read its inputs.
 
 source scripts/check_views.tcl
 require_env {LEVEL LAYOUT MODE CORNER SPEF}
@@ -25,8 +26,45 @@ read_sdc $constraints/$mode.sdc
 read_spef $::env(SPEF)
 set block [ord::get_db_block]
 
+# the nets of the scan enable's tree and of the tie cells' trees, through buffers and inverters
+proc tree_nets {net} {
+    set nets [list [$net getName]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[tree_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+array set tree {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach name [tree_nets $scan_enable] {
+    set tree($name) scan_enable
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach name [tree_nets [$iterm getNet]] {
+                    set tree($name) constant
+                }
+            }
+        }
+    }
+}
+
 # class of a net, from its loads and its name
 proc net_class {net loads} {
+    if {[info exists ::tree([get_full_name $net])]} {
+        return $::tree([get_full_name $net])
+    }
     foreach pin $loads {
         if {[get_property $pin is_clock]} {
             return clock
@@ -117,7 +155,7 @@ foreach limit $limits {
     append header [format " %8s" ">$limit"]
 }
 puts $header
-foreach class {clock configuration scan_enable scan_data data} {
+foreach class {clock configuration scan_enable scan_data constant data} {
     if {![info exists rows($class)]} {
         puts [format "%-14s %6d %8s" $class 0 -]
         continue
@@ -129,7 +167,7 @@ foreach class {clock configuration scan_enable scan_data data} {
     }
     puts $line
 }
-foreach class {clock configuration scan_enable scan_data data} {
+foreach class {clock configuration scan_enable scan_data constant data} {
     if {![info exists rows($class)]} {
         continue
     }
