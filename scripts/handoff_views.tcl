@@ -8,7 +8,7 @@ set name $::env(NAME)
 set target $::env(TARGET)
 set ::level(blocks) {}
 source flow/$::design/setup.tcl
-set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+set ::clock_tree_built [expr {$stage ni {floorplan pdn place spares}}]
 
 # a written file onto its target, each line passed through a command
 proc rewrite {written target command} {

@@ -18,7 +18,7 @@ if {$view eq "lef"} {
     }
     read_db $::out/$stage.odb
     set ::port_drivers 0
-    set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+    set ::clock_tree_built [expr {$stage ni {floorplan pdn place spares}}]
     read_sdc $::env(SDC)
     set_rc
     # the wires as sign-off scales them at this corner, where the stage wrote them

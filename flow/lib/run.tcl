@@ -4,6 +4,7 @@ source flow/lib/macro.tcl
 source flow/lib/scan.tcl
 source flow/lib/region.tcl
 source flow/lib/eco.tcl
+source flow/lib/spares.tcl
 
 # steps that only the router in use has, called where a proc of that name exists
 if {[info exists ::env(HOOKS)]} {
@@ -26,7 +27,7 @@ if {$previous eq "synth"} {
 } else {
     read_db $::out/$previous.odb
 }
-set ::clock_tree_built [expr {$previous ni {synth floorplan pdn place}}]
+set ::clock_tree_built [expr {$previous ni {synth floorplan pdn place spares}}]
 read_sdc $::env(SDC)
 set_rc
 set_dont_use $::kit(dont_use)

@@ -1,3 +1,5 @@
+puts "spares kept: [check_spares $::out/reports/spares.txt] cells"
+
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
 write_verilog $::out/final.v

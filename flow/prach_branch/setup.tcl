@@ -60,3 +60,14 @@ set ::level(scene_stages) {eco}
 set ::level(antenna_cell) sg13g2_antennanp
 set ::level(antenna_margin) 30
 set ::level(filler_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# spare cells: one cluster of this mix in every tile of the grid that holds a register, each
+# register within spare_distance (x plus y) of a cluster's centre
+set ::level(spare_mix) {
+    sg13g2_inv_1 2   sg13g2_nand2_1 2   sg13g2_nor2_1 2   sg13g2_a21oi_1 1   sg13g2_a22oi_1 1
+    sg13g2_mux2_1 1   sg13g2_buf_2 1   sg13g2_buf_8 1   sg13g2_tiehi 1
+    sg13g2_sdfrbpq_1 2   sg13g2_sdfrbpq_2 1
+}
+set ::level(spare_pitch) 250.0
+set ::level(spare_distance) 300.0
+set ::level(spare_fanout) 8
