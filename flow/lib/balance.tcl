@@ -62,12 +62,13 @@ proc delay_root {mux clock target name} {
     return $delays
 }
 
-# mean slow arrival at the clock pins of the top's own flip-flops, partitions and SRAMs left out
+# mean slow arrival at the clock pins of the top's own flip-flops, partitions, SRAMs and the
+# unclocked spares left out
 proc top_register_arrival {} {
     set sum 0.0
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} {
+        if {[is_register $inst]} {
             set sum [expr {$sum + [rise_arrival [$inst getName]/CLK]}]
             incr count
         }

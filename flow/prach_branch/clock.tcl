@@ -102,10 +102,11 @@ foreach bank $banks {
         [rise_arrival [$bank getName]/A_CLK] [mean_clock_arrival clk_core slow] [bank_lead $bank]]
 }
 
-# insertion from the clock port to the registers, at the slow corner with its late derate
+# insertion from the clock port to the registers, at the slow corner with its late derate; the
+# spare flops have no clock
 set arrivals {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         lappend arrivals [rise_arrival [$inst getName]/CLK]
     }
 }
