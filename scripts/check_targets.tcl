@@ -392,9 +392,10 @@ proc next_in_chain {net port} {
 
 set lengths {}
 set chain_errors {}
+# spare flops stay out of the chains
 set scan_flops 0
 foreach {name master} [array get master_of] {
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && ![string match spare_* $name]} {
         incr scan_flops
     }
 }
