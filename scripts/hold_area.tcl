@@ -1,4 +1,4 @@
-# usage (router shell): env LAYOUT, LEVEL; optional HOLD_NAMES, HOLD_MASTERS (patterns)
+# usage (router shell): env LAYOUT, LEVEL; optional HOLD_NAMES, HOLD_MASTERS, SPARE_NAMES (patterns)
 
 foreach name {LAYOUT LEVEL} {
     if {![info exists ::env($name)]} {
@@ -11,6 +11,7 @@ if {![file exists $::env(LAYOUT)]} {
 set limit_pct 2.0
 set hold_names [expr {[info exists ::env(HOLD_NAMES)] ? $::env(HOLD_NAMES) : {hold*}}]
 set hold_masters [expr {[info exists ::env(HOLD_MASTERS)] ? $::env(HOLD_MASTERS) : {sg13g2_dlygate* sg13g2_dly*}}]
+set spare_names [expr {[info exists ::env(SPARE_NAMES)] ? $::env(SPARE_NAMES) : {spare_*}}]
 set level $::env(LEVEL)
 
 read_db $::env(LAYOUT)
@@ -36,16 +37,55 @@ proc is_buffer {inst} {
     return [matches [[$inst getMaster] getName] {sg13g2_buf* sg13g2_inv* sg13g2_dly*}]
 }
 
-# standard cells only: partitions, SRAMs, filler and decap are not cell area
+# A cell with every input on a tie and no load is a spare, whatever its name says.
+proc looks_spare {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return 0
+            }
+        } elseif {[$iterm isInputSignal]} {
+            incr inputs
+            if {$net eq "NULL"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                return 0
+            }
+        }
+    }
+    return [expr {$inputs > 0}]
+}
+
+# standard cells only: partitions, SRAMs, filler and decap are not cell area, and the spares are
+# counted apart
 set total 0.0
 set hold_cells {}
+set spares 0
+set spare_area 0.0
+set misnamed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" || [matches [$master getName] {sg13g2_fill* sg13g2_decap*}]} {
         continue
     }
+    set is_hold [expr {[matches [$inst getName] $::hold_names] || [matches [$master getName] $::hold_masters]}]
+    if {[matches [$inst getName] $::spare_names]} {
+        if {$is_hold} {
+            lappend misnamed [$inst getName]
+        }
+        incr spares
+        set spare_area [expr {$spare_area + [area_of $inst]}]
+        continue
+    }
     set total [expr {$total + [area_of $inst]}]
-    if {[matches [$inst getName] $::hold_names] || [matches [$master getName] $::hold_masters]} {
+    if {$is_hold} {
+        if {[looks_spare $inst]} {
+            lappend misnamed [$inst getName]
+        }
         lappend hold_cells $inst
     }
 }
@@ -208,8 +248,17 @@ foreach source [lsort [array names area]] {
     puts [format "%-38s %6d %10.1f %7.3f" $source $count($source) $area($source) [expr {100.0 * $area($source) / $total}]]
 }
 puts [format "%-38s %6d %10.1f %7.3f" total [llength $hold_cells] $hold_area $pct]
-puts [format "cell area %.0f um2, limit %.1f%% (%.0f um2)" $total $limit_pct [expr {$total * $limit_pct / 100.0}]]
+puts [format "%-38s %6d %10.1f %7.3f" "spares (not hold cells)" $spares $spare_area [expr {100.0 * $spare_area / $total}]]
+puts [format "cell area %.0f um2 without the spares, limit %.1f%% (%.0f um2)" $total $limit_pct [expr {$total * $limit_pct / 100.0}]]
 puts "by mode and corner: the database does not record for which mode or corner a cell was inserted; the total holds in every mode at both corners"
+if {[llength $misnamed] > 0} {
+    puts "FAIL hold_area: [llength $misnamed] cells named both as spares and as hold cells, or hold cells with tied inputs and no load: [lrange $misnamed 0 4]"
+    exit 1
+}
+if {$spares == 0} {
+    puts "FAIL hold_area: no spare cells ($spare_names) in $::env(LAYOUT)"
+    exit 1
+}
 if {$pct >= $limit_pct} {
     puts "FAIL hold_area: [format %.3f $pct]% of cell area"
     exit 1
