@@ -1580,6 +1580,167 @@ A partition has its ``fe_*`` link (43 pins) on its north edge and its other
 top's gap, on every Metal2 and Metal4 track there. Its side edges have no
 pins.
 
+Spare cells
+===========
+
+Release 1.3 will change the function in the metal and via layers only, so
+the layouts that it starts from must already carry spare cells that such a
+change can wire up. Both levels carry them. A typical change adds a small state machine or a register with its decode:
+two to four flip-flops, a handful of gates, and a buffer where a wire runs
+long. The spares therefore come in clusters, each of which holds one such
+change, spread over the standard-cell area so that a cluster is near every
+register.
+
+Cluster
+-------
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Partition
+     - Top
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - inversion, a state bit's complement
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 2 each
+     - decode and next-state terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - 1 each
+     - AND-OR-invert terms, a load enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - hold or load of a register
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - 1 each
+     - a longer wire, or delay on a hop that misses hold
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1
+     - a constant 1 for a new input
+   * - ``sg13g2_tielo``
+     - 5
+     - 6
+     - hold the cluster's inputs low, and a constant 0
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 2
+     - registers in scanned logic
+   * - ``sg13g2_sdfrbpq_2``
+     - 1
+     - 1
+     - a register with a heavier load
+   * - ``sg13g2_dfrbpq_1``, ``sg13g2_dfrbpq_2``
+     - none
+     - 1 each
+     - registers in the TAP and the shift clock generator, which are not
+       scanned
+   * - total
+     - 20 cells, 346.6 um2
+     - 23 cells, 453.6 um2
+     -
+
+The flip-flops are the kinds that each level's netlist uses. Every input of a
+spare is held low by a tie cell of its own cluster, with at most 8 pins on a
+tie net, the library's fanout limit that sign-off judges on every net. Gates
+and flip-flops are on separate tie nets. A flip-flop's ``CLK``, ``D``,
+``SCD``, ``SCE`` and ``RESET_B`` are all low, so it is held in reset and its
+output is a known 0 in the four-state check after reset. Every output is open.
+Spare cells are named ``spare_<cluster>_<cell>_<n>``, their tie cells
+``spare_<cluster>_tie_<n>``.
+
+Placement
+---------
+
+Each level's core is divided into a grid of tiles of about 250 um, and every
+tile that holds a register gets one cluster. The cluster is placed on the free
+row nearest the centroid of that tile's registers. Rows under a macro's halo
+or a placement blockage are not free. A cluster that falls inside a placement
+region joins the region's group, so that the legalizer keeps it there. The
+grid and the free rows are found from the placed database, so they follow the
+floorplan.
+
+Every register must lie within 300 um (x plus y) of the centre of a cluster.
+The grid's pitch sets the cost. On the placed partition a 200 um grid gave
+21 clusters, about 2% of its cell area, and the 250 um grid gives 17, within
+the 1 to 2% aimed at. The spare area counts as cell area for utilization
+but not in the hold-buffer budget (Hold buffers).
+
+.. list-table:: Spare cells at each level (run record Spare cells)
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Cells
+     - Area
+     - Share of the other cells' area, final
+     - Farthest register
+   * - partition
+     - 3 x 6 tiles
+     - 17
+     - 340
+     - 5,891 um2
+     - 1.51%
+     - 287.8 um
+   * - top
+     - 16 x 8 tiles
+     - 18
+     - 414
+     - 8,165 um2
+     - 1.12%
+     - 257.1 um
+
+Flow
+----
+
+The ``spares`` stage follows ``place`` at both levels. It adds the clusters
+after the scan chains are stitched and before the clock tree is built, and
+legalizes them with the rest of the placement. The spares are then FIRM, so
+that no later step moves them. The gates, their tie cells and the gates' tie
+nets are ``dont_touch``, so that no repair resizes, buffers or removes them.
+The flip-flops are not, because a ``dont_touch`` flip-flop stops the tree
+builder. The stage fails when a register lies farther than 300 um from every
+cluster. It lists the spares by name and cell, and the ``final`` stage fails
+unless every listed spare is still there with the same cell, its inputs on
+the cluster's tie cells and its outputs open.
+
+The hold-buffer check (``check-holdarea``) reports the spares on a line of
+their own, and leaves them out of both the hold cells and the cell area. It
+fails when a level has no spares, and when a cell is named as a spare and as
+a hold cell, or when a hold cell has only tied inputs and no load.
+
+Using a spare
+-------------
+
+A change in metal disconnects a spare's inputs from its tie net and wires
+them to the new logic. A tie net that is left with no load may stay.
+
+A spare flip-flop that is used takes its clock as a new sink on the nearest
+leaf net of the clock tree of its clock, that is the output net of a tree
+buffer that drives register clock pins. The leaf must have fewer than 8 sinks,
+so that the fanout limit still holds; otherwise the next nearest leaf is used.
+``RESET_B`` goes to the reset net of the registers that it works with.
+
+The spare flip-flops are in no scan chain. A used scan flip-flop joins a chain
+of its own group in metal: the chain is cut between a register and its
+successor next to the spare, the register's ``Q`` is wired to the spare's
+``SCD``, the spare's ``Q`` to the successor's ``SCD``, and ``SCE`` to the
+``scan_en`` net of its neighbours. Each used spare joins a different chain
+among the shortest ones, so that the chains stay balanced within one flop.
+Hold on the new hops is repaired with the cluster's buffers, because a change
+in metal cannot add cells. A used plain flip-flop at the top serves only the
+TAP or the shift clock generator and stays out of the chains, as they do. The
+scan description and the shift simulation are made again from the changed
+netlist.
+
 Power grid
 ==========
 
