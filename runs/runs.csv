@@ -96,3 +96,6 @@ prach_top_signoff_35,prach_top,sign-off slack (run S: ECO aims 0.1 ns past zero)
 prach_branch_release_36,prach_branch,release sign-off (commit bb3213d): SIGNOFF PASS,0.543,,0.069,,0,388131,,release.rst
 prach_top_release_37,prach_top,release sign-off (commit bb3213d): SIGNOFF PASS; flat timing -0.081,0.174,,0.095,,0,725198,,release.rst
 prach_top_release_38,prach_top,release sign-off (commit 06088eb): SIGNOFF PASS; own checks pass,0.193,,0.093,,0,725379,,release.rst
+prach_branch_spares_39,prach_branch,final with spares (commit 97064fa); 12 sign-off checks pass,0.345,,0.075,,0,396942,78.3,spares.rst
+prach_top_spares_40,prach_top,final with spares (commit 97064fa); ECO misses setup,-0.371,-7.14,0.104,,0,734106,87.4,spares.rst
+prach_top_spares_41,prach_top,eco without the top's spares (partition views of run 39),-0.243,-0.85,0.110,,0,719622,87.2,spares.rst
