@@ -18,7 +18,14 @@ proc keep_port_buffers {} {
 # Options of the clock tree build. Copies of a clock mux left the shift clock to run to each copy
 # as a data net, through repair buffers, in test mode.
 proc clock_tree_options {} {
-    return {-no_gate_clones}
+    return [concat {-no_gate_clones} [clock_tree_aim]]
+}
+
+# The tree builder aims its leaves at the constraints' clock-path transition limit where they set
+# one (167 ps against 0.5 ns), and the partition's insertion then rose from 1.11 to 1.23 ns. The
+# level's own aim keeps the leaves at the libraries' pace, as the trees were built before.
+proc clock_tree_aim {} {
+    return [expr {[info exists ::level(clock_slew_aim)] ? [list -max_slew $::level(clock_slew_aim)] : {}}]
 }
 
 # A round of a routed ECO is taken back, wires and parasitics with it, where it made timing worse.
