@@ -49,10 +49,15 @@ set_dont_touch clock_north_buffer
 lassign [location $north_buffer] north_x north_y
 puts [format "north band: %d registers behind clock_north_buffer at (%.2f, %.2f) um" $north_sinks \
     [ord::dbu_to_microns $north_x] [ord::dbu_to_microns $north_y]]
-clock_tree_synthesis -clk_nets clock_north -buf_list $::level(clock_cells) -sink_clustering_size 8 -max_skew 0.15
+set tree_options {}
+if {[llength [info procs clock_tree_aim]] > 0} {
+    set tree_options [clock_tree_aim]
+}
+clock_tree_synthesis -clk_nets clock_north -buf_list $::level(clock_cells) -sink_clustering_size 8 -max_skew 0.15 \
+    {*}$tree_options
 
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $::level(clock_cells) \
-    -sink_clustering_size 8 -max_skew 0.15
+    -sink_clustering_size 8 -max_skew 0.15 {*}$tree_options
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement

@@ -58,6 +58,10 @@ set ::level(eco_rounds) 4
 set ::level(detour_slew) 0.8
 set ::level(detour_buffer) sg13g2_buf_8
 set ::level(tie_tile) 40.0
+
+# the clock trees' leaves are built to 84 ps of transition at slow, the libraries' own pace, well
+# inside the constraints' clock-path limit
+set ::level(clock_slew_aim) 0.084
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
 
