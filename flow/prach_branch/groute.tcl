@@ -1,6 +1,10 @@
 set_routing_layers -signal $::level(min_layer)-$::level(max_layer) -clock $::level(clock_layers)
 set block [ord::get_db_block]
 
+# Ties are gathered after the tree: gathered at placement, their cells among the registers took
+# the partition's insertion from 1.12 to 1.22 ns.
+puts "tie cells: [cluster_tie_loads $::level(tie_tile) 8]"
+
 # The abstract that the top reads has no antenna values, so the top's wires into an input can break
 # the rule at this partition's gates while both levels' checks pass. Each gate that an input drives
 # gets a diode beside it. The gates that the outputs drive lie in the top, which protects them.

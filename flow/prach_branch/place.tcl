@@ -15,11 +15,10 @@ puts "scan chains: [stitch_scan_chains $heads $tails $::level(sync_first_stage) 
 
 global_placement -timing_driven -density 0.60 -incremental
 remove_placement_regions
-puts "tie cells: [cluster_tie_loads $::level(tie_tile) 8]"
 estimate_parasitics -placement
 buffer_ports
-repair_design {*}$::level(repair_margins)
-repair_scan_enable {*}$::level(repair_margins)
+repair_design
+repair_scan_enable
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

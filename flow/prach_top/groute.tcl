@@ -1,6 +1,10 @@
 set_routing_layers -signal $::level(min_layer)-$::level(max_layer) -clock $::level(min_layer)-$::level(max_layer)
 set block [ord::get_db_block]
 
+# Ties are gathered after the tree: gathered at placement, their cells among the registers took
+# the partition's insertion from 1.12 to 1.22 ns.
+puts "tie cells: [cluster_tie_loads $::level(tie_tile) 8]"
+
 # The partitions' abstract has no antenna values, so a net across a partition's edge can break the
 # rule while the checker passes it. Each partition input and each gate that a partition drives
 # gets a diode beside it, in the strip for a pin on the partition's north edge.

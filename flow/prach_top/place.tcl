@@ -37,7 +37,6 @@ foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clo
     $mux setLocation $x $y
     set x [expr {$x + [ord::microns_to_dbu 10]}]
 }
-puts "tie cells: [cluster_tie_loads $::level(tie_tile) 8]"
 estimate_parasitics -placement
 if {[llength [info procs keep_port_buffers]] > 0} {
     keep_port_buffers
