@@ -73,8 +73,8 @@ foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clo
 
 # The configuration, BIST and compare buses run up to 3.6 mm along the band. Buffered only for slew
 # they were strung with weak repair cells and missed setup by up to 0.25 ns at sign-off.
-repair_design {*}$::level(repair_margins)
-repair_scan_enable {*}$::level(repair_margins)
+repair_design -max_wire_length $::level(max_wire_length)
+repair_scan_enable -max_wire_length $::level(max_wire_length)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

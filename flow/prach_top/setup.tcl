@@ -42,7 +42,7 @@ set ::level(hold_margin) 0.1
 # (over 8% of the period from its aim) and made no change; the routed ECO takes the rest.
 set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
-set ::level(repair_margins) [list -slew_margin 20 -cap_margin 20 -max_wire_length $::level(max_wire_length)]
+set ::level(repair_margins) {-slew_margin 20 -cap_margin 20}
 
 # The routed ECO times sign-off's parasitics, but its timer takes each gate's own input slew where
 # sign-off's takes the worst of the gate's inputs: on the configuration load into u_branch3's
