@@ -16,22 +16,25 @@ proc slew_violations {} {
     return [sta::max_slew_violation_count]
 }
 
-# A net that the router took around an obstruction, such as the SRAM stack that has no vertical
-# routing layer over it, is far longer than its pins' box, so repair, which estimates from the pins,
-# buffers it nowhere near its wire. Each such net whose load is still over limit_ns gets a buffer
-# on the far side of its detour, halfway between its pins' rows or columns.
-proc repair_detours {limit_ns cell} {
+# Repair estimates a net's wire from its pins, so a net that the router took round an obstruction,
+# such as the SRAM stack that has no vertical routing layer over it, or a long net from a weak
+# driver that the estimate finds short, keeps a transition over the limit by the extraction. Each
+# such net whose worst load is over limit_ns by the extraction gets a buffer: on the far side of
+# the detour, halfway between its pins, where one load lies round an obstruction, and otherwise
+# beside its driver.
+proc repair_extracted_slews {limit_ns cell} {
     set block [ord::get_db_block]
     set inserted 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
             continue
         }
         set routed [ord::dbu_to_microns [[$net getWire] getLength]]
-        if {$routed < 800} {
+        if {$routed < 300} {
             continue
         }
         set loads {}
+        set driver ""
         set xs {}
         set ys {}
         foreach iterm [$net getITerms] {
@@ -40,47 +43,62 @@ proc repair_detours {limit_ns cell} {
             lappend ys [$box yCenter]
             if {[$iterm isInputSignal]} {
                 lappend loads $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
         }
-        if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+        if {[llength $loads] == 0 || $driver eq "" || [llength [$net getBTerms]] > 0} {
             continue
         }
-        lassign [lsort -integer $xs] pin_west pin_east
-        lassign [lsort -integer $ys] pin_south pin_north
-        set box_um [ord::dbu_to_microns [expr {$pin_east - $pin_west + $pin_north - $pin_south}]]
-        if {$routed < 1.5 * $box_um + 200} {
-            continue
+        set slew 0.0
+        foreach load $loads {
+            set value [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            if {$value ne "" && $value > $slew} {
+                set slew $value
+                set worst $load
+            }
         }
-        set load [lindex $loads 0]
-        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
-        if {$slew eq "" || $slew < $limit_ns} {
+        if {$slew < $limit_ns} {
             continue
         }
 
-        # the route's own extent
-        set decoder [odb::dbWireDecoder]
-        $decoder begin [$net getWire]
-        set route_xs {}
-        set route_ys {}
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-                lassign [$decoder getPoint] x y
-                lappend route_xs $x
-                lappend route_ys $y
+        lassign [lsort -integer $xs] pin_west
+        lassign [lsort -integer -decreasing $xs] pin_east
+        lassign [lsort -integer $ys] pin_south
+        lassign [lsort -integer -decreasing $ys] pin_north
+        set box_um [ord::dbu_to_microns [expr {$pin_east - $pin_west + $pin_north - $pin_south}]]
+        if {[llength $loads] == 1 && $routed >= 1.5 * $box_um + 200} {
+            # the route's own extent, and the side where it strays furthest from the pins
+            set decoder [odb::dbWireDecoder]
+            $decoder begin [$net getWire]
+            set route_xs {}
+            set route_ys {}
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                    lassign [$decoder getPoint] x y
+                    lappend route_xs $x
+                    lappend route_ys $y
+                }
             }
+            set route_xs [lsort -integer $route_xs]
+            set route_ys [lsort -integer $route_ys]
+            set sides [list \
+                [list [expr {[lindex $route_xs end] - $pin_east}] [lindex $route_xs end] [expr {($pin_south + $pin_north) / 2}]] \
+                [list [expr {$pin_west - [lindex $route_xs 0]}] [lindex $route_xs 0] [expr {($pin_south + $pin_north) / 2}]] \
+                [list [expr {[lindex $route_ys end] - $pin_north}] [expr {($pin_west + $pin_east) / 2}] [lindex $route_ys end]] \
+                [list [expr {$pin_south - [lindex $route_ys 0]}] [expr {($pin_west + $pin_east) / 2}] [lindex $route_ys 0]]]
+            lassign [lindex [lsort -integer -decreasing -index 0 $sides] 0] detour x y
+            set place "on the far side of its detour"
+        } else {
+            set box [$driver getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+            set place "beside its driver"
         }
-        set route_xs [lsort -integer $route_xs]
-        set route_ys [lsort -integer $route_ys]
-        set sides [list \
-            [list [expr {[lindex $route_xs end] - $pin_east}] [lindex $route_xs end] [expr {($pin_south + $pin_north) / 2}]] \
-            [list [expr {$pin_west - [lindex $route_xs 0]}] [lindex $route_xs 0] [expr {($pin_south + $pin_north) / 2}]] \
-            [list [expr {[lindex $route_ys end] - $pin_north}] [expr {($pin_west + $pin_east) / 2}] [lindex $route_ys end]] \
-            [list [expr {$pin_south - [lindex $route_ys 0]}] [expr {($pin_west + $pin_east) / 2}] [lindex $route_ys 0]]]
-        lassign [lindex [lsort -integer -decreasing -index 0 $sides] 0] detour x y
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name detour \
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name slew_repair \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        puts [format "eco: %s routed %.0f um for a %.0f um box, %.3f ns at %s; buffer at %.1f %.1f" [$net getName] \
-            $routed $box_um $slew [[$load getInst] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts [format "eco: %s, %d loads, routed %.0f um for a %.0f um box, %.3f ns at %s; buffer %s" [$net getName] \
+            [llength $loads] $routed $box_um $slew [[$worst getInst] getName] $place]
         incr inserted
     }
     return $inserted
@@ -126,7 +144,7 @@ proc repair_routed_scenes {stage} {
         }
         global_route -start_incremental
         if {$slews > 0} {
-            repair_detours $::level(detour_slew) $::level(detour_buffer)
+            repair_extracted_slews $::level(slew_repair_aim) $::level(slew_repair_buffer)
         }
         repair_design {*}$::level(repair_margins)
         repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
@@ -139,9 +157,10 @@ proc repair_routed_scenes {stage} {
         set miss [expr {min($setup, 0.0) + min($hold, 0.0)}]
         set new_setup [expr {[worst max] - $::level(eco_setup_margin)}]
         set new_hold [expr {[worst min] - $::level(eco_hold_target)}]
+        # fewer transitions over a limit count as a gain unless timing lost more than 5 ps by them
         set new_slews [slew_violations]
         set gain [expr {min($new_setup, 0.0) + min($new_hold, 0.0) - $miss}]
-        if {$new_slews < $slews} {
+        if {$new_slews < $slews && $gain > -0.005} {
             set gain [expr {max($gain, 0.005)}]
         }
         set closed [expr {$new_setup >= 0 && $new_hold >= 0 && $new_slews == 0}]

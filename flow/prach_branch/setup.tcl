@@ -44,7 +44,7 @@ set ::level(hold_margin) 0.1
 # sign-off's extraction on long nets. The load margin covers sign-off's 12% more capacitance at the
 # slow corner. A wire limit is no help here: the lanes' nets that cross the stacked SRAMs route
 # round them through the east column, and its buffers, placed on the straight line, left wires of
-# 2.4 mm that missed setup by 1.8 ns. The routed ECO buffers those detours instead.
+# 2.4 mm that missed setup by 1.8 ns. The routed ECO buffers those detours by their extraction.
 set ::level(repair_margins) {-slew_margin 20 -cap_margin 20}
 
 # The routed ECO times as sign-off does, so its setup margin is none, and its hold aims 0.02 ns
@@ -55,8 +55,8 @@ set ::level(eco_setup_margin) 0.0
 set ::level(eco_hold_target) 0.02
 set ::level(eco_hold_margin) 0.02
 set ::level(eco_rounds) 4
-set ::level(detour_slew) 0.8
-set ::level(detour_buffer) sg13g2_buf_8
+set ::level(slew_repair_aim) 0.8
+set ::level(slew_repair_buffer) sg13g2_buf_8
 set ::level(tie_tile) 40.0
 
 # the clock trees' leaves are built to 84 ps of transition at slow, the libraries' own pace, well

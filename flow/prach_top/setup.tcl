@@ -53,8 +53,8 @@ set ::level(eco_hold_target) 0.0
 set ::level(eco_hold_margin) $::level(hold_margin)
 set ::level(eco_output_margin) 0.5
 set ::level(eco_rounds) 4
-set ::level(detour_slew) 0.8
-set ::level(detour_buffer) sg13g2_buf_8
+set ::level(slew_repair_aim) 0.8
+set ::level(slew_repair_buffer) sg13g2_buf_8
 set ::level(tie_tile) 40.0
 
 # the clock trees' leaves are built to 84 ps of transition at slow, the libraries' own pace, well
