@@ -20,8 +20,8 @@ proc slew_violations {} {
 # such as the SRAM stack that has no vertical routing layer over it, or a long net from a weak
 # driver that the estimate finds short, keeps a transition over the limit by the extraction. Each
 # such net whose worst load is over limit_ns by the extraction gets a buffer: on the far side of
-# the detour, halfway between its pins, where one load lies round an obstruction, and otherwise
-# beside its driver.
+# the detour, halfway between its pins, where one load, or a group of loads far round an obstruction,
+# lies round it, and otherwise beside its driver.
 proc repair_extracted_slews {limit_ns cell} {
     set block [ord::get_db_block]
     set inserted 0
@@ -33,11 +33,15 @@ proc repair_extracted_slews {limit_ns cell} {
         if {$routed < 300} {
             continue
         }
+        # antenna diodes are no loads
         set loads {}
         set driver ""
         set xs {}
         set ys {}
         foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::level(antenna_cell)} {
+                continue
+            }
             set box [[$iterm getInst] getBBox]
             lappend xs [$box xCenter]
             lappend ys [$box yCenter]
@@ -67,7 +71,7 @@ proc repair_extracted_slews {limit_ns cell} {
         lassign [lsort -integer $ys] pin_south
         lassign [lsort -integer -decreasing $ys] pin_north
         set box_um [ord::dbu_to_microns [expr {$pin_east - $pin_west + $pin_north - $pin_south}]]
-        if {[llength $loads] == 1 && $routed >= 1.5 * $box_um + 200} {
+        if {([llength $loads] == 1 && $routed >= 1.5 * $box_um + 200) || $routed >= 2 * $box_um + 400} {
             # the route's own extent, and the side where it strays furthest from the pins
             set decoder [odb::dbWireDecoder]
             $decoder begin [$net getWire]
@@ -146,8 +150,12 @@ proc repair_routed_scenes {stage} {
         if {$slews > 0} {
             repair_extracted_slews $::level(slew_repair_aim) $::level(slew_repair_buffer)
         }
+        # A round with only transitions left to mend, and timing within 10 ps of its targets, leaves
+        # timing alone: the top's third round, with setup 5 ps short, lost 0.2 ns in timing repair.
         repair_design {*}$::level(repair_margins)
-        repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
+        if {$setup < -0.010 || $hold < -0.010} {
+            repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
+        }
         detailed_placement
         global_route -end_incremental -allow_congestion
         detailed_route -output_drc $::out/reports/${stage}_drc.rpt -bottom_routing_layer $::level(min_layer) \

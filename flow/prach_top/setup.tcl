@@ -42,7 +42,11 @@ set ::level(hold_margin) 0.1
 # (over 8% of the period from its aim) and made no change; the routed ECO takes the rest.
 set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
-set ::level(repair_margins) {-slew_margin 20 -cap_margin 20}
+# Global route and the routed repair aim at the constraints' transition limit itself. Aimed 20%
+# inside it, they took 2,000 more buffers than release 1.1's and doubled the overflow in the band's
+# middle, where the configuration broadcast crosses; the routed repair buffers by the extraction
+# what still breaks the limit.
+set ::level(repair_margins) {-cap_margin 20}
 
 # The routed ECO times sign-off's parasitics, but its timer takes each gate's own input slew where
 # sign-off's takes the worst of the gate's inputs: on the configuration load into u_branch3's
@@ -52,7 +56,7 @@ set ::level(eco_setup_margin) 0.1
 set ::level(eco_hold_target) 0.0
 set ::level(eco_hold_margin) $::level(hold_margin)
 set ::level(eco_output_margin) 0.5
-set ::level(eco_rounds) 4
+set ::level(eco_rounds) 6
 set ::level(slew_repair_aim) 0.8
 set ::level(slew_repair_buffer) sg13g2_buf_8
 set ::level(tie_tile) 40.0
