@@ -231,8 +231,22 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0}} {
 }
 
 # scan_en is held by case analysis in function, which hides its tree's transitions from repair;
-# capture times it from the tester, so its tree is repaired with the enable free
+# capture times it from the tester, so its tree is repaired with the enable free. Port buffering
+# passes over a port under case analysis, so the enable gets its port buffer here.
 proc repair_scan_enable {args} {
+    set port [[ord::get_db_block] findBTerm scan_en]
+    set buffered 0
+    foreach iterm [[$port getNet] getITerms] {
+        if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]] && [llength [[$port getNet] getITerms]] == 1} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        set box [$port getBBox]
+        insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell $::level(scan_enable_buffer) \
+            -buffer_name scan_enable_port -net_name scan_enable_port \
+            -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    }
     unset_case_analysis [get_ports scan_en]
     repair_design {*}$args
     set_case_analysis 0 [get_ports scan_en]
