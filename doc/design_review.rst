@@ -5,9 +5,10 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 and again after the changes that followed. Each case below was shown with a
 failing example and changed the plan as stated. Testbench runs are named by
-their ``+test=`` argument. Runs on the final netlist and layout do not exist
-yet and are marked planned. The netlist simulations named below ran on the
-placed netlists; their runs on the final netlists are planned.
+their ``+test=`` argument. The CR cases come from reviews of the changes for
+release 1.1, and the SE cases from a review of the scan enable's timing in
+``capture`` for release 1.2, worked from the specification, the port
+reference, the scan description and the changed constraints alone.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +391,86 @@ placed netlists; their runs on the final netlists are planned.
        clock at slow and some 17 ns before the top's next edge, is timed by
        no run.
      - low
-     - None in the constraints: the change falls where no group clocks, by
-       the protocol, with the margins stated.
-     - Not covered by timing. The netlist shift and capture simulations
-       change it in that window, without cell delays.
+     - ``capture`` states the enable as an input of ``u_branch0``'s group
+       by the tester protocol, at both levels, instead of its case
+       (specification, Tester protocol). Reviewed again as SE-1 to SE-8.
+     - The top's sign-off in ``capture`` (its own registers), the
+       partition's sign-off in ``capture`` (from its pin), and the flat
+       timing in ``capture`` at slow and fast, which prints the enable's
+       worst setup and hold at every group (run record Scan enable).
+   * - SE-1
+     - The top's sign-off times the partitions by views written from the
+       function constraints, where ``scan_en`` is held, so in ``capture``
+       it checks the enable at the top's own 6,238 scan flops and gates
+       only. ``u_branch0``'s hold window is 4.5 ns after its edge at the
+       ``test_clk`` pin, and none at a register arrival of 4.5 ns.
+     - high
+     - The flat timing of both levels is the run that times the enable at
+       the partitions' registers, and prints its worst setup and hold at
+       every group. The port reference and the specification say which run
+       times it where.
+     - ``check-flat-timing``, ``capture`` at slow and fast (run record Scan
+       enable), seen failing on a change placed before ``u_branch0``'s edge.
+   * - SE-2
+     - The partition's latest change, 19.5 ns after its registers' arrival,
+       left out the top's tree to the partition's pin (3.7 mm or more to
+       ``u_branch3``).
+     - low
+     - 2.5 ns for the top's tree: the partition states 0 to 22.0 ns, in its
+       constraints, configuration and the specification.
+     - The partition's sign-off (sdc and slack in ``capture``).
+   * - SE-3
+     - The partition's earliest change, 0 ns after its registers' arrival,
+       rests on ``u_branch0``'s registers clocking at most 4.5 ns after its
+       edge in test mode, which no document showed. The scan description
+       gave the partitions' registers 1.0 to 3.0 ns.
+     - medium
+     - The scan description gives the partitions' registers up to 4.5 ns
+       after their edge. The arrivals and the enable's hold at
+       ``u_branch0`` are measured flat at both corners.
+     - ``check-flat-timing``, ``capture``: the enable's hold at
+       ``shift_clk_b0`` (run record Scan enable).
+   * - SE-4
+     - A clock gate built from a latch would be timed a cycle off, because
+       the top's falling edge coincides with the change's launch edge.
+     - none
+     - None needed: every clock gate is the library's integrated
+       ``sg13g2_slgcp_1``, whose test enable has setup and hold to the
+       rising clock edge.
+     - The top's and the partition's sign-off in ``capture`` (setup and
+       hold of each gate's ``SCE``).
+   * - SE-5
+     - The scan description started the first tester cycle at a falling
+       edge 15 ns before the top's edge, against its own cycle start and the
+       port reference, which would put the enable's change on
+       ``u_branch0``'s edge. It also still named the enable held by case
+       analysis, and did not say that it is 1 before the first shift.
+     - medium
+     - The description's generator states the cycle from the rising edge
+       at which ``test_phase`` rises, the enable timed in ``capture``, and
+       the enable at 1 before the first cycle.
+     - The hand-off's scan description, written again from the released
+       netlists.
+   * - SE-6
+     - The launch of an input delay against a propagated generated clock
+       could carry the clock's source latency, which would make the hold
+       at ``u_branch0`` optimistic.
+     - low
+     - None needed if the report shows the launch at the ideal edge.
+     - The flat timing's ``capture`` report at both corners (run record
+       Scan enable).
+   * - SE-7
+     - The port reference gave ``scan_en`` the test clock's domain.
+     - low
+     - It gives the enable's change between shift and capture, timed
+       against ``u_branch0``'s shift edge.
+     - Reading of the port reference.
+   * - SE-8
+     - The reason for the 0.5 ns clock-path limit named only the
+       partition's SRAM branches, not the top's shift clocks to the
+       partitions in the test modes.
+     - low
+     - The specification gives the top's worst clock-net transitions in
+       every mode.
+     - The transition survey and sign-off's electrical check in ``shift``
+       and ``capture`` (run record Transition limits).

@@ -3,17 +3,17 @@ prach_branch,bench_repetition_cycles,839
 prach_branch,bench_steady_start_ns,33257
 prach_branch,bench_steady_end_ns,212060
 prach_branch,synth_cells,18716
-prach_branch,cell_area_um2,388131
+prach_branch,cell_area_um2,396523
 prach_branch,core_area_um2,1.27444e+06
 prach_branch,die_area_um2,1.3024e+06
-prach_branch,wire_length_um,1.61756e+06
-prach_branch,power_mw,54.4686
+prach_branch,wire_length_um,1.40019e+06
+prach_branch,power_mw,54.3491
 prach_branch,period_ns,7.84
-prach_branch,setup_slack_ns,0.542753
-prach_branch,hold_slack_ns,0.069369
-prach_branch,timed_endpoints,29548
-prach_branch,exceptions,11
-prach_branch,excepted_endpoints,1476
+prach_branch,setup_slack_ns,0.693933
+prach_branch,hold_slack_ns,0.076964
+prach_branch,timed_endpoints,32676
+prach_branch,exceptions,10
+prach_branch,excepted_endpoints,1472
 prach_branch,max_delays_ns,15
 prach_top,bench_repetition_cycles,839
 prach_top,bench_steady_start_ns,33257
