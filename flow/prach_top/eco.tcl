@@ -17,6 +17,38 @@ set ::core_output_extra $::level(eco_output_margin)
 remove_fillers
 repair_routed_scenes $stage
 
+# Transitions that the rounds left over a limit are mended by buffers alone, in trials kept only
+# where timing stays within 10 ps of where the rounds left it: on run 11's layout a round that also
+# repaired timing lost 0.8 ns of setup and was taken back with 35 transitions still over.
+set parasitics $::out/${stage}_transitions
+time_extracted $parasitics
+set setup [worst max]
+set hold [worst min]
+set slews [slew_violations]
+set trials [expr {[llength [info procs begin_round]] > 0}]
+report_slack "after the rounds"
+for {set trial 1} {$trials && $trial <= 3 && $slews > 0} {incr trial} {
+    begin_round
+    global_route -start_incremental
+    repair_extracted_slews $::level(slew_repair_aim) $::level(slew_repair_buffer)
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::out/reports/${stage}_drc.rpt -bottom_routing_layer $::level(min_layer) \
+        -top_routing_layer $::level(max_layer)
+    time_extracted $parasitics
+    set kept [expr {[slew_violations] < $slews && [worst max] >= $setup - 0.010 && [worst min] >= $hold - 0.010}]
+    report_slack "transitions, trial $trial"
+    end_round $kept
+    if {!$kept} {
+        puts "eco: transitions, trial $trial taken back"
+        break
+    }
+    set slews [slew_violations]
+}
+foreach file [glob -nocomplain $parasitics*.spef] {
+    file delete $file
+}
+
 filler_placement $::level(filler_cells)
 global_connect
 check_antennas -report_file $::out/reports/${stage}_antenna.rpt
