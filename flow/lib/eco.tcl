@@ -158,7 +158,7 @@ proc repair_routed_scenes {stage} {
         }
         detailed_placement
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $::out/reports/${stage}_drc.rpt -bottom_routing_layer $::level(min_layer) \
+        detailed_route -output_drc $::out/reports/${stage}_round_drc.rpt -bottom_routing_layer $::level(min_layer) \
             -top_routing_layer $::level(max_layer)
         time_extracted $parasitics
 
@@ -181,6 +181,8 @@ proc repair_routed_scenes {stage} {
         if {$trials} {
             end_round 1
         }
+        # the router's report of the routing that stands
+        file copy -force $::out/reports/${stage}_round_drc.rpt $::out/reports/${stage}_drc.rpt
         set setup $new_setup
         set hold $new_hold
         set slews $new_slews

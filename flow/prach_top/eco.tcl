@@ -33,7 +33,7 @@ for {set trial 1} {$trials && $trial <= 3 && $slews > 0} {incr trial} {
     repair_extracted_slews $::level(slew_repair_aim) $::level(slew_repair_buffer)
     detailed_placement
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::out/reports/${stage}_drc.rpt -bottom_routing_layer $::level(min_layer) \
+    detailed_route -output_drc $::out/reports/${stage}_round_drc.rpt -bottom_routing_layer $::level(min_layer) \
         -top_routing_layer $::level(max_layer)
     time_extracted $parasitics
     set kept [expr {[slew_violations] < $slews && [worst max] >= $setup - 0.010 && [worst min] >= $hold - 0.010}]
@@ -43,6 +43,7 @@ for {set trial 1} {$trials && $trial <= 3 && $slews > 0} {incr trial} {
         puts "eco: transitions, trial $trial taken back"
         break
     }
+    file copy -force $::out/reports/${stage}_round_drc.rpt $::out/reports/${stage}_drc.rpt
     set slews [slew_violations]
 }
 foreach file [glob -nocomplain $parasitics*.spef] {
