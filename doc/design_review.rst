@@ -455,10 +455,15 @@ reference, the scan description and the changed constraints alone.
      - The launch of an input delay against a propagated generated clock
        could carry the clock's source latency, which would make the hold
        at ``u_branch0`` optimistic.
-     - low
-     - None needed if the report shows the launch at the ideal edge.
-     - The flat timing's ``capture`` report at both corners (run record
-       Scan enable).
+     - medium
+     - Confirmed, not yet fixed: the top's ``capture`` report launches the
+       enable 0.573 ns after ``shift_clk_b0``'s edge at fast, the shift
+       clock generator's delay, so every hold of the enable reads that
+       much better than the protocol's change at the ``test_clk`` pin. The
+       enable keeps over 4 ns of hold without it. The branch links are
+       stated the same way. The fix, a virtual clock with each group's
+       waveform as the launch, is open.
+     - The top's ``capture`` report at fast (run record Scan enable).
    * - SE-7
      - The port reference gave ``scan_en`` the test clock's domain.
      - low

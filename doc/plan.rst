@@ -99,6 +99,16 @@ protocol (Tester protocol), the routed repairs on sign-off's parasitics in
 every mode at both corners, the power combiner's first stage (RTL freeze) and
 the core clock root (Band insertion).
 
+Release 1.2 adds the transition limits (Transition limits), the scan enable
+timed in ``capture`` (Tester protocol), spare cells at both levels (Spare
+cells) and the hand-off's parasitics from sign-off's extraction. Only its
+partition is signed off: a fresh clone at commit ``338f107`` gave SIGNOFF PASS
+under the release bars, with its own checks passing, though its clock insertion
+misses its budget (Partition clock insertion). The top is not signed off at
+release 1.2, because its routed layout keeps data transitions over the limit
+(run record Transition limits), and release 1.1 stays the last release signed
+off at both levels.
+
 Data flow
 =========
 
@@ -1700,7 +1710,7 @@ The grid's pitch sets the cost. On the placed partition a 200 um grid gave
 the 1 to 2% aimed at. The spare area counts as cell area for utilization
 but not in the hold-buffer budget (Hold buffers).
 
-.. list-table:: Spare cells at each level (run record Spare cells)
+.. list-table:: Spare cells at each level, release 1.2's layouts (run record Spare cells)
    :header-rows: 1
 
    * - Level
@@ -1716,14 +1726,14 @@ but not in the hold-buffer budget (Hold buffers).
      - 340
      - 5,891 um2
      - 1.51%
-     - 287.8 um
+     - 299.5 um
    * - top
      - 16 x 8 tiles
      - 18
      - 414
      - 8,165 um2
-     - 1.12%
-     - 257.1 um
+     - 1.20% (placement)
+     - 252.6 um
 
 Flow
 ----
@@ -2028,7 +2038,12 @@ Partition clock insertion
 -------------------------
 
 At most 1.2 ns at the slow corner, from the partition's ``clk`` pin to its
-registers. The top balances its own registers to it.
+registers. The top balances its own registers to it. Release 1.2's partition
+misses it: its registers clock 1.297 ns after the pin by sign-off (1.245 ns at
+the clock stage). The tree builder's insertion moved by up to 0.12 ns between
+layouts that differed only in a few cells at placement (1.127 ns at the clock
+stage with the scan enable's port buffer left out), so the budget needs a
+tree that holds its depth, not a placement that happens to suit it.
 
 Band insertion
 --------------
@@ -2077,6 +2092,14 @@ repairs the tree with the enable free, and the routed repair times
 20% inside the data limit, for the estimates' distance to sign-off's
 extraction, and the routed repair ends only once no transition is over a
 limit in any mode at either corner.
+
+On release 1.2's partition every net meets both limits: the worst data
+transition is 0.804 ns, the scan enable's 0.793 ns and the clock paths' 0.352
+ns at slow (run record Transition limits). The top's clock paths reach 0.234 ns
+at slow in the test modes (the shift clock to ``u_branch1``'s pin) and 0.089 ns
+at the other partitions, but its routed layout still has data nets over the
+limit, mostly between the partitions' south pins and the band (1.5 mm) and on
+the configuration broadcast (run record Transition limits).
 
 Hold buffers
 ------------

@@ -1,5 +1,53 @@
-Hand-off descriptions and the first complete hand-off
-=====================================================
+Hand-off
+========
+
+Release 1.2
+-----------
+
+The partition's hand-off was written by ``make handoff LEVEL=prach_branch`` in the clone of the
+partition's release run (run record Release, section Release 1.2), from its released layout: 24
+files and ``manifest.md5``, which ``md5sum -c`` passes. The SPEF of each corner is now the one
+that the last stage writes by sign-off's extraction (typical as extracted, slow and fast with
+sign-off's capacitance scaling), and each timing model is written from its own corner's file.
+The views below come from the layout of commit ``338f107``; the clone stood at ``80ee6d2``, whose
+changes are no input of the partition.
+
+=============================  ================================
+file                           md5
+=============================  ================================
+prach_branch.gds               fe19ac898834618acac1949b45a71b13
+prach_branch.lef               557cf5309ac3ccae54c77136f4df4998
+prach_branch.v                 3f387734f65ae8950e214125410e6328
+prach_branch_pins.csv          7ecd0cb2a578db9f89f83aba36602960
+prach_branch_scan.json         ab34b2b5eb6d70ce45095277f293a65a
+prach_branch_bist.json         735b90c042cd6bb80c3be275a522e765
+prach_branch_slow.lib          ea4d2c4389dc42c4f020554881e288fa
+prach_branch_slow.spef         34e8ac16cf3db972c4c43a8cf953fcbd
+prach_branch_typ.lib           b67afe618734d7b847e6f15250ad47d0
+prach_branch_typ.spef          4a737b2b58e77b8af1989d82628c2bcf
+prach_branch_fast.lib          c455c915cdcb5ea4b4ae4a092676cb52
+prach_branch_fast.spef         b0cd09ee59998d6f192084ef192844c4
+prach_branch_func.sdc          eae19cde55cf13eb0d75d3c1a0de8ef5
+prach_branch_bist.sdc          e788585e3360ab4b371dd0a91e2a6f84
+prach_branch_shift.sdc         f2c27e6bc2350598f4691a95ebf2ade1
+prach_branch_capture.sdc       66ed64a60dae980cfb324080edf84404
+constraints/bist.sdc           74e04b28d8e2f0f544d221fe94b04e40
+constraints/capture.sdc        5476dd4df79cd66b4682064c32d3a3d2
+constraints/clocks.sdc         59114e9d3980ef467bdf914cceb3804c
+constraints/environment.sdc    b5c7582498c3ed998e478bf91bcabc81
+constraints/func.sdc           cb0dbca30a3b65e580eb8fc68ea93a18
+constraints/interfaces.sdc     ebc919ef5da7affba3cee5f96c2080bd
+constraints/shift.sdc          d6b0131865bf9967a671e80e4a6ac999
+sources.md5                    d93af523b3122569c3d7d55c57dd3d88
+=============================  ================================
+
+The top is not released at 1.2 (its layout keeps transitions over the limit), so no top hand-off
+of release 1.2 exists, and no top was signed off with these partition views. The top's views
+were timed by ``make handoff-timing`` on the development layout of ``80ee6d2`` only (run record
+Hand-off timing).
+
+Release 1.0: descriptions and the first complete hand-off
+----------------------------------------------------------
 
 The hand-off now holds a scan description and a memory BIST description at each level, both
 written by scripts from the handed-over netlist, and ``make handoff`` wrote every file of both
@@ -8,10 +56,10 @@ levels for the first time. The layouts are those of the last full sign-off, at c
 use both descriptions are in the run record Netlist simulations of the routed levels.
 
 Scan description
-----------------
+~~~~~~~~~~~~~~~~
 
 Cause
-~~~~~
+^^^^^
 
 The description counted its 40 ns tester cycle from the ``test_clk`` rising edge at which
 ``test_phase`` rises, and gave only the times of ``scan_in``, ``scan_out`` and ``scan_en``. The
@@ -21,7 +69,7 @@ at 45 ns, in the next cycle, so a pattern written from the description would be 
 every vector. The functional ports and the JTAG ports had no times at all.
 
 Fix
-~~~
+^^^
 
 ``scripts/scan_description.py`` counts the cycle from the ``test_clk`` falling edge 15 ns before
 the top's edge and writes the protocol of the interface reference, section Scan, for every port.
@@ -65,7 +113,7 @@ The sixteen chains hold 1,144 to 1,149 flops: 194 or 195 in each partition and 3
 top.
 
 BIST description
-----------------
+~~~~~~~~~~~~~~~~
 
 ``scripts/bist_description.py`` is new. It takes the banks from the netlists (cell, instance path,
 words from the address pins and bits from the data pins), their numbering from the instance names
@@ -99,7 +147,7 @@ on the final netlist and on the RTL alike. Excerpt of ``prach_top_bist.json``::
    "record_fifo": {"bank": 19, "words": [448, 511], "depth": 64, ...}
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Both scripts were run on broken inputs, and each run stopped with exit code 1:
 
@@ -113,7 +161,7 @@ specification with five march elements                rtl/mbist_controller.sv: t
 ====================================================  ===============================================================================================================
 
 Hand-off
---------
+~~~~~~~~
 
 ::
 
@@ -131,7 +179,7 @@ so that their logs stayed out of the levels' build folders, and ``sources.md5`` 
 by that folder.
 
 Open
-----
+~~~~
 
 The current constraints still time the previous protocol in ``shift`` and ``capture``
 (``scan_in`` 5.0 ns and ``scan_out`` 10.0 ns against ``shift_clk_top``, the other ports 10.0 ns
@@ -145,7 +193,7 @@ bench with the description's times passed, but no bench of the project reads the
 ``strobe`` entries.
 
 Final layouts
--------------
+~~~~~~~~~~~~~
 
 ``make handoff`` ran again in the clean checkout of the final sign-off runs (the partition's
 layout of commit ``1c22c63``, the top's of ``f4a31e2``), after ``make signoff`` at both levels,

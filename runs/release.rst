@@ -134,3 +134,41 @@ of 30 and 18 of 20 at the top; coverage 97.2% and 95.3% of lines and branches at
 
 The release bars leave out the kit's extra DRC rules for a release of over 10,000 cells, at both
 levels.
+
+Release 1.2
+-----------
+
+Release 1.2 is signed off at the partition only.
+
+Runs
+~~~~
+
+A fresh clone of the project at commit ``338f107`` with an empty build folder built the partition
+by make and judged it with the release bars:
+
+::
+
+   make LEVEL=prach_branch gds abstract
+   make signoff LEVEL=prach_branch SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+
+The layout and views came out identical to the development build's of the same commit (the same
+sums of ``final.def`` and ``prach_branch_slow.lib``), and runs/signoff.csv held that build's
+sign-off figures, so the record check passed. Commit ``80ee6d2`` changes only the top's ECO
+stage and the tools' description, none of them an input of the partition.
+
+==============  =========  =============================================================
+level           commit     release verdict
+==============  =========  =============================================================
+prach_branch    338f107    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+                           rebuilt, levels, faults
+prach_top       none       not run: the top's layout keeps transitions over the limit
+==============  =========  =============================================================
+
+The partition's own checks passed in the same run: hold cells 1.325% of the cell area (spares
+1.508%, counted apart), the clock-path limit at every mode and corner, and the shift through its
+16 chains. Its sign-off figures: setup +0.694 ns at slow, hold +0.077 ns, IR 0.146%, 54.3 mW,
+clock insertion 1.297 ns against the specification's 1.2 ns.
+
+The top was taken through ``make signoff`` at commit ``80ee6d2`` in the development build, not in
+a release run (run record Transition limits), and the hand-off was not written from a released
+top.

@@ -99,3 +99,8 @@ prach_top_release_38,prach_top,release sign-off (commit 06088eb): SIGNOFF PASS; 
 prach_branch_spares_39,prach_branch,final with spares (commit 97064fa); 12 sign-off checks pass,0.345,,0.075,,0,396942,78.3,spares.rst
 prach_top_spares_40,prach_top,final with spares (commit 97064fa); ECO misses setup,-0.371,-7.14,0.104,,0,734106,87.4,spares.rst
 prach_top_spares_41,prach_top,eco without the top's spares (partition views of run 39),-0.243,-0.85,0.110,,0,719622,87.2,spares.rst
+prach_branch_signoff_42,prach_branch,make signoff (commit 338f107): every check passes but record,0.694,,0.077,,0,396523,,transition_limits.rst
+prach_branch_release_43,prach_branch,release sign-off (commit 338f107): SIGNOFF PASS; own checks pass; insertion 1.297 ns,0.694,,0.077,,0,396523,,release.rst
+prach_top_eco_44,prach_top,ECO end (run 9): 25 transitions over the limit,-0.428,,0.097,,0,,,transition_limits.rst
+prach_top_eco_45,prach_top,ECO end (run 10): 5 transitions over the limit; setup with the 0.5 ns output margin,0.095,,0.108,,0,,,transition_limits.rst
+prach_top_eco_46,prach_top,ECO end (run 12; commit 80ee6d2): 35 transitions over the limit; setup with the 0.5 ns output margin,0.079,,0.032,,0,,,transition_limits.rst

@@ -84,3 +84,23 @@ Not run
 The top's sign-off command, flat timing, IR drop and TopMetal2 spacing checks, and the whole
 partition sign-off (lock, function, power, IR and the project checks other than
 ``check-holdarea``).
+
+Release 1.2 layouts
+-------------------
+
+The layouts of release 1.2 carry the spares as the stage placed them, after the later changes to
+placement, ties and the routed ECO (run records Transition limits and Scan enable). Figures from
+the stage logs, the final stage's spares check and ``check-holdarea`` of the partition's release
+run (commit ``338f107``) and the top's sign-off run of commit ``80ee6d2``:
+
+=========  ========  =====  =========  ===================  ==================================================
+level      clusters  cells  area um2   of the other cells   farthest register
+=========  ========  =====  =========  ===================  ==================================================
+partition  17        340    5,891      1.508%               299.5 um, ``cfg_step_q[33]``
+top        18        414    8,165      1.20% (placement)    252.6 um, ``g_hypothesis[2]...u_accumulator.sum[8]``
+=========  ========  =====  =========  ===================  ==================================================
+
+Both final stages found every spare with its cell and ties (``spares kept: 340 cells``, ``414
+cells``). The partition's farthest register lies 0.5 um inside the 300 um limit: the stage would
+fail, not pass, on a placement that moves it further, and the grid's pitch is the setting to
+change then.

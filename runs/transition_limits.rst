@@ -70,3 +70,18 @@ constraints' clock-path limit (167 ps against 0.5 ns, where the libraries' pace 
 both levels give it the 84 ps again. The top cut long wires at global route as well as at
 placement once its repair settings were shared, which added 4,164 buffers and left -1.35 ns of
 setup at global route; it cuts them at placement only, as before.
+
+Clock-path check
+----------------
+
+``check-clockslew`` printed ``NO LIMIT`` and passed wherever the constraints set no clock-path
+limit, so it judged nothing at every mode and corner. It now fails there. Run on release 1.1's
+partition with release 1.1's constraints (function, slow):
+
+::
+
+   prach_branch func slow: 3138 clock network pins, parasitics extracted, propagated clocks
+   worst clock pin slew 0.368 ns at g_lane[0].u_lane.u_bank.u_macro/A_BIST_CLK
+   FAIL clock_slew func slow: the constraints set no set_max_transition -clock_path, so no pin is judged
+
+with exit status 1. With the new constraints the same layout passes (``limits: clk_core 0.5``).

@@ -16,68 +16,30 @@ each partition's south pins, and the top's logic band along the south edge.
 
 ## Status
 
-**Signed off at release 1.1.** Both levels were built to GDS in a clone of
-the project by `make signoff` with the sign-off command's release bars, and
-both gave SIGNOFF PASS (the partition 30 checks, the top 31). The project's own
-checks (hold-cell area, flat timing in every mode at both corners, flat and
-shift IR drop, TopMetal2 spacing, channels) and the netlist simulations pass
-at both levels. signoff/pending is empty.
+**Release 1.1 is the last release signed off at both levels (commits `bb3213d`
+and `06088eb`). Release 1.2 is signed off at the partition only; the top is
+not signed off at release 1.2.**
 
-Release 1.0's top missed function setup by 0.284 ns and its hold-cell target.
-The causes and their fixes have run records: the test-mode port delays now
-follow the tester protocol (runs/prach_top_protocol.rst), the routed repairs
-time the parasitics that sign-off times (runs/prach_top_correlation.rst) and
-weigh every mode at both corners in one session (runs/repair_scenes.rst), the
-partition's routed repair does the same (runs/prach_branch_eco.rst), and the
-power combiner's first stage was split (runs/prach_top_release11.rst).
+Release 1.2 adds a 1.0 ns data and 0.5 ns clock-path transition limit in every
+mode at both levels (runs/transition_limits.rst), `scan_en` timed in capture
+from the tester protocol (runs/scan_enable.rst), spare cells at both levels for
+a later change in metal (runs/spares.rst), and hand-off parasitics from
+sign-off's extraction (runs/handoff.rst).
 
-Open, and not part of the sign-off: the hand-off views have not been written
-again from release 1.1's layouts (`make handoff`); `scan_en`'s change between
-groups is held by case analysis and timed by no run (review case CR-15); the
-estimates before routing keep release 1.0's corner scaling, because sign-off's
-cost the partition its insertion target (runs/prach_branch_eco.rst); and the
-integration questions listed at the end of doc/integration.rst.
-
-Figures from the release runs of commits `bb3213d` (the partition) and
-`06088eb` (the top), recorded in
-[runs/signoff.csv](runs/signoff.csv) and [runs/runs.csv](runs/runs.csv) with
-the records beside them.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.543 ns (function, at its `corr_data` outputs), +1.291 ns (test); hold +0.069 ns at fast | partition sign-off |
-| core clock, top, function and BIST | no negative slack | setup +0.193 ns at slow, +2.425 ns at fast; hold +0.326 ns slow, +0.103 ns fast | top sign-off |
-| shift clocks, top, shift and capture | no negative slack | setup +1.138 ns; hold +0.326 ns slow, +0.093 ns fast | top sign-off |
-| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.193 ns at slow, hold +0.041 ns at fast; shift and capture setup +1.138 ns, hold +0.071 ns at fast | check-flat-timing |
-| port budgets | as the specification's tables; test modes by the tester protocol | held by the constraints, sdc check passes at both levels | sign-off |
-| partition clock insertion (slow) | at most 1.2 ns | 1.175 ns mean | partition sign-off |
-| cells, partition at `LANES` = 4 | about 21,000 | 18,716 synthesized (17,889 logic), 23,111 placed | partition sign-off |
-| cells, top's own | about 28,000 | 28,911 synthesized, 42,019 placed | top sign-off |
-| cells, all levels | about 112,000 | 98,789 logic cells synthesized | top sign-off |
-| outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um | top floorplan |
-| channels between partitions | at most 40 um | 39.68 um, no cells | check_targets, check-channels |
-| layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check_targets, check-tm2 |
-| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.166%, top 0.919% (ten taps per rail) by sign-off; both added 0.980% VDD, 0.522% VSS by the project's analysis | sign-off, check-ir-flat |
-| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.347% VDD, 0.212% VSS | check-ir-shift |
-| hold buffers | under 2% of cell area | partition 1.494%, top 1.015% | check-holdarea |
-| DRC and LVS | clean, no waiver | clean at both levels | sign-off |
-| routing | no violation | 0 at both levels | sign-off |
-| mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
-| line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
-| netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make signoff |
-
-## Release 1.1
-
-Release 1.1 is declared from the layouts of commit `06088eb` (the top) and
-`bb3213d` (the partition, whose inputs are the same at both commits). In a
-clone of the project, `make signoff` with the release bars
-(`SIGNOFF_FLAGS=--release`) rebuilt each level to GDS and gave SIGNOFF PASS at
-both levels, with 30 checks at the partition and 31 at the top, and the
-project's own checks and netlist simulations passed at both
-(runs/release.rst, section Release 1.1). The hand-off views in runs/handoff.rst
-are still those of release 1.0's layouts; `make handoff` writes them again
-from these.
+- Partition: a fresh clone at commit `338f107` with an empty build folder gave
+  SIGNOFF PASS under the release bars (30 checks), and the project's own checks
+  and the shift simulation passed (runs/release.rst). Its clock insertion is
+  1.297 ns, over the specification's 1.2 ns budget (open).
+- Top: the routed layout of commit `80ee6d2` keeps data transitions over the
+  1.0 ns limit, mostly on nets between the partitions' south pins and the band
+  and on the configuration broadcast, so sign-off's electrical check fails
+  there (signoff/pending, with the attempts and their figures in
+  runs/transition_limits.rst). TOP_STATUS
+- Open besides: the launch of the test-mode inputs stated against a shift
+  clock carries the shift clock generator's delay (0.573 ns at fast), which
+  makes their hold read better than the protocol (review case SE-6); the
+  integration notes (doc/integration.rst) still carry figures of earlier
+  layouts; the integration questions listed at their end.
 
 ## Release 1.0
 
