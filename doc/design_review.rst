@@ -456,14 +456,14 @@ reference, the scan description and the changed constraints alone.
        could carry the clock's source latency, which would make the hold
        at ``u_branch0`` optimistic.
      - medium
-     - Confirmed, not yet fixed: the top's ``capture`` report launches the
-       enable 0.573 ns after ``shift_clk_b0``'s edge at fast, the shift
-       clock generator's delay, so every hold of the enable reads that
-       much better than the protocol's change at the ``test_clk`` pin. The
-       enable keeps over 4 ns of hold without it. The branch links are
-       stated the same way. The fix, a virtual clock with each group's
-       waveform as the launch, is open.
-     - The top's ``capture`` report at fast (run record Scan enable).
+     - Confirmed: the top's ``capture`` report launched the enable 0.573
+       ns after ``shift_clk_b0``'s edge at fast, the shift clock
+       generator's delay. The enable is now launched by a virtual clock
+       with ``u_branch0``'s waveform (4.0 ns of hold left at
+       ``u_branch0``). The branch links are still stated against the
+       groups' shift clocks and carry the same delay (open).
+     - The top's ``capture`` report at fast and the flat timing (run record
+       Scan enable).
    * - SE-7
      - The port reference gave ``scan_en`` the test clock's domain.
      - low

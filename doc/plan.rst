@@ -1413,7 +1413,8 @@ The constraints state the protocol itself, at every corner:
      - 0 to 5.0
      - 5.5 to 10.5
    * - ``scan_en`` at the top, ``capture``
-     - ``u_branch0``'s edge (``shift_clk_b0`` as an ideal clock)
+     - ``u_branch0``'s edge at the ``test_clk`` pin (a virtual clock
+       ``shift_clk_b0_tester`` with its waveform)
      - 4.5 to 5.5
      -
    * - ``scan_en`` at the partition, ``capture``

@@ -19,15 +19,15 @@ prach_top,bench_repetition_cycles,839
 prach_top,bench_steady_start_ns,33257
 prach_top,bench_steady_end_ns,212060
 prach_top,synth_cells,28911
-prach_top,cell_area_um2,725379
+prach_top,cell_area_um2,739187
 prach_top,core_area_um2,7.48696e+06
 prach_top,die_area_um2,7.62061e+06
-prach_top,wire_length_um,4.6896e+06
-prach_top,power_mw,287.709
+prach_top,wire_length_um,4.81694e+06
+prach_top,power_mw,288.491
 prach_top,period_ns,7.84
-prach_top,setup_slack_ns,0.192875
-prach_top,hold_slack_ns,0.092555
-prach_top,timed_endpoints,63152
-prach_top,exceptions,21
-prach_top,excepted_endpoints,9836
+prach_top,setup_slack_ns,0.016525
+prach_top,hold_slack_ns,0.032236
+prach_top,timed_endpoints,69389
+prach_top,exceptions,20
+prach_top,excepted_endpoints,9824
 prach_top,max_delays_ns,37.84

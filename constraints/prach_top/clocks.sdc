@@ -35,6 +35,12 @@ if {$mode in {shift capture}} {
   }
 }
 
+# the tester's view of u_branch0's edge at the test_clk pin, with no clock network behind it,
+# which launches scan_en in capture (interfaces.sdc)
+if {$mode eq "capture"} {
+  create_clock -name shift_clk_b0_tester -period 40.0 -waveform {20.0 40.0}
+}
+
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

@@ -106,10 +106,13 @@ if {$mode in {shift capture}} {
   set_output_delay {*}$top -max $output_max $outputs
 
   # scan_en changes between the last shift and capture, and back, 5 ns after u_branch0's edge. Held
-  # by case analysis it is timed by nothing, so capture takes it as an input of u_branch0's group:
-  # hold against each group's edge before the change, setup against each group's next edge.
+  # by case analysis it is timed by nothing, so capture takes it as an input launched at that
+  # edge: hold against each group's edge before the change, setup against each group's next edge.
+  # The launch is a virtual clock with u_branch0's waveform, because against shift_clk_b0 itself
+  # it carried the shift clock generator's delay (0.573 ns at fast), and sign-off then counted
+  # the branch links of u_branch0 from the top's registers that the enable reaches.
   if {$mode eq "capture"} {
-    set_input_delay -clock shift_clk_b0 -min [lindex $change 0] [get_ports scan_en]
-    set_input_delay -clock shift_clk_b0 -max [lindex $change 1] [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0_tester -min [lindex $change 0] [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0_tester -max [lindex $change 1] [get_ports scan_en]
   }
 }

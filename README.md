@@ -35,11 +35,12 @@ sign-off's extraction (runs/handoff.rst).
   and on the configuration broadcast, so sign-off's electrical check fails
   there (signoff/pending, with the attempts and their figures in
   runs/transition_limits.rst). TOP_STATUS
-- Open besides: the launch of the test-mode inputs stated against a shift
-  clock carries the shift clock generator's delay (0.573 ns at fast), which
-  makes their hold read better than the protocol (review case SE-6); the
-  integration notes (doc/integration.rst) still carry figures of earlier
-  layouts; the integration questions listed at their end.
+- Open besides: the branch links are stated against the groups' shift
+  clocks, whose launch carries the shift clock generator's delay (0.573 ns at
+  fast), so their hold reads better than the protocol (review case SE-6; the
+  scan enable is launched by a virtual clock and is exact); the integration
+  notes (doc/integration.rst) still carry figures of earlier layouts; the
+  integration questions listed at their end.
 
 ## Release 1.0
 
