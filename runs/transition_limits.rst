@@ -85,3 +85,56 @@ partition with release 1.1's constraints (function, slow):
    FAIL clock_slew func slow: the constraints set no set_max_transition -clock_path, so no pin is judged
 
 with exit status 1. With the new constraints the same layout passes (``limits: clk_core 0.5``).
+
+Release 1.2's layouts
+---------------------
+
+The worst transitions by net class after the change (``scripts/slew_classes.tcl``, the flow's
+extraction scaled as sign-off scales it, ``capture`` at slow; the partition of commit ``338f107``,
+the top of commit ``80ee6d2``):
+
+=============  =========================  =========================
+class          partition: worst, nets     top: worst, nets
+               over 1.0 ns                over 1.0 ns
+=============  =========================  =========================
+clock          0.352 ns, 0                0.234 ns, 0
+configuration  0.669 ns, 0                3.257 ns, 1
+scan enable    0.793 ns, 0                0.693 ns, 0
+scan data      0.785 ns, 0                1.049 ns, 1
+other data     0.804 ns, 0                2.666 ns, 13
+=============  =========================  =========================
+
+The partition passes sign-off's electrical check in every mode at every corner. Its cost: 23,662
+placed cells against 23,111 at release 1.1, 396,523 um2 of cells against 388,131 (5,891 um2 of it
+spares), setup +0.694 ns against +0.543 ns and hold +0.077 ns against +0.069 ns, all by sign-off.
+
+The top does not pass. Sign-off of its layout of commit ``80ee6d2`` read 36 pins over the limit at
+slow, 11 at typical and 3 at fast, and 2 over their 300 fF load limit:
+
+::
+
+   fail slew/func/slow_1p08V_125C: 36 pins over; worst u_branch1/cfg_step[23] 3.252 ns (at most 0.9978)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst max_length11732/X 482.8 fF (at most 300)
+
+They lie on nets of about 1.5 mm between the partitions' south pins and the band, driven by a
+partition's output or by weak cells of the band, and on the configuration broadcast. Three
+attempts at the top's routed repair, each on a full rebuild:
+
+===============================================================  ===========  ============================
+attempt                                                          setup, ECO   transitions over the limit
+                                                                              at the ECO's end
+===============================================================  ===========  ============================
+repair rounds with the 0.8 ns aim, repair_design alone (run 4)   +0.171 ns    7 (four rounds)
+buffers placed by the extraction, far side or beside the         -0.428 ns    25 (run 9)
+driver (runs 9 and 10)                                           +0.095 ns    5 (run 10)
+buffer-only trials after the rounds, each kept only within 10    +0.079 ns    35 (run 12): a trial took them
+ps of timing (run 12, commit ``80ee6d2``)                                     to 17 at -31 ps and was taken back
+===============================================================  ===========  ============================
+
+The ECO's setup includes its 0.5 ns margin on the core's outputs; sign-off read +0.017 ns of setup
+and +0.032 ns of hold on run 12's layout. The runs differ more than their changes would explain:
+the top's layout moves with every rebuild of the partition's views, and the routed repair's
+rounds gain or lose 0.2 to 0.8 ns of setup as they take up the band's congestion in its middle,
+where global routing overflows (8,884 to 13,033 overflow at the rebuilds, 9,135 at release 1.1).
+A trial with the tolerance widened to 60 ps under the ECO's setup aim was started on run 12's
+routed database and had not ended when this record was written.
