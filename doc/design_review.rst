@@ -460,8 +460,10 @@ reference, the scan description and the changed constraints alone.
        ns after ``shift_clk_b0``'s edge at fast, the shift clock
        generator's delay. The enable is now launched by a virtual clock
        with ``u_branch0``'s waveform (4.0 ns of hold left at
-       ``u_branch0``). The branch links are still stated against the
-       groups' shift clocks and carry the same delay (open).
+       ``u_branch0``). The branch links were stated against the groups'
+       shift clocks and carried the same delay; they are now launched and
+       strobed by virtual clocks with each group's waveform
+       (``shift_clk_b<b>_tester``).
      - The top's ``capture`` report at fast and the flat timing (run record
        Scan enable).
    * - SE-7

@@ -1401,7 +1401,8 @@ The constraints state the protocol itself, at every corner:
      - Input delay (ns)
      - Output delay (ns)
    * - Branch links at the top (``fe<b>_*``)
-     - the group's edge (``shift_clk_b<b>`` as an ideal clock)
+     - the group's edge at the ``test_clk`` pin (a virtual clock
+       ``shift_clk_b<b>_tester`` with its waveform)
      - 4.5 to 5.5
      - 4.5 to 5.5
    * - Other ports of the top, ``scan_in`` and ``scan_out``

@@ -35,10 +35,14 @@ if {$mode in {shift capture}} {
   }
 }
 
-# the tester's view of u_branch0's edge at the test_clk pin, with no clock network behind it,
-# which launches scan_en in capture (interfaces.sdc)
-if {$mode eq "capture"} {
-  create_clock -name shift_clk_b0_tester -period 40.0 -waveform {20.0 40.0}
+# The tester's view of each partition group's edge at the test_clk pin, with no clock network
+# behind it: virtual clocks with the groups' waveforms, which launch and strobe the branch links
+# in shift and capture, and scan_en in capture (interfaces.sdc). Against the generated clocks
+# themselves an input delay carries the shift clock generator's delay.
+if {$mode in {shift capture}} {
+  foreach {name rise} {shift_clk_b3_tester 5.0 shift_clk_b2_tester 10.0 shift_clk_b1_tester 15.0 shift_clk_b0_tester 20.0} {
+    create_clock -name $name -period 40.0 -waveform [list $rise [expr {$rise + 20.0}]]
+  }
 }
 
 set_clock_uncertainty -setup 0.24 [all_clocks]

@@ -71,14 +71,16 @@ if {$mode in {shift capture}} {
   set change {4.5 5.5}
   set strobe {4.5 5.5}
 
-  # Branch links against their partition's shift clock as an ideal clock, so that the edge is the
-  # group's own at test_clk and the tree to the partition's registers counts at every corner.
+  # Branch links against their group's edge at test_clk, a virtual clock with the group's waveform
+  # (clocks.sdc), so that the tree to the partition's registers counts at every corner. Against
+  # the group's generated clock the launch carried the shift clock generator's delay (0.573 ns at
+  # fast), which made their hold read that much better than the protocol.
   foreach branch {0 1 2 3} {
     set inputs [get_ports "fe${branch}_valid fe${branch}_iq* fe${branch}_sc* fe${branch}_rep*"]
-    set_input_delay -clock shift_clk_b$branch -min [lindex $change 0] $inputs
-    set_input_delay -clock shift_clk_b$branch -max [lindex $change 1] $inputs
-    set_output_delay -clock shift_clk_b$branch -min [lindex $strobe 0] [get_ports fe${branch}_ready]
-    set_output_delay -clock shift_clk_b$branch -max [lindex $strobe 1] [get_ports fe${branch}_ready]
+    set_input_delay -clock shift_clk_b${branch}_tester -min [lindex $change 0] $inputs
+    set_input_delay -clock shift_clk_b${branch}_tester -max [lindex $change 1] $inputs
+    set_output_delay -clock shift_clk_b${branch}_tester -min [lindex $strobe 0] [get_ports fe${branch}_ready]
+    set_output_delay -clock shift_clk_b${branch}_tester -max [lindex $strobe 1] [get_ports fe${branch}_ready]
   }
 
   # The top group's ports count from its registers' mean clock arrival, which the protocol puts 1.0
