@@ -16,12 +16,37 @@ proc slew_violations {} {
     return [sta::max_slew_violation_count]
 }
 
+# The cell of the same function that drives a long net: a buffer or inverter takes the 8 drive, or
+# the 16 beyond 1.5 mm; another gate the strongest of its kind, where that is at least twice its
+# drive. Empty for a macro or partition, a cell already so strong, or one kept untouched.
+proc stronger_driver {master routed_um} {
+    if {[$master isBlock] || ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+        return ""
+    }
+    set db [ord::get_db]
+    if {[regexp {^sg13g2_(buf|inv)$} $base]} {
+        set target [expr {$routed_um > 1500 ? 16 : 8}]
+        if {$drive >= $target || [$db findMaster ${base}_$target] eq "NULL"} {
+            return ""
+        }
+        return ${base}_$target
+    }
+    set best ""
+    foreach size {2 4 8} {
+        if {$size >= 2 * $drive && [$db findMaster ${base}_$size] ne "NULL"} {
+            set best ${base}_$size
+        }
+    }
+    return $best
+}
+
 # Repair estimates a net's wire from its pins, so a net that the router took round an obstruction,
 # such as the SRAM stack that has no vertical routing layer over it, or a long net from a weak
 # driver that the estimate finds short, keeps a transition over the limit by the extraction. Each
-# such net whose worst load is over limit_ns by the extraction gets a buffer: on the far side of
+# such net whose worst load is over limit_ns by the extraction gets a buffer on the far side of
 # the detour, halfway between its pins, where one load, or a group of loads far round an obstruction,
-# lies round it, and otherwise beside its driver.
+# lies round it. Otherwise its driver is sized up, or, where it can't be (a partition's or an SRAM's
+# pin, a cell already strong), the net gets a buffer beside its driver.
 proc repair_extracted_slews {limit_ns cell} {
     set block [ord::get_db_block]
     set inserted 0
@@ -42,7 +67,8 @@ proc repair_extracted_slews {limit_ns cell} {
             if {[[[$iterm getInst] getMaster] getName] eq $::level(antenna_cell)} {
                 continue
             }
-            set box [[$iterm getInst] getBBox]
+            # the pin's own box: a partition's or an SRAM's centre lies hundreds of microns from its pins
+            set box [$iterm getBBox]
             lappend xs [$box xCenter]
             lappend ys [$box yCenter]
             if {[$iterm isInputSignal]} {
@@ -94,6 +120,17 @@ proc repair_extracted_slews {limit_ns cell} {
             lassign [lindex [lsort -integer -decreasing -index 0 $sides] 0] detour x y
             set place "on the far side of its detour"
         } else {
+            # A weak cell at the head of a long net is sized up first: the net keeps its wires, where a
+            # new buffer splits it and the router reroutes it and its neighbours through the congestion.
+            set stronger [stronger_driver [[$driver getInst] getMaster] $routed]
+            set inst [$driver getInst]
+            set old [[$inst getMaster] getName]
+            if {$stronger ne "" && ![$inst isDoNotTouch] && [replace_cell [get_cells [$inst getName]] $stronger]} {
+                puts [format "eco: %s, %d loads, routed %.0f um, %.3f ns at %s; driver %s sized from %s to %s" \
+                    [$net getName] [llength $loads] $routed $slew [[$worst getInst] getName] [$inst getName] $old $stronger]
+                incr inserted
+                continue
+            }
             set box [$driver getBBox]
             set x [$box xCenter]
             set y [$box yCenter]
