@@ -54,6 +54,10 @@ check-clockslew:
 	@mkdir -p $(CHECK_OUT)/clockslew
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		spef=$$(ls $(SIGNOFF_OUT)/$(LEVEL)/parasitics/$$corner*.spef 2>/dev/null); \
+		if [ -z "$$spef" ] && [ "$(CHECK_STAGE)" != place ]; then \
+			echo "FAIL clock_slew $$mode $$corner: no sign-off parasitics in $(SIGNOFF_OUT)/$(LEVEL)/parasitics for the $(CHECK_STAGE) layout"; \
+			failed=1; continue; \
+		fi; \
 		LEVEL=$(LEVEL) LAYOUT=$(CHECK_LAYOUT) MODE=$$mode CORNER=$$corner CONSTRAINTS=$(CONSTRAINTS) \
 		SPEF=$$spef BLOCK_LIB_DIR=$(BLOCK_LIB_DIR) \
 		$(call run_check,scripts/clock_slew.tcl,$(CHECK_OUT)/clockslew/$(LEVEL)_$${mode}_$${corner}.log) || failed=1; \
