@@ -145,6 +145,55 @@ proc repair_extracted_slews {limit_ns cell} {
     return $inserted
 }
 
+# Nets under case analysis in every mode (test_mode) get no transition from the router's timer,
+# but sign-off times them. Their trees' long nets are sized by length, as the other nets are by
+# their slew: on release 1.2's first top a buf_1 drove 784 um of test_mode to 1.12 ns.
+proc constant_tree_sizes {} {
+    set block [ord::get_db_block]
+    set sizes {}
+    set nets {}
+    foreach port [expr {[info exists ::level(constant_ports)] ? $::level(constant_ports) : {}}] {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} {
+                    continue
+                }
+                lappend nets $load_net
+                if {[$load_net getWire] eq "NULL"} {
+                    continue
+                }
+                set routed [ord::dbu_to_microns [[$load_net getWire] getLength]]
+                set stronger [stronger_driver [$inst getMaster] $routed]
+                if {$routed >= 300 && $stronger ne "" && ![$inst isDoNotTouch]} {
+                    lappend sizes [list $inst $stronger $routed]
+                }
+            }
+        }
+    }
+    return $sizes
+}
+
+proc size_constant_trees {} {
+    set sized 0
+    foreach size [constant_tree_sizes] {
+        lassign $size inst stronger routed
+        set old [[$inst getMaster] getName]
+        if {[replace_cell [get_cells [$inst getName]] $stronger]} {
+            puts [format "eco: %s on a constant net of %.0f um sized from %s to %s" [$inst getName] $routed $old $stronger]
+            incr sized
+        }
+    }
+    return $sized
+}
+
 proc report_slack {label} {
     set figures {}
     foreach scene [lmap scene [get_scenes *] {get_name $scene}] {
@@ -174,16 +223,18 @@ proc repair_routed_scenes {stage} {
     set setup [expr {[worst max] - $::level(eco_setup_margin)}]
     set hold [expr {[worst min] - $::level(eco_hold_target)}]
     set slews [slew_violations]
+    set constants [llength [constant_tree_sizes]]
     report_slack extracted
 
     # a round that gains under 5 ps and leaves a target unmet is taken back where the router can,
     # and ends the repair
     set trials [expr {[llength [info procs begin_round]] > 0}]
-    for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0 || $slews > 0)} {incr round} {
+    for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0 || $slews > 0 || $constants > 0)} {incr round} {
         if {$trials} {
             begin_round
         }
         global_route -start_incremental
+        set constants [size_constant_trees]
         if {$slews > 0} {
             repair_extracted_slews $::level(slew_repair_aim) $::level(slew_repair_buffer)
         }
@@ -205,7 +256,7 @@ proc repair_routed_scenes {stage} {
         # fewer transitions over a limit count as a gain unless timing lost more than 5 ps by them
         set new_slews [slew_violations]
         set gain [expr {min($new_setup, 0.0) + min($new_hold, 0.0) - $miss}]
-        if {$new_slews < $slews && $gain > -0.005} {
+        if {($new_slews < $slews || $constants > 0) && $gain > -0.005} {
             set gain [expr {max($gain, 0.005)}]
         }
         set closed [expr {$new_setup >= 0 && $new_hold >= 0 && $new_slews == 0}]
@@ -223,6 +274,7 @@ proc repair_routed_scenes {stage} {
         set setup $new_setup
         set hold $new_hold
         set slews $new_slews
+        set constants 0
         if {$gain < 0.005 || $closed} {
             break
         }

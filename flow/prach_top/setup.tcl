@@ -61,6 +61,8 @@ set ::level(slew_repair_aim) 0.8
 set ::level(slew_repair_buffer) sg13g2_buf_8
 set ::level(tie_tile) 40.0
 set ::level(scan_enable_buffer) sg13g2_buf_4
+# held by case analysis in every mode, so the routed repair sizes its tree by length
+set ::level(constant_ports) {test_mode}
 
 # the clock trees' leaves are built to 84 ps of transition at slow, the libraries' own pace, well
 # inside the constraints' clock-path limit
