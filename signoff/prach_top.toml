@@ -94,7 +94,7 @@ reason = "stable from done until the next run starts; the TAP takes it only once
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.*", "u_apb_reset.*"]
+from = ["u_apb_registers.*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "in function a scan output carries the last register of its chain, which nothing outside samples; the port keeps a delay only to bound its wire"
