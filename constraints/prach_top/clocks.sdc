@@ -37,12 +37,18 @@ if {$mode in {shift capture}} {
 
 # The tester's view of each partition group's edge at the test_clk pin, with no clock network
 # behind it: virtual clocks with the groups' waveforms, which launch and strobe the branch links
-# in shift and capture, and scan_en in capture (interfaces.sdc). Against the generated clocks
-# themselves an input delay carries the shift clock generator's delay.
+# in shift and capture (interfaces.sdc). Against the generated clocks themselves an input delay
+# carries the shift clock generator's delay.
 if {$mode in {shift capture}} {
   foreach {name rise} {shift_clk_b3_tester 5.0 shift_clk_b2_tester 10.0 shift_clk_b1_tester 15.0 shift_clk_b0_tester 20.0} {
     create_clock -name $name -period 40.0 -waveform [list $rise [expr {$rise + 20.0}]]
   }
+}
+
+# u_branch0's edge again for scan_en in capture, on a clock of its own, because the port budgets
+# count each clock's ports from the registers that its ports reach, and scan_en reaches the top's
+if {$mode eq "capture"} {
+  create_clock -name shift_clk_b0_scan_en -period 40.0 -waveform {20.0 40.0}
 }
 
 set_clock_uncertainty -setup 0.24 [all_clocks]

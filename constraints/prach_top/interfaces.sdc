@@ -114,7 +114,7 @@ if {$mode in {shift capture}} {
   # it carried the shift clock generator's delay (0.573 ns at fast), and sign-off then counted
   # the branch links of u_branch0 from the top's registers that the enable reaches.
   if {$mode eq "capture"} {
-    set_input_delay -clock shift_clk_b0_tester -min [lindex $change 0] [get_ports scan_en]
-    set_input_delay -clock shift_clk_b0_tester -max [lindex $change 1] [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0_scan_en -min [lindex $change 0] [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0_scan_en -max [lindex $change 1] [get_ports scan_en]
   }
 }
