@@ -133,11 +133,16 @@ modes = ["shift", "capture"]
 input_ns = [4.5, 5.5]
 output_ns = [4.5, 5.5]
 
-# scan_en changes 4.5 to 5.5 ns after u_branch0's edge, between the last shift and capture and back
+# scan_en changes 4.5 to 5.5 ns after u_branch0's edge at test_clk, between the last shift and
+# capture and back. Its budget counts from u_branch0's shift clock at the generator's output, which
+# follows test_clk by 0.573 ns at fast and 1.312 ns at slow, and the change lies 4.0 to 4.1 ns after
+# it at every corner where that delay stays within 0.5 to 1.4 ns. The registers that it reaches
+# clock in five groups, so no mean arrival serves.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [4.5, 5.5]
+input_ns = [4.0, 4.1]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
