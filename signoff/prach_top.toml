@@ -134,15 +134,12 @@ input_ns = [4.5, 5.5]
 output_ns = [4.5, 5.5]
 
 # scan_en changes 4.5 to 5.5 ns after u_branch0's edge at test_clk, between the last shift and
-# capture and back. Its budget counts from u_branch0's shift clock at the generator's output, which
-# follows test_clk by 0.573 ns at fast and 1.312 ns at slow, and the change lies 4.0 to 4.1 ns after
-# it at every corner where that delay stays within 0.5 to 1.4 ns. The registers that it reaches
-# clock in five groups, so no mean arrival serves.
+# capture and back. Counted from the top's registers that it reaches, whose clock comes 1.0 to
+# 3.0 ns after the top group's edge, its budget is that of the top group's ports.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [4.0, 4.1]
-against = "pin"
+input_ns = [1.5, 4.5]
 
 [[timing.port]]
 name = ["*"]

@@ -111,10 +111,17 @@ if {$mode in {shift capture}} {
   # by case analysis it is timed by nothing, so capture takes it as an input launched at that
   # edge: hold against each group's edge before the change, setup against each group's next edge.
   # The launch is a virtual clock with u_branch0's waveform, because against shift_clk_b0 itself
-  # it carried the shift clock generator's delay (0.573 ns at fast), and sign-off then counted
-  # the branch links of u_branch0 from the top's registers that the enable reaches.
+  # it carried the shift clock generator's delay (0.573 ns at fast). Its budget counts from the
+  # top's registers that it reaches, as the top group's ports do, so the delays take the same
+  # bounds over their arrival (1.5 to 4.5 ns after it), or the protocol where that is wider.
   if {$mode eq "capture"} {
-    set_input_delay -clock shift_clk_b0_scan_en -min [lindex $change 0] [get_ports scan_en]
-    set_input_delay -clock shift_clk_b0_scan_en -max [lindex $change 1] [get_ports scan_en]
+    set enable_min [lindex $change 0]
+    set enable_max [lindex $change 1]
+    if {![catch {mean_clock_arrival shift_clk_top} arrival]} {
+      set enable_min [expr {min($enable_min, $input_min + $arrival)}]
+      set enable_max [expr {max($enable_max, $input_max + $arrival)}]
+    }
+    set_input_delay -clock shift_clk_b0_scan_en -min $enable_min [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0_scan_en -max $enable_max [get_ports scan_en]
   }
 }
