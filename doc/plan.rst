@@ -1415,8 +1415,8 @@ The constraints state the protocol itself, at every corner:
      - 5.5 to 10.5
    * - ``scan_en`` at the top, ``capture``
      - ``u_branch0``'s edge at the ``test_clk`` pin (a virtual clock
-       ``shift_clk_b0_tester`` with its waveform)
-     - 4.5 to 5.5
+       ``shift_clk_b0_scan_en`` with its waveform)
+     - 4.5 to 5.5, widened to the top group's bounds (below)
      -
    * - ``scan_en`` at the partition, ``capture``
      - mean arrival of the partition's clock at its registers
@@ -1454,6 +1454,17 @@ registers only. The flat timing (``check-flat-timing``, ``capture`` at slow
 and fast) times it from the top's pin through the top's tree into every
 partition's registers, and prints the worst setup and hold of the enable at
 each group.
+
+The top's enable is launched by its own virtual clock, not by the branch links'
+``shift_clk_b0_tester``, because sign-off counts each clock's port budgets from
+the registers that its ports reach, and the enable reaches the top's. Counted so,
+the protocol's change lies 1.1 to 2.1 ns after the top's registers at slow and
+later at the faster corners, so no one budget holds at every corner. The enable
+therefore takes the top group's bounds, 1.5 to 4.5 ns after its registers'
+mean arrival (``shift_clk_top``), or the protocol's own figure where that is
+wider: at slow it changes 4.5 to 7.9 ns after ``u_branch0``'s edge. Both
+bounds only make the checks harder, since the earliest change comes closer to
+the edge before it and the latest closer to the next.
 
 Earlier layouts stated every test-mode input with 0 ns of minimum delay
 against the arrival, a change at the clock edge that the protocol never makes.
@@ -2041,8 +2052,8 @@ Partition clock insertion
 
 At most 1.2 ns at the slow corner, from the partition's ``clk`` pin to its
 registers. The top balances its own registers to it. Release 1.2's partition
-misses it: its registers clock 1.297 ns after the pin by sign-off (1.245 ns at
-the clock stage). The tree builder's insertion moved by up to 0.12 ns between
+misses it: its registers clock 1.257 ns after the pin by sign-off (a mean of
+1.199 ns at the clock stage). The tree builder's insertion moved by up to 0.12 ns between
 layouts that differed only in a few cells at placement (1.127 ns at the clock
 stage with the scan enable's port buffer left out), so the budget needs a
 tree that holds its depth, not a placement that happens to suit it.
@@ -2095,13 +2106,22 @@ repairs the tree with the enable free, and the routed repair times
 extraction, and the routed repair ends only once no transition is over a
 limit in any mode at either corner.
 
-On release 1.2's partition every net meets both limits: the worst data
-transition is 0.804 ns, the scan enable's 0.793 ns and the clock paths' 0.352
-ns at slow (run record Transition limits). The top's clock paths reach 0.234 ns
-at slow in the test modes (the shift clock to ``u_branch1``'s pin) and 0.089 ns
-at the other partitions, but its routed layout still has data nets over the
-limit, mostly between the partitions' south pins and the band (1.5 mm) and on
-the configuration broadcast (run record Transition limits).
+A partition's outputs drive the top's wire from the partition's edge to the
+top's first buffer, at least 200 um across the SRAM row from a south pin, since
+no row lies in the row's gaps, and up to the 400 um at which the top's placement
+cuts long wires. The partition's constraints therefore load every output with
+0.1 pF, about 400 um of wire at 0.23 fF/um at slow with a buffer's input. At
+10 fF every output was driven by a ``buf_1``, and the top's nets from the
+partitions reached up to 2.9 ns.
+
+The router's timer gives a net held by case analysis no transition, and
+``test_mode`` is held in every mode. The top's routed repair sizes the drivers
+of that tree's nets over 300 um by their length instead.
+
+On release 1.2's layouts every net meets both limits at both levels (run record
+Transition limits). The worst transitions at slow in ``capture`` are 0.83 ns of
+data (the scan enable's tree) and 0.39 ns on clock paths at the partition, and
+0.95 ns of data and 0.12 ns on clock paths at the top.
 
 Hold buffers
 ------------

@@ -101,5 +101,28 @@ slow, 0.63 ns at fast at ``u_branch0``, by the two flat runs). The same launch a
 count the branch links of ``u_branch0`` from the top's registers that the enable reaches, and
 its sdc check failed them in ``capture`` (``fe0_iq[0]`` and 42 more at 2.512 to 3.512 ns against
 the mean arrival, against the budget of 4.5 to 5.5 ns). The enable is now launched by a virtual
-clock with ``u_branch0``'s waveform and no network. The top's branch links are still stated
-against the groups' own shift clocks, so their holds carry the same delay; that stays open.
+clock with ``u_branch0``'s waveform and no network.
+
+The branch links and the budgets
+--------------------------------
+
+The top's branch links then carried the same delay, since they were stated against the groups'
+own shift clocks. In shift and capture they are now launched and strobed by virtual clocks with
+each group's waveform (``shift_clk_b0_tester`` to ``shift_clk_b3_tester``).
+
+With the links and the enable of ``u_branch0`` on one virtual clock, sign-off's sdc check
+counted the links from the top's registers that the enable reaches, and failed them in
+``capture``::
+
+   fail input_delay/capture: fe0_iq[0], fe0_iq[10], fe0_iq[11] and 40 more: [1.095, 2.095] ns
+        against the mean clock arrival at slow_1p08V_125C (min at most 4.5, max at least 5.5)
+
+The enable got a virtual clock of its own (``shift_clk_b0_scan_en``), and the links passed. The
+enable itself then failed the same way (``scan_en: [1.095, 2.095] ns``), because its budget of
+4.5 to 5.5 ns was counted from the top's registers, which clock 3.405 ns after the edge at slow.
+Counting it from the shift clock's pin instead is a change of the locked budgets, which the lock
+check refused. Counted from the registers, the protocol's window moves by corner, and no single
+budget holds at every corner, so the enable now takes the bounds of the top group's other inputs:
+1.5 to 4.5 ns after the registers' mean arrival, or the protocol's own figure where that is wider
+(specification, Tester protocol). The sdc check passed with it on the same layout, and the
+layout did not change, since the flow's sessions of several corners take the protocol's figures.

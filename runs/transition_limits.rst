@@ -137,4 +137,46 @@ the top's layout moves with every rebuild of the partition's views, and the rout
 rounds gain or lose 0.2 to 0.8 ns of setup as they take up the band's congestion in its middle,
 where global routing overflows (8,884 to 13,033 overflow at the rebuilds, 9,135 at release 1.1).
 A trial with the tolerance widened to 60 ps under the ECO's setup aim was started on run 12's
-routed database and had not ended when this record was written.
+routed database; its machine was replaced before it ended, and it was not repeated.
+
+The partitions' outputs
+-----------------------
+
+The top was rebuilt with the branch links on virtual clocks (review case SE-6), which changes
+only the test modes. Its routed repair read 106 transitions over the limit at its first
+extraction and left 42 after its rounds, and the buffer-only trial took them to 50 with setup
+0.29 ns worse and was taken back. The nets over the limit were read on the final database with
+the flow's extraction at slow (``func``)::
+
+   2.891 _00527_  | drv u_branch1/corr_data[86] prach_branch | 2 loads | routed 1899 um
+   1.618 net22059 | drv u_branch1/corr_first prach_branch    | 2 loads | routed 1105 um
+   1.377 net22058 | drv u_branch1/bist_fail[0] prach_branch  | 1 load  | routed 1161 um
+   1.750 net18235 | drv rebuffer18250/X sg13g2_buf_2         | 2 loads | routed 1917 um
+   1.063 net3851  | drv rebuffer3851/X sg13g2_buf_1          | 1 load  | routed  663 um
+
+Twelve of the 23 nets over 0.9 ns (9 of the 17 over 1.0 ns) were driven by a partition's output, and every one of the
+partition's 164 outputs was driven by a ``buf_1``. The partition's constraints loaded its outputs
+with 10 fF, so its repairs never sized them for the top's wire, which runs at least 200 um across
+the SRAM row from a south pin and 0.23 fF/um at slow (146 fF for 628 um). A buffer beside the pin
+does not help, since no row lies in the SRAM row's gaps: the nearest is in the band. The other
+nets were long nets of the band driven by ``buf_1`` to ``buf_4`` repair cells, which the repair
+split with new buffers, and each split rerouted the net and its neighbours through the band's
+congestion, where new detours broke the limit elsewhere.
+
+Three changes followed:
+
+* The partition loads every output with 0.1 pF, about 400 um of the top's wire and a buffer's
+  input (400 um is where the top's placement cuts long wires). Its outputs are now driven by
+  ``buf_2``.
+* The routed repair sizes the driver of a net over the limit up first (a buffer or inverter to
+  the 8 drive, or 16 beyond 1.5 mm, another gate to its strongest), which keeps the net's wires,
+  and adds a buffer only beside a partition's or SRAM's pin, or on the far side of a detour.
+  It also finds a net's extent from its pins' own boxes, where it had taken a partition's or an
+  SRAM's centre.
+* ``test_mode`` is held by case analysis in every mode, so the router's timer gives its tree no
+  transition, and sign-off read 1.12 ns on a net of 784 um from a ``buf_1``. The routed repair
+  sizes that tree's nets over 300 um by their length.
+
+With these the top's first extraction read 22 transitions over the limit, and its first round
+left none, with setup at its aim (+0.107 ns with the 0.5 ns output margin) and hold +0.109 ns.
+
