@@ -106,11 +106,14 @@ $(CHECK_OUT)/timing/%.estimated.spef: build/%/$(CHECK_STAGE).odb scripts/estimat
 	LEVEL=$* LAYOUT=$< SPEF=$@ BLOCK_LIB_DIR=$(BLOCK_LIB_DIR) \
 		$(call run_check,scripts/estimated_spef.tcl,$(CHECK_OUT)/timing/$*.spef.log)
 
-flat_spef = $(or $(call extracted,$(1),$(2)),$(CHECK_OUT)/timing/$(1).estimated.spef)
+# a routed layout is timed on sign-off's extraction of both levels, or not at all
+flat_spef = $(or $(call extracted,$(1),$(2)),$(if $(filter place,$(CHECK_STAGE)),$(CHECK_OUT)/timing/$(1).estimated.spef))
 flat_label = $(if $(call extracted,prach_top,$(1)),extracted,estimated from placement)
 
 check-flat-timing: $(foreach corner,$(CHECK_CORNERS),$(call flat_spef,prach_top,$(corner)) $(call flat_spef,prach_branch,$(corner)))
 	@mkdir -p $(CHECK_OUT)/timing
+	@$(foreach corner,$(CHECK_CORNERS),$(foreach level,prach_top prach_branch,$(if $(call flat_spef,$(level),$(corner)),,\
+		echo "FAIL flat_timing $(corner): no sign-off parasitics of $(level) in $(SIGNOFF_OUT) for the $(CHECK_STAGE) layout"; exit 1;)))
 	@failed=0; for mode in $(CHECK_MODES); do \
 		$(foreach corner,$(CHECK_CORNERS),MODE=$$mode CORNER=$(corner) TOP_NETLIST=$(TOP_NETLIST) BLOCK_NETLIST=$(BLOCK_NETLIST) \
 		TOP_SPEF=$(call flat_spef,prach_top,$(corner)) BLOCK_SPEF=$(call flat_spef,prach_branch,$(corner)) \
