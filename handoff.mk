@@ -4,12 +4,13 @@ HANDOFF := build/handoff/$(LEVEL)
 HANDOFF_DATABASE := $(OUT)/$(FINAL_STAGE).odb
 HANDOFF_SCRIPT := scripts/handoff_views.tcl
 HANDOFF_MODES := func bist shift capture
+SDC_CORNERS := slow fast
 HANDOFF_BLOCK_FILES := $(foreach block,$(BLACKBOXES),build/$(block)/final.v \
 	$(foreach corner,$(VIEW_CORNERS),build/$(block)/$(block)_$(corner).lib))
 
 HANDOFF_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_pins.csv $(LEVEL)_scan.json $(LEVEL)_bist.json \
 	$(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(LEVEL)_$(mode).sdc) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CORNERS),$(LEVEL)_$(mode)_$(corner).sdc)) \
 	$(addprefix constraints/,$(notdir $(SDC_FILES))) sources.md5
 
 .PHONY: handoff
@@ -64,6 +65,7 @@ handoff_view = LEVEL=$(LEVEL) OUT=$(OUT) STAGE=$(FINAL_STAGE) VIEW=$(1) NAME=$(2
 	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/handoff_$(1)_$(2).log $(HANDOFF_SCRIPT) \
 	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/handoff_$(1)_$(2).log; exit 1; }
 
+# one SDC a mode and corner, named MODE_CORNER
 $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef
 	$(call handoff_view,sdc,$*)
 
@@ -104,7 +106,7 @@ handoff-timing: $(HANDOFF_TIMING)/timing.rst
 # one session a mode and corner
 # $(1) mode, $(2) corner
 define handoff_timing
-$(HANDOFF_TIMING)/$(1)_$(2).txt: $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL)_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc \
+$(HANDOFF_TIMING)/$(1)_$(2).txt: $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL)_$(2).spef $(HANDOFF)/$(LEVEL)_$(1)_$(2).sdc \
 		$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).lef build/handoff/$(block)/$(block)_$(2).lib) \
 		scripts/integration_timing.tcl flow/lib/views.tcl
 	@test $(words $(BLACKBOXES)) -eq 1 || { echo "handoff-timing needs a level with one kind of partition (LEVEL=prach_top)"; exit 1; }

@@ -39,14 +39,18 @@ switch $view {
         write_timing_model -library_name ${::design}_$name $target
     }
     sdc {
-        # the mode's constraints as the timer reads them, with each port budget's mean clock arrival
-        # resolved to a register's clock pin
-        read_kit_liberty
-        read_db $::out/$stage.odb
-        foreach corner {slow fast} {
-            read_spef -corner $corner $::env(HANDOFF)/${::design}_$corner.spef
+        # The mode's constraints as the timer reads them at one corner, with each port budget's mean
+        # clock arrival resolved to a register's clock pin. Read with both corners, the test modes'
+        # ports took the bounds alone, where sign-off takes each corner's own figures.
+        if {![regexp {^(.+)_(slow|typ|fast)$} $name -> mode corner]} {
+            error "an SDC view is named MODE_CORNER, not $name"
         }
-        read_sdc constraints/$::design/$name.sdc
+        foreach lib [corner_libraries $corner] {
+            read_liberty $lib
+        }
+        read_db $::out/$stage.odb
+        read_spef $::env(HANDOFF)/${::design}_$corner.spef
+        read_sdc constraints/$::design/$mode.sdc
         write_sdc -no_timestamp -digits 4 $target.written
 
         # the drivers name no library, so that each corner takes its own buffer

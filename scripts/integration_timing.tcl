@@ -14,7 +14,7 @@ set block_lef $block_views/$block.lef
 set block_lib $block_views/${block}_$corner.lib
 set netlist $top_views/$top.v
 set spef $top_views/${top}_$corner.spef
-set sdc $top_views/${top}_$mode.sdc
+set sdc $top_views/${top}_${mode}_$corner.sdc
 foreach file [list $block_lef $block_lib $netlist $spef $sdc] {
     if {![file exists $file]} {
         error "missing $file"
