@@ -7,19 +7,25 @@ Mestre-PRACH is placed in the chip as one hard block, ``prach_top``. The four
 SRAMs are macros inside it, so the chip sees only the top's outline, its pins
 on the four die edges, its supply straps on TopMetal2 and its views. What the
 ports carry, their protocols and the registers behind them are given in the
-interface reference. The figures below were taken from the flow's scripts and
-from the top's routed database (``build/prach_top/final.odb``), and each
-section names its source.
+interface reference.
 
-The routed database is that of release 1.1 (run record Release 1.1), with
-the strip of port buffers for the branch links along the north edge, the
-partitions and the SRAM row south of it and each partition's own port
-registers. A figure that was read on an earlier layout says so. The outline,
-the pins' edges and the supply taps are the same in every layout.
+The figures below are those of release 1.2's final layouts at commit
+``48e28f1``. They come from the sign-off runs of the top and of the partition
+on those layouts, the hand-off written from them (run record Hand-off, section
+Release 1.2), the top's floorplan log, its final DEF, and the project's checks
+and netlist simulations at the end of the top's sign-off run. Each section
+names its source. The outline, the pins' edges and the supply taps are the
+same in every layout.
+
+The top is not signed off at release 1.2. Its sign-off run passed every check
+of timing, electrical rules, placement, routing, power and static drop. It
+failed the checks of levels, LVS and DRC, all three on the partitions' layout
+inside the top (Open items), and the comparison with the run table.
 
 The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
-28,911 synthesized cells of its own (42,019 placed), against the 28,000 planned, and is routed
-with no violations.
+28,911 synthesized cells of its own, against the 28,000 planned, and 43,594 at
+the final stage, with 1,290 antenna diodes and 1,609 tie cells and without
+fillers. The router left no violation (top's sign-off).
 
 Outline
 =======
@@ -27,12 +33,12 @@ Outline
 The die is a rectangle twice as wide as it is tall. It is sized so that the
 top's own standard cells, with scan flops, fill 63% of the rows that may hold
 cells, in the band along the south edge and at the ends of the SRAM row
-(Mestre-PRACH combiner specification, section Outline). The synthesized top
-has 28,680 cells of its own with the partitions' port registers, about
-600,300 um2 once the flops take scan, and the floorplan's report gives 65.7%
-of the band and the SRAM row's ends. The die is set in
-``flow/prach_top/setup.tcl``. ``flow/prach_top/floorplan.tcl`` places the
-partitions and the SRAMs, removes rows and reports the result in its log.
+(Mestre-PRACH combiner specification, section Outline). At the floorplan the
+top has 28,911 cells of its own with the partitions' port registers, 606,120
+um2 once the flops take scan, and they fill 64.2% of those rows (the floorplan
+stage's report). The die is set in ``flow/prach_top/setup.tcl``.
+``flow/prach_top/floorplan.tcl`` places the partitions and the SRAMs, removes
+rows and reports the result in its log.
 
 .. list-table::
    :header-rows: 1
@@ -56,21 +62,24 @@ partitions and the SRAMs, removes rows and reports the result in its log.
      - four SRAMs of 784.48 x 191.34 um at y = 253.26 um, 5.22 um below the
        partitions, bank ``h`` at x = 100.80 + ``h`` x 919.68 um
    * - gaps in the SRAM row
-     - 135.20 um wide, the first from x = 885.30 to 1,020.50 um and each of
+     - 135.20 um wide, the first from x = 885.28 to 1,020.48 um and each of
        the others 919.68 um further east, centred under the partition's south
        pins
    * - rows
-     - 61 over the whole width (y = 11.34 to 241.92 um), the ends of the SRAM
-       row, and the strip
+     - 61 over the whole width (y = 11.34 to 238.14 um), one at y = 241.92 um
+       without the SRAMs' width and about 10 um either side of each, 52 at
+       the west end of the SRAM row (x = 10.08 to 90.72 um, y = 245.70 to
+       438.48 um), one at its east end (x = 3,781.92 to 3,893.76 um,
+       y = 438.48 um), and the strip's two
 
-These positions are those of the final layout, from the floorplan's log.
+The positions are those of the floorplan's log and of the final DEF.
 
 No rows lie beside the partitions, in the channels and side columns, nor in
 the gaps of the SRAM row, because those areas carry the partitions' wires and
 the TopMetal1 straps. The floorplan removes every row that overlaps a gap,
-and with them all but the top row at the east end of the SRAM row. The
-statement of work's estimate of 6.8 mm2 as placed, about 3,690 x 1,845 um, is
-superseded by the synthesized top.
+and with them all but the top row at the east end of the SRAM row. The early
+estimate of 6.8 mm2 as placed, about 3,690 x 1,845 um, is superseded by the
+synthesized top.
 
 The block uses every layer from Metal1 to TopMetal2. Its abstract blocks all
 of them over the whole die, so the chip routes no wire across the block and
@@ -81,16 +90,11 @@ Pins
 
 Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, 1,322 in all.
 North and south pins lie on Metal2 and Metal4, west and east pins on Metal3
-and Metal5. ``flow/prach_top/floorplan.tcl`` places them, and the tables were
-taken from the top's routed database by the pin list of the handoff
-(``scripts/handoff_views.tcl``). A position is the pin's centre in um from the
+and Metal5. ``flow/prach_top/floorplan.tcl`` places them. The tables were read
+from the final DEF, and the pin list of the hand-off, which gives every pin,
+holds the same positions. A position is the pin's centre in um from the
 south-west corner, along the edge (x on the north and south edges, y on the
-west and east edges). The pin list in the handoff gives every pin. Each pin
-keeps its edge, layer and order in the final layout. The positions in the
-tables were read before the port buffer strip; in the final layout the
-regions of the west and east pins lie 3.78 um further south with the band's
-top, so those pins moved by up to that much, and the north and south pins are
-unchanged. The pin list of the handoff gives the final ones.
+west and east edges).
 
 The north and south positions follow the partitions' own pins, and the gaps
 in the SRAM row are centred under the partitions' south pins. A change to the
@@ -100,9 +104,10 @@ North edge
 ----------
 
 Each branch link enters straight above its partition. Every ``fe<b>_x`` pin
-stands over the partition's ``fe_x`` pin, on the same layer. The table gives
-branch 0. The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and
-2,759.04 um further east.
+stands over the partition's ``fe_x`` pin, on the same layer, which holds for
+all 172 north pins against the partition's abstract. The table gives branch 0.
+The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and 2,759.04 um further
+east.
 
 .. list-table:: North edge, branch 0 (43 of 172 pins)
    :header-rows: 1
@@ -112,31 +117,31 @@ branch 0. The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and
      - Pins
      - Layers
      - Position
-   * - ``fe0_rep[6:0]``
-     - in
-     - 7
-     - Metal2
-     - 489.12 to 515.04
-   * - ``fe0_iq[23:0]``
-     - in
-     - 24
-     - Metal2 and Metal4
-     - 519.84 to 672.96
    * - ``fe0_sc[9:0]``
      - in
      - 10
      - Metal2 and Metal4
-     - 527.52 to 566.40
+     - 487.68 to 511.20
+   * - ``fe0_rep[6:0]``
+     - in
+     - 7
+     - Metal2
+     - 510.72 to 556.32
+   * - ``fe0_iq[23:0]``
+     - in
+     - 24
+     - Metal2 and Metal4
+     - 565.92 to 694.56
    * - ``fe0_valid``
      - in
      - 1
      - Metal2
-     - 720.48
+     - 743.04
    * - ``fe0_ready``
      - out
      - 1
      - Metal2
-     - 768.48
+     - 770.88
 
 South edge
 ----------
@@ -158,52 +163,52 @@ of the SRAM row's gap under that partition. The core clock and reset sit 5 to
      - out
      - 128
      - Metal2 and Metal4
-     - 899.04 to 1,001.76
-   * - ``corr_out0_last``
-     - out
-     - 1
-     - Metal2
-     - 910.08
+     - 883.68 to 986.88
    * - ``corr_out0_first``
      - out
      - 1
      - Metal2
-     - 972.96
+     - 892.80
+   * - ``corr_out0_last``
+     - out
+     - 1
+     - Metal2
+     - 975.36
    * - ``corr_out0_sc[9:0]``
      - out
      - 10
      - Metal2 and Metal4
-     - 996.96 to 1,001.28
+     - 977.28 to 990.24
    * - ``corr_out0_valid``
      - out
      - 1
      - Metal2
-     - 1,019.04
+     - 1,003.68
    * - ``corr_out1_data[127:0]``
      - out
      - 128
      - Metal2 and Metal4
-     - 1,811.04 to 1,903.68
+     - 1,807.68 to 1,920.48
    * - ``corr_out1_sc[9:0]``
      - out
      - 10
      - Metal2 and Metal4
-     - 1,841.28 to 1,897.92
-   * - ``corr_out1_first``
-     - out
-     - 1
-     - Metal2
-     - 1,886.40
-   * - ``corr_out1_last``
-     - out
-     - 1
-     - Metal2
-     - 1,895.04
+     - 1,854.72 to 1,920.00
    * - ``corr_out1_valid``
      - out
      - 1
      - Metal2
-     - 1,907.52
+     - 1,861.92
+   * - ``corr_out1_first``
+     - out
+     - 1
+     - Metal2
+     - 1,892.16
+   * - ``corr_out1_last``
+     - out
+     - 1
+     - Metal2
+     - 1,911.84
    * - ``clk_core``
      - in
      - 1
@@ -237,8 +242,8 @@ of the SRAM row's gap under that partition. The core clock and reset sit 5 to
    * - ``corr_in_valid``
      - in
      - 1
-     - Metal4
-     - 2,549.28
+     - Metal2
+     - 2,102.40
    * - ``corr_in_data[127:0]``
      - in
      - 128
@@ -253,52 +258,52 @@ of the SRAM row's gap under that partition. The core clock and reset sit 5 to
      - out
      - 128
      - Metal2 and Metal4
-     - 2,747.04 to 2,837.28
+     - 2,738.88 to 2,842.56
    * - ``corr_out2_sc[9:0]``
      - out
      - 10
-     - Metal2 and Metal4
-     - 2,810.40 to 2,832.48
-   * - ``corr_out2_first``
-     - out
-     - 1
-     - Metal4
-     - 2,816.64
+     - Metal2
+     - 2,743.68 to 2,836.80
    * - ``corr_out2_last``
      - out
      - 1
      - Metal2
-     - 2,819.04
+     - 2,802.72
+   * - ``corr_out2_first``
+     - out
+     - 1
+     - Metal2
+     - 2,809.92
    * - ``corr_out3_valid``
      - out
      - 1
      - Metal2
-     - 3,480.00
+     - 3,479.52
    * - ``corr_out3_data[127:0]``
      - out
      - 128
      - Metal2 and Metal4
-     - 3,669.60 to 3,768.48
+     - 3,664.32 to 3,756.00
    * - ``corr_out3_sc[9:0]``
      - out
      - 10
      - Metal2 and Metal4
-     - 3,683.52 to 3,768.00
+     - 3,682.08 to 3,756.96
    * - ``corr_out3_last``
      - out
      - 1
-     - Metal2
-     - 3,700.32
+     - Metal4
+     - 3,740.64
    * - ``corr_out3_first``
      - out
      - 1
      - Metal2
-     - 3,737.76
+     - 3,750.72
 
 West edge
 ---------
 
-The APB, test, scan and JTAG pins lie between 39 and 142 um, below the
+The APB, test, scan and JTAG pins lie between 36 and 139 um, below the
 downlink input.
 
 .. list-table:: West edge (252 pins)
@@ -312,118 +317,118 @@ downlink input.
    * - ``apb_pready``
      - out
      - 1
-     - Metal5
-     - 39.06
-   * - ``apb_prdata[31:0]``
-     - out
-     - 32
-     - Metal3 and Metal5
-     - 44.94 to 112.14
-   * - ``apb_pwdata[31:0]``
-     - in
-     - 32
-     - Metal3 and Metal5
-     - 46.20 to 134.40
-   * - ``apb_presetn``
-     - in
-     - 1
      - Metal3
-     - 48.30
-   * - ``test_mode``
-     - in
-     - 1
-     - Metal3
-     - 71.82
-   * - ``apb_pslverr``
-     - out
-     - 1
-     - Metal3
-     - 74.34
+     - 36.54
    * - ``apb_paddr[11:0]``
      - in
      - 12
      - Metal3 and Metal5
-     - 74.76 to 83.58
-   * - ``apb_psel``
+     - 41.58 to 84.84
+   * - ``apb_pwdata[31:0]``
+     - in
+     - 32
+     - Metal3 and Metal5
+     - 46.62 to 129.78
+   * - ``apb_prdata[31:0]``
+     - out
+     - 32
+     - Metal3 and Metal5
+     - 58.80 to 101.22
+   * - ``apb_presetn``
      - in
      - 1
-     - Metal5
-     - 75.60
+     - Metal3
+     - 75.18
+   * - ``test_mode``
+     - in
+     - 1
+     - Metal3
+     - 78.54
    * - ``apb_penable``
      - in
      - 1
      - Metal3
-     - 76.02
+     - 84.42
+   * - ``apb_psel``
+     - in
+     - 1
+     - Metal5
+     - 84.42
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Metal3
+     - 85.26
    * - ``apb_pwrite``
      - in
      - 1
      - Metal3
-     - 79.80
-   * - ``apb_pclk``
-     - in
-     - 1
-     - Metal3
-     - 132.72
+     - 91.14
    * - ``scan_out[15:0]``
      - out
      - 16
      - Metal3 and Metal5
-     - 133.98 to 137.76
+     - 130.20 to 133.98
    * - ``test_clk``
      - in
      - 1
      - Metal5
-     - 135.66
+     - 132.30
    * - ``test_phase``
      - out
      - 1
      - Metal3
-     - 135.66
+     - 132.30
+   * - ``jtag_trst_n``
+     - in
+     - 1
+     - Metal5
+     - 132.72
    * - ``scan_in[15:0]``
      - in
      - 16
      - Metal3 and Metal5
-     - 137.76 to 141.12
+     - 133.98 to 137.34
    * - ``scan_en``
      - in
      - 1
      - Metal5
-     - 141.12
-   * - ``jtag_tms``
-     - in
-     - 1
-     - Metal5
-     - 141.54
-   * - ``jtag_trst_n``
-     - in
-     - 1
-     - Metal3
-     - 141.54
-   * - ``jtag_tdi``
-     - in
-     - 1
-     - Metal5
-     - 141.96
+     - 137.34
    * - ``jtag_tdo``
      - out
      - 1
+     - Metal5
+     - 137.76
+   * - ``jtag_tms``
+     - in
+     - 1
      - Metal3
-     - 141.96
+     - 137.76
+   * - ``apb_pclk``
+     - in
+     - 1
+     - Metal5
+     - 138.18
+   * - ``jtag_tdi``
+     - in
+     - 1
+     - Metal3
+     - 138.18
    * - ``dl_in_data[127:0]``
      - in
      - 128
      - Metal3 and Metal5
-     - 147.42 to 249.06
+     - 143.64 to 273.42
    * - ``dl_in_valid``
      - in
      - 1
-     - Metal5
-     - 232.26
+     - Metal3
+     - 239.82
 
 East edge
 ---------
 
-The detection pins lie between 85 and 142 um, below the downlink output.
+The detection pins lie between 88 and 139 um, below the downlink output.
 
 .. list-table:: East edge (189 pins)
    :header-rows: 1
@@ -433,51 +438,51 @@ The detection pins lie between 85 and 142 um, below the downlink output.
      - Pins
      - Layers
      - Position
-   * - ``det_ready``
-     - in
-     - 1
-     - Metal3
-     - 85.26
-   * - ``det_valid``
-     - out
-     - 1
-     - Metal3
-     - 86.94
-   * - ``det_peak[31:0]``
-     - out
-     - 32
-     - Metal3 and Metal5
-     - 89.04 to 140.70
-   * - ``det_hyp[1:0]``
-     - out
-     - 2
-     - Metal3
-     - 92.82 to 93.24
-   * - ``det_zone[5:0]``
-     - out
-     - 6
-     - Metal3 and Metal5
-     - 93.66 to 105.00
-   * - ``det_replay[7:0]``
-     - out
-     - 8
-     - Metal3 and Metal5
-     - 105.00 to 141.96
    * - ``det_lag[9:0]``
      - out
      - 10
      - Metal3 and Metal5
-     - 120.54 to 140.28
+     - 88.62 to 138.18
+   * - ``det_peak[31:0]``
+     - out
+     - 32
+     - Metal3 and Metal5
+     - 95.76 to 137.76
+   * - ``det_hyp[1:0]``
+     - out
+     - 2
+     - Metal3
+     - 112.14 to 126.42
+   * - ``det_replay[7:0]``
+     - out
+     - 8
+     - Metal3
+     - 120.96 to 134.40
+   * - ``det_valid``
+     - out
+     - 1
+     - Metal3
+     - 133.98
+   * - ``det_ready``
+     - in
+     - 1
+     - Metal5
+     - 134.40
+   * - ``det_zone[5:0]``
+     - out
+     - 6
+     - Metal3 and Metal5
+     - 134.82 to 135.66
    * - ``dl_out_data[127:0]``
      - out
      - 128
      - Metal3 and Metal5
-     - 147.42 to 249.90
+     - 143.64 to 273.84
    * - ``dl_out_valid``
      - out
      - 1
      - Metal5
-     - 234.36
+     - 238.98
 
 Supply
 ======
