@@ -492,7 +492,8 @@ Straps
 
 The block's supply pins are its TopMetal2 straps, ``VDD`` and ``VSS``, 39 of
 each. They run east-west across the whole die, over the partitions too, from
-x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``.
+x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``,
+and the figures below were read from the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -513,27 +514,31 @@ x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``.
      - pairs of ``VSS`` and ``VDD``
      - 10 um
      - 10 um
-     - 102.185 um (a ninth of the partition pitch)
+     - 102.185 um (about a ninth of the partition pitch)
      - north-south
 
 The lowest TopMetal2 strap is ``VSS`` at y = 5.84 to 20.84 um and the highest
 is ``VDD`` at 1,930.84 to 1,945.84 um.
 
-The band keeps one TopMetal1 pair, ``VSS`` to the west, in every 102 um, and
-the pairs stop below the partitions (at y = 448.04 um for ``VDD`` and
-457.52 um for ``VSS``). One pair stands in each channel and in each side
-margin. Both straps of the west margin's pair (centres at x = 97.66 and
-117.66 um) run up to the highest TopMetal2 strap of their net, but only the
-``VDD`` strap of each channel pair and of the east margin's pair does. Their
-``VSS`` straps overlap the edge of the partition to the west by 0.16 to
-0.21 um and stop below the partitions like the band's. A further ``VSS``
-strap, centred at x = 3,878.50 um, runs from the lowest to the highest
-``VSS`` strap at the east edge. Over the partitions the partitions' own grid
-joins the TopMetal2 straps. TopMetal1 is not a supply pin of the block.
+TopMetal1 holds one pair, ``VSS`` to the west, in every 102.185 um, from the
+pair of the west margin (centres at x = 102.66 and 122.66 um) to that of the
+east margin (3,781.32 and 3,801.32 um). One pair stands in each channel, 4.84
+um from the partitions on either side. The pairs of the two margins and of
+the channels run from the lowest to the highest TopMetal2 strap of their net.
+The band's pairs stop below the partitions, their ``VDD`` straps at y = 445.84
+um and their ``VSS`` straps at 436.26 um (420.84 um under the gaps of the SRAM
+row), and each band ``VDD`` strap has a second piece over the port buffer
+strip, from y = 1,933.10 um to the highest ``VDD`` strap. A further ``VSS``
+strap, centred at x = 3,883.50 um, runs from the lowest to the highest
+``VSS`` strap at the east edge, and a pair at x = 40.40 (``VDD``) and 60.92 um
+(``VSS``) serves the rows at the west end of the SRAM row. Over the partitions
+the partitions' own grid joins the TopMetal2 straps. TopMetal1 is not a supply
+pin of the block.
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um must
-be at least 5 um apart (the kit's TM2.bR). This holds for the chip's ring and
-taps where they meet the straps.
+be at least 5 um apart (the kit's TM2.bR). The top's straps keep 10 um
+(``check-tm2`` on the final layout, 1,056 such pairs). This must also hold for
+the chip's ring and taps where they meet the straps.
 
 Taps
 ----
@@ -567,47 +572,58 @@ crossing the outer one.
 Static drop
 -----------
 
-Measured on release 1.1's layouts. Function uses the workload's power per
-instance from each level's sign-off run (54.5 mW a partition, 287.7 mW for
-the whole block); the limit of 1.6% at that power is 2% at 1.25 times it.
-Shift uses an estimate of the staggered shift (every flop and its logic at
-half the 25 MHz shift rate), against 2%. The top is fed at the ten taps per
-rail, each partition at the crossings of the top's TopMetal2 over its
-TopMetal1 pins.
+In function, sign-off's IR check of each level on release 1.2's layouts, with
+the workload's power per instance, gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and rail
+   * - Level
+     - Power
+     - ``VDD``
+     - ``VSS``
+   * - partition, fed at its 493 ``VDD`` and 540 ``VSS`` points
+     - 55.26 mW
+     - 0.220% at ``input3824`` (809.7, 11.6)
+     - 0.050% at ``clkbuf_0_clk`` (830.2, 7.9)
+   * - top, fed at the ten taps per rail
+     - 70.97 mW
+     - 0.206% at ``u_downlink_feedthrough.west_data[66]`` (29.3, 174.4)
+     - 0.295% at ``hold22013`` (1,524.9, 1,938.9)
+
+The top's run counts the partitions only as their timing models state them,
+and those state no power, so its figure leaves out the partitions' current in
+the top's grid. The project's check of both levels added in function
+(``check-ir-flat``) did not run on these layouts: it stopped for want of the
+partition's power per instance in the sign-off folder. The function drop of
+both levels together is therefore not measured at release 1.2. At release 1.1
+the same check read 0.980% ``VDD`` and 0.522% ``VSS``, against the limit of
+1.6% at the workload's power (2% at 1.25 times it).
+
+In shift, ``check-ir-shift`` on the final layouts of both levels uses an
+estimate of the staggered shift (every flop and its logic at half the 25 MHz
+shift rate, 19.4 mW a partition and 113.4 mW for the whole block), against 2%
+split as 0.75% for the partition and 1.25% for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
      - Partition's own
      - Top, at the worst partition
      - Both added
-     - Worst place
-   * - function, ``VDD``
-     - 0.203%
-     - 0.776%
-     - 0.980%
-     - top: ``u_branch2`` at (2,413.2, 1,189.0); partition: ``input3138``
-       at (804.0, 11.5)
-   * - function, ``VSS``
-     - 0.058%
-     - 0.464%
-     - 0.522%
-     - partition: ``output3293`` at (802.0, 7.8)
-   * - shift, ``VDD``
-     - 0.055%
-     - 0.291%
-     - 0.347%
-     - top: ``u_branch2`` at (2,413.2, 1,189.0)
-   * - shift, ``VSS``
-     - 0.035%
-     - 0.177%
-     - 0.212%
-     - top: ``u_branch1``
+     - Worst place at the top
+   * - ``VDD``
+     - 0.047%
+     - 0.285%
+     - 0.332%
+     - ``u_branch2`` at (2,413.2, 1,189.0)
+   * - ``VSS``
+     - 0.021%
+     - 0.173%
+     - 0.195%
+     - ``u_branch1`` at (1,493.5, 1,188.8)
 
-The project's own analysis gives these figures (``check-ir-flat``,
-``check-ir-shift``). The sign-off command's own IR check, on each level alone
-with the same sources, reads 0.166% at the partition and 0.919% at the top.
 The SRAMs' currents come from their Liberty and their grid from the LEF
 abstract, so every figure that includes them is an estimate.
 
