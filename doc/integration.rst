@@ -665,40 +665,62 @@ every register (Test access).
 Every clock has 0.24 ns of setup and 0.05 ns of hold uncertainty
 (``constraints/prach_top/clocks.sdc``). The partitions' insertion delay, from
 their ``clk`` pin to their registers, is budgeted at 1.2 ns at the slow corner
-(specification, section Partition clock). The released partition measures
-1.175 ns at slow as sign-off's mean.
+(specification, section Partition clock insertion). The partition of release
+1.2 measures 1.257 ns at slow, 0.827 ns at typical and 0.578 ns at fast, as
+the mean of its registers by its sign-off run, so it misses the budget by
+57 ps.
 
 The top's clock tree stage delays the core tree at its root, behind the clock
 multiplexer, until the mean arrival at the top's own registers meets the
 partitions' registers (their ``clk`` pins plus their views' insertion) at the
-slow corner (specification, Band insertion), and after global route
+slow corner (specification, section Band insertion), and after global route
 ``flow/prach_top/groute.tcl`` puts delay cells ahead of the buffer that drives
-a partition's ``clk`` pin where its registers are still early. On release
-1.1's first top,
-timed with sign-off's parasitics at slow, the top's registers clock 2.73 ns
-after the ``clk_core`` pin on average and the partitions' registers 2.52 to
-2.70 ns. The released top's sign-off gives a clock latency of 3.34 ns and a
-clock skew of 1.05 ns at slow.
+a partition's ``clk`` pin where its registers are still early. Both show in
+the top's sign-off paths: three ``core_clock_delay`` buffers after
+``u_clock_core.u_mux``, and five ``partition_clock_delay_u_branch0`` buffers
+ahead of ``u_branch0``'s pin. In those paths at slow, where the partitions are
+capture clocks with the early derate, the ``clk`` pins of ``u_branch0``,
+``u_branch1`` and ``u_branch3`` clock 1.553, 1.580 and 1.567 ns after the
+``clk_core`` pin. ``u_branch2``'s pin is on no reported path.
 
-The top's timing models in release 1.0's handoff, written from its routed
-database, give the clock tree path from the ``clk_core`` pin at an input
-transition of 0.1 ns:
+The top's sign-off gives the arrival at the top's own register clock pins,
+from the block's clock pin, in each session:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Shortest path, rise and fall
-     - Longest path, rise and fall
-   * - slow
-     - 1.93 and 2.05 ns
-     - 3.32 and 3.35 ns
-   * - typ
-     - 1.25 and 1.31 ns
-     - 2.10 and 2.14 ns
-   * - fast
-     - 0.84 and 0.88 ns
-     - 1.42 and 1.45 ns
+   * - Clock, mode
+     - Registers
+     - slow
+     - typ
+     - fast
+   * - ``clk_core``, ``func``
+     - 5,803
+     - 2.893 to 3.065 ns, mean 2.952 ns
+     - 1.842 to 1.948 ns, mean 1.878 ns
+     - 1.250 to 1.333 ns, mean 1.286 ns
+   * - ``clk_apb``, ``func``
+     - 435
+     - 1.705 to 1.785 ns, mean 1.726 ns
+     - 1.126 to 1.181 ns, mean 1.140 ns
+     - 0.788 to 0.827 ns, mean 0.797 ns
+   * - ``test_clk``, ``func``
+     - 83
+     - 0.911 to 0.975 ns, mean 0.954 ns
+     - 0.578 to 0.604 ns, mean 0.592 ns
+     - 0.374 to 0.417 ns, mean 0.386 ns
+   * - ``shift_clk_top``, ``shift``
+     - 6,238
+     - 2.468 to 3.598 ns, mean 3.415 ns
+     - 1.571 to 2.275 ns, mean 2.162 ns
+     - 1.056 to 1.531 ns, mean 1.455 ns
+
+Sign-off reports a clock latency of 3.415 ns and a clock skew of 1.130 ns,
+both of ``shift_clk_top`` at slow, whose earliest registers are the APB
+registers. The worst clock pin transition at typical is 82.4 ps, against
+150 ps. ``check-clockslew`` on the final layout reads at most 0.117 ns on any
+pin of the clock network in every mode at slow and 0.062 ns at fast, against
+the constraints' 0.5 ns.
 
 Resets
 ------
@@ -730,10 +752,10 @@ synchronizers are bypassed and the pins reach the registers directly.
      - 4 cycles (40 ns)
      - 10 ns in every mode
 
-The lengths are derived in the specification, section Minimum reset lengths,
-and the behaviour at the ports during and after each reset is in the interface
-reference, section Reset behaviour at the ports. The bounds are maximum delays
-from the pin with no hold check (``constraints/prach_top/crossings.sdc``).
+The lengths, and the behaviour at the ports during and after each reset, are
+given in the interface reference, section Reset behaviour at the ports. The
+bounds are maximum delays from the pin with no hold check
+(``constraints/prach_top/crossings.sdc``).
 
 Drivers and loads
 -----------------
@@ -753,8 +775,19 @@ without the driving cell, so the chip's own driver is timed at its port.
      - 10 fF
    * - largest fanout
      - 8
+   * - largest transition
+     - 1.0 ns on data pins, 0.5 ns on every pin of a clock path, in every
+       mode
    * - derate on cell and net delays
      - 0.95 early, 1.05 late
+
+Sign-off's electrical check of the top passes in every mode at every corner
+(worst data transition 0.969 ns at slow, on ``max_length15104/A``).
+
+Inside the block, the partition's own constraints load each of its outputs
+with 0.1 pF, the top's wire to its first buffer and that buffer's input. Each
+of the partition's 164 outputs is therefore driven by a ``sg13g2_buf_2`` (the
+partition's final netlist).
 
 External delays
 ---------------
@@ -763,9 +796,9 @@ The budgets split each path that crosses a port into the block's share and the
 chip's share. The delays below are the chip's share, counted from the mean
 clock arrival at the block's registers
 (``constraints/prach_top/interfaces.sdc``). The written constraints of the
-handoff name a register's clock pin as the reference for that arrival. Minimum
-delays are 0 throughout. The derivation of the ``func`` figures is in the
-specification, section Port budgets.
+hand-off name a register's clock pin as the reference for that arrival.
+Minimum delays are 0 in ``func`` and ``bist``. The derivation of the ``func``
+figures is in the specification, section Port budgets.
 
 .. list-table:: ``func`` and ``bist``
    :header-rows: 1
@@ -828,28 +861,49 @@ specification, section Port budgets.
      - Input (min to max)
      - Output (min to max)
    * - ``fe<b>_*``
-     - ``shift_clk_b<b>``, the group's edge
+     - ``shift_clk_b<b>_tester``, a virtual clock with the group's waveform
+       at the ``test_clk`` pin
      - 4.5 to 5.5 ns
      - 4.5 to 5.5 ns
    * - ``scan_in``, ``scan_out`` and every other functional port
      - ``shift_clk_top``, its registers' mean arrival
      - 1.5 to 4.5 ns
      - 5.5 to 8.5 ns
+   * - ``scan_en``, in ``capture`` only
+     - ``shift_clk_b0_scan_en``, a virtual clock with ``u_branch0``'s
+       waveform
+     - 4.5 to 5.5 ns
+     -
 
 The ``shift`` and ``capture`` delays state the tester protocol of the
 interface reference, section Scan: each input changes 5 ns after its group's
 edge and each output is strobed 5 ns before the group's next edge, within
-0.5 ns. The branch links count from the group's edge itself. The top group's
+0.5 ns. The branch links count from the group's edge at the ``test_clk`` pin,
+so that their launch carries no delay of the shift clock generator and the
+tree to the partition's registers counts at every corner. The top group's
 ports take the bounds of the protocol over its registers' arrival of 1.0 to
 3.0 ns after the edge, and a timing session of one corner takes the
-protocol's own figure where the arrival lies outside that range
-(specification, Tester protocol).
+protocol's own figure where that corner's arrival lies outside the range
+(specification, section Tester protocol).
+
+``scan_en`` changes between the last shift edge and the capture edges, and
+back, 5 ns after ``u_branch0``'s edge. ``capture`` times it as an input of
+every group, with hold against each group's edge before the change and setup
+against its next edge. Its budget counts from the top's registers, so a
+session of one corner widens it to the top group's bounds of 1.5 to 4.5 ns
+after their mean arrival where that is wider than the protocol.
+
+At slow the top's registers clock 3.415 ns after the edge, outside the range.
+Sign-off's session of the slow corner therefore times the top group's inputs
+from 1.085 ns and its outputs to 8.915 ns, and ``scan_en`` from 4.5 to
+7.915 ns. At fast it times ``scan_en`` from 2.955 to 5.955 ns. The written
+constraints of the hand-off keep the figures of the table (Views).
 
 ``scan_in`` and ``scan_out`` carry nothing in ``func`` and ``bist`` and are
-held to the feedthrough's budget there rather than cut. ``test_mode`` and
-``scan_en`` are held by case analysis in each mode and have no delay. The only
-path from pin to pin runs from ``apb_psel`` and ``apb_penable`` to
-``apb_pslverr`` and is budgeted at 8.0 ns on each side.
+held to the feedthrough's budget there rather than cut. ``test_mode`` is held
+by case analysis in every mode, and ``scan_en`` in every mode but
+``capture``. The only paths from pin to pin run from ``apb_psel`` and
+``apb_penable`` to ``apb_pslverr`` and are budgeted at 8.0 ns on each side.
 
 Test access
 ===========
@@ -881,7 +935,7 @@ When they may change is given in the interface reference, section Scan.
      - the five shift clocks and ``test_clk``
    * - ``capture``
      - 1
-     - 0
+     - 0, changed from and back to 1 around the capture edges
      - the five shift clocks and ``test_clk``
 
 In ``shift`` and ``capture`` the clock multiplexers at the roots of the trees
@@ -904,7 +958,8 @@ takes 5,147 core cycles (40.4 us) from the request to done, and
 ``fe<b>_ready`` is 0 throughout. A request waits for every replay in progress
 and its profiles, so a front end that never pauses delays the run. The record
 FIFO is held in bank 19. A run discards the records waiting in that bank and
-counts them in ``records_dropped``, and keeps the two output entries.
+counts them in ``records_dropped``, and keeps the two output entries. The
+hand-off's BIST description gives these figures from the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -949,37 +1004,42 @@ hold, less the groups' clock delays.
    * - ``u_branch0``
      - ``shift_clk_b0``
      - 20 ns
-     - 35 ns
+     - 30 ns
      - 194 or 195
    * - ``u_branch1``
      - ``shift_clk_b1``
      - 15 ns
-     - 30 ns
+     - 25 ns
      - 194 or 195
    * - ``u_branch2``
      - ``shift_clk_b2``
      - 10 ns
-     - 25 ns
+     - 20 ns
      - 194 or 195
    * - ``u_branch3``
      - ``shift_clk_b3``
      - 5 ns
-     - 20 ns
+     - 15 ns
      - 194 or 195
    * - top
      - ``shift_clk_top``
      - 0 ns
-     - 15 ns
+     - 10 ns
      - 389 or 390
 
 The tester cycle of 40 ns starts at the ``test_clk`` rising edge at which
 ``test_phase`` rises, 10 ns before the top's shift edge. The edges are those
-at the ``test_clk`` pin. The top's registers and the partitions' clock pins
-clock 1.0 to 3.0 ns later, and a partition's registers at most 1.5 ns after its
-pin. Each input changes 5 ns after the edge of the group that takes it and each
-output is strobed 5 ns before the next edge of the group that launches it, both
-within 0.5 ns. The interface reference, section Scan, gives the times, and the
-scan description in the handoff gives them port by port.
+at the ``test_clk`` pin. The scan description takes the top's registers and
+the partitions' clock pins to clock 1.0 to 3.0 ns after the edge, and a
+partition's registers at most 1.5 ns after its pin. On release 1.2's top at
+slow the top's registers clock 2.47 to 3.60 ns after it (mean 3.415 ns, the
+top's sign-off), and the constraints take the protocol's own figures there
+(External delays). Each input changes 5 ns after the edge of the group that
+takes it, and ``scan_in`` changes with the top group's inputs, 5 ns after the
+top's edge. Each output is strobed 5 ns before the next edge of the group that
+launches it. Both hold within 0.5 ns. The interface reference, section Scan,
+gives the times, and the scan description in the hand-off gives them port by
+port.
 
 Before the first pattern ``test_mode`` is set to 1 and ``jtag_trst_n`` is held
 low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
@@ -990,8 +1050,10 @@ BIST request stays 0. A reset pin changes only while the shift clocks are
 still.
 
 The chains hold 1,165 to 1,170 flops each in the final layout (194 or 195 in
-each partition and 389 or 390 in the top). The counts come from the scan
-description of the routed top and partition netlists.
+each partition and 389 or 390 in the top): fourteen chains of 1,170 and two of
+1,165. The counts come from the hand-off's scan description of the final
+netlists, and the shift simulation of the top measured every chain at its
+described length.
 
 In capture (``scan_en`` = 0) the five groups clock in one 40 ns period, and
 each group captures from the state that the groups before it left. The
@@ -1009,10 +1071,12 @@ Views
 =====
 
 ``make handoff LEVEL=prach_top`` and ``make handoff LEVEL=prach_branch``
-collect each level's views into ``build/handoff/<level>/``. The handoff takes
+collect each level's views into ``build/handoff/<level>/``. The hand-off takes
 the layout that the flow left and reruns no stage. The top's netlist and
 parasitics stop at the partitions, so the chip takes the partition's views
-too wherever it reads the netlist or the parasitics flat.
+too wherever it reads the netlist or the parasitics flat. The files of
+release 1.2 and their checksums are listed in run record Hand-off, section
+Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1055,16 +1119,6 @@ times of each port from the partition's own edge at each of its four places,
 and the BIST description gives only its four banks, its BIST ports and the
 compare.
 
-``make handoff-timing LEVEL=prach_top`` times the top from the handed-over files
-alone, as the chip would: the kit's views, the partition's LEF and Liberty, and
-the top's netlist, SPEF and SDC, in one router session for each mode at the
-slow and fast corners (``scripts/integration_timing.tcl``).
-``scripts/integration_compare.py`` sets the worst setup and hold slack beside
-the figures of the top's sign-off report (``SIGNOFF_REPORT``, by default
-``build/signoff/prach_top/report.json``) and marks every difference over
-20 ps, in ``build/handoff/prach_top/timing/timing.rst``. A missing figure or a
-line that can't be read fails the target.
-
 .. list-table:: Corners
    :header-rows: 1
 
@@ -1085,37 +1139,74 @@ line that can't be read fails the target.
      - 1.32 V, -55 C
      - 0.88 times the extraction
 
-The extraction uses the platform's rules, which sign-off takes as typical.
-The slow and fast SPEF files differ from it only in the capacitance unit of
-their header, which every reader applies, and resistance stays as extracted.
-Each timing model is written in a session of its own, because with several
-corners loaded every view takes the slow clock-to-output. The written
-constraints are plain SDC, while the sources take the mean clock arrival from
-the sign-off command's ``sdc.tcl``.
+The parasitics are the last stage's extraction, with the platform's rules and
+sign-off's via resistances, which sign-off takes as typical. The slow and fast
+SPEF files differ from it only in the capacitance unit of their header, which
+every reader applies, and resistance stays as extracted. Each timing model is
+written in a session of its own from its own corner's SPEF, because with
+several corners loaded every view takes the slow clock-to-output: the
+partition's by the flow's abstract step, the top's by the hand-off with the
+partition's model of the same corner.
 
-Runs behind the handoff
-=======================
+The written constraints are plain SDC, while the sources take the mean clock
+arrival from the sign-off command's ``sdc.tcl``. They name for each clock the
+register nearest the mean arrival at both corners together. Each mode is
+written in a session of both corners, so the written ``shift`` and
+``capture`` constraints keep the top group's bounds and the protocol's
+figures for ``scan_en``, where sign-off's sessions of one corner widen them
+(External delays). At slow the written top-group budgets leave 0.415 ns of the
+protocol's window untimed, so a chip that times the test modes at slow should
+read the sources.
 
-The handoff and the netlist simulations were run on the layout of the last
-full sign-off. Every simulation runs the cells without delays.
+``make handoff-timing LEVEL=prach_top`` times the top from the handed-over
+files alone, as the chip would: the kit's views, the partition's LEF and
+Liberty, and the top's netlist, SPEF and written constraints, in one router
+session for each mode at the slow and fast corners
+(``scripts/integration_timing.tcl``). ``scripts/integration_compare.py`` sets
+the worst setup and hold slack beside the figures of the top's sign-off report
+and marks every difference over 20 ps, in
+``build/handoff/prach_top/timing/timing.rst``. On release 1.2 every slack is
+positive, within 8 ps of sign-off at slow, and up to 27 ps worse at fast,
+where the router's timer takes the reference register of an output budget at
+its early arrival and sign-off's timer at its late one. Read in sign-off's
+timer, the same files give sign-off's worst slacks within 3.6 ps (run record
+Integration timing from the hand-off).
+
+Runs behind the hand-off
+========================
+
+The hand-off, the project's checks and the netlist simulations below ran on
+the final layouts of release 1.2. Every simulation runs the cells without
+delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Run record
+     - Record or report
    * - ``make handoff LEVEL=prach_branch``
      - 24 files and the manifest
-     - Hand-off descriptions and the first complete hand-off
+     - Hand-off, section Release 1.2
    * - ``make handoff LEVEL=prach_top``
      - 25 files and the manifest
      - as above
-   * - scan shift through the 16 chains, partition alone and top
+   * - ``make handoff-timing LEVEL=prach_top``
+     - every slack positive in every mode at both corners, four setup
+       differences over 20 ps at fast
+     - Integration timing from the hand-off
+   * - sign-off of the partition
+     - SIGNOFF FAIL on the record check alone
+     - the partition's sign-off report
+   * - sign-off of the top
+     - SIGNOFF FAIL on levels, LVS and DRC inside the partitions, and on the
+       record check
+     - the top's sign-off report
+   * - scan shift through the 16 chains at the top
      - SHIFT PASS, every chain at its described length
-     - Netlist simulations of the routed levels
+     - the top's sign-off run
    * - memory BIST of the 20 banks, clean and with a stuck bit in bank 9
-     - BIST PASS, bank 9 alone failing, 5,147 cycles from request to done
+     - BIST PASS, bank 9 alone failing
      - as above
    * - capture at the top, five ordered events
      - CAPTURE PASS
@@ -1123,27 +1214,53 @@ full sign-off. Every simulation runs the cells without delays.
    * - control outputs after reset, four states
      - XCHECK PASS
      - as above
-   * - full sign-off of both levels under the release bars, release 1.1
-     - SIGNOFF PASS at both levels
-     - Release 1.1
+   * - hold cells at the top
+     - 1.638% of the cell area, against 2%
+     - as above
+   * - clock-path transition at the top, every mode at both corners
+     - at most 0.117 ns, against 0.5 ns
+     - as above
+   * - channels and TopMetal2 spacing at the top
+     - pass (39.68 um channels, straps 10 um apart)
+     - as above
+   * - static drop in shift, both levels added (estimate)
+     - 0.332% ``VDD``, 0.195% ``VSS``
+     - as above
+   * - static drop in function, both levels added
+     - did not run
+     - as above
+   * - flat timing of both levels
+     - fails at fast (hold -0.231 ns), on an estimate of the partition's wires
+     - as above
 
-The netlist simulations above ran on release 1.1's netlists within its
-``make signoff`` runs and pass, and the flat timing of both levels passes in
-every mode at both corners (run record Release 1.1). Not run: simulations with
-delays.
+The flat timing read the partition's wires from a placement estimate, with
+4,408 nets unannotated, because the partition's extraction was not in the
+sign-off folder when it ran. Its failures lie on the partitions' SRAM address
+pins and are no measurement of the layouts. The shift simulation of the
+partition alone is not among these runs.
 
 Open items
 ==========
 
-- The hand-off views (timing models, SPEF, SDC and pin lists) are those of
-  release 1.0's layouts until ``make handoff`` writes them again from release
-  1.1's, and the clock tree paths above come from them.
+- The partition's GDS in the top is not the one that the partition's sign-off
+  judged, so the top's checks of levels, LVS and DRC fail on it (run record
+  Hand-off, section Release 1.2). Both levels must be handed over again once a
+  partition GDS that its own run has judged is laid into the top.
+- The function drop of both levels added, and the flat timing with the
+  partition's extraction, must be run again on these layouts. The top's own
+  sign-off IR figure leaves out the partitions' current.
+- The partition's clock insertion is 1.257 ns at slow, against the 1.2 ns
+  budget.
+- The written ``shift`` and ``capture`` constraints keep the bounds of the
+  top group's ports, narrower than the protocol at slow (Views).
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the
   chip is not decided.
-- The partition's timing models are written from the typical extraction at
-  every corner, while the top's take each corner's parasitics.
 - The top's timing models leave out the exceptions that name ``-to`` or
   ``-through`` (among them the clock crossings), so they can be tighter than
-  the constraints on the paths that these exceptions cover.
+  the constraints on the paths that these exceptions cover. This was seen on
+  release 1.0's models and not checked again on release 1.2's.
+
+The partition's timing models now take each corner's own extraction, one
+corner a session, as the top's do.
