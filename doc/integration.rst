@@ -7,19 +7,25 @@ Mestre-PRACH is placed in the chip as one hard block, ``prach_top``. The four
 SRAMs are macros inside it, so the chip sees only the top's outline, its pins
 on the four die edges, its supply straps on TopMetal2 and its views. What the
 ports carry, their protocols and the registers behind them are given in the
-interface reference. The figures below were taken from the flow's scripts and
-from the top's routed database (``build/prach_top/final.odb``), and each
-section names its source.
+interface reference.
 
-The routed database is that of release 1.1 (run record Release 1.1), with
-the strip of port buffers for the branch links along the north edge, the
-partitions and the SRAM row south of it and each partition's own port
-registers. A figure that was read on an earlier layout says so. The outline,
-the pins' edges and the supply taps are the same in every layout.
+The figures below are those of release 1.2's final layouts at commit
+``48e28f1``. They come from the sign-off runs of the top and of the partition
+on those layouts, the hand-off written from them (run record Hand-off, section
+Release 1.2), the top's floorplan log, its final DEF, and the project's checks
+and netlist simulations at the end of the top's sign-off run. Each section
+names its source. The outline, the pins' edges and the supply taps are the
+same in every layout.
+
+The top is not signed off at release 1.2. Its sign-off run passed every check
+of timing, electrical rules, placement, routing, power and static drop. It
+failed the checks of levels, LVS and DRC, all three on the partitions' layout
+inside the top (Open items), and the comparison with the run table.
 
 The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
-28,911 synthesized cells of its own (42,019 placed), against the 28,000 planned, and is routed
-with no violations.
+28,911 synthesized cells of its own, against the 28,000 planned, and 43,594 at
+the final stage, with 1,290 antenna diodes and 1,609 tie cells and without
+fillers. The router left no violation (top's sign-off).
 
 Outline
 =======
@@ -27,12 +33,12 @@ Outline
 The die is a rectangle twice as wide as it is tall. It is sized so that the
 top's own standard cells, with scan flops, fill 63% of the rows that may hold
 cells, in the band along the south edge and at the ends of the SRAM row
-(Mestre-PRACH combiner specification, section Outline). The synthesized top
-has 28,680 cells of its own with the partitions' port registers, about
-600,300 um2 once the flops take scan, and the floorplan's report gives 65.7%
-of the band and the SRAM row's ends. The die is set in
-``flow/prach_top/setup.tcl``. ``flow/prach_top/floorplan.tcl`` places the
-partitions and the SRAMs, removes rows and reports the result in its log.
+(Mestre-PRACH combiner specification, section Outline). At the floorplan the
+top has 28,911 cells of its own with the partitions' port registers, 606,120
+um2 once the flops take scan, and they fill 64.2% of those rows (the floorplan
+stage's report). The die is set in ``flow/prach_top/setup.tcl``.
+``flow/prach_top/floorplan.tcl`` places the partitions and the SRAMs, removes
+rows and reports the result in its log.
 
 .. list-table::
    :header-rows: 1
@@ -56,21 +62,24 @@ partitions and the SRAMs, removes rows and reports the result in its log.
      - four SRAMs of 784.48 x 191.34 um at y = 253.26 um, 5.22 um below the
        partitions, bank ``h`` at x = 100.80 + ``h`` x 919.68 um
    * - gaps in the SRAM row
-     - 135.20 um wide, the first from x = 885.30 to 1,020.50 um and each of
+     - 135.20 um wide, the first from x = 885.28 to 1,020.48 um and each of
        the others 919.68 um further east, centred under the partition's south
        pins
    * - rows
-     - 61 over the whole width (y = 11.34 to 241.92 um), the ends of the SRAM
-       row, and the strip
+     - 61 over the whole width (y = 11.34 to 238.14 um), one at y = 241.92 um
+       without the SRAMs' width and about 10 um either side of each, 52 at
+       the west end of the SRAM row (x = 10.08 to 90.72 um, y = 245.70 to
+       438.48 um), one at its east end (x = 3,781.92 to 3,893.76 um,
+       y = 438.48 um), and the strip's two
 
-These positions are those of the final layout, from the floorplan's log.
+The positions are those of the floorplan's log and of the final DEF.
 
 No rows lie beside the partitions, in the channels and side columns, nor in
 the gaps of the SRAM row, because those areas carry the partitions' wires and
 the TopMetal1 straps. The floorplan removes every row that overlaps a gap,
-and with them all but the top row at the east end of the SRAM row. The
-statement of work's estimate of 6.8 mm2 as placed, about 3,690 x 1,845 um, is
-superseded by the synthesized top.
+and with them all but the top row at the east end of the SRAM row. The early
+estimate of 6.8 mm2 as placed, about 3,690 x 1,845 um, is superseded by the
+synthesized top.
 
 The block uses every layer from Metal1 to TopMetal2. Its abstract blocks all
 of them over the whole die, so the chip routes no wire across the block and
@@ -81,16 +90,11 @@ Pins
 
 Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, 1,322 in all.
 North and south pins lie on Metal2 and Metal4, west and east pins on Metal3
-and Metal5. ``flow/prach_top/floorplan.tcl`` places them, and the tables were
-taken from the top's routed database by the pin list of the handoff
-(``scripts/handoff_views.tcl``). A position is the pin's centre in um from the
+and Metal5. ``flow/prach_top/floorplan.tcl`` places them. The tables were read
+from the final DEF, and the pin list of the hand-off, which gives every pin,
+holds the same positions. A position is the pin's centre in um from the
 south-west corner, along the edge (x on the north and south edges, y on the
-west and east edges). The pin list in the handoff gives every pin. Each pin
-keeps its edge, layer and order in the final layout. The positions in the
-tables were read before the port buffer strip; in the final layout the
-regions of the west and east pins lie 3.78 um further south with the band's
-top, so those pins moved by up to that much, and the north and south pins are
-unchanged. The pin list of the handoff gives the final ones.
+west and east edges).
 
 The north and south positions follow the partitions' own pins, and the gaps
 in the SRAM row are centred under the partitions' south pins. A change to the
@@ -100,9 +104,10 @@ North edge
 ----------
 
 Each branch link enters straight above its partition. Every ``fe<b>_x`` pin
-stands over the partition's ``fe_x`` pin, on the same layer. The table gives
-branch 0. The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and
-2,759.04 um further east.
+stands over the partition's ``fe_x`` pin, on the same layer, which holds for
+all 172 north pins against the partition's abstract. The table gives branch 0.
+The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and 2,759.04 um further
+east.
 
 .. list-table:: North edge, branch 0 (43 of 172 pins)
    :header-rows: 1
@@ -112,31 +117,31 @@ branch 0. The pins of branches 1, 2 and 3 lie 919.68, 1,839.36 and
      - Pins
      - Layers
      - Position
-   * - ``fe0_rep[6:0]``
-     - in
-     - 7
-     - Metal2
-     - 489.12 to 515.04
-   * - ``fe0_iq[23:0]``
-     - in
-     - 24
-     - Metal2 and Metal4
-     - 519.84 to 672.96
    * - ``fe0_sc[9:0]``
      - in
      - 10
      - Metal2 and Metal4
-     - 527.52 to 566.40
+     - 487.68 to 511.20
+   * - ``fe0_rep[6:0]``
+     - in
+     - 7
+     - Metal2
+     - 510.72 to 556.32
+   * - ``fe0_iq[23:0]``
+     - in
+     - 24
+     - Metal2 and Metal4
+     - 565.92 to 694.56
    * - ``fe0_valid``
      - in
      - 1
      - Metal2
-     - 720.48
+     - 743.04
    * - ``fe0_ready``
      - out
      - 1
      - Metal2
-     - 768.48
+     - 770.88
 
 South edge
 ----------
@@ -158,52 +163,52 @@ of the SRAM row's gap under that partition. The core clock and reset sit 5 to
      - out
      - 128
      - Metal2 and Metal4
-     - 899.04 to 1,001.76
-   * - ``corr_out0_last``
-     - out
-     - 1
-     - Metal2
-     - 910.08
+     - 883.68 to 986.88
    * - ``corr_out0_first``
      - out
      - 1
      - Metal2
-     - 972.96
+     - 892.80
+   * - ``corr_out0_last``
+     - out
+     - 1
+     - Metal2
+     - 975.36
    * - ``corr_out0_sc[9:0]``
      - out
      - 10
      - Metal2 and Metal4
-     - 996.96 to 1,001.28
+     - 977.28 to 990.24
    * - ``corr_out0_valid``
      - out
      - 1
      - Metal2
-     - 1,019.04
+     - 1,003.68
    * - ``corr_out1_data[127:0]``
      - out
      - 128
      - Metal2 and Metal4
-     - 1,811.04 to 1,903.68
+     - 1,807.68 to 1,920.48
    * - ``corr_out1_sc[9:0]``
      - out
      - 10
      - Metal2 and Metal4
-     - 1,841.28 to 1,897.92
-   * - ``corr_out1_first``
-     - out
-     - 1
-     - Metal2
-     - 1,886.40
-   * - ``corr_out1_last``
-     - out
-     - 1
-     - Metal2
-     - 1,895.04
+     - 1,854.72 to 1,920.00
    * - ``corr_out1_valid``
      - out
      - 1
      - Metal2
-     - 1,907.52
+     - 1,861.92
+   * - ``corr_out1_first``
+     - out
+     - 1
+     - Metal2
+     - 1,892.16
+   * - ``corr_out1_last``
+     - out
+     - 1
+     - Metal2
+     - 1,911.84
    * - ``clk_core``
      - in
      - 1
@@ -237,8 +242,8 @@ of the SRAM row's gap under that partition. The core clock and reset sit 5 to
    * - ``corr_in_valid``
      - in
      - 1
-     - Metal4
-     - 2,549.28
+     - Metal2
+     - 2,102.40
    * - ``corr_in_data[127:0]``
      - in
      - 128
@@ -253,52 +258,52 @@ of the SRAM row's gap under that partition. The core clock and reset sit 5 to
      - out
      - 128
      - Metal2 and Metal4
-     - 2,747.04 to 2,837.28
+     - 2,738.88 to 2,842.56
    * - ``corr_out2_sc[9:0]``
      - out
      - 10
-     - Metal2 and Metal4
-     - 2,810.40 to 2,832.48
-   * - ``corr_out2_first``
-     - out
-     - 1
-     - Metal4
-     - 2,816.64
+     - Metal2
+     - 2,743.68 to 2,836.80
    * - ``corr_out2_last``
      - out
      - 1
      - Metal2
-     - 2,819.04
+     - 2,802.72
+   * - ``corr_out2_first``
+     - out
+     - 1
+     - Metal2
+     - 2,809.92
    * - ``corr_out3_valid``
      - out
      - 1
      - Metal2
-     - 3,480.00
+     - 3,479.52
    * - ``corr_out3_data[127:0]``
      - out
      - 128
      - Metal2 and Metal4
-     - 3,669.60 to 3,768.48
+     - 3,664.32 to 3,756.00
    * - ``corr_out3_sc[9:0]``
      - out
      - 10
      - Metal2 and Metal4
-     - 3,683.52 to 3,768.00
+     - 3,682.08 to 3,756.96
    * - ``corr_out3_last``
      - out
      - 1
-     - Metal2
-     - 3,700.32
+     - Metal4
+     - 3,740.64
    * - ``corr_out3_first``
      - out
      - 1
      - Metal2
-     - 3,737.76
+     - 3,750.72
 
 West edge
 ---------
 
-The APB, test, scan and JTAG pins lie between 39 and 142 um, below the
+The APB, test, scan and JTAG pins lie between 36 and 139 um, below the
 downlink input.
 
 .. list-table:: West edge (252 pins)
@@ -312,118 +317,118 @@ downlink input.
    * - ``apb_pready``
      - out
      - 1
-     - Metal5
-     - 39.06
-   * - ``apb_prdata[31:0]``
-     - out
-     - 32
-     - Metal3 and Metal5
-     - 44.94 to 112.14
-   * - ``apb_pwdata[31:0]``
-     - in
-     - 32
-     - Metal3 and Metal5
-     - 46.20 to 134.40
-   * - ``apb_presetn``
-     - in
-     - 1
      - Metal3
-     - 48.30
-   * - ``test_mode``
-     - in
-     - 1
-     - Metal3
-     - 71.82
-   * - ``apb_pslverr``
-     - out
-     - 1
-     - Metal3
-     - 74.34
+     - 36.54
    * - ``apb_paddr[11:0]``
      - in
      - 12
      - Metal3 and Metal5
-     - 74.76 to 83.58
-   * - ``apb_psel``
+     - 41.58 to 84.84
+   * - ``apb_pwdata[31:0]``
+     - in
+     - 32
+     - Metal3 and Metal5
+     - 46.62 to 129.78
+   * - ``apb_prdata[31:0]``
+     - out
+     - 32
+     - Metal3 and Metal5
+     - 58.80 to 101.22
+   * - ``apb_presetn``
      - in
      - 1
-     - Metal5
-     - 75.60
+     - Metal3
+     - 75.18
+   * - ``test_mode``
+     - in
+     - 1
+     - Metal3
+     - 78.54
    * - ``apb_penable``
      - in
      - 1
      - Metal3
-     - 76.02
+     - 84.42
+   * - ``apb_psel``
+     - in
+     - 1
+     - Metal5
+     - 84.42
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Metal3
+     - 85.26
    * - ``apb_pwrite``
      - in
      - 1
      - Metal3
-     - 79.80
-   * - ``apb_pclk``
-     - in
-     - 1
-     - Metal3
-     - 132.72
+     - 91.14
    * - ``scan_out[15:0]``
      - out
      - 16
      - Metal3 and Metal5
-     - 133.98 to 137.76
+     - 130.20 to 133.98
    * - ``test_clk``
      - in
      - 1
      - Metal5
-     - 135.66
+     - 132.30
    * - ``test_phase``
      - out
      - 1
      - Metal3
-     - 135.66
+     - 132.30
+   * - ``jtag_trst_n``
+     - in
+     - 1
+     - Metal5
+     - 132.72
    * - ``scan_in[15:0]``
      - in
      - 16
      - Metal3 and Metal5
-     - 137.76 to 141.12
+     - 133.98 to 137.34
    * - ``scan_en``
      - in
      - 1
      - Metal5
-     - 141.12
-   * - ``jtag_tms``
-     - in
-     - 1
-     - Metal5
-     - 141.54
-   * - ``jtag_trst_n``
-     - in
-     - 1
-     - Metal3
-     - 141.54
-   * - ``jtag_tdi``
-     - in
-     - 1
-     - Metal5
-     - 141.96
+     - 137.34
    * - ``jtag_tdo``
      - out
      - 1
+     - Metal5
+     - 137.76
+   * - ``jtag_tms``
+     - in
+     - 1
      - Metal3
-     - 141.96
+     - 137.76
+   * - ``apb_pclk``
+     - in
+     - 1
+     - Metal5
+     - 138.18
+   * - ``jtag_tdi``
+     - in
+     - 1
+     - Metal3
+     - 138.18
    * - ``dl_in_data[127:0]``
      - in
      - 128
      - Metal3 and Metal5
-     - 147.42 to 249.06
+     - 143.64 to 273.42
    * - ``dl_in_valid``
      - in
      - 1
-     - Metal5
-     - 232.26
+     - Metal3
+     - 239.82
 
 East edge
 ---------
 
-The detection pins lie between 85 and 142 um, below the downlink output.
+The detection pins lie between 88 and 139 um, below the downlink output.
 
 .. list-table:: East edge (189 pins)
    :header-rows: 1
@@ -433,51 +438,51 @@ The detection pins lie between 85 and 142 um, below the downlink output.
      - Pins
      - Layers
      - Position
-   * - ``det_ready``
-     - in
-     - 1
-     - Metal3
-     - 85.26
-   * - ``det_valid``
-     - out
-     - 1
-     - Metal3
-     - 86.94
-   * - ``det_peak[31:0]``
-     - out
-     - 32
-     - Metal3 and Metal5
-     - 89.04 to 140.70
-   * - ``det_hyp[1:0]``
-     - out
-     - 2
-     - Metal3
-     - 92.82 to 93.24
-   * - ``det_zone[5:0]``
-     - out
-     - 6
-     - Metal3 and Metal5
-     - 93.66 to 105.00
-   * - ``det_replay[7:0]``
-     - out
-     - 8
-     - Metal3 and Metal5
-     - 105.00 to 141.96
    * - ``det_lag[9:0]``
      - out
      - 10
      - Metal3 and Metal5
-     - 120.54 to 140.28
+     - 88.62 to 138.18
+   * - ``det_peak[31:0]``
+     - out
+     - 32
+     - Metal3 and Metal5
+     - 95.76 to 137.76
+   * - ``det_hyp[1:0]``
+     - out
+     - 2
+     - Metal3
+     - 112.14 to 126.42
+   * - ``det_replay[7:0]``
+     - out
+     - 8
+     - Metal3
+     - 120.96 to 134.40
+   * - ``det_valid``
+     - out
+     - 1
+     - Metal3
+     - 133.98
+   * - ``det_ready``
+     - in
+     - 1
+     - Metal5
+     - 134.40
+   * - ``det_zone[5:0]``
+     - out
+     - 6
+     - Metal3 and Metal5
+     - 134.82 to 135.66
    * - ``dl_out_data[127:0]``
      - out
      - 128
      - Metal3 and Metal5
-     - 147.42 to 249.90
+     - 143.64 to 273.84
    * - ``dl_out_valid``
      - out
      - 1
      - Metal5
-     - 234.36
+     - 238.98
 
 Supply
 ======
@@ -487,7 +492,8 @@ Straps
 
 The block's supply pins are its TopMetal2 straps, ``VDD`` and ``VSS``, 39 of
 each. They run east-west across the whole die, over the partitions too, from
-x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``.
+x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``,
+and the figures below were read from the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -508,27 +514,31 @@ x = 10.08 to 3,893.76 um. The straps are set in ``flow/prach_top/pdn.tcl``.
      - pairs of ``VSS`` and ``VDD``
      - 10 um
      - 10 um
-     - 102.185 um (a ninth of the partition pitch)
+     - 102.185 um (about a ninth of the partition pitch)
      - north-south
 
 The lowest TopMetal2 strap is ``VSS`` at y = 5.84 to 20.84 um and the highest
 is ``VDD`` at 1,930.84 to 1,945.84 um.
 
-The band keeps one TopMetal1 pair, ``VSS`` to the west, in every 102 um, and
-the pairs stop below the partitions (at y = 448.04 um for ``VDD`` and
-457.52 um for ``VSS``). One pair stands in each channel and in each side
-margin. Both straps of the west margin's pair (centres at x = 97.66 and
-117.66 um) run up to the highest TopMetal2 strap of their net, but only the
-``VDD`` strap of each channel pair and of the east margin's pair does. Their
-``VSS`` straps overlap the edge of the partition to the west by 0.16 to
-0.21 um and stop below the partitions like the band's. A further ``VSS``
-strap, centred at x = 3,878.50 um, runs from the lowest to the highest
-``VSS`` strap at the east edge. Over the partitions the partitions' own grid
-joins the TopMetal2 straps. TopMetal1 is not a supply pin of the block.
+TopMetal1 holds one pair, ``VSS`` to the west, in every 102.185 um, from the
+pair of the west margin (centres at x = 102.66 and 122.66 um) to that of the
+east margin (3,781.32 and 3,801.32 um). One pair stands in each channel, 4.84
+um from the partitions on either side. The pairs of the two margins and of
+the channels run from the lowest to the highest TopMetal2 strap of their net.
+The band's pairs stop below the partitions, their ``VDD`` straps at y = 445.84
+um and their ``VSS`` straps at 436.26 um (420.84 um under the gaps of the SRAM
+row), and each band ``VDD`` strap has a second piece over the port buffer
+strip, from y = 1,933.10 um to the highest ``VDD`` strap. A further ``VSS``
+strap, centred at x = 3,883.50 um, runs from the lowest to the highest
+``VSS`` strap at the east edge, and a pair at x = 40.40 (``VDD``) and 60.92 um
+(``VSS``) serves the rows at the west end of the SRAM row. Over the partitions
+the partitions' own grid joins the TopMetal2 straps. TopMetal1 is not a supply
+pin of the block.
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um must
-be at least 5 um apart (the kit's TM2.bR). This holds for the chip's ring and
-taps where they meet the straps.
+be at least 5 um apart (the kit's TM2.bR). The top's straps keep 10 um
+(``check-tm2`` on the final layout, 1,056 such pairs). This must also hold for
+the chip's ring and taps where they meet the straps.
 
 Taps
 ----
@@ -562,47 +572,58 @@ crossing the outer one.
 Static drop
 -----------
 
-Measured on release 1.1's layouts. Function uses the workload's power per
-instance from each level's sign-off run (54.5 mW a partition, 287.7 mW for
-the whole block); the limit of 1.6% at that power is 2% at 1.25 times it.
-Shift uses an estimate of the staggered shift (every flop and its logic at
-half the 25 MHz shift rate), against 2%. The top is fed at the ten taps per
-rail, each partition at the crossings of the top's TopMetal2 over its
-TopMetal1 pins.
+In function, sign-off's IR check of each level on release 1.2's layouts, with
+the workload's power per instance, gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and rail
+   * - Level
+     - Power
+     - ``VDD``
+     - ``VSS``
+   * - partition, fed at its 493 ``VDD`` and 540 ``VSS`` points
+     - 55.26 mW
+     - 0.220% at ``input3824`` (809.7, 11.6)
+     - 0.050% at ``clkbuf_0_clk`` (830.2, 7.9)
+   * - top, fed at the ten taps per rail
+     - 70.97 mW
+     - 0.206% at ``u_downlink_feedthrough.west_data[66]`` (29.3, 174.4)
+     - 0.295% at ``hold22013`` (1,524.9, 1,938.9)
+
+The top's run counts the partitions only as their timing models state them,
+and those state no power, so its figure leaves out the partitions' current in
+the top's grid. The project's check of both levels added in function
+(``check-ir-flat``) did not run on these layouts: it stopped for want of the
+partition's power per instance in the sign-off folder. The function drop of
+both levels together is therefore not measured at release 1.2. At release 1.1
+the same check read 0.980% ``VDD`` and 0.522% ``VSS``, against the limit of
+1.6% at the workload's power (2% at 1.25 times it).
+
+In shift, ``check-ir-shift`` on the final layouts of both levels uses an
+estimate of the staggered shift (every flop and its logic at half the 25 MHz
+shift rate, 19.4 mW a partition and 113.4 mW for the whole block), against 2%
+split as 0.75% for the partition and 1.25% for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
      - Partition's own
      - Top, at the worst partition
      - Both added
-     - Worst place
-   * - function, ``VDD``
-     - 0.203%
-     - 0.776%
-     - 0.980%
-     - top: ``u_branch2`` at (2,413.2, 1,189.0); partition: ``input3138``
-       at (804.0, 11.5)
-   * - function, ``VSS``
-     - 0.058%
-     - 0.464%
-     - 0.522%
-     - partition: ``output3293`` at (802.0, 7.8)
-   * - shift, ``VDD``
-     - 0.055%
-     - 0.291%
-     - 0.347%
-     - top: ``u_branch2`` at (2,413.2, 1,189.0)
-   * - shift, ``VSS``
-     - 0.035%
-     - 0.177%
-     - 0.212%
-     - top: ``u_branch1``
+     - Worst place at the top
+   * - ``VDD``
+     - 0.047%
+     - 0.285%
+     - 0.332%
+     - ``u_branch2`` at (2,413.2, 1,189.0)
+   * - ``VSS``
+     - 0.021%
+     - 0.173%
+     - 0.195%
+     - ``u_branch1`` at (1,493.5, 1,188.8)
 
-The project's own analysis gives these figures (``check-ir-flat``,
-``check-ir-shift``). The sign-off command's own IR check, on each level alone
-with the same sources, reads 0.166% at the partition and 0.919% at the top.
 The SRAMs' currents come from their Liberty and their grid from the LEF
 abstract, so every figure that includes them is an estimate.
 
@@ -644,40 +665,62 @@ every register (Test access).
 Every clock has 0.24 ns of setup and 0.05 ns of hold uncertainty
 (``constraints/prach_top/clocks.sdc``). The partitions' insertion delay, from
 their ``clk`` pin to their registers, is budgeted at 1.2 ns at the slow corner
-(specification, section Partition clock). The released partition measures
-1.175 ns at slow as sign-off's mean.
+(specification, section Partition clock insertion). The partition of release
+1.2 measures 1.257 ns at slow, 0.827 ns at typical and 0.578 ns at fast, as
+the mean of its registers by its sign-off run, so it misses the budget by
+57 ps.
 
 The top's clock tree stage delays the core tree at its root, behind the clock
 multiplexer, until the mean arrival at the top's own registers meets the
 partitions' registers (their ``clk`` pins plus their views' insertion) at the
-slow corner (specification, Band insertion), and after global route
+slow corner (specification, section Band insertion), and after global route
 ``flow/prach_top/groute.tcl`` puts delay cells ahead of the buffer that drives
-a partition's ``clk`` pin where its registers are still early. On release
-1.1's first top,
-timed with sign-off's parasitics at slow, the top's registers clock 2.73 ns
-after the ``clk_core`` pin on average and the partitions' registers 2.52 to
-2.70 ns. The released top's sign-off gives a clock latency of 3.34 ns and a
-clock skew of 1.05 ns at slow.
+a partition's ``clk`` pin where its registers are still early. Both show in
+the top's sign-off paths: three ``core_clock_delay`` buffers after
+``u_clock_core.u_mux``, and five ``partition_clock_delay_u_branch0`` buffers
+ahead of ``u_branch0``'s pin. In those paths at slow, where the partitions are
+capture clocks with the early derate, the ``clk`` pins of ``u_branch0``,
+``u_branch1`` and ``u_branch3`` clock 1.553, 1.580 and 1.567 ns after the
+``clk_core`` pin. ``u_branch2``'s pin is on no reported path.
 
-The top's timing models in release 1.0's handoff, written from its routed
-database, give the clock tree path from the ``clk_core`` pin at an input
-transition of 0.1 ns:
+The top's sign-off gives the arrival at the top's own register clock pins,
+from the block's clock pin, in each session:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Shortest path, rise and fall
-     - Longest path, rise and fall
-   * - slow
-     - 1.93 and 2.05 ns
-     - 3.32 and 3.35 ns
-   * - typ
-     - 1.25 and 1.31 ns
-     - 2.10 and 2.14 ns
-   * - fast
-     - 0.84 and 0.88 ns
-     - 1.42 and 1.45 ns
+   * - Clock, mode
+     - Registers
+     - slow
+     - typ
+     - fast
+   * - ``clk_core``, ``func``
+     - 5,803
+     - 2.893 to 3.065 ns, mean 2.952 ns
+     - 1.842 to 1.948 ns, mean 1.878 ns
+     - 1.250 to 1.333 ns, mean 1.286 ns
+   * - ``clk_apb``, ``func``
+     - 435
+     - 1.705 to 1.785 ns, mean 1.726 ns
+     - 1.126 to 1.181 ns, mean 1.140 ns
+     - 0.788 to 0.827 ns, mean 0.797 ns
+   * - ``test_clk``, ``func``
+     - 83
+     - 0.911 to 0.975 ns, mean 0.954 ns
+     - 0.578 to 0.604 ns, mean 0.592 ns
+     - 0.374 to 0.417 ns, mean 0.386 ns
+   * - ``shift_clk_top``, ``shift``
+     - 6,238
+     - 2.468 to 3.598 ns, mean 3.415 ns
+     - 1.571 to 2.275 ns, mean 2.162 ns
+     - 1.056 to 1.531 ns, mean 1.455 ns
+
+Sign-off reports a clock latency of 3.415 ns and a clock skew of 1.130 ns,
+both of ``shift_clk_top`` at slow, whose earliest registers are the APB
+registers. The worst clock pin transition at typical is 82.4 ps, against
+150 ps. ``check-clockslew`` on the final layout reads at most 0.117 ns on any
+pin of the clock network in every mode at slow and 0.062 ns at fast, against
+the constraints' 0.5 ns.
 
 Resets
 ------
@@ -709,10 +752,10 @@ synchronizers are bypassed and the pins reach the registers directly.
      - 4 cycles (40 ns)
      - 10 ns in every mode
 
-The lengths are derived in the specification, section Minimum reset lengths,
-and the behaviour at the ports during and after each reset is in the interface
-reference, section Reset behaviour at the ports. The bounds are maximum delays
-from the pin with no hold check (``constraints/prach_top/crossings.sdc``).
+The lengths, and the behaviour at the ports during and after each reset, are
+given in the interface reference, section Reset behaviour at the ports. The
+bounds are maximum delays from the pin with no hold check
+(``constraints/prach_top/crossings.sdc``).
 
 Drivers and loads
 -----------------
@@ -732,8 +775,19 @@ without the driving cell, so the chip's own driver is timed at its port.
      - 10 fF
    * - largest fanout
      - 8
+   * - largest transition
+     - 1.0 ns on data pins, 0.5 ns on every pin of a clock path, in every
+       mode
    * - derate on cell and net delays
      - 0.95 early, 1.05 late
+
+Sign-off's electrical check of the top passes in every mode at every corner
+(worst data transition 0.969 ns at slow, on ``max_length15104/A``).
+
+Inside the block, the partition's own constraints load each of its outputs
+with 0.1 pF, the top's wire to its first buffer and that buffer's input. Each
+of the partition's 164 outputs is therefore driven by a ``sg13g2_buf_2`` (the
+partition's final netlist).
 
 External delays
 ---------------
@@ -742,9 +796,9 @@ The budgets split each path that crosses a port into the block's share and the
 chip's share. The delays below are the chip's share, counted from the mean
 clock arrival at the block's registers
 (``constraints/prach_top/interfaces.sdc``). The written constraints of the
-handoff name a register's clock pin as the reference for that arrival. Minimum
-delays are 0 throughout. The derivation of the ``func`` figures is in the
-specification, section Port budgets.
+hand-off name a register's clock pin as the reference for that arrival.
+Minimum delays are 0 in ``func`` and ``bist``. The derivation of the ``func``
+figures is in the specification, section Port budgets.
 
 .. list-table:: ``func`` and ``bist``
    :header-rows: 1
@@ -807,28 +861,49 @@ specification, section Port budgets.
      - Input (min to max)
      - Output (min to max)
    * - ``fe<b>_*``
-     - ``shift_clk_b<b>``, the group's edge
+     - ``shift_clk_b<b>_tester``, a virtual clock with the group's waveform
+       at the ``test_clk`` pin
      - 4.5 to 5.5 ns
      - 4.5 to 5.5 ns
    * - ``scan_in``, ``scan_out`` and every other functional port
      - ``shift_clk_top``, its registers' mean arrival
      - 1.5 to 4.5 ns
      - 5.5 to 8.5 ns
+   * - ``scan_en``, in ``capture`` only
+     - ``shift_clk_b0_scan_en``, a virtual clock with ``u_branch0``'s
+       waveform
+     - 4.5 to 5.5 ns
+     -
 
 The ``shift`` and ``capture`` delays state the tester protocol of the
 interface reference, section Scan: each input changes 5 ns after its group's
 edge and each output is strobed 5 ns before the group's next edge, within
-0.5 ns. The branch links count from the group's edge itself. The top group's
+0.5 ns. The branch links count from the group's edge at the ``test_clk`` pin,
+so that their launch carries no delay of the shift clock generator and the
+tree to the partition's registers counts at every corner. The top group's
 ports take the bounds of the protocol over its registers' arrival of 1.0 to
 3.0 ns after the edge, and a timing session of one corner takes the
-protocol's own figure where the arrival lies outside that range
-(specification, Tester protocol).
+protocol's own figure where that corner's arrival lies outside the range
+(specification, section Tester protocol).
+
+``scan_en`` changes between the last shift edge and the capture edges, and
+back, 5 ns after ``u_branch0``'s edge. ``capture`` times it as an input of
+every group, with hold against each group's edge before the change and setup
+against its next edge. Its budget counts from the top's registers, so a
+session of one corner widens it to the top group's bounds of 1.5 to 4.5 ns
+after their mean arrival where that is wider than the protocol.
+
+At slow the top's registers clock 3.415 ns after the edge, outside the range.
+Sign-off's session of the slow corner therefore times the top group's inputs
+from 1.085 ns and its outputs to 8.915 ns, and ``scan_en`` from 4.5 to
+7.915 ns. At fast it times ``scan_en`` from 2.955 to 5.955 ns. The written
+constraints of the hand-off keep the figures of the table (Views).
 
 ``scan_in`` and ``scan_out`` carry nothing in ``func`` and ``bist`` and are
-held to the feedthrough's budget there rather than cut. ``test_mode`` and
-``scan_en`` are held by case analysis in each mode and have no delay. The only
-path from pin to pin runs from ``apb_psel`` and ``apb_penable`` to
-``apb_pslverr`` and is budgeted at 8.0 ns on each side.
+held to the feedthrough's budget there rather than cut. ``test_mode`` is held
+by case analysis in every mode, and ``scan_en`` in every mode but
+``capture``. The only paths from pin to pin run from ``apb_psel`` and
+``apb_penable`` to ``apb_pslverr`` and are budgeted at 8.0 ns on each side.
 
 Test access
 ===========
@@ -860,7 +935,7 @@ When they may change is given in the interface reference, section Scan.
      - the five shift clocks and ``test_clk``
    * - ``capture``
      - 1
-     - 0
+     - 0, changed from and back to 1 around the capture edges
      - the five shift clocks and ``test_clk``
 
 In ``shift`` and ``capture`` the clock multiplexers at the roots of the trees
@@ -883,7 +958,8 @@ takes 5,147 core cycles (40.4 us) from the request to done, and
 ``fe<b>_ready`` is 0 throughout. A request waits for every replay in progress
 and its profiles, so a front end that never pauses delays the run. The record
 FIFO is held in bank 19. A run discards the records waiting in that bank and
-counts them in ``records_dropped``, and keeps the two output entries.
+counts them in ``records_dropped``, and keeps the two output entries. The
+hand-off's BIST description gives these figures from the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -928,37 +1004,42 @@ hold, less the groups' clock delays.
    * - ``u_branch0``
      - ``shift_clk_b0``
      - 20 ns
-     - 35 ns
+     - 30 ns
      - 194 or 195
    * - ``u_branch1``
      - ``shift_clk_b1``
      - 15 ns
-     - 30 ns
+     - 25 ns
      - 194 or 195
    * - ``u_branch2``
      - ``shift_clk_b2``
      - 10 ns
-     - 25 ns
+     - 20 ns
      - 194 or 195
    * - ``u_branch3``
      - ``shift_clk_b3``
      - 5 ns
-     - 20 ns
+     - 15 ns
      - 194 or 195
    * - top
      - ``shift_clk_top``
      - 0 ns
-     - 15 ns
+     - 10 ns
      - 389 or 390
 
 The tester cycle of 40 ns starts at the ``test_clk`` rising edge at which
 ``test_phase`` rises, 10 ns before the top's shift edge. The edges are those
-at the ``test_clk`` pin. The top's registers and the partitions' clock pins
-clock 1.0 to 3.0 ns later, and a partition's registers at most 1.5 ns after its
-pin. Each input changes 5 ns after the edge of the group that takes it and each
-output is strobed 5 ns before the next edge of the group that launches it, both
-within 0.5 ns. The interface reference, section Scan, gives the times, and the
-scan description in the handoff gives them port by port.
+at the ``test_clk`` pin. The scan description takes the top's registers and
+the partitions' clock pins to clock 1.0 to 3.0 ns after the edge, and a
+partition's registers at most 1.5 ns after its pin. On release 1.2's top at
+slow the top's registers clock 2.47 to 3.60 ns after it (mean 3.415 ns, the
+top's sign-off), and the constraints take the protocol's own figures there
+(External delays). Each input changes 5 ns after the edge of the group that
+takes it, and ``scan_in`` changes with the top group's inputs, 5 ns after the
+top's edge. Each output is strobed 5 ns before the next edge of the group that
+launches it. Both hold within 0.5 ns. The interface reference, section Scan,
+gives the times, and the scan description in the hand-off gives them port by
+port.
 
 Before the first pattern ``test_mode`` is set to 1 and ``jtag_trst_n`` is held
 low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
@@ -969,8 +1050,10 @@ BIST request stays 0. A reset pin changes only while the shift clocks are
 still.
 
 The chains hold 1,165 to 1,170 flops each in the final layout (194 or 195 in
-each partition and 389 or 390 in the top). The counts come from the scan
-description of the routed top and partition netlists.
+each partition and 389 or 390 in the top): fourteen chains of 1,170 and two of
+1,165. The counts come from the hand-off's scan description of the final
+netlists, and the shift simulation of the top measured every chain at its
+described length.
 
 In capture (``scan_en`` = 0) the five groups clock in one 40 ns period, and
 each group captures from the state that the groups before it left. The
@@ -988,10 +1071,12 @@ Views
 =====
 
 ``make handoff LEVEL=prach_top`` and ``make handoff LEVEL=prach_branch``
-collect each level's views into ``build/handoff/<level>/``. The handoff takes
+collect each level's views into ``build/handoff/<level>/``. The hand-off takes
 the layout that the flow left and reruns no stage. The top's netlist and
 parasitics stop at the partitions, so the chip takes the partition's views
-too wherever it reads the netlist or the parasitics flat.
+too wherever it reads the netlist or the parasitics flat. The files of
+release 1.2 and their checksums are listed in run record Hand-off, section
+Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1034,16 +1119,6 @@ times of each port from the partition's own edge at each of its four places,
 and the BIST description gives only its four banks, its BIST ports and the
 compare.
 
-``make handoff-timing LEVEL=prach_top`` times the top from the handed-over files
-alone, as the chip would: the kit's views, the partition's LEF and Liberty, and
-the top's netlist, SPEF and SDC, in one router session for each mode at the
-slow and fast corners (``scripts/integration_timing.tcl``).
-``scripts/integration_compare.py`` sets the worst setup and hold slack beside
-the figures of the top's sign-off report (``SIGNOFF_REPORT``, by default
-``build/signoff/prach_top/report.json``) and marks every difference over
-20 ps, in ``build/handoff/prach_top/timing/timing.rst``. A missing figure or a
-line that can't be read fails the target.
-
 .. list-table:: Corners
    :header-rows: 1
 
@@ -1064,37 +1139,74 @@ line that can't be read fails the target.
      - 1.32 V, -55 C
      - 0.88 times the extraction
 
-The extraction uses the platform's rules, which sign-off takes as typical.
-The slow and fast SPEF files differ from it only in the capacitance unit of
-their header, which every reader applies, and resistance stays as extracted.
-Each timing model is written in a session of its own, because with several
-corners loaded every view takes the slow clock-to-output. The written
-constraints are plain SDC, while the sources take the mean clock arrival from
-the sign-off command's ``sdc.tcl``.
+The parasitics are the last stage's extraction, with the platform's rules and
+sign-off's via resistances, which sign-off takes as typical. The slow and fast
+SPEF files differ from it only in the capacitance unit of their header, which
+every reader applies, and resistance stays as extracted. Each timing model is
+written in a session of its own from its own corner's SPEF, because with
+several corners loaded every view takes the slow clock-to-output: the
+partition's by the flow's abstract step, the top's by the hand-off with the
+partition's model of the same corner.
 
-Runs behind the handoff
-=======================
+The written constraints are plain SDC, while the sources take the mean clock
+arrival from the sign-off command's ``sdc.tcl``. They name for each clock the
+register nearest the mean arrival at both corners together. Each mode is
+written in a session of both corners, so the written ``shift`` and
+``capture`` constraints keep the top group's bounds and the protocol's
+figures for ``scan_en``, where sign-off's sessions of one corner widen them
+(External delays). At slow the written top-group budgets leave 0.415 ns of the
+protocol's window untimed, so a chip that times the test modes at slow should
+read the sources.
 
-The handoff and the netlist simulations were run on the layout of the last
-full sign-off. Every simulation runs the cells without delays.
+``make handoff-timing LEVEL=prach_top`` times the top from the handed-over
+files alone, as the chip would: the kit's views, the partition's LEF and
+Liberty, and the top's netlist, SPEF and written constraints, in one router
+session for each mode at the slow and fast corners
+(``scripts/integration_timing.tcl``). ``scripts/integration_compare.py`` sets
+the worst setup and hold slack beside the figures of the top's sign-off report
+and marks every difference over 20 ps, in
+``build/handoff/prach_top/timing/timing.rst``. On release 1.2 every slack is
+positive, within 8 ps of sign-off at slow, and up to 27 ps worse at fast,
+where the router's timer takes the reference register of an output budget at
+its early arrival and sign-off's timer at its late one. Read in sign-off's
+timer, the same files give sign-off's worst slacks within 3.6 ps (run record
+Integration timing from the hand-off).
+
+Runs behind the hand-off
+========================
+
+The hand-off, the project's checks and the netlist simulations below ran on
+the final layouts of release 1.2. Every simulation runs the cells without
+delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Run record
+     - Record or report
    * - ``make handoff LEVEL=prach_branch``
      - 24 files and the manifest
-     - Hand-off descriptions and the first complete hand-off
+     - Hand-off, section Release 1.2
    * - ``make handoff LEVEL=prach_top``
      - 25 files and the manifest
      - as above
-   * - scan shift through the 16 chains, partition alone and top
+   * - ``make handoff-timing LEVEL=prach_top``
+     - every slack positive in every mode at both corners, four setup
+       differences over 20 ps at fast
+     - Integration timing from the hand-off
+   * - sign-off of the partition
+     - SIGNOFF FAIL on the record check alone
+     - the partition's sign-off report
+   * - sign-off of the top
+     - SIGNOFF FAIL on levels, LVS and DRC inside the partitions, and on the
+       record check
+     - the top's sign-off report
+   * - scan shift through the 16 chains at the top
      - SHIFT PASS, every chain at its described length
-     - Netlist simulations of the routed levels
+     - the top's sign-off run
    * - memory BIST of the 20 banks, clean and with a stuck bit in bank 9
-     - BIST PASS, bank 9 alone failing, 5,147 cycles from request to done
+     - BIST PASS, bank 9 alone failing
      - as above
    * - capture at the top, five ordered events
      - CAPTURE PASS
@@ -1102,27 +1214,53 @@ full sign-off. Every simulation runs the cells without delays.
    * - control outputs after reset, four states
      - XCHECK PASS
      - as above
-   * - full sign-off of both levels under the release bars, release 1.1
-     - SIGNOFF PASS at both levels
-     - Release 1.1
+   * - hold cells at the top
+     - 1.638% of the cell area, against 2%
+     - as above
+   * - clock-path transition at the top, every mode at both corners
+     - at most 0.117 ns, against 0.5 ns
+     - as above
+   * - channels and TopMetal2 spacing at the top
+     - pass (39.68 um channels, straps 10 um apart)
+     - as above
+   * - static drop in shift, both levels added (estimate)
+     - 0.332% ``VDD``, 0.195% ``VSS``
+     - as above
+   * - static drop in function, both levels added
+     - did not run
+     - as above
+   * - flat timing of both levels
+     - fails at fast (hold -0.231 ns), on an estimate of the partition's wires
+     - as above
 
-The netlist simulations above ran on release 1.1's netlists within its
-``make signoff`` runs and pass, and the flat timing of both levels passes in
-every mode at both corners (run record Release 1.1). Not run: simulations with
-delays.
+The flat timing read the partition's wires from a placement estimate, with
+4,408 nets unannotated, because the partition's extraction was not in the
+sign-off folder when it ran. Its failures lie on the partitions' SRAM address
+pins and are no measurement of the layouts. The shift simulation of the
+partition alone is not among these runs.
 
 Open items
 ==========
 
-- The hand-off views (timing models, SPEF, SDC and pin lists) are those of
-  release 1.0's layouts until ``make handoff`` writes them again from release
-  1.1's, and the clock tree paths above come from them.
+- The partition's GDS in the top is not the one that the partition's sign-off
+  judged, so the top's checks of levels, LVS and DRC fail on it (run record
+  Hand-off, section Release 1.2). Both levels must be handed over again once a
+  partition GDS that its own run has judged is laid into the top.
+- The function drop of both levels added, and the flat timing with the
+  partition's extraction, must be run again on these layouts. The top's own
+  sign-off IR figure leaves out the partitions' current.
+- The partition's clock insertion is 1.257 ns at slow, against the 1.2 ns
+  budget.
+- The written ``shift`` and ``capture`` constraints keep the bounds of the
+  top group's ports, narrower than the protocol at slow (Views).
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the
   chip is not decided.
-- The partition's timing models are written from the typical extraction at
-  every corner, while the top's take each corner's parasitics.
 - The top's timing models leave out the exceptions that name ``-to`` or
   ``-through`` (among them the clock crossings), so they can be tighter than
-  the constraints on the paths that these exceptions cover.
+  the constraints on the paths that these exceptions cover. This was seen on
+  release 1.0's models and not checked again on release 1.2's.
+
+The partition's timing models now take each corner's own extraction, one
+corner a session, as the top's do.
