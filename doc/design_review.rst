@@ -397,7 +397,9 @@ reference, the scan description and the changed constraints alone.
      - The top's sign-off in ``capture`` (its own registers), the
        partition's sign-off in ``capture`` (from its pin), and the flat
        timing in ``capture`` at slow and fast, which prints the enable's
-       worst setup and hold at every group (run record Scan enable).
+       worst setup and hold at every group (run record Scan enable), all in
+       release 1.2's release runs (hold at ``u_branch0`` +3.185 ns at slow,
+       +1.933 ns at fast).
    * - SE-1
      - The top's sign-off times the partitions by views written from the
        function constraints, where ``scan_en`` is held, so in ``capture``
@@ -465,7 +467,9 @@ reference, the scan description and the changed constraints alone.
        strobed by virtual clocks with each group's waveform
        (``shift_clk_b<b>_tester``).
      - The top's ``capture`` report at fast and the flat timing (run record
-       Scan enable).
+       Scan enable); for the links, the top's ``shift`` and ``capture``
+       sign-off in release 1.2's release run and its sdc check (run record
+       Scan enable, section The branch links and the budgets).
    * - SE-7
      - The port reference gave ``scan_en`` the test clock's domain.
      - low

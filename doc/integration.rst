@@ -10,17 +10,16 @@ ports carry, their protocols and the registers behind them are given in the
 interface reference.
 
 The figures below are those of release 1.2's final layouts at commit
-``48e28f1``. They come from the sign-off runs of the top and of the partition
-on those layouts, the hand-off written from them (run record Hand-off, section
-Release 1.2), the top's floorplan log, its final DEF, and the project's checks
-and netlist simulations at the end of the top's sign-off run. Each section
-names its source. The outline, the pins' edges and the supply taps are the
-same in every layout.
+``48e28f1``. They come from the release runs of the top and of the partition
+on those layouts in a fresh clone, the hand-off written from them (run record
+Hand-off, section Release 1.2), the top's floorplan log, its final DEF, and the
+project's checks and netlist simulations at the end of each release run. Each
+section names its source. The outline, the pins' edges and the supply taps are
+the same in every layout.
 
-The top is not signed off at release 1.2. Its sign-off run passed every check
-of timing, electrical rules, placement, routing, power and static drop. It
-failed the checks of levels, LVS and DRC, all three on the partitions' layout
-inside the top (Open items), and the comparison with the run table.
+Both levels are signed off at release 1.2: each release run ended in SIGNOFF
+PASS under the release bars, and the project's checks and netlist simulations
+passed (run record Releases, section Release 1.2).
 
 The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
 28,911 synthesized cells of its own, against the 28,000 planned, and 43,594 at
@@ -573,7 +572,7 @@ Static drop
 -----------
 
 In function, sign-off's IR check of each level on release 1.2's layouts, with
-the workload's power per instance, gives:
+the workload's power per instance, gives (release runs):
 
 .. list-table::
    :header-rows: 1
@@ -587,23 +586,22 @@ the workload's power per instance, gives:
      - 0.220% at ``input3824`` (809.7, 11.6)
      - 0.050% at ``clkbuf_0_clk`` (830.2, 7.9)
    * - top, fed at the ten taps per rail
-     - 70.97 mW
-     - 0.206% at ``u_downlink_feedthrough.west_data[66]`` (29.3, 174.4)
-     - 0.295% at ``hold22013`` (1,524.9, 1,938.9)
+     - 292.02 mW with the partitions
+     - 0.932% at ``u_branch2`` (2,413.2, 1,189.0)
+     - 0.522% at ``u_branch1`` (1,493.5, 1,188.8)
 
-The top's run counts the partitions only as their timing models state them,
-and those state no power, so its figure leaves out the partitions' current in
-the top's grid. The project's check of both levels added in function
-(``check-ir-flat``) did not run on these layouts: it stopped for want of the
-partition's power per instance in the sign-off folder. The function drop of
-both levels together is therefore not measured at release 1.2. At release 1.1
-the same check read 0.980% ``VDD`` and 0.522% ``VSS``, against the limit of
-1.6% at the workload's power (2% at 1.25 times it).
+The top's run counts each partition with the power of the partition's own
+run. The project's check of both levels added in function (``check-ir-flat``)
+puts the partitions' supply terminals at the top's drop and adds each
+partition's own: 0.996% ``VDD`` and 0.529% ``VSS`` at the worst partition
+(``u_branch2`` and ``u_branch1``), against the limit of 1.6% at the workload's
+power (2% at 1.25 times it), and 0.787% ``VDD`` at the top's own cells.
 
 In shift, ``check-ir-shift`` on the final layouts of both levels uses an
 estimate of the staggered shift (every flop and its logic at half the 25 MHz
 shift rate, 19.4 mW a partition and 113.4 mW for the whole block), against 2%
-split as 0.75% for the partition and 1.25% for the top:
+split as 0.75% for the partition and 1.25% for the top (release run of the
+top, 20.0 mW a partition and 115.8 mW for the whole block):
 
 .. list-table::
    :header-rows: 1
@@ -614,14 +612,14 @@ split as 0.75% for the partition and 1.25% for the top:
      - Both added
      - Worst place at the top
    * - ``VDD``
-     - 0.047%
-     - 0.285%
-     - 0.332%
+     - 0.068%
+     - 0.293%
+     - 0.361%
      - ``u_branch2`` at (2,413.2, 1,189.0)
    * - ``VSS``
-     - 0.021%
-     - 0.173%
-     - 0.195%
+     - 0.026%
+     - 0.178%
+     - 0.204%
      - ``u_branch1`` at (1,493.5, 1,188.8)
 
 The SRAMs' currents come from their Liberty and their grid from the LEF
@@ -1093,8 +1091,9 @@ Release 1.2.
      - timing model of one corner, from the ``func`` constraints
    * - ``<level>_<corner>.spef``
      - extracted parasitics of one corner
-   * - ``<level>_<mode>.sdc``
-     - constraints of one mode, written by the timer from the sources
+   * - ``<level>_<mode>_<corner>.sdc``
+     - constraints of one mode at the slow or fast corner, written by the
+       timer from the sources in a session of that corner
    * - ``constraints/``
      - the constraint sources of every mode
    * - ``<level>_pins.csv``
@@ -1149,14 +1148,14 @@ partition's by the flow's abstract step, the top's by the hand-off with the
 partition's model of the same corner.
 
 The written constraints are plain SDC, while the sources take the mean clock
-arrival from the sign-off command's ``sdc.tcl``. They name for each clock the
-register nearest the mean arrival at both corners together. Each mode is
-written in a session of both corners, so the written ``shift`` and
-``capture`` constraints keep the top group's bounds and the protocol's
-figures for ``scan_en``, where sign-off's sessions of one corner widen them
-(External delays). At slow the written top-group budgets leave 0.415 ns of the
-protocol's window untimed, so a chip that times the test modes at slow should
-read the sources.
+arrival from the sign-off command's ``sdc.tcl``. Each file is written in a
+session of one corner, so it names for each clock the register nearest that
+corner's mean arrival and carries that corner's test-mode figures, as
+sign-off reads them: ``scan_en`` changes 4.5 to 7.916 ns after
+``u_branch0``'s edge at slow and 2.956 to 5.956 ns at fast, and the top
+group's ports take the protocol's own figures at slow, where the top's
+registers clock 3.415 ns after the edge (External delays). No file is written
+for the typical corner.
 
 ``make handoff-timing LEVEL=prach_top`` times the top from the handed-over
 files alone, as the chip would: the kit's views, the partition's LEF and
@@ -1166,11 +1165,11 @@ session for each mode at the slow and fast corners
 the worst setup and hold slack beside the figures of the top's sign-off report
 and marks every difference over 20 ps, in
 ``build/handoff/prach_top/timing/timing.rst``. On release 1.2 every slack is
-positive, within 8 ps of sign-off at slow, and up to 27 ps worse at fast,
+positive, within 8 ps of sign-off at slow, and up to 24 ps worse at fast,
 where the router's timer takes the reference register of an output budget at
 its early arrival and sign-off's timer at its late one. Read in sign-off's
-timer, the same files give sign-off's worst slacks within 3.6 ps (run record
-Integration timing from the hand-off).
+timer, a first trial's files gave sign-off's worst slacks within 3.6 ps (run
+record Integration timing from the hand-off).
 
 Runs behind the hand-off
 ========================
@@ -1186,22 +1185,22 @@ delays.
      - Result
      - Record or report
    * - ``make handoff LEVEL=prach_branch``
-     - 24 files and the manifest
+     - 28 files and the manifest
      - Hand-off, section Release 1.2
    * - ``make handoff LEVEL=prach_top``
-     - 25 files and the manifest
+     - 29 files and the manifest
      - as above
    * - ``make handoff-timing LEVEL=prach_top``
      - every slack positive in every mode at both corners, four setup
        differences over 20 ps at fast
      - Integration timing from the hand-off
-   * - sign-off of the partition
-     - SIGNOFF FAIL on the record check alone
-     - the partition's sign-off report
-   * - sign-off of the top
-     - SIGNOFF FAIL on levels, LVS and DRC inside the partitions, and on the
-       record check
-     - the top's sign-off report
+   * - release run of the partition
+     - SIGNOFF PASS, 30 checks; hold cells 1.823%; shift through its 16 chains
+       passes
+     - Releases, section Release 1.2
+   * - release run of the top
+     - SIGNOFF PASS, 31 checks
+     - as above
    * - scan shift through the 16 chains at the top
      - SHIFT PASS, every chain at its described length
      - the top's sign-off run
@@ -1224,35 +1223,22 @@ delays.
      - pass (39.68 um channels, straps 10 um apart)
      - as above
    * - static drop in shift, both levels added (estimate)
-     - 0.332% ``VDD``, 0.195% ``VSS``
+     - 0.361% ``VDD``, 0.204% ``VSS``
      - as above
    * - static drop in function, both levels added
-     - did not run
+     - 0.996% ``VDD``, 0.529% ``VSS``
      - as above
-   * - flat timing of both levels
-     - fails at fast (hold -0.231 ns), on an estimate of the partition's wires
+   * - flat timing of both levels, on both levels' extraction
+     - every mode passes at both corners; function and BIST setup +0.107 ns
+       at slow, hold +0.055 ns at fast; shift and capture setup +1.373 ns,
+       hold +0.109 ns
      - as above
-
-The flat timing read the partition's wires from a placement estimate, with
-4,408 nets unannotated, because the partition's extraction was not in the
-sign-off folder when it ran. Its failures lie on the partitions' SRAM address
-pins and are no measurement of the layouts. The shift simulation of the
-partition alone is not among these runs.
 
 Open items
 ==========
 
-- The partition's GDS in the top is not the one that the partition's sign-off
-  judged, so the top's checks of levels, LVS and DRC fail on it (run record
-  Hand-off, section Release 1.2). Both levels must be handed over again once a
-  partition GDS that its own run has judged is laid into the top.
-- The function drop of both levels added, and the flat timing with the
-  partition's extraction, must be run again on these layouts. The top's own
-  sign-off IR figure leaves out the partitions' current.
 - The partition's clock insertion is 1.257 ns at slow, against the 1.2 ns
   budget.
-- The written ``shift`` and ``capture`` constraints keep the bounds of the
-  top group's ports, narrower than the protocol at slow (Views).
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the

@@ -99,15 +99,15 @@ protocol (Tester protocol), the routed repairs on sign-off's parasitics in
 every mode at both corners, the power combiner's first stage (RTL freeze) and
 the core clock root (Band insertion).
 
-Release 1.2 adds the transition limits (Transition limits), the scan enable
-timed in ``capture`` (Tester protocol), spare cells at both levels (Spare
-cells) and the hand-off's parasitics from sign-off's extraction. Only its
-partition is signed off: a fresh clone at commit ``338f107`` gave SIGNOFF PASS
-under the release bars, with its own checks passing, though its clock insertion
-misses its budget (Partition clock insertion). The top is not signed off at
-release 1.2, because its routed layout keeps data transitions over the limit
-(run record Transition limits), and release 1.1 stays the last release signed
-off at both levels.
+Release 1.2 is declared from the layouts at commit ``48e28f1``. Both levels
+are signed off: a fresh clone at that commit gave SIGNOFF PASS under the
+release bars at both, and the project's own checks and netlist simulations
+pass (run record Release 1.2). It adds the transition limits (Transition
+limits), the scan enable timed in ``capture`` and the branch links launched
+from each group's edge (Tester protocol), spare cells at both levels (Spare
+cells), a 0.1 pF load on the partition's outputs, and the hand-off's
+parasitics from sign-off's extraction. The partition's clock insertion misses
+its budget (Partition clock insertion).
 
 Data flow
 =========

@@ -4,13 +4,16 @@ Hand-off
 Release 1.2
 -----------
 
-Both levels' hand-offs were written at commit ``48e28f1``, after the top's sign-off run of
-release 1.2's final layout, from the layouts that the build folder held then:
+Both levels' hand-offs were written from the layouts of release 1.2's release run, in the fresh
+clone that built and signed off both levels at commit ``48e28f1`` (runs/release.rst). The clone
+was then brought to commit ``a906a3b``, which changes the hand-off's scripts but no input of a
+layout stage, so make reran no stage (the final DEFs kept their sums) and wrote:
 
 ::
 
-   make handoff LEVEL=prach_branch THREADS=4     build/handoff/prach_branch: 24 files and manifest.md5   (5 s)
-   make handoff LEVEL=prach_top THREADS=4        build/handoff/prach_top: 25 files and manifest.md5      (27 s)
+   make handoff LEVEL=prach_branch     build/handoff/prach_branch: 28 files and manifest.md5
+   make handoff LEVEL=prach_top        build/handoff/prach_top: 29 files and manifest.md5
+   make handoff-timing LEVEL=prach_top
 
 ``md5sum -c`` passes on both manifests. The scan and BIST descriptions were written again from
 the handed-over netlists:
@@ -28,11 +31,14 @@ Layouts
 ~~~~~~~
 
 Each ``sources.md5`` names the database that the views were written from: the partition's
-``final.odb`` (``864828c176a385bce4dbba8c86dd493d``) and the top's
-(``00c37ccdc072815e1b8fc7ffb87df872``).
-The sign-off reports name the same layouts by their own checksums. The partition's report
-names its final DEF, and the top's report names the top's final DEF and GDS and the partition's
-GDS, LEF and three timing models, all as the files of the build folder that the hand-off took.
+``final.odb`` (``864828c176a385bce4dbba8c86dd493d``) and the top's (``00c37ccdc072815e1b8fc7ffb87df872``). The final DEFs
+have the sums ``5ff189d4587502a0a429da38782722ca`` (partition) and
+``80746231ac1fb22e4b54178e2ed3a99c`` (top), the same as in the development builds of commits
+``af16118`` and ``de2f60e``. Both sign-off runs of the release judged these layouts, and the top's
+``levels`` check found the partition's run PASS on the same GDS.
+
+The GDS files carry the time at which they were written, so a GDS written again from the same
+DEF has another sum. The GDS of this hand-off is the one that the release runs judged.
 
 Partition
 ~~~~~~~~~
@@ -40,22 +46,26 @@ Partition
 =============================  ================================
 file                           md5
 =============================  ================================
-prach_branch.gds               2fe6f655093031e580a0d3fccd35fecf
+prach_branch.gds               f75866c8db3baaa23e6011bcd25ad932
 prach_branch.lef               9dedff409cd29796c953751920c26c7a
 prach_branch.v                 1a17a34e40d3a154ef02201a86fa533b
 prach_branch_pins.csv          e00a6abe022dd3d3c68bef531aa99927
 prach_branch_scan.json         5f1d8ca0bdb11f0c53b8b33d6e866606
 prach_branch_bist.json         a1d92a982ac2444444b1f517e57e7dff
 prach_branch_slow.lib          eb14ec94f27fa7454654f910e4e2ff9a
-prach_branch_slow.spef         d4d5c4c7cdba33b83871f7fe63378235
+prach_branch_slow.spef         536e4b1a88a82502a2736d2fe45748d7
 prach_branch_typ.lib           653bbbfe798e5cf60f8b9436d06b5b3f
-prach_branch_typ.spef          6765172e86baccd3e1c930ebb7f70a88
+prach_branch_typ.spef          ba9a72a4175751fa3b4960d3a6b302a8
 prach_branch_fast.lib          055b95b87cd85f628d2897146e5d8fb9
-prach_branch_fast.spef         36e4b71351e82dfe6dbcdf406de212b7
-prach_branch_func.sdc          434bd7455ce49818422644fc9edf32f1
-prach_branch_bist.sdc          f6e3ae0eb759ec3a6cadd4f77e64caf2
-prach_branch_shift.sdc         8674e5b5378719f165710369879ef71a
-prach_branch_capture.sdc       b8073e1a18de5a458d8cc0b753bb3fcf
+prach_branch_fast.spef         a4b498b794e0fda0c8e364b34d5115bd
+prach_branch_func_slow.sdc     2dcec94be9d7e42f7165f772d55ca53a
+prach_branch_func_fast.sdc     3b7218605a09a147dc30f8e2a40bd739
+prach_branch_bist_slow.sdc     6dfa6e5d74ed81738778c282fd438d76
+prach_branch_bist_fast.sdc     9208414a42dd1e5b292f40a1d8086e2d
+prach_branch_shift_slow.sdc    71ce1dbff9f316521aa08a42b94acf18
+prach_branch_shift_fast.sdc    c2196e4cdefb3fb81e69b99e52dc7ffa
+prach_branch_capture_slow.sdc  a4e76b0f05f56de65376f460373a5dbe
+prach_branch_capture_fast.sdc  1a119f2084902f5850d464c7a786af41
 constraints/bist.sdc           74e04b28d8e2f0f544d221fe94b04e40
 constraints/capture.sdc        5476dd4df79cd66b4682064c32d3a3d2
 constraints/clocks.sdc         59114e9d3980ef467bdf914cceb3804c
@@ -63,7 +73,7 @@ constraints/environment.sdc    5d6cff44585bee316bb866af1516ee6c
 constraints/func.sdc           cb0dbca30a3b65e580eb8fc68ea93a18
 constraints/interfaces.sdc     ebc919ef5da7affba3cee5f96c2080bd
 constraints/shift.sdc          d6b0131865bf9967a671e80e4a6ac999
-sources.md5                    d704ca838364c1e840beb3ba8de40bbc
+sources.md5                    03184740131909a0a0596d2ac5a817b7
 =============================  ================================
 
 Top
@@ -72,22 +82,26 @@ Top
 =============================  ================================
 file                           md5
 =============================  ================================
-prach_top.gds                  84ed647a8dbbdfca26827db37af9b0da
+prach_top.gds                  0c7087f7ea0aa5e14b73a80807a47fc3
 prach_top.lef                  16e7c6ffa4b06eff5a7e4c16bb8b12b3
 prach_top.v                    a95617e4ecab6c520c985dbf39a559c9
 prach_top_pins.csv             e4ff9fd82afb2a995ad9aaec4b1a4674
 prach_top_scan.json            ef6ebdaabbfa3b00e9454126e14bd114
 prach_top_bist.json            d2eb4100d434cd3c26165da700e36f42
 prach_top_slow.lib             37813185241a79839d81e887fd451ca6
-prach_top_slow.spef            5e9986b0fc4589754c8f4ed4062ff053
+prach_top_slow.spef            08792206ca243fcf3625af390c975a52
 prach_top_typ.lib              2d439c05aa556c614f7f3df4dff32b23
-prach_top_typ.spef             9719d26edc615814690fe5885d2d81e9
+prach_top_typ.spef             2fe69d0921e7830c53ce317039b25e31
 prach_top_fast.lib             fe311b680dea748e9f6f854507443d34
-prach_top_fast.spef            55a18296828ee8a1d6d4c4ef0060b623
-prach_top_func.sdc             def4645e3da31078e989892dc0ff98c7
-prach_top_bist.sdc             13ba886565409f462e85cb765f5b2d7c
-prach_top_shift.sdc            21b8e1d6bfeb1cb3a020b88b7d06aed5
-prach_top_capture.sdc          2188c0798ea13d475f15e743e7c14cb4
+prach_top_fast.spef            1079255e27bb8af1209cfd07727c019f
+prach_top_func_slow.sdc        593fb3c10db6d3fc6fdb177325753d4a
+prach_top_func_fast.sdc        1e7b93f05fec53b94e164d03428fd5d6
+prach_top_bist_slow.sdc        89facbcd9292d5008bf1a0f983a566d4
+prach_top_bist_fast.sdc        cb0b29d23d1431122871e92cad21f225
+prach_top_shift_slow.sdc       412bc102526db1502af51501d3331890
+prach_top_shift_fast.sdc       0910a5be925aa72399e50ffa4e1ec4b6
+prach_top_capture_slow.sdc     46ec8ba2e2053a24dc5ecac8c4de9fb7
+prach_top_capture_fast.sdc     e3d4a757083b9da012dacecdc4f8f10b
 constraints/bist.sdc           7a6565d45c0af271e46d405cc1a67c73
 constraints/capture.sdc        9384b3033e7cf3d95b09294d1ca8c553
 constraints/clocks.sdc         d0c6a0d7a7ba53c634c587e349f0c376
@@ -96,15 +110,15 @@ constraints/environment.sdc    b5c7582498c3ed998e478bf91bcabc81
 constraints/func.sdc           85cfdd8387a50695224309d5b1b96d54
 constraints/interfaces.sdc     3c3c84762f71996f9551aa3dc214ddec
 constraints/shift.sdc          6a98094cbbc0ca3c0af57cebeeaaec6c
-sources.md5                    817c2a9143abc22b7915991e0f8954ae
+sources.md5                    0fa2269b2a295659441b5f3fc06a5fc1
 =============================  ================================
 
 The partition views of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top was laid out, and its sign-off run timed it, with the partition views that the
-partition's hand-off holds. The timing models, abstract, netlist and GDS in the partition's build
-folder, which the top's flow and sign-off read, have the same md5 as the hand-off's copies:
+The top was laid out, and its release run timed it, with the partition views that the
+partition's hand-off holds. The files in the partition's build folder, which the top's flow and
+sign-off read, have the same md5 as the hand-off's copies:
 
 ==============================  ================================  ==============
 build folder                    md5                               hand-off copy
@@ -114,43 +128,12 @@ build folder                    md5                               hand-off copy
 ``prach_branch_fast.lib``       055b95b87cd85f628d2897146e5d8fb9  same
 ``prach_branch.lef``            9dedff409cd29796c953751920c26c7a  same
 ``final.v``                     1a17a34e40d3a154ef02201a86fa533b  same (``prach_branch.v``)
-``final.gds``                   2fe6f655093031e580a0d3fccd35fecf  same (``prach_branch.gds``)
+``final.gds``                   f75866c8db3baaa23e6011bcd25ad932  same (``prach_branch.gds``)
 ==============================  ================================  ==============
 
-The top's sign-off report lists the same four view files among its inputs, with SHA-256 sums
-that match these files, and the top's scan and BIST descriptions read the same partition
-netlist. The partition's timing models are written one corner a session, each from that
-corner's own parasitics (the final stage's ``final_wires_slow.spef`` and ``final_wires_fast.spef``,
-and ``final.spef`` at typical), by the flow's abstract step.
-
-What the sign-off runs say
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Neither level is signed off by these runs. The partition's report fails only its record check
-(setup 0.434 ns against 0.694 ns in runs/signoff.csv). The top's fails the record check
-(excepted endpoints, power and wire length against runs/signoff.csv) and three checks of the
-layout, all on the partitions inside it:
-
-::
-
-   levels  fail  prach_branch: no run of its own has judged this GDS; see 'signoff help levels'
-   lvs     error inside/prach_branch: nothing shows that this macro is clean: give its SPICE as
-                 netlist, or give its gds and sign that off first
-   drc     fail  16384 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are
-                 on a drawing grid of 5 nm)' at (3650.77, 1708.14) in prach_top, ... and 16381 more
-
-The partition's GDS that the top merges, and that the hand-off holds, is not the one that the
-partition's sign-off judged. Its report names a final GDS whose SHA-256 begins ``3f6c7445d1b9``,
-the file in the build folder ``e94fd6f1677e``, and the final DEF is the same in both
-(``3fd4650dce04``).
-
-Every DRC marker is a corner of a ``metal1_pin`` shape within the partitions' outline. A search of
-the handed-over partition GDS for off-grid ``metal1_pin`` shapes found 1,024, all in the SRAM's
-own cell ``RM_IHPSG13_1P_BLDRV``, and four partitions of 1,024 shapes with four corners each give
-the 16,384 markers. Each level's own DRC leaves the kit's SRAM out as a black box, so these are
-the kit's shapes, but the top's run does not take the partition's layout as judged. A partition
-GDS that its own sign-off run has judged must be laid into the top, and both levels handed over
-again, before either hand-off is final.
+The partition's timing models are written one corner a session, each from that corner's own
+parasitics (the final stage's ``final_wires_slow.spef`` and ``final_wires_fast.spef``, and
+``final.spef`` at typical), by the flow's abstract step.
 
 Notes on the views
 ~~~~~~~~~~~~~~~~~~
@@ -160,17 +143,20 @@ Notes on the views
   0.88 PF).
 * The top's timing models are written by the hand-off, one corner a session, each from that
   corner's SPEF and the partition's model of the same corner.
-* The written constraints of ``shift`` and ``capture`` keep the bounds of the top group's ports
-  and the tester protocol's figures for ``scan_en``, because they are written in a session of
-  both corners. Sign-off's sessions of one corner widen both where that corner's clock arrival
-  calls for it (run record Integration timing from the hand-off, section The written test-mode
-  constraints). The constraint sources in the hand-off give sign-off's figures.
+* The written constraints are one file a mode and corner (``LEVEL_MODE_CORNER.sdc``), each
+  written in a session of that corner, so that the test modes' port delays are sign-off's own
+  figures at that corner. Written in a session of both corners, as at first, the top group's
+  test-mode ports kept only their bounds and ``scan_en`` the protocol's 4.5 to 5.5 ns, where
+  sign-off takes 4.5 to 7.916 ns at slow and 2.956 to 5.956 ns at fast; the files of this
+  hand-off carry those figures.
 * The views' sessions write their logs into each level's own ``logs`` folder
   (``handoff_*.log``), outside the hand-off folder.
 
-The hand-off of the partition alone that was written earlier at release 1.2, from the layout of
-commit ``338f107``, is superseded by the one above: the partition was laid out again since, with
-its outputs loaded by 0.1 pF.
+A first hand-off of these layouts was written in a development build whose partition had not
+been judged by a sign-off run of its own in that folder; it is superseded by the one above. The
+hand-off of the partition alone that was written earlier at release 1.2, from the layout of commit
+``338f107``, is superseded too: the partition was laid out again since, with its outputs loaded
+by 0.1 pF.
 
 History
 -------

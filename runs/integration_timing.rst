@@ -9,14 +9,15 @@ worst setup and hold slack of each is set beside the figures of the top's sign-o
 
 ::
 
-   make handoff LEVEL=prach_branch THREADS=4          build/handoff/prach_branch: 24 files and manifest.md5
-   make handoff LEVEL=prach_top THREADS=4             build/handoff/prach_top: 25 files and manifest.md5
-   make handoff-timing LEVEL=prach_top THREADS=4      timing.rst: 8 rows, 4 differences over 20 ps
+   make handoff LEVEL=prach_branch       build/handoff/prach_branch: 28 files and manifest.md5
+   make handoff LEVEL=prach_top          build/handoff/prach_top: 29 files and manifest.md5
+   make handoff-timing LEVEL=prach_top   timing.rst: 8 rows, 4 differences over 20 ps
 
-All three ran at commit ``48e28f1`` on the layouts of run record Hand-off, section Release 1.2.
-The sign-off report is that of the top's sign-off run on the same layout: its inputs name the
-top's final DEF and GDS and the partition's Liberty and LEF by the checksums of the files that
-the hand-off took.
+All three ran at commit ``a906a3b`` in the clone of release 1.2's release run, on the layouts
+that it judged (run record Hand-off, section Release 1.2). The sign-off report is that release
+run's report of the top. A first trial at commit ``48e28f1`` on the same layouts, in a
+development build, wrote one constraint file a mode in a session of both corners; its findings
+are kept below, where they led to the files of one corner each.
 
 Results
 -------
@@ -27,13 +28,13 @@ A difference is the slack from the views less sign-off's, in ps.
 mode           setup, views    setup, sign-off   difference  hold, views    hold, sign-off     difference
 =============  ==============  ================  ==========  =============  =================  ==========
 func, slow     0.107 ns        0.100 ns          +7.8        0.325 ns       0.325 ns           +0.0
-func, fast     2.347 ns        2.375 ns          -27.4       0.098 ns       0.100 ns           -1.8
+func, fast     2.351 ns        2.375 ns          -24.2       0.101 ns       0.100 ns           +1.3
 bist, slow     0.107 ns        0.100 ns          +7.8        0.325 ns       0.325 ns           +0.0
-bist, fast     2.347 ns        2.375 ns          -27.4       0.098 ns       0.100 ns           -1.8
+bist, fast     2.351 ns        2.375 ns          -24.2       0.101 ns       0.100 ns           +1.3
 shift, slow    1.377 ns        1.377 ns          -0.3        0.325 ns       0.325 ns           +0.0
-shift, fast    2.501 ns        2.527 ns          -26.0       0.109 ns       0.109 ns           +0.0
+shift, fast    2.503 ns        2.527 ns          -24.1       0.109 ns       0.109 ns           +0.0
 capture, slow  1.376 ns        1.377 ns          -0.4        0.325 ns       0.325 ns           +0.0
-capture, fast  2.501 ns        2.527 ns          -26.0       0.109 ns       0.109 ns           +0.0
+capture, fast  2.503 ns        2.527 ns          -24.1       0.109 ns       0.109 ns           +0.0
 =============  ==============  ================  ==========  =============  =================  ==========
 
 Every slack is positive. The four differences over 20 ps are setup at the fast corner, and each
@@ -42,7 +43,10 @@ of the four worst paths from the views ends at an output port.
 Setup at fast, function and BIST
 --------------------------------
 
-The views' worst path ends at ``scan_out[11]`` and sign-off's at ``u_record_fifo.held[6]``. The
+The paths below were read in the first trial, whose figures were 2.347 ns in function and BIST
+and 2.501 ns in shift and capture; the files of one corner each name the corner's own reference
+register and gave 2.351 and 2.503 ns, as the trial predicted. The views' worst path ends at
+``scan_out[11]`` and sign-off's at ``u_record_fifo.held[6]``. The
 views time that register at 2.380 ns, 4.8 ps from sign-off, and sign-off times ``scan_out[11]``
 at 2.413 ns, 66 ps better than the views. The difference lies in the required time of the output
 budget, which counts from a register's clock pin (the mean clock arrival):
@@ -78,7 +82,7 @@ sign-off's reference register (``u_jtag_tap.bank_fail_held[8]`` in place of
 The same views in sign-off's timer
 ----------------------------------
 
-To separate the views from the timers, the same files were read in sign-off's timer (OpenROAD),
+To separate the views from the timers, the first trial's files were read in sign-off's timer (OpenROAD),
 one session for each mode and corner, with every endpoint's worst slack set beside sign-off's
 own list:
 
@@ -109,9 +113,9 @@ Why the router's timer differs on register paths was not traced.
 The written test-mode constraints
 ---------------------------------
 
-The remaining differences lie in the written constraints of ``shift`` and ``capture``. The
-hand-off writes each mode in one session of both corners, and in such a session the
-constraints cannot take one corner's mean clock arrival, so they keep their bounds. Sign-off
+In the first trial the remaining differences lay in the written constraints of ``shift`` and
+``capture``. The hand-off wrote each mode in one session of both corners, and in such a session
+the constraints cannot take one corner's mean clock arrival, so they kept their bounds. Sign-off
 reads the sources one corner a session and widens them where that corner's arrival calls for it:
 
 * The top group's ports. Written: inputs 1.5 to 4.5 ns and outputs 5.5 to 8.5 ns after the top's
@@ -131,16 +135,20 @@ reads the sources one corner a session and widens them where that corner's arriv
    sign-off  set_input_delay 2.955338 -clock [get_clocks {shift_clk_b0_scan_en}] -min -add_delay [get_ports {scan_en}]
    (fast)    set_input_delay 5.955338 -clock [get_clocks {shift_clk_b0_scan_en}] -max -add_delay [get_ports {scan_en}]
 
-The written figures of the enable are the tester protocol's, so a chip that times them times the
-protocol, and sign-off's are wider. The written figures of the top group's ports are narrower
-than the protocol at slow. Until the hand-off writes each corner's constraints in a session of
-its own, a chip that times the top in the test modes at slow should read the constraint sources
-of the hand-off rather than the written files.
+The hand-off now writes one file for each mode and corner, each in a session of that corner
+(``prach_top_capture_fast.sdc`` and so on), and its files carry sign-off's figures::
+
+   capture, slow  set_input_delay 4.5000 ... -min ... [get_ports {scan_en}]
+                  set_input_delay 7.916000421 ... -max ... [get_ports {scan_en}]
+   capture, fast  set_input_delay 2.956075002 ... -min ... [get_ports {scan_en}]
+                  set_input_delay 5.956075002 ... -max ... [get_ports {scan_en}]
+
+The endpoint comparison in sign-off's timer was not repeated on these files.
 
 What was not checked
 --------------------
 
-The typical corner was not timed from the views. The top's own timing models in the hand-off
+The typical corner was not timed from the views, and no constraint file is written for it. The top's own timing models in the hand-off
 were not used by these sessions and were not compared with the netlist. The endpoint comparison
 and the sessions in sign-off's timer were run by hand with the same reads as the hand-off timing;
 they are not part of the project's scripts.

@@ -138,37 +138,80 @@ levels.
 Release 1.2
 -----------
 
-Release 1.2 is signed off at the partition only.
+Release 1.2 is declared from the layouts of commit ``48e28f1``. Both levels are signed off.
 
 Runs
 ~~~~
 
-A fresh clone of the project at commit ``338f107`` with an empty build folder built the partition
-by make and judged it with the release bars:
+A fresh clone of the project at commit ``48e28f1``, with an empty build folder and the lock
+copied in, built and judged both levels with the release bars:
 
 ::
 
-   make LEVEL=prach_branch gds abstract
-   make signoff LEVEL=prach_branch SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+   make signoff LEVEL=prach_branch SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6
+   make gds LEVEL=prach_top                 (beside the partition's sign-off, once its views were written)
+   make signoff LEVEL=prach_top SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
 
-The layout and views came out identical to the development build's of the same commit (the same
-sums of ``final.def`` and ``prach_branch_slow.lib``), and runs/signoff.csv held that build's
-sign-off figures, so the record check passed. Commit ``80ee6d2`` changes only the top's ECO
-stage and the tools' description, none of them an input of the partition.
+Each ``make signoff`` rebuilds its level to GDS and views where needed, runs the sign-off command
+and then the project's checks and netlist simulations. The final DEFs came out with the sums of
+the development builds whose sign-off figures runs/signoff.csv holds
+(``5ff189d4587502a0a429da38782722ca`` for the partition at commit ``af16118``,
+``80746231ac1fb22e4b54178e2ed3a99c`` for the top at commit ``de2f60e``), and the figures that
+``scripts/signoff_figures.py`` wrote from the release reports equal that file's. The top's power
+in that file was taken from a run of the power check on the same layouts with the partition's
+run beside it (292.02 mW), because the development run of the top had none and counted the
+partitions at 0 mW.
+
+Verdicts
+~~~~~~~~
 
 ==============  =========  =============================================================
 level           commit     release verdict
 ==============  =========  =============================================================
-prach_branch    338f107    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+prach_branch    48e28f1    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
                            rebuilt, levels, faults
-prach_top       none       not run: the top's layout keeps transitions over the limit
+prach_top       48e28f1    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen,
+                           rebuilt, faults
 ==============  =========  =============================================================
 
-The partition's own checks passed in the same run: hold cells 1.325% of the cell area (spares
-1.508%, counted apart), the clock-path limit at every mode and corner, and the shift through its
-16 chains. Its sign-off figures: setup +0.694 ns at slow, hold +0.077 ns, IR 0.146%, 54.3 mW,
-clock insertion 1.297 ns against the specification's 1.2 ns.
+Project checks and simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top was taken through ``make signoff`` at commit ``80ee6d2`` in the development build, not in
-a release run (run record Transition limits), and the hand-off was not written from a released
-top.
+Each ``make signoff`` ran the project's checks and netlist simulations after the sign-off
+command, on the same layouts, and every one passed:
+
+=================================  ====================================================
+check                              result
+=================================  ====================================================
+hold cells                         partition 1.823%, top 1.638% of cell area (limit 2%);
+                                   spares counted apart (1.489% and 1.098%)
+clock-path transition              every mode at both corners at both levels, against
+                                   0.5 ns: at most 0.389 ns (partition), 0.117 ns (top)
+flat timing, both levels           every mode passes at both corners; function and BIST
+                                   setup +0.107 ns at slow, hold +0.055 ns at fast;
+                                   shift and capture setup +1.373 ns, hold +0.109 ns
+scan enable in capture (flat)      hold at ``u_branch0`` +3.185 ns slow, +1.933 ns fast;
+                                   setup to the top's next edge +8.180 ns slow
+static drop, function              both levels added 0.996% ``VDD``, 0.529% ``VSS``
+                                   (partition 0.208% of its 0.6%, top 0.787% of 1.0%)
+static drop, shift (estimate)      0.361% ``VDD``, 0.204% ``VSS``
+TopMetal2 spacing, channels        pass
+shift simulation                   16 chains at both levels (top 1,165 to 1,170 flops)
+X check, BIST, ordered capture     XCHECK PASS, BIST PASS (clean and bank 9 faulty),
+                                   CAPTURE PASS
+=================================  ====================================================
+
+Sign-off's own figures: the partition's setup +0.434 ns and hold +0.062 ns, clock insertion
+1.257 ns against the specification's 1.2 ns (open), IR 0.220%, 55.3 mW; the top's setup +0.100
+ns and hold +0.100 ns, IR 0.932%, 292.0 mW. Mutants 29 of 30 and 18 of 20 at the partition, 26
+of 30 and 18 of 20 at the top; coverage 97.2% and 95.3% of lines and branches at the partition,
+97.9% and 94.5% at the top. The release bars leave out the kit's extra DRC rules for a release of
+over 10,000 cells, at both levels.
+
+The hand-off of both levels was written in the same clone from these layouts (run record
+Hand-off, section Release 1.2).
+
+Before this run, the partition alone had been released at commit ``338f107`` (SIGNOFF PASS, 30
+checks, setup +0.694 ns, hold +0.077 ns, insertion 1.297 ns), while the top kept transitions over
+the limit. The partition was laid out again since, with its outputs loaded by 0.1 pF (run record
+Transition limits), and that first partition release is superseded.

@@ -104,3 +104,10 @@ prach_branch_release_43,prach_branch,release sign-off (commit 338f107): SIGNOFF 
 prach_top_eco_44,prach_top,ECO end (run 9): 25 transitions over the limit,-0.428,,0.097,,0,,,transition_limits.rst
 prach_top_eco_45,prach_top,ECO end (run 10): 5 transitions over the limit; setup with the 0.5 ns output margin,0.095,,0.108,,0,,,transition_limits.rst
 prach_top_eco_46,prach_top,ECO end (run 12; commit 80ee6d2): 35 transitions over the limit; setup with the 0.5 ns output margin,0.079,,0.032,,0,,,transition_limits.rst
+prach_top_eco_47,prach_top,ECO end (branch links on virtual clocks; partition outputs at 10 fF): 42 transitions over the limit; a buffer-only trial took them to 50 and was taken back; setup with the 0.5 ns output margin,-0.010,,0.085,,0,,,transition_limits.rst
+prach_branch_signoff_48,prach_branch,make signoff (commit af16118; outputs loaded with 0.1 pF; sizing-first ECO): every check passes but record; insertion 1.257 ns,0.434,,0.062,,0,401523,,transition_limits.rst
+prach_top_signoff_49,prach_top,make signoff (commit af16118): 1 transition net over the limit on test_mode's tree (1.119 ns); sdc fails u_branch0's links in capture; crossings fails an entry that matches nothing,,,,,0,,,transition_limits.rst
+prach_top_signoff_50,prach_top,make signoff (commit 8247a56): electrical passes; lock refuses a budget counted from the clock pin; stopped before DRC and LVS,0.100,,0.100,,0,,,scan_enable.rst
+prach_top_signoff_51,prach_top,make signoff (commit de2f60e; development build without the partition's run): every check passes but drc/lvs/levels (the partition not judged in that build) and record,0.100,,0.100,,0,751559,,transition_limits.rst
+prach_branch_release_52,prach_branch,release sign-off (commit 48e28f1): SIGNOFF PASS; own checks pass; insertion 1.257 ns,0.434,,0.062,,0,401523,,release.rst
+prach_top_release_53,prach_top,release sign-off (commit 48e28f1): SIGNOFF PASS; own checks and netlist simulations pass,0.100,,0.100,,0,751559,,release.rst

@@ -86,8 +86,8 @@ partition with release 1.1's constraints (function, slow):
 
 with exit status 1. With the new constraints the same layout passes (``limits: clk_core 0.5``).
 
-Release 1.2's layouts
----------------------
+Release 1.2's first layouts
+---------------------------
 
 The worst transitions by net class after the change (``scripts/slew_classes.tcl``, the flow's
 extraction scaled as sign-off scales it, ``capture`` at slow; the partition of commit ``338f107``,
@@ -179,4 +179,40 @@ Three changes followed:
 
 With these the top's first extraction read 22 transitions over the limit, and its first round
 left none, with setup at its aim (+0.107 ns with the 0.5 ns output margin) and hold +0.109 ns.
+
+Release 1.2's final layouts
+---------------------------
+
+Both release runs of commit ``48e28f1`` passed sign-off's electrical check in every mode at every
+corner, and ``check-clockslew`` at both levels (at most 0.389 ns on the partition's clock paths,
+0.117 ns on the top's). The worst transitions by net class, with the survey of the flow's
+extraction as above (``capture`` at slow, the same final DEFs as the release):
+
+=============  =========================  =========================
+class          partition: worst, nets     top: worst, nets
+               over 1.0 ns                over 1.0 ns
+=============  =========================  =========================
+clock          0.389 ns, 0                0.117 ns, 0
+configuration  0.671 ns, 0                0.614 ns, 0
+scan enable    0.827 ns, 0                0.748 ns, 0
+scan data      0.799 ns, 0                0.787 ns, 0
+other data     0.761 ns, 0                0.954 ns, 0
+=============  =========================  =========================
+
+The survey reads no transition on nets under case analysis, so ``test_mode``'s tree is judged by
+sign-off alone. What the change cost, by sign-off against release 1.1:
+
+=====================  =====================  =====================
+figure                 release 1.1            release 1.2
+=====================  =====================  =====================
+partition, placed      23,111 cells           23,969 cells
+partition, cell area   388,131 um2            401,523 um2 (5,891 of it spares)
+partition, setup/hold  +0.543 / +0.069 ns     +0.434 / +0.062 ns
+top, cell area         725,379 um2            751,559 um2 (8,165 of it spares)
+top, setup/hold        +0.193 / +0.093 ns     +0.100 / +0.100 ns
+=====================  =====================  =====================
+
+The partition's setup fell by 0.26 ns from its first layout of release 1.2 (+0.694 ns), which
+differs from the final one in the output load and the routed repair's sizing. Which paths moved
+was not traced.
 

@@ -16,61 +16,54 @@ each partition's south pins, and the top's logic band along the south edge.
 
 ## Status
 
-**Release 1.1 is the last release signed off at both levels (commits `bb3213d`
-and `06088eb`). Release 1.2 is signed off at the partition only; the top is
-not signed off at release 1.2.**
+**Release 1.2 is declared at commit `48e28f1`. A fresh clone at that commit
+with an empty build folder gave SIGNOFF PASS under the release bars at both
+levels, and the project's own checks and netlist simulations passed at both
+(runs/release.rst). One specification target is open: the partition's clock
+insertion.**
 
 Release 1.2 adds a 1.0 ns data and 0.5 ns clock-path transition limit in every
 mode at both levels (runs/transition_limits.rst), `scan_en` timed in capture
-from the tester protocol (runs/scan_enable.rst), spare cells at both levels for
-a later change in metal (runs/spares.rst), and hand-off parasitics from
-sign-off's extraction (runs/handoff.rst).
+from the tester protocol and the branch links launched from each group's edge
+(runs/scan_enable.rst), spare cells at both levels for a later change in metal
+(runs/spares.rst), and hand-off parasitics from sign-off's extraction
+(runs/handoff.rst).
 
-- Partition: a fresh clone at commit `338f107` with an empty build folder gave
-  SIGNOFF PASS under the release bars (30 checks), and the project's own checks
-  and the shift simulation passed (runs/release.rst). Its clock insertion is
-  1.297 ns, over the specification's 1.2 ns budget (open).
-- Top: the routed layout of commit `80ee6d2` keeps data transitions over the
-  1.0 ns limit, mostly on nets between the partitions' south pins and the band
-  and on the configuration broadcast, so sign-off's electrical check fails
-  there (signoff/pending, with the attempts and their figures in
-  runs/transition_limits.rst). Every other sign-off check of that layout
-  passed, or was mended in the constraints since (the sdc check of
-  `u_branch0`'s links in capture), and the project's own checks and netlist
-  simulations all passed.
-- Open besides: the branch links are stated against the groups' shift
-  clocks, whose launch carries the shift clock generator's delay (0.573 ns at
-  fast), so their hold reads better than the protocol (review case SE-6; the
-  scan enable is launched by a virtual clock and is exact); the integration
-  notes (doc/integration.rst) still carry figures of earlier layouts; the
-  integration questions listed at their end.
+- The top's transitions, the last miss of release 1.2's first layouts, came
+  from the partitions' outputs, all driven by `buf_1` against a 10 fF load,
+  and from weak repair cells on the band's long nets. The partition now loads
+  its outputs with 0.1 pF, the top's wire to its first buffer, and the routed
+  repair sizes a long net's driver before it adds a buffer (run record
+  Transition limits).
+- Open: the partition's clock insertion is 1.257 ns at slow against the
+  specification's 1.2 ns (specification, Partition clock insertion). Sign-off
+  holds no limit on it, so it is not in signoff/pending.
 
-Figures for release 1.2: the partition from its release run in a fresh clone
-at commit `338f107`, the top from its development `make signoff` of commit
-`80ee6d2` (not a release run). runs/signoff.csv holds both; runs/runs.csv and
-the records beside it give each run.
+Figures: both levels from the release run at commit `48e28f1`, unless a row
+names another run. runs/signoff.csv holds sign-off's figures; runs/runs.csv
+and the records beside it give each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.694 ns at slow, hold +0.077 ns | partition release run |
-| core clock, top, function and BIST | no negative slack | setup +0.017 ns at slow, +2.404 ns at fast; hold +0.313 ns slow, +0.032 ns fast | top sign-off run |
-| shift clocks, top, shift and capture | no negative slack | setup +1.471 ns; hold +0.313 ns slow, +0.032 ns fast | top sign-off run |
-| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.079 ns at slow, hold +0.032 ns at fast; shift and capture setup +1.473 ns, hold +0.032 ns | check-flat-timing |
-| scan enable between shift and capture | timed at every group by the tester protocol | hold at `u_branch0` +4.08 ns slow, +4.03 ns fast; setup to the top's next edge +7.78 ns | check-flat-timing, capture |
-| transitions | data at most 1.0 ns, clock paths 0.5 ns, every mode | partition: all within (worst 0.804 ns data, 0.352 ns clock); top: 36 pins over at slow (worst 3.25 ns), **open** | sign-off electrical, check-clockslew |
-| port budgets | as the specification's tables; test modes by the tester protocol | sdc check passes at the partition; at the top it passes with the scan enable's virtual launch (checked alone, see runs/scan_enable.rst) | sign-off |
-| partition clock insertion (slow) | at most 1.2 ns | 1.297 ns, **open** | partition release run |
-| spare cells | clusters on a grid, every register within 300 um | partition 17 clusters, 340 cells, 5,891 um2 (1.51%), farthest register 299.5 um; top 18 clusters, 414 cells, 8,165 um2 (1.12%), 252.6 um | spares stage, check-holdarea |
-| cells, partition at `LANES` = 4 | about 21,000 | 18,716 synthesized (17,889 logic), 23,662 placed | partition release run |
-| cells, top's own | about 28,000 | 28,911 synthesized, 42,968 placed | top sign-off run |
-| cells, all levels | about 112,000 | 98,789 logic cells synthesized | top sign-off run |
+| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.434 ns at slow, hold +0.062 ns at fast | partition release run |
+| core clock, top, function and BIST | no negative slack | setup +0.100 ns at slow, +2.375 ns at fast; hold +0.325 ns slow, +0.100 ns fast | top release run |
+| shift clocks, top, shift and capture | no negative slack | setup +1.377 ns at slow; hold +0.325 ns slow, +0.109 ns fast | top release run |
+| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.107 ns at slow, hold +0.055 ns at fast; shift and capture setup +1.373 ns, hold +0.109 ns | check-flat-timing |
+| scan enable between shift and capture | timed at every group by the tester protocol | hold at `u_branch0` +3.19 ns slow, +1.93 ns fast; setup to the top's next edge +8.18 ns at slow | check-flat-timing, capture |
+| transitions | data at most 1.0 ns, clock paths 0.5 ns, every mode | no pin over either limit at either level | sign-off electrical, check-clockslew |
+| port budgets | as the specification's tables; test modes by the tester protocol | sdc check passes at both levels | sign-off |
+| partition clock insertion (slow) | at most 1.2 ns | 1.257 ns, **open** | partition release run |
+| spare cells | clusters on a grid, every register within 300 um | partition 17 clusters, 340 cells, 5,891 um2 (1.49%); top 18 clusters, 414 cells, 8,165 um2 (1.10%) | spares stage, check-holdarea |
+| cells, partition at `LANES` = 4 | about 21,000 | 18,671 synthesized (17,845 logic), 23,969 placed | partition release run |
+| cells, top's own | about 28,000 | 28,911 synthesized, 43,594 placed | top release run |
+| cells, all levels | about 112,000 | 98,613 logic cells synthesized | top release run |
 | outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um | top floorplan |
 | channels between partitions | at most 40 um | 39.68 um, no cells | check-channels |
 | layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check-tm2 |
-| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.146%, top 0.917% by sign-off; both added 0.969% VDD, 0.520% VSS | sign-off, check-ir-flat |
-| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.340% VDD | check-ir-shift |
-| hold buffers | under 2% of cell area | partition 1.325%, top 0.937% (spares counted apart) | check-holdarea |
+| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.220%, top 0.932% by sign-off; both added 0.996% VDD, 0.529% VSS | sign-off, check-ir-flat |
+| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.361% VDD, 0.204% VSS | check-ir-shift |
+| hold buffers | under 2% of cell area | partition 1.823%, top 1.638% (spares counted apart) | check-holdarea |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off |
 | routing | no violation | 0 at both levels | sign-off |
 | mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
@@ -86,8 +79,7 @@ clone of the project, `make signoff` with the release bars
 both levels, with 30 checks at the partition and 31 at the top, and the
 project's own checks and netlist simulations passed at both
 (runs/release.rst, section Release 1.1). Its hand-off views were not written
-again after release 1.0's; the partition's views of release 1.2 are in
-runs/handoff.rst.
+again after release 1.0's.
 
 ## Release 1.0
 
