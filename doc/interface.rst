@@ -879,7 +879,7 @@ Register map
      - RO, core
      - 0x0000_0000
      - [0] ``cfg_loaded``, [1] datapath busy, [2] BIST running, [3] BIST
-       done, [4] BIST fail
+       done, [4] BIST fail, [5] profile stream synchronised
    * - 0x044
      - ``TAG_ERR01``
      - RO, core
@@ -913,7 +913,10 @@ reset. ``CFG_STATUS[0]`` is 1 while the configuration is dirty or a transfer is
 in its handshake, and is 1 after an APB reset until the first transfer ends.
 ``STATUS[1]`` is 1 whenever the datapath is not idle, including windows that
 are still in the engine. ``STATUS[2]`` is 1 from a BIST request until the run
-ends, including the wait for idle.
+ends, including the wait for idle. ``STATUS[5]`` is 1 while the top is
+synchronised to the profile stream (Profile return). It is 0 after a core
+reset and after a word that breaks the order, until the top takes a word with
+hypothesis 0, lag 0 and ``corr_in_first`` set.
 
 Configuration transfer
 ----------------------
