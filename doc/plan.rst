@@ -99,6 +99,85 @@ protocol (Tester protocol), the routed repairs on sign-off's parasitics in
 every mode at both corners, the power combiner's first stage (RTL freeze) and
 the core clock root (Band insertion).
 
+Changes after release 1.2
+-------------------------
+
+Release 1.3 changes the function in the metal and via layers only, on the
+layouts of release 1.2, with their spare cells (Spare cells). It makes one
+change, in the top's own logic.
+
+``STATUS[5]`` shows whether the top is synchronised to the profile stream
+(Profile order and resynchronisation). The top drops the words of a stream
+that it is not synchronised to without counting them, and a replay dropped
+this way gives no records and leaves the replay number as it was. Software
+could therefore tell a top that waits for the first window of a replay from
+one that finds no preamble only by watching the replay number over a whole
+replay. An engine that never sets ``corr_in_first`` on hypothesis 0, lag 0,
+for example, held the top unsynchronised with no error counted. With the bit,
+software can confirm after a core reset that the returned profiles are taken
+before it reads an absence of records as an absence of preambles, and after
+``PROFILE_ERR`` has risen it can see when the top has taken up the stream
+again. The interface reference gives the bit (Register map).
+
+The sequence check's ``synchronised`` register reaches the APB side as the
+other status bits do. It is one more bit of the core's status holding
+register (``status_data[129]``), loaded on the capture, and one more bit of
+the APB snapshot (``snapshot[129]``), loaded with the others and cleared while
+the core is in reset. The ``STATUS`` select of the read multiplexer adds it to
+bit 5. No port, width, latency, SRAM or other register changes. The status
+holding register keeps its crossing scheme, because the new bit is held and
+taken exactly as its other bits are.
+
+In release 1.2's synthesized netlist, ``STATUS[5]`` reads 0 because no term
+of the read multiplexer drives it, and the read data register's bit 5 takes
+the other registers' bit 5 through a NAND of AND-OR-invert terms. The change
+adds two registers and five gates there, which one cluster's mix holds:
+
+.. list-table:: Cells of the change on release 1.2's netlist
+   :header-rows: 1
+
+   * - Cell
+     - Spare
+     - Inputs
+     - Output to
+   * - ``status_data[129]``
+     - ``sg13g2_sdfrbpq_1``
+     - ``CLK`` from a core clock leaf, ``RESET_B`` on the cluster's
+       ``sg13g2_tiehi``, because the holding register has no reset
+     - the snapshot's gate
+   * - holding multiplexer
+     - ``sg13g2_mux2_1``
+     - ``A0`` from ``status_data[129]``, ``A1`` from
+       ``u_profile_input.synchronised``, ``S`` on the holding register's load
+       select
+     - ``D`` of ``status_data[129]``
+   * - ``snapshot[129]``
+     - ``sg13g2_sdfrbpq_1``
+     - ``CLK`` from an APB clock leaf, ``RESET_B`` on the snapshot's reset
+       net
+     - the read term
+   * - snapshot load
+     - ``sg13g2_a22oi_1`` and ``sg13g2_inv_1``
+     - ``A1`` on the snapshot's load select, ``A2`` from ``status_data[129]``,
+       ``B1`` from ``snapshot[129]``, ``B2`` on the snapshot's hold select
+     - ``D`` of ``snapshot[129]``
+   * - read term
+     - ``sg13g2_a21oi_1`` and ``sg13g2_inv_1``
+     - ``A1`` on the ``STATUS`` read select, ``A2`` from ``snapshot[129]``,
+       ``B1`` on the net that drives ``D`` of ``read_data[5]`` in release 1.2
+     - ``D`` of ``read_data[5]``
+
+The load, hold and read selects are nets that release 1.2's netlist already
+has, each driving the same pins of the neighbouring bits. A gate takes a
+select from a branch of its buffer tree that drives fewer than 8 pins, so
+that the fanout limit holds. Where the status counters and the APB registers
+lie in different tiles, the holding bit and its multiplexer come from the
+cluster nearest the status counters and the other cells from the one nearest
+the APB registers. The two registers join scan chains of the top's group as
+Using a spare describes. The run record of the profile stream state has the
+testbench runs and the proof that release 1.2's synthesized netlist with these
+cells equals the changed RTL.
+
 Data flow
 =========
 
