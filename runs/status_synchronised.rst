@@ -1,0 +1,111 @@
+Top: profile stream state in STATUS
+===================================
+
+Release 1.3 shows in ``STATUS[5]`` whether the top is synchronised to the profile stream
+(specification, Changes after release 1.2). The change is commit ``6bfbfba`` on release 1.2's RTL
+(commit ``1c65608``), and the testbench's checks are commit ``029b6f9``. This record keeps the
+testbench runs that judge it, the synthesis of the changed RTL beside release 1.2's, and the check
+that the cells planned for the spares give the changed function on release 1.2's netlist.
+
+Testbench
+---------
+
+Every status check at idle now compares ``STATUS[5]`` with the testbench's own model of the
+sequence check. The ``control`` run also reads it after each of its four replays that break the
+profile order, where it must be 0, and after the clean replay that follows each, where it must
+be 1. The new testbench ran on both RTLs with the simulation targets of tools/sim.mk, release
+1.2's RTL given as ``SIM_RTL`` (``prach_pkg.sv`` first, as the default list has it)::
+
+   make -f tools/sim.mk sim-all SIM_DIR=$OUT/release12 SIM_RTL="$RELEASE12/rtl/prach_pkg.sv ..."
+   make -f tools/sim.mk sim-all SIM_DIR=$OUT/changed
+
+==============  ====================  ==============  =========================  ==========================
+run             release 1.2 RTL       changed RTL     changed, four states, X    changed, four states,
+                                                      start                      random start
+==============  ====================  ==============  =========================  ==========================
+workload        fails, 1 error        passes          passes                     passes
+fullscale       fails, 1 error        passes          passes                     passes
+edges           fails, 1 error        passes          passes                     passes
+replays         fails, 3 errors       passes          passes                     passes
+resets_core     fails, 6 errors       passes          passes                     passes
+resets_domains  fails, 1 error        passes          passes                     passes
+resets_sweep    fails, 53 errors      passes          passes                     passes
+control         fails, 6 errors       passes          passes                     passes
+capture         fails, 1 error        passes          passes                     passes
+bist            fails, 15 errors      passes          passes                     passes
+records         fails, 1 error        passes          passes                     passes
+==============  ====================  ==============  =========================  ==========================
+
+On release 1.2's RTL every error is one of the two new checks (72 from the status check, 4 from
+the control run's), and the ``control`` run ends::
+
+   ERROR 217903.30 ns: STATUS 00000001, expected cfg_loaded 1 busy 0 bist idle synchronised 1
+   ERROR 437703.30 ns: STATUS 00000001, expected synchronised 1
+   ERROR 598643.30 ns: STATUS 00000001, expected synchronised 1
+   ERROR 759603.30 ns: STATUS 00000001, expected synchronised 1
+   ERROR 920623.30 ns: STATUS 00000001, expected synchronised 1
+   ERROR 921463.30 ns: STATUS 00000001, expected cfg_loaded 1 busy 0 bist idle synchronised 1
+   BENCH FAIL control: 6 errors
+
+The four-state run of ``control`` on release 1.2's RTL fails with the same six errors. On the
+changed RTL the eleven two-state runs take 22.6 s together, and ``control`` ends::
+
+   checked: 298684 samples, 73832 readout words, 73832 profile words, 33 records, 59422 feedthrough cycles, 854 apb, 16 jtag, 2 resets
+   BENCH PASS
+
+The reads of 0 after the broken replays pass on release 1.2's RTL too, since the bit reads 0
+there. They are judged by the changed RTL's runs.
+
+Synthesis
+---------
+
+Both RTLs were synthesized with the top's script and constraints (``make synth LEVEL=prach_top``).
+Cells and area are the top's own, without the SRAMs and partitions. The slack is synthesis's
+estimate of the layout.
+
+=======================  ===============  ===============
+figure                   release 1.2      changed
+=======================  ===============  ===============
+cells                    28,911           28,928
+registers                6,321            6,323
+area                     515,416.5 um2    515,545.7 um2
+estimated setup slack    +0.11 ns         +0.12 ns
+=======================  ===============  ===============
+
+The two new registers are ``u_status_counters.status_data[129]`` and
+``u_apb_registers.snapshot[129]``. Each takes its ``D`` through one ``a22oi_1`` and one ``inv_1``,
+on the load and hold selects that its neighbours use, exactly as ``status_data[4]`` and
+``snapshot[4]`` do in release 1.2. Bit 5 of ``u_apb_registers.read_data`` does not come out as one
+added term: the new synthesis built the APB address decode afresh, and the read data cones of bits
+4 and 6, which did not change, share almost no gate with release 1.2's, as bit 5's does not. Across the top
+the cell kinds moved by up to 135 cells each (``a22oi_1`` +135, ``o21ai_1`` -99) for 17 cells
+more in all. A new synthesis is therefore no guide to the patch, which was drawn on release 1.2's
+netlist instead (specification, Changes after release 1.2).
+
+The patch on release 1.2's netlist
+----------------------------------
+
+The seven cells of the specification's table were added to release 1.2's synthesized netlist, with
+``dfrbpq_1`` for the spare scan flip-flops, whose scan enable is low in function, and with the
+registers named as synthesis names them. The selects they tap there are the holding register's
+load select (6 pins before the change), the snapshot's load and hold selects (8 pins each, so the
+layout takes a branch with fewer) and the ``STATUS`` read select (3 pins). The equivalence checker
+then compared each netlist with the changed RTL, with the settings of the job that
+``make equivalence`` writes (the three clocks, ``scan_en`` held at 0) and release 1.2's synthesis
+hints:
+
+=========================================  ================================================
+netlist                                    against the changed RTL
+=========================================  ================================================
+release 1.2, with the seven cells          equivalent
+release 1.2, as synthesized                not equivalent: ``apb_prdata[5]`` differs, and
+                                           ``status_data[129]`` and ``snapshot[129]`` have
+                                           no partner
+=========================================  ================================================
+
+Not run
+-------
+
+The sign-off command's bench, coverage and mutant checks and its crossing check were not run on
+the changed RTL. No layout was changed: the choice of clusters, the clock and reset leaves, the
+scan hops and the timing of the new paths belong to the patch on release 1.2's database.
