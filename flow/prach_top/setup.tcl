@@ -42,7 +42,7 @@ set ::level(hold_margin) 0.1
 # (over 8% of the period from its aim) and made no change; the routed ECO takes the rest.
 set ::level(setup_margin) 0.25
 set ::level(max_wire_length) 400
-set ::level(repair_margins) [list -slew_margin 20 -cap_margin 20 -max_wire_length $::level(max_wire_length)]
+set ::level(repair_margins) {-slew_margin 20 -cap_margin 20}
 
 # The routed ECO times sign-off's parasitics, but its timer takes each gate's own input slew where
 # sign-off's takes the worst of the gate's inputs: on the configuration load into u_branch3's
@@ -53,9 +53,13 @@ set ::level(eco_hold_target) 0.0
 set ::level(eco_hold_margin) $::level(hold_margin)
 set ::level(eco_output_margin) 0.5
 set ::level(eco_rounds) 4
-set ::level(detour_slew) 0.8
-set ::level(detour_buffer) sg13g2_buf_8
+set ::level(slew_repair_aim) 0.8
+set ::level(slew_repair_buffer) sg13g2_buf_8
 set ::level(tie_tile) 40.0
+
+# the clock trees' leaves are built to 84 ps of transition at slow, the libraries' own pace, well
+# inside the constraints' clock-path limit
+set ::level(clock_slew_aim) 0.084
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco}
 
