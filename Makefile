@@ -133,3 +133,4 @@ FORCE:
 
 include ci.mk
 include handoff.mk
+include eco.mk
