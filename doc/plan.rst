@@ -104,7 +104,11 @@ Changes after release 1.2
 
 Release 1.3 changes the function in the metal and via layers only, on the
 layouts of release 1.2, with their spare cells (Spare cells). It makes one
-change, in the top's own logic.
+change, in the top's own logic. The RTL, testbench and layout scripts of
+release 1.2 stay as they are, so that make rebuilds release 1.2's databases.
+The change to the RTL and the testbench is a patch in ``eco/``, which make
+applies to a copy of the sources, and the change to the layout is a script run
+on the top's final database (ECO in metal).
 
 ``STATUS[5]`` shows whether the top is synchronised to the profile stream
 (Profile order and resynchronisation). The top drops the words of a stream
@@ -170,13 +174,53 @@ adds two registers and five gates there, which one cluster's mix holds:
 The load, hold and read selects are nets that release 1.2's netlist already
 has, each driving the same pins of the neighbouring bits. A gate takes a
 select from a branch of its buffer tree that drives fewer than 8 pins, so
-that the fanout limit holds. Where the status counters and the APB registers
-lie in different tiles, the holding bit and its multiplexer come from the
+that the fanout limit holds. The holding bit and its multiplexer come from the
 cluster nearest the status counters and the other cells from the one nearest
-the APB registers. The two registers join scan chains of the top's group as
-Using a spare describes. The run record of the profile stream state has the
-testbench runs and the proof that release 1.2's synthesized netlist with these
-cells equals the changed RTL.
+the APB registers, which may be the same cluster. The two registers join scan
+chains of the top's group as Using a spare describes. The run record of the
+profile stream state has the testbench runs and the proof that release 1.2's
+synthesized netlist with these cells equals the changed RTL.
+
+ECO in metal
+~~~~~~~~~~~~
+
+The change is laid on the top's final database by its own stage, which reads
+that database, wires the spares, routes again only the nets whose pins
+changed, and writes the database, DEF, netlist and SPEF into a folder of its
+own. No cell is added, removed, resized or moved, so every base layer stays as
+it was, and the stage fails if a cell differs from the start. The logic that
+the change taps is found from the registers' names, since synthesis and
+repair rename gates and nets: each select is traced from the pins of
+``status_data[4]``, ``snapshot[4]`` and ``read_data[5]`` back through buffers
+and inverter pairs to the net that its buffer tree hangs from.
+
+The layout needs three kinds of spare beyond the cells of the table:
+
+* Every leaf of the core clock near the status counters drives 8 clock pins,
+  since the tree builder fills each leaf to the fanout limit. A flip-flop with
+  no leaf with room within 400 um (the level's longest wire) takes a spare
+  ``sg13g2_buf_8``, the tree's own leaf buffer, on the nearest trunk net of
+  its clock that drives fewer than 8 buffers. Its clock then passes as many
+  buffers as its neighbours' clocks.
+* A load that lies more than 400 um beyond every pin of the net that feeds it
+  is fed through spare ``sg13g2_buf_8`` cells, the first beside the driver and
+  one about every 800 um toward the load. ``u_profile_input.synchronised``
+  lies about 1.7 mm east of the status counters. On an earlier build of the
+  top a single buffer over that length gave 1.49 ns of transition, over the
+  1.0 ns limit (run record of the profile stream state).
+* A changed pin whose hold slack in any mode at the fast corner stays under
+  0.1 ns (the flow's hold margin) after the first route gets a spare
+  ``sg13g2_buf_2`` of the nearest cluster ahead of it, and the stage routes
+  again.
+
+The top's chains differ in length by one register. Each new register joins a
+different one of the shortest chains, so that they stay within one register
+of each other, at the place in that chain that adds the least wire. Either
+the scan input of a register or the input of the buffer that drives the
+chain's ``scan_out`` can take it, where the chain reaches that pin without
+inversion. The shortest chains may pass far from the spares, but every chain
+ends at the west edge beside the APB registers. ``SCE`` takes the nearest
+branch of the ``scan_en`` tree that drives fewer than 8 pins.
 
 Data flow
 =========

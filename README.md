@@ -130,6 +130,15 @@ simulations (the targets of tools/sim.mk), and without them in the
 sign-off command's bench, which may not reach inside the design; the checks
 that need them are listed in runs/bench_amendment.rst.
 
+Release 1.3's change in metal (`STATUS[5]`, specification, Changes after
+release 1.2) is made on the top's final database, with the RTL and testbench
+change as a patch in eco/: `make eco-signoff` builds both levels as above,
+applies the patch to a copy of the sources, synthesizes and simulates that
+copy (`make eco-synth`, `make eco-bench`), lays the change on the top's spares
+(`make eco-layout`, `make eco-gds`, in build/prach_top_eco/), and runs the
+sign-off command on signoff/prach_top_eco.toml with the project's own checks
+and netlist simulations (runs/status_synchronised.rst).
+
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
 `make check`, `make equivalence`, and the project's own checks in
