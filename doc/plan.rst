@@ -213,9 +213,10 @@ The layout needs three kinds of spare beyond the cells of the table:
   ``sg13g2_buf_2`` of the nearest cluster ahead of it, and the stage routes
   again.
 
-The top's chains differ in length by one register. Each new register joins a
-different one of the shortest chains, so that they stay within one register
-of each other, at the place in that chain that adds the least wire. Either
+The top's segments of the sixteen chains differ in length by one register.
+Each new register joins a different one of the chains whose top segment is
+shortest, so that the segments stay within one register of each other, at the
+place in that segment that adds the least wire. Either
 the scan input of a register or the input of the buffer that drives the
 chain's ``scan_out`` can take it, where the chain reaches that pin without
 inversion. The shortest chains may pass far from the spares, but every chain

@@ -459,9 +459,9 @@ proc added_wire {cut x y} {
     return [expr {[half_perimeter $after] - [half_perimeter $before] + abs($cx - $x) + abs($cy - $y)}]
 }
 
-# Each new register joins a different chain among the shortest, so that the chains stay within one
-# register of each other, at the cut that adds the least wire: it takes the net that fed the cut
-# pin, and its Q feeds that pin.
+# Each new register joins a different chain among those whose top segment is shortest, so that the
+# segments stay within one register of each other, at the cut that adds the least wire: it takes
+# the net that fed the cut pin, and its Q feeds that pin.
 set chains [chain_cuts]
 set chained {}
 set cut_pins {}
