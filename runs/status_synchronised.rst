@@ -2,10 +2,12 @@ Top: profile stream state in STATUS
 ===================================
 
 Release 1.3 shows in ``STATUS[5]`` whether the top is synchronised to the profile stream
-(specification, Changes after release 1.2). The change is commit ``6bfbfba`` on release 1.2's RTL
-(commit ``1c65608``), and the testbench's checks are commit ``029b6f9``. This record keeps the
-testbench runs that judge it, the synthesis of the changed RTL beside release 1.2's, and the check
-that the cells planned for the spares give the changed function on release 1.2's netlist.
+(specification, Changes after release 1.2). The change to the RTL and the testbench is the patch
+``eco/status_synchronised.patch`` on release 1.2's sources, which ``make eco-source`` applies to a
+copy in ``build/prach_top_eco/src``. It was first written as commits ``6bfbfba`` and ``029b6f9``
+on release 1.2's RTL (commit ``1c65608``). This record keeps the testbench runs that judge it, the
+synthesis of the changed RTL beside release 1.2's, the check that the cells planned for the spares
+give the changed function on release 1.2's netlist, and the change in metal on the top's layout.
 
 Testbench
 ---------
@@ -102,6 +104,52 @@ release 1.2, as synthesized                not equivalent: ``apb_prdata[5]`` dif
                                            ``status_data[129]`` and ``snapshot[129]`` have
                                            no partner
 =========================================  ================================================
+
+The patched copy
+----------------
+
+``make eco-bench`` ran every testbench run on the patched copy in both simulators: the eleven
+two-state runs pass, and so do the eleven four-state runs from X and the eleven from a random
+start. ``make eco-synth`` synthesized the copy as the top: 28,936 cells, 6,323 registers, with
+0.12 ns to spare by synthesis's estimate. The same four-state ``control`` run with release 1.2's
+RTL and the patched testbench fails with its six errors, as above. A patch that no longer
+applies exactly stops ``make eco-source``: applied a second time, on the patched copy, it
+reported each of its five files as previously applied and exited with 1.
+
+Trials in metal
+---------------
+
+The ECO stage was first run on an earlier build of the top with spares, before the layouts of
+this release were finished. Three trials decided the stage's rules (specification, ECO in
+metal).
+
+The first tapped each select, reset and clock on the branch with room whose nearest pin was
+closest to the spare. For the core clock that was ``clknet_leaf_585__00913_``, 2.8 mm east at
+the far end of the band: of the core clock's 726 leaves, 721 drove 8 clock pins and the 5 with
+room all stood beyond x = 3,200 um. The new register's clock arrived at 2.53 ns against 1.14 ns
+at its neighbours, its ``D`` missed hold by 0.80 ns at the fast corner, and its ``CLK`` saw
+3.2 ns of transition. Branches are now judged by their farthest pin, and a flip-flop with no
+leaf with room within 400 um gets a spare ``sg13g2_buf_8`` as its own leaf on the nearest trunk
+net. The registers also joined the two shortest chains at the nearest register-to-register
+hop, 3.0 and 3.3 mm away, and their scan wires, driven by one spare ``sg13g2_buf_8`` each, came
+to 4 to 5 ns of transition::
+
+   u_record_fifo.head[34]$_DFFE_PP_/SCD    1.00    5.01   -4.01 (VIOLATED)
+   spare_1_sdfrbpq_1_1/SCD                 1.00    4.18   -3.18 (VIOLATED)
+   spare_1_mux2_1_0/A1                     1.00    1.49   -0.49 (VIOLATED)
+
+Both chains end beside the APB registers, so a register may now also take the input of the
+buffer that drives ``scan_out``, and the place is chosen by the wire it adds (0 and 358 um in
+the last trial). The last line is ``u_profile_input.synchronised`` over 1.9 mm of wire behind one
+buffer, which now gets one every 800 um.
+
+In the last trial the stage used 12 spares and routed 33 nets again, no cell moved, and every
+mode kept the start's figures (setup -0.013 against -0.012 ns, hold 0.108 ns at fast, the same 7
+transition violations, none on a changed net). The sign-off command's frozen check passed with
+``placement`` and ``clock_tree`` kept as well, save for the three cells it listed (the two
+registers and the leaf buffer), and its equiv, rtl, structure and crossing checks passed. The
+shift simulation on the trial's netlist measured 390 registers in the top's segment of every
+chain.
 
 Not run
 -------
