@@ -100,3 +100,4 @@ prach_branch_spares_39,prach_branch,final with spares (commit 97064fa); 12 sign-
 prach_top_spares_40,prach_top,final with spares (commit 97064fa); ECO misses setup,-0.371,-7.14,0.104,,0,734106,87.4,spares.rst
 prach_top_spares_41,prach_top,eco without the top's spares (partition views of run 39),-0.243,-0.85,0.110,,0,719622,87.2,spares.rst
 prach_top_status_1,prach_top,synthesis (STATUS[5] profile stream synchronised; release 1.2 gave 515416),,,,,,515546,,status_synchronised.rst
+prach_top_status_2,prach_top,ECO trial on an earlier build of the top with spares (12 spares wired; start -0.012 setup),-0.013,-0.01,0.108,,0,736429,87.4,status_synchronised.rst

@@ -111,7 +111,20 @@ The patched copy
 ``make eco-bench`` ran every testbench run on the patched copy in both simulators: the eleven
 two-state runs pass, and so do the eleven four-state runs from X and the eleven from a random
 start. ``make eco-synth`` synthesized the copy as the top: 28,936 cells, 6,323 registers, with
-0.12 ns to spare by synthesis's estimate. The same four-state ``control`` run with release 1.2's
+0.12 ns to spare by synthesis's estimate. The sign-off command's function checks on signoff/prach_top_eco.toml, whose design
+description names the patched copy, pass:
+
+===========  =========================================================
+check        result
+===========  =========================================================
+lock         passes
+design       14 of 14 items
+bench        16 of 16 items
+coverage     97.97% of lines, 94.60% of branches
+mutants      26 of 30 caught (86.7%), 18 of 20 in control logic (90.0%)
+===========  =========================================================
+
+The same four-state ``control`` run with release 1.2's
 RTL and the patched testbench fails with its six errors, as above. A patch that no longer
 applies exactly stops ``make eco-source``: applied a second time, on the patched copy, it
 reported each of its five files as previously applied and exited with 1.
@@ -154,6 +167,15 @@ chain.
 Not run
 -------
 
-The sign-off command's bench, coverage and mutant checks and its crossing check were not run on
-the changed RTL. No layout was changed: the choice of clusters, the clock and reset leaves, the
-scan hops and the timing of the new paths belong to the patch on release 1.2's database.
+The stage has not yet run on release 1.3's start, the top's final database of the main line,
+which was still being built. So the cells used there, the nets routed again, the timing, drop
+and hold-cell figures before and after, the GDS, and the layout checks of sign-off (frozen,
+timing, electrical, drop, DRC and LVS) with the project's own checks and netlist simulations on
+the changed netlist are still to come from ``make eco-signoff``, and ``except`` in the
+configuration's ``[frozen]`` table names the trial's spares until then. The trials' figures come
+from another build and stand for none of these.
+
+Without spares the change would need new cells: two scan flip-flops, a multiplexer, two
+AND-OR-invert gates with their inverters and a tie cell, and on this floorplan a clock leaf
+buffer and three buffers for the 1.7 mm tap, the 12 cells that the last trial took from spares. Placing them would move neighbours in the
+band, which changes the base layers, and the top would be placed, routed and signed off again.
