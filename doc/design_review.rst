@@ -455,9 +455,16 @@ reference, the scan description and the changed constraints alone.
      - The launch of an input delay against a propagated generated clock
        could carry the clock's source latency, which would make the hold
        at ``u_branch0`` optimistic.
-     - low
-     - None needed if the report shows the launch at the ideal edge.
-     - The flat timing's ``capture`` report at both corners (run record
+     - medium
+     - Confirmed: the top's ``capture`` report launched the enable 0.573
+       ns after ``shift_clk_b0``'s edge at fast, the shift clock
+       generator's delay. The enable is now launched by a virtual clock
+       with ``u_branch0``'s waveform (4.0 ns of hold left at
+       ``u_branch0``). The branch links were stated against the groups'
+       shift clocks and carried the same delay; they are now launched and
+       strobed by virtual clocks with each group's waveform
+       (``shift_clk_b<b>_tester``).
+     - The top's ``capture`` report at fast and the flat timing (run record
        Scan enable).
    * - SE-7
      - The port reference gave ``scan_en`` the test clock's domain.

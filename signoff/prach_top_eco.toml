@@ -110,7 +110,7 @@ reason = "stable from done until the next run starts; the TAP takes it only once
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.*", "u_apb_reset.*"]
+from = ["u_apb_registers.*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "in function a scan output carries the last register of its chain, which nothing outside samples; the port keeps a delay only to bound its wire"
@@ -149,11 +149,13 @@ modes = ["shift", "capture"]
 input_ns = [4.5, 5.5]
 output_ns = [4.5, 5.5]
 
-# scan_en changes 4.5 to 5.5 ns after u_branch0's edge, between the last shift and capture and back
+# scan_en changes 4.5 to 5.5 ns after u_branch0's edge at test_clk, between the last shift and
+# capture and back. Counted from the top's registers that it reaches, whose clock comes 1.0 to
+# 3.0 ns after the top group's edge, its budget is that of the top group's ports.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [4.5, 5.5]
+input_ns = [1.5, 4.5]
 
 [[timing.port]]
 name = ["*"]

@@ -71,14 +71,16 @@ if {$mode in {shift capture}} {
   set change {4.5 5.5}
   set strobe {4.5 5.5}
 
-  # Branch links against their partition's shift clock as an ideal clock, so that the edge is the
-  # group's own at test_clk and the tree to the partition's registers counts at every corner.
+  # Branch links against their group's edge at test_clk, a virtual clock with the group's waveform
+  # (clocks.sdc), so that the tree to the partition's registers counts at every corner. Against
+  # the group's generated clock the launch carried the shift clock generator's delay (0.573 ns at
+  # fast), which made their hold read that much better than the protocol.
   foreach branch {0 1 2 3} {
     set inputs [get_ports "fe${branch}_valid fe${branch}_iq* fe${branch}_sc* fe${branch}_rep*"]
-    set_input_delay -clock shift_clk_b$branch -min [lindex $change 0] $inputs
-    set_input_delay -clock shift_clk_b$branch -max [lindex $change 1] $inputs
-    set_output_delay -clock shift_clk_b$branch -min [lindex $strobe 0] [get_ports fe${branch}_ready]
-    set_output_delay -clock shift_clk_b$branch -max [lindex $strobe 1] [get_ports fe${branch}_ready]
+    set_input_delay -clock shift_clk_b${branch}_tester -min [lindex $change 0] $inputs
+    set_input_delay -clock shift_clk_b${branch}_tester -max [lindex $change 1] $inputs
+    set_output_delay -clock shift_clk_b${branch}_tester -min [lindex $strobe 0] [get_ports fe${branch}_ready]
+    set_output_delay -clock shift_clk_b${branch}_tester -max [lindex $strobe 1] [get_ports fe${branch}_ready]
   }
 
   # The top group's ports count from its registers' mean clock arrival, which the protocol puts 1.0
@@ -106,10 +108,20 @@ if {$mode in {shift capture}} {
   set_output_delay {*}$top -max $output_max $outputs
 
   # scan_en changes between the last shift and capture, and back, 5 ns after u_branch0's edge. Held
-  # by case analysis it is timed by nothing, so capture takes it as an input of u_branch0's group:
-  # hold against each group's edge before the change, setup against each group's next edge.
+  # by case analysis it is timed by nothing, so capture takes it as an input launched at that
+  # edge: hold against each group's edge before the change, setup against each group's next edge.
+  # The launch is a virtual clock with u_branch0's waveform, because against shift_clk_b0 itself
+  # it carried the shift clock generator's delay (0.573 ns at fast). Its budget counts from the
+  # top's registers that it reaches, as the top group's ports do, so the delays take the same
+  # bounds over their arrival (1.5 to 4.5 ns after it), or the protocol where that is wider.
   if {$mode eq "capture"} {
-    set_input_delay -clock shift_clk_b0 -min [lindex $change 0] [get_ports scan_en]
-    set_input_delay -clock shift_clk_b0 -max [lindex $change 1] [get_ports scan_en]
+    set enable_min [lindex $change 0]
+    set enable_max [lindex $change 1]
+    if {![catch {mean_clock_arrival shift_clk_top} arrival]} {
+      set enable_min [expr {min($enable_min, $input_min + $arrival)}]
+      set enable_max [expr {max($enable_max, $input_max + $arrival)}]
+    }
+    set_input_delay -clock shift_clk_b0_scan_en -min $enable_min [get_ports scan_en]
+    set_input_delay -clock shift_clk_b0_scan_en -max $enable_max [get_ports scan_en]
   }
 }

@@ -16,12 +16,37 @@ proc slew_violations {} {
     return [sta::max_slew_violation_count]
 }
 
+# The cell of the same function that drives a long net: a buffer or inverter takes the 8 drive, or
+# the 16 beyond 1.5 mm; another gate the strongest of its kind, where that is at least twice its
+# drive. Empty for a macro or partition, a cell already so strong, or one kept untouched.
+proc stronger_driver {master routed_um} {
+    if {[$master isBlock] || ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} {
+        return ""
+    }
+    set db [ord::get_db]
+    if {[regexp {^sg13g2_(buf|inv)$} $base]} {
+        set target [expr {$routed_um > 1500 ? 16 : 8}]
+        if {$drive >= $target || [$db findMaster ${base}_$target] eq "NULL"} {
+            return ""
+        }
+        return ${base}_$target
+    }
+    set best ""
+    foreach size {2 4 8} {
+        if {$size >= 2 * $drive && [$db findMaster ${base}_$size] ne "NULL"} {
+            set best ${base}_$size
+        }
+    }
+    return $best
+}
+
 # Repair estimates a net's wire from its pins, so a net that the router took round an obstruction,
 # such as the SRAM stack that has no vertical routing layer over it, or a long net from a weak
 # driver that the estimate finds short, keeps a transition over the limit by the extraction. Each
-# such net whose worst load is over limit_ns by the extraction gets a buffer: on the far side of
+# such net whose worst load is over limit_ns by the extraction gets a buffer on the far side of
 # the detour, halfway between its pins, where one load, or a group of loads far round an obstruction,
-# lies round it, and otherwise beside its driver.
+# lies round it. Otherwise its driver is sized up, or, where it can't be (a partition's or an SRAM's
+# pin, a cell already strong), the net gets a buffer beside its driver.
 proc repair_extracted_slews {limit_ns cell} {
     set block [ord::get_db_block]
     set inserted 0
@@ -42,7 +67,8 @@ proc repair_extracted_slews {limit_ns cell} {
             if {[[[$iterm getInst] getMaster] getName] eq $::level(antenna_cell)} {
                 continue
             }
-            set box [[$iterm getInst] getBBox]
+            # the pin's own box: a partition's or an SRAM's centre lies hundreds of microns from its pins
+            set box [$iterm getBBox]
             lappend xs [$box xCenter]
             lappend ys [$box yCenter]
             if {[$iterm isInputSignal]} {
@@ -94,6 +120,17 @@ proc repair_extracted_slews {limit_ns cell} {
             lassign [lindex [lsort -integer -decreasing -index 0 $sides] 0] detour x y
             set place "on the far side of its detour"
         } else {
+            # A weak cell at the head of a long net is sized up first: the net keeps its wires, where a
+            # new buffer splits it and the router reroutes it and its neighbours through the congestion.
+            set stronger [stronger_driver [[$driver getInst] getMaster] $routed]
+            set inst [$driver getInst]
+            set old [[$inst getMaster] getName]
+            if {$stronger ne "" && ![$inst isDoNotTouch] && [replace_cell [get_cells [$inst getName]] $stronger]} {
+                puts [format "eco: %s, %d loads, routed %.0f um, %.3f ns at %s; driver %s sized from %s to %s" \
+                    [$net getName] [llength $loads] $routed $slew [[$worst getInst] getName] [$inst getName] $old $stronger]
+                incr inserted
+                continue
+            }
             set box [$driver getBBox]
             set x [$box xCenter]
             set y [$box yCenter]
@@ -106,6 +143,55 @@ proc repair_extracted_slews {limit_ns cell} {
         incr inserted
     }
     return $inserted
+}
+
+# Nets under case analysis in every mode (test_mode) get no transition from the router's timer,
+# but sign-off times them. Their trees' long nets are sized by length, as the other nets are by
+# their slew: on release 1.2's first top a buf_1 drove 784 um of test_mode to 1.12 ns.
+proc constant_tree_sizes {} {
+    set block [ord::get_db_block]
+    set sizes {}
+    set nets {}
+    foreach port [expr {[info exists ::level(constant_ports)] ? $::level(constant_ports) : {}}] {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} {
+                    continue
+                }
+                lappend nets $load_net
+                if {[$load_net getWire] eq "NULL"} {
+                    continue
+                }
+                set routed [ord::dbu_to_microns [[$load_net getWire] getLength]]
+                set stronger [stronger_driver [$inst getMaster] $routed]
+                if {$routed >= 300 && $stronger ne "" && ![$inst isDoNotTouch]} {
+                    lappend sizes [list $inst $stronger $routed]
+                }
+            }
+        }
+    }
+    return $sizes
+}
+
+proc size_constant_trees {} {
+    set sized 0
+    foreach size [constant_tree_sizes] {
+        lassign $size inst stronger routed
+        set old [[$inst getMaster] getName]
+        if {[replace_cell [get_cells [$inst getName]] $stronger]} {
+            puts [format "eco: %s on a constant net of %.0f um sized from %s to %s" [$inst getName] $routed $old $stronger]
+            incr sized
+        }
+    }
+    return $sized
 }
 
 proc report_slack {label} {
@@ -137,16 +223,18 @@ proc repair_routed_scenes {stage} {
     set setup [expr {[worst max] - $::level(eco_setup_margin)}]
     set hold [expr {[worst min] - $::level(eco_hold_target)}]
     set slews [slew_violations]
+    set constants [llength [constant_tree_sizes]]
     report_slack extracted
 
     # a round that gains under 5 ps and leaves a target unmet is taken back where the router can,
     # and ends the repair
     set trials [expr {[llength [info procs begin_round]] > 0}]
-    for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0 || $slews > 0)} {incr round} {
+    for {set round 1} {$round <= $::level(eco_rounds) && ($setup < 0 || $hold < 0 || $slews > 0 || $constants > 0)} {incr round} {
         if {$trials} {
             begin_round
         }
         global_route -start_incremental
+        set constants [size_constant_trees]
         if {$slews > 0} {
             repair_extracted_slews $::level(slew_repair_aim) $::level(slew_repair_buffer)
         }
@@ -158,7 +246,7 @@ proc repair_routed_scenes {stage} {
         }
         detailed_placement
         global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $::out/reports/${stage}_drc.rpt -bottom_routing_layer $::level(min_layer) \
+        detailed_route -output_drc $::out/reports/${stage}_round_drc.rpt -bottom_routing_layer $::level(min_layer) \
             -top_routing_layer $::level(max_layer)
         time_extracted $parasitics
 
@@ -168,7 +256,7 @@ proc repair_routed_scenes {stage} {
         # fewer transitions over a limit count as a gain unless timing lost more than 5 ps by them
         set new_slews [slew_violations]
         set gain [expr {min($new_setup, 0.0) + min($new_hold, 0.0) - $miss}]
-        if {$new_slews < $slews && $gain > -0.005} {
+        if {($new_slews < $slews || $constants > 0) && $gain > -0.005} {
             set gain [expr {max($gain, 0.005)}]
         }
         set closed [expr {$new_setup >= 0 && $new_hold >= 0 && $new_slews == 0}]
@@ -181,9 +269,12 @@ proc repair_routed_scenes {stage} {
         if {$trials} {
             end_round 1
         }
+        # the router's report of the routing that stands
+        file copy -force $::out/reports/${stage}_round_drc.rpt $::out/reports/${stage}_drc.rpt
         set setup $new_setup
         set hold $new_hold
         set slews $new_slews
+        set constants 0
         if {$gain < 0.005 || $closed} {
             break
         }
