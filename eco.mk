@@ -74,12 +74,15 @@ $(ECO_OUT)/eco.gds: $(ECO_OUT)/eco.odb flow/lib/gds.py $(ECO_PARTITION)/final.gd
 ECO_CHECKS := check-holdarea check-clockslew check-tm2 check-channels check-ir-flat check-ir-shift check-flat-timing
 ECO_NETSIMS := netsim-shift netsim-xcheck netsim-bist netsim-capture
 
+# The partition is release 1.2's, so its layout is its final stage and its results are those of its
+# own sign-off run.
 eco-checks:
 	@mkdir -p $(ECO_SIGNOFF_OUT)
 	@test -e $(ECO_SIGNOFF_OUT)/prach_branch || ln -s ../signoff/prach_branch $(ECO_SIGNOFF_OUT)/prach_branch
 	@status=0; for check in $(ECO_CHECKS); do \
 		$(MAKE) --no-print-directory -f scripts/checks.mk $$check LEVEL=$(ECO_LEVEL) CHECK_STAGE=eco \
 			CHECK_LAYOUT=$(ECO_OUT)/eco.odb TOP_LAYOUT=$(ECO_OUT)/eco.odb TOP_NETLIST=$(ECO_OUT)/eco.v \
+			BLOCK_LAYOUT=$(ECO_PARTITION)/final.odb \
 			CHECK_OUT=$(ECO_CHECK_OUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 			ROUTER=$(ROUTER) TIMER=$(ROUTER) || status=1; \
 	done; exit $$status
@@ -88,16 +91,18 @@ eco-netsims:
 	@status=0; for run in $(ECO_NETSIMS); do \
 		$(MAKE) --no-print-directory -f tests/netlist/netsim.mk $$run LEVEL=$(ECO_LEVEL) NETLIST=$(ECO_OUT)/eco.v \
 			PARTITION_NETLIST=$(ECO_PARTITION)/final.v SCAN_DESCRIPTION=$(ECO_OUT)/scan.json \
-			NETSIM_DIR=$(ECO_OUT)/netsim || status=1; \
+			CAPTURE_TOP_SCAN=$(ECO_OUT)/scan.json NETSIM_DIR=$(ECO_OUT)/netsim || status=1; \
 	done; exit $$status
 
-# The start is the top's normal build to GDS, with the partition's views; the ECO, its sign-off
-# and the project's checks follow. Every part runs after a failure, and the target fails if any did.
+# The start is the top's normal build to GDS, with the partition's views; the ECO follows. The
+# partition's own sign-off comes ahead of the top's, whose levels check and flat checks read it.
+# Every part runs after a failure, and the target fails if any did.
 eco-signoff:
 	$(MAKE) LEVEL=prach_branch gds abstract
 	$(MAKE) LEVEL=$(ECO_LEVEL) gds
 	$(MAKE) $(ECO_OUT)/eco.gds $(ECO_OUT)/synth.v $(ECO_OUT)/design.json
 	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=prach_branch signoff || status=1; \
 	signoff run signoff/$(ECO_LEVEL)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)/$(ECO_LEVEL) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
