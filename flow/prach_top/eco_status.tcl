@@ -64,32 +64,44 @@ proc sinks {net} {
     return $found
 }
 
-# The net that a buffer tree hangs from, walked up through buffers and inverter pairs, since
-# repair feeds some scan pins from an inverted copy of Q through a second inverter.
+# A signal is the net that a tree of buffers and inverters hangs from, with the parity of the
+# inverters between it and the net, walked up to the first other driver. Repair inserts single
+# inverters between buffers, so that two pins of one select can reach it through inverter pairs
+# that no buffer-only walk, or one through adjacent pairs, would join.
 proc source_net {net} {
-    while {[set inst [driver $net]] ne ""} {
-        if {[is_buffer $inst]} {
-            set net [pin_net $inst A]
-        } elseif {[is_inverter $inst] && [set inner [driver [pin_net $inst A]]] ne "" && [is_inverter $inner]} {
-            set net [pin_net $inner A]
-        } else {
-            break
-        }
+    set parity 0
+    while {[set inst [driver $net]] ne "" && ([is_buffer $inst] || [is_inverter $inst])} {
+        set parity [expr {$parity ^ [is_inverter $inst]}]
+        set net [pin_net $inst A]
     }
-    return $net
+    return [list $net $parity]
 }
 
-proc tree_nets {root} {
-    set nets [list $root]
+proc signal_name {signal} {
+    lassign $signal net parity
+    return "[expr {$parity ? {inverted } : {}}][$net getName]"
+}
+
+# the nets of a signal's tree that carry it at its own polarity
+proc tree_nets {signal} {
+    lassign $signal root parity
+    set nets [list [list $root $parity]]
+    set found {}
     for {set k 0} {$k < [llength $nets]} {incr k} {
-        foreach iterm [sinks [lindex $nets $k]] {
+        lassign [lindex $nets $k] net inverted
+        if {!$inverted} {
+            lappend found $net
+        }
+        foreach iterm [sinks $net] {
             set inst [$iterm getInst]
             if {[is_buffer $inst]} {
-                lappend nets [pin_net $inst X]
+                lappend nets [list [pin_net $inst X] $inverted]
+            } elseif {[is_inverter $inst]} {
+                lappend nets [list [pin_net $inst Y] [expr {!$inverted}]]
             }
         }
     }
-    return $nets
+    return $found
 }
 
 # to the farthest pin of a branch, so that a new sink joins a branch that is near and compact
@@ -128,7 +140,7 @@ proc nearest_branch {root x y kind} {
         }
     }
     if {$best eq ""} {
-        error "eco: no $kind of [$root getName] with fewer than $::level(spare_fanout) sinks"
+        error "eco: no $kind of [signal_name $root] with fewer than $::level(spare_fanout) sinks"
     }
     return [list $best $best_span]
 }
@@ -174,10 +186,10 @@ proc d_gate {register} {
     return $gate
 }
 
-# the input of gate whose net comes from net through buffers
+# the input of gate whose net comes from net through buffers and inverter pairs
 proc pin_from {gate net} {
     foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq $net} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq [list $net 0]} {
             return [[$iterm getMTerm] getName]
         }
     }
@@ -288,7 +300,7 @@ set snapshot_reset [source_net [pin_net $snapshot RESET_B]]
 
 # the STATUS read select is the partner of the snapshot's bit in its read term
 set read_terms {}
-foreach net [tree_nets [pin_net $snapshot Q]] {
+foreach net [tree_nets [list [pin_net $snapshot Q] 0]] {
     foreach iterm [sinks $net] {
         set inst [$iterm getInst]
         if {$inst ne $gate && [regexp {^sg13g2_a2[12]oi_} [[$inst getMaster] getName]]} {
@@ -302,9 +314,9 @@ if {[llength $read_terms] != 1} {
 set read_select [source_net [partner {*}[lindex $read_terms 0]]]
 set read_d [pin_net $read_data D]
 
-foreach {label net} [list "holding load" $holding_load "snapshot load" $snapshot_load "snapshot hold" $snapshot_hold \
-        "snapshot reset" $snapshot_reset "STATUS read select" $read_select "read_data\[5\] D" $read_d] {
-    puts "eco: $label [$net getName], [llength [sinks $net]] sinks"
+foreach {label signal} [list "holding load" $holding_load "snapshot load" $snapshot_load "snapshot hold" $snapshot_hold \
+        "snapshot reset" $snapshot_reset "STATUS read select" $read_select "read_data\[5\] D" [list $read_d 0]] {
+    puts "eco: $label [signal_name $signal], [llength [tree_nets $signal]] nets"
 }
 
 # the cells as they stand, to show afterwards that none was added, removed or moved
