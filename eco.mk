@@ -94,15 +94,22 @@ eco-netsims:
 			CAPTURE_TOP_SCAN=$(ECO_OUT)/scan.json NETSIM_DIR=$(ECO_OUT)/netsim || status=1; \
 	done; exit $$status
 
-# The start is the top's normal build to GDS, with the partition's views; the ECO follows. The
-# partition's own sign-off comes ahead of the top's, whose levels check and flat checks read it.
-# Every part runs after a failure, and the target fails if any did.
+# The partition's own sign-off, which the top's levels check and flat checks read, is run again
+# only when its GDS changes, since the ECO leaves the partition as it is.
+ECO_PARTITION_SIGNOFF := $(SIGNOFF_OUT)/prach_branch/report.json
+
+$(ECO_PARTITION_SIGNOFF): $(ECO_PARTITION)/final.gds
+	$(MAKE) --no-print-directory LEVEL=prach_branch signoff
+
+# The start is the top's normal build to GDS, with the partition's views; the ECO, the partition's
+# sign-off, the ECO's sign-off and the project's checks follow. Every part runs after a failure,
+# and the target fails if any did.
 eco-signoff:
 	$(MAKE) LEVEL=prach_branch gds abstract
 	$(MAKE) LEVEL=$(ECO_LEVEL) gds
 	$(MAKE) $(ECO_OUT)/eco.gds $(ECO_OUT)/synth.v $(ECO_OUT)/design.json
 	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=prach_branch signoff || status=1; \
+	$(MAKE) --no-print-directory $(ECO_PARTITION_SIGNOFF) || status=1; \
 	signoff run signoff/$(ECO_LEVEL)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)/$(ECO_LEVEL) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

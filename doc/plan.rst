@@ -202,7 +202,10 @@ it was, and the stage fails if a cell differs from the start. The logic that
 the change taps is found from the registers' names, since synthesis and
 repair rename gates and nets: each select is traced from the pins of
 ``status_data[4]``, ``snapshot[4]`` and ``read_data[5]`` back through buffers
-and inverter pairs to the net that its buffer tree hangs from.
+and inverters to the net that its tree hangs from, with the parity of the
+inverters on the way. Repair puts single inverters between the buffers of a
+select's tree, so two pins of one select can meet it only at its root. A new
+pin takes a net of that tree with the same parity as the pin that it copies.
 
 The layout needs three kinds of spare beyond the cells of the table:
 

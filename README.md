@@ -143,11 +143,13 @@ that need them are listed in runs/bench_amendment.rst.
 Release 1.3's change in metal (`STATUS[5]`, specification, Changes after
 release 1.2) is made on the top's final database, with the RTL and testbench
 change as a patch in eco/: `make eco-signoff` builds both levels as above,
-applies the patch to a copy of the sources, synthesizes and simulates that
-copy (`make eco-synth`, `make eco-bench`), lays the change on the top's spares
-(`make eco-layout`, `make eco-gds`, in build/prach_top_eco/), and runs the
-sign-off command on signoff/prach_top_eco.toml with the project's own checks
-and netlist simulations (runs/status_synchronised.rst).
+applies the patch to a copy of the sources and synthesizes that copy
+(`make eco-synth`), lays the change on the top's spares (`make eco-layout`,
+`make eco-gds`, in build/prach_top_eco/), runs the partition's own sign-off
+unless a run of it is newer than its GDS, and runs the sign-off command on
+signoff/prach_top_eco.toml with the project's own checks and netlist
+simulations (runs/status_synchronised.rst). `make eco-bench` runs every
+testbench run on the patched copy in both simulators.
 
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
