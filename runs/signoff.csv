@@ -31,3 +31,19 @@ prach_top,timed_endpoints,69389
 prach_top,exceptions,20
 prach_top,excepted_endpoints,9824
 prach_top,max_delays_ns,37.84
+prach_top_eco,bench_repetition_cycles,839
+prach_top_eco,bench_steady_end_ns,212060
+prach_top_eco,bench_steady_start_ns,33257
+prach_top_eco,cell_area_um2,751559
+prach_top_eco,core_area_um2,7.48696e+06
+prach_top_eco,die_area_um2,7.62061e+06
+prach_top_eco,excepted_endpoints,9848
+prach_top_eco,exceptions,20
+prach_top_eco,hold_slack_ns,0.100138
+prach_top_eco,max_delays_ns,37.84
+prach_top_eco,period_ns,7.84
+prach_top_eco,power_mw,292.048
+prach_top_eco,setup_slack_ns,0.093211
+prach_top_eco,synth_cells,28928
+prach_top_eco,timed_endpoints,69413
+prach_top_eco,wire_length_um,4.70853e+06
