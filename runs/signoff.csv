@@ -9,8 +9,8 @@ prach_branch,die_area_um2,1.3024e+06
 prach_branch,wire_length_um,1.40019e+06
 prach_branch,power_mw,54.3491
 prach_branch,period_ns,7.84
-prach_branch,setup_slack_ns,0.693933
-prach_branch,hold_slack_ns,0.076964
+prach_branch,setup_slack_ns,0.434254
+prach_branch,hold_slack_ns,0.062133
 prach_branch,timed_endpoints,32676
 prach_branch,exceptions,10
 prach_branch,excepted_endpoints,1472
