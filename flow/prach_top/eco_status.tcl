@@ -471,9 +471,16 @@ proc added_wire {cut x y} {
     return [expr {[half_perimeter $after] - [half_perimeter $before] + abs($cx - $x) + abs($cy - $y)}]
 }
 
+proc has_reset {flop} {
+    set source [driver [pin_net $flop RESET_B]]
+    return [expr {$source ne "" && ![string match sg13g2_tie* [[$source getMaster] getName]]}]
+}
+
 # Each new register joins a different chain among those whose top segment is shortest, so that the
 # segments stay within one register of each other, at the cut that adds the least wire: it takes
-# the net that fed the cut pin, and its Q feeds that pin.
+# the net that fed the cut pin, and its Q feeds that pin. A register without a reset never ends a
+# chain, because in function scan_out shows the last register, which must be known after reset;
+# the holding bit there left scan_out[15] unknown until the first status capture.
 set chains [chain_cuts]
 set chained {}
 set cut_pins {}
@@ -487,6 +494,9 @@ foreach flop [list $holding_flop $snapshot_flop] {
             continue
         }
         foreach cut [lindex $chain 1] {
+            if {![is_flop [$cut getInst]] && ![has_reset $flop]} {
+                continue
+            }
             set cost [added_wire $cut $x $y]
             if {$best eq "" || $cost < $best_cost} {
                 set best [list $port $cut]
