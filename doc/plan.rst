@@ -232,7 +232,9 @@ shortest, so that the segments stay within one register of each other, at the
 place in that segment that adds the least wire. Either
 the scan input of a register or the input of the buffer that drives the
 chain's ``scan_out`` can take it, where the chain reaches that pin without
-inversion. The shortest chains may pass far from the spares, but every chain
+inversion. A register without a reset (``status_data[129]``) takes only a
+register's scan input, because in function ``scan_out`` shows the last
+register of its chain, which must be known after reset (netlist X check). The shortest chains may pass far from the spares, but every chain
 ends at the west edge beside the APB registers. ``SCE`` takes the nearest
 branch of the ``scan_en`` tree that drives fewer than 8 pins.
 

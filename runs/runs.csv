@@ -106,3 +106,10 @@ prach_top_eco_45,prach_top,ECO end (run 10): 5 transitions over the limit; setup
 prach_top_eco_46,prach_top,ECO end (run 12; commit 80ee6d2): 35 transitions over the limit; setup with the 0.5 ns output margin,0.079,,0.032,,0,,,transition_limits.rst
 prach_top_status_1,prach_top,synthesis (STATUS[5] profile stream synchronised; release 1.2 gave 515416),,,,,,515546,,status_synchronised.rst
 prach_top_status_2,prach_top,ECO trial on an earlier build of the top with spares (12 spares wired; start -0.012 setup),-0.013,-0.01,0.108,,0,736429,87.4,status_synchronised.rst
+prach_top_status_3,prach_top,ECO stage on release 1.2's top (commit 09851b6): stopped; no load select shared by status_data[4] and [3],,,,,,,,status_synchronised.rst
+prach_top_status_4,prach_top,ECO stage (commit b8c56a8): 12 spares wired; 33 nets routed again,0.101,0.00,0.098,,0,751559,87.6,status_synchronised.rst
+prach_branch_status_5,prach_branch,make signoff for the ECO (commit 7223c04): SIGNOFF FAIL on record alone (setup 0.434 against 0.694 recorded),0.434,,0.062,,0,401523,78.6,status_synchronised.rst
+prach_top_status_6,prach_top,make eco-signoff (commit 4bd0473): SIGNOFF FAIL on levels alone; netlist X check fails on scan_out[15],0.093,,0.100,,0,751559,87.6,status_synchronised.rst
+prach_top_status_7,prach_top,ECO stage (commit 05869e2): 21 spares wired; 51 nets routed again,0.106,0.00,0.098,,0,751559,87.6,status_synchronised.rst
+prach_branch_status_8,prach_branch,make signoff for the ECO (commit 05869e2): SIGNOFF PASS under the release bars; own checks pass,0.434,,0.062,,0,401523,78.6,status_synchronised.rst
+prach_top_status_9,prach_top,sign-off of the ECO (commit 05869e2) by hand: LVS ran ahead of the partition's run; stopped at the session's end; own checks and netlist simulations pass,0.098,,0.100,,0,751559,87.6,status_synchronised.rst

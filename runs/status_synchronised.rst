@@ -164,18 +164,220 @@ registers and the leaf buffer), and its equiv, rtl, structure and crossing check
 shift simulation on the trial's netlist measured 390 registers in the top's segment of every
 chain.
 
-Not run
--------
+On release 1.2's layout
+-----------------------
 
-The stage has not yet run on release 1.3's start, the top's final database of the main line,
-which was still being built. So the cells used there, the nets routed again, the timing, drop
-and hold-cell figures before and after, the GDS, and the layout checks of sign-off (frozen,
-timing, electrical, drop, DRC and LVS) with the project's own checks and netlist simulations on
-the changed netlist are still to come from ``make eco-signoff``, and ``except`` in the
-configuration's ``[frozen]`` table names the trial's spares until then. The trials' figures come
-from another build and stand for none of these.
+A clone of the eco branch built both levels by make into an empty build folder at ``THREADS=8``.
+Its partition and top final DEFs were the same files as those of the release 1.2 build of the
+main line at commit ``de2f60e`` (md5 ``5ff189d4...`` for the partition and ``80746231...`` for
+the top), so the stage ran on release 1.2's top itself. It ran three times.
+
+The first run stopped before it changed anything::
+
+   eco: no load select shared by u_status_counters.status_data\[4\]$_DFFE_PP_ and u_status_counters.status_data\[3\]$_DFFE_PP_
+
+Both bits take the holding register's load select from one ``nor2b_1`` (``_21343_``), through
+buffers and single inverters that the routed repair put in its tree. Bit 3 reaches it through an
+inverter pair that the stage passed, and bit 4 through ``rebuffer7839`` and ``rebuffer7838`` with
+a buffer between them, where the stage stopped. A select is now traced through buffers and
+inverters to the first other driver, with the parity of the inverters on the way, and a new pin
+takes a net of that tree with the parity of the pin that it copies (commit ``b8c56a8``)::
+
+   eco: holding load _21343_, 23 nets
+   eco: snapshot load inverted _21702_, 20 nets
+   eco: snapshot hold inverted _21706_, 23 nets
+
+The second run (commit ``4bd0473``) wired 12 spares and routed 33 nets again. Both new registers
+took the ends of the two chains whose top segments were shortest, ahead of the buffers that drive
+``scan_out[15]`` and ``scan_out[14]``, with no wire added. ``make eco-signoff`` on it gave SIGNOFF
+FAIL with only the levels check failing (below), but its X check on the netlist failed::
+
+   XCHECK FAIL
+   ERROR: tests/netlist/xcheck_tb.sv:122: xcheck: scan_out[15] is x in cycle 4 after reset
+
+In function ``scan_out`` shows the last register of its chain, and ``status_data[129]`` has no
+reset, as the holding register's other bits have none, so the port stayed unknown until the first
+status capture. A register without a reset now takes only a register's scan input, never a chain's
+end (commit ``05869e2``). The third run, on which the figures below rest, placed the holding bit
+ahead of ``g_port[3].u_port_register.bist_addr[5]`` in chain 14, the cheapest such cut of the two
+shortest chains::
+
+   eco: spare_1_sdfrbpq_1_0 joins scan_out[14] (389 registers in the top) ahead of g_port\[3\].u_port_register.bist_addr\[5\]$_DFF_PP0_/SCD, 5787 um of wire added
+   eco: spare_1_sdfrbpq_1_1 joins scan_out[15] (389 registers in the top) ahead of output10169/A, 0 um of wire added
+   eco: 63743 cells in their places, 21 spares used, 51 nets routed again
+
+Cells used
+~~~~~~~~~~
+
+``status_data[4]`` stands at 467, 138 um, ``snapshot[4]`` at 242, 130 um, ``read_data[5]`` at
+272, 96 um and ``u_profile_input.synchronised`` at 2,139, 32 um. The change's own cells all come
+from cluster 1, beside the status counters.
+
+=======================  ==============  ==============  ================================================
+spare                    kind            place (um)      serves as
+=======================  ==============  ==============  ================================================
+``spare_1_sdfrbpq_1_0``  ``sdfrbpq_1``   392, 119        ``status_data[129]``
+``spare_1_mux2_1_0``     ``mux2_1``      377, 115        its load multiplexer
+``spare_1_tiehi_0``      ``tiehi``       383, 119        its ``RESET_B``
+``spare_1_buf_8_0``      ``buf_8``       389, 107        its clock leaf, on ``clknet_7_4__f__00913_``
+``spare_1_sdfrbpq_1_1``  ``sdfrbpq_1``   344, 122        ``snapshot[129]``, on ``clknet_leaf_42__00914_``
+``spare_1_a22oi_1_0``    ``a22oi_1``     373, 115        its load and hold term
+``spare_1_inv_1_1``      ``inv_1``       351, 126        that term's inverter
+``spare_1_a21oi_1_0``    ``a21oi_1``     370, 115        the ``STATUS`` read term of bit 5
+``spare_1_inv_1_0``      ``inv_1``       364, 130        its inverter, to ``D`` of ``read_data[5]``
+``spare_8_buf_8_0``      ``buf_8``       2,102, 111      repeaters of ``synchronised``, in order
+``spare_6_buf_8_0``      ``buf_8``       1,582, 119
+``spare_3_buf_8_0``      ``buf_8``       865, 111
+``spare_14_buf_8_0``     ``buf_8``       3,532, 115      repeaters of the scan input of
+``spare_11_buf_8_0``     ``buf_8``       2,811, 115      ``status_data[129]``, in order
+``spare_7_buf_8_0``      ``buf_8``       1,846, 134
+``spare_4_buf_8_0``      ``buf_8``       1,112, 126
+``spare_2_buf_8_0``      ``buf_8``       627, 111        repeaters of its scan output to
+``spare_5_buf_8_0``      ``buf_8``       1,374, 111      ``bist_addr[5]``, in order
+``spare_9_buf_8_0``      ``buf_8``       2,331, 122
+``spare_10_buf_8_0``     ``buf_8``       2,563, 119
+``spare_12_buf_8_0``     ``buf_8``       3,036, 130
+=======================  ==============  ==============  ================================================
+
+No core clock leaf near the status counters had room, so the holding bit took a leaf buffer of
+its own on a trunk net, which then drove 8 buffers. The snapshot bit joined an APB clock leaf,
+which then drove 8 clock pins. The snapshot bit took the end of chain 15: the net from the
+chain's last register to the ``scan_out[15]`` buffer (1,356 um) was cut at it to 687 um, and its
+output runs 380 um to the buffer. The holding bit's scan path runs east to the port registers and
+back, 3,417 um in and 3,112 um out behind 9 repeaters. Both segments now hold 390 registers, as
+the 14 others do (shift simulation below). No changed pin kept less than the 0.1 ns hold margin,
+so no hold buffer was used.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The stage routed 51 nets again: 21 new nets, 13 nets whose pins changed (``_21347_``,
+``_21733_``, ``_22380_``, ``_22439_``, ``u_profile_input.synchronised``, ``net2069``,
+``net8474``, ``net14815``, ``net15395``, ``net16148``, ``net17680``, ``clknet_7_4__f__00913_``
+and ``clknet_leaf_42__00914_``) and 17 spare tie nets that lost a pin. A
+comparison of the start's and the changed DEF finds the wiring of 393 nets changed, because the
+router also moves neighbouring wires. No clock net changed but the two that gained a sink. The
+changed segments lie on Metal1 to TopMetal1 with their vias. The components, pins and special
+nets (the power grid, with TopMetal2) are the same text in both DEFs, and the die area, rows and
+tracks too.
+
+Timing, drop and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage times every mode at both corners on the flow's extraction before and after the change.
+Its figures, with those of sign-off and the project's checks:
+
+==========================================  ===============  ===============  ===============
+figure                                      release 1.2      second run       third run
+==========================================  ===============  ===============  ===============
+setup, func slow (stage)                    +0.107 ns        +0.101 ns        +0.106 ns
+hold, func fast (stage)                     +0.098 ns        +0.098 ns        +0.098 ns
+setup, shift slow (stage)                   +1.377 ns        +1.377 ns        +1.389 ns
+hold, shift and capture fast (stage)        +0.109 ns        +0.109 ns        +0.109 ns
+transitions over the limit (stage)          0                0                0
+setup, worst mode (sign-off)                +0.0996 ns       +0.0932 ns       +0.0981 ns
+hold, worst mode (sign-off)                 +0.0998 ns       +0.1001 ns       +0.1001 ns
+wire (sign-off)                             4,706,680 um     4,708,532 um     not read
+hold cells (check-holdarea)                 1,086, 1.638%    1,086, 1.638%    1,086, 1.638%
+worst drop, func, VDD (check-ir-flat)       not computed     0.996%           0.996%
+worst drop, shift, VDD (check-ir-shift)     0.332%           0.361%           0.361%
+==========================================  ===============  ===============  ===============
+
+The release 1.2 column is the stage's start and the sign-off run and checks of the main line's
+release 1.2 build, whose top DEF is the start's. Those checks ran without the partition's own
+sign-off run, so the drop in function was not computed and the drop in shift rests on the
+partition's estimated parasitics, which the other columns do not. The drops are the sums of the
+top's and the partition's, against the 1.6% limit. No cell was added, so the hold cells are the
+start's.
+
+Sign-off
+~~~~~~~~
+
+The partition is release 1.2's and does not change, but the top's levels, LVS and power checks
+read its own sign-off run, which ``make eco-signoff`` now runs where none is newer than the
+partition's GDS. Its first run failed only its record check::
+
+   fail setup_slack_ns: 0.43425, recorded as 0.69393 (within 0.157)
+   SIGNOFF FAIL prach_branch (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The recorded figure predates the 0.1 pF load on the partition's outputs (run record Transition
+limits). Its slack figures were recorded again from a slack run of its own (commit ``7401a00``),
+and the next run passed under the release bars, with the partition's own checks and shift
+simulation::
+
+   SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO's figures in runs/signoff.csv were written before the full runs by partial runs on the
+second run's layout (the power once the partition's own run existed, since the top's power counts
+the partitions' from it).
+
+``make eco-signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` on the second run's layout, with the
+partition's failed run in place::
+
+   PASS  frozen       6 of 6 items passed, 319 s
+           note: clock_tree: frozen.except allows 3 changes
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail prach_branch: build/signoff/prach_branch/report.json says FAIL
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL prach_top_eco (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+
+Every other check passed, DRC and LVS among them. The project's checks all passed (hold cells,
+clock transitions, TopMetal2 spacing, outline and channels, both drops, flat timing in every mode
+at both corners). Of the netlist simulations the shift, BIST and capture runs passed and the X
+check failed on ``scan_out[15]``, as above.
+
+The third run's layout was judged by the same sign-off command run by hand
+(``signoff run signoff/prach_top_eco.toml -j 4 --release``), started before the partition's
+passing run had ended so as to finish within the session, and by ``make eco-netsims``. Its LVS
+check ran while the partition's run was still going and found no passing run of it, and its power
+check counted the partitions by their Liberty alone::
+
+   PASS  frozen       6 of 6 items passed, 407 s
+           note: clock_tree: frozen.except allows 3 changes
+   PASS  power        5 of 5 items passed, 1201 s
+           note: the power of prach_branch is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   ERROR lvs          11 of 12 items passed, 1493 s
+           error inside/prach_branch: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  slack        90 of 90 items passed, 1615 s
+   PASS  rtl          6 of 6 items passed, 1616 s
+
+A partial run once the partition's run had passed (``--only power,ir``) gave 292.06 mW, the
+recorded figure, with the drop passing, and ``--only lvs,levels`` gave::
+
+   PASS  lvs          11 of 11 items passed, 751 s
+           note: black boxes, not checked inside: prach_branch (passed in build/signoff_eco/prach_branch/report.json)
+   PASS  levels       1 of 1 items passed, 0 s
+
+The four netlist simulations pass on the third run's netlist::
+
+   SHIFT PASS: prach_top, 16 chains, 2404 shifts, longest chain 1170
+   XCHECK PASS
+   BIST PASS
+   CAPTURE PASS
+
+The shift run measured 390 registers in the top's segment of every chain.
+
+What failed or was not run
+--------------------------
+
+No single ``make eco-signoff`` has run on the third run's layout: its sign-off command, checks
+and netlist simulations were run as separate steps, and that sign-off run failed its LVS and
+record checks only because the partition's run had not ended, which no full run since has
+confirmed. Release 1.3 is therefore not declared. The next step is ``make eco-signoff
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in a clone at the eco branch's head, where the
+partition's passing run now stands.
+
+The holding bit's scan path runs about 6.5 mm through 9 spare buffers, because the two chains
+whose top segments were shortest pass near the status counters only at their ends, which a
+register without a reset may not take. Letting a chain's top segment run two registers longer than
+the shortest would keep the path beside the APB registers, but breaks the balance rule of the
+specification (ECO in metal), which was kept.
+
+Without spares
+--------------
 
 Without spares the change would need new cells: two scan flip-flops, a multiplexer, two
-AND-OR-invert gates with their inverters and a tie cell, and on this floorplan a clock leaf
-buffer and three buffers for the 1.7 mm tap, the 12 cells that the last trial took from spares. Placing them would move neighbours in the
-band, which changes the base layers, and the top would be placed, routed and signed off again.
+AND-OR-invert gates with their inverters and a tie cell, a clock leaf buffer, three buffers for
+the 1.8 mm tap of ``synchronised``, and on this floorplan nine more for the holding bit's scan
+path, or a chain order that puts it elsewhere. Placing them would move neighbours in the band,
+which changes the base layers, and the top would be placed, routed and signed off again.
