@@ -112,4 +112,4 @@ prach_branch_status_5,prach_branch,make signoff for the ECO (commit 7223c04): SI
 prach_top_status_6,prach_top,make eco-signoff (commit 4bd0473): SIGNOFF FAIL on levels alone; netlist X check fails on scan_out[15],0.093,,0.100,,0,751559,87.6,status_synchronised.rst
 prach_top_status_7,prach_top,ECO stage (commit 05869e2): 21 spares wired; 51 nets routed again,0.106,0.00,0.098,,0,751559,87.6,status_synchronised.rst
 prach_branch_status_8,prach_branch,make signoff for the ECO (commit 05869e2): SIGNOFF PASS under the release bars; own checks pass,0.434,,0.062,,0,401523,78.6,status_synchronised.rst
-prach_top_status_9,prach_top,sign-off of the ECO (commit 05869e2) by hand: LVS ran ahead of the partition's run; stopped at the session's end; own checks and netlist simulations pass,0.098,,0.100,,0,751559,87.6,status_synchronised.rst
+prach_top_status_9,prach_top,sign-off of the ECO (commit 05869e2) by hand: 20 checks pass; LVS ran ahead of the partition's run; stopped before DRC ended; own checks and netlist simulations pass,0.098,,0.100,,0,751559,87.6,status_synchronised.rst

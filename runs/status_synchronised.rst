@@ -355,17 +355,23 @@ The four netlist simulations pass on the third run's netlist::
    BIST PASS
    CAPTURE PASS
 
-The shift run measured 390 registers in the top's segment of every chain.
+The shift run measured 390 registers in the top's segment of every chain. The project's checks
+(``make eco-checks``) all pass on the third run's layout, with the figures of the table above.
 
 What failed or was not run
 --------------------------
 
-No single ``make eco-signoff`` has run on the third run's layout: its sign-off command, checks
-and netlist simulations were run as separate steps, and that sign-off run failed its LVS and
-record checks only because the partition's run had not ended, which no full run since has
-confirmed. Release 1.3 is therefore not declared. The next step is ``make eco-signoff
-SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in a clone at the eco branch's head, where the
-partition's passing run now stands.
+No single ``make eco-signoff`` has run on the third run's layout, and release 1.3 is not
+declared. Its sign-off command, the project's checks and the netlist simulations were run as
+separate steps. The sign-off run reached 21 checks, of which 20 passed and LVS failed as above.
+It was stopped at the session's time limit while its DRC, which had started before the
+partition's run existed and so checked inside the partitions, was still going, so its DRC,
+gatesim, clocks, constrained, exceptions, sdc, mutants, levels and record checks gave no verdict
+on this layout. A DRC run alone (``--only drc``), started once the partition's run had passed,
+was stopped unfinished too. On the second run's layout, which differs from the third only in the
+holding bit's scan path and its repeaters, DRC and every one of these checks passed. The next
+step is ``make eco-signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in a clone at the eco
+branch's head.
 
 The holding bit's scan path runs about 6.5 mm through 9 spare buffers, because the two chains
 whose top segments were shortest pass near the status counters only at their ends, which a
