@@ -328,7 +328,7 @@ check failed on ``scan_out[15]``, as above.
 
 The third run's layout was judged by the same sign-off command run by hand
 (``signoff run signoff/prach_top_eco.toml -j 4 --release``), started before the partition's
-passing run had ended so as to finish within the session, and by ``make eco-netsims``. Its LVS
+passing run had ended to save time, and by ``make eco-netsims``. Its LVS
 check ran while the partition's run was still going and found no passing run of it, and its power
 check counted the partitions by their Liberty alone::
 
@@ -364,7 +364,7 @@ What failed or was not run
 No single ``make eco-signoff`` has run on the third run's layout, and release 1.3 is not
 declared. Its sign-off command, the project's checks and the netlist simulations were run as
 separate steps. The sign-off run reached 21 checks, of which 20 passed and LVS failed as above.
-It was stopped at the session's time limit while its DRC, which had started before the
+It was stopped at the time set for the work while its DRC, which had started before the
 partition's run existed and so checked inside the partitions, was still going, so its DRC,
 gatesim, clocks, constrained, exceptions, sdc, mutants, levels and record checks gave no verdict
 on this layout. A DRC run alone (``--only drc``), started once the partition's run had passed,
