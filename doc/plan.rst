@@ -109,6 +109,139 @@ cells), a 0.1 pF load on the partition's outputs, and the hand-off's
 parasitics from sign-off's extraction. The partition's clock insertion misses
 its budget (Partition clock insertion).
 
+Changes after release 1.2
+-------------------------
+
+Release 1.3 changes the function in the metal and via layers only, on the
+layouts of release 1.2, with their spare cells (Spare cells). It makes one
+change, in the top's own logic. The RTL, testbench and layout scripts of
+release 1.2 stay as they are, so that make rebuilds release 1.2's databases.
+The change to the RTL and the testbench is a patch in ``eco/``, which make
+applies to a copy of the sources, and the change to the layout is a script run
+on the top's final database (ECO in metal). Release 1.3 is not yet declared:
+its last layout passed the frozen, equivalence, RTL, timing and electrical
+checks and the project's checks and netlist simulations in separate runs, and
+no single ``make eco-signoff`` with the release bars has judged it (run record
+Top: profile stream state in STATUS, section What failed or was not run).
+
+``STATUS[5]`` shows whether the top is synchronised to the profile stream
+(Profile order and resynchronisation). The top drops the words of a stream
+that it is not synchronised to without counting them, and a replay dropped
+this way gives no records and leaves the replay number as it was. Software
+could therefore tell a top that waits for the first window of a replay from
+one that finds no preamble only by watching the replay number over a whole
+replay. An engine that never sets ``corr_in_first`` on hypothesis 0, lag 0,
+for example, held the top unsynchronised with no error counted. With the bit,
+software can confirm after a core reset that the returned profiles are taken
+before it reads an absence of records as an absence of preambles, and after
+``PROFILE_ERR`` has risen it can see when the top has taken up the stream
+again. The interface reference gives the bit (Register map).
+
+The sequence check's ``synchronised`` register reaches the APB side as the
+other status bits do. It is one more bit of the core's status holding
+register (``status_data[129]``), loaded on the capture, and one more bit of
+the APB snapshot (``snapshot[129]``), loaded with the others and cleared while
+the core is in reset. The ``STATUS`` select of the read multiplexer adds it to
+bit 5. No port, width, latency, SRAM or other register changes. The status
+holding register keeps its crossing scheme, because the new bit is held and
+taken exactly as its other bits are.
+
+In release 1.2's synthesized netlist, ``STATUS[5]`` reads 0 because no term
+of the read multiplexer drives it, and the read data register's bit 5 takes
+the other registers' bit 5 through a NAND of AND-OR-invert terms. The change
+adds two registers and five gates there, which one cluster's mix holds:
+
+.. list-table:: Cells of the change on release 1.2's netlist
+   :header-rows: 1
+
+   * - Cell
+     - Spare
+     - Inputs
+     - Output to
+   * - ``status_data[129]``
+     - ``sg13g2_sdfrbpq_1``
+     - ``CLK`` from a core clock leaf, ``RESET_B`` on the cluster's
+       ``sg13g2_tiehi``, because the holding register has no reset
+     - the snapshot's gate
+   * - holding multiplexer
+     - ``sg13g2_mux2_1``
+     - ``A0`` from ``status_data[129]``, ``A1`` from
+       ``u_profile_input.synchronised``, ``S`` on the holding register's load
+       select
+     - ``D`` of ``status_data[129]``
+   * - ``snapshot[129]``
+     - ``sg13g2_sdfrbpq_1``
+     - ``CLK`` from an APB clock leaf, ``RESET_B`` on the snapshot's reset
+       net
+     - the read term
+   * - snapshot load
+     - ``sg13g2_a22oi_1`` and ``sg13g2_inv_1``
+     - ``A1`` on the snapshot's load select, ``A2`` from ``status_data[129]``,
+       ``B1`` from ``snapshot[129]``, ``B2`` on the snapshot's hold select
+     - ``D`` of ``snapshot[129]``
+   * - read term
+     - ``sg13g2_a21oi_1`` and ``sg13g2_inv_1``
+     - ``A1`` on the ``STATUS`` read select, ``A2`` from ``snapshot[129]``,
+       ``B1`` on the net that drives ``D`` of ``read_data[5]`` in release 1.2
+     - ``D`` of ``read_data[5]``
+
+The load, hold and read selects are nets that release 1.2's netlist already
+has, each driving the same pins of the neighbouring bits. A gate takes a
+select from a branch of its buffer tree that drives fewer than 8 pins, so
+that the fanout limit holds. The holding bit and its multiplexer come from the
+cluster nearest the status counters and the other cells from the one nearest
+the APB registers, which may be the same cluster. The two registers join scan
+chains of the top's group as Using a spare describes. The run record of the
+profile stream state has the testbench runs and the proof that release 1.2's
+synthesized netlist with these cells equals the changed RTL.
+
+ECO in metal
+~~~~~~~~~~~~
+
+The change is laid on the top's final database by its own stage, which reads
+that database, wires the spares, routes again only the nets whose pins
+changed, and writes the database, DEF, netlist and SPEF into a folder of its
+own. No cell is added, removed, resized or moved, so every base layer stays as
+it was, and the stage fails if a cell differs from the start. The logic that
+the change taps is found from the registers' names, since synthesis and
+repair rename gates and nets: each select is traced from the pins of
+``status_data[4]``, ``snapshot[4]`` and ``read_data[5]`` back through buffers
+and inverters to the net that its tree hangs from, with the parity of the
+inverters on the way. Repair puts single inverters between the buffers of a
+select's tree, so two pins of one select can meet it only at its root. A new
+pin takes a net of that tree with the same parity as the pin that it copies.
+
+The layout needs three kinds of spare beyond the cells of the table:
+
+* Every leaf of the core clock near the status counters drives 8 clock pins,
+  since the tree builder fills each leaf to the fanout limit. A flip-flop with
+  no leaf with room within 400 um (the level's longest wire) takes a spare
+  ``sg13g2_buf_8``, the tree's own leaf buffer, on the nearest trunk net of
+  its clock that drives fewer than 8 buffers. Its clock then passes as many
+  buffers as its neighbours' clocks.
+* A load that lies more than 400 um beyond every pin of the net that feeds it
+  is fed through spare ``sg13g2_buf_8`` cells, the first beside the driver and
+  one about every 800 um toward the load. ``u_profile_input.synchronised``
+  lies about 1.7 mm east of the status counters. On an earlier build of the
+  top a single buffer over that length gave 1.49 ns of transition, over the
+  1.0 ns limit (run record of the profile stream state).
+* A changed pin whose hold slack in any mode at the fast corner stays under
+  0.1 ns (the flow's hold margin) after the first route gets a spare
+  ``sg13g2_buf_2`` of the nearest cluster ahead of it, and the stage routes
+  again.
+
+The top's segments of the sixteen chains differ in length by one register.
+Each new register joins a different one of the chains whose top segment is
+shortest, so that the segments stay within one register of each other, at the
+place in that segment that adds the least wire. Either
+the scan input of a register or the input of the buffer that drives the
+chain's ``scan_out`` can take it, where the chain reaches that pin without
+inversion. A register without a reset (``status_data[129]``) takes only a
+register's scan input, because in function ``scan_out`` shows the last
+register of its chain, which must be known after reset (netlist X check). The shortest chains may pass far from the spares, but every chain
+ends at the west edge beside the APB registers. ``SCE`` takes the nearest
+branch of the ``scan_en`` tree that drives fewer than 8 pins.
+
 Data flow
 =========
 

@@ -35,6 +35,11 @@ from the tester protocol and the branch links launched from each group's edge
   its outputs with 0.1 pF, the top's wire to its first buffer, and the routed
   repair sizes a long net's driver before it adds a buffer (run record
   Transition limits).
+- Release 1.3, `STATUS[5]` (profile stream synchronised) as a change in metal
+  on release 1.2's layouts, is not declared: its last layout passed the frozen
+  check, equivalence, timing, electrical and the project's checks and netlist
+  simulations in separate runs, and no single `make eco-signoff` with the
+  release bars has judged it (runs/status_synchronised.rst).
 - Open: the partition's clock insertion is 1.257 ns at slow against the
   specification's 1.2 ns (specification, Partition clock insertion). Sign-off
   holds no limit on it, so it is not in signoff/pending.
@@ -132,6 +137,17 @@ The testbench runs with the probes of tb/prach_probes.sv in the project's own
 simulations (the targets of tools/sim.mk), and without them in the
 sign-off command's bench, which may not reach inside the design; the checks
 that need them are listed in runs/bench_amendment.rst.
+
+Release 1.3's change in metal (`STATUS[5]`, specification, Changes after
+release 1.2) is made on the top's final database, with the RTL and testbench
+change as a patch in eco/: `make eco-signoff` builds both levels as above,
+applies the patch to a copy of the sources and synthesizes that copy
+(`make eco-synth`), lays the change on the top's spares (`make eco-layout`,
+`make eco-gds`, in build/prach_top_eco/), runs the partition's own sign-off
+unless a run of it is newer than its GDS, and runs the sign-off command on
+signoff/prach_top_eco.toml with the project's own checks and netlist
+simulations (runs/status_synchronised.rst). `make eco-bench` runs every
+testbench run on the patched copy in both simulators.
 
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
