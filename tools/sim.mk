@@ -1,4 +1,4 @@
-# targets: sim-build, sim-RUN, sim-all (Verilator); poppy-RUN, poppy-random-RUN, poppy-all
+# targets: sim-build, sim-RUN, sim-all (Verilator); poppy-RUN, poppy-random-RUN, poppy-all (also four-state-all)
 
 BUILD ?= build
 SIM_DIR ?= $(BUILD)/sim
@@ -41,7 +41,7 @@ $(SIM_DIR)/verilator/Vprach_tb: $(SIM_RTL) $(SIM_TB_DEPS)
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilator $(VERILATOR_MODELS) $(SIM_RTL) $(SIM_TB) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
 
-.PHONY: sim-build sim-all poppy-all $(addprefix sim-,$(SIM_RUNS)) $(addprefix poppy-,$(SIM_RUNS)) \
+.PHONY: sim-build sim-all poppy-all four-state-all $(addprefix sim-,$(SIM_RUNS)) $(addprefix poppy-,$(SIM_RUNS)) \
   $(addprefix poppy-random-,$(SIM_RUNS))
 
 sim-build: $(SIM_DIR)/verilator/Vprach_tb
@@ -64,3 +64,6 @@ $(addprefix poppy-random-,$(SIM_RUNS)): poppy-random-%: $(SIM_DIR)/files.f
 	  > $(SIM_DIR)/poppy-random-$*.log 2>&1; $(call sim_verdict,$(SIM_DIR)/poppy-random-$*.log)
 
 poppy-all: $(addprefix poppy-,$(SIM_RUNS)) $(addprefix poppy-random-,$(SIM_RUNS))
+
+# the four-state runs under a name that make files outside tools/ can use
+four-state-all: poppy-all
