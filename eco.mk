@@ -43,7 +43,7 @@ $(ECO_OUT)/synth.v: $(ECO_SRC)/applied $(wildcard constraints/$(ECO_LEVEL)/*.sdc
 
 # every testbench run on the patched RTL, in two states and in four from X and from a random start
 eco-bench: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory -k -f tools/sim.mk sim-all poppy-all SIM_DIR=$(ECO_OUT)/sim SIM_RTL="$(ECO_RTL)" \
+	$(MAKE) --no-print-directory -k -f tools/sim.mk sim-all four-state-all SIM_DIR=$(ECO_OUT)/sim SIM_RTL="$(ECO_RTL)" \
 		SIM_TB="$(ECO_TB)"
 
 # The ECO is a layout stage of its own folder, run on the top's final database, which is linked
