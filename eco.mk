@@ -12,7 +12,8 @@ ECO_PARTITION := build/prach_branch
 ECO_SIGNOFF_OUT := build/signoff_eco
 ECO_CHECK_OUT := build/checks_eco
 
-.PHONY: eco-source eco-synth eco-bench eco-layout eco-gds eco-signoff eco-checks eco-netsims
+.PHONY: eco-source eco-synth eco-bench eco-layout eco-gds eco-signoff eco-checks eco-netsims eco-handoff \
+	eco-handoff-timing
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_OUT)/synth.v
@@ -31,10 +32,10 @@ $(ECO_OUT)/design.json: design.json $(ECO_SRC)/applied scripts/patched_design.py
 	python3 scripts/patched_design.py design.json $(ECO_SRC) > $@
 
 # the patched RTL synthesized as the top is, for the equivalence of the changed layout
-$(ECO_OUT)/synth.v: OUT = $(ECO_OUT)
-$(ECO_OUT)/synth.v: LEVEL = $(ECO_LEVEL)
-$(ECO_OUT)/synth.v: SDC = $(ECO_SDC)
-$(ECO_OUT)/synth.v: RTL_FILES = $(ECO_RTL)
+$(ECO_OUT)/synth.v: private OUT = $(ECO_OUT)
+$(ECO_OUT)/synth.v: private LEVEL = $(ECO_LEVEL)
+$(ECO_OUT)/synth.v: private SDC = $(ECO_SDC)
+$(ECO_OUT)/synth.v: private RTL_FILES = $(ECO_RTL)
 $(ECO_OUT)/synth.v: $(ECO_SRC)/applied $(wildcard constraints/$(ECO_LEVEL)/*.sdc) tools/synth.tcl flow/lib/views.tcl
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	rm -rf $(ECO_OUT)/synth.stages
@@ -52,13 +53,13 @@ ECO_INPUTS := $(ECO_START).odb flow/$(ECO_LEVEL)/eco_status.tcl $(FLOW_LIB) flow
 	$(wildcard constraints/$(ECO_LEVEL)/*.sdc) $(ECO_PARTITION)/prach_branch.lef \
 	$(foreach corner,slow fast,$(ECO_PARTITION)/prach_branch_$(corner).lib)
 
-$(ECO_OUT)/eco.sum: OUT = $(ECO_OUT)
+$(ECO_OUT)/eco.sum: private OUT = $(ECO_OUT)
 $(ECO_OUT)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call checksum,$(TOOL_VERSIONS))
 
-$(ECO_OUT)/eco.odb: OUT = $(ECO_OUT)
-$(ECO_OUT)/eco.odb: LEVEL = $(ECO_LEVEL)
-$(ECO_OUT)/eco.odb: SDC = $(ECO_SDC)
+$(ECO_OUT)/eco.odb: private OUT = $(ECO_OUT)
+$(ECO_OUT)/eco.odb: private LEVEL = $(ECO_LEVEL)
+$(ECO_OUT)/eco.odb: private SDC = $(ECO_SDC)
 $(ECO_OUT)/eco.odb: $(ECO_OUT)/eco.sum
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	ln -sfn ../$(ECO_LEVEL)/final.odb $(ECO_OUT)/start.odb
@@ -115,3 +116,22 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-netsims || status=1; \
 	exit $$status
+
+# The patched layout's hand-off, written as a level's is, from the ECO's database, GDS and netlist. Its
+# timing from the views alone needs the partition's hand-off (make handoff LEVEL=prach_branch).
+ECO_HANDOFF := build/handoff/$(ECO_LEVEL)_eco
+ECO_HANDOFF_SETTINGS := LEVEL=$(ECO_LEVEL) HANDOFF=$(ECO_HANDOFF) HANDOFF_OUT=$(ECO_OUT) HANDOFF_STAGE=eco \
+	HANDOFF_GDS=$(ECO_OUT)/eco.gds HANDOFF_NETLIST=$(ECO_OUT)/eco.v
+
+$(ECO_OUT)/$(ECO_LEVEL).lef: private OUT = $(ECO_OUT)
+$(ECO_OUT)/$(ECO_LEVEL).lef: private LEVEL = $(ECO_LEVEL)
+$(ECO_OUT)/$(ECO_LEVEL).lef: private ABSTRACT_STAGE = eco
+$(ECO_OUT)/$(ECO_LEVEL).lef: $(ECO_OUT)/eco.odb flow/lib/abstract.tcl
+	$(call write_view,lef)
+
+eco-handoff: $(ECO_OUT)/eco.gds $(ECO_OUT)/$(ECO_LEVEL).lef
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-timing: eco-handoff
+	$(MAKE) --no-print-directory handoff-timing $(ECO_HANDOFF_SETTINGS) \
+		SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/$(ECO_LEVEL)/report.json

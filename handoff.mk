@@ -1,7 +1,13 @@
 # hand-off to chip integration: make handoff LEVEL=...
 
-HANDOFF := build/handoff/$(LEVEL)
-HANDOFF_DATABASE := $(OUT)/$(FINAL_STAGE).odb
+# A layout other than the level's last stage (the ECO's) is handed off by naming its folder, stage,
+# GDS and netlist.
+HANDOFF ?= build/handoff/$(LEVEL)
+HANDOFF_OUT ?= $(OUT)
+HANDOFF_STAGE ?= $(FINAL_STAGE)
+HANDOFF_GDS ?= $(OUT)/final.gds
+HANDOFF_NETLIST ?= $(if $(filter final,$(HANDOFF_STAGE)),$(HANDOFF_OUT)/final.v)
+HANDOFF_DATABASE := $(HANDOFF_OUT)/$(HANDOFF_STAGE).odb
 HANDOFF_SCRIPT := scripts/handoff_views.tcl
 HANDOFF_MODES := func bist shift capture
 SDC_CORNERS := slow fast
@@ -24,7 +30,7 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # database and of the files they are written from.
 $(HANDOFF)/sources.md5: FORCE
 	@test -f $(HANDOFF_DATABASE) || { echo "no $(HANDOFF_DATABASE): $(LEVEL) is not laid out to its last stage"; exit 1; }
-	@mkdir -p $(HANDOFF)/constraints $(OUT)/logs
+	@mkdir -p $(HANDOFF)/constraints $(HANDOFF_OUT)/logs
 	@md5sum $(HANDOFF_DATABASE) $(HANDOFF_BLOCK_FILES) $(SDC_FILES) $(HANDOFF_SCRIPT) flow/lib/kit.tcl \
 		flow/lib/views.tcl $(LEVEL_SETUP) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -38,20 +44,20 @@ $(HANDOFF)/$(2): $(HANDOFF)/sources.md5 FORCE
 	@cmp -s $(1) $$@ || cp $(1) $$@
 endef
 
-HANDOFF_COPIES := $(OUT)/final.gds:$(LEVEL).gds $(OUT)/$(LEVEL).lef:$(LEVEL).lef
+HANDOFF_COPIES := $(HANDOFF_GDS):$(LEVEL).gds $(HANDOFF_OUT)/$(LEVEL).lef:$(LEVEL).lef
 
 # parasitics as sign-off extracts them, which the last stage writes: the kit's rules and via
 # resistances, with sign-off's capacitance scaling at the slow and fast corners
-HANDOFF_COPIES += $(OUT)/$(FINAL_STAGE).spef:$(LEVEL)_typ.spef \
-	$(foreach corner,slow fast,$(OUT)/$(FINAL_STAGE)_wires_$(corner).spef:$(LEVEL)_$(corner).spef)
+HANDOFF_COPIES += $(HANDOFF_OUT)/$(HANDOFF_STAGE).spef:$(LEVEL)_typ.spef \
+	$(foreach corner,slow fast,$(HANDOFF_OUT)/$(HANDOFF_STAGE)_wires_$(corner).spef:$(LEVEL)_$(corner).spef)
 
-# The last stage named final writes the netlist. The flow's timing views read no block's views, so
-# a level with blocks gets its own.
-ifeq ($(FINAL_STAGE),final)
-HANDOFF_COPIES += $(OUT)/final.v:$(LEVEL).v
+# The stage named final and the ECO write the netlist. The flow's timing views read no block's views,
+# so a level with blocks gets its own.
+ifneq ($(HANDOFF_NETLIST),)
+HANDOFF_COPIES += $(HANDOFF_NETLIST):$(LEVEL).v
 endif
 ifeq ($(BLACKBOXES),)
-HANDOFF_COPIES += $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib:$(LEVEL)_$(corner).lib)
+HANDOFF_COPIES += $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_OUT)/$(LEVEL)_$(corner).lib:$(LEVEL)_$(corner).lib)
 endif
 
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
@@ -61,9 +67,9 @@ $(HANDOFF)/constraints/%.sdc: constraints/$(LEVEL)/%.sdc $(HANDOFF)/sources.md5
 
 # views written from the database, one session each
 # $(1) view, $(2) corner, mode or view, $(3) more settings for the script
-handoff_view = LEVEL=$(LEVEL) OUT=$(OUT) STAGE=$(FINAL_STAGE) VIEW=$(1) NAME=$(2) TARGET=$@ HANDOFF=$(HANDOFF) $(3) \
-	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/handoff_$(1)_$(2).log $(HANDOFF_SCRIPT) \
-	> /dev/null 2>&1 || { tail -30 $(OUT)/logs/handoff_$(1)_$(2).log; exit 1; }
+handoff_view = LEVEL=$(LEVEL) OUT=$(HANDOFF_OUT) STAGE=$(HANDOFF_STAGE) VIEW=$(1) NAME=$(2) TARGET=$@ HANDOFF=$(HANDOFF) $(3) \
+	$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(HANDOFF_OUT)/logs/handoff_$(1)_$(2).log $(HANDOFF_SCRIPT) \
+	> /dev/null 2>&1 || { tail -30 $(HANDOFF_OUT)/logs/handoff_$(1)_$(2).log; exit 1; }
 
 # one SDC a mode and corner, named MODE_CORNER
 $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/$(LEVEL)_fast.spef
@@ -72,7 +78,7 @@ $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF)/sources.md5 $(HANDOFF)/$(LEVEL)_slow.spef 
 $(HANDOFF)/$(LEVEL)_pins.csv: $(HANDOFF)/sources.md5
 	$(call handoff_view,pins,pins)
 
-ifneq ($(FINAL_STAGE),final)
+ifeq ($(HANDOFF_NETLIST),)
 $(HANDOFF)/$(LEVEL).v: $(HANDOFF)/sources.md5
 	$(call handoff_view,netlist,netlist)
 endif
@@ -111,7 +117,7 @@ $(HANDOFF_TIMING)/$(1)_$(2).txt: $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL)_$(2).
 		scripts/integration_timing.tcl flow/lib/views.tcl
 	@test $(words $(BLACKBOXES)) -eq 1 || { echo "handoff-timing needs a level with one kind of partition (LEVEL=prach_top)"; exit 1; }
 	@mkdir -p $(HANDOFF_TIMING)
-	MODE=$(1) CORNER=$(2) TOP_VIEWS=$(HANDOFF) BLOCK_VIEWS=$(BLOCK_HANDOFF) FIGURES=$$@ \
+	MODE=$(1) CORNER=$(2) TOP=$(LEVEL) TOP_VIEWS=$(HANDOFF) BLOCK_VIEWS=$(BLOCK_HANDOFF) FIGURES=$$@ \
 		$(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(HANDOFF_TIMING)/$(1)_$(2).log \
 		scripts/integration_timing.tcl > /dev/null 2>&1 || { rm -f $$@; tail -30 $(HANDOFF_TIMING)/$(1)_$(2).log; exit 1; }
 endef

@@ -8,7 +8,7 @@ set figures $::env(FIGURES)
 set endpoint_count [expr {[info exists ::env(ENDPOINTS)] ? $::env(ENDPOINTS) : 5}]
 
 # only the kit's views and the hand-off, as the chip receives them
-set top [file tail $top_views]
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : [file tail $top_views]}]
 set block [file tail $block_views]
 set block_lef $block_views/$block.lef
 set block_lib $block_views/${block}_$corner.lib
