@@ -21,6 +21,51 @@ Both levels are signed off at release 1.2: each release run ended in SIGNOFF
 PASS under the release bars, and the project's checks and netlist simulations
 passed (run record Releases, section Release 1.2).
 
+Release 1.3
+===========
+
+Release 1.3 changes the top in the metal and via layers only, on release
+1.2's layouts (Mestre-PRACH combiner specification, section Changes after
+release 1.2), and adds ``STATUS[5]`` (interface reference, section Register map).
+The partition is release 1.2's. The outline, the pins, the LEF, the supply
+straps and every cell's place are release 1.2's, so the chip's floorplan and
+power connection need no change. Its release run of commit ``8a7eab7``
+ended in SIGNOFF PASS at both levels, with the top's frozen check passing
+against release 1.2's top (run record Releases, section Release 1.3).
+
+Its views are written by ``make eco-handoff`` into
+``build/handoff/prach_top_eco/``, under the same file names as release 1.2's
+(run record Hand-off, section Release 1.3). The figures in the sections
+below are release 1.2's. Those that change in release 1.3 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - scan chains 14 and 15
+     - 1,165 flops each
+     - 1,166 flops each (390 in the top's segment, as in the other chains)
+   * - setup and hold slack by sign-off (top)
+     - +0.100 ns, +0.100 ns
+     - +0.098 ns, +0.100 ns
+   * - flat timing, function and BIST
+     - setup +0.107 ns at slow, hold +0.055 ns at fast
+     - setup +0.106 ns at slow, hold +0.056 ns at fast
+   * - flat timing, shift and capture setup at slow
+     - +1.373 ns
+     - +1.385 ns
+   * - power with the partitions, function
+     - 292.02 mW
+     - 292.06 mW
+   * - timing from the views against sign-off
+     - within 8 ps at slow, up to 24 ps worse at fast
+     - the same (Integration timing from the hand-off, section Release 1.3)
+
+The drops, the hold cells and the clock-path transitions are release 1.2's
+figures in both.
+
 The outline is fixed at RTL freeze at 3,904 x 1,952 um (7.62 mm2). The top has
 28,911 synthesized cells of its own, against the 28,000 planned, and 43,594 at
 the final stage, with 1,290 antenna diodes and 1,609 tie cells and without
@@ -1047,9 +1092,10 @@ low for at least 4 ``test_clk`` cycles. The first top shift edge is the fourth
 BIST request stays 0. A reset pin changes only while the shift clocks are
 still.
 
-The chains hold 1,165 to 1,170 flops each in the final layout (194 or 195 in
-each partition and 389 or 390 in the top): fourteen chains of 1,170 and two of
-1,165. The counts come from the hand-off's scan description of the final
+The chains hold 1,165 to 1,170 flops each in release 1.2's final layout (194
+or 195 in each partition and 389 or 390 in the top): fourteen chains of 1,170
+and two of 1,165. In release 1.3 the two new registers lengthen the last two
+to 1,166. The counts come from the hand-off's scan description of the final
 netlists, and the shift simulation of the top measured every chain at its
 described length.
 
@@ -1074,7 +1120,8 @@ the layout that the flow left and reruns no stage. The top's netlist and
 parasitics stop at the partitions, so the chip takes the partition's views
 too wherever it reads the netlist or the parasitics flat. The files of
 release 1.2 and their checksums are listed in run record Hand-off, section
-Release 1.2.
+Release 1.2. ``make eco-handoff`` writes release 1.3's top the same way into
+``build/handoff/prach_top_eco/`` (section Release 1.3 of that record).
 
 .. list-table::
    :header-rows: 1

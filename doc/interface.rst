@@ -915,9 +915,8 @@ in its handshake, and is 1 after an APB reset until the first transfer ends.
 ``STATUS[1]`` is 1 whenever the datapath is not idle, including windows that
 are still in the engine. ``STATUS[2]`` is 1 from a BIST request until the run
 ends, including the wait for idle. ``STATUS[5]`` is a change after release
-1.2, made in metal for release 1.3, which is not yet released (Mestre-PRACH
-combiner specification, section Changes after release 1.2); release 1.2
-reads 0 there. It is 1 while the top is synchronised to the profile stream
+1.2, made in metal for release 1.3 (Mestre-PRACH combiner specification,
+section Changes after release 1.2); release 1.2 reads 0 there. It is 1 while the top is synchronised to the profile stream
 (Profile return). It is 0 after a core
 reset and after a word that breaks the order, until the top takes a word with
 hypothesis 0, lag 0 and ``corr_in_first`` set.

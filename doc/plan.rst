@@ -118,11 +118,14 @@ change, in the top's own logic. The RTL, testbench and layout scripts of
 release 1.2 stay as they are, so that make rebuilds release 1.2's databases.
 The change to the RTL and the testbench is a patch in ``eco/``, which make
 applies to a copy of the sources, and the change to the layout is a script run
-on the top's final database (ECO in metal). Release 1.3 is not yet declared:
-its last layout passed the frozen, equivalence, RTL, timing and electrical
-checks and the project's checks and netlist simulations in separate runs, and
-no single ``make eco-signoff`` with the release bars has judged it (run record
-Top: profile stream state in STATUS, section What failed or was not run).
+on the top's final database (ECO in metal).
+
+Release 1.3 is declared from the layouts of commit ``8a7eab7``: release
+1.2's partition and the top after the change in metal. Both levels are signed
+off: a fresh clone at that commit gave SIGNOFF PASS under the release bars at
+both, the top's with the frozen check passing against release 1.2's top, and
+the project's own checks and netlist simulations pass (run record Releases,
+section Release 1.3).
 
 ``STATUS[5]`` shows whether the top is synchronised to the profile stream
 (Profile order and resynchronisation). The top drops the words of a stream
@@ -1766,9 +1769,9 @@ pins.
 Spare cells
 ===========
 
-Release 1.3 will change the function in the metal and via layers only, so
-the layouts that it starts from must already carry spare cells that such a
-change can wire up. Both levels carry them. A typical change adds a small state machine or a register with its decode:
+Release 1.3 changes the function in the metal and via layers only, so the
+layouts that it starts from must already carry spare cells that such a change
+can wire up. Both levels carry them. A typical change adds a small state machine or a register with its decode:
 two to four flip-flops, a handful of gates, and a buffer where a wire runs
 long. The spares therefore come in clusters, each of which holds one such
 change, spread over the standard-cell area so that a cluster is near every

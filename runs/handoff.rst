@@ -1,6 +1,83 @@
 Hand-off
 ========
 
+Release 1.3
+-----------
+
+Release 1.3's hand-off was written in the fresh clone that ran its release run (runs/release.rst,
+Release 1.3), brought from commit ``8a7eab7`` to ``c97cc6c``, which adds the ECO's hand-off
+targets and changes no input of a layout stage:
+
+::
+
+   make handoff LEVEL=prach_branch     build/handoff/prach_branch: 28 files and manifest.md5
+   make eco-handoff                    build/handoff/prach_top_eco: 29 files and manifest.md5
+   make eco-handoff-timing
+
+``md5sum -c`` passes on both manifests. The top's files are named as release 1.2's, in a folder of
+their own, and are written from the ECO's database (``eco.odb``, md5
+``e5ab0b64ae12d596d6b80671795ac67d``), its GDS and its netlist.
+
+Partition
+~~~~~~~~~
+
+The partition is release 1.2's. Its hand-off matches release 1.2's file for file, save for the
+GDS (``7dc27bf55436e79f8d8e1aee7006f8a9``, written again, with its time in it) and the three
+SPEF files, whose ``*DATE`` line alone differs (slow ``c1d58879985b998e98085ef079bf3cdf``, typical
+``e39930b4c1f7437d00d307704ac1288d``, fast ``62ab48ce237fa0e7afad7435167aea12``). The partition's
+sign-off run of the release judged this GDS.
+
+Top
+~~~
+
+===========================  ================================
+file                         md5
+===========================  ================================
+prach_top.gds                72213f2a7e882a0170710bf7a01a185b
+prach_top.lef                16e7c6ffa4b06eff5a7e4c16bb8b12b3
+prach_top.v                  e892996d7ccf158b7e48b757109f5743
+prach_top_pins.csv           e4ff9fd82afb2a995ad9aaec4b1a4674
+prach_top_scan.json          9ec5cecf0284ca11f73c84c3d0243e69
+prach_top_bist.json          1967e41302924d0b3065f1b31d263d35
+prach_top_slow.lib           0c642078f6c50ab115e6f223b1ae2189
+prach_top_slow.spef          b21cc4cb62e39f7d43f13c598c5a7b4c
+prach_top_typ.lib            6e747c84da520d7d6859e9d458e37eea
+prach_top_typ.spef           e509e551b3b57642cf3fae5fdd1e0a1d
+prach_top_fast.lib           f8a26fac0d5231d4f57392722d6b2f9c
+prach_top_fast.spef          5ea41ecf276a17e3fe760f414c168767
+prach_top_func_slow.sdc      36c3aca597c4ae9d3004616788d00c59
+prach_top_func_fast.sdc      cb6d9c011caa2f9af2d4804bd3cd035b
+prach_top_bist_slow.sdc      187b77696ff1a9e039e8de69da1b4e18
+prach_top_bist_fast.sdc      8a25b02ba564f5f30216e2c976d470fb
+prach_top_shift_slow.sdc     d92cb236d8dcb297aad848f8d1c78eff
+prach_top_shift_fast.sdc     26d0b4ecc223d7444c810318afa0ba25
+prach_top_capture_slow.sdc   74618089a87f49b941b84bfb50d3af87
+prach_top_capture_fast.sdc   ed2d9db662784a36d1f79e606a7b1083
+constraints/bist.sdc         7a6565d45c0af271e46d405cc1a67c73
+constraints/capture.sdc      9384b3033e7cf3d95b09294d1ca8c553
+constraints/clocks.sdc       d0c6a0d7a7ba53c634c587e349f0c376
+constraints/crossings.sdc    c84474ee6d593c3d838848a8465fead3
+constraints/environment.sdc  b5c7582498c3ed998e478bf91bcabc81
+constraints/func.sdc         85cfdd8387a50695224309d5b1b96d54
+constraints/interfaces.sdc   3c3c84762f71996f9551aa3dc214ddec
+constraints/shift.sdc        6a98094cbbc0ca3c0af57cebeeaaec6c
+sources.md5                  1e705edc1f64bf545e6e73aa505a11f7
+===========================  ================================
+
+Against release 1.2's top, the LEF, the pin list and the copied constraints are the same files.
+The GDS, netlist, parasitics and timing views change with the patch. The scan description holds
+the two new registers (chains 14 and 15 of 1,166 flops, were 1,165), and the BIST description
+differs only in the netlist that it names. The SDC files written per mode and corner differ in
+their reference pins: each port budget counts from the register whose clock arrives nearest the
+mean, and the two new sinks moved the mean enough to pick other registers.
+
+The top was timed from these files and the partition's hand-off alone, as for release 1.2 (run
+record Integration timing from the hand-off). Every slack is positive, and the differences with the
+release run's sign-off are release 1.2's: hold within 1.2 ps, setup within 8 ps at slow, and
+-23.8 ps (function and BIST) and -24.1 ps (shift and capture) of setup at fast, where the worst
+endpoint is an output port whose budget counts from a register's early arrival in the router's
+timer.
+
 Release 1.2
 -----------
 

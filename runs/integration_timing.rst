@@ -152,3 +152,33 @@ The typical corner was not timed from the views, and no constraint file is writt
 were not used by these sessions and were not compared with the netlist. The endpoint comparison
 and the sessions in sign-off's timer were run by hand with the same reads as the hand-off timing;
 they are not part of the project's scripts.
+
+Release 1.3
+-----------
+
+Release 1.3's patched top was timed the same way from its own hand-off
+(``build/handoff/prach_top_eco``) and the partition's, at commit ``c97cc6c`` in the clone of its
+release run, against that run's sign-off report of the top:
+
+::
+
+   make eco-handoff-timing     timing.rst: 8 rows, 4 differences over 20 ps
+
+=============  ==============  ================  ==========  =============  =================  ==========
+mode           setup, views    setup, sign-off   difference  hold, views    hold, sign-off     difference
+=============  ==============  ================  ==========  =============  =================  ==========
+func, slow     0.106 ns        0.098 ns          +7.8        0.325 ns       0.325 ns           +0.0
+func, fast     2.351 ns        2.375 ns          -23.8       0.101 ns       0.100 ns           +1.2
+bist, slow     0.106 ns        0.098 ns          +7.8        0.325 ns       0.325 ns           +0.0
+bist, fast     2.351 ns        2.375 ns          -23.8       0.101 ns       0.100 ns           +1.2
+shift, slow    1.389 ns        1.389 ns          -0.4        0.325 ns       0.325 ns           +0.0
+shift, fast    2.503 ns        2.527 ns          -24.1       0.109 ns       0.109 ns           +0.0
+capture, slow  1.389 ns        1.389 ns          -0.4        0.325 ns       0.325 ns           +0.0
+capture, fast  2.503 ns        2.527 ns          -24.1       0.109 ns       0.109 ns           +0.0
+=============  ==============  ================  ==========  =============  =================  ==========
+
+Every slack is positive. The worst endpoints are release 1.2's (``scan_out[11]`` in function and
+BIST at fast, ``jtag_tdo`` in shift and capture at fast, ``g_port[3].u_port_register.cfg_step[47]``
+in function at slow), so the four setup differences at fast have the cause found above. The
+changed paths were not read one by one from the views; sign-off's slack check on the same layout
+passed in every mode at both corners.

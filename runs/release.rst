@@ -215,3 +215,71 @@ Before this run, the partition alone had been released at commit ``338f107`` (SI
 checks, setup +0.694 ns, hold +0.077 ns, insertion 1.297 ns), while the top kept transitions over
 the limit. The partition was laid out again since, with its outputs loaded by 0.1 pF (run record
 Transition limits), and that first partition release is superseded.
+
+Release 1.3
+-----------
+
+Release 1.3 is declared from the layouts of commit ``8a7eab7``: release 1.2's partition, and the
+top after the change in metal (run record Top: profile stream state in STATUS). Both levels are
+signed off, the top with the frozen check against release 1.2's top.
+
+Runs
+~~~~
+
+A fresh clone of the project at commit ``8a7eab7``, with an empty build folder and the lock
+copied in, ran:
+
+::
+
+   make eco-signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+
+It builds both levels to GDS and views as release 1.2's flow does, applies the change to a copy of
+the sources and synthesizes it, runs the ECO stage on the top's final database, runs the
+partition's sign-off with its checks and shift simulation, then the sign-off command on
+signoff/prach_top_eco.toml with the top's checks and netlist simulations. The final DEFs of the
+build were release 1.2's (``5ff189d4...`` and ``80746231...``), so the ECO started from release
+1.2's top, and its own DEF was ``89c03887d1bb116abe53ffdbb0b5196c``. The run took 59 minutes.
+
+Verdicts
+~~~~~~~~
+
+==============  =========  =============================================================
+level           commit     release verdict
+==============  =========  =============================================================
+prach_branch    8a7eab7    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+                           rebuilt, levels, faults
+prach_top       8a7eab7    SIGNOFF PASS prach_top_eco: 32 passed; not applicable: rebuilt,
+                           faults
+==============  =========  =============================================================
+
+The top's frozen check passed with ``base_layers``, ``placement``, ``clock_tree``, ``pins`` and
+``outline`` kept, save for the three spare cells that it lists. Its equivalence check compared
+the layout with the changed RTL's synthesis, and its RTL check with the changed RTL.
+
+Project checks and simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ====================================================
+check                              result
+=================================  ====================================================
+hold cells                         partition 1.823%, top 1.638% of cell area (limit 2%)
+clock-path transition              every mode at both corners at both levels: at most
+                                   0.389 ns (partition), 0.117 ns (top)
+flat timing, both levels           every mode passes at both corners; function and BIST
+                                   setup +0.106 ns at slow, hold +0.056 ns at fast;
+                                   shift and capture setup +1.385 ns, hold +0.109 ns
+scan enable in capture (flat)      hold at ``u_branch0`` +3.189 ns slow, +1.935 ns fast;
+                                   setup to the top's next edge +8.165 ns slow
+static drop, function              both levels added 0.996% ``VDD``, 0.529% ``VSS``
+static drop, shift (estimate)      0.361% ``VDD``, 0.204% ``VSS``
+TopMetal2 spacing, channels        pass
+shift simulation                   16 chains at both levels (top 1,166 to 1,170 flops)
+X check, BIST, ordered capture     XCHECK PASS, BIST PASS (clean and bank 9 faulty),
+                                   CAPTURE PASS
+=================================  ====================================================
+
+Sign-off's figures at the top: setup +0.098 ns, hold +0.100 ns, IR 0.932%, 292.06 mW, mutants 26
+of 30 and 18 of 20, coverage 97.97% and 94.60% on the changed RTL. The partition's are release
+1.2's. The hand-off was written in the same clone from these layouts at commit ``c97cc6c``, which
+adds the ECO's hand-off targets and changes no input of a layout stage (run record Hand-off,
+section Release 1.3).

@@ -120,3 +120,6 @@ prach_top_status_6,prach_top,make eco-signoff (commit 4bd0473): SIGNOFF FAIL on 
 prach_top_status_7,prach_top,ECO stage (commit 05869e2): 21 spares wired; 51 nets routed again,0.106,0.00,0.098,,0,751559,87.6,status_synchronised.rst
 prach_branch_status_8,prach_branch,make signoff for the ECO (commit 05869e2): SIGNOFF PASS under the release bars; own checks pass,0.434,,0.062,,0,401523,78.6,status_synchronised.rst
 prach_top_status_9,prach_top,sign-off of the ECO (commit 05869e2) by hand: 20 checks pass; LVS ran ahead of the partition's run; stopped before DRC ended; own checks and netlist simulations pass,0.098,,0.100,,0,751559,87.6,status_synchronised.rst
+prach_branch_release_54,prach_branch,release 1.3 sign-off by make eco-signoff (commit 8a7eab7): SIGNOFF PASS under the release bars; own checks pass; release 1.2's layout,0.434,,0.062,,0,401523,,release.rst
+prach_top_release_55,prach_top,release 1.3 sign-off by make eco-signoff (commit 8a7eab7): SIGNOFF PASS (32 checks; frozen passes); own checks and netlist simulations pass,0.098,,0.100,,0,751559,87.6,release.rst
+prach_top_handoff_56,prach_top,make eco-handoff and eco-handoff-timing (commit c97cc6c): 29 files; every slack positive; 4 setup differences over 20 ps at fast,0.106,,0.101,,,,,handoff.rst

@@ -277,7 +277,7 @@ hold, shift and capture fast (stage)        +0.109 ns        +0.109 ns        +0
 transitions over the limit (stage)          0                0                0
 setup, worst mode (sign-off)                +0.0996 ns       +0.0932 ns       +0.0981 ns
 hold, worst mode (sign-off)                 +0.0998 ns       +0.1001 ns       +0.1001 ns
-wire (sign-off)                             4,706,680 um     4,708,532 um     not read
+wire (sign-off)                             4,706,680 um     4,708,532 um     4,715,930 um
 hold cells (check-holdarea)                 1,086, 1.638%    1,086, 1.638%    1,086, 1.638%
 worst drop, func, VDD (check-ir-flat)       not computed     0.996%           0.996%
 worst drop, shift, VDD (check-ir-shift)     0.332%           0.361%           0.361%
@@ -288,7 +288,7 @@ release 1.2 build, whose top DEF is the start's. Those checks ran without the pa
 sign-off run, so the drop in function was not computed and the drop in shift rests on the
 partition's estimated parasitics, which the other columns do not. The drops are the sums of the
 top's and the partition's, against the 1.6% limit. No cell was added, so the hold cells are the
-start's.
+start's. The third run's wire is that of the release run below, on the same layout.
 
 Sign-off
 ~~~~~~~~
@@ -358,25 +358,59 @@ The four netlist simulations pass on the third run's netlist::
 The shift run measured 390 registers in the top's segment of every chain. The project's checks
 (``make eco-checks``) all pass on the third run's layout, with the figures of the table above.
 
-What failed or was not run
---------------------------
+Release run
+-----------
 
-No single ``make eco-signoff`` has run on the third run's layout, and release 1.3 is not
-declared. Its sign-off command, the project's checks and the netlist simulations were run as
-separate steps. The sign-off run reached 21 checks, of which 20 passed and LVS failed as above.
-It was stopped at the time set for the work while its DRC, which had started before the
-partition's run existed and so checked inside the partitions, was still going, so its DRC,
-gatesim, clocks, constrained, exceptions, sdc, mutants, levels and record checks gave no verdict
-on this layout. A DRC run alone (``--only drc``), started once the partition's run had passed,
-was stopped unfinished too. On the second run's layout, which differs from the third only in the
-holding bit's scan path and its repeaters, DRC and every one of these checks passed. The next
-step is ``make eco-signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in a fresh clone.
+A fresh clone of commit ``8a7eab7`` with an empty build folder and the locked limits copied in
+ran ``make eco-signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` in 59 minutes. Make built both
+levels to GDS and views, and the final DEFs were release 1.2's (``5ff189d4...`` and
+``80746231...``). The ECO stage then gave the third run's layout again, with the same DEF
+(``89c03887d1bb116abe53ffdbb0b5196c``), and the same figures at the stage (setup +0.106 ns at slow,
+hold +0.098 ns at fast). The partition's sign-off ran first::
+
+   SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the ECO's, with the partition's run in place::
+
+   PASS  frozen       6 of 6 items passed, 380 s
+           note: clock_tree: frozen.except allows 3 changes
+   PASS  slack        90 of 90 items passed, 744 s
+   PASS  drc          3 of 3 items passed, 1061 s
+           note: black boxes, not checked inside: prach_branch (passed in build/signoff/prach_branch/report.json)
+   PASS  lvs          11 of 11 items passed, 1136 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Sign-off counted one cell added (the holding bit's leaf buffer, a spare that joined the clock
+tree), none removed, resized or moved, and 393 nets with changed wiring. Its setup slack is
++0.098 ns (function at slow) and its hold slack +0.100 ns (function at fast), the IR drop 0.932%,
+the power 292.06 mW and the wire 4,715,930 um. The record check passed against the ECO's rows of
+runs/signoff.csv, which were written from the partial runs before.
+
+The project's checks passed in the same call: hold cells 1.638% (1,086 cells, the spares apart),
+clock-path transitions (worst 0.117 ns at slow), TopMetal2 spacing, outline and channels, the
+drop in function (0.996% VDD and 0.529% VSS, partition and top added) and in shift (0.361% and
+0.204%), and flat timing in every mode at both corners (function setup +0.106 ns at slow, hold
++0.056 ns at fast; ``scan_en`` hold at ``u_branch0`` +3.189 ns at slow). The four netlist
+simulations passed::
+
+   SHIFT PASS: prach_top, 16 chains, 2404 shifts, longest chain 1170
+   XCHECK PASS
+   BIST PASS
+   CAPTURE PASS
+
+The hand-off was then written from these layouts (run record Hand-off, section Release 1.3).
+
+What is open
+------------
 
 The holding bit's scan path runs about 6.5 mm through 9 spare buffers, because the two chains
 whose top segments were shortest pass near the status counters only at their ends, which a
 register without a reset may not take. Letting a chain's top segment run two registers longer than
 the shortest would keep the path beside the APB registers, but breaks the balance rule of the
-specification (ECO in metal), which was kept.
+specification (ECO in metal), which was kept. The path meets every limit (shift setup +1.389 ns,
+no transition over 1.0 ns).
 
 Without spares
 --------------

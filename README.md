@@ -16,18 +16,26 @@ each partition's south pins, and the top's logic band along the south edge.
 
 ## Status
 
-**Release 1.2 is declared at commit `48e28f1`. A fresh clone at that commit
+**Release 1.3 is declared at commit `8a7eab7`. A fresh clone at that commit
 with an empty build folder gave SIGNOFF PASS under the release bars at both
-levels, and the project's own checks and netlist simulations passed at both
+levels, the top's with the frozen check passing against release 1.2's top,
+and the project's own checks and netlist simulations passed at both
 (runs/release.rst). One specification target is open: the partition's clock
 insertion.**
 
-Release 1.2 adds a 1.0 ns data and 0.5 ns clock-path transition limit in every
-mode at both levels (runs/transition_limits.rst), `scan_en` timed in capture
-from the tester protocol and the branch links launched from each group's edge
-(runs/scan_enable.rst), spare cells at both levels for a later change in metal
-(runs/spares.rst), and hand-off parasitics from sign-off's extraction
-(runs/handoff.rst).
+Release 1.3 adds `STATUS[5]`, which shows whether the top is synchronised to
+the profile stream, as a change in the metal and via layers only on release
+1.2's layouts (runs/status_synchronised.rst). The top's change wires 21 of its
+414 spare cells and routes 51 nets again; no cell moved, and the base layers,
+pins and outline are release 1.2's. The partition is release 1.2's. Its
+hand-off is written by `make eco-handoff` (runs/handoff.rst).
+
+Release 1.2, at commit `48e28f1`, added a 1.0 ns data and 0.5 ns clock-path
+transition limit in every mode at both levels (runs/transition_limits.rst),
+`scan_en` timed in capture from the tester protocol and the branch links
+launched from each group's edge (runs/scan_enable.rst), spare cells at both
+levels for a later change in metal (runs/spares.rst), and hand-off parasitics
+from sign-off's extraction.
 
 - The top's transitions, the last miss of release 1.2's first layouts, came
   from the partitions' outputs, all driven by `buf_1` against a 10 fF load,
@@ -35,34 +43,34 @@ from the tester protocol and the branch links launched from each group's edge
   its outputs with 0.1 pF, the top's wire to its first buffer, and the routed
   repair sizes a long net's driver before it adds a buffer (run record
   Transition limits).
-- Release 1.3, `STATUS[5]` (profile stream synchronised) as a change in metal
-  on release 1.2's layouts, is not declared: its last layout passed the frozen
-  check, equivalence, timing, electrical and the project's checks and netlist
-  simulations in separate runs, and no single `make eco-signoff` with the
-  release bars has judged it (runs/status_synchronised.rst).
+- The holding bit of `STATUS[5]` joins a scan chain about 6.5 mm from it,
+  through 9 spare buffers, because the nearby chain ends may not take a
+  register without a reset and the chains' balance rule was kept. It meets
+  every limit.
 - Open: the partition's clock insertion is 1.257 ns at slow against the
   specification's 1.2 ns (specification, Partition clock insertion). Sign-off
   holds no limit on it, so it is not in signoff/pending.
 
-Figures: both levels from the release run at commit `48e28f1`, unless a row
-names another run. runs/signoff.csv holds sign-off's figures; runs/runs.csv
+Figures: both levels from release 1.3's release run at commit `8a7eab7`
+(`make eco-signoff`), unless a row names another run; the partition's layout
+is release 1.2's. runs/signoff.csv holds sign-off's figures; runs/runs.csv
 and the records beside it give each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
 | core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.434 ns at slow, hold +0.062 ns at fast | partition release run |
-| core clock, top, function and BIST | no negative slack | setup +0.100 ns at slow, +2.375 ns at fast; hold +0.325 ns slow, +0.100 ns fast | top release run |
-| shift clocks, top, shift and capture | no negative slack | setup +1.377 ns at slow; hold +0.325 ns slow, +0.109 ns fast | top release run |
-| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.107 ns at slow, hold +0.055 ns at fast; shift and capture setup +1.373 ns, hold +0.109 ns | check-flat-timing |
-| scan enable between shift and capture | timed at every group by the tester protocol | hold at `u_branch0` +3.19 ns slow, +1.93 ns fast; setup to the top's next edge +8.18 ns at slow | check-flat-timing, capture |
+| core clock, top, function and BIST | no negative slack | setup +0.098 ns at slow, +2.375 ns at fast; hold +0.325 ns slow, +0.100 ns fast | top release run |
+| shift clocks, top, shift and capture | no negative slack | setup +1.389 ns at slow; hold +0.325 ns slow, +0.109 ns fast | top release run |
+| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.106 ns at slow, hold +0.056 ns at fast; shift and capture setup +1.385 ns, hold +0.109 ns | check-flat-timing |
+| scan enable between shift and capture | timed at every group by the tester protocol | hold at `u_branch0` +3.19 ns slow, +1.94 ns fast; setup to the top's next edge +8.17 ns at slow | check-flat-timing, capture |
 | transitions | data at most 1.0 ns, clock paths 0.5 ns, every mode | no pin over either limit at either level | sign-off electrical, check-clockslew |
 | port budgets | as the specification's tables; test modes by the tester protocol | sdc check passes at both levels | sign-off |
 | partition clock insertion (slow) | at most 1.2 ns | 1.257 ns, **open** | partition release run |
-| spare cells | clusters on a grid, every register within 300 um | partition 17 clusters, 340 cells, 5,891 um2 (1.49%); top 18 clusters, 414 cells, 8,165 um2 (1.10%) | spares stage, check-holdarea |
+| spare cells | clusters on a grid, every register within 300 um | partition 17 clusters, 340 cells, 5,891 um2 (1.49%); top 18 clusters, 414 cells, 8,165 um2 (1.10%), of which release 1.3 uses 21 | spares stage, check-holdarea |
 | cells, partition at `LANES` = 4 | about 21,000 | 18,671 synthesized (17,845 logic), 23,969 placed | partition release run |
-| cells, top's own | about 28,000 | 28,911 synthesized, 43,594 placed | top release run |
-| cells, all levels | about 112,000 | 98,613 logic cells synthesized | top release run |
+| cells, top's own | about 28,000 | 28,928 synthesized (release 1.3's RTL), 43,594 placed | top release run |
+| cells, all levels | about 112,000 | 98,655 logic cells synthesized | top release run |
 | outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um | top floorplan |
 | channels between partitions | at most 40 um | 39.68 um, no cells | check-channels |
 | layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check-tm2 |
@@ -72,8 +80,17 @@ and the records beside it give each run.
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off |
 | routing | no violation | 0 at both levels | sign-off |
 | mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
-| line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.2% and 95.3%; top 97.9% and 94.5% | sign-off |
-| netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make signoff |
+| line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.2% and 95.3%; top 98.0% and 94.6% | sign-off |
+| netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make eco-signoff |
+
+## Release 1.2
+
+Release 1.2 is declared from the layouts of commit `48e28f1`. A fresh clone at
+that commit gave SIGNOFF PASS under the release bars at both levels (30 checks
+at the partition, 31 at the top), and the project's own checks and netlist
+simulations passed (runs/release.rst, section Release 1.2). Its hand-off is
+recorded in runs/handoff.rst. Release 1.3 starts from its layouts, and make
+rebuilt them unchanged at commit `8a7eab7`.
 
 ## Release 1.1
 
@@ -146,7 +163,10 @@ applies the patch to a copy of the sources and synthesizes that copy
 unless a run of it is newer than its GDS, and runs the sign-off command on
 signoff/prach_top_eco.toml with the project's own checks and netlist
 simulations (runs/status_synchronised.rst). `make eco-bench` runs every
-testbench run on the patched copy in both simulators.
+testbench run on the patched copy in both simulators. `make eco-handoff`
+writes the patched top's views into build/handoff/prach_top_eco/, and
+`make eco-handoff-timing` times them from the views alone, with the
+partition's from `make handoff LEVEL=prach_branch`.
 
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
 `floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
