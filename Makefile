@@ -133,4 +133,3 @@ FORCE:
 
 include ci.mk
 include handoff.mk
-include eco.mk

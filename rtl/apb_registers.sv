@@ -21,7 +21,7 @@ module apb_registers
 
   output logic                     status_req,
   input  logic                     status_ack,
-  input  logic [128:0]             status_data
+  input  logic [129:0]             status_data
 );
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -51,7 +51,7 @@ module apb_registers
   logic [15:0] step [LANES];
   logic dirty;
   logic out_of_reset;
-  logic [128:0] snapshot;
+  logic [129:0] snapshot;
 
   logic [31:0] read_value;
   logic mapped;
@@ -141,7 +141,7 @@ module apb_registers
         read_value = {30'd0, !core_rst_n, dirty | cfg_req | cfg_ack_sync};
       end
       ADDR_STATUS: begin
-        read_value = {27'd0, snapshot[4:0]};
+        read_value = {26'd0, snapshot[129], snapshot[4:0]};
         core_backed = 1'b1;
       end
       ADDR_TAG_ERR01: begin

@@ -98,7 +98,7 @@ module prach_top
   logic [CONFIG_BITS-1:0] cfg_data;
   logic                status_req;
   logic                status_ack;
-  logic [128:0]        status_data;
+  logic [129:0]        status_data;
   logic                cfg_load;
   logic                cfg_loaded;
   logic [3:0]          branch_cfg_loaded;
@@ -161,6 +161,7 @@ module prach_top
   logic [127:0]        word_data;
   logic                window_done;
   logic                profile_error;
+  logic                profile_synchronised;
 
   logic                power_valid;
   logic [1:0]          power_hyp;
@@ -329,6 +330,7 @@ module prach_top
     .tag_error      (tag_error),
     .records_lost   (records_lost),
     .profile_error  (profile_error),
+    .profile_sync   (profile_synchronised),
     .replay         (replay_number),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
@@ -633,7 +635,8 @@ module prach_top
     .word_data     (word_data),
     .pin_valid     (profile_pending),
     .window_done   (window_done),
-    .profile_error (profile_error)
+    .profile_error (profile_error),
+    .synchronised  (profile_synchronised)
   );
 
   power_combiner u_power_combiner (

@@ -17,13 +17,13 @@ module profile_input
   output logic [127:0] word_data,
   output logic         pin_valid,
   output logic         window_done,
-  output logic         profile_error
+  output logic         profile_error,
+  output logic         synchronised
 );
 
   localparam logic [9:0] LAST_LAG = 10'(SUBCARRIERS - 1);
   localparam logic [1:0] LAST_HYP = 2'(LANES - 1);
 
-  logic       synchronised;
   logic [1:0] expected_hyp;
   logic [9:0] expected_lag;
   logic       window_first;

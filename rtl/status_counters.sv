@@ -4,13 +4,14 @@ module status_counters (
 
   input  logic         status_req,
   output logic         status_ack,
-  output logic [128:0] status_data,
+  output logic [129:0] status_data,
 
   input  logic         cfg_loaded,
   input  logic         datapath_idle,
   input  logic [3:0]   tag_error,
   input  logic [6:0]   records_lost,
   input  logic         profile_error,
+  input  logic         profile_sync,
   input  logic [7:0]   replay,
   input  logic         bist_busy,
   input  logic         bist_done,
@@ -84,6 +85,7 @@ module status_counters (
       status_data[92:85] <= replay;
       status_data[108:93] <= profile_errors;
       status_data[128:109] <= bist_bank_fail;
+      status_data[129] <= profile_sync;
     end
   end
 

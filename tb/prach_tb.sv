@@ -1414,12 +1414,23 @@ module prach_tb;
     logic [31:0] data;
     repeat (40) @(posedge apb_pclk);
     apb_read(ADDR_STATUS, data);
-    if (data[0] !== 1'b1 || data[1] !== busy || data[2] !== 1'b0)
-      fail($sformatf("STATUS %h, expected cfg_loaded 1 busy %0d bist idle", data, busy));
+    if (data[0] !== 1'b1 || data[1] !== busy || data[2] !== 1'b0 || data[5] !== top_sync)
+      fail($sformatf("STATUS %h, expected cfg_loaded 1 busy %0d bist idle synchronised %0d", data, busy, top_sync));
     apb_expect(ADDR_TAG_ERR01, {16'(tag_errors[1]), 16'(tag_errors[0])}, 1'b0);
     apb_expect(ADDR_TAG_ERR23, {16'(tag_errors[3]), 16'(tag_errors[2])}, 1'b0);
     apb_expect(ADDR_DETECT, {8'd0, 8'(replay_number), 16'(records_dropped)}, 1'b0);
     apb_expect(ADDR_PROFILE_ERR, {16'd0, 16'(profile_errors)}, 1'b0);
+  endtask
+
+  // the profile stream's state in STATUS, once the snapshot has caught up
+  task automatic check_synchronised(bit expected);
+    logic [31:0] data;
+    repeat (40) @(posedge apb_pclk);
+    apb_read(ADDR_STATUS, data);
+    if (top_sync != expected)
+      fail($sformatf("bench model synchronised %0d, expected %0d", top_sync, expected));
+    if (data[5] !== expected)
+      fail($sformatf("STATUS %h, expected synchronised %0d", data, expected));
   endtask
 
   // resets
@@ -2431,8 +2442,10 @@ module prach_tb;
         fault_lag = 1;
       start_traffic(1);
       wait_drained();
+      check_synchronised(1'b0);
       start_traffic(1);
       wait_drained();
+      check_synchronised(1'b1);
     end
     check_status(1'b0);
     if (profile_errors != 4)

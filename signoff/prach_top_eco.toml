@@ -1,169 +1,0 @@
-include = "signoff/prach_top.limits.toml"
-design = "build/prach_top_eco/design.json"
-
-# the patched RTL's synthesis and the layout after the change in metal
-[files]
-synth = "build/prach_top_eco/synth.v"
-def = "build/prach_top_eco/eco.def"
-gds = "build/prach_top_eco/eco.gds"
-
-# Release 1.3 changes only metal and vias on release 1.2's routed top, so every cell stays where it
-# was. The clock trees differ only where the change clocks its two registers.
-[frozen]
-start = "build/prach_top/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-except = [
-    # status_data[129], a new sink of the core clock, on its own leaf buffer
-    "spare_1_sdfrbpq_1_0",
-    # a spare leaf buffer of the core clock, since every leaf near the status counters drives 8 pins
-    "spare_1_buf_8_0",
-    # snapshot[129], a new sink of an APB clock leaf
-    "spare_1_sdfrbpq_1_1",
-]
-reason = "the two registers of the change and the leaf buffer of one of them are spare cells that the change wires up, the only differences of the clock trees"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "prach_branch"
-lef = "build/prach_branch/prach_branch.lef"
-gds = "build/prach_branch/final.gds"
-lib = { slow = "build/prach_branch/prach_branch_slow.lib", typical = "build/prach_branch/prach_branch_typ.lib", fast = "build/prach_branch/prach_branch_fast.lib" }
-
-[power]
-# the chip's core ring feeds each rail at ten TopMetal2 taps, five on its southmost and five on its
-# northmost strap (the power grid stage lists them in reports/taps.txt)
-sources.VDD = [
-    ["TopMetal2", 390.40, 38.34], ["TopMetal2", 1171.20, 38.34], ["TopMetal2", 1952.00, 38.34], ["TopMetal2", 2732.80, 38.34], ["TopMetal2", 3513.60, 38.34],
-    ["TopMetal2", 390.40, 1938.34], ["TopMetal2", 1171.20, 1938.34], ["TopMetal2", 1952.00, 1938.34], ["TopMetal2", 2732.80, 1938.34], ["TopMetal2", 3513.60, 1938.34]
-]
-sources.VSS = [
-    ["TopMetal2", 390.40, 13.34], ["TopMetal2", 1171.20, 13.34], ["TopMetal2", 1952.00, 13.34], ["TopMetal2", 2732.80, 13.34], ["TopMetal2", 3513.60, 13.34],
-    ["TopMetal2", 390.40, 1913.34], ["TopMetal2", 1171.20, 1913.34], ["TopMetal2", 1952.00, 1913.34], ["TopMetal2", 2732.80, 1913.34], ["TopMetal2", 3513.60, 1913.34]
-]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/prach_top/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/prach_top/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/prach_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/prach_top/capture.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by placement"
-
-# The flat top holds about 110,000 cells. The kit's extra rules on it ran out of memory beside a
-# second run (killed after two hours), and a release leaves them out at this size, as here; the
-# partition's own runs keep them.
-[decks]
-extra_rules = false
-
-[[allow]]
-what = "constant_output"
-names = ["apb_pready"]
-reason = "the APB slave has no wait states, so pready is tied high (interface reference, APB protocol)"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "apb_presetn", "jtag_trst_n"]
-modes = ["capture"]
-reason = "in test mode every reset synchronizer is bypassed, so each reset follows the tester's reset pin, which changes only while the shift clocks are still"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "apb_presetn", "jtag_trst_n"]
-modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every domain it clears: the core reset in the core and in the APB side's copy, the APB reset in the APB domain and in the core's load block, the TAP reset in the TAP"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_registers.cfg_req", "u_apb_registers.status_req", "u_config_shadow.cfg_ack", "u_status_counters.status_ack", "u_jtag_tap.mbist_start", "u_mbist_controller.bist_busy", "u_mbist_controller.bist_done", "u_mbist_controller.bist_fail"]
-reason = "level request and acknowledge of the four-phase configuration and status transfers, and the BIST start and status, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_registers.cfg_data"]
-reason = "held in the APB domain from the request until the acknowledge; the core's shadow loads it only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_counters.status_data"]
-reason = "held in the core from the capture until the request falls; the APB side takes it only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist_controller.bank_fail"]
-reason = "stable from done until the next run starts; the TAP takes it only once the synchronized done is seen"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_registers.*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "in function a scan output carries the last register of its chain, which nothing outside samples; the port keeps a delay only to bound its wire"
-
-[timing]
-max_fanout = 8
-# data transitions at most 1.0 ns at every corner, clock paths 0.5 ns (specification, Transition limits)
-max_slew_ns = 1.0
-
-[[timing.port]]
-name = ["jtag_tms", "jtag_tdi"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["jtag_tdo"]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["test_phase"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func", "bist"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
-
-# Budgets in shift and capture, by the tester protocol (specification, Tester protocol): each
-# input changes 4.5 to 5.5 ns after the edge of its group at test_clk, and each output is strobed
-# 5.5 to 4.5 ns before the group's next edge. The top's registers clock 1.0 to 3.0 ns after their
-# edge, and the budgets of the top group's ports are the bounds over that range. A partition's
-# group has no register of the top's, so its links count from the group's edge itself.
-[[timing.port]]
-name = ["fe*"]
-modes = ["shift", "capture"]
-input_ns = [4.5, 5.5]
-output_ns = [4.5, 5.5]
-
-# scan_en changes 4.5 to 5.5 ns after u_branch0's edge at test_clk, between the last shift and
-# capture and back. Counted from the top's registers that it reaches, whose clock comes 1.0 to
-# 3.0 ns after the top group's edge, its budget is that of the top group's ports.
-[[timing.port]]
-name = ["scan_en"]
-modes = ["capture"]
-input_ns = [1.5, 4.5]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift", "capture"]
-input_ns = [1.5, 4.5]
-output_ns = [5.5, 8.5]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 10
