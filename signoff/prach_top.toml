@@ -16,6 +16,10 @@ gds = "build/prach_branch/final.gds"
 lib = { slow = "build/prach_branch/prach_branch_slow.lib", typical = "build/prach_branch/prach_branch_typ.lib", fast = "build/prach_branch/prach_branch_fast.lib" }
 
 [power]
+# the steady part of the workload, the window that the partition takes
+workload = "+test=workload +seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 # the chip's core ring feeds each rail at ten TopMetal2 taps, five on its southmost and five on its
 # northmost strap (the power grid stage lists them in reports/taps.txt)
 sources.VDD = [
