@@ -52,10 +52,10 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 
 # Layout stages in order, each loading the database of the one before. Spare cells for later
 # changes in metal are laid right after placement. Both levels repair their routed timing in an
-# ECO stage that times every mode at both corners; the last stage (final) at both levels writes
-# the netlist and SPEF.
-STAGES_prach_branch := floorplan pdn place spares cts groute repair antenna route eco fill final
-STAGES_prach_top := floorplan pdn place spares cts groute route eco final
+# ECO stage that times every mode at both corners, then recover power on the same timing; the
+# last stage (final) at both levels writes the netlist and SPEF.
+STAGES_prach_branch := floorplan pdn place spares cts groute repair antenna route eco recover fill final
+STAGES_prach_top := floorplan pdn place spares cts groute route eco recover final
 STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
 FINAL_STAGE := $(lastword $(STAGES))
 STAGE_SCRIPT_cts := clock

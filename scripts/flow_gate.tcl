@@ -64,12 +64,14 @@ set setup [dict get $metrics worst_setup_slack_ns]
 set hold [dict get $metrics hold_ns]
 judge $level:slack [expr {$setup >= 0.0 && $hold >= 0.0}] "setup $setup ns, hold $hold ns at $stage"
 
-# router violations, once the level is routed, from the last routing that stands: the routed ECO's
-# last kept round where it kept one, else the route stage
+# router violations, once the level is routed, from the last routing that stands: the power
+# recovery's or the routed ECO's last kept round where one was kept, else the route stage
 if {$stage in {route fill final}} {
     set file $reports/route_drc.rpt
-    if {$stage ne "route" && [file exists $reports/eco_drc.rpt]} {
-        set file $reports/eco_drc.rpt
+    foreach later {eco recover} {
+        if {$stage ne "route" && [file exists $reports/${later}_drc.rpt]} {
+            set file $reports/${later}_drc.rpt
+        }
     }
     if {![file exists $file]} {
         puts "FAIL $file is missing"

@@ -5,6 +5,8 @@ source flow/lib/scan.tcl
 source flow/lib/region.tcl
 source flow/lib/eco.tcl
 source flow/lib/spares.tcl
+source flow/lib/leaves.tcl
+source flow/lib/recover.tcl
 
 # steps that only the router in use has, called where a proc of that name exists
 if {[info exists ::env(HOOKS)]} {

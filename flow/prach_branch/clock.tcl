@@ -61,6 +61,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $::level(clock_cells) \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+size_clock_leaves $::level(clock_leaf_aim) $::level(clock_leaf_drives)
 
 # The SRAMs' inputs need about 1 ns of hold at the slow corner and 0.4 ns at the fast one, and their
 # read data arrive 6.5 ns after the clock, so their clock pins lead the registers. Each bank has

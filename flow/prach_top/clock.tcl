@@ -21,6 +21,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+size_clock_leaves $::level(clock_leaf_aim) $::level(clock_leaf_drives)
 
 source flow/lib/balance.tcl
 

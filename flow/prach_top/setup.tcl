@@ -67,8 +67,17 @@ set ::level(constant_ports) {test_mode}
 # the clock trees' leaves are built to 84 ps of transition at slow, the libraries' own pace, well
 # inside the constraints' clock-path limit
 set ::level(clock_slew_aim) 0.084
+
+# Leaves are then sized down to their load. A buf_8 takes four times a buf_2's energy a cycle, and
+# eight clock pins with their wire need a buf_4 at most for this transition at slow.
+set ::level(clock_leaf_aim) 0.15
+set ::level(clock_leaf_drives) {2 4 8 16}
 set ::level(eco_modes) {func bist shift capture}
-set ::level(scene_stages) {eco}
+set ::level(scene_stages) {eco recover}
+
+# power recovery on the routed database keeps this much setup in every scene
+set ::level(recover_setup_margin) 0.05
+set ::level(recover_percent) 100
 
 # routing
 set ::level(route_adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
