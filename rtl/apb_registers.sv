@@ -5,6 +5,7 @@ module apb_registers
   input  logic                     rst_n,
   input  logic                     core_reset_n,
   input  logic                     test_mode,
+  input  logic                     scan_en,
 
   input  logic                     psel,
   input  logic                     penable,
@@ -73,6 +74,13 @@ module apb_registers
   logic write_commit;
   logic transfer_start;
   logic [65+16*LANES-1:0] cfg_image;
+
+  logic setup;
+  logic snapshot_load;
+  logic setup_clk;
+  logic config_clk;
+  logic holding_clk;
+  logic snapshot_clk;
 
   // core reset as seen on the apb clock, asserted at once
   reset_sync u_core_reset (
@@ -174,21 +182,34 @@ module apb_registers
   assign access_error_next = !mapped || (pwrite && (!writable || !range_ok));
 
   // setup phase decides the response, access phase only presents it
+  assign setup = psel && !penable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+    end else begin
+      access_valid <= setup;
+    end
+  end
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_error <= 1'b0;
       access_core <= 1'b0;
       access_write <= 1'b0;
       read_data <= '0;
     end else begin
-      access_valid <= psel && !penable;
-      if (psel && !penable) begin
-        access_error <= access_error_next;
-        access_core <= core_backed;
-        access_write <= pwrite && !access_error_next;
-        read_data <= pwrite ? 32'd0 : read_value;
-      end
+      access_error <= access_error_next;
+      access_core <= core_backed;
+      access_write <= pwrite && !access_error_next;
+      read_data <= pwrite ? 32'd0 : read_value;
     end
   end
 
@@ -200,7 +221,14 @@ module apb_registers
   assign write_commit = psel && penable && access_valid && access_write;
 
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_commit),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_reps <= 5'd4;
       windows <= 6'd1;
@@ -211,7 +239,7 @@ module apb_registers
       for (int h = 0; h < LANES; h++) begin
         step[h] <= 16'd0;
       end
-    end else if (write_commit) begin
+    end else begin
       if (paddr == ADDR_WINDOW) begin
         window_reps <= pwdata[4:0];
         windows <= pwdata[13:8];
@@ -280,24 +308,45 @@ module apb_registers
   end
 
   // no reset on the holding register: a reset edge would change it under a core load in progress
-  always_ff @(posedge clk) begin
-    if (transfer_start) begin
-      cfg_data <= cfg_image;
-    end
+  clock_gate u_holding_gate (
+    .clk         (clk),
+    .enable      (transfer_start),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    cfg_data <= cfg_image;
   end
 
   // status snapshot, refreshed continuously
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_req <= 1'b0;
-      snapshot <= '0;
     end else if (!core_rst_n) begin
       status_req <= 1'b0;
-      snapshot <= '0;
     end else if (!status_req && !status_ack_sync) begin
       status_req <= 1'b1;
     end else if (status_req && status_ack_sync) begin
       status_req <= 1'b0;
+    end
+  end
+
+  assign snapshot_load = !core_rst_n || (status_req && status_ack_sync);
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot <= '0;
+    end else if (!core_rst_n) begin
+      snapshot <= '0;
+    end else begin
       snapshot <= status_data;
     end
   end

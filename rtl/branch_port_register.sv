@@ -3,6 +3,7 @@ module branch_port_register
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   cfg_load,
   input  logic [65+16*LANES-1:0] cfg_data,
@@ -32,13 +33,22 @@ module branch_port_register
   output logic                   bist_clear
 );
 
+  logic load_clk;
+
   // the partition's share of the configuration shadow
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_window_reps <= 5'd4;
       cfg_windows <= 6'd1;
       cfg_step <= '0;
-    end else if (cfg_load) begin
+    end else begin
       cfg_window_reps <= cfg_data[4:0];
       cfg_windows <= cfg_data[10:5];
       cfg_step <= cfg_data[65+16*LANES-1:65];

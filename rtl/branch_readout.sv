@@ -3,6 +3,7 @@ module branch_readout
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   word_valid,
   input  logic [9:0]             word_sc,
@@ -20,28 +21,40 @@ module branch_readout
 
   localparam logic [9:0] LAST_SC = 10'd838;
 
+  logic word_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_valid <= 1'b0;
-      corr_sc <= '0;
-      corr_first <= 1'b0;
-      corr_last <= 1'b0;
       readout_done <= 1'b0;
     end else begin
       corr_valid <= word_valid;
       readout_done <= word_valid && word_window_last && word_sc == LAST_SC;
-      if (word_valid) begin
-        corr_sc <= word_sc;
-        corr_first <= word_window_first;
-        corr_last <= word_window_last;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      corr_data <= word_data;
+  // output word
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_sc <= '0;
+      corr_first <= 1'b0;
+      corr_last <= 1'b0;
+    end else begin
+      corr_sc <= word_sc;
+      corr_first <= word_window_first;
+      corr_last <= word_window_last;
     end
+  end
+
+  always_ff @(posedge word_clk) begin
+    corr_data <= word_data;
   end
 
   // Nothing leaves while the partition is in reset. The check starts at the second falling edge of

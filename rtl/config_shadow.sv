@@ -5,6 +5,7 @@ module config_shadow
   input  logic                     rst_n,
   input  logic                     apb_reset_n,
   input  logic                     test_mode,
+  input  logic                     scan_en,
 
   input  logic                     cfg_req,
   input  logic [65+16*LANES-1:0]   cfg_data,
@@ -22,6 +23,7 @@ module config_shadow
 
   logic apb_rst_n;
   logic req_sync;
+  logic load_clk;
 
   // apb reset as seen on the core clock, asserted at once
   reset_sync u_apb_reset (
@@ -46,19 +48,33 @@ module config_shadow
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_loaded <= 1'b0;
+    end else if (cfg_load) begin
+      cfg_ack <= 1'b1;
+      cfg_loaded <= 1'b1;
+    end else if (!req_sync) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  // shadow fields
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_shift <= 5'd0;
       cfg_zone_len <= 10'd13;
       cfg_zone_count <= 7'd64;
       cfg_threshold <= 32'd0;
-    end else if (cfg_load) begin
-      cfg_ack <= 1'b1;
-      cfg_loaded <= 1'b1;
+    end else begin
       cfg_shift <= cfg_data[15:11];
       cfg_zone_len <= cfg_data[25:16];
       cfg_zone_count <= cfg_data[32:26];
       cfg_threshold <= cfg_data[64:33];
-    end else if (!req_sync) begin
-      cfg_ack <= 1'b0;
     end
   end
 

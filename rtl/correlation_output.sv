@@ -3,6 +3,7 @@ module correlation_output
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [9:0]            in_sc,
   input  logic [LANES*32-1:0]   in_data,
@@ -19,6 +20,8 @@ module correlation_output
   output logic                  tag_error
 );
 
+  logic word_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -31,13 +34,18 @@ module correlation_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_sc <= in_sc;
-      out_data <= in_data;
-      out_first <= in_first;
-      out_last <= in_last;
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_sc <= in_sc;
+    out_data <= in_data;
+    out_first <= in_first;
+    out_last <= in_last;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module hypothesis_accumulator
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [1:0]  in_hyp,
   input  logic [9:0]  in_lag,
@@ -64,9 +65,20 @@ module hypothesis_accumulator
   logic        word_read;
   logic        word_write;
   logic [31:0] word_power;
+  logic        even_clk;
+  logic        wait_clk;
+  logic        a_clk;
+  logic        b_clk;
+  logic        c_clk;
+  logic        read_clk;
+  logic        sum_clk;
+  logic        hold_clk;
+  logic        single_clk;
+  logic        out_clk;
 
   logic        parity;
   logic [31:0] even_power;
+  logic        even_load;
   logic        pair_in;
   logic        single_in;
   logic        read_slot_next;
@@ -99,6 +111,8 @@ module hypothesis_accumulator
   logic        c_write;
   logic [63:0] c_data;
 
+  logic        read_capture;
+  logic        read_load;
   logic [63:0] read_data;
   logic [63:0] sum;
   logic [8:0]  sum_addr;
@@ -117,11 +131,13 @@ module hypothesis_accumulator
   logic [OUT_DELAY-1:0] pair_delay;
   logic [OUT_DELAY:0] single_delay;
   logic [31:0] single_value;
+  logic        hold_load;
   logic [63:0] hold;
   logic [8:0]  hold_addr;
   logic [63:0] operand;
   logic [8:0]  out_addr;
   logic        odd_pending;
+  logic        out_load;
   logic [33:0] odd_entry;
 
   logic        bist_request_p;
@@ -169,10 +185,17 @@ module hypothesis_accumulator
   assign single_in = own_word && in_lag == LAST_LAG;
   assign read_slot_next = parity;
 
-  always_ff @(posedge clk) begin
-    if (word_valid && !in_lag[0]) begin
-      even_power <= word_power;
-    end
+  assign even_load = word_valid && !in_lag[0];
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_load),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_power <= word_power;
   end
 
   // a pair that completes before a write slot waits one cycle
@@ -184,13 +207,18 @@ module hypothesis_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_in) begin
-      wait_addr <= in_lag[9:1];
-      wait_read <= word_read;
-      wait_write <= word_write;
-      wait_data <= {word_power, even_power};
-    end
+  clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (pair_in),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_addr <= in_lag[9:1];
+    wait_read <= word_read;
+    wait_write <= word_write;
+    wait_data <= {word_power, even_power};
   end
 
   assign slot_load = wait_valid || (pair_in && read_slot_next);
@@ -212,45 +240,76 @@ module hypothesis_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_load) begin
-      a_addr <= slot_addr_next;
-      a_read <= slot_read_next;
-      a_write <= slot_write_next;
-      a_data <= slot_data_next;
-    end
+  clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_addr <= slot_addr_next;
+    a_read <= slot_read_next;
+    a_write <= slot_write_next;
+    a_data <= slot_data_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      b_addr <= a_addr;
-      b_read <= a_read;
-      b_write <= a_write;
-      b_data <= a_data;
-    end
+  clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_addr <= a_addr;
+    b_read <= a_read;
+    b_write <= a_write;
+    b_data <= a_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      c_addr <= b_addr;
-      c_read <= b_read;
-      c_write <= b_write;
-      c_data <= b_data;
-    end
+  clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_addr <= b_addr;
+    c_read <= b_read;
+    c_write <= b_write;
+    c_data <= b_data;
   end
 
-  always_ff @(posedge clk) begin
+  // The bank's output changes only after a functional or BIST read, so the register takes it only in
+  // the cycle after one. Between reads it would load the same word again.
+  assign read_load = read_capture || check_first;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= ram_dout;
   end
 
   assign bank_read_data = read_data;
 
-  always_ff @(posedge clk) begin
-    if (c_valid) begin
-      sum[31:0] <= c_read ? saturating_add(read_data[31:0], c_data[31:0]) : c_data[31:0];
-      sum[63:32] <= c_read ? saturating_add(read_data[63:32], c_data[63:32]) : c_data[63:32];
-      sum_addr <= c_addr;
-    end
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (c_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum[31:0] <= c_read ? saturating_add(read_data[31:0], c_data[31:0]) : c_data[31:0];
+    sum[63:32] <= c_read ? saturating_add(read_data[63:32], c_data[63:32]) : c_data[63:32];
+    sum_addr <= c_addr;
   end
 
   // bank port: own accesses first, then a record write, then a refill read. The record port uses
@@ -268,11 +327,13 @@ module hypothesis_accumulator
       ram_ren <= 1'b0;
       ram_wen <= 1'b0;
       ram_fifo <= 1'b0;
+      read_capture <= 1'b0;
     end else begin
       ram_men <= own_access || fifo_write_grant || fifo_read_grant;
       ram_ren <= (slot_load && slot_read_next) || fifo_read_grant;
       ram_wen <= (c_valid && c_write) || fifo_write_grant;
       ram_fifo <= fifo_write_grant;
+      read_capture <= ram_men && ram_ren;
     end
   end
 
@@ -289,10 +350,15 @@ module hypothesis_accumulator
   assign ram_din = ram_fifo ? {6'd0, fifo_write_data} : sum;
 
   // lag 838 has no pair and stays in a register
-  always_ff @(posedge clk) begin
-    if (single_in) begin
-      single_value <= in_first ? in_power : saturating_add(single_value, in_power);
-    end
+  clock_gate u_single_gate (
+    .clk         (clk),
+    .enable      (single_in),
+    .test_enable (scan_en),
+    .gated_clk   (single_clk)
+  );
+
+  always_ff @(posedge single_clk) begin
+    single_value <= in_first ? in_power : saturating_add(single_value, in_power);
   end
 
   // compare chain, at fixed times after the last hypothesis's words
@@ -307,20 +373,38 @@ module hypothesis_accumulator
   end
 
   // the sum of a pair is valid in the fifth cycle for either slot parity
-  always_ff @(posedge clk) begin
+  assign hold_load = pair_delay[HOLD_DELAY-1] || single_delay[HOLD_DELAY];
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (pair_delay[HOLD_DELAY-1]) begin
       hold <= sum;
       hold_addr <= sum_addr;
-    end else if (single_delay[HOLD_DELAY]) begin
+    end else begin
       hold <= {32'd0, single_value};
     end
   end
 
-  // banks from 3 on compare a cycle after their hold register has been replaced
+  // Banks from 3 on compare a cycle after their hold register has been replaced. The second hold
+  // register loads in the cycle after the first and keeps its word while the hop reads it.
   if (HYP >= 3) begin : g_late
     logic [63:0] hold_late;
+    logic        late_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (pair_delay[HOLD_DELAY] || single_delay[HOLD_DELAY+1]),
+      .test_enable (scan_en),
+      .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk) begin
       hold_late <= hold;
     end
 
@@ -332,7 +416,18 @@ module hypothesis_accumulator
   if (HYP == 0) begin : g_chain_start
     assign chain_out = {hold[63:32], 2'd0, hold[31:0], 2'd0};
   end else begin : g_chain_hop
-    always_ff @(posedge clk) begin
+    logic chain_clk;
+
+    // Hop HYP loads HYP cycles after the hold registers, once its input from the west holds the
+    // same word, and keeps the result while the next hop reads it.
+    clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (pair_delay[HOLD_DELAY-1+HYP] || single_delay[HOLD_DELAY+HYP]),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
       chain_out[67:34] <= larger(chain_in[67:34], operand[63:32]);
       chain_out[33:0] <= larger(chain_in[33:0], operand[31:0]);
     end
@@ -361,11 +456,20 @@ module hypothesis_accumulator
       out_valid <= 1'b0;
     end else begin
       odd_pending <= pair_delay[OUT_DELAY-1];
-      out_valid <= pair_delay[OUT_DELAY-1] || odd_pending || single_delay[OUT_DELAY];
+      out_valid <= out_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign out_load = pair_delay[OUT_DELAY-1] || odd_pending || single_delay[OUT_DELAY];
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (pair_delay[OUT_DELAY-1]) begin
       out_value <= chain_out[33:2];
       out_hyp <= chain_out[1:0];
@@ -375,7 +479,7 @@ module hypothesis_accumulator
       out_value <= odd_entry[33:2];
       out_hyp <= odd_entry[1:0];
       out_lag <= {out_lag[9:1], 1'b1};
-    end else if (single_delay[OUT_DELAY]) begin
+    end else begin
       out_value <= chain_out[33:2];
       out_hyp <= chain_out[1:0];
       out_lag <= LAST_LAG;

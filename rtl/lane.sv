@@ -86,6 +86,9 @@ module lane (
   logic               issue_first;
   logic [8:0]         issue_index;
   logic               write_next;
+  logic               pair_low_load;
+  logic               pair_low_clk;
+  logic               pair_clk;
   logic [23:0]        pair_low;
   logic [47:0]        pair_data;
   logic [8:0]         pair_index;
@@ -95,6 +98,7 @@ module lane (
   logic               pair_window_last;
   logic               issued;
   logic               issued_d1;
+  logic               slot_clk;
   logic               slot_valid;
   logic [47:0]        slot_data;
   logic [8:0]         slot_index;
@@ -105,6 +109,7 @@ module lane (
   logic [63:0]        old_sum;
   logic [63:0]        new_sum;
   logic [63:0]        sum;
+  logic               sum_clk;
   logic               high_pending;
 
   // bank pins
@@ -122,10 +127,16 @@ module lane (
   logic signed [15:0] last_q;
   logic               last_window_first;
   logic               last_window_last;
+  logic               last_load;
+  logic               last_clk;
   logic               last_arrived;
   logic [2:0]         last_delay;
   logic               last_late;
   logic               last_emit;
+
+  // readout word
+  logic               word_load;
+  logic               word_clk;
 
   // BIST
   logic               bist_en_q;
@@ -135,6 +146,7 @@ module lane (
   logic [8:0]         bist_addr_q;
   logic               bist_data_q;
   logic               bist_clear_q;
+  logic               bist_clk;
   logic               bist_read;
   logic               check_valid;
   logic               check_valid_d1;
@@ -230,22 +242,33 @@ module lane (
   // pair assembly
   assign prod_complete = prod_valid && prod_sc[0];
   assign rot_complete = rot_valid && rot_sc[0];
+  assign pair_low_load = rot_valid && !rot_sc[0];
 
-  always_ff @(posedge clk) begin
-    if (rot_valid && !rot_sc[0]) begin
-      pair_low <= {rot_im, rot_re};
-    end
+  clock_gate u_pair_low_gate (
+    .clk         (clk),
+    .enable      (pair_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_low_clk)
+  );
+
+  always_ff @(posedge pair_low_clk) begin
+    pair_low <= {rot_im, rot_re};
   end
 
-  always_ff @(posedge clk) begin
-    if (rot_complete) begin
-      pair_data <= {rot_im, rot_re, pair_low};
-      pair_index <= rot_sc[9:1];
-      pair_first <= rot_first;
-      pair_last <= rot_last;
-      pair_window_first <= rot_window_first;
-      pair_window_last <= rot_window_last;
-    end
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (rot_complete),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_data <= {rot_im, rot_re, pair_low};
+    pair_index <= rot_sc[9:1];
+    pair_first <= rot_first;
+    pair_last <= rot_last;
+    pair_window_first <= rot_window_first;
+    pair_window_last <= rot_window_last;
   end
 
   // Reads go in even cycles (parity 0), writes in odd ones. The read of a pair
@@ -290,15 +313,20 @@ module lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issued_d1) begin
-      slot_data <= pair_data;
-      slot_index <= pair_index;
-      slot_first <= pair_first;
-      slot_last <= pair_last;
-      slot_window_first <= pair_window_first;
-      slot_window_last <= pair_window_last;
-    end
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (issued_d1),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_data <= pair_data;
+    slot_index <= pair_index;
+    slot_first <= pair_first;
+    slot_last <= pair_last;
+    slot_window_first <= pair_window_first;
+    slot_window_last <= pair_window_last;
   end
 
   // bank
@@ -342,28 +370,44 @@ module lane (
     assign new_sum[16*part +: 16] = old_sum[16*part +: 16] + 16'(product);
   end
 
-  always_ff @(posedge clk) begin
+  // The sum is read only in the cycle after a slot, by the bank write or by
+  // the readout's high word, so it loads only with a slot.
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (slot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum <= new_sum;
   end
 
   // subcarrier 838 has no partner and is kept in a register
-  always_ff @(posedge clk) begin
-    if (rot_valid && rot_sc == LAST_SC) begin
-      if (rot_first) begin
-        last_i <= 16'(rot_re);
-        last_q <= 16'(rot_im);
-      end else begin
-        last_i <= last_i + 16'(rot_re);
-        last_q <= last_q + 16'(rot_im);
-      end
-      last_window_first <= rot_window_first;
-      last_window_last <= rot_window_last;
+  assign last_load = rot_valid && rot_sc == LAST_SC;
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (rot_first) begin
+      last_i <= 16'(rot_re);
+      last_q <= 16'(rot_im);
+    end else begin
+      last_i <= last_i + 16'(rot_re);
+      last_q <= last_q + 16'(rot_im);
     end
+    last_window_first <= rot_window_first;
+    last_window_last <= rot_window_last;
   end
 
   // Its readout word goes in the first odd cycle at least four cycles after
   // the sample, which is after both words of pair 418.
-  assign last_arrived = rot_valid && rot_sc == LAST_SC && rot_last;
+  assign last_arrived = last_load && rot_last;
   assign last_emit = (last_delay[2] && !parity) || last_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -377,15 +421,24 @@ module lane (
   end
 
   // readout word
+  assign word_load = (slot_valid && slot_last) || high_pending || last_emit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= (slot_valid && slot_last) || high_pending || last_emit;
+      word_valid <= word_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (slot_valid && slot_last) begin
       word_data <= new_sum[31:0];
       word_sc <= {slot_index, 1'b0};
@@ -394,7 +447,7 @@ module lane (
     end else if (high_pending) begin
       word_data <= sum[63:32];
       word_sc <= {slot_index, 1'b1};
-    end else if (last_emit) begin
+    end else begin
       word_data <= {last_q, last_i};
       word_sc <= LAST_SC;
       word_window_first <= last_window_first;
@@ -419,7 +472,16 @@ module lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bank takes its BIST address and data only while its BIST enable is
+  // set, and that enable loads on the same edges as these copies.
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_en),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
     bist_addr_q <= bist_addr;
     bist_data_q <= bist_data;
   end

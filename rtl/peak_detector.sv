@@ -3,6 +3,7 @@ module peak_detector
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  cfg_zone_len,
   input  logic [6:0]  cfg_zone_count,
   input  logic [31:0] cfg_threshold,
@@ -16,11 +17,16 @@ module peak_detector
   output logic [1:0]  record_hyp,
   output logic [31:0] record_peak,
   output logic [7:0]  record_replay,
+  output logic        zone_done,
   output logic [7:0]  replay_number
 );
 
   localparam logic [9:0] LAST_LAG = 10'(SUBCARRIERS - 1);
   localparam logic [1:0] LAST_HYP = 2'(LANES - 1);
+
+  logic        word_clk;
+  logic        step_clk;
+  logic        current_clk;
 
   logic        word_valid;
   logic [1:0]  word_hyp;
@@ -59,12 +65,17 @@ module peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      word_hyp <= in_hyp;
-      word_lag <= in_lag;
-      word_value <= in_value;
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_hyp <= in_hyp;
+    word_lag <= in_lag;
+    word_value <= in_value;
   end
 
   // zone position, counted along the lags; a zone that runs past lag 838 ends there
@@ -97,22 +108,34 @@ module peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      step_zone <= zone[5:0];
-      step_start <= position == 10'd0;
-      step_end <= zone_end;
-      step_hyp <= word_hyp;
-      step_lag <= word_lag;
-      step_value <= word_value;
-    end
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_zone <= zone[5:0];
+    step_start <= position == 10'd0;
+    step_end <= zone_end;
+    step_hyp <= word_hyp;
+    step_lag <= word_lag;
+    step_value <= word_value;
   end
 
   // running maximum of the zone: a greater value, or an equal one from a lower hypothesis
   assign replace = step_start || {step_value, LAST_HYP - step_hyp} > {current_value, LAST_HYP - current_hyp};
 
-  always_ff @(posedge clk) begin
-    if (step_valid && replace) begin
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    if (replace) begin
       current_value <= step_value;
       current_lag <= step_lag;
       current_hyp <= step_hyp;
@@ -129,14 +152,13 @@ module peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      record_zone <= step_zone;
-    end
+  always_ff @(posedge current_clk) begin
+    record_zone <= step_zone;
   end
 
   // record and replay number
   assign record_valid = record_pending && current_value > cfg_threshold;
+  assign zone_done = record_pending;
   assign record_lag = current_lag;
   assign record_hyp = current_hyp;
   assign record_peak = current_value;

@@ -25,6 +25,7 @@ module phasor_generator
   logic                   running;
   logic [HYP_BITS-1:0]    hyp;
   logic                   restart;
+  logic                   phase_clk;
   logic [LANES-1:0][15:0] phase;
   logic [15:0]            phase_next;
   logic [15:0]            rounded_phase;
@@ -36,6 +37,7 @@ module phasor_generator
   logic                   index_valid;
   logic [HYP_BITS-1:0]    index_hyp;
   logic [9:0]             index;
+  logic                   value_clk;
 
   logic [10:0]            cosine;
   logic [10:0]            sine;
@@ -71,10 +73,17 @@ module phasor_generator
   // phase of the next repetition
   assign phase_next = restart ? 16'd0 : phase[hyp] + cfg_step[hyp];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else if (running) begin
+    end else begin
       phase[hyp] <= phase_next;
     end
   end
@@ -87,11 +96,9 @@ module phasor_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (running) begin
-      phase_hyp <= hyp;
-      phase_value <= phase_next;
-    end
+  always_ff @(posedge phase_clk) begin
+    phase_hyp <= hyp;
+    phase_value <= phase_next;
   end
 
   // table index, rounded to 1024 steps a turn
@@ -127,13 +134,18 @@ module phasor_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (index_valid) begin
-      value_hyp <= index_hyp;
-      quadrant <= index[9:8];
-      value_cosine <= cosine;
-      value_sine <= sine;
-    end
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (index_valid),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value_hyp <= index_hyp;
+    quadrant <= index[9:8];
+    value_cosine <= cosine;
+    value_sine <= sine;
   end
 
   // quadrant and product terms

@@ -183,6 +183,7 @@ module prach_branch
   branch_readout u_readout (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .word_valid        (word_valid[0]),
     .word_sc           (word_sc[0]),
     .word_window_first (word_window_first[0]),

@@ -190,6 +190,7 @@ module prach_top
   logic [1:0]          record_hyp;
   logic [31:0]         record_peak;
   logic [7:0]          record_replay;
+  logic                zone_done;
   logic [7:0]          replay_number;
   logic [6:0]          records_lost;
 
@@ -286,6 +287,7 @@ module prach_top
     .rst_n        (apb_rst_n),
     .core_reset_n (rst_core_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .psel         (apb_psel),
     .penable      (apb_penable),
     .pwrite       (apb_pwrite),
@@ -307,6 +309,7 @@ module prach_top
     .rst_n           (core_rst_n),
     .apb_reset_n     (apb_presetn),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
@@ -322,6 +325,7 @@ module prach_top
   status_counters u_status_counters (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .status_req     (status_req),
     .status_ack     (status_ack),
     .status_data    (status_data),
@@ -375,6 +379,7 @@ module prach_top
     branch_port_register u_port_register (
       .clk             (core_clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .cfg_load        (cfg_load),
       .cfg_data        (cfg_data),
       .cfg_loaded_in   (cfg_loaded),
@@ -542,6 +547,7 @@ module prach_top
   correlation_output u_correlation_output0 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (branch_corr_valid[0]),
     .in_sc        (branch_corr_sc[0]),
     .in_data      (branch_corr_data[0]),
@@ -561,6 +567,7 @@ module prach_top
   correlation_output u_correlation_output1 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (branch_corr_valid[1]),
     .in_sc        (branch_corr_sc[1]),
     .in_data      (branch_corr_data[1]),
@@ -580,6 +587,7 @@ module prach_top
   correlation_output u_correlation_output2 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (branch_corr_valid[2]),
     .in_sc        (branch_corr_sc[2]),
     .in_data      (branch_corr_data[2]),
@@ -599,6 +607,7 @@ module prach_top
   correlation_output u_correlation_output3 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (branch_corr_valid[3]),
     .in_sc        (branch_corr_sc[3]),
     .in_data      (branch_corr_data[3]),
@@ -665,6 +674,7 @@ module prach_top
       hypothesis_accumulator #(.HYP(h)) u_accumulator (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .in_valid           (power_valid),
         .in_hyp             (power_hyp),
         .in_lag             (power_lag),
@@ -699,6 +709,7 @@ module prach_top
       hypothesis_accumulator #(.HYP(h)) u_accumulator (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .in_valid           (power_valid),
         .in_hyp             (power_hyp),
         .in_lag             (power_lag),
@@ -736,6 +747,7 @@ module prach_top
   peak_detector u_peak_detector (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg_zone_len   (cfg_zone_len),
     .cfg_zone_count (cfg_zone_count),
     .cfg_threshold  (cfg_threshold),
@@ -749,12 +761,15 @@ module prach_top
     .record_hyp     (record_hyp),
     .record_peak    (record_peak),
     .record_replay  (record_replay),
+    .zone_done      (zone_done),
     .replay_number  (replay_number)
   );
 
   record_fifo u_record_fifo (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .zone_done          (zone_done),
     .write_valid        (record_valid),
     .write_zone         (record_zone),
     .write_lag          (record_lag),

@@ -3,6 +3,8 @@ module record_fifo
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        zone_done,
   input  logic        write_valid,
   input  logic [5:0]  write_zone,
   input  logic [9:0]  write_lag,
@@ -54,6 +56,8 @@ module record_fifo
   logic [WIDTH-1:0] head;
   logic [WIDTH-1:0] spare;
   logic             head_take;
+  logic             write_clk;
+  logic             spare_clk;
 
   // the two output entries and the reads in flight count toward the 64 records
   assign full = held == 7'(DEPTH);
@@ -86,7 +90,16 @@ module record_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A record can come only in the cycle in which the peak detector ends a zone. That flag is a
+  // register, while the record itself waits on the threshold compare.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (zone_done),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (accept) begin
       bank_write_data <= {write_replay, write_peak, write_hyp, write_lag, write_zone};
     end
@@ -164,7 +177,14 @@ module record_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (refill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
     if (head_take ? spare_valid && refill_valid : !spare_valid && refill_valid) begin
       spare <= refill_data;
     end

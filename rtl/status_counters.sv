@@ -1,6 +1,7 @@
 module status_counters (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         status_req,
   output logic         status_ack,
@@ -25,6 +26,9 @@ module status_counters (
   logic [15:0] profile_errors;
   logic capture;
   logic [16:0] drop_sum;
+  logic count_load;
+  logic count_clk;
+  logic status_clk;
 
   assign drop_sum = {1'b0, records_dropped} + 17'(records_lost);
 
@@ -36,7 +40,16 @@ module status_counters (
   );
 
   // saturating event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_load = tag_error != 4'd0 || records_lost != 7'd0 || profile_error;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         tag_errors[b] <= 16'd0;
@@ -70,23 +83,28 @@ module status_counters (
   end
 
   // no reset on the holding register: a reset edge would change it under an apb load in progress
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      status_data[0] <= cfg_loaded;
-      status_data[1] <= !datapath_idle;
-      status_data[2] <= bist_busy;
-      status_data[3] <= bist_done;
-      status_data[4] <= bist_fail;
-      status_data[20:5] <= tag_errors[0];
-      status_data[36:21] <= tag_errors[1];
-      status_data[52:37] <= tag_errors[2];
-      status_data[68:53] <= tag_errors[3];
-      status_data[84:69] <= records_dropped;
-      status_data[92:85] <= replay;
-      status_data[108:93] <= profile_errors;
-      status_data[128:109] <= bist_bank_fail;
-      status_data[129] <= profile_sync;
-    end
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_data[0] <= cfg_loaded;
+    status_data[1] <= !datapath_idle;
+    status_data[2] <= bist_busy;
+    status_data[3] <= bist_done;
+    status_data[4] <= bist_fail;
+    status_data[20:5] <= tag_errors[0];
+    status_data[36:21] <= tag_errors[1];
+    status_data[52:37] <= tag_errors[2];
+    status_data[68:53] <= tag_errors[3];
+    status_data[84:69] <= records_dropped;
+    status_data[92:85] <= replay;
+    status_data[108:93] <= profile_errors;
+    status_data[128:109] <= bist_bank_fail;
+    status_data[129] <= profile_sync;
   end
 
 endmodule
