@@ -96,13 +96,6 @@ scheme = "qualified"
 from = ["u_mbist_controller.bank_fail"]
 reason = "stable from done until the next run starts; the TAP takes it only once the synchronized done is seen"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb_registers.*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "in function a scan output carries the last register of its chain, which nothing outside samples; the port keeps a delay only to bound its wire"
-
 [timing]
 max_fanout = 8
 # data transitions at most 1.0 ns at every corner, clock paths 0.5 ns (specification, Transition limits)

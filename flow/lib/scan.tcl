@@ -170,9 +170,10 @@ proc has_reset {flop} {
 }
 
 # Chain i runs from the net heads(i) to the output port tails(i). A chain never ends on the first
-# stage of a synchronizer, whose capture of the chain's last bit would be a new crossing. With
-# tail_reset set, it ends on a flop with a reset, so that scan_out is known after reset.
-proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0}} {
+# stage of a synchronizer, whose capture of the chain's last bit would be a new crossing, nor on a
+# register that tail_exclude names. With tail_reset set, it ends on a flop with a reset, so that
+# scan_out is known after reset.
+proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclude {}}} {
     set block [ord::get_db_block]
     set flops [instances_of sg13g2_sdf*]
     set count [llength $heads]
@@ -196,7 +197,8 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0}} {
         set chain [order_strip $strip $band]
         for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
             set flop [lindex $chain $k]
-            if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop])} {
+            if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop])
+                    && ![matches_any $tail_exclude [$flop getName]]} {
                 break
             }
         }

@@ -27,6 +27,9 @@ set ::level(port_registers) 91
 
 set ::level(scan_chains) 16
 set ::level(sync_first_stage) {*.meta*}
+# The scan outputs are timed against the core clock in function, so a chain ends on a core
+# register: an APB, TAP or shift clock register there would be a crossing at the port.
+set ::level(scan_tail_exclude) {u_apb_* u_jtag_tap.* u_test_clock_generator.*}
 set ::level(unscanned) {u_jtag_tap.* u_test_clock_generator.*}
 set ::level(target_util) 0.63
 set ::level(max_row_util) 0.80
