@@ -147,7 +147,9 @@ proc repair_extracted_slews {limit_ns cell} {
 
 # Nets under case analysis in every mode (test_mode) get no transition from the router's timer,
 # but sign-off times them. Their trees' long nets are sized by length, as the other nets are by
-# their slew: on release 1.2's first top a buf_1 drove 784 um of test_mode to 1.12 ns.
+# their slew: on release 1.2's first top a buf_1 drove 784 um of test_mode to 1.12 ns. A drive-1
+# cell is sized from half that length: on release 1.4's baseline a buf_1 drove a net under 300 um
+# into a repeater that had just been sized to a buf_8, at 1.09 ns.
 proc constant_tree_sizes {} {
     set block [ord::get_db_block]
     set sizes {}
@@ -172,7 +174,8 @@ proc constant_tree_sizes {} {
                 }
                 set routed [ord::dbu_to_microns [[$load_net getWire] getLength]]
                 set stronger [stronger_driver [$inst getMaster] $routed]
-                if {$routed >= 300 && $stronger ne "" && ![$inst isDoNotTouch]} {
+                set shortest [expr {[string match *_1 [[$inst getMaster] getName]] ? 150 : 300}]
+                if {$routed >= $shortest && $stronger ne "" && ![$inst isDoNotTouch]} {
                     lappend sizes [list $inst $stronger $routed]
                 }
             }
