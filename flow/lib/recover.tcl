@@ -2,7 +2,8 @@
 # misses that the routed ECO then closed, so slack is left on many paths. The recovery sizes
 # cells down and takes buffers out where every mode at both corners keeps its setup margin, on
 # sign-off's extraction, and the round is kept only where setup, hold and transitions stay
-# within the level's targets after the changed nets are routed and extracted again.
+# within the level's floors after the changed nets are routed and extracted again. Routing the
+# changed nets cost the top 24 ps against the recovery's own estimate, so its margin is wider.
 proc recover_routed_power {stage} {
     file delete -force $::out/reports/${stage}_drc.rpt
     set ::scene_modes $::level(eco_modes)
@@ -20,7 +21,7 @@ proc recover_routed_power {stage} {
     set area [design_area_um2]
     report_slack "before recovery"
 
-    set setup_floor [expr {min($setup, $::level(recover_setup_margin))}]
+    set setup_floor [expr {min($setup, $::level(recover_setup_floor))}]
     set hold_floor [expr {min($hold, $::level(eco_hold_target))}]
     set trials [expr {[llength [info procs begin_round]] > 0}]
     if {$trials} {
@@ -28,6 +29,9 @@ proc recover_routed_power {stage} {
     }
     global_route -start_incremental
     repair_timing -recover_power $::level(recover_percent) -setup_margin $::level(recover_setup_margin)
+
+    # smaller drivers on long nets took three transitions over the limit on the top's first run
+    repair_design {*}$::level(repair_margins)
     detailed_placement
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::out/reports/${stage}_round_drc.rpt -bottom_routing_layer $::level(min_layer) \

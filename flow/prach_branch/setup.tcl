@@ -71,8 +71,10 @@ set ::level(clock_leaf_drives) {2 4 8 16}
 set ::level(eco_modes) {func bist shift capture}
 set ::level(scene_stages) {eco recover}
 
-# power recovery on the routed database keeps this much setup in every scene
+# power recovery on the routed database aims to keep the margin in every scene, and is taken back
+# where the routed result falls under the floor
 set ::level(recover_setup_margin) 0.05
+set ::level(recover_setup_floor) 0.02
 set ::level(recover_percent) 100
 
 # routing
