@@ -5,6 +5,7 @@ module branch_port_register
   input  logic                   rst_n,
   input  logic                   scan_en,
 
+  input  logic                   cfg_load_enable,
   input  logic                   cfg_load,
   input  logic [65+16*LANES-1:0] cfg_data,
   input  logic                   cfg_loaded_in,
@@ -38,7 +39,7 @@ module branch_port_register
   // the partition's share of the configuration shadow
   clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (cfg_load),
+    .enable      (cfg_load_enable),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -48,7 +49,7 @@ module branch_port_register
       cfg_window_reps <= 5'd4;
       cfg_windows <= 6'd1;
       cfg_step <= '0;
-    end else begin
+    end else if (cfg_load) begin
       cfg_window_reps <= cfg_data[4:0];
       cfg_windows <= cfg_data[10:5];
       cfg_step <= cfg_data[65+16*LANES-1:65];

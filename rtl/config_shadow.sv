@@ -13,6 +13,7 @@ module config_shadow
 
   input  logic                     datapath_idle,
 
+  output logic                     cfg_load_enable,
   output logic                     cfg_load,
   output logic                     cfg_loaded,
   output logic [4:0]               cfg_shift,
@@ -41,8 +42,11 @@ module config_shadow
   );
 
   // The holding register is stable while req is high, and a reset of the apb side blocks the load.
-  // Each partition's copy of its fields loads on the same cycle.
-  assign cfg_load = req_sync && !cfg_ack && datapath_idle && apb_rst_n;
+  // Each partition's copy of its fields loads on the same cycle. The clock gates of the loaded
+  // fields open without the apb reset, which asserts asynchronously and could cut a gated clock
+  // pulse short, and the reset blocks the load at the registers' data instead.
+  assign cfg_load_enable = req_sync && !cfg_ack && datapath_idle;
+  assign cfg_load = cfg_load_enable && apb_rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,7 +63,7 @@ module config_shadow
   // shadow fields
   clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (cfg_load),
+    .enable      (cfg_load_enable),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -70,7 +74,7 @@ module config_shadow
       cfg_zone_len <= 10'd13;
       cfg_zone_count <= 7'd64;
       cfg_threshold <= 32'd0;
-    end else begin
+    end else if (cfg_load) begin
       cfg_shift <= cfg_data[15:11];
       cfg_zone_len <= cfg_data[25:16];
       cfg_zone_count <= cfg_data[32:26];

@@ -99,6 +99,7 @@ module prach_top
   logic                status_req;
   logic                status_ack;
   logic [129:0]        status_data;
+  logic                cfg_load_enable;
   logic                cfg_load;
   logic                cfg_loaded;
   logic [3:0]          branch_cfg_loaded;
@@ -314,6 +315,7 @@ module prach_top
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
     .datapath_idle   (datapath_idle),
+    .cfg_load_enable (cfg_load_enable),
     .cfg_load        (cfg_load),
     .cfg_loaded      (cfg_loaded),
     .cfg_shift       (cfg_shift),
@@ -380,6 +382,7 @@ module prach_top
       .clk             (core_clk),
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
+      .cfg_load_enable (cfg_load_enable),
       .cfg_load        (cfg_load),
       .cfg_data        (cfg_data),
       .cfg_loaded_in   (cfg_loaded),
