@@ -246,6 +246,10 @@ proc repair_routed_scenes {stage} {
         repair_design {*}$::level(repair_margins)
         if {$setup < -0.010 || $hold < -0.010} {
             repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
+        } elseif {$slews > 0} {
+            # Drivers sized up for transitions speed their paths: on the gated partition a round
+            # that mended 92 transitions left hold 8 ps short at the fast corner and was taken back.
+            repair_timing -hold -hold_margin $::level(eco_hold_margin)
         }
         detailed_placement
         global_route -end_incremental -allow_congestion
