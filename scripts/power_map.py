@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a master that the kit lacks")
     parser.add_argument("--bin", type=float, help="bin size in um (20 up to a 2 mm die side, else 40)")
     parser.add_argument("--title", default="")
+    parser.add_argument("--scale", type=float, help="top of the colour scale in W/cm2, so that maps compare")
     args = parser.parse_args()
 
     box, components = read_def(args.def_file)
@@ -245,7 +246,12 @@ def main():
                 if overlap > 0:
                     grid[row][column] += watts * overlap / area
     density = [[watts / (step * step * 1e-8) for watts in line] for line in grid]
-    peak = max(max(line) for line in density)
+    highest = max(max(line) for line in density)
+    peak = highest
+    if args.scale:
+        if args.scale < highest:
+            fail(f"--scale {args.scale} is under the map's peak of {highest:.3g} W/cm2")
+        peak = args.scale
     total = sum(sum(line) for line in grid)
     if peak <= 0:
         fail("no power on the die")
@@ -290,7 +296,7 @@ def main():
         image.text(bar_left + 33, y - 3, f"{peak * share:.3g}", size=1)
     image.text(bar_left - 4, top + bar_height + 10, "W/CM2", size=1)
     image.write(args.out)
-    print(f"{args.out}: {columns} x {rows} bins of {step:g} um, {total * 1e3:.3f} mW, peak {peak:.3g} W/cm2")
+    print(f"{args.out}: {columns} x {rows} bins of {step:g} um, {total * 1e3:.3f} mW, peak {highest:.3g} W/cm2")
 
 
 if __name__ == "__main__":
