@@ -248,8 +248,8 @@ proc repair_routed_scenes {stage} {
             repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
         } elseif {$slews > 0} {
             # Drivers sized up for transitions speed their paths: on the gated partition a round
-            # that mended 92 transitions left hold 8 ps short at the fast corner and was taken back.
-            repair_timing -hold -hold_margin $::level(eco_hold_margin)
+            # that mended 92 transitions without this left hold 8 ps short at the fast corner.
+            repair_timing -hold -hold_margin [expr {$::level(eco_hold_margin) + 0.02}]
         }
         detailed_placement
         global_route -end_incremental -allow_congestion
@@ -260,11 +260,16 @@ proc repair_routed_scenes {stage} {
         set miss [expr {min($setup, 0.0) + min($hold, 0.0)}]
         set new_setup [expr {[worst max] - $::level(eco_setup_margin)}]
         set new_hold [expr {[worst min] - $::level(eco_hold_target)}]
-        # fewer transitions over a limit count as a gain unless timing lost more than 5 ps by them
+        # Fewer transitions over a limit count as a gain unless timing lost more than 5 ps by them,
+        # or unless setup or hold went negative: on the gated partition the round that mended 92
+        # transitions left hold at 6 ps on an SRAM's BIST address, short of the target but met, and
+        # the next round aims at the target again.
         set new_slews [slew_violations]
         set gain [expr {min($new_setup, 0.0) + min($new_hold, 0.0) - $miss}]
         if {($new_slews < $slews || $constants > 0) && $gain > -0.005} {
             set gain [expr {max($gain, 0.005)}]
+        } elseif {$new_slews < $slews && $new_setup >= 0 && [worst min] >= 0.0} {
+            set gain 0.005
         }
         set closed [expr {$new_setup >= 0 && $new_hold >= 0 && $new_slews == 0}]
         report_slack "round $round"
