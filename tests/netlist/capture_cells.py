@@ -76,6 +76,19 @@ def main():
         cells.append((f"source{branch}",) + top_cell(description, rf"g_port\\?\[{branch}\\?\]\.u_port_register\.cfg_loaded\$"))
         cells.append((f"sink{branch}",) + partition_cell(description, partition, group, r"cfg_loaded_q\$"))
 
+    # clock gates: a top gate enabled by a partition's register, and a partition gate by its own
+    for branch in (0, 1):
+        group = PARTITIONS[branch]
+        cells.append((f"valid{branch}",) + partition_cell(description, partition, group, r"u_readout\.corr_valid\$"))
+        cells.append((f"first{branch}",) + partition_cell(description, partition, group, r"u_readout\.corr_first\$"))
+        cells.append((f"out{branch}",) + top_cell(description, rf"u_correlation_output{branch}\.out_first\$"))
+    for branch in (2, 3):
+        group = PARTITIONS[branch]
+        lane = r"g_lane\\?\[0\\?\]\.u_lane\."
+        cells.append((f"word{branch}",) + partition_cell(description, partition, group, lane + r"word_valid\$"))
+        cells.append((f"mark{branch}",) + partition_cell(description, partition, group, lane + r"word_window_first\$"))
+        cells.append((f"readout{branch}",) + partition_cell(description, partition, group, r"u_readout\.corr_first\$"))
+
     order = [event["group"] for event in sorted(description["capture"], key=lambda e: e["order"])]
     with open(args.output, "w") as handle:
         handle.write(f"shifts {description['longest_chain']}\n")

@@ -17,7 +17,10 @@ module capture_top_tb;
   bit inverted_in [string];
   bit inverted_out [string];
   bit single_event = 1'b0;
+  bit gates_open = 1'b0;
   int failures = 0;
+  string gate_roles [] = '{"valid0", "first0", "out0", "valid1", "first1", "out1",
+                           "word2", "mark2", "readout2", "word3", "mark3", "readout3"};
 
   task automatic read_cells();
     string path;
@@ -64,6 +67,11 @@ module capture_top_tb;
     for (int branch = 0; branch < 4; branch++) begin
       if (!chain_in.exists($sformatf("source%0d", branch)) || !chain_in.exists($sformatf("sink%0d", branch))) begin
         $fatal(1, "capture: %s lacks the registers of u_branch%0d", path, branch);
+      end
+    end
+    foreach (gate_roles[index]) begin
+      if (!chain_in.exists(gate_roles[index])) begin
+        $fatal(1, "capture: %s lacks the register %s", path, gate_roles[index]);
       end
     end
   endtask
@@ -144,6 +152,10 @@ module capture_top_tb;
 
     read_cells();
     single_event = $test$plusargs("single_event");
+    gates_open = $test$plusargs("gates_open");
+    if (gates_open) begin
+      $display("capture: two shut clock gates forced open by their test enable");
+    end
     if (single_event) begin
       $display("capture: checked against one common capture event");
     end
@@ -155,6 +167,22 @@ module capture_top_tb;
       value[$sformatf("source%0d", branch)] = 1'b0;
       value[$sformatf("sink%0d", branch)] = 1'b0;
     end
+
+    // Clock gates in capture: the top's correlation output of u_branch0 is open on that
+    // partition's corr_valid and u_branch1's is shut, and the readout gate of u_branch2 is open on
+    // lane 0's word_valid and u_branch3's shut. Each gated register starts at 0 with a D of 1.
+    value["valid0"] = 1'b1;
+    value["first0"] = 1'b1;
+    value["out0"] = 1'b0;
+    value["valid1"] = 1'b0;
+    value["first1"] = 1'b1;
+    value["out1"] = 1'b0;
+    value["word2"] = 1'b1;
+    value["mark2"] = 1'b1;
+    value["readout2"] = 1'b0;
+    value["word3"] = 1'b0;
+    value["mark3"] = 1'b1;
+    value["readout3"] = 1'b0;
     load = new[shifts];
     strobes = new[shifts];
     for (int n = 0; n < shifts; n++) begin
@@ -190,11 +218,19 @@ module capture_top_tb;
     // one capture period, scan_en low from 25 ns after one top edge to 25 ns after the next
     #23;
     scan_en = 1'b0;
+    if (gates_open) begin
+      force dut.\u_correlation_output1.u_word_gate.u_cell .SCE = 1'b1;
+      force dut.u_branch3.\u_readout.u_word_gate.u_cell .SCE = 1'b1;
+    end
     capturing = 1'b1;
     @(posedge test_phase);
     #35;
     scan_en = 1'b1;
     capturing = 1'b0;
+    if (gates_open) begin
+      release dut.\u_correlation_output1.u_word_gate.u_cell .SCE;
+      release dut.u_branch3.\u_readout.u_word_gate.u_cell .SCE;
+    end
     scan_in = '0;
 
     // unload
@@ -216,6 +252,12 @@ module capture_top_tb;
               sees_new_top(group) ? source_new : value[source],
               sees_new_top(group) ? "the top register's new value" : "the top register's old value");
     end
+
+    // the top's gates take the partitions' shifted state, as the top's event comes first
+    compare("u_correlation_output0.out_first", unloaded("out0", strobes), 1'b1, "gate open on u_branch0's corr_valid");
+    compare("u_correlation_output1.out_first", unloaded("out1", strobes), 1'b0, "gate shut on u_branch1's corr_valid");
+    compare("u_branch2.u_readout.corr_first", unloaded("readout2", strobes), 1'b1, "gate open on lane 0's word_valid");
+    compare("u_branch3.u_readout.corr_first", unloaded("readout3", strobes), 1'b0, "gate shut on lane 0's word_valid");
 
     if (failures == 0) begin
       $display("CAPTURE PASS");

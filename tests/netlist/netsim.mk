@@ -15,10 +15,13 @@ NETSIM_MODELS := \
 NETSIM_RTL := rtl/prach_pkg.sv $(sort $(filter-out rtl/prach_pkg.sv,$(wildcard rtl/*.sv)))
 
 # faults for the failing runs, such as SHIFT_FAULT='+swap_a=3 +swap_b=12', XCHECK_FAULT=+no_reset,
-# BIST_FAULT='+fault_bank=9 +expect_fail_bank=4', BIST_FAULT=+force_bist_read or CAPTURE_FAULT=+single_event
+# BIST_FAULT='+fault_bank=9 +expect_fail_bank=4', BIST_FAULT=+force_bist_read, CAPTURE_FAULT=+single_event or
+# CAPTURE_FAULT=+gates_open
 SHIFT_FAULT ?=
 XCHECK_FAULT ?=
 BIST_FAULT ?= +fault_bank=9
+# a stuck cell in a bank of the top, whose read data reach the compare through a clock gate
+BIST_TOP_FAULT ?= +fault_bank=19
 CAPTURE_FAULT ?=
 
 # a run passes on a clean exit whose log carries the verdict line
@@ -74,7 +77,9 @@ define bist_runs
 		$(call netsim_verdict,$(1)/clean.log,BIST) || { tail -20 $(1)/clean.log; exit 1; }
 	$(call netsim_run,bist_tb,$(1)/bist.f,$(1)/fault.log,$(BIST_FAULT)); \
 		$(call netsim_verdict,$(1)/fault.log,BIST) || { tail -20 $(1)/fault.log; exit 1; }
-	@grep -h '^bist: after\|^sram check: bank' $(1)/clean.log $(1)/fault.log
+	$(call netsim_run,bist_tb,$(1)/bist.f,$(1)/top_fault.log,$(BIST_TOP_FAULT)); \
+		$(call netsim_verdict,$(1)/top_fault.log,BIST) || { tail -20 $(1)/top_fault.log; exit 1; }
+	@grep -h '^bist: after\|^sram check: bank' $(1)/clean.log $(1)/fault.log $(1)/top_fault.log
 endef
 
 netsim-bist:
@@ -97,7 +102,7 @@ netsim-capture:
 	python3 tests/netlist/capture_cells.py $(CAPTURE_TOP_SCAN) $(CAPTURE_PARTITION_SCAN) -o $(CAPTURE_DIR)/capture.cells
 	$(call netsim_run,capture_top_tb,$(CAPTURE_DIR)/capture.f,$(CAPTURE_DIR)/capture.log,$(CAPTURE_ARGUMENTS)); \
 		$(call netsim_verdict,$(CAPTURE_DIR)/capture.log,CAPTURE); status=$$?; \
-		grep -E '^capture: (event|u_branch|branch|checked)' $(CAPTURE_DIR)/capture.log; exit $$status
+		grep -E '^capture: (event|u_branch|u_correlation|branch|checked|two)' $(CAPTURE_DIR)/capture.log; exit $$status
 
 # every run goes ahead after a failure, and the target fails if any did
 NETSIM_RUNS := "netsim-shift LEVEL=prach_branch" "netsim-shift LEVEL=prach_top" netsim-xcheck netsim-bist \
