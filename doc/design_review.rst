@@ -8,7 +8,11 @@ failing example and changed the plan as stated. Testbench runs are named by
 their ``+test=`` argument. The CR cases come from reviews of the changes for
 release 1.1, and the SE cases from a review of the scan enable's timing in
 ``capture`` for release 1.2, worked from the specification, the port
-reference, the scan description and the changed constraints alone.
+reference, the scan description and the changed constraints alone. The CG
+cases come from a review of the clock gates that release 1.4 adds (31 in each
+partition and 61 at the top), in ``shift``, ``capture`` and ``bist``, worked
+from the specification, the port reference, the changed RTL and the
+constraints of every mode.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +489,280 @@ reference, the scan description and the changed constraints alone.
        every mode.
      - The transition survey and sign-off's electrical check in ``shift``
        and ``capture`` (run record Transition limits).
+   * - CG-1
+     - In ``func`` at slow, ``cfg_load`` (``req_sync && !cfg_ack &&
+       datapath_idle && apb_rst_n``) leaves ``u_config_shadow`` and crosses
+       about 3.6 mm of the band to ``g_port[3].u_port_register.u_load_gate``.
+       This is the top's longest register path: -0.568, -0.077 and +0.276 ns
+       from ``datapath_idle`` and ``u_config_shadow.u_apb_reset.released`` to
+       ``g_port[3]``'s ``cfg_step`` in the run records of the top's closure
+       and of release 1.1, and the released top has +0.098 ns of worst setup.
+       The gate moves the endpoint from the registers' D pins to its
+       ``GATE`` pin, at the head of the 75 registers' subtree (a drive-1 gate
+       and at least one level of leaves for clusters of 8). If the tree
+       builder balances those registers with the rest, the pin clocks ahead
+       of them by the gate's delay and the leaves, about 0.3 to 0.5 ns at slow
+       (estimate), and the gate adds its own setup. If it does not, the
+       registers clock that much late, and their paths into the partitions
+       lose it instead. Against this, the mux in front of each register goes
+       and the net's load falls from about 360 selects to 7 pins. The gated
+       top has not been synthesized or placed, so the balance is unknown.
+       ``g_port[0..2]`` have shorter wires, and
+       ``u_config_shadow.u_load_gate`` is local to the load's logic.
+     - high
+     - None needed, by the layout: on release 1.4's top the load's gate
+       enable (``cfg_load_enable``, CG-3) reaches
+       ``g_port[3].u_port_register.u_load_gate`` with +3.282 ns of setup in
+       ``func`` at slow, and the nearer port registers' gates with +4.07 to
+       +5.16 ns. The gate's pin clocks ahead of its registers, and the
+       enable now drives 7 pins where it drove about 360 selects. The load
+       with the APB reset's term, now at the registers' data, reaches
+       ``g_port[3]``'s ``cfg_step`` with +0.447 ns, and the top's worst
+       setup is +0.077 ns, in the power combiner.
+     - The top's sign-off, setup in ``func`` at slow, in release 1.4's
+       release run, and the flat timing in ``func``.
+   * - CG-2
+     - The ordered capture simulation shifts in 1 in
+       ``u_config_shadow.cfg_loaded`` and 0 elsewhere, and checks only the
+       ``cfg_loaded`` copies and ``bist_busy``, none of them behind a gate.
+       With every other register at 0, every new gate's enable is 0, so the
+       run passes whether a gate follows its enable, stays open (a latch that
+       keeps the 1 of ``scan_en`` through the capture edge, or an ``SCE`` on
+       ``test_mode``) or stays shut. The shift simulation shows only that
+       the gates open in ``shift``. No run shows the latch state at a capture
+       edge, or a cross-group enable (CG-7) taking the shifted state.
+     - medium
+     - Four pairs of cells in the ordered capture simulation, each gated
+       register at 0 with a D input of 1 before capture: ``u_branch0``'s
+       ``corr_valid`` at 1 and ``corr_first`` at 1, with
+       ``u_correlation_output0.out_first`` expected 1 (the top's event, the
+       first, opens the gate from the shifted ``corr_valid``); the same in
+       ``u_branch1`` with ``corr_valid`` at 0, expected 0; lane 0's
+       ``word_valid`` and ``word_window_first`` at 1 in ``u_branch2``, with
+       ``u_readout.corr_first`` expected 1; the same in ``u_branch3`` with
+       ``word_valid`` at 0, expected 0.
+     - ``netsim-capture`` on the released netlists, and its failing run with
+       the two shut gates forced open by their test enable
+       (``CAPTURE_FAULT=+gates_open``, run record Power recovery).
+   * - CG-3
+     - Three enables hold a reset that asserts at once, asynchronously to the
+       gate's clock: ``cfg_load`` holds ``apb_rst_n``
+       (``u_config_shadow.u_apb_reset``), ``transfer_start`` holds
+       ``core_rst_n`` and ``snapshot_load`` holds ``!core_rst_n``
+       (``u_apb_registers.u_core_reset``). In ``func``, ``apb_presetn`` falls
+       inside the gates' setup and hold window of the core edge on which
+       ``cfg_load`` is 1 (the one load cycle of a transfer). The latches of
+       ``u_config_shadow.u_load_gate`` and
+       ``g_port[0..3].u_port_register.u_load_gate`` resolve each on its own,
+       some late, giving a full, late or short pulse, while ``cfg_ack`` and
+       ``cfg_loaded`` take their own outcome. Some partitions can then run
+       the next replay on the new steps and others on the old, until the
+       reset values load at the next idle point. Before the gates the same
+       select reached every register's mux, so the race is not new, but the
+       port reference says only that loads are blocked. For
+       ``u_holding_gate`` and ``u_snapshot_gate`` it is harmless: the core is
+       in reset, so no load reads ``cfg_data``, which is loaded whole by the
+       transfer after the reset, and ``snapshot`` is cleared on the later APB
+       edges of the core reset.
+     - low
+     - The load's clock gates (``u_config_shadow.u_load_gate`` and the four
+       port registers') open on the synchronized request, the missing
+       acknowledge and the idle datapath alone (``cfg_load_enable``), and the
+       APB reset blocks the load at the registers' data
+       (``if (cfg_load)``), as it did before the gates, so no enable of a gate
+       asserts asynchronously in a load. The race of a reset against the one
+       load cycle is not new and stays as the port reference gives it. None
+       needed for ``u_holding_gate`` and ``u_snapshot_gate``, whose registers
+       a later transfer or the reset's own edges load whole.
+     - ``+test=resets_domains`` and ``+test=resets_sweep`` in both
+       simulators, and sign-off's crossing check in ``func`` and ``bist``,
+       in the release runs.
+   * - CG-4
+     - The top's sign-off configuration declares ``status_data`` into
+       ``u_apb_registers.snapshot`` a qualified crossing, which the crossing
+       check accepts where the select, enable or clock gate follows from a
+       listed synchronizer. ``u_snapshot_gate`` opens on ``!core_rst_n ||
+       (status_req && status_ack_sync)``, so during a core reset it opens
+       without the synchronized acknowledge. The data mux then selects 0,
+       but a check that reads the gate alone can find the crossing
+       unqualified.
+     - low
+     - None needed: sign-off's crossing check passes the gated top in
+       ``func`` and ``bist`` (12 of 12 items), the snapshot's qualified
+       crossing with it. The core's reset term keeps the snapshot's clear as
+       the port reference gives it.
+     - Sign-off's clock-domain crossing check in ``func`` and ``bist``, in
+       release 1.4's release run. ``+test=resets_core``.
+   * - CG-5
+     - Shift, every gate of the table above: none found. Each ``SCE`` is on
+       ``scan_en``, which ``shift`` holds at 1 and the tester raises before
+       the first shift cycle. No gate is cascaded behind another, and none
+       has a reset or a ``test_mode`` term. With ``test_mode`` at 1,
+       ``u_clock_branch<b>`` gives ``u_branch<b>``'s ``clk`` its
+       ``shift_clk_b<b>``, and ``u_clock_core`` and ``u_clock_apb`` both give
+       ``shift_clk_top``, so the four APB gates clock with the top group, as
+       their registers' chains assume. Every shift clock starts low and first
+       rises in its own slot, so each latch has been transparent with
+       ``scan_en`` at 1 before the first shift edge. The reset pins reach the
+       gated registers' asynchronous resets directly in test mode and are
+       held inactive.
+     - none
+     - None needed.
+     - Shift simulation through every chain on the placed netlist of both
+       levels (``netsim-shift``), in which every register behind every gate
+       lies in a chain.
+   * - CG-6
+     - ``scan_en`` into ``SCE``, every gate: none found. The latch is opaque
+       while its clock is high and ``GCLK`` is 0 while it is low, so a change
+       of ``SCE`` matters only near a rising edge. The fall comes 5 ns after
+       ``u_branch0``'s last shift edge and 15 ns before the top's capture
+       edge, and the rise 5 ns after ``u_branch0``'s capture edge and 15 ns
+       before the top's next shift edge. ``u_branch3``'s clock falls at 25
+       and 65 ns, with the change. That fall only opens the latch, with
+       ``GCLK`` at 0 either way, so no pulse is cut short or added. The gates
+       sit ahead of their registers' leaves, so the enable's hold at a gate
+       is larger than at the registers (+3.185 ns at slow, +1.933 ns at fast
+       at ``u_branch0`` in release 1.2), and its setup is 15 to 35 ns less
+       the gate's lead.
+     - none
+     - None needed.
+     - The top's and the partition's sign-off in ``capture`` (setup and hold
+       of every gate's ``SCE``), and the flat timing in ``capture``, whose
+       enable figures by group take every endpoint of ``scan_en`` on that
+       group's clock, the gates' ``SCE`` among them.
+   * - CG-7
+     - Capture order, every gate: none found. Each partition gate takes its
+       enable from the partition's own registers (``rot_valid``, ``rot_sc``,
+       ``issued_d1``, ``slot_valid``, ``slot_last``, ``high_pending``,
+       ``last_delay``, ``last_late``, ``parity``, the partition's
+       ``bist_en_q``, lane 0's ``word_valid``, ``running``,
+       ``index_valid``), so no top register reaches a partition gate. The only
+       cross-group enables are those of
+       ``u_correlation_output0..3.u_word_gate``, on each partition's
+       ``corr_valid`` register. The top's latch is transparent from 20 to
+       40 ns, after the partitions' last
+       shift edges (5 to 20 ns, registers up to 4.5 ns later), and closes on
+       the top's capture edge, the first event, so it takes the shifted
+       ``corr_valid`` as the ordered capture assumes. The partitions'
+       latches (transparent from 25 to 45 ns for ``u_branch3`` up to 40 to
+       60 ns for ``u_branch0``) see only their own registers. The top's latch
+       opens again at 60 ns, after the partitions' events, and the 1 of
+       ``scan_en`` at 65 ns opens it for the next shift edge whatever
+       ``corr_valid`` is. ``corr_valid`` to the gate is a path from a
+       partition to the top, timed to the top's next edge (20 to 35 ns) like
+       the registers' own data.
+     - none
+     - None needed.
+     - Flat timing in ``capture`` at slow and fast. The capture simulation
+       with the cells of CG-2.
+   * - CG-8
+     - Enable sources, every gate: none found. Every enable comes from
+       scanned registers of its own group, from a partition's ``corr_valid``
+       (CG-7), or from ports that the tester drives in ``capture``:
+       ``apb_psel`` and ``apb_penable`` (``u_setup_gate``,
+       ``u_config_gate``), and ``rst_core_n`` and ``apb_presetn`` through the
+       test-mode bypass of the reset synchronizers (``u_snapshot_gate``,
+       ``u_holding_gate``, the five load gates), held inactive. The APB
+       inputs change 1.5 to 4.5 ns after the top's registers clock, while
+       the latch is opaque. No SRAM output, TAP register or unscanned cell
+       reaches an enable. After reset every enable is known, because each
+       term is a register with a reset or is ANDed with one (``rot_sc`` with
+       ``rot_valid``, ``slot_last`` with ``slot_valid``), so no latch holds X.
+       Registers without a reset behind a gate now stay unknown until their
+       first load, and none of them reaches a control output: ``bist_fail``
+       compares only under ``check_valid_d1`` or ``check_second``, ``det_*``
+       show data only with ``det_valid``, and chain ends have a reset.
+     - none
+     - None needed.
+     - The netlist X check (``netsim-xcheck``) and the four-state runs of the
+       gated RTL.
+   * - CG-9
+     - BIST, ``g_lane[h].u_lane.u_bist_gate``: none found. The copies
+       ``bist_addr_q`` and ``bist_data_q`` load on the edges where the
+       partition's ``bist_en_q`` is 1, and the lane's ``bist_en_q``
+       (``A_BIST_EN``) loads that value on the same edge. In every cycle with
+       ``A_BIST_EN`` at 1 the copies therefore hold the command of the cycle
+       before, as they did ungated, and the controller issues no access in
+       the 2 cycles after the rise and the 12 before the fall.
+       ``check_bit_d1`` is compared two cycles after ``bist_read``, which
+       needs ``bist_en_q``, so it holds a current bit. ``read_data`` stays
+       behind ``u_capture_gate`` (``mem_read || bist_read``). While
+       ``A_BIST_EN`` is 0 the copies hold the last BIST command, or X from
+       power-up to the first run, which the macro ignores because it
+       selects its port by ``A_BIST_EN``. The partition's command stage is
+       not gated.
+     - none
+     - None needed.
+     - BIST simulation of all 20 banks on the placed netlist, clean and with
+       the stuck cell in bank 9 (``netsim-bist``). ``+test=bist`` and
+       ``+test=control``.
+   * - CG-10
+     - BIST and refill, ``u_read_gate``, ``u_record_fifo.u_write_gate`` and
+       ``u_spare_gate``: none found. ``u_read_gate`` opens on
+       ``read_capture`` (``ram_men && ram_ren`` registered) or
+       ``check_first`` (``bist_en_q && bist_men_q && bist_ren_q``
+       registered), the cycle after the bank's pins carried a read, so
+       ``read_data`` takes ``A_DOUT`` in the same cycle as before: a
+       functional read is summed at ``c_valid``, a BIST read compared at
+       ``check_second``, a refill read reaches the FIFO at ``flight[2]``. The
+       macro's output changes only on a read (a read with a write, a
+       write-through, is excluded by the wrapper's assertion). The BIST
+       stages (``bist_*_p``, ``bist_*_q``) and ``check_first_data`` and
+       ``check_second_data`` are not gated. The FIFO gates see no record and
+       no refill while ``fifo_block`` holds the record port, from nine cycles
+       before ``A_BIST_EN`` rises to a cycle after it falls.
+     - none
+     - A third BIST run with the stuck cell in bank 19, a top bank read
+       through ``u_read_gate``, whose fail bit alone must be set.
+     - ``netsim-bist`` (clean run, stuck cell in bank 9, stuck cell in bank
+       19) on the released netlists. ``+test=bist`` and ``+test=records``.
+   * - CG-11
+     - Enable depth and the SRAM paths, every gate but those of CG-1: none
+       found at RTL. The lane enables are at most four levels from the lane's
+       registers (``u_last_gate``: ``rot_valid`` and a 10-bit constant
+       compare of ``rot_sc``), and the phasor's and readout's are registers.
+       In the accumulators, ``even_load``, ``pair_in``, ``slot_load`` and
+       ``single_in`` take four to five levels from the power combiner's
+       output registers across the band, as the former data selects did,
+       now ending at a gate's pin, which clocks ahead of the registers where
+       the tree balances them (CG-1).
+       ``u_correlation_output<b>.u_word_gate`` takes ``corr_valid`` into one
+       gate instead of 140 selects. The hold, chain, late and out gates take
+       one or two levels from ``pair_delay`` and ``single_delay``. The
+       accumulators' ``read_data`` and ``sum`` now clock behind gates, as the
+       lanes' ``read_data`` already did, and the SRAM read margin (about
+       0.55 ns) and the SRAM input hold depend on where those registers clock
+       against the banks' early branch.
+     - none
+     - None needed, on the condition that sign-off passes. Synthesis of the
+       gated partition left 0.04 ns (estimate), and the gated top has not
+       been synthesized.
+     - Both levels' sign-off, setup and hold in ``func`` and ``bist`` at
+       both corners on the gated layouts, including the SRAM read and the
+       SRAM input hold.
+   * - CG-12
+     - Resets, every gate: none found. Each gated register with an
+       asynchronous reset keeps it on the gated clock's process
+       (``u_phasor.phase``, ``u_readout``'s ``corr_sc``, ``corr_first`` and
+       ``corr_last``, the port registers' and shadow's fields, the status
+       counters, the APB access, configuration and snapshot registers), so
+       the reset acts with the gate shut. The one synchronous clear behind a
+       gate, ``snapshot``'s on a core reset, has ``!core_rst_n`` in its
+       enable, and the APB side's copy of the core reset rises only on the
+       second ``apb_clk`` edge after the pin, so at least two edges clock the
+       clear. ``status_data`` and ``cfg_data`` had no reset before.
+     - none
+     - None needed (CG-4 for the crossing).
+     - ``+test=resets_core``, ``+test=resets_domains`` and
+       ``+test=resets_sweep``. ``netsim-xcheck``.
+   * - CG-13
+     - Groups, every gate: none found. Each gate and all the registers on its
+       ``GCLK`` lie in one module on one clock: a partition's on its ``clk``,
+       the top's core gates on ``core_clk`` and its APB gates on
+       ``apb_clk``, both ``shift_clk_top`` in test. The port registers are
+       top registers placed in the band under their partition, in the top
+       group with their gate. No gate clocks registers of two groups.
+     - none
+     - None needed.
+     - The scan description (each chain's segments by group) and
+       ``netsim-shift``.

@@ -120,6 +120,13 @@ The change to the RTL and the testbench is a patch in ``eco/``, which make
 applies to a copy of the sources, and the change to the layout is a script run
 on the top's final database (ECO in metal).
 
+From release 1.4 on, the change is part of the RTL and testbench of record, and
+both levels are built from them by the normal flow, so ``status_data[129]``
+and ``snapshot[129]`` are synthesized, placed, stitched and clocked as every
+register is. The patch and the stage of the change in metal are no longer in
+the mainline. They stay at commit ``8a7eab7``, where ``make eco-signoff``
+rebuilds release 1.3.
+
 Release 1.3 is declared from the layouts of commit ``8a7eab7``: release
 1.2's partition and the top after the change in metal. Both levels are signed
 off: a fresh clone at that commit gave SIGNOFF PASS under the release bars at
@@ -1429,6 +1436,166 @@ enable's last cycle added, so that the port stays off from nine cycles before
 ``A_BIST_EN`` rises to at least one cycle after it falls. The records in the
 bank are discarded when the block begins (Record FIFO).
 
+Clock gating
+============
+
+Register groups that load in only part of the cycles take their clock through
+a clock gate (``clock_gate``, the kit's latch-based integrated gate). A gate
+opens in exactly the cycles in which its group loaded before release 1.4, and
+the RTL writes the group on the gated clock with no enable of its own. Every
+enable is a register output or a function of a few, because the gate clocks
+ahead of its registers and so leaves its enable less than a full cycle. No
+enable holds a reset that asserts asynchronously to the gate's clock where the
+group's contents outlive the reset. Groups that load in nearly every cycle of
+a sustained replay are not gated: the lanes' multiplier, product and rotation
+stages, the input buffer's link and broadcast registers, the bank address, the
+power combiner, the profile input and the downlink feedthrough.
+
+Every gate takes ``scan_en`` as its test enable. In ``shift`` every gate is
+open, so every scan register is clocked on each shift edge of its group. In
+``capture``, ``bist`` and ``func`` the functional enable alone opens the gate.
+A gate and its registers always lie in one scan group and on one clock. The
+only enables that cross groups are the partitions' ``corr_valid`` into the
+top's correlation outputs, which the top's capture event, the first, takes in
+their shifted state (Capture). Asynchronous resets act on the gated registers
+whatever the gate does.
+
+.. list-table:: Gated groups of the partition
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Opens when
+   * - ``u_term_gate`` (lane)
+     - ``term_c``, ``term_dmc``, ``term_cpd``
+     - the broadcast sample is valid with subcarrier 0
+   * - ``u_pair_low_gate`` (lane)
+     - ``pair_low``
+     - ``rot_valid`` with an even subcarrier
+   * - ``u_pair_gate`` (lane)
+     - ``pair_data``, ``pair_index`` and the pair's marks
+     - ``rot_valid`` with an odd subcarrier
+   * - ``u_slot_gate`` (lane)
+     - ``slot_data``, ``slot_index`` and the slot's marks
+     - ``issued_d1``
+   * - ``u_sum_gate`` (lane)
+     - ``sum``
+     - ``slot_valid``
+   * - ``u_capture_gate`` (lane)
+     - ``read_data``
+     - a functional or BIST read two cycles earlier
+   * - ``u_last_gate`` (lane)
+     - ``last_i``, ``last_q`` and their marks
+     - ``rot_valid`` with subcarrier 838
+   * - ``u_word_gate`` (lane)
+     - ``word_data``, ``word_sc`` and the word's marks
+     - the next ``word_valid`` is 1
+   * - ``u_bist_gate`` (lane)
+     - ``bist_addr_q``, ``bist_data_q``
+     - the partition's ``bist_en_q``
+   * - ``u_word_gate`` (readout)
+     - ``corr_data``, ``corr_sc``, ``corr_first``, ``corr_last``
+     - lane 0's ``word_valid``
+   * - ``u_phase_gate`` (phasor generator)
+     - ``phase``, ``phase_hyp``, ``phase_value``
+     - ``running``
+   * - ``u_value_gate`` (phasor generator)
+     - ``value_hyp``, ``quadrant``, ``value_cosine``, ``value_sine``
+     - ``index_valid``
+   * - ``g_terms[h].u_gate`` (phasor generator)
+     - the terms of hypothesis ``h``
+     - ``value_valid`` for hypothesis ``h``
+
+.. list-table:: Gated groups of the top
+   :header-rows: 1
+
+   * - Instance
+     - Registers
+     - Opens when
+   * - ``hypothesis_accumulator`` (each)
+     - ``even_power``
+     - an even-lag word of its hypothesis
+   * -
+     - ``wait_*``
+     - an odd-lag word, which completes a pair
+   * -
+     - ``a_*``, ``b_*``, ``c_*``
+     - ``slot_load``, ``a_valid``, ``b_valid``
+   * -
+     - ``read_data``
+     - a read of the bank on the edge before (functional or BIST)
+   * -
+     - ``sum``, ``sum_addr``
+     - ``c_valid``
+   * -
+     - ``hold``, ``hold_addr``
+     - a pair or lag 838 at the hold stage of the compare chain
+   * -
+     - ``single_value``
+     - the bank's own word of lag 838
+   * -
+     - ``chain_out`` (bank ``k`` = 1 to ``LANES - 1``)
+     - ``k`` cycles after ``hold``
+   * -
+     - ``hold_late``, ``out_*``, ``odd_entry`` (bank ``LANES - 1``)
+     - one cycle after ``hold``, and the next ``out_valid``
+   * - ``branch_port_register`` (each)
+     - ``cfg_window_reps``, ``cfg_windows``, ``cfg_step``
+     - the configuration load, less the APB reset
+   * - ``config_shadow``
+     - ``cfg_shift``, ``cfg_zone_len``, ``cfg_zone_count``, ``cfg_threshold``
+     - the configuration load, less the APB reset
+   * - ``correlation_output`` (each)
+     - ``out_sc``, ``out_data``, ``out_first``, ``out_last``
+     - the partition's ``corr_valid``
+   * - ``status_counters``
+     - ``tag_errors``, ``records_dropped``, ``profile_errors``
+     - any tag error, lost record or profile error
+   * -
+     - ``status_data``
+     - the capture of the status transfer
+   * - ``peak_detector``
+     - ``word_*``, ``step_*``, ``current_*``, ``record_zone``
+     - ``in_valid``, ``word_valid``, ``step_valid``
+   * - ``record_fifo``
+     - ``bank_write_data``
+     - the peak detector's end of a zone
+   * -
+     - ``spare``
+     - a refill word arriving
+   * - ``apb_registers``
+     - ``access_*``, ``read_data``
+     - the setup phase of an access
+   * -
+     - configuration registers
+     - a committed write
+   * -
+     - ``cfg_data``
+     - the start of a configuration transfer
+   * -
+     - ``snapshot``
+     - the synchronized status acknowledge, or the core in reset
+
+The configuration load's gates open on the synchronized request, the missing
+acknowledge and the idle datapath, and the APB reset as seen on the core clock
+blocks the load at the registers' data. That reset asserts asynchronously, and
+at a gate's enable it could cut a clock pulse short in the one cycle of a
+load. The APB groups are gated after ``u_clock_apb``, so in test mode their
+gates take ``shift_clk_top`` like the core's. The TAP is not gated.
+
+Some groups hold where the ungated registers reloaded, in cycles in which
+nothing reads them. The lane's ``sum`` is read only in the cycle after a slot,
+by the bank write or the readout's high word, and loads only with a slot. The
+BIST address and data copies beside each bank load on the edges at which the
+bank's ``A_BIST_EN`` register loads a 1, so they are current in every cycle in
+which the bank takes its BIST port, and keep their last value while
+``A_BIST_EN`` is 0. The accumulator's ``read_data`` loads only after a read of
+its bank, whose output changes only on a read. Each hop of the compare chain
+loads once per chain word and keeps its result while the next hop and the
+output registers read it, since chain words are at least two cycles apart. In
+a capture from a scanned-in state these registers hold rather than reload,
+which the patterns are generated for.
+
 Scan
 ====
 
@@ -2019,6 +2186,63 @@ shift.
 The SRAMs' power comes from the kit's Liberty and their grid from the LEF
 abstract, so the drop inside an SRAM is not modelled and every IR figure that
 includes SRAM current is an estimate.
+
+Power at the workload
+=====================
+
+Measure
+-------
+
+The block's power is that of the testbench's ``+test=workload +seed=1`` over
+its steady part, from the figure ``steady_start_ns`` to ``steady_end_ns``, in
+which every lane accumulates, the profiles return and the downlink
+feedthrough moves a word in every cycle. Sign-off simulates the final netlist
+through the run, takes every pin's activity in that window, and computes the
+power at the typical corner (1.20 V, 25 C) and the 7.84 ns period on the
+layout's extracted parasitics. The partition is measured as ``u_branch0`` in
+the top's bench, and the top's figure adds its four copies to its own.
+
+Release 1.3 draws 294.57 mW by this measure: 55.26 mW a partition and
+73.52 mW in the top's own cells. Release 1.4 draws at most 85% of that, so at
+most 250.38 mW, with the same function, period and outline.
+
+The SRAMs draw what their accesses cost: a bank reads or writes in a cycle
+only where the bank schedule needs it, and draws nothing in the others, so
+their 20.0 mW a partition and 2.1 mW at the top are the function's own. The
+rest goes to the registers' clock pins, which draw about 5.5 uW a register at
+127.5 MHz whether or not the data change, to the clock trees that drive them,
+and to the logic. Release 1.4 takes the registers and the trees first (Clock
+gating), then the trees' leaves, then the cells that the repairs sized larger
+than their slack needs.
+
+Clock tree leaves
+-----------------
+
+The tree builder gives every leaf the drive of the tree's stage cells, a
+``buf_8`` or ``inv_8``, because it aims the whole tree at 84 ps of transition
+at the slow corner (Partition clock insertion). A leaf drives at most 8 clock
+pins and a short wire, which a ``buf_2`` drives to about 0.15 ns, and a
+``buf_8`` takes about four times a ``buf_2``'s energy a cycle. After the
+build, each leaf, a buffer or inverter whose loads are all register or clock
+gate clock pins, takes the smallest drive of its kind whose loads see at most
+0.15 ns at the slow corner, never more than the builder gave it. The
+clock-path limit is 0.5 ns (Transition limits). The top sizes its leaves
+before it balances its registers to the partitions, so the balance counts the
+leaves' delay.
+
+Power recovery
+--------------
+
+The repairs size cells for estimated wires and for misses that the routed ECO
+then closes, so many paths keep slack. A ``recover`` stage follows the routed
+ECO at both levels. It times every mode at the slow and fast corners on
+sign-off's extraction, as the ECO does, sizes cells down and takes buffers out
+where every scene keeps its setup margin (0.05 ns at the partition, 0.10 ns
+at the top, since routing the changed nets cost the top 24 ps against the
+recovery's own estimate), mends the transitions that smaller drivers leave,
+routes the changed nets and extracts again. The stage keeps its change only
+where setup stays at least 0.02 ns, hold at the ECO's target and no
+transition goes over its limit, and otherwise takes it back whole.
 
 Budgets
 =======

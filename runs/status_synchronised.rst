@@ -8,6 +8,8 @@ copy in ``build/prach_top_eco/src``. It was first written as commits ``6bfbfba``
 on release 1.2's RTL (commit ``1c65608``). This record keeps the testbench runs that judge it, the
 synthesis of the changed RTL beside release 1.2's, the check that the cells planned for the spares
 give the changed function on release 1.2's netlist, and the change in metal on the top's layout.
+From release 1.4 on the mainline's RTL and testbench carry the change and the patch and its
+targets are gone from it, so the commands below run at commit ``8a7eab7``.
 
 Testbench
 ---------
