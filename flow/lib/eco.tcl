@@ -245,7 +245,14 @@ proc repair_routed_scenes {stage} {
         # timing alone: the top's third round, with setup 5 ps short, lost 0.2 ns in timing repair.
         repair_design {*}$::level(repair_margins)
         if {$setup < -0.010 || $hold < -0.010} {
-            repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $::level(eco_hold_margin)
+            # Where hold already meets its target, the repair aims only a little past it: on the
+            # gated top, a round for setup alone padded 1,308 hold buffers up to the full margin
+            # and took the hold cells to 2.22% of the cell area.
+            set hold_margin $::level(eco_hold_margin)
+            if {$hold >= 0} {
+                set hold_margin [expr {min($hold_margin, $::level(eco_hold_target) + 0.02)}]
+            }
+            repair_timing -setup_margin $::level(eco_setup_margin) -hold_margin $hold_margin
         } elseif {$slews > 0} {
             # Drivers sized up for transitions speed their paths: on the gated partition a round
             # that mended 92 transitions without this left hold 8 ps short at the fast corner.
