@@ -1,36 +1,36 @@
 name,figure,value
 prach_branch,bench_repetition_cycles,839
-prach_branch,bench_steady_start_ns,33257
 prach_branch,bench_steady_end_ns,212060
-prach_branch,synth_cells,18671
-prach_branch,cell_area_um2,401523
+prach_branch,bench_steady_start_ns,33257
+prach_branch,cell_area_um2,373275
 prach_branch,core_area_um2,1.27444e+06
 prach_branch,die_area_um2,1.3024e+06
-prach_branch,wire_length_um,1.40111e+06
-prach_branch,power_mw,55.2631
-prach_branch,period_ns,7.84
-prach_branch,setup_slack_ns,0.434254
-prach_branch,hold_slack_ns,0.062133
-prach_branch,timed_endpoints,32676
-prach_branch,exceptions,10
 prach_branch,excepted_endpoints,1472
+prach_branch,exceptions,10
+prach_branch,hold_slack_ns,0.049425
 prach_branch,max_delays_ns,15
+prach_branch,period_ns,7.84
+prach_branch,power_mw,46.7434
+prach_branch,setup_slack_ns,0.144203
+prach_branch,synth_cells,16506
+prach_branch,timed_endpoints,32831
+prach_branch,wire_length_um,1.36983e+06
 prach_top,bench_repetition_cycles,839
-prach_top,bench_steady_start_ns,33257
 prach_top,bench_steady_end_ns,212060
-prach_top,synth_cells,28911
-prach_top,cell_area_um2,751559
+prach_top,bench_steady_start_ns,33257
+prach_top,cell_area_um2,673982
 prach_top,core_area_um2,7.48696e+06
 prach_top,die_area_um2,7.62061e+06
-prach_top,wire_length_um,4.70668e+06
-prach_top,power_mw,292.02
-prach_top,period_ns,7.84
-prach_top,setup_slack_ns,0.099619
-prach_top,hold_slack_ns,0.099816
-prach_top,timed_endpoints,69391
+prach_top,excepted_endpoints,9376
 prach_top,exceptions,20
-prach_top,excepted_endpoints,9828
+prach_top,hold_slack_ns,0.101415
 prach_top,max_delays_ns,37.84
+prach_top,period_ns,7.84
+prach_top,power_mw,229.655
+prach_top,setup_slack_ns,0.076525
+prach_top,synth_cells,22338
+prach_top,timed_endpoints,69846
+prach_top,wire_length_um,4.19993e+06
 prach_top_eco,bench_repetition_cycles,839
 prach_top_eco,bench_steady_end_ns,212060
 prach_top_eco,bench_steady_start_ns,33257
