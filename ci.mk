@@ -46,3 +46,28 @@ figure:
 	DEF=build/prach_top/final.def BLOCK_LEFS=build/prach_branch/prach_branch.lef RESOLUTION=2.5 \
 		IMAGE=doc/figures/prach_top.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/figure.tcl > build/figure.log 2>&1
+
+# pictures of a release's layouts: the cells, macros and signal routes without the supply nets, and
+# the workload's power density from sign-off's power of each instance
+RELEASE ?= 1.4
+FIGURE_RUN ?= release run
+FIGURE_BUILD ?= build
+BRANCH_DEF ?= $(FIGURE_BUILD)/prach_branch/final.def
+BRANCH_POWER ?= $(FIGURE_BUILD)/signoff/prach_branch/power/instances.tsv
+TOP_DEF ?= $(FIGURE_BUILD)/prach_top/final.def
+TOP_POWER ?= $(FIGURE_BUILD)/signoff/prach_top/power/instances.tsv
+BRANCH_LEF ?= $(FIGURE_BUILD)/prach_branch/prach_branch.lef
+.PHONY: figures
+figures:
+	@mkdir -p doc/figures $(FIGURE_BUILD)
+	LEVEL=prach_branch DEF=$(BRANCH_DEF) IMAGE=doc/figures/signal_prach_branch_$(RELEASE).png RESOLUTION=1.6 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/picture_signal.tcl \
+		> $(FIGURE_BUILD)/figures.log 2>&1
+	LEVEL=prach_top DEF=$(TOP_DEF) BLOCK_LEF=$(BRANCH_LEF) IMAGE=doc/figures/signal_prach_top_$(RELEASE).png \
+		RESOLUTION=2.6 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/picture_signal.tcl \
+		>> $(FIGURE_BUILD)/figures.log 2>&1
+	python3 scripts/power_map.py $(BRANCH_DEF) $(BRANCH_POWER) doc/figures/power_prach_branch_$(RELEASE).png \
+		--scale 40 --title "prach_branch release $(RELEASE), $(FIGURE_RUN), steady workload window"
+	python3 scripts/power_map.py $(TOP_DEF) $(TOP_POWER) doc/figures/power_prach_top_$(RELEASE).png --scale 25 \
+		--lef $(BRANCH_LEF) --block prach_branch=$(BRANCH_DEF):$(BRANCH_POWER) \
+		--title "prach_top release $(RELEASE), $(FIGURE_RUN), steady workload window"
