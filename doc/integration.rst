@@ -9,8 +9,10 @@ on the four die edges, its supply straps on TopMetal2 and its views. What the
 ports carry, their protocols and the registers behind them are given in the
 interface reference.
 
-The figures below are those of release 1.2's final layouts at commit
-``48e28f1``. They come from the release runs of the top and of the partition
+The section Release 1.4 and the supply figures (section Supply) are those of
+release 1.4's final layouts at commit ``fde42f4``, from its release runs and
+its hand-off. The other figures below are those of release 1.2's final layouts
+at commit ``48e28f1``, where the section Release 1.4 gives what changed. They come from the release runs of the top and of the partition
 on those layouts in a fresh clone, the hand-off written from them (run record
 Hand-off, section Release 1.2), the top's floorplan log, its final DEF, and the
 project's checks and netlist simulations at the end of each release run. Each
@@ -20,6 +22,68 @@ the same in every layout.
 Both levels are signed off at release 1.2: each release run ended in SIGNOFF
 PASS under the release bars, and the project's checks and netlist simulations
 passed (run record Releases, section Release 1.2).
+
+Release 1.4
+===========
+
+Release 1.4 keeps release 1.3's function and recovers power at the workload
+with clock gates, clock tree leaves sized to their load and a power recovery
+stage (Mestre-PRACH combiner specification, sections Clock gating and Power at
+the workload). Both levels are laid out again from release 1.4's RTL by the
+flow, so every view is new, and both are signed off: each release run ended in
+SIGNOFF PASS under the release bars (run record Releases, section Release
+1.4). Its views are written by ``make handoff`` into ``build/handoff/prach_top/``
+and ``build/handoff/prach_branch/`` (run record Hand-off, section Release 1.4).
+
+The outline, the supply straps and taps, and every pin's edge are those given
+below. The pins' positions and layers follow the new placement: 1,277 of the
+1,323 top pins moved along their edge or changed layer within its pair of
+layers. The tables in section Pins give release 1.2's positions, and release
+1.4's are those of ``prach_top_pins.csv`` and the LEF in its hand-off, which
+the chip's routing must take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - power at the workload, the top with its partitions
+     - 294.57 mW (292.06 mW over the whole run)
+     - 230.05 mW
+   * - power at the workload, a partition
+     - 55.26 mW
+     - 46.74 mW
+   * - setup and hold slack by sign-off (top)
+     - +0.098 ns, +0.100 ns
+     - +0.128 ns, +0.094 ns
+   * - flat timing, function and BIST
+     - setup +0.106 ns at slow, hold +0.056 ns at fast
+     - setup +0.152 ns at slow, hold +0.052 ns at fast
+   * - flat timing, shift and capture setup at slow
+     - +1.385 ns
+     - +1.406 ns
+   * - scan enable in capture, hold at ``u_branch0``
+     - +3.189 ns slow, +1.935 ns fast
+     - +6.791 ns slow, +3.270 ns fast
+   * - scan chains
+     - 1,166 to 1,170 flops, 390 in the top's segment
+     - 1,166 to 1,171 flops, 390 or 391 in the top's segment
+   * - hold cells
+     - partition 1.823%, top 1.638% of the cell area
+     - partition 0.732%, top 1.696%
+   * - clock-path transition, worst
+     - 0.389 ns (partition), 0.117 ns (top)
+     - 0.414 ns (partition), 0.213 ns (top)
+   * - partition clock insertion at slow
+     - 1.257 ns
+     - 1.331 ns
+   * - cells, top's own, at the final stage
+     - 43,594
+     - 35,839
+   * - timing from the views against sign-off
+     - within 8 ps at slow, up to 24 ps worse at fast
+     - within 2 ps at slow, up to 27 ps worse at fast (``jtag_tdo``)
 
 Release 1.3
 ===========
@@ -616,7 +680,7 @@ crossing the outer one.
 Static drop
 -----------
 
-In function, sign-off's IR check of each level on release 1.2's layouts, with
+In function, sign-off's IR check of each level on release 1.4's layouts, with
 the workload's power per instance, gives (release runs):
 
 .. list-table::
@@ -627,26 +691,27 @@ the workload's power per instance, gives (release runs):
      - ``VDD``
      - ``VSS``
    * - partition, fed at its 493 ``VDD`` and 540 ``VSS`` points
-     - 55.26 mW
-     - 0.220% at ``input3824`` (809.7, 11.6)
-     - 0.050% at ``clkbuf_0_clk`` (830.2, 7.9)
+     - 46.74 mW
+     - 0.186% at ``clkbuf_0_clk`` (813.4, 10.8)
+     - 0.049% at the bank clock buffer of lane 0 (825.4, 7.9)
    * - top, fed at the ten taps per rail
-     - 292.02 mW with the partitions
-     - 0.932% at ``u_branch2`` (2,413.2, 1,189.0)
-     - 0.522% at ``u_branch1`` (1,493.5, 1,188.8)
+     - 230.05 mW with the partitions
+     - 0.780% at ``u_branch2`` (2,413.2, 1,189.0)
+     - 0.436% at ``u_branch1`` (1,493.5, 1,188.8)
 
 The top's run counts each partition with the power of the partition's own
 run. The project's check of both levels added in function (``check-ir-flat``)
 puts the partitions' supply terminals at the top's drop and adds each
-partition's own: 0.996% ``VDD`` and 0.529% ``VSS`` at the worst partition
+partition's own: 0.866% ``VDD`` and 0.448% ``VSS`` at the worst partition
 (``u_branch2`` and ``u_branch1``), against the limit of 1.6% at the workload's
-power (2% at 1.25 times it), and 0.787% ``VDD`` at the top's own cells.
+power (2% at 1.25 times it), and 0.657% ``VDD`` at the top's own cells.
+Release 1.3 gave 0.996%, 0.529% and 0.787% at 294.57 mW.
 
 In shift, ``check-ir-shift`` on the final layouts of both levels uses an
 estimate of the staggered shift (every flop and its logic at half the 25 MHz
-shift rate, 19.4 mW a partition and 113.4 mW for the whole block), against 2%
-split as 0.75% for the partition and 1.25% for the top (release run of the
-top, 20.0 mW a partition and 115.8 mW for the whole block):
+shift rate, with every clock gate open, 19.1 mW a partition and 109.5 mW for
+the whole block), against 2% split as 0.75% for the partition and 1.25% for
+the top (release run of the top):
 
 .. list-table::
    :header-rows: 1
@@ -658,13 +723,13 @@ top, 20.0 mW a partition and 115.8 mW for the whole block):
      - Worst place at the top
    * - ``VDD``
      - 0.068%
-     - 0.293%
-     - 0.361%
+     - 0.279%
+     - 0.347%
      - ``u_branch2`` at (2,413.2, 1,189.0)
    * - ``VSS``
-     - 0.026%
-     - 0.178%
-     - 0.204%
+     - 0.025%
+     - 0.169%
+     - 0.195%
      - ``u_branch1`` at (1,493.5, 1,188.8)
 
 The SRAMs' currents come from their Liberty and their grid from the LEF
@@ -1222,8 +1287,9 @@ Runs behind the hand-off
 ========================
 
 The hand-off, the project's checks and the netlist simulations below ran on
-the final layouts of release 1.2. Every simulation runs the cells without
-delays.
+the final layouts of release 1.2. Release 1.4's are in the run records
+Releases and Hand-off, sections Release 1.4, and in the section Release 1.4
+above. Every simulation runs the cells without delays.
 
 .. list-table::
    :header-rows: 1
@@ -1284,8 +1350,8 @@ delays.
 Open items
 ==========
 
-- The partition's clock insertion is 1.257 ns at slow, against the 1.2 ns
-  budget.
+- The partition's clock insertion is 1.331 ns at slow in release 1.4
+  (1.257 ns in release 1.2 and 1.3), against the 1.2 ns budget.
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the

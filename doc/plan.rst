@@ -82,6 +82,16 @@ feedback, so each output from cycle 4 on depends only on the last four inputs;
 no unbounded proof was run. The run record of the top's closure for release
 1.1 has the path on the layout.
 
+Release 1.4 changes the RTL for power, with the power breakdown of release 1.3
+as its reason (run record Power recovery). It puts clock gates on the register
+groups that load in part of the cycles (Clock gating) and takes the load
+condition of a group into its gate's enable instead of the registers'
+selects. No port of either level and no cycle at a port changes, and no
+register group goes. Each hypothesis accumulator gains one register, the
+registered read of its bank, which opens its read register's gate. The
+testbench of release 1.3 is held unchanged for this release and passes in both
+simulators and in sign-off's bench and gate simulations.
+
 Releases
 --------
 
@@ -108,6 +118,17 @@ from each group's edge (Tester protocol), spare cells at both levels (Spare
 cells), a 0.1 pF load on the partition's outputs, and the hand-off's
 parasitics from sign-off's extraction. The partition's clock insertion misses
 its budget (Partition clock insertion).
+
+Release 1.4 is declared from the layouts of commit ``fde42f4``. Both levels
+are signed off: a fresh clone at that commit gave SIGNOFF PASS under the
+release bars at both, and the project's own checks and netlist simulations
+pass (run record Releases, section Release 1.4). It keeps release 1.3's
+function, now in the RTL of record, and recovers power at the workload (Power
+at the workload): clock gates (Clock gating), clock tree leaves sized to their
+load, and a power recovery stage on the routed database. The block draws
+230.05 mW at the workload against release 1.3's 294.57 mW by the same measure.
+The partition's clock insertion misses its budget by more than before
+(Partition clock insertion).
 
 Changes after release 1.2
 -------------------------
@@ -2244,6 +2265,34 @@ routes the changed nets and extracts again. The stage keeps its change only
 where setup stays at least 0.02 ns, hold at the ECO's target and no
 transition goes over its limit, and otherwise takes it back whole.
 
+Figures
+-------
+
+Release 1.4 against release 1.3 by this measure, in mW (release runs, run
+record Power recovery):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3
+     - Release 1.4
+   * - partition: registers, clock tree, logic, SRAMs
+     - 18.60, 8.10, 8.55, 20.00
+     - 15.19, 4.20, 7.35, 20.00
+   * - partition, each
+     - 55.26
+     - 46.74
+   * - top's own cells: registers, clock tree, logic, SRAMs
+     - 37.00, 17.76, 16.65, 2.11
+     - 19.97, 6.93, 14.07, 2.11
+   * - top's own cells
+     - 73.52
+     - 43.07
+   * - whole block
+     - 294.57
+     - 230.05, 21.9% less
+
 Budgets
 =======
 
@@ -2417,6 +2466,15 @@ misses it: its registers clock 1.257 ns after the pin by sign-off (a mean of
 layouts that differed only in a few cells at placement (1.127 ns at the clock
 stage with the scan enable's port buffer left out), so the budget needs a
 tree that holds its depth, not a placement that happens to suit it.
+
+Release 1.4's partition misses it by more: 1.331 ns by sign-off (1.284 ns at
+the clock stage). The leaves sized to their load add about 0.03 ns (1.226 ns
+at the clock stage on release 1.3's RTL), and the clock gates add a stage to
+the branches behind them, to which the tree builder balances the ungated
+registers. The tree is ten stages deep from the pin, of which the first five
+carry the clock across the partition's 1,480 um height, so a fanout of 8 leaves
+no level to spare. The partition's views carry the figure, and the top
+balances its registers to it, so no path misses by it.
 
 Band insertion
 --------------

@@ -1,6 +1,97 @@
 Hand-off
 ========
 
+Release 1.4
+-----------
+
+Release 1.4's hand-off was written in the fresh clone that ran its release run (runs/release.rst,
+Release 1.4), at commit ``fde42f4``, from the release run's layouts:
+
+::
+
+   make handoff LEVEL=prach_branch     build/handoff/prach_branch: 28 files and manifest.md5
+   make handoff LEVEL=prach_top        build/handoff/prach_top: 29 files and manifest.md5
+   make handoff-timing LEVEL=prach_top
+
+``md5sum -c`` passes on both manifests. The layouts are new: both levels were built from release
+1.4's RTL by the flow, so every view differs from release 1.3's. The outline, the supply straps
+and taps and every pin's edge are release 1.3's. The pins' places and layers follow the new
+placement: 1,277 of the top's 1,323 pins moved along their edge or changed layer, and the
+partition's south pins moved with its placement.
+
+Partition
+~~~~~~~~~
+
+=============================  ================================
+file                           md5
+=============================  ================================
+prach_branch.gds               fea9076aa96ca5fc63f5b4eed56f7202
+prach_branch.lef               384d533509e056bd03bdd4e20423f947
+prach_branch.v                 7d6e4207237633ceb29161f9e689e65e
+prach_branch_pins.csv          3865473475308ce6d42c56f34eaf77ef
+prach_branch_scan.json         d5b89644d880dd85e9316c3b18672b6a
+prach_branch_bist.json         bf3df46108b94bc9518053189f9ab20a
+prach_branch_slow.lib          cef8c009d7c8f2f10352a7a2fd96b11f
+prach_branch_slow.spef         5ce20becf67d17f0224232de018d8b3f
+prach_branch_typ.lib           e21ccb312798290e48c426ba7b7b505c
+prach_branch_typ.spef          fd8b25c647db9a2333e1883846edfa0b
+prach_branch_fast.lib          b8f45b3a0b4b1b19a53e2d7943e0fe8e
+prach_branch_fast.spef         249fc979f9b5c1a778524fa7040411ee
+prach_branch_func_slow.sdc     cbb84c264b324e87a8280d927d9c6565
+prach_branch_func_fast.sdc     c9755572de918b6c513c076d9a396bc4
+prach_branch_bist_slow.sdc     445d9f86f80b787b2560f59396d5b045
+prach_branch_bist_fast.sdc     dadb547dda5259582e846224fd225add
+prach_branch_shift_slow.sdc    7bff1e2527ae482dea77744a1d673178
+prach_branch_shift_fast.sdc    773832b3f7385456b1718328a6b737ac
+prach_branch_capture_slow.sdc  7817fbcc3511462f462707496328a64d
+prach_branch_capture_fast.sdc  70dada64f2dc29d12633b8aa74f41fd6
+constraints/bist.sdc           74e04b28d8e2f0f544d221fe94b04e40
+constraints/capture.sdc        5476dd4df79cd66b4682064c32d3a3d2
+constraints/clocks.sdc         59114e9d3980ef467bdf914cceb3804c
+constraints/environment.sdc    5d6cff44585bee316bb866af1516ee6c
+constraints/func.sdc           cb0dbca30a3b65e580eb8fc68ea93a18
+constraints/interfaces.sdc     ebc919ef5da7affba3cee5f96c2080bd
+constraints/shift.sdc          d6b0131865bf9967a671e80e4a6ac999
+sources.md5                    8431d5e70c885bca851e1ec35805d662
+=============================  ================================
+
+Top
+~~~
+
+===========================  ================================
+file                         md5
+===========================  ================================
+prach_top.gds                10b2953a8e0e31b29a3755029774f5b0
+prach_top.lef                f01d53db9c810213de8d6e7ca15e642d
+prach_top.v                  4e318dc0cdd19e2cf95b7a5a4c7c21ce
+prach_top_pins.csv           3f4fdc6c39228df280385447f86a3574
+prach_top_scan.json          d9f9d897c6aea9043ad4ca0865a51caa
+prach_top_bist.json          a4e42792dfda6b5d1ebd27cdf9cb37d2
+prach_top_slow.lib           a8c7aebcab4e0eed9b71cefc61c20e92
+prach_top_slow.spef          837514d23635743a809c6fb18ee5efa7
+prach_top_typ.lib            0552e1eec174d49799bc2198ada402c8
+prach_top_typ.spef           919cfa5be0e07857e8359984844c2b8c
+prach_top_fast.lib           0ac87437dca2195325a39e2b3226bc78
+prach_top_fast.spef          568a14f388ed9ad0af9b89f53e8ddabe
+prach_top_func_slow.sdc      53c8846278abffeae8a89d3fcf6056cc
+prach_top_func_fast.sdc      7e7608bbc1e7bfae660a2b752f56e220
+prach_top_bist_slow.sdc      d9129cc6da6c6ec525dd155258e57682
+prach_top_bist_fast.sdc      0a83a8d8e703b953ff50d0b21e760e5a
+prach_top_shift_slow.sdc     fa0492b493f7596073e26cd66503ca21
+prach_top_shift_fast.sdc     b8e51019d318b749129ece253e0c484f
+prach_top_capture_slow.sdc   84d4c7464a83d01de83f0e9a0b2a2448
+prach_top_capture_fast.sdc   ead4c00721504e80687da3c7cf74ecb1
+constraints/bist.sdc         7a6565d45c0af271e46d405cc1a67c73
+constraints/capture.sdc      9384b3033e7cf3d95b09294d1ca8c553
+constraints/clocks.sdc       d0c6a0d7a7ba53c634c587e349f0c376
+constraints/crossings.sdc    c84474ee6d593c3d838848a8465fead3
+constraints/environment.sdc  b5c7582498c3ed998e478bf91bcabc81
+constraints/func.sdc         85cfdd8387a50695224309d5b1b96d54
+constraints/interfaces.sdc   3c3c84762f71996f9551aa3dc214ddec
+constraints/shift.sdc        6a98094cbbc0ca3c0af57cebeeaaec6c
+sources.md5                  325771cd0922a4bbf91d62b0ef5a7f29
+===========================  ================================
+
 Release 1.3
 -----------
 

@@ -153,6 +153,38 @@ were not used by these sessions and were not compared with the netlist. The endp
 and the sessions in sign-off's timer were run by hand with the same reads as the hand-off timing;
 they are not part of the project's scripts.
 
+Release 1.4
+-----------
+
+Release 1.4's top was timed from its hand-off and the partition's, at commit ``fde42f4`` in the
+clone of its release run, against that run's sign-off report of the top:
+
+::
+
+   make handoff-timing LEVEL=prach_top     timing.rst: 8 rows, 2 differences over 20 ps
+
+=============  ==============  ================  ==========  =============  =================  ==========
+mode           setup, views    setup, sign-off   difference  hold, views    hold, sign-off     difference
+=============  ==============  ================  ==========  =============  =================  ==========
+func, slow     0.129 ns        0.128 ns          +1.2        0.320 ns       0.320 ns           -0.1
+func, fast     2.434 ns        2.432 ns          +1.5        0.099 ns       0.098 ns           +0.3
+bist, slow     0.129 ns        0.128 ns          +1.2        0.320 ns       0.320 ns           -0.1
+bist, fast     2.434 ns        2.432 ns          +1.5        0.099 ns       0.098 ns           +0.3
+shift, slow    1.409 ns        1.410 ns          -1.5        0.316 ns       0.314 ns           +1.6
+shift, fast    2.481 ns        2.508 ns          -27.0       0.095 ns       0.094 ns           +1.0
+capture, slow  1.015 ns        1.017 ns          -1.8        0.316 ns       0.314 ns           +1.6
+capture, fast  2.481 ns        2.508 ns          -27.0       0.095 ns       0.094 ns           +1.0
+=============  ==============  ================  ==========  =============  =================  ==========
+
+Every slack is positive. The two differences over 20 ps are at ``jtag_tdo``, the worst endpoint
+from the views in shift and capture at fast, an output whose budget counts from a reference
+register as in the cause found above. The function and BIST differences at fast, which release
+1.2 and 1.3 had at ``scan_out[11]``, are within 2 ps here, where the worst endpoint at fast is a
+register (``u_record_fifo.held[6]``) and ``scan_out[14]`` comes 20 ps after it.
+The worst setup at slow in capture is a clock gate's test enable
+(``u_correlation_output2.u_word_gate.u_cell/SCE``, +1.015 ns). The other changed paths were not
+read one by one; sign-off's slack check on the same layout passed in every mode at both corners.
+
 Release 1.3
 -----------
 

@@ -283,3 +283,72 @@ of 30 and 18 of 20, coverage 97.97% and 94.60% on the changed RTL. The partition
 1.2's. The hand-off was written in the same clone from these layouts at commit ``c97cc6c``, which
 adds the ECO's hand-off targets and changes no input of a layout stage (run record Hand-off,
 section Release 1.3).
+
+Release 1.4
+-----------
+
+Release 1.4 is declared from the layouts of commit ``fde42f4``, both levels built from release
+1.4's RTL by the flow (run record Power recovery). Both levels are signed off.
+
+Runs
+~~~~
+
+A fresh clone of the project at commit ``fde42f4``, with an empty build folder and the lock copied
+in, ran:
+
+::
+
+   make signoff LEVEL=prach_branch SIGNOFF_FLAGS=--release
+   make signoff LEVEL=prach_top SIGNOFF_FLAGS=--release
+
+Each builds its level to GDS and views, runs the sign-off command under the release bars, then the
+project's checks and netlist simulations. The two took 44 minutes, since the router took the
+stages whose inputs it had seen from its own store. The final DEFs were
+``a5924cab8ce4d80a4ca2a91e683cf3bd`` (partition) and ``66a16aba1571f755edae5c6658d26cf9`` (top),
+the partition's the same as that of the run that wrote the record (commit ``550c715``). The top's
+differs from that run's by commit ``29379c4``, which the record's tolerances took: every figure
+was within them.
+
+Verdicts
+~~~~~~~~
+
+==============  =========  =============================================================
+level           commit     release verdict
+==============  =========  =============================================================
+prach_branch    fde42f4    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+                           rebuilt, levels, faults
+prach_top       fde42f4    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen,
+                           rebuilt, faults
+==============  =========  =============================================================
+
+Project checks and simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ====================================================
+check                              result
+=================================  ====================================================
+hold cells                         partition 0.732%, top 1.696% of cell area (limit 2%)
+clock-path transition              every mode at both corners at both levels: at most
+                                   0.414 ns (partition), 0.213 ns (top)
+flat timing, both levels           every mode passes at both corners; function and BIST
+                                   setup +0.152 ns at slow, hold +0.052 ns at fast;
+                                   shift and capture setup +1.406 ns, hold +0.052 ns
+scan enable in capture (flat)      hold at ``u_branch0`` +6.791 ns slow, +3.270 ns fast;
+                                   setup to the top's next edge +2.335 ns slow
+static drop, function              both levels added 0.866% ``VDD``, 0.448% ``VSS``
+static drop, shift (estimate)      0.347% ``VDD``, 0.195% ``VSS``
+TopMetal2 spacing, channels        pass
+shift simulation                   16 chains at both levels (1,166 to 1,171 flops a chain)
+X check, BIST, ordered capture     XCHECK PASS, BIST PASS (clean, bank 9 and bank 19
+                                   faulty), CAPTURE PASS with the clock gate cells
+=================================  ====================================================
+
+Sign-off's figures: partition setup +0.144 ns, hold +0.049 ns, IR 0.186%, 46.74 mW, clock
+insertion 1.331 ns, mutants 29 of 30 and 19 of 20, coverage 97.3% and 95.3%; top setup
++0.128 ns, hold +0.094 ns, IR 0.780%, 230.05 mW with the partitions, mutants 26 of 30 and 18 of
+20, coverage 97.96% and 94.30%. The hand-off was written in the same clone (run record Hand-off,
+section Release 1.4).
+
+At earlier commits, sign-off's lock check now fails on ``tb/`` alone, since their testbench is
+older than the one locked for this release. Release 1.3 is rebuilt with ``make eco-signoff`` at
+commit ``8a7eab7``, whose ECO targets are no longer in the mainline.

@@ -123,3 +123,15 @@ prach_top_status_9,prach_top,sign-off of the ECO (commit 05869e2) by hand: 20 ch
 prach_branch_release_54,prach_branch,release 1.3 sign-off by make eco-signoff (commit 8a7eab7): SIGNOFF PASS under the release bars; own checks pass; release 1.2's layout,0.434,,0.062,,0,401523,,release.rst
 prach_top_release_55,prach_top,release 1.3 sign-off by make eco-signoff (commit 8a7eab7): SIGNOFF PASS (32 checks; frozen passes); own checks and netlist simulations pass,0.098,,0.100,,0,751559,87.6,release.rst
 prach_top_handoff_56,prach_top,make eco-handoff and eco-handoff-timing (commit c97cc6c): 29 files; every slack positive; 4 setup differences over 20 ps at fast,0.106,,0.101,,,,,handoff.rst
+prach_top_power_57,prach_top,release 1.3's layouts measured over the steady workload window (signoff --only power; clone of 6ace261): 294.57 mW,,,,,,,,power_recovery.rst
+prach_branch_baseline_58,prach_branch,release 1.4 baseline: release 1.3's RTL by the normal flow (make signoff at commit aa76d87): SIGNOFF PASS under the release bars; release 1.3's layout; 55.26 mW,0.434,,0.062,,0,401523,,power_recovery.rst
+prach_top_baseline_59,prach_top,release 1.4 baseline (make signoff at commit aa76d87): SIGNOFF FAIL on crossings (chain ends on APB registers) and electrical (1.11 ns on the test_mode tree) and record; 294.91 mW; own checks and netlist simulations pass,0.064,,0.098,,0,741040,,power_recovery.rst
+prach_branch_leaves_60,prach_branch,clock leaves sized and power recovery on release 1.3's RTL from its spares stage (commit 671e5bb): 51.93 mW,0.185,,0.101,,0,389247,,power_recovery.rst
+prach_branch_gated_61,prach_branch,clock gates (commit 2066aa7) with leaves and recovery: 46.70 mW by signoff --only power; routed ECO's transition round taken back (92 transitions left),0.053,,0.098,,0,373046,,power_recovery.rst
+prach_top_gated_62,prach_top,gated top (commit cef5427): power recovery round taken back (setup 0.031 ns against 0.05 and 3 transitions),0.119,,0.104,,0,681779,,power_recovery.rst
+prach_branch_record_63,prach_branch,make signoff with --record (commit 550c715): SIGNOFF PASS; hold cells 0.732%; 46.74 mW,0.144,,0.049,,0,373275,,power_recovery.rst
+prach_top_record_64,prach_top,make signoff with --record (commit 550c715): SIGNOFF PASS; hold cells 2.223% over the 2% limit (1308 hold buffers of the ECO's setup round); netlist simulations pass; 229.66 mW,0.077,,0.101,,0,673982,,power_recovery.rst
+prach_top_hold_65,prach_top,routed ECO's hold aim 0.02 ns past its target where met (commit 29379c4) from run 64's route stage: 461 hold buffers; hold cells 1.696%; recovery taken back at 0.10 ns margin,0.128,,0.099,,0,681298,,power_recovery.rst
+prach_branch_release_66,prach_branch,release 1.4 sign-off by make signoff in a fresh clone (commit fde42f4): SIGNOFF PASS under the release bars (30 checks); own checks pass; 46.74 mW,0.144,,0.049,,0,373275,,release.rst
+prach_top_release_67,prach_top,release 1.4 sign-off by make signoff in a fresh clone (commit fde42f4): SIGNOFF PASS under the release bars (31 checks); own checks and netlist simulations pass; 230.05 mW,0.128,,0.094,,0,681298,,release.rst
+prach_top_handoff_68,prach_top,make handoff at both levels and make handoff-timing (commit fde42f4): 28 and 29 files; every slack positive; 2 setup differences over 20 ps at fast,0.129,,0.095,,,,,handoff.rst

@@ -8,123 +8,133 @@ It is built in IHP SG13G2 at 127.5 MHz as four hardened partitions
 (`prach_branch`, four lanes and four 512x64 SRAMs each) and a top (`prach_top`,
 four more SRAMs), with full scan in five staggered shift groups.
 
-![routed top level](doc/figures/prach_top.png)
+![release 1.4's top without its supply nets](doc/figures/signal_prach_top_1.4.png)
 
-The picture is the routed top: the four partitions along the north edge under
-the two-row port buffer strip, the top's SRAM row below them with a gap under
-each partition's south pins, and the top's logic band along the south edge.
+The picture is release 1.4's routed top with the supply nets hidden: the four
+partitions along the north edge under the two-row port buffer strip, the top's
+SRAM row below them with a gap under each partition's south pins, and the
+top's logic band along the south edge.
 
 ## Status
 
-**Release 1.3 is declared at commit `8a7eab7`. A fresh clone at that commit
+**Release 1.4 is declared at commit `fde42f4`. A fresh clone at that commit
 with an empty build folder gave SIGNOFF PASS under the release bars at both
-levels, the top's with the frozen check passing against release 1.2's top,
-and the project's own checks and netlist simulations passed at both
-(runs/release.rst). One specification target is open: the partition's clock
-insertion.**
+levels, and the project's own checks and netlist simulations passed
+(runs/release.rst, section Release 1.4). The whole block draws 230.05 mW at the
+workload, 21.9% below release 1.3's 294.57 mW by the same measure
+(runs/power_recovery.rst). One specification target is open: the partition's
+clock insertion.**
 
-Release 1.3 adds `STATUS[5]`, which shows whether the top is synchronised to
-the profile stream, as a change in the metal and via layers only on release
-1.2's layouts (runs/status_synchronised.rst). The top's change wires 21 of its
-414 spare cells and routes 51 nets again; no cell moved, and the base layers,
-pins and outline are release 1.2's. The partition is release 1.2's. Its
-hand-off is written by `make eco-handoff` (runs/handoff.rst).
+Release 1.4 recovers power with release 1.3's function. The RTL of record now
+holds release 1.3's change (`STATUS[5]`), synthesized and placed with the rest.
+Clock gates stop the clocks of the register groups that load in part of the
+cycles, 31 in each partition and 61 at the top, each with `scan_en` as its
+test enable (specification, Clock gating; review cases CG-1 to CG-13 in
+doc/design_review.rst). The clock trees' leaves are sized to their load after
+the build, and a power recovery stage sizes cells down on the routed
+database where every scene keeps its margin. The testbench is release 1.3's,
+unchanged.
 
-Release 1.2, at commit `48e28f1`, added a 1.0 ns data and 0.5 ns clock-path
-transition limit in every mode at both levels (runs/transition_limits.rst),
-`scan_en` timed in capture from the tester protocol and the branch links
-launched from each group's edge (runs/scan_enable.rst), spare cells at both
-levels for a later change in metal (runs/spares.rst), and hand-off parasitics
-from sign-off's extraction.
+| part (mW at the workload) | release 1.3 | release 1.4 | change |
+|---|---|---|---|
+| partition, each: total | 55.26 | 46.74 | -15.4% |
+| partition: registers | 18.60 | 15.19 | -18.3% |
+| partition: clock tree | 8.10 | 4.20 | -48.2% |
+| partition: logic | 8.55 | 7.35 | -14.1% |
+| partition: SRAMs | 20.00 | 20.00 | 0 |
+| top's own cells: total | 73.52 | 43.07 | -41.4% |
+| top: registers | 37.00 | 19.97 | -46.0% |
+| top: clock tree | 17.76 | 6.93 | -61.0% |
+| top: logic | 16.65 | 14.07 | -15.5% |
+| top: SRAMs | 2.11 | 2.11 | 0 |
+| **whole block** | **294.57** | **230.05** | **-21.9%** |
 
-- The top's transitions, the last miss of release 1.2's first layouts, came
-  from the partitions' outputs, all driven by `buf_1` against a 10 fF load,
-  and from weak repair cells on the band's long nets. The partition now loads
-  its outputs with 0.1 pF, the top's wire to its first buffer, and the routed
-  repair sizes a long net's driver before it adds a buffer (run record
-  Transition limits).
-- The holding bit of `STATUS[5]` joins a scan chain about 6.5 mm from it,
-  through 9 spare buffers, because the nearby chain ends may not take a
-  register without a reset and the chains' balance rule was kept. It meets
-  every limit.
-- Open: the partition's clock insertion is 1.257 ns at slow against the
-  specification's 1.2 ns (specification, Partition clock insertion). Sign-off
-  holds no limit on it, so it is not in signoff/pending.
+Power is sign-off's figure over the steady window of `+test=workload +seed=1`
+at the typical corner, the partitions counted in the top's figure; release
+1.3's layouts were measured again in that window, since its top had taken the
+whole run (292.06 mW).
 
-Figures: both levels from release 1.3's release run at commit `8a7eab7`
-(`make eco-signoff`), unless a row names another run; the partition's layout
-is release 1.2's. runs/signoff.csv holds sign-off's figures; runs/runs.csv
-and the records beside it give each run.
+- Registers, clock tree and logic are sign-off's sequential, clock and
+  combinational figures. The SRAMs' 82.1 mW (20.0 mW a partition and 2.1 mW
+  at the top) is their accesses' own: a bank is enabled only in a cycle that
+  reads or writes it.
+- Open: the partition's clock insertion is 1.331 ns at slow against the
+  specification's 1.2 ns (1.257 ns in release 1.3). The gates add a stage to
+  the branches behind them and the sized leaves about 30 ps (specification,
+  Partition clock insertion). Sign-off holds no limit on it, so it is not in
+  signoff/pending.
+- Sign-off's mutants at the top are 26 of 30 with the testbench held, at the
+  bar; the four survivors are listed in runs/power_recovery.rst.
+
+Figures: both levels from release 1.4's release run at commit `fde42f4`,
+unless a row names another run. runs/signoff.csv holds sign-off's figures;
+runs/runs.csv and the records beside it give each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarriers a partition takes | 839 cycles a repetition | 839 | testbench `+test=workload` |
-| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.434 ns at slow, hold +0.062 ns at fast | partition release run |
-| core clock, top, function and BIST | no negative slack | setup +0.098 ns at slow, +2.375 ns at fast; hold +0.325 ns slow, +0.100 ns fast | top release run |
-| shift clocks, top, shift and capture | no negative slack | setup +1.389 ns at slow; hold +0.325 ns slow, +0.109 ns fast | top release run |
-| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.106 ns at slow, hold +0.056 ns at fast; shift and capture setup +1.385 ns, hold +0.109 ns | check-flat-timing |
-| scan enable between shift and capture | timed at every group by the tester protocol | hold at `u_branch0` +3.19 ns slow, +1.94 ns fast; setup to the top's next edge +8.17 ns at slow | check-flat-timing, capture |
-| transitions | data at most 1.0 ns, clock paths 0.5 ns, every mode | no pin over either limit at either level | sign-off electrical, check-clockslew |
+| block power at the workload | at least 15% under release 1.3's 294.57 mW, so at most 250.38 mW | 230.05 mW, 21.9% under | top release run |
+| core clock, partition, every mode (slow, 5% derate, 0.24 ns uncertainty) | no negative slack | setup +0.144 ns at slow, hold +0.049 ns at fast | partition release run |
+| core clock, top, function and BIST | no negative slack | setup +0.128 ns at slow, +2.432 ns at fast; hold +0.320 ns slow, +0.098 ns fast | top release run |
+| shift clocks, top, shift and capture | no negative slack | setup +1.017 ns at slow; hold +0.314 ns slow, +0.094 ns fast | top release run |
+| flat timing, top with its partitions' netlists | no negative slack in any mode | function and BIST setup +0.152 ns at slow, hold +0.052 ns at fast; shift and capture setup +1.406 ns, hold +0.052 ns | check-flat-timing |
+| scan enable between shift and capture | timed at every group by the tester protocol | hold at `u_branch0` +6.79 ns slow, +3.27 ns fast; setup to the top's next edge +2.34 ns at slow | check-flat-timing, capture |
+| transitions | data at most 1.0 ns, clock paths 0.5 ns, every mode | no pin over either limit at either level; worst clock pin 0.414 ns (partition), 0.213 ns (top) | sign-off electrical, check-clockslew |
 | port budgets | as the specification's tables; test modes by the tester protocol | sdc check passes at both levels | sign-off |
-| partition clock insertion (slow) | at most 1.2 ns | 1.257 ns, **open** | partition release run |
-| spare cells | clusters on a grid, every register within 300 um | partition 17 clusters, 340 cells, 5,891 um2 (1.49%); top 18 clusters, 414 cells, 8,165 um2 (1.10%), of which release 1.3 uses 21 | spares stage, check-holdarea |
-| cells, partition at `LANES` = 4 | about 21,000 | 18,671 synthesized (17,845 logic), 23,969 placed | partition release run |
-| cells, top's own | about 28,000 | 28,928 synthesized (release 1.3's RTL), 43,594 placed | top release run |
-| cells, all levels | about 112,000 | 98,655 logic cells synthesized | top release run |
+| partition clock insertion (slow) | at most 1.2 ns | 1.331 ns, **open** | partition release run |
+| spare cells | clusters on a grid, every register within 300 um | partition 17 clusters, 340 cells, 5,891 um2 (1.60%); top 18 clusters, 414 cells, 8,165 um2 (1.21%) | spares stage, check-holdarea |
+| cells, partition at `LANES` = 4 | about 21,000 | 16,506 synthesized (15,983 logic), 21,771 placed | partition release run |
+| cells, top's own | about 28,000 | 22,338 synthesized, 35,839 placed | top release run |
+| cells, all levels | about 112,000 | 85,489 logic cells synthesized; the gates took out the registers' load selects | top release run |
 | outline | twice as wide as tall, at most 7,620,608 um2 | 3,904 x 1,952 um | top floorplan |
 | channels between partitions | at most 40 um | 39.68 um, no cells | check-channels |
 | layers | Metal2 to TopMetal1 for signals, TopMetal2 for supply | as targeted; TopMetal2 spacing passes | check-tm2 |
-| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.220%, top 0.932% by sign-off; both added 0.996% VDD, 0.529% VSS | sign-off, check-ir-flat |
-| static IR drop, shift (estimated staggered shift) | under 2% per rail, same split | both added 0.361% VDD, 0.204% VSS | check-ir-shift |
-| hold buffers | under 2% of cell area | partition 1.823%, top 1.638% (spares counted apart) | check-holdarea |
+| static IR drop, function | under 2% per rail at 1.25 times the peak workload's power, so 1.6% at its own power; shared as 0.6% partition and 1.0% top | partition 0.186%, top 0.780% by sign-off; both added 0.866% VDD, 0.448% VSS | sign-off, check-ir-flat |
+| static IR drop, shift (estimated staggered shift, every gate open) | under 2% per rail, same split | both added 0.347% VDD, 0.195% VSS | check-ir-shift |
+| hold buffers | under 2% of cell area | partition 0.732%, top 1.696% (spares counted apart) | check-holdarea |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off |
 | routing | no violation | 0 at both levels | sign-off |
-| mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 26 of 30 and 18 of 20 | sign-off |
-| line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.2% and 95.3%; top 98.0% and 94.6% | sign-off |
-| netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a planted fault, ordered capture: all pass | make eco-signoff |
+| mutants caught (sign-off's bar, not the specification's) | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | sign-off |
+| line and branch coverage (sign-off's bar, not the specification's) | 90% | partition 97.3% and 95.3%; top 98.0% and 94.3% | sign-off |
+| netlist simulations | pass | shift through all 16 chains at both levels, X check, BIST of 20 banks with a stuck cell in bank 9 and in bank 19, ordered capture with clock gates: all pass | make signoff |
 
-## Release 1.2
+## Releases and how each is rebuilt
 
-Release 1.2 is declared from the layouts of commit `48e28f1`. A fresh clone at
-that commit gave SIGNOFF PASS under the release bars at both levels (30 checks
-at the partition, 31 at the top), and the project's own checks and netlist
-simulations passed (runs/release.rst, section Release 1.2). Its hand-off is
-recorded in runs/handoff.rst. Release 1.3 starts from its layouts, and make
-rebuilt them unchanged at commit `8a7eab7`.
+Each release is rebuilt in a clone at its commit with an empty build folder
+and the lock copied in. Sign-off's lock check compares the testbench with the
+locked one of release 1.4, so at every commit before release 1.4's it now fails
+on `tb/` alone, whose testbench is older than the lock.
 
-## Release 1.1
+| release | commit | rebuilt by | sign-off at its release |
+|---|---|---|---|
+| 1.4 | `fde42f4` | `make signoff LEVEL=prach_branch`, then `LEVEL=prach_top`, with `SIGNOFF_FLAGS=--release` | SIGNOFF PASS at both levels |
+| 1.3 | `8a7eab7` | `make eco-signoff SIGNOFF_FLAGS=--release` (release 1.2's layouts and the change in metal) | SIGNOFF PASS at both levels |
+| 1.2 | `48e28f1` | `make signoff` at each level | SIGNOFF PASS at both levels |
+| 1.1 | `06088eb` (top), `bb3213d` (partition) | `make signoff` at each level | SIGNOFF PASS at both levels |
+| 1.0 | `2a2d830` | `make signoff`, then `signoff run --release` | partition PASS, top not signed off |
 
-Release 1.1 is declared from the layouts of commit `06088eb` (the top) and
-`bb3213d` (the partition, whose inputs are the same at both commits). In a
-clone of the project, `make signoff` with the release bars
-(`SIGNOFF_FLAGS=--release`) rebuilt each level to GDS and gave SIGNOFF PASS at
-both levels, with 30 checks at the partition and 31 at the top, and the
-project's own checks and netlist simulations passed at both
-(runs/release.rst, section Release 1.1). Its hand-off views were not written
-again after release 1.0's.
-
-## Release 1.0
-
-Release 1.0 is declared from the layouts at commit `2a2d830`: the partition
-signed off and the top not (function setup -0.284 ns at slow, hold cells
-2.28% of its cell area). Each level was rebuilt and signed off from a clean
-checkout with `make signoff`, then judged with `signoff run --release`
-(runs/release.rst). Its commit stays buildable, and its hand-off is recorded in
-runs/handoff.rst.
+Release 1.3 changed the top in metal on release 1.2's layouts, with the RTL
+and testbench change as a patch in eco/ (runs/status_synchronised.rst). From
+release 1.4 on that change is in the RTL and testbench, and the patch, the
+stage of the change in metal and the `eco-*` targets stay at commit `8a7eab7`.
+Release 1.2 added the transition limits, `scan_en` timed in capture, spare
+cells and hand-off parasitics from sign-off's extraction. Release 1.1 and 1.0
+are described in runs/release.rst.
 
 ## RTL freeze
 
 The RTL is frozen with the top's first routed layout, and the outline with it:
 3,904 x 1,952 um. One change followed, with the sign-off report as its reason:
 each partition takes its configuration and BIST command from port registers of
-its own, with no cycle added (specification, Partition port registers), and
-the readout's reset assertion starts at a reset's second falling edge. After
+its own, with no cycle added (specification, Partition port registers), and the
+readout's reset assertion starts at a reset's second falling edge. After
 release 1.0 the power combiner's first stage takes the squarer's cross product
 as two 4 x 8 products, within the same two stages, because that stage missed
-setup by 0.198 ns at the top (runs/prach_top_release11.rst).
-The specification (doc/plan.rst, RTL freeze) lists the last changes and their
-reasons. A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded in runs/.
+setup by 0.198 ns at the top (runs/prach_top_release11.rst). Release 1.4 adds
+the clock gates, with release 1.3's power breakdown as their reason
+(runs/power_recovery.rst). The specification (doc/plan.rst, RTL freeze) lists
+the last changes and their reasons. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in runs/.
 
 ## Building and testing
 
@@ -145,8 +155,9 @@ On a clean checkout of this machine (15 cores) with an empty HOME, `make ci`
 `make signoff LEVEL=prach_branch`, then `make signoff LEVEL=prach_top`,
 rebuild each level to GDS, run the sign-off command and the project's own
 checks and netlist simulations on it (shift through every chain, a four-state
-check after reset, and at the top BIST of all 20 banks with a planted fault
-and the ordered capture); they run outside CI. `make handoff LEVEL=...`
+check after reset, and at the top BIST of all 20 banks with a stuck cell in a
+partition's bank and in a top bank, and the ordered capture with clock gates
+opened and shut by the shifted state); they run outside CI. `make handoff LEVEL=...`
 collects the views that chip integration needs (doc/integration.rst).
 
 The testbench runs with the probes of tb/prach_probes.sv in the project's own
@@ -154,22 +165,14 @@ simulations (the targets of tools/sim.mk), and without them in the
 sign-off command's bench, which may not reach inside the design; the checks
 that need them are listed in runs/bench_amendment.rst.
 
-Release 1.3's change in metal (`STATUS[5]`, specification, Changes after
-release 1.2) is made on the top's final database, with the RTL and testbench
-change as a patch in eco/: `make eco-signoff` builds both levels as above,
-applies the patch to a copy of the sources and synthesizes that copy
-(`make eco-synth`), lays the change on the top's spares (`make eco-layout`,
-`make eco-gds`, in build/prach_top_eco/), runs the partition's own sign-off
-unless a run of it is newer than its GDS, and runs the sign-off command on
-signoff/prach_top_eco.toml with the project's own checks and netlist
-simulations (runs/status_synchronised.rst). `make eco-bench` runs every
-testbench run on the patched copy in both simulators. `make eco-handoff`
-writes the patched top's views into build/handoff/prach_top_eco/, and
-`make eco-handoff-timing` times them from the views alone, with the
-partition's from `make handoff LEVEL=prach_branch`.
+`scripts/power_breakdown.py` reads a sign-off run's power and activity and
+prints its power by unit, register group, clock tree level and clock gate
+(runs/power/). `make figures` draws the pictures of a release's layouts in
+doc/figures/: each level without its supply nets, and the workload's power
+density over the die.
 
 Other targets: `make place LEVEL=prach_branch` (or any stage: `synth`,
-`floorplan`, `pdn`, `place`, `cts`, and the later ones), `make abstract`,
+`floorplan`, `pdn`, `place`, `cts`, and the later ones up to `recover` and `final`), `make abstract`,
 `make check`, `make equivalence`, and the project's own checks in
 [scripts/checks.mk](scripts/checks.mk) and
 [tests/netlist/netsim.mk](tests/netlist/netsim.mk). A stage reruns only when the
