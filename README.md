@@ -150,7 +150,8 @@ signoff/pending doesn't list, the sign-off command's early run on each placed
 design, and the equivalence check of each level's netlist against the RTL.
 
 On a clean checkout of this machine (15 cores) with an empty HOME, `make ci`
-(through `.ci/run`) took 20.9 minutes and passed at commit `bcbe1d4`.
+(through `.ci/run`) took 18.2 minutes and passed at commit `c307780`, whose
+code and flow are those of the commits after it.
 
 `make signoff LEVEL=prach_branch`, then `make signoff LEVEL=prach_top`,
 rebuild each level to GDS, run the sign-off command and the project's own
