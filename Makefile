@@ -15,9 +15,21 @@ BLACKBOXES_prach_top := prach_branch
 BLACKBOXES := $(BLACKBOXES_$(LEVEL))
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
-EQ_STAGE ?= cts
 VIEW_CORNERS := slow typ fast
 LEVEL_SETUP := flow/$(LEVEL)/setup.tcl
+
+# Layout stages in order, each loading the database of the one before. Spare cells for later
+# changes in metal are laid right after placement. Both levels repair their routed timing in an
+# ECO stage that times every mode at both corners, then recover power on the same timing; the
+# last stage (final) at both levels writes the netlist and SPEF.
+STAGES_prach_branch := floorplan pdn place spares cts groute repair antenna route eco recover fill final
+STAGES_prach_top := floorplan pdn place spares cts groute route eco recover final
+STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
+FINAL_STAGE := $(lastword $(STAGES))
+STAGE_SCRIPT_cts := clock
+
+# the equivalence check proves the netlist of the last stage unless EQ_STAGE names another
+EQ_STAGE ?= $(FINAL_STAGE)
 
 include tools/tools.mk
 
@@ -31,7 +43,6 @@ abstract: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$
 picture: $(OUT)/reports/place.png
 check: $(OUT)/place.odb
 	tclsh scripts/check_targets.tcl $(LEVEL) $(OUT)/place.def
-equivalence: $(OUT)/equivalence/$(EQ_STAGE).pass
 
 # A stage reruns when the checksums of its inputs change, not their dates. Each stamp holds the
 # sums and the settings, and is rewritten only when they differ.
@@ -50,15 +61,8 @@ $(OUT)/synth.v: $(OUT)/synth.sum
 	$(synthesize) || { tail -20 $(OUT)/logs/synth.log; exit 1; }
 	$(synthesis_summary)
 
-# Layout stages in order, each loading the database of the one before. Spare cells for later
-# changes in metal are laid right after placement. Both levels repair their routed timing in an
-# ECO stage that times every mode at both corners, then recover power on the same timing; the
-# last stage (final) at both levels writes the netlist and SPEF.
-STAGES_prach_branch := floorplan pdn place spares cts groute repair antenna route eco recover fill final
-STAGES_prach_top := floorplan pdn place spares cts groute route eco recover final
-STAGES := $(or $(STAGES_$(LEVEL)),$(STAGES_prach_top))
-FINAL_STAGE := $(lastword $(STAGES))
-STAGE_SCRIPT_cts := clock
+
+equivalence: $(OUT)/equivalence/$(EQ_STAGE).pass
 
 # the partitions' views that a top is placed and timed with
 BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/$(block).lef $(foreach corner,slow fast,build/$(block)/$(block)_$(corner).lib))

@@ -147,7 +147,9 @@ coverage and mutant checks at both levels, the flow at full size (both levels
 through detailed routing, and the partition's views), the floorplan and scan
 target check, a gate that fails on router violations or negative slack that
 signoff/pending doesn't list, the sign-off command's early run on each placed
-design, and the equivalence check of each level's netlist against the RTL.
+design, and the equivalence check against the RTL of each level's final
+netlist, the one that the last layout stage (`final`) writes after the routed
+ECO and the power recovery.
 
 On a clean checkout of this machine (15 cores) with an empty HOME, `make ci`
 (through `.ci/run`) took 18.2 minutes and passed at commit `c307780`, whose
