@@ -646,10 +646,10 @@ can take a sample in every cycle, at window and replay edges too.
 configuration has been loaded after it. It rises on the third rising edge of
 ``clk_core`` after the edge that loads the configuration. A BIST request holds
 it at 0 while its partition is not busy, until the run has ended. It falls
-within seven core cycles of the Update-DR that sets ``start`` if the partition
-is idle, and otherwise three cycles after the partition's replay ends. A
-front end that starts a new replay before ``fe<b>_ready`` has fallen keeps
-its partition busy and is served.
+within seven core cycles of the Update-DR that sets ``start`` (eight when that
+rise clears done) if the partition is idle, and otherwise three cycles after
+the partition's replay ends. A front end that starts a new replay before
+``fe<b>_ready`` has fallen keeps its partition busy and is served.
 
 The partition processes every accepted sample at its expected position,
 (0, 0) after reset, advancing in the order subcarrier 0 to 838 within a
@@ -671,11 +671,13 @@ repetition of every window the partition sends 839 words with
 ``corr_out<b>_sc`` 0 to 838 in order. Idle input cycles in that repetition
 leave gaps in ``corr_out<b>_valid``, and nothing else does.
 ``corr_out<b>_first`` and ``corr_out<b>_last`` are constant over the 839 words.
-The other outputs hold their last values while ``corr_out<b>_valid`` is 0. A
-readout word is on the ``corr_out<b>_*`` pins 11 or 12 cycles after its sample
-was accepted on the ``fe<b>_*`` pins (11 when its pair completes in an even
-cycle of the lane's parity, 12 in an odd one). With a continuous input every
-word of one readout has the same latency.
+The other outputs hold their last values while ``corr_out<b>_valid`` is 0. The
+two words of a pair are on the ``corr_out<b>_*`` pins in consecutive cycles,
+the odd one 11 or 12 cycles after the later sample of the pair was accepted on
+the ``fe<b>_*`` pins (11 when the pair completes in an even cycle of the
+lane's parity, 12 in an odd one). The word of subcarrier 838 is on the pins 11
+or 12 cycles after its own sample. With a continuous input every word of one
+readout has the same latency from its own sample.
 
 Profile return
 --------------
@@ -734,7 +736,9 @@ start of the cycle in which the zone's record is presented to the FIFO, the
 cycle before ``b`` below, so a record presented in the cycle in which a record
 leaves a full FIFO is dropped. Records of one replay never exceed 64, so with
 ``det_ready`` held at 1 none is ever dropped. Records of zones that completed
-before a profile sequence error stay in the FIFO and are sent.
+before a profile sequence error stay in the FIFO and are sent. A pair of lags
+is processed with its odd word, so a zone that ends on the even lag of a pair
+gives no record when that odd word breaks the order.
 
 The FIFO's records are held in the last hypothesis's bank. Its port serves
 the accumulator first and gives the record port only odd cycles, the bank's
@@ -878,9 +882,9 @@ Register map
      - ``STATUS``
      - RO, core
      - 0x0000_0000
-     - [0] ``cfg_loaded``, [1] datapath busy, [2] BIST running, [3] BIST
-       done, [4] BIST fail, [5] profile stream synchronised (from
-       release 1.3; 0 in release 1.2)
+     - [0] a configuration has been loaded since the core reset, [1] datapath
+       busy, [2] BIST running, [3] BIST done, [4] BIST fail, [5] profile stream
+       synchronised (from release 1.3; 0 in release 1.2)
    * - 0x044
      - ``TAG_ERR01``
      - RO, core
@@ -955,7 +959,9 @@ The core-backed registers read an APB-side snapshot of the core status, which
 is refreshed continuously and is never more than 16 ``apb_pclk`` cycles old
 while the core runs. Two reads of one counter can therefore return the same
 value although it changed in between. The snapshot is cleared while the core
-is in reset.
+or the APB side is in reset. After an APB reset it is refreshed within 16
+``apb_pclk`` cycles of the release, and the core-backed registers read 0 until
+then.
 
 JTAG and memory BIST
 ====================
@@ -1018,18 +1024,20 @@ cleared while a run is in progress and taken once done is seen.
 BIST run
 --------
 
-A run starts when ``start`` rises and done is 0. The request holds
-``fe<b>_ready`` low, in each partition that is not busy, until the run ends.
-After nine cycles the controller waits for the datapath to be idle, then
-enables the BIST ports of all 20 banks, clears the fail bits and runs March C-
-over all 512 addresses with backgrounds all 0 and all 1. With the datapath idle
-the run takes 5,147 core cycles (40.4 us) from request to done. At the end it
-captures the fail bits, disables the BIST ports, sets done and releases
-``fe<b>_ready``. Done and the fail bits are kept until ``start`` changes.
-Clearing ``start`` clears done, and the fail bits stay until the next run
-starts. Clearing ``start`` during a run does not stop it. A second run needs
-``start`` cleared and set again. Status read through the MBIST register is
-about three ``test_clk`` cycles behind the core.
+A rise of ``start`` starts a run, also when done is still 1 from a run that
+ended with ``start`` cleared. That rise first clears done, which puts the
+request one core cycle later. The request holds ``fe<b>_ready`` low, in each
+partition that is not busy, until the run ends. After nine cycles the
+controller waits for the datapath to be idle, then enables the BIST ports of
+all 20 banks, clears the fail bits and runs March C- over all 512 addresses
+with backgrounds all 0 and all 1. With the datapath idle the run takes 5,147
+core cycles (40.4 us) from request to done. At the end it captures the fail
+bits, disables the BIST ports, sets done and releases ``fe<b>_ready``. Done and
+the fail bits are kept until ``start`` changes. Clearing ``start`` clears done,
+and the fail bits stay until the next run starts. Clearing ``start`` during a
+run does not stop it. A second run needs ``start`` cleared and set again.
+Status read through the MBIST register is about three ``test_clk`` cycles
+behind the core.
 
 A replay in progress when the request arrives finishes, and the run starts
 once its profiles have returned and the datapath is idle. With replays back to
@@ -1146,15 +1154,21 @@ Reset behaviour at the ports
      - The configuration is resent without software action, and ``fe<b>_ready``
        rises on the third core edge after it is loaded. Profile words are
        dropped until a word with hypothesis 0, lag 0 and ``corr_in_first``.
-       Counters and the replay number start at 0. Core-backed registers read 0
-       until the first status refresh. ``dl_out_valid`` follows ``dl_in_valid``
-       after three cycles. If ``start`` is still set in the MBIST register, a
-       new BIST run follows.
+       Counters and the replay number start at 0. A whole first window that the
+       engine held across the reset begins with such a word and starts a
+       replay, on the configuration loaded at that time (the reset values
+       before the first load, so a ``THRESHOLD`` of 0). That replay's records
+       are sent with replay number 0, and the number advances after its window
+       with ``corr_in_last``. Core-backed registers read 0 until the first
+       status refresh. ``dl_out_valid`` follows ``dl_in_valid`` after three
+       cycles. If ``start`` is still set in the MBIST register, a new BIST run
+       follows.
    * - ``apb_presetn``
      - APB accesses end with ``apb_pslverr`` and read 0. The core keeps
        running on its loaded configuration. Loads are blocked.
-     - The APB registers hold their reset values, and an access whose setup
-       phase falls within two ``apb_pclk`` edges of the release is refused.
+     - The APB registers hold their reset values, the core-backed ones until
+       the first status refresh. An access whose setup phase falls within two
+       ``apb_pclk`` edges of the release is refused.
        The reset values are sent to the core and loaded at its next idle
        point.
    * - ``jtag_trst_n``

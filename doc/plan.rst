@@ -169,13 +169,13 @@ before it reads an absence of records as an absence of preambles, and after
 again. The interface reference gives the bit (Register map).
 
 The sequence check's ``synchronised`` register reaches the APB side as the
-other status bits do. It is one more bit of the core's status holding
-register (``status_data[129]``), loaded on the capture, and one more bit of
-the APB snapshot (``snapshot[129]``), loaded with the others and cleared while
-the core is in reset. The ``STATUS`` select of the read multiplexer adds it to
-bit 5. No port, width, latency, SRAM or other register changes. The status
-holding register keeps its crossing scheme, because the new bit is held and
-taken exactly as its other bits are.
+other status bits do. It is one more bit of the core's status holding register
+(``status_data[129]``), loaded on the capture, and one more bit of the APB
+snapshot (``snapshot[129]``), loaded and cleared with the others. The
+``STATUS`` select of the read multiplexer adds it to bit 5. No port, width,
+latency, SRAM or other register changes. The status holding register keeps its
+crossing scheme, because the new bit is held and taken exactly as its other
+bits are.
 
 In release 1.2's synthesized netlist, ``STATUS[5]`` reads 0 because no term
 of the read multiplexer drives it, and the read data register's bit 5 takes
@@ -1155,13 +1155,15 @@ per lane into ``corr_data`` with the subcarrier index in ``corr_sc``. A
 window's readout is 839 words in subcarrier order. Idle input cycles in the
 last repetition give gaps in ``corr_valid``.
 
-A readout word is on ``corr_valid`` 10 cycles after its sample was accepted
-when its pair completes in an even cycle, and 11 cycles when it completes in
-an odd one. With a continuous input every word of one readout, subcarrier 838
-included, has the same latency, and successive windows alternate when ``W``
-is odd. An idle input cycle adds its own length to the samples behind it and
-may add one cycle of parity wait. The top's correlation output register adds
-one cycle.
+The two words of a pair are on ``corr_valid`` in consecutive cycles, the odd
+one 10 cycles after the later sample of the pair was accepted when the pair
+completes in an even cycle, and 11 cycles when it completes in an odd one. The
+word of subcarrier 838 is on ``corr_valid`` 10 or 11 cycles after its own
+sample. With a continuous input every word of one readout, subcarrier 838
+included, has the same latency from its own sample, and successive windows
+alternate when ``W`` is odd. An idle input cycle adds its own length to the
+samples behind it and may add one cycle of parity wait. The top's correlation
+output register adds one cycle.
 
 Each readout carries two window marks, constant over its 839 words.
 ``corr_first`` is 1 for window 0 of a replay and ``corr_last`` is 1 for window
@@ -1190,21 +1192,24 @@ each in lag order: hypothesis 0 lags 0 to 838, then hypothesis 1, and so on to
 hypothesis ``LANES - 1`` lag 838. The next window follows with hypothesis 0
 lag 0. The marks are constant over a window's ``LANES`` profiles.
 
-After a core reset the top is unsynchronised. It drops every profile word
-until a word with hypothesis 0, lag 0 and ``corr_in_first`` set, which starts
-a synchronised window. Profiles still inside the engine when the core was
-reset are dropped this way, so a window is never assembled from two replays.
-Words dropped while unsynchronised are not counted as errors.
+After a core reset the top is unsynchronised. It drops every profile word until
+a word with hypothesis 0, lag 0 and ``corr_in_first`` set, which starts a
+synchronised window. The rest of a window that the engine had started to return
+when the core was reset is dropped this way, so a window is never assembled
+from two replays. A whole first window that the engine returns after the reset
+starts a replay (interface reference, Reset behaviour at the ports). Words
+dropped while unsynchronised are not counted as errors.
 
 While synchronised the top expects the exact order above, with the marks of
 every word equal to those of the window's first word. A word that breaks the
 order is dropped and counted in ``PROFILE_ERR``, and the top becomes
-unsynchronised. The window and its replay are abandoned: the replay gives no
-further records, and the count of outstanding windows is cleared. Records of
-zones that completed before the error stay in the FIFO. The top takes up
-again at the next window that starts with hypothesis 0, lag 0 and
-``corr_in_first`` set. A word that breaks the order is dropped even if it
-could itself start a window.
+unsynchronised. The window and its replay are abandoned, and the replay gives
+no further records. Records of zones that completed before the error stay in
+the FIFO. A pair of lags is processed with its odd word, so a zone that ends on
+the even lag of a pair gives no record when that odd word breaks the order. The
+top takes up again at the next window that starts with hypothesis 0, lag 0 and
+``corr_in_first`` set. A word that breaks the order is dropped even if it could
+itself start a window.
 
 Hypothesis accumulator
 ----------------------
@@ -1348,8 +1353,9 @@ these hold:
   profile word (hypothesis ``LANES - 1``, lag 838) reaches the sequence check,
   whether that word is processed or dropped,
 * no word is in the profile pin register, and 20 cycles have passed since the
-  last accepted profile word, which covers a word's way from the sequence
-  check to the record FIFO and the replay counter.
+  last profile word taken in order (dropped words do not count), which covers
+  a word's way from the sequence check to the record FIFO and the replay
+  counter.
 
 Idle therefore includes windows still inside the engine. A configuration
 written during a replay takes effect after that replay and all its profiles
