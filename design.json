@@ -89,7 +89,8 @@
       "+test=control +seed=1",
       "+test=capture +seed=1",
       "+test=bist +seed=1",
-      "+test=records +seed=1"
+      "+test=records +seed=1",
+      "+test=zone_tail +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -191,6 +191,9 @@ module prach_tb;
   int fe_stall_pct = 0;
   int fe_edge_stall_pct = 0;
   int fe_start_delay [4] = '{0, 0, 0, 0};
+  int fe_pause [4] = '{0, 0, 0, 0};
+  int unsigned fe_pause_at [4] = '{0, 0, 0, 0};
+  longint fe_pause_from [4] = '{-1, -1, -1, -1};
   int fe_source = SOURCE_RANDOM;
   int tag_error_pending [4] = '{0, 0, 0, 0};
   bit fe_wait_ready_after_reset = 1'b0;
@@ -322,6 +325,9 @@ module prach_tb;
   bit det_timing = 1'b0;
   int slot_phase = -1;
   int unsigned count_timed [2][2][3];
+
+  // records that reach the fifo one or two cycles after the one before, by the first one's slot
+  int unsigned count_close [2][2];
 
   // record port blocked by the memory test
   longint block_from = -1;
@@ -568,6 +574,8 @@ module prach_tb;
       end
     while (arrivals.size() > 0 && arrivals[0].due - 1 <= longint'(cycle)) begin
       arrival = arrivals.pop_front();
+      if (last_due >= 0 && arrival.due - last_due inside {[1:2]} && slot_phase >= 0)
+        count_close[arrival.due - last_due - 1][(last_due + slot_phase) % 2]++;
       last_due = arrival.due;
       if (block_guard && arrival.due >= block_from - 24 && arrival.due <= block_from)
         fail($sformatf("bench: zone %0d reaches the fifo in cycle %0d, too close to the memory test request (%0d)",
@@ -671,6 +679,7 @@ module prach_tb;
       tag_errors[b] = 0;
       engine_done[b] = 0;
       fe_taken[b] = 1'b0;
+      fe_pause[b] = 0;
     end
     engine_scheduled = 0;
     engine_sent = 0;
@@ -909,6 +918,11 @@ module prach_tb;
     if (fe_valid[b] && !fe_taken[b])
       return;
     fe_taken[b] = 1'b0;
+    if (fe_pause[b] > 0 && fe_budget[b] == fe_pause_at[b]) begin
+      fe_start_delay[b] = fe_pause[b];
+      fe_pause[b] = 0;
+      fe_pause_from[b] = longint'(cycle);
+    end
     stall = fe_stall_pct;
     if (pos_sc[b] >= SUBCARRIERS - 3 || pos_sc[b] <= 1)
       stall = stall + fe_edge_stall_pct;
@@ -1166,7 +1180,7 @@ module prach_tb;
         note($sformatf("bank %0d: bit %0d of word %0d stuck at %0d", bank, position, address, value));
       end
     end
-    if (test_name != "bist")
+    if (test_name != "bist" && test_name != "bist_capture")
       fail($sformatf("+fault given to the %s run, which does not expect failing banks", test_name));
   endtask
 
@@ -2702,6 +2716,275 @@ module prach_tb;
     require(count_case_words, "vectors");
   endtask
 
+  // zone settings whose last zone is cut to one or two lags at lag 838, so that its record reaches
+  // the fifo one or two cycles after the record of the zone before, in both slot parities
+  task automatic test_zone_tail();
+    settings_t s;
+    int lengths [] = '{419, 838, 837, 279, 93, 31, 27, 27};
+    int counts [] = '{3, 2, 2, 4, 10, 28, 32, 64};
+    int zones;
+    int gap;
+    int records_before;
+    int unsigned close_before [2];
+    dl_mode = 2;
+
+    // the slot parity, from the timing of records that are far apart
+    s = random_settings(4, 1);
+    s.zone_len = 13;
+    s.zone_count = 64;
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 1;
+    det_timing = 1'b1;
+    start_traffic(1);
+    wait_drained();
+    det_timing = 1'b0;
+    if (slot_phase < 0) begin
+      fail("no record timing seen, so the slot parity is unknown");
+      return;
+    end
+
+    foreach (lengths[i]) begin
+      s = random_settings(4, 1);
+      s.shift = 0;
+      s.zone_len = 10'(lengths[i]);
+      s.zone_count = 7'(counts[i]);
+      configure(s);
+      zones = (SUBCARRIERS + lengths[i] - 1) / lengths[i];
+      if (zones > counts[i])
+        zones = counts[i];
+      gap = SUBCARRIERS % lengths[i] - 1;
+      close_before = count_close[gap];
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        engine_latency_min = 1 + attempt;
+        engine_latency_max = 1 + attempt;
+        records_before = records_this_run;
+        start_traffic(1);
+        wait_drained(20000);
+        if (records_this_run - records_before != zones)
+          fail($sformatf("bench: ZONE %0d x %0d gave %0d records in the model, expected %0d", lengths[i], counts[i],
+                         records_this_run - records_before, zones));
+
+        // a record that never came would shift every later comparison
+        record_expected.delete();
+        record_arrival.delete();
+        if (count_close[gap][0] > close_before[0] && count_close[gap][1] > close_before[1])
+          break;
+      end
+      if (count_close[gap][0] == close_before[0] || count_close[gap][1] == close_before[1])
+        fail($sformatf("ZONE %0d x %0d: records %0d cycles apart not seen in both slot parities", lengths[i],
+                       counts[i], gap + 1));
+      check_status(1'b0);
+    end
+    foreach (count_close[apart, row])
+      require(count_close[apart][row], $sformatf("records %0d cycles apart, the first %s", apart + 1,
+                                                 row ? "in a write slot" : "waiting a cycle for one"));
+    require(count_record, "records");
+  endtask
+
+  // Done reaches the MBIST register about three test_clk cycles after the core sets it. Three more
+  // cover the synchronizer's phase and the capture edge.
+  localparam int BIST_STATUS_CYCLES = 6;
+
+  // BIST requested in the first of two replays queued on every branch, while the branches with a
+  // pause wait that many cycles between their two replays and the others send them back to back
+  task automatic skewed_memory_test(int pause [4]);
+    string name;
+    int samples;
+    int longest;
+    logic [63:0] shifted;
+    realtime requested;
+    realtime limit;
+    name = $sformatf("pauses %0d, %0d, %0d, %0d", pause[0], pause[1], pause[2], pause[3]);
+    samples = int'(cfg_core.window_reps) * int'(cfg_core.windows) * SUBCARRIERS;
+    longest = 0;
+    for (int b = 0; b < 4; b++) begin
+      fe_pause[b] = pause[b];
+      fe_pause_at[b] = samples;
+      fe_pause_from[b] = -1;
+      if (pause[b] > longest)
+        longest = pause[b];
+    end
+    fe_fall = -1;
+    fe_fall_armed = 1'b1;
+    start_traffic(2);
+    while (pos_rep[0] == 0)
+      @(posedge clk_core);
+    jtag_dr(24, 64'd1, shifted);
+    requested = $realtime;
+    block_from = longint'(cycle) + 12;
+
+    // the rest of both replays, the readout, the engine and the profiles, then the run itself and
+    // the status crossing to the tap
+    limit = (2 * samples + longest + 12 + engine_latency_max + LANES * SUBCARRIERS + 20 + 5147) * core_period +
+            BIST_STATUS_CYCLES * test_period;
+    do
+      jtag_dr(24, 64'd1, shifted);
+    while (shifted[1] !== 1'b1 && $realtime - requested < limit);
+    if (shifted[1] !== 1'b1)
+      fail($sformatf("%s: BIST not done %0.1f us after the request", name, ($realtime - requested) / 1000.0));
+    else if (shifted[22:1] !== 22'd1)
+      fail($sformatf("%s: MBIST register at done %h, expected no failing bank", name, shifted[23:0]));
+    for (int b = 0; b < 4; b++)
+      if (fe_pause_from[b] >= 0 && fe_fall >= fe_pause_from[b] && fe_fall - fe_pause_from[b] <= pause[b])
+        note($sformatf("%s: fe_ready fell %0d cycles into the pause of branch %0d", name, fe_fall - fe_pause_from[b],
+                       b));
+    fe_fall_armed = 1'b0;
+    jtag_dr(24, 64'd0, shifted);
+    block_from = -1;
+    wait_drained(30000);
+    check_status(1'b0);
+  endtask
+
+  // front ends out of step around a BIST request: one branch late, finely around its fe_ready fall,
+  // each branch late, and two branches late
+  task automatic test_bist_skew();
+    settings_t s;
+    logic [3:0] captured;
+    int pause [4];
+    int fine [] = '{11, 12, 13, 14, 15, 16, 30, 60};
+    int first [] = '{0, 0, 1, 2};
+    int second [] = '{1, 3, 2, 3};
+    s = random_settings(4, 1);
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 20;
+    dl_mode = 2;
+    jtag_ir(4'b1000, captured);
+
+    pause = '{0, 0, 0, 0};
+    foreach (fine[i]) begin
+      pause[3] = fine[i];
+      skewed_memory_test(pause);
+    end
+    for (int b = 0; b < 3; b++) begin
+      pause = '{0, 0, 0, 0};
+      pause[b] = 15 * (b + 1);
+      skewed_memory_test(pause);
+    end
+    foreach (first[i]) begin
+      pause = '{0, 0, 0, 0};
+      pause[first[i]] = 14 + 5 * i;
+      pause[second[i]] = 60 - 10 * i;
+      skewed_memory_test(pause);
+    end
+
+    // every branch served once more after the runs
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+    require(count_record, "records");
+  endtask
+
+  // clk_core's last rising edge, so that TAP sequences can start at one phase against it
+  realtime core_edge_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
+
+  // the next rising edge of test_clk that comes the given share of a core period after clk_core's
+  task automatic test_clk_at(real share);
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge test_clk);
+      if ($realtime - core_edge_ns > (share - 0.01) * core_period &&
+          $realtime - core_edge_ns < (share + 0.01) * core_period)
+        return;
+    end
+    fail($sformatf("bench: no test_clk edge %0.2f core periods after clk_core's", share));
+  endtask
+
+  // A BIST run that finds faulty banks, with the MBIST register captured every 30 test_clk cycles
+  // from the request to past done. Each run starts its captures one cycle later than the one
+  // before, with the request at the same phase of test_clk against clk_core, so that done comes at
+  // the same edge and the runs together capture in every test_clk cycle around it. Two phases.
+  task automatic test_bist_capture();
+    settings_t s;
+    logic [3:0] captured;
+    logic [63:0] shifted;
+    logic [19:0] mask;
+    logic [29:0] offsets_done;
+    real shares [] = '{0.1, 0.6};
+    realtime limit;
+    int offset;
+    int after_done;
+    bit running_seen;
+    bit done_seen;
+    limit = 5147 * core_period + BIST_STATUS_CYCLES * test_period;
+    jtag_ir(4'b1000, captured);
+    foreach (shares[phase]) begin
+      offsets_done = '0;
+      for (int shift = 0; shift < 30; shift++) begin
+        mask = placed_mask;
+        if (probes) begin
+          fault_bank = (shift + phase) % BANKS;
+          bank_read_seen[fault_bank] = 1'b0;
+          mask[fault_bank] = 1'b1;
+        end
+        if (mask == '0) begin
+          fail("no bank fault to find: the run needs +fault or the probes");
+          return;
+        end
+        test_clk_at(shares[phase]);
+        jtag_dr(24, 64'd1, shifted);
+        jtag_idle(shift);
+
+        // jtag_dr captures on its fourth test_clk edge and takes 30
+        offset = shift + 4;
+        running_seen = 1'b0;
+        done_seen = 1'b0;
+        after_done = 0;
+        while (after_done < 3) begin
+          jtag_dr(24, 64'd1, shifted);
+          if (shifted[23] !== 1'b0)
+            fail($sformatf("MBIST register %h: bit 23 set", shifted[23:0]));
+          if (shifted[1] === 1'b1) begin
+            if (shifted[22:3] !== mask || shifted[2] !== (mask != '0))
+              fail($sformatf("capture %0d cycles after the request: MBIST register %h shows done with fail %b and banks %h, expected %h",
+                             offset, shifted[23:0], shifted[2], shifted[22:3], mask));
+            if (!done_seen)
+              offsets_done[offset % 30] = 1'b1;
+            done_seen = 1'b1;
+          end else if (done_seen) begin
+            fail($sformatf("capture %0d cycles after the request: done fell with start still set (%h)", offset,
+                           shifted[23:0]));
+          end else if (running_seen && shifted[0] !== 1'b1) begin
+            fail($sformatf("capture %0d cycles after the request: running and done both 0 (%h)", offset,
+                           shifted[23:0]));
+          end
+          running_seen |= shifted[0] === 1'b1;
+          if (done_seen)
+            after_done++;
+          else if (offset * test_period > limit)
+            break;
+          offset += 30;
+        end
+        if (!running_seen || !done_seen)
+          fail($sformatf("run %0d: running seen %0d, done seen %0d within %0.1f us", shift, running_seen, done_seen,
+                         limit / 1000.0));
+        jtag_dr(24, 64'd0, shifted);
+        if (probes && fault_bank != -1)
+          fail($sformatf("bench: no fault was placed in bank %0d", fault_bank));
+        fault_bank = -1;
+      end
+      if (offsets_done != '1)
+        fail($sformatf("bench: at phase %0.1f the first captures that showed done missed cycles %b of the capture period",
+                       shares[phase], ~offsets_done));
+    end
+
+    // every branch served after the runs
+    s = random_settings(4, 1);
+    s.threshold = '0;
+    configure(s);
+    engine_latency_min = 1;
+    engine_latency_max = 20;
+    dl_mode = 2;
+    start_traffic(1);
+    wait_drained();
+    check_status(1'b0);
+    require(count_record, "records");
+  endtask
+
   // test_mode changes only with the block in reset
   task automatic set_test_mode(bit value);
     @(negedge test_clk);
@@ -2945,6 +3228,9 @@ module prach_tb;
       "capture": test_capture();
       "bist": test_bist();
       "records": test_records();
+      "zone_tail": test_zone_tail();
+      "bist_skew": test_bist_skew();
+      "bist_capture": test_bist_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
