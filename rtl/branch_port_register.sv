@@ -6,11 +6,11 @@ module branch_port_register
   input  logic                   scan_en,
 
   input  logic                   cfg_load_enable,
-  input  logic                   cfg_load,
   input  logic [65+16*LANES-1:0] cfg_data,
   input  logic                   cfg_loaded_in,
   input  logic                   bist_busy,
   input  logic                   branch_busy,
+  input  logic                   branch_behind,
 
   input  logic                   bist_en_next,
   input  logic                   bist_men_next,
@@ -49,19 +49,19 @@ module branch_port_register
       cfg_window_reps <= 5'd4;
       cfg_windows <= 6'd1;
       cfg_step <= '0;
-    end else if (cfg_load) begin
+    end else if (cfg_load_enable) begin
       cfg_window_reps <= cfg_data[4:0];
       cfg_windows <= cfg_data[10:5];
       cfg_step <= cfg_data[65+16*LANES-1:65];
     end
   end
 
-  // a pending bist holds the partition only between replays
+  // a pending bist holds the partition only between replays, and not while it is behind another
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_loaded <= 1'b0;
     end else begin
-      cfg_loaded <= cfg_loaded_in && !(bist_busy && !branch_busy);
+      cfg_loaded <= cfg_loaded_in && !(bist_busy && !branch_busy && !branch_behind);
     end
   end
 

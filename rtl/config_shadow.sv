@@ -4,7 +4,6 @@ module config_shadow
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     apb_reset_n,
-  input  logic                     test_mode,
   input  logic                     scan_en,
 
   input  logic                     cfg_req,
@@ -14,7 +13,6 @@ module config_shadow
   input  logic                     datapath_idle,
 
   output logic                     cfg_load_enable,
-  output logic                     cfg_load,
   output logic                     cfg_loaded,
   output logic [4:0]               cfg_shift,
   output logic [9:0]               cfg_zone_len,
@@ -22,16 +20,17 @@ module config_shadow
   output logic [31:0]              cfg_threshold
 );
 
-  logic apb_rst_n;
+  logic apb_running;
   logic req_sync;
   logic load_clk;
 
-  // apb reset as seen on the core clock, asserted at once
-  reset_sync u_apb_reset (
+  // The apb reset is taken as a level through a synchronizer. Asserted asynchronously, it would
+  // reach the load's registers at different times and split a load.
+  sync_2ff u_apb_reset_sync (
     .clk(clk),
-    .rst_in_n(apb_reset_n),
-    .test_mode(test_mode),
-    .rst_out_n(apb_rst_n)
+    .rst_n(rst_n),
+    .d(apb_reset_n),
+    .q(apb_running)
   );
 
   sync_2ff u_req_sync (
@@ -41,18 +40,15 @@ module config_shadow
     .q(req_sync)
   );
 
-  // The holding register is stable while req is high, and a reset of the apb side blocks the load.
-  // Each partition's copy of its fields loads on the same cycle. The clock gates of the loaded
-  // fields open without the apb reset, which asserts asynchronously and could cut a gated clock
-  // pulse short, and the reset blocks the load at the registers' data instead.
-  assign cfg_load_enable = req_sync && !cfg_ack && datapath_idle;
-  assign cfg_load = cfg_load_enable && apb_rst_n;
+  // the holding register is stable while req is high, and each partition's copy of its fields
+  // loads on the same cycle
+  assign cfg_load_enable = req_sync && !cfg_ack && datapath_idle && apb_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_loaded <= 1'b0;
-    end else if (cfg_load) begin
+    end else if (cfg_load_enable) begin
       cfg_ack <= 1'b1;
       cfg_loaded <= 1'b1;
     end else if (!req_sync) begin
@@ -74,7 +70,7 @@ module config_shadow
       cfg_zone_len <= 10'd13;
       cfg_zone_count <= 7'd64;
       cfg_threshold <= 32'd0;
-    end else if (cfg_load) begin
+    end else if (cfg_load_enable) begin
       cfg_shift <= cfg_data[15:11];
       cfg_zone_len <= cfg_data[25:16];
       cfg_zone_count <= cfg_data[32:26];

@@ -8,10 +8,9 @@ module jtag_tap (
   output logic        test_rst_n,
 
   output logic        mbist_start,
-  input  logic        mbist_busy,
-  input  logic        mbist_done,
-  input  logic        mbist_fail,
-  input  logic [19:0] mbist_bank_fail
+  input  logic        mbist_status_req,
+  output logic        mbist_status_ack,
+  input  logic [22:0] mbist_status
 );
 
   typedef enum logic [3:0] {
@@ -42,10 +41,8 @@ module jtag_tap (
   logic [3:0] instruction;
   logic [3:0] ir_shift;
   logic [31:0] dr_shift;
-  logic busy_sync;
-  logic done_sync;
-  logic fail_sync;
-  logic [19:0] bank_fail_held;
+  logic status_req_sync;
+  logic [22:0] status_held;
 
   reset_sync u_reset_sync (
     .clk(test_clk),
@@ -54,23 +51,21 @@ module jtag_tap (
     .rst_out_n(test_rst_n)
   );
 
-  sync_2ff #(
-    .WIDTH(3)
-  ) u_status_sync (
+  // the core's status is stable from its request toggle until this side answers
+  sync_2ff u_status_req_sync (
     .clk(test_clk),
     .rst_n(test_rst_n),
-    .d({mbist_fail, mbist_done, mbist_busy}),
-    .q({fail_sync, done_sync, busy_sync})
+    .d(mbist_status_req),
+    .q(status_req_sync)
   );
 
-  // the bank fail bits are stable once done is seen
   always_ff @(posedge test_clk or negedge test_rst_n) begin
     if (!test_rst_n) begin
-      bank_fail_held <= '0;
-    end else if (busy_sync) begin
-      bank_fail_held <= '0;
-    end else if (done_sync) begin
-      bank_fail_held <= mbist_bank_fail;
+      mbist_status_ack <= 1'b0;
+      status_held <= '0;
+    end else if (status_req_sync != mbist_status_ack) begin
+      mbist_status_ack <= status_req_sync;
+      status_held <= mbist_status;
     end
   end
 
@@ -129,7 +124,7 @@ module jtag_tap (
       if (instruction == IR_IDCODE) begin
         dr_shift <= IDCODE_VALUE;
       end else if (instruction == IR_MBIST) begin
-        dr_shift <= {8'd0, 1'b0, bank_fail_held, fail_sync, done_sync, busy_sync};
+        dr_shift <= {8'd0, 1'b0, status_held};
       end else begin
         dr_shift <= '0;
       end

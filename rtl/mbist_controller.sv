@@ -3,6 +3,7 @@ module mbist_controller
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             start,
   input  logic             datapath_idle,
@@ -32,7 +33,11 @@ module mbist_controller
 
   output logic             bist_done,
   output logic             bist_fail,
-  output logic [19:0]      bank_fail
+  output logic [19:0]      bank_fail,
+
+  output logic             tap_status_req,
+  input  logic             tap_status_ack,
+  output logic [22:0]      tap_status
 );
 
   typedef enum logic [2:0] {
@@ -65,6 +70,9 @@ module mbist_controller
   logic [19:0] fail_inputs;
   logic enable_begins;
   logic enable_ends;
+  logic tap_ack_sync;
+  logic tap_status_load;
+  logic tap_status_clk;
 
   sync_2ff u_start_sync (
     .clk(clk),
@@ -199,6 +207,35 @@ module mbist_controller
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Status for the TAP, taken in one cycle and handed over by a toggle handshake, so that a capture
+  // never mixes bits from either side of the run's end. The refresh runs continuously, so either
+  // side recovers from its own reset.
+  sync_2ff u_tap_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(tap_status_ack),
+    .q(tap_ack_sync)
+  );
+
+  assign tap_status_load = tap_status_req == tap_ack_sync;
+
+  clock_gate u_tap_status_gate (
+    .clk         (clk),
+    .enable      (tap_status_load),
+    .test_enable (scan_en),
+    .gated_clk   (tap_status_clk)
+  );
+
+  always_ff @(posedge tap_status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_status_req <= 1'b0;
+      tap_status <= '0;
+    end else if (tap_status_load) begin
+      tap_status_req <= !tap_status_req;
+      tap_status <= {bank_fail, bist_fail, bist_done, bist_busy};
     end
   end
 

@@ -100,7 +100,6 @@ module prach_top
   logic                status_ack;
   logic [129:0]        status_data;
   logic                cfg_load_enable;
-  logic                cfg_load;
   logic                cfg_loaded;
   logic [3:0]          branch_cfg_loaded;
   logic [4:0]          branch_window_reps [4];
@@ -113,6 +112,9 @@ module prach_top
 
   logic                mbist_start;
   logic                bist_busy;
+  logic                tap_status_req;
+  logic                tap_status_ack;
+  logic [22:0]         tap_status;
   logic                bist_done;
   logic                bist_fail;
   logic [19:0]         bist_bank_fail;
@@ -150,6 +152,8 @@ module prach_top
   logic [3:0]          branch_busy;
   logic [3:0]          branch_tag_error;
   logic [3:0]          readout_valid;
+  logic [3:0]          readout_done;
+  logic [3:0]          branch_behind;
   logic [3:0]          readout_busy;
   logic [3:0]          tag_error;
 
@@ -257,18 +261,17 @@ module prach_top
 
   // test access
   jtag_tap u_jtag_tap (
-    .test_clk        (test_clk),
-    .trst_n          (jtag_trst_n),
-    .test_mode       (test_mode),
-    .tms             (jtag_tms),
-    .tdi             (jtag_tdi),
-    .tdo             (jtag_tdo),
-    .test_rst_n      (test_rst_n),
-    .mbist_start     (mbist_start),
-    .mbist_busy      (bist_busy),
-    .mbist_done      (bist_done),
-    .mbist_fail      (bist_fail),
-    .mbist_bank_fail (bist_bank_fail)
+    .test_clk         (test_clk),
+    .trst_n           (jtag_trst_n),
+    .test_mode        (test_mode),
+    .tms              (jtag_tms),
+    .tdi              (jtag_tdi),
+    .tdo              (jtag_tdo),
+    .test_rst_n       (test_rst_n),
+    .mbist_start      (mbist_start),
+    .mbist_status_req (tap_status_req),
+    .mbist_status_ack (tap_status_ack),
+    .mbist_status     (tap_status)
   );
 
   test_clock_generator u_test_clock_generator (
@@ -309,14 +312,12 @@ module prach_top
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .apb_reset_n     (apb_presetn),
-    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
     .datapath_idle   (datapath_idle),
     .cfg_load_enable (cfg_load_enable),
-    .cfg_load        (cfg_load),
     .cfg_loaded      (cfg_loaded),
     .cfg_shift       (cfg_shift),
     .cfg_zone_len    (cfg_zone_len),
@@ -348,6 +349,7 @@ module prach_top
   mbist_controller u_mbist_controller (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .start             (mbist_start),
     .datapath_idle     (datapath_idle),
     .bist_busy         (bist_busy),
@@ -372,7 +374,10 @@ module prach_top
     .bist_fail_top     (bist_fail_top),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail),
-    .bank_fail         (bist_bank_fail)
+    .bank_fail         (bist_bank_fail),
+    .tap_status_req    (tap_status_req),
+    .tap_status_ack    (tap_status_ack),
+    .tap_status        (tap_status)
   );
 
   // Each partition's configuration and BIST command come from its own copy of the registers, placed
@@ -383,11 +388,11 @@ module prach_top
       .rst_n           (core_rst_n),
       .scan_en         (scan_en),
       .cfg_load_enable (cfg_load_enable),
-      .cfg_load        (cfg_load),
       .cfg_data        (cfg_data),
       .cfg_loaded_in   (cfg_loaded),
       .bist_busy       (bist_busy),
       .branch_busy     (branch_busy[branch]),
+      .branch_behind   (branch_behind[branch]),
       .bist_en_next    (bist_en_next),
       .bist_men_next   (bist_men_next),
       .bist_wen_next   (bist_wen_next),
@@ -628,6 +633,10 @@ module prach_top
   );
 
   assign readout_valid = {corr_out3_valid, corr_out2_valid, corr_out1_valid, corr_out0_valid};
+  assign readout_done = {corr_out3_valid && corr_out3_sc == 10'(SUBCARRIERS - 1),
+                         corr_out2_valid && corr_out2_sc == 10'(SUBCARRIERS - 1),
+                         corr_out1_valid && corr_out1_sc == 10'(SUBCARRIERS - 1),
+                         corr_out0_valid && corr_out0_sc == 10'(SUBCARRIERS - 1)};
 
   // profile input and power
   profile_input u_profile_input (
@@ -803,10 +812,11 @@ module prach_top
     .rst_n           (core_rst_n),
     .branch_busy     (readout_busy),
     .readout_valid   (readout_valid),
-    .readout_done    (corr_out0_valid && corr_out0_sc == 10'(SUBCARRIERS - 1)),
+    .readout_done    (readout_done),
     .profile_pending (profile_pending),
     .profile_accept  (word_valid),
     .window_done     (window_done),
+    .branch_behind   (branch_behind),
     .datapath_idle   (datapath_idle)
   );
 

@@ -36,7 +36,10 @@ module record_fifo
   localparam int REFILL_STAGES = 4 - LANES;
   localparam int FLIGHT = 3 + REFILL_STAGES;
 
-  logic             buffer_valid;
+  logic [1:0]       buffered;
+  logic             taken;
+  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-1:0] record;
   logic [6:0]       ring_count;
   logic [5:0]       write_pointer;
   logic [5:0]       read_pointer;
@@ -63,7 +66,7 @@ module record_fifo
   assign full = held == 7'(DEPTH);
   assign accept = write_valid && !full && !bank_block;
   assign block_start = bank_block && !block_last;
-  assign discard = block_start ? ring_count + 7'(buffer_valid) : 7'd0;
+  assign discard = block_start ? ring_count + 7'(buffered) - 7'(taken) : 7'd0;
   assign pop = head_valid && det_ready;
 
   // records waiting in the bank are lost to a bist run, the output entries are kept
@@ -79,31 +82,49 @@ module record_fifo
     end
   end
 
-  // write buffer, one record until the bank port is free
+  // Write buffer of two records. The bank takes the head's data in the cycle after its grant, so
+  // the head stays until then. A zone cut short at lag 838 completes one or two cycles after the
+  // zone before it, and its record must not overwrite the one still waiting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_valid <= 1'b0;
-    end else if (accept) begin
-      buffer_valid <= 1'b1;
-    end else if (bank_write_grant || block_start) begin
-      buffer_valid <= 1'b0;
+      buffered <= 2'd0;
+      taken <= 1'b0;
+    end else begin
+      taken <= bank_write_grant;
+      if (block_start) begin
+        buffered <= 2'd0;
+      end else begin
+        buffered <= buffered + 2'(accept) - 2'(taken);
+      end
     end
   end
 
-  // A record can come only in the cycle in which the peak detector ends a zone. That flag is a
-  // register, while the record itself waits on the threshold compare.
+  // a record can come only in the cycle in which the peak detector ends a zone
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (zone_done),
+    .enable      (zone_done || taken),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
+  assign record = {write_replay, write_peak, write_hyp, write_lag, write_zone};
+
   always_ff @(posedge write_clk) begin
-    if (accept) begin
-      bank_write_data <= {write_replay, write_peak, write_hyp, write_lag, write_zone};
+    if (taken) begin
+      entry[0] <= buffered == 2'd2 ? entry[1] : record;
+      if (accept) begin
+        entry[1] <= record;
+      end
+    end else if (accept) begin
+      if (buffered == 2'd0) begin
+        entry[0] <= record;
+      end else begin
+        entry[1] <= record;
+      end
     end
   end
+
+  assign bank_write_data = entry[0];
 
   // ring in words 448 to 511 of the bank
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,7 +147,7 @@ module record_fifo
   end
 
   assign outstanding = 2'(head_valid) + 2'(spare_valid) + 2'($countones(flight));
-  assign bank_write_request = buffer_valid && !bank_block;
+  assign bank_write_request = buffered != 2'd0 && !taken && !bank_block;
   assign bank_read_request = ring_count != 7'd0 && outstanding < 2'd2 && !bank_block;
   assign bank_address = bank_write_request ? write_pointer : read_pointer;
 
@@ -197,10 +218,11 @@ module record_fifo
   assign det_peak = head[49:18];
   assign det_replay = head[57:50];
 
-  // zones are at least 13 lags long, so a record never finds the buffer still waiting
+  // zones other than a cut-short last one are at least 13 lags long, so a record never finds both
+  // entries waiting
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write_valid && buffer_valid));
+      assert (!(write_valid && buffered - 2'(taken) == 2'd2));
     end
   end
 

@@ -72,14 +72,36 @@ reason = "in test mode every reset synchronizer is bypassed, so each reset follo
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "apb_presetn", "jtag_trst_n"]
+from = ["rst_core_n"]
+to = ["u_core_reset.*", "u_apb_registers.u_core_reset.*"]
 modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every domain it clears: the core reset in the core and in the APB side's copy, the APB reset in the APB domain and in the core's load block, the TAP reset in the TAP"
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in the core and in the APB side's copy, whose registers it clears for as long as it is held"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.*"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in the APB domain, the only one it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_jtag_tap.u_reset_sync.*"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in the TAP, the only domain it clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.cfg_req", "u_apb_registers.status_req", "u_config_shadow.cfg_ack", "u_status_counters.status_ack", "u_jtag_tap.mbist_start", "u_mbist_controller.bist_busy", "u_mbist_controller.bist_done", "u_mbist_controller.bist_fail"]
-reason = "level request and acknowledge of the four-phase configuration and status transfers, and the BIST start and status, each into a two-stage synchronizer"
+from = ["apb_presetn"]
+to = ["u_config_shadow.u_apb_reset_sync.*"]
+modes = ["func", "bist"]
+reason = "the APB reset reaches the core only as a level through a two-stage synchronizer, which blocks configuration loads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.cfg_req", "u_apb_registers.status_req", "u_config_shadow.cfg_ack", "u_status_counters.status_ack", "u_jtag_tap.mbist_start", "u_mbist_controller.tap_status_req", "u_jtag_tap.mbist_status_ack"]
+reason = "level request and acknowledge of the four-phase configuration and status transfers, the BIST start, and the toggles of the BIST status handshake, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,8 +115,8 @@ reason = "held in the core from the capture until the request falls; the APB sid
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist_controller.bank_fail"]
-reason = "stable from done until the next run starts; the TAP takes it only once the synchronized done is seen"
+from = ["u_mbist_controller.tap_status"]
+reason = "held in the core from its request toggle until the TAP's acknowledge toggle returns; the TAP takes it only on the synchronized request toggle"
 
 [timing]
 max_fanout = 8

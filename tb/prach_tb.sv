@@ -2782,9 +2782,10 @@ module prach_tb;
     require(count_record, "records");
   endtask
 
-  // Done reaches the MBIST register about three test_clk cycles after the core sets it. Three more
-  // cover the synchronizer's phase and the capture edge.
-  localparam int BIST_STATUS_CYCLES = 6;
+  // Done reaches the MBIST register at most eight test_clk cycles and four core cycles after the
+  // core sets it. Three more cover the capture edge.
+  localparam int BIST_STATUS_CYCLES = 11;
+  localparam int BIST_STATUS_CORE_CYCLES = 4;
 
   // BIST requested in the first of two replays queued on every branch, while the branches with a
   // pause wait that many cycles between their two replays and the others send them back to back
@@ -2816,8 +2817,8 @@ module prach_tb;
 
     // the rest of both replays, the readout, the engine and the profiles, then the run itself and
     // the status crossing to the tap
-    limit = (2 * samples + longest + 12 + engine_latency_max + LANES * SUBCARRIERS + 20 + 5147) * core_period +
-            BIST_STATUS_CYCLES * test_period;
+    limit = (2 * samples + longest + 12 + engine_latency_max + LANES * SUBCARRIERS + 20 + 5147 +
+             BIST_STATUS_CORE_CYCLES) * core_period + BIST_STATUS_CYCLES * test_period;
     do
       jtag_dr(24, 64'd1, shifted);
     while (shifted[1] !== 1'b1 && $realtime - requested < limit);
@@ -2910,7 +2911,7 @@ module prach_tb;
     int after_done;
     bit running_seen;
     bit done_seen;
-    limit = 5147 * core_period + BIST_STATUS_CYCLES * test_period;
+    limit = (5147 + BIST_STATUS_CORE_CYCLES) * core_period + BIST_STATUS_CYCLES * test_period;
     jtag_ir(4'b1000, captured);
     foreach (shares[phase]) begin
       offsets_done = '0;
