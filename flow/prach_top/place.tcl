@@ -37,6 +37,26 @@ foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clo
     $mux setLocation $x $y
     set x [expr {$x + [ord::microns_to_dbu 10]}]
 }
+
+# The core reset's synchronizer and its test bypass go beside the reset pin in the middle of the
+# south edge, so that its tree reaches every partition's rst_n over at most half the band. Drawn to
+# its registers, it stood 650 um from the west end, and u_branch3's rst_n, 3 mm away, missed
+# recovery by 10 ps.
+set pin_box [[$block findBTerm rst_core_n] getBBox]
+set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 20]}]
+set y [expr {[$pin_box yMax] + [ord::microns_to_dbu 30]}]
+set reset_registers [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] {u_core_reset.*}]
+foreach iterm [[$block findNet u_core_reset.released] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+        lappend reset_registers [$inst getName]
+    }
+}
+foreach name $reset_registers {
+    [$block findInst $name] setLocation $x $y
+    set x [expr {$x + [ord::microns_to_dbu 10]}]
+}
+puts "core reset synchronizer beside its pin: $reset_registers"
 estimate_parasitics -placement
 if {[llength [info procs keep_port_buffers]] > 0} {
     keep_port_buffers
@@ -69,6 +89,9 @@ detailed_placement
 # repair buffers: u_branch0's clock pin came 4.9 ns after its edge, after the tester's drive.
 foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clock_branch3 u_clock_apb} {
     [$block findInst $name.u_mux] setPlacementStatus FIRM
+}
+foreach name $reset_registers {
+    [$block findInst $name] setPlacementStatus FIRM
 }
 
 # The configuration, BIST and compare buses run up to 3.6 mm along the band. Buffered only for slew
