@@ -565,18 +565,20 @@ constraints of every mode.
        transfer after the reset, and ``snapshot`` is cleared on the later APB
        edges of the core reset.
      - low
-     - The load's clock gates (``u_config_shadow.u_load_gate`` and the four
-       port registers') open on the synchronized request, the missing
-       acknowledge and the idle datapath alone (``cfg_load_enable``), and the
-       APB reset blocks the load at the registers' data
-       (``if (cfg_load)``), as it did before the gates, so no enable of a gate
-       asserts asynchronously in a load. The race of a reset against the one
-       load cycle is not new and stays as the port reference gives it. None
-       needed for ``u_holding_gate`` and ``u_snapshot_gate``, whose registers
-       a later transfer or the reset's own edges load whole.
-     - ``+test=resets_domains`` and ``+test=resets_sweep`` in both
-       simulators, and sign-off's crossing check in ``func`` and ``bist``,
-       in the release runs.
+     - The APB reset reaches the core only as a level through a two-stage
+       synchronizer (``u_config_shadow.u_apb_reset_sync``), and the load's
+       enable (``cfg_load_enable``) holds that level with the synchronized
+       request, the missing acknowledge and the idle datapath. It is both the
+       gates' enable and the registers' select, so every register of a load
+       takes it on one edge, and no asynchronous path from ``apb_presetn``
+       reaches a load. None needed for ``u_holding_gate`` and
+       ``u_snapshot_gate``, whose registers a later transfer or the reset's
+       own edges load whole.
+     - Sign-off's crossing check in ``func`` and ``bist`` with the APB
+       reset's entry narrowed to the APB domain, which names
+       ``u_config_shadow.u_apb_reset`` on the RTL before the change and
+       passes after it (run record RTL faults). ``+test=resets_domains`` and
+       ``+test=resets_sweep``.
    * - CG-4
      - The top's sign-off configuration declares ``status_data`` into
        ``u_apb_registers.snapshot`` a qualified crossing, which the crossing

@@ -645,11 +645,13 @@ can take a sample in every cycle, at window and replay edges too.
 ``fe<b>_ready`` is 0 during a core reset and stays 0 until the first
 configuration has been loaded after it. It rises on the third rising edge of
 ``clk_core`` after the edge that loads the configuration. A BIST request holds
-it at 0 while its partition is not busy, until the run has ended. It falls
-within seven core cycles of the Update-DR that sets ``start`` (eight when that
-rise clears done) if the partition is idle, and otherwise three cycles after
-the partition's replay ends. A front end that starts a new replay before
-``fe<b>_ready`` has fallen keeps its partition busy and is served.
+it at 0 while its partition is not busy and not behind another partition,
+until the run has ended. It falls within seven core cycles of the Update-DR
+that sets ``start`` (eight when that rise clears done) if the partition is
+idle and not behind, and otherwise five cycles after the partition's replay
+ends. A held partition that falls behind another is released (BIST run). A
+front end that starts a new replay before ``fe<b>_ready`` has fallen keeps its
+partition busy and is served.
 
 The partition processes every accepted sample at its expected position,
 (0, 0) after reset, advancing in the order subcarrier 0 to 838 within a
@@ -775,6 +777,15 @@ this gives:
 A zone that ends at lag 838 enters the write buffer ``LANES + 16`` cycles after
 the word of lag 838 is on the pins, and the same rule gives ``det_valid``
 26 or 27 cycles after that word at ``LANES`` = 4.
+
+A zone cut short at lag 838, with one or two lags, completes one or two
+cycles after the zone before it, so its record enters the write buffer in
+cycle ``b + 1`` or ``b + 2``, where ``b`` and ``w`` are the earlier record's.
+The write buffer holds both. The first record is written in ``w`` and the
+second in ``w + 2``, and the writes go ahead of the refill reads, so the first
+is read back in ``w + 4`` and the second in ``w + 6``. With ``det_ready`` at 1,
+``det_valid`` rises for the first in cycle ``w + 12 - LANES`` and for the
+second in cycle ``w + 14 - LANES``, both records once and in zone order.
 
 ``det_replay`` is the replay number: 0 after a core reset and increased by one
 (modulo 256) after the last lag of every completed replay, whether or not it
@@ -1018,8 +1029,11 @@ The register is 24 bits, shifted least significant bit first.
      - 0
      - ignored
 
-``start`` is cleared by a TAP reset. The bank fail bits in the register are
-cleared while a run is in progress and taken once done is seen.
+``start`` is cleared by a TAP reset. Every capture holds running, done, fail
+and the bank fail bits as they stood together in one core cycle, so a capture
+that shows done holds the run's bank fail bits and their OR, and at the end of
+a run running and done are never both 0. Fail and the bank fail bits are
+cleared when a run enables the banks and set four core cycles before done.
 
 BIST run
 --------
@@ -1027,7 +1041,7 @@ BIST run
 A rise of ``start`` starts a run, also when done is still 1 from a run that
 ended with ``start`` cleared. That rise first clears done, which puts the
 request one core cycle later. The request holds ``fe<b>_ready`` low, in each
-partition that is not busy, until the run ends. After nine cycles the
+partition that is not busy and not behind another, until the run ends. After nine cycles the
 controller waits for the datapath to be idle, then enables the BIST ports of
 all 20 banks, clears the fail bits and runs March C- over all 512 addresses
 with backgrounds all 0 and all 1. With the datapath idle the run takes 5,147
@@ -1036,17 +1050,21 @@ bits, disables the BIST ports, sets done and releases ``fe<b>_ready``. Done and
 the fail bits are kept until ``start`` changes. Clearing ``start`` clears done,
 and the fail bits stay until the next run starts. Clearing ``start`` during a
 run does not stop it. A second run needs ``start`` cleared and set again.
-Status read through the MBIST register is about three ``test_clk`` cycles
-behind the core.
+Status read through the MBIST register is three to eight ``test_clk`` cycles,
+plus up to four core cycles, behind the core.
 
 A replay in progress when the request arrives finishes, and the run starts
-once its profiles have returned and the datapath is idle. With replays back to
+once its profiles have returned and the datapath is idle. A partition is
+behind while another partition has read out more windows than it, or as many
+and has started the next, counted from the core reset. A partition that is
+behind is not held, and is released if already held, because the engine
+returns a window only once every partition has read it out. The run waits
+until every partition has read out the same windows. With replays back to
 back a partition stays busy and the run waits until the front ends pause.
 Clearing ``start`` while the request waits withdraws it and releases
-``fe<b>_ready``. A functional
-access to a bank never meets a BIST access, because the datapath is idle from
-the moment the BIST ports are enabled until they are disabled, and the engine
-has no window outstanding to return.
+``fe<b>_ready``. A functional access to a bank never meets a BIST access,
+because the datapath is idle from the moment the BIST ports are enabled until
+they are disabled, and the engine has no window outstanding to return.
 
 Records waiting in the FIFO do not delay a run, but the FIFO's records are
 held in the last hypothesis's bank, which the run overwrites. The request
@@ -1165,7 +1183,10 @@ Reset behaviour at the ports
        follows.
    * - ``apb_presetn``
      - APB accesses end with ``apb_pslverr`` and read 0. The core keeps
-       running on its loaded configuration. Loads are blocked.
+       running on its loaded configuration. It sees the reset through a
+       two-stage synchronizer, and loads are blocked from the third or
+       fourth ``clk_core`` edge after ``apb_presetn`` falls on. A load takes effect
+       whole in every register that it loads, or not at all.
      - The APB registers hold their reset values, the core-backed ones until
        the first status refresh. An access whose setup phase falls within two
        ``apb_pclk`` edges of the release is refused.

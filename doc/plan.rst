@@ -92,6 +92,22 @@ registered read of its bank, which opens its read register's gate. The
 testbench of release 1.3 is held unchanged for this release and passes in both
 simulators and in sign-off's bench and gate simulations.
 
+Release 1.5 mends four faults of the top's RTL, each with a testbench run or
+a sign-off check that failed before the change (run record RTL faults). The
+record FIFO's write buffer holds two records, because a zone cut short at lag
+838 completes one or two cycles after the zone before it (Record FIFO). A
+BIST request holds only a partition that no other partition has started a
+window ahead of, and idle waits until every partition has read out the same
+windows (Activity and configuration loads, Memory BIST), because a partition
+held between replays could be needed for a window that the others had read
+out, which hung the datapath. The TAP takes the BIST status as one word by a
+toggle handshake (Memory BIST), because its bits crossed separately and a
+capture could show done without the bank fail bits. The APB reset reaches the
+configuration load through a synchronizer (Clock gating), because its
+asynchronous assertion could split a load across the load's registers. No
+port of either level changes, and the partitions' RTL and layout are those of
+release 1.4.
+
 Releases
 --------
 
@@ -1299,7 +1315,7 @@ record that finds the FIFO full is dropped and counted in
 ``records_dropped``.
 
 The bank's port serves, in this order: its own accumulator, the write of a
-record from a one-record write buffer, and a read that refills the output
+record from a two-record write buffer, and a read that refills the output
 register. The record port takes odd cycles only, in which the accumulator's
 own access can only be a registered write, so the profile bus stays out of
 the grant. A refill read is issued only while fewer than two records are in
@@ -1313,8 +1329,16 @@ register stage per 1.85 mm of wire (``4 - LANES`` stages) when the bank lies
 further from the pins.
 
 With ``det_ready`` held high the FIFO never fills. A zone is at least 13 lags,
-so the peak detector completes at most one zone every 13 cycles, and a record
-needs at most five cycles to reach the output register. This holds for
+so the peak detector completes one zone at most every 13 cycles, except that a
+zone which runs past lag 838 with one or two lags left completes one or two
+cycles after the zone before it (``ZONE`` 419 x 3, 837 x 2 or 27 x 64, for
+example). The write buffer holds two records for that case. The bank takes a
+record's data in the cycle after its write is granted, so the buffer's head
+stays until then, and a record that arrives meanwhile waits behind it. The
+second record is written in the next odd cycle, two cycles after the first,
+and the first's refill read waits for that write, so the two are read back
+four and six cycles after the first write and leave the buffer empty well
+before the next zone can complete. This holds for
 one-window replays back to back. 64 records are those of one whole replay (at
 most 64 zones), so a MAC that stalls for up to one replay loses nothing as
 long as the FIFO was empty when the replay's first zone completed.
@@ -1348,6 +1372,8 @@ registers only while the datapath is idle. The datapath is idle when all of
 these hold:
 
 * no partition is busy and no correlation output is valid,
+* every partition has read out as many windows as the others, counted at the
+  cycles in which each ``corr_out<b>`` shows subcarrier 838,
 * no window is outstanding, where a window is outstanding from the cycle in
   which ``corr_out0`` shows subcarrier 838 of its readout until its last
   profile word (hypothesis ``LANES - 1``, lag 838) reaches the sequence check,
@@ -1365,7 +1391,9 @@ changes.
 
 Records waiting in the FIFO do not count as activity. The outstanding count
 is 4 bits wide and saturates, so the engine may hold at most 15 windows at a
-time. A window of a replay abandoned after a profile sequence error still ends
+time. The windows that each partition has read out beyond the slowest one are
+counted in 4 bits too, so no partition may run more than 15 windows ahead of
+another. A window of a replay abandoned after a profile sequence error still ends
 the count with its last word, although its words are dropped. An engine that
 loses a window's last word leaves the count above zero, and the datapath then
 stays busy until a core reset. After a core reset the count starts at zero, so
@@ -1446,15 +1474,35 @@ it falls. The twelve cycles also let the last compare land before the
 controller samples the fail bits.
 
 A run is started from the JTAG MBIST register. The request holds a partition's
-``fe*_ready`` low while that partition is not busy, so a replay in progress
-finishes and no new one starts. After nine cycles, which let a sample accepted
-just before ``fe*_ready`` fell show up as activity, the controller waits for
-the datapath to be idle. With an idle datapath a run takes 5,147 core cycles
+``fe*_ready`` low while that partition is not busy and not behind, so a replay
+in progress finishes and no new one starts. A partition is behind while
+another has read out more windows than it, or as many and is busy with the
+next. ``datapath_activity`` counts each partition's windows from the cycles in
+which ``corr_out<b>`` shows subcarrier 838, less those of the slowest, and a
+busy partition counts one more. The count and the top's copy of busy change on
+the same edge when a readout ends, so the comparison never flickers. A
+partition that is behind is not held, because the engine returns a window only
+once all four partitions have read it out, and a held partition that falls
+behind is released until it has caught up. After nine cycles,
+which let a sample accepted just before ``fe*_ready`` fell show up as
+activity, the controller waits for the datapath to be idle, which includes
+every partition having read out the same windows. With an idle datapath a run takes 5,147 core cycles
 (40.4 us) from request to done. A front end that starts its next replay before
 ``fe*_ready`` has fallen keeps its partition busy, so with replays back to back
 the run starts only once the front ends pause. Clearing ``start`` before the
 run begins withdraws the request. Bank ``4b + h`` is lane ``h`` of branch ``b``
 and bank ``16 + h`` is the top's hypothesis bank ``h``.
+
+The TAP reads the run's status (running, done, fail and the 20 bank fail
+bits) as one word. The controller takes the word from its own registers in one
+core cycle and hands it to the TAP by a toggle handshake: the request toggle
+crosses into ``test_clk`` and the acknowledge toggle back, each through a
+two-stage synchronizer, and the word is held from the request until the
+acknowledge returns. The TAP takes the word only on the synchronized request,
+so a capture never mixes bits from before and after the end of a run. The
+handshake runs continuously, so either side recovers from its own reset
+within one exchange. A change in the core reaches the TAP within two
+exchanges, at most eight ``test_clk`` cycles and four core cycles.
 
 Bank ``16 + LANES - 1`` also holds the record FIFO, whose port does not wait
 for an idle datapath. The BIST request therefore reaches that bank through the
@@ -1568,10 +1616,10 @@ whatever the gate does.
      - one cycle after ``hold``, and the next ``out_valid``
    * - ``branch_port_register`` (each)
      - ``cfg_window_reps``, ``cfg_windows``, ``cfg_step``
-     - the configuration load, less the APB reset
+     - the configuration load
    * - ``config_shadow``
      - ``cfg_shift``, ``cfg_zone_len``, ``cfg_zone_count``, ``cfg_threshold``
-     - the configuration load, less the APB reset
+     - the configuration load
    * - ``correlation_output`` (each)
      - ``out_sc``, ``out_data``, ``out_first``, ``out_last``
      - the partition's ``corr_valid``
@@ -1585,11 +1633,15 @@ whatever the gate does.
      - ``word_*``, ``step_*``, ``current_*``, ``record_zone``
      - ``in_valid``, ``word_valid``, ``step_valid``
    * - ``record_fifo``
-     - ``bank_write_data``
-     - the peak detector's end of a zone
+     - ``entry`` (the write buffer)
+     - the peak detector's end of a zone, or the cycle in which the bank
+       takes the head
    * -
      - ``spare``
      - a refill word arriving
+   * - ``mbist_controller``
+     - ``tap_status``, ``tap_status_req``
+     - the TAP's acknowledge toggle returned
    * - ``apb_registers``
      - ``access_*``, ``read_data``
      - the setup phase of an access
@@ -1604,10 +1656,10 @@ whatever the gate does.
      - the synchronized status acknowledge, or the core in reset
 
 The configuration load's gates open on the synchronized request, the missing
-acknowledge and the idle datapath, and the APB reset as seen on the core clock
-blocks the load at the registers' data. That reset asserts asynchronously, and
-at a gate's enable it could cut a clock pulse short in the one cycle of a
-load. The APB groups are gated after ``u_clock_apb``, so in test mode their
+acknowledge, the idle datapath and the APB side out of reset. The APB reset
+reaches the core only as a level through a two-stage synchronizer, never as
+an asynchronous reset, so a load cycle is decided on one clock edge for every
+register that it loads, and the gates' enable is the load itself. The APB groups are gated after ``u_clock_apb``, so in test mode their
 gates take ``shift_clk_top`` like the core's. The TAP is not gated.
 
 Some groups hold where the ungated registers reloaded, in cycles in which

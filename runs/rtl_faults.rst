@@ -1,0 +1,129 @@
+Top: four RTL faults of release 1.4
+====================================
+
+Release 1.5 mends four faults of the top's RTL of release 1.4 (commit ``7ab056c``). Two lose data
+or hang the block with legal input, one gives a tester an inconsistent status word, and one lets
+a reset split a configuration load. Each was first made to fail in a testbench run or a sign-off
+check, then mended in commit ``76f9010``. The partition's RTL is unchanged, and so is its layout.
+The top was laid out again once, with one change to its placement (commit ``693647e``).
+
+Testbench runs
+--------------
+
+Three runs were added (commit ``5d57b82``), written from the specification and the port
+reference: ``zone_tail``, ``bist_skew`` and ``bist_capture``. They ran in the four-state
+simulator (``make -f tools/sim.mk poppy-NAME``) on the RTL before and after the change.
+
+==============  ============================  ==========================================
+run             RTL of release 1.4            RTL after the change
+==============  ============================  ==========================================
+zone_tail       fails, 12 errors              passes
+bist_skew       fails, 9 errors               passes
+bist_capture    fails, 2 errors               passes
+the other 11    pass                          pass
+==============  ============================  ==========================================
+
+Record FIFO
+-----------
+
+``zone_tail`` sets ``ZONE`` so that the last zone is only lag 838, or lags 837 and 838 (419 x 3,
+838 x 2, 837 x 2, 279 x 4, 93 x 10, 31 x 28, 27 x 32, 27 x 64), with ``det_ready`` held at 1,
+and steps the engine's latency until both slot parities have been seen. On the RTL of release
+1.4 the earlier zone's record was lost and the buffer assertion fired::
+
+   ERROR: rtl/record_fifo.sv:203: [ProcAssertFail] immediate assertion failed
+   ERROR 108384.08 ns: record zone 2 lag 838 hyp 2 peak 20399973 replay 1, expected zone 1 lag 831 hyp 2 peak 34371275 replay 1
+
+The write buffer held one record, and the bank takes ``fifo_write_data`` in the cycle after the
+grant. The second record of the pair overwrote the first while it waited, or while the bank was
+taking it. The buffer now holds two records and keeps its head until the bank has taken it. A
+probe on the changed RTL shows the pair's timing at ``LANES`` = 4, first record into the buffer
+in cycle ``b``::
+
+   b       first record accepted      b + 1   first write granted (w)
+   b + 1   second record accepted     w + 2   second write granted
+   w + 4   first refill read          w + 6   second refill read
+   w + 8   det_valid, first record    w + 10  det_valid, second record
+
+which the port reference gives as ``w + 12 - LANES`` and ``w + 14 - LANES`` (Detections).
+
+BIST with the front ends out of step
+------------------------------------
+
+``bist_skew`` queues two replays on every branch and sets ``start`` during the first, with one
+branch, each branch in turn, or two branches pausing 10 to 60 cycles between their replays. On
+the RTL of release 1.4 the run never started::
+
+   ERROR 494486.70 ns: pauses 0, 0, 0, 14: BIST not done 120.0 us after the request
+
+A pending request held each partition by its own idleness, while the controller waited for the
+whole datapath, which counts windows read out at partition 0. The late partition was held while
+the others read out a window that needed it. The activity block now counts the windows that each
+partition has read out beyond the slowest, and holds only a partition that no other has read out
+more windows than, or as many and started the next. Idle also needs every partition to have read
+out the same windows.
+
+A first version compared only the windows read out. It held the late partition while the others
+ran their second replay, so that replay followed theirs, and ``bist_skew`` failed its bound on
+the time to done in 24 of its cases (STATUS 0x25, the run still waiting at 120 us). Counting a
+busy partition's next window as well lets the late partition run beside the others. Measured with a probe in ``bist_skew``, a busy
+partition's ``fe<b>_ready`` now falls five cycles after its busy falls, against three before,
+because its own count moves on the edge after the top's output register takes its last readout
+word. The port reference gives the new figure.
+
+MBIST status
+------------
+
+``bist_capture`` plants a stuck cell in one bank, runs BIST 30 times at two phases of
+``test_clk`` against ``clk_core``, each time starting its captures of the MBIST register one
+``test_clk`` cycle later, and checks every capture. On the RTL of release 1.4::
+
+   ERROR 717266.70 ns: capture 4040 cycles after the request: MBIST register 000006 shows done with fail 1 and banks 00000, expected 10000
+
+Busy, done and fail crossed as three synchronizer bits, and the bank bits were held one edge
+behind done. The controller now takes the whole word in one core cycle and hands it to the TAP
+by a toggle handshake. A probe measured 33 to 63 ns from the core edge that sets done to the
+TAP's copy, and at most 66 ns for running, within the port reference's bound of eight
+``test_clk`` and four core cycles.
+
+APB reset in the configuration load
+-----------------------------------
+
+``cfg_load`` held the core-clock APB reset synchronizer's output, which asserts with the pin, as
+the select of some 356 registers along the band. A simulation can't show the split, which is a
+race of arrival times, so the check is sign-off's crossing check with the reset entries narrowed
+to the synchronizers that each reset releases. On the final netlist of release 1.4's RTL (laid
+out at commit ``0b1bca1``), with that configuration's reset entry replaced by the three narrowed
+ones, the check names the path::
+
+   FAIL  crossings    12 of 14 items passed, 22 s
+           fail unlisted/func: 2 crossings with no [[crossing]] entry: apb_presetn (asynchronous) to u_config_shadow.u_apb_reset.released (clk_core).
+
+The check sees where the reset enters the core, not that the synchronizer's output is used as a
+select; reset-domain crossings are outside it. After the change the APB reset reaches the core
+only through ``u_config_shadow.u_apb_reset_sync``, a synchronizer whose output is part of
+``cfg_load_enable``, and the check passes with the committed entries::
+
+   PASS  crossings    15 of 15 items passed, 43 s
+
+The other reset used as data, the APB side's copy of the core reset, was read too. It stays
+asserted for at least two ``apb_pclk`` edges after the pin, and every register it selects
+(``dirty``, ``cfg_req``, ``status_req``, ``snapshot``) takes its reset value on those edges, so a
+split on the first edge is overwritten while the core is still in reset. Its other uses are the
+read response (``apb_pslverr``, ``prdata``) and ``CFG_STATUS[1]``, which the port reference
+gives from the reset's first cycle. It is unchanged.
+
+Layout
+------
+
+The partition's netlist and final DEF are those of release 1.4. The top's first layout of the
+changed RTL missed setup at sign-off by 0.010 ns, on the core reset's path to ``u_branch3``'s
+``rst_n``::
+
+   fail setup/func/slow_1p08V_125C: -0.009839 ns (at least 0), u_core_reset.released$_DFF_PN0_/Q to u_branch3/rst_n
+
+The placer had drawn the reset synchronizer 650 um from the west end, and the tree ran 3 mm to
+the east end of ``u_branch3``. Moving the two flops alone to the reset pin left the bypass mux
+behind, and the path went there and back (+0.007 ns). With the mux beside them as well, the
+next layout met setup by +0.110 ns and hold by +0.056 ns at sign-off (``--only
+slack,electrical,crossings``).
