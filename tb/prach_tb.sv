@@ -196,6 +196,7 @@ module prach_tb;
   longint fe_pause_from [4] = '{-1, -1, -1, -1};
   int fe_source = SOURCE_RANDOM;
   int tag_error_pending [4] = '{0, 0, 0, 0};
+  int tag_error_pct [4] = '{2, 2, 2, 2};
   bit fe_wait_ready_after_reset = 1'b0;
 
   // partition model
@@ -936,7 +937,7 @@ module prach_tb;
     end
     sc_tag = 10'(pos_sc[b]);
     rep_tag = 7'(pos_rep[b]);
-    if (tag_error_pending[b] > 0 && $urandom_range(99, 0) < 2) begin
+    if (tag_error_pending[b] > 0 && $urandom_range(99, 0) < tag_error_pct[b]) begin
       tag_error_pending[b]--;
       case ($urandom_range(2, 0))
         0: sc_tag = sc_tag ^ 10'(1 << $urandom_range(9, 0));
@@ -3204,6 +3205,86 @@ module prach_tb;
     require(count_record, "records");
   endtask
 
+  // one replay whose branches send the given numbers of wrong tags, each at its own rate
+  task automatic wrong_tag_replay(int count [4], int pct [4], inout int sent [4]);
+    tag_error_pending = count;
+    tag_error_pct = pct;
+    start_traffic(1);
+    wait_drained();
+    for (int b = 0; b < 4; b++) begin
+      if (tag_error_pending[b] != 0)
+        fail($sformatf("bench: branch %0d sent %0d of %0d wrong tags", b, count[b] - tag_error_pending[b],
+                       count[b]));
+      sent[b] += count[b] - tag_error_pending[b];
+      tag_error_pending[b] = 0;
+      tag_error_pct[b] = 2;
+    end
+  endtask
+
+  // TAG_ERR01 and TAG_ERR23 against the wrong tags sent since the core reset
+  task automatic check_tag_errors(int sent [4]);
+    int expected;
+    for (int b = 0; b < 4; b++) begin
+      expected = (sent[b] < 65535) ? sent[b] : 65535;
+      if (tag_errors[b] != expected)
+        fail($sformatf("bench model: branch %0d counts %0d tag errors after %0d wrong tags", b, tag_errors[b],
+                       sent[b]));
+    end
+    check_status(1'b0);
+    note($sformatf("tag errors %04h %04h %04h %04h", tag_errors[0], tag_errors[1], tag_errors[2], tag_errors[3]));
+  endtask
+
+  // wrong tags on every branch until the counters saturate
+  task automatic test_tag_count();
+    settings_t s;
+    int sent [4] = '{0, 0, 0, 0};
+    int to_full [4];
+    engine_latency_min = 1;
+    engine_latency_max = 300;
+    dl_mode = 2;
+
+    // four different counts past 2,048 and 8,192
+    s = random_settings(16, 2);
+    configure(s);
+    wrong_tag_replay('{19569, 14998, 9645, 2876}, '{100, 75, 50, 25}, sent);
+    check_tag_errors(sent);
+    fe_stall_pct = 5;
+    wrong_tag_replay('{7778, 13000, 17000, 22000}, '{40, 60, 80, 100}, sent);
+    fe_stall_pct = 0;
+    check_tag_errors(sent);
+
+    // one below saturation
+    s = random_settings(16, 4);
+    configure(s);
+    for (int b = 0; b < 4; b++)
+      to_full[b] = 65534 - sent[b];
+    wrong_tag_replay(to_full, '{100, 100, 100, 100}, sent);
+    check_tag_errors(sent);
+
+    // exactly at saturation on branch 0, past it on the others
+    s = random_settings(4, 1);
+    configure(s);
+    wrong_tag_replay('{1, 2, 839, 3356}, '{100, 100, 100, 100}, sent);
+    check_tag_errors(sent);
+    start_traffic(1);
+    wait_drained();
+    check_tag_errors(sent);
+
+    // an apb reset keeps the counts, a core reset clears them
+    apb_reset();
+    repeat (3) @(posedge apb_pclk);
+    wait_loaded();
+    check_tag_errors(sent);
+    configure(s);
+    core_reset();
+    wait_loaded();
+    sent = '{0, 0, 0, 0};
+    check_tag_errors(sent);
+    wrong_tag_replay('{3, 5, 7, 11}, '{10, 10, 10, 10}, sent);
+    check_tag_errors(sent);
+    require(count_record, "records");
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -3232,6 +3313,7 @@ module prach_tb;
       "zone_tail": test_zone_tail();
       "bist_skew": test_bist_skew();
       "bist_capture": test_bist_capture();
+      "tag_count": test_tag_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
