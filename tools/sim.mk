@@ -7,7 +7,7 @@ SIM_THREADS ?= 3
 SIM_PERIOD_NS ?= 7.84
 
 SIM_RUNS := workload fullscale edges replays resets_core resets_domains resets_sweep control capture bist records \
-  zone_tail bist_skew bist_capture
+  zone_tail bist_skew bist_capture tag_count
 
 SIM_RTL ?= rtl/prach_pkg.sv $(sort $(filter-out rtl/prach_pkg.sv,$(wildcard rtl/*.sv)))
 SIM_TB := tb/prach_model_pkg.sv tb/prach_tb.sv tb/prach_probes.sv
