@@ -89,9 +89,7 @@
       "+test=control +seed=1",
       "+test=capture +seed=1",
       "+test=bist +seed=1",
-      "+test=records +seed=1",
-      "+test=zone_tail +seed=1",
-      "+test=tag_count +seed=1"
+      "+test=records +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

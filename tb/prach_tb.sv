@@ -3243,6 +3243,12 @@ module prach_tb;
     engine_latency_max = 300;
     dl_mode = 2;
 
+    // counts from a core reset, since the run follows the control checks
+    s = random_settings(16, 2);
+    configure(s);
+    core_reset();
+    wait_loaded();
+
     // four different counts past 2,048 and 8,192
     s = random_settings(16, 2);
     configure(s);
@@ -3306,14 +3312,18 @@ module prach_tb;
       "resets_core": test_resets_core();
       "resets_domains": test_resets_domains();
       "resets_sweep": test_resets_sweep();
-      "control": test_control();
+      "control": begin
+        test_control();
+        test_tag_count();
+      end
       "capture": test_capture();
       "bist": test_bist();
-      "records": test_records();
-      "zone_tail": test_zone_tail();
+      "records": begin
+        test_records();
+        test_zone_tail();
+      end
       "bist_skew": test_bist_skew();
       "bist_capture": test_bist_capture();
-      "tag_count": test_tag_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
