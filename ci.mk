@@ -3,9 +3,9 @@ CI_OUT := build/ci
 CI_JOBS ?= 6
 LEVELS := prach_branch prach_top
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-equivalence
+.PHONY: ci ci-model ci-function ci-bench-extra ci-flow ci-early ci-equivalence
 
-ci: ci-model ci-function ci-flow ci-early ci-equivalence
+ci: ci-model ci-function ci-bench-extra ci-flow ci-early ci-equivalence
 
 ci-model:
 	python3 model/check_model.py
@@ -20,6 +20,10 @@ ci-function:
 	wait $$branch; first=$$?; wait $$top; second=$$?; \
 	cat $(CI_OUT)/prach_branch_function.txt $(CI_OUT)/prach_top_function.txt; \
 	test $$first -eq 0 -a $$second -eq 0
+
+# the testbench runs that sign-off's bench leaves out, in the four-state simulator
+ci-bench-extra:
+	$(MAKE) -f tools/sim.mk four-state-extra -j 2
 
 # the partition first, because the top is placed with its routed views
 ci-flow:
