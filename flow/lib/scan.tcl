@@ -160,19 +160,45 @@ proc order_strip {flops band} {
 }
 
 # a flop whose reset pin is driven by logic, not tied off
-proc has_reset {flop} {
+proc has_reset {flop {through_buffers 0}} {
     set iterm [$flop findITerm RESET_B]
     if {$iterm eq "NULL"} {
         return 0
     }
     set net [$iterm getNet]
-    return [expr {$net ne "NULL" && ![net_is_tied $net]}]
+    if {$net eq "NULL" || [net_is_tied $net]} {
+        return 0
+    }
+    if {!$through_buffers} {
+        return 1
+    }
+
+    # the repair ahead of placement drives some tied pins through inverters and buffers
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match {sg13g2_[bi][un][fv]_*} [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL" || [net_is_tied $net]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Chain i runs from the net heads(i) to the output port tails(i). A chain never ends on the first
 # stage of a synchronizer, whose capture of the chain's last bit would be a new crossing, nor on a
 # register that tail_exclude names. With tail_reset set, it ends on a flop with a reset, so that
-# scan_out is known after reset.
+# scan_out is known after reset. At 1 a reset pin counts unless a tie drives it directly; at 2 also
+# unless the tie reaches it through buffers and inverters. The partition keeps 1, with which some
+# of its chains end on flops whose reset is tied; they end inside the top's chains, whose tails
+# take 2.
 proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclude {}}} {
     set block [ord::get_db_block]
     set flops [instances_of sg13g2_sdf*]
@@ -197,7 +223,7 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclu
         set chain [order_strip $strip $band]
         for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
             set flop [lindex $chain $k]
-            if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop])
+            if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop [expr {$tail_reset > 1}]])
                     && ![matches_any $tail_exclude [$flop getName]]} {
                 break
             }

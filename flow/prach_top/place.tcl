@@ -12,7 +12,7 @@ for {set i 0} {$i < $::level(scan_chains)} {incr i} {
     lappend heads [[$last_partition findITerm "scan_out\[$i\]"] getNet]
     lappend tails [$block findBTerm "scan_out\[$i\]"]
 }
-puts "scan chains: [stitch_scan_chains $heads $tails $::level(sync_first_stage) 1 $::level(scan_tail_exclude)]"
+puts "scan chains: [stitch_scan_chains $heads $tails $::level(sync_first_stage) 2 $::level(scan_tail_exclude)]"
 
 # A link from the last partition that kept a port's name reads as a second driver of that port in
 # a netlist written from the DEF.
