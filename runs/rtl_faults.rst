@@ -11,17 +11,25 @@ Testbench runs
 --------------
 
 Three runs were added (commit ``5d57b82``), written from the specification and the port
-reference: ``zone_tail``, ``bist_skew`` and ``bist_capture``. They ran in the four-state
-simulator (``make -f tools/sim.mk poppy-NAME``) on the RTL before and after the change.
+reference: ``zone_tail``, ``bist_skew`` and ``bist_capture``. Sign-off's bench takes twelve runs
+at most and about 40 seconds in all, so the zone-tail checks now follow the record checks in the
+``records`` run (commit ``69af7aa``), and ``bist_skew`` and ``bist_capture`` (10 and 15 s in
+Verilator) run outside it in the four-state simulator, in CI too (``ci-bench-extra``). The runs
+were made with ``make -f tools/sim.mk poppy-NAME`` on the RTL before and after the change.
 
-==============  ============================  ==========================================
-run             RTL of release 1.4            RTL after the change
-==============  ============================  ==========================================
-zone_tail       fails, 12 errors              passes
-bist_skew       fails, 9 errors               passes
-bist_capture    fails, 2 errors               passes
-the other 11    pass                          pass
-==============  ============================  ==========================================
+==============  ===================================  ============================
+run             RTL of release 1.4                   RTL after the change
+==============  ===================================  ============================
+zone_tail       fails, 12 errors                     passes
+records         fails, 12 errors (zone-tail part)    passes
+bist_skew       fails, 9 errors                      passes
+bist_capture    fails, 2 errors                      passes
+the other 10    pass                                 pass
+==============  ===================================  ============================
+
+The ``control`` run now also counts wrong tags to the counters' saturation at 0xFFFF (commit
+``ca68a72``), because sign-off's mutants of the changed RTL left the counters' bits 11 and 13
+stuck at 0 alive: no run reached 2,048 tag errors on a branch.
 
 Record FIFO
 -----------
