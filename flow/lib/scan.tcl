@@ -192,13 +192,25 @@ proc has_reset {flop {through_buffers 0}} {
     return 1
 }
 
+# index of the last flop before position end that may end a chain, or -1
+proc tail_candidate {chain end sync_first_stage tail_reset tail_exclude} {
+    for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
+        set flop [lindex $chain $k]
+        if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop [expr {$tail_reset > 1}]])
+                && ![matches_any $tail_exclude [$flop getName]]} {
+            return $k
+        }
+    }
+    return -1
+}
+
 # Chain i runs from the net heads(i) to the output port tails(i). A chain never ends on the first
 # stage of a synchronizer, whose capture of the chain's last bit would be a new crossing, nor on a
 # register that tail_exclude names. With tail_reset set, it ends on a flop with a reset, so that
 # scan_out is known after reset. At 1 a reset pin counts unless a tie drives it directly; at 2 also
-# unless the tie reaches it through buffers and inverters. The partition keeps 1, with which some
-# of its chains end on flops whose reset is tied; they end inside the top's chains, whose tails
-# take 2.
+# unless the tie reaches it through buffers and inverters, and a chain with no such flop takes one
+# from the nearest chain. The partition keeps 1, with which some of its chains end on flops whose
+# reset is tied; they end inside the top's chains, whose tails take 2.
 proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclude {}}} {
     set block [ord::get_db_block]
     set flops [instances_of sg13g2_sdf*]
@@ -213,6 +225,7 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclu
     set total [llength $placed]
     set start 0
     set chains {}
+    set tailless {}
     for {set i 0} {$i < $count} {incr i} {
         set size [expr {$total / $count + ($i < $total % $count ? 1 : 0)}]
         set strip {}
@@ -221,18 +234,42 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclu
         }
         incr start $size
         set chain [order_strip $strip $band]
-        for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
-            set flop [lindex $chain $k]
-            if {![string match $sync_first_stage [$flop getName]] && (!$tail_reset || [has_reset $flop [expr {$tail_reset > 1}]])
-                    && ![matches_any $tail_exclude [$flop getName]]} {
-                break
-            }
-        }
+        set k [tail_candidate $chain [llength $chain] $sync_first_stage $tail_reset $tail_exclude]
         if {$k >= 0} {
             lappend chain [lindex $chain $k]
             set chain [lreplace $chain $k $k]
         }
         lappend chains $chain
+        lappend tailless [expr {$k < 0}]
+    }
+
+    # A strip of datapath registers can hold no flop with a reset. At 2 such a chain takes the
+    # last fitting flop, short of its tail, of the nearest chain that has one.
+    if {$tail_reset > 1} {
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $tailless $i]} {
+                continue
+            }
+            for {set offset 1} {$offset < $count} {incr offset} {
+                foreach j [list [expr {$i + $offset}] [expr {$i - $offset}]] {
+                    if {$j < 0 || $j >= $count || [lindex $tailless $j]} {
+                        continue
+                    }
+                    set donor [lindex $chains $j]
+                    set k [tail_candidate $donor [expr {[llength $donor] - 1}] $sync_first_stage $tail_reset $tail_exclude]
+                    if {$k >= 0} {
+                        lset chains $i [linsert [lindex $chains $i] end [lindex $donor $k]]
+                        lset chains $j [lreplace $donor $k $k]
+                        lset tailless $i 0
+                        puts "scan chain $i ends on [[lindex $donor $k] getName] of chain $j"
+                        break
+                    }
+                }
+                if {![lindex $tailless $i]} {
+                    break
+                }
+            }
+        }
     }
 
     foreach chain $chains head $heads tail $tails {

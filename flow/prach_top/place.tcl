@@ -24,6 +24,12 @@ foreach head $heads {
     incr index
 }
 
+# The partitions' reset pins get a net of their own at the synchronizer. Each needs the reset 3.2 ns
+# ahead of its clock for its own tree, and at the leaves of the top's reset tree, which reaches
+# some 7,000 registers, u_branch1 and u_branch3 missed that by up to 0.04 ns.
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins {u_branch0/rst_n u_branch1/rst_n u_branch2/rst_n u_branch3/rst_n}] \
+    -buffer_name partition_reset -net_name partition_reset
+
 global_placement -timing_driven -density 0.70 -incremental
 
 # The clock muxes go beside the clock pin in the middle of the south edge, where the shift clock
@@ -38,10 +44,10 @@ foreach name {u_clock_core u_clock_branch0 u_clock_branch1 u_clock_branch2 u_clo
     set x [expr {$x + [ord::microns_to_dbu 10]}]
 }
 
-# The core reset's synchronizer and its test bypass go beside the reset pin in the middle of the
-# south edge, so that its tree reaches every partition's rst_n over at most half the band. Drawn to
-# its registers, it stood 650 um from the west end, and u_branch3's rst_n, 3 mm away, missed
-# recovery by 10 ps.
+# The core reset's synchronizer, its test bypass and the partitions' reset buffer go beside the
+# reset pin in the middle of the south edge, so that the reset reaches every partition's rst_n over
+# at most half the band. Drawn to its registers, the synchronizer stood 650 um from the west end,
+# and u_branch3's rst_n, 3 mm away, missed recovery by 10 ps.
 set pin_box [[$block findBTerm rst_core_n] getBBox]
 set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 20]}]
 set y [expr {[$pin_box yMax] + [ord::microns_to_dbu 30]}]
@@ -52,11 +58,13 @@ foreach iterm [[$block findNet u_core_reset.released] getITerms] {
         lappend reset_registers [$inst getName]
     }
 }
+lappend reset_registers {*}[lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] partition_reset*]
 foreach name $reset_registers {
     [$block findInst $name] setLocation $x $y
     set x [expr {$x + [ord::microns_to_dbu 10]}]
 }
 puts "core reset synchronizer beside its pin: $reset_registers"
+
 estimate_parasitics -placement
 if {[llength [info procs keep_port_buffers]] > 0} {
     keep_port_buffers
