@@ -27,6 +27,19 @@ bist_capture    fails, 2 errors                      passes
 the other 10    pass                                 pass
 ==============  ===================================  ============================
 
+What the runs leave out:
+
+- ``bist_skew`` and ``bist_capture`` are not in sign-off's bench, so its mutants and coverage
+  don't use them. ``bist_capture`` also needs a planted fault, which sign-off's bench, with the
+  kit's SRAM model and no probes, can't give at the top.
+- The simulators have no metastability, so the check that running and done never read 0
+  together at the end of a run was never seen failing; on release 1.4's RTL its bits crossed
+  in step in every simulated run.
+- In ``bist_skew`` the request always comes in the second repetition of the first replay, with
+  ``W`` = 4 and ``N`` = 1; other request times and window settings are not swept. Its cases with
+  branch 0 late pass on release 1.4's RTL too, because the windows were counted at partition 0.
+- ``zone_tail`` runs at ``LANES`` = 4 only.
+
 The ``control`` run now also counts wrong tags to the counters' saturation at 0xFFFF (commit
 ``ca68a72``), because sign-off's mutants of the changed RTL left the counters' bits 11 and 13
 stuck at 0 alive: no run reached 2,048 tag errors on a branch.
@@ -135,3 +148,39 @@ the east end of ``u_branch3``. Moving the two flops alone to the reset pin left 
 behind, and the path went there and back (+0.007 ns). With the mux beside them as well, the
 next layout met setup by +0.110 ns and hold by +0.056 ns at sign-off (``--only
 slack,electrical,crossings``).
+
+The sign-off run of that layout with ``--record`` passed every check but the bench's run count
+(thirteen runs then, eleven since), and wrote the top's figures to runs/signoff.csv. The netlist
+simulations passed but for the X check::
+
+   ERROR: tests/netlist/xcheck_tb.sv:122: xcheck: scan_out[13] is x in cycle 4 after reset
+   XCHECK FAIL
+
+Chain 13 ended on ``u_power_combiner.branch_power[3][5]``, which has no reset. The chains are cut
+from the registers sorted by x, and that chain's strip, in the power combiner, held no flop with
+a reset, so the stitch kept its last flop. The top's stitch now takes such a chain's tail from the
+nearest chain that has one, and counts a reset pin as tied when the tie reaches it through the
+repair's buffers and inverters (commits ``5ff4e67`` and the one after). The partition's stitch
+is unchanged.
+
+Mutants
+-------
+
+Sign-off's mutants of the changed top, drawn from its RTL, were first caught 25 of 30 (83%,
+under the bar of 85%), 18 of 20 in control. Two survivors were bits of the tag error counters
+stuck at 0 (``tag_errors[43]``, bit 11 of branch 2, and ``tag_errors[13]``, bit 13 of branch 0),
+since no run counted 2,048 tag errors on a branch. The ``control`` run now counts wrong tags to
+the counters' saturation, and it failed on scratch copies of the RTL with bit 11 or bit 13 stuck
+and with the saturation removed. With it the mutants are 26 of 30 and 18 of 20. The survivors:
+
+- ``u_correlation_output3.tag_error`` (and, in control, ``u_correlation_output0``'s) never reset:
+  the register takes the partition's flag on every edge, and the clock runs through the reset,
+  so it is known before the counters leave reset.
+- ``u_record_fifo.block_last`` inverted in ``block_start``: the discard of the records in the bank
+  comes one cycle later in the block, with the same count.
+- ``A_BIST_CLK`` of one bank of ``u_branch0`` inverted: the bank's BIST accesses move half a
+  cycle, and the RTL model still reads back what was written.
+- ``lead`` bit 1 stuck at 0 in the saturation test of ``datapath_activity``: it matters only with
+  a partition 15 windows ahead of another, past what the specification allows.
+- ``u_mbist_controller.bist_men`` never reset (control): it is loaded on every edge from a reset
+  state machine.
