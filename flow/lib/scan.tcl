@@ -208,8 +208,8 @@ proc tail_candidate {chain end sync_first_stage tail_reset tail_exclude} {
 # stage of a synchronizer, whose capture of the chain's last bit would be a new crossing, nor on a
 # register that tail_exclude names. With tail_reset set, it ends on a flop with a reset, so that
 # scan_out is known after reset. At 1 a reset pin counts unless a tie drives it directly; at 2 also
-# unless the tie reaches it through buffers and inverters, and a chain with no such flop takes one
-# from the nearest chain. The partition keeps 1, with which some of its chains end on flops whose
+# unless the tie reaches it through buffers and inverters, and a chain with no such flop trades its
+# last flop for one of the nearest chain's. The partition keeps 1, with which some of its chains end on flops whose
 # reset is tied; they end inside the top's chains, whose tails take 2.
 proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclude {}}} {
     set block [ord::get_db_block]
@@ -243,8 +243,9 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclu
         lappend tailless [expr {$k < 0}]
     }
 
-    # A strip of datapath registers can hold no flop with a reset. At 2 such a chain takes the
-    # last fitting flop, short of its tail, of the nearest chain that has one.
+    # A strip of datapath registers can hold no flop with a reset. At 2 such a chain swaps its last
+    # flop for the last fitting flop, short of its tail, of the nearest chain that has one, so that
+    # the lengths stay balanced.
     if {$tail_reset > 1} {
         for {set i 0} {$i < $count} {incr i} {
             if {![lindex $tailless $i]} {
@@ -258,8 +259,9 @@ proc stitch_scan_chains {heads tails sync_first_stage {tail_reset 0} {tail_exclu
                     set donor [lindex $chains $j]
                     set k [tail_candidate $donor [expr {[llength $donor] - 1}] $sync_first_stage $tail_reset $tail_exclude]
                     if {$k >= 0} {
-                        lset chains $i [linsert [lindex $chains $i] end [lindex $donor $k]]
-                        lset chains $j [lreplace $donor $k $k]
+                        set taker [lindex $chains $i]
+                        lset chains $i [lreplace $taker end end [lindex $donor $k]]
+                        lset chains $j [lreplace $donor $k $k [lindex $taker end]]
                         lset tailless $i 0
                         puts "scan chain $i ends on [[lindex $donor $k] getName] of chain $j"
                         break
