@@ -50,8 +50,11 @@ proc transitions_near_limit {limit_ns} {
 proc split_long_nets {limit_ns cell} {
     set split 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0
-                || [ord::dbu_to_microns [[$net getWire] getLength]] < 1000} {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set routed [ord::dbu_to_microns [[$net getWire] getLength]]
+        if {$routed < 1000} {
             continue
         }
         set loads {}
@@ -76,7 +79,7 @@ proc split_long_nets {limit_ns cell} {
         set x [ord::dbu_to_microns [expr {([$from xCenter] + [$to xCenter]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$from yCenter] + [$to yCenter]) / 2}]]
         insert_buffer -buffer_cell $cell -load_pins $load -location [list $x $y] -buffer_name split -net_name split
-        puts "eco: [$net getName], [format %.0f [ord::dbu_to_microns [[$net getWire] getLength]]] um, [format %.3f $slew] ns; buffer halfway"
+        puts "eco: [$net getName], [format %.0f $routed] um, [format %.3f $slew] ns; buffer halfway"
         incr split
     }
     return $split
