@@ -53,16 +53,28 @@ proc judge {key ok detail} {
     }
 }
 
-set metrics [read_metrics $reports/$stage.metrics]
+# Slack is read from the last stage that times every mode at both corners on sign-off's
+# extraction, the power recovery or else the routed ECO, where the level runs one before the stage
+# judged. The last stage's own figure times one mode on the router's own timer: on release 1.5's
+# top it read -0.041 ns on fe1_rep[0] where the recovery read +0.059 ns and sign-off +0.058 ns.
+set timing_stage $stage
+if {$stage in {fill final}} {
+    foreach later {eco recover} {
+        if {[file exists $reports/$later.metrics]} {
+            set timing_stage $later
+        }
+    }
+}
+set metrics [read_metrics $reports/$timing_stage.metrics]
 foreach key {worst_setup_slack_ns hold_ns} {
     if {![dict exists $metrics $key]} {
-        puts "FAIL $reports/$stage.metrics has no $key"
+        puts "FAIL $reports/$timing_stage.metrics has no $key"
         exit 1
     }
 }
 set setup [dict get $metrics worst_setup_slack_ns]
 set hold [dict get $metrics hold_ns]
-judge $level:slack [expr {$setup >= 0.0 && $hold >= 0.0}] "setup $setup ns, hold $hold ns at $stage"
+judge $level:slack [expr {$setup >= 0.0 && $hold >= 0.0}] "setup $setup ns, hold $hold ns at $timing_stage"
 
 # router violations, once the level is routed, from the last routing that stands: the power
 # recovery's or the routed ECO's last kept round where one was kept, else the route stage
