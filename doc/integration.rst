@@ -9,6 +9,8 @@ on the four die edges, its supply straps on TopMetal2 and its views. What the
 ports carry, their protocols and the registers behind them are given in the
 interface reference.
 
+The section Release 1.5 candidate gives the mended RTL's top layout at commit
+``4c390b1``, which is not a declared release.
 The section Release 1.4 and the supply figures (section Supply) are those of
 release 1.4's final layouts at commit ``fde42f4``, from its release runs and
 its hand-off. The other figures below are those of release 1.2's final layouts
@@ -22,6 +24,40 @@ the same in every layout.
 Both levels are signed off at release 1.2: each release run ended in SIGNOFF
 PASS under the release bars, and the project's checks and netlist simulations
 passed (run record Releases, section Release 1.2).
+
+Release 1.5 candidate
+=====================
+
+The mended RTL changes no port, pin name or width (run record RTL faults).
+Three timings at the ports change, as the interface reference states them: a
+busy partition's ``fe<b>_ready`` falls five cycles after its replay ends when
+a BIST request waits, and a partition that another is ahead of is released
+until it catches up (Branch link, BIST run); the MBIST register is three to
+eight ``test_clk`` cycles and up to four core cycles behind the core (BIST
+run); and configuration loads are blocked from the third or fourth
+``clk_core`` edge after ``apb_presetn`` falls (Reset behaviour at the ports).
+
+Its layout at commit ``4c390b1`` passed sign-off under the release bars at
+both levels, but the top's hold cells take 2.978% of its cell area against
+2%, so it is not a release, and no hand-off was written from it. The
+partition's layout and views are release 1.4's, the same final DEF. The top's
+layout is new, so release 1.4's hand-off of the top is the one that stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Candidate at ``4c390b1``
+   * - power at the workload, the top with its partitions
+     - 230.05 mW
+     - 231.33 mW
+   * - setup and hold slack by sign-off (top)
+     - +0.128 ns, +0.094 ns
+     - +0.058 ns, +0.100 ns
+   * - hold cells (top)
+     - 1.696%
+     - 2.978%
 
 Release 1.4
 ===========

@@ -146,6 +146,14 @@ load, and a power recovery stage on the routed database. The block draws
 The partition's clock insertion misses its budget by more than before
 (Partition clock insertion).
 
+The mended RTL (RTL freeze) is laid out at commit ``4c390b1`` as release 1.5's
+candidate. A fresh clone gave SIGNOFF PASS under the release bars at both
+levels, with the partition's layout that of release 1.4 and the top's core
+reset synchronizer, bypass and partition reset buffer beside its pin
+(Floorplan), and the block draws 231.33 mW at the workload. The top's hold
+cells take 2.978% of its cell area against 2% (Hold buffers), so it is not
+declared (run record Releases, section Release 1.5 candidate).
+
 Changes after release 1.2
 -------------------------
 
@@ -1970,7 +1978,11 @@ The rest of the band is the spine:
 * the correlation output registers below each gap, next to the pins (the
   gaps themselves hold no cells),
 * the profile input and ``power_combiner`` near the middle of the south edge,
-  with the clock multiplexers beside ``clk_core``,
+  with the clock multiplexers beside ``clk_core``, and the core reset's
+  synchronizer, its test bypass and the buffer of the four partitions'
+  ``rst_n`` beside ``rst_core_n``, so that the reset reaches each partition
+  over at most half the band (a partition's ``rst_n`` needs it 3.2 ns ahead
+  of its clock pin),
 * each ``hypothesis_accumulator`` below its SRAM's pins,
 * ``peak_detector`` and the record FIFO toward the east pins,
 * each partition's port registers beside its correlation output registers,

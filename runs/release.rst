@@ -352,3 +352,62 @@ section Release 1.4).
 At earlier commits, sign-off's lock check now fails on ``tb/`` alone, since their testbench is
 older than the one locked for this release. Release 1.3 is rebuilt with ``make eco-signoff`` at
 commit ``8a7eab7``, whose ECO targets are no longer in the mainline.
+
+Release 1.5 candidate
+---------------------
+
+The mended RTL (run record RTL faults) was laid out at commit ``4c390b1``: the top laid out
+again, the partition's layout that of release 1.4. Both levels passed sign-off under the release
+bars, but the top's hold cells are over their target, so release 1.5 is not declared.
+
+Runs
+~~~~
+
+A fresh clone of the project at commit ``4c390b1``, with an empty build folder and the lock copied
+in, ran ``make LEVEL=prach_branch gds abstract`` and then ``make signoff LEVEL=prach_branch`` and
+``make signoff LEVEL=prach_top`` side by side, each with ``SIGNOFF_FLAGS=--release``: the top
+needs only the partition's views to be laid out, and its sign-off read the partition's finished
+run at its end. The whole took 44 minutes. The partition's final DEF was
+``a5924cab8ce4d80a4ca2a91e683cf3bd``, release 1.4's, and the top's
+``5370a3d1d54b6afdd6e11dc741083f7e``, the layout judged last in the run record RTL faults. The
+lock holds only the limits, which are the same at every release's commit.
+
+Verdicts
+~~~~~~~~
+
+==============  =========  =============================================================
+level           commit     release verdict
+==============  =========  =============================================================
+prach_branch    4c390b1    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+                           rebuilt, levels, faults
+prach_top       4c390b1    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen,
+                           rebuilt, faults
+==============  =========  =============================================================
+
+Project checks and simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ====================================================
+check                              result
+=================================  ====================================================
+hold cells                         partition 0.732%; top **2.978%**, 1,991 cells, over
+                                   the 2% limit (release 1.4: 461 cells, 1.696%)
+clock-path transition              every mode at both corners at both levels pass; worst
+                                   top clock pin 0.212 ns
+flat timing, both levels           every mode passes at both corners
+static drop, function              both levels added at most 0.866% ``VDD``
+static drop, shift (estimate)      at most 0.348% ``VDD``
+TopMetal2 spacing, channels        pass
+shift simulation                   16 chains at both levels
+X check, BIST, ordered capture     XCHECK PASS, BIST PASS (clean, bank 9 and bank 19
+                                   faulty), CAPTURE PASS
+=================================  ====================================================
+
+Sign-off's figures at the top: setup +0.058 ns (the core reset's path to ``u_branch3``'s
+``rst_n``), hold +0.100 ns, IR 0.780%, 231.33 mW with the partitions (44.36 mW in the top's own
+cells), mutants 26 of 30 and 18 of 20, coverage 98.54% and 95.13%, no pin over a transition
+limit. The partition's figures are release 1.4's: setup +0.144 ns, hold +0.049 ns, 46.74 mW.
+
+The top's hold cells rose from 461 to 1,991 with this layout's ECO. The cause was not found in
+this run: the layout of run 72 in runs.csv had 1.735%, before the partition reset buffer, the
+scan tail changes and the halfway split. No hand-off was written.

@@ -158,10 +158,53 @@ simulations passed but for the X check::
 
 Chain 13 ended on ``u_power_combiner.branch_power[3][5]``, which has no reset. The chains are cut
 from the registers sorted by x, and that chain's strip, in the power combiner, held no flop with
-a reset, so the stitch kept its last flop. The top's stitch now takes such a chain's tail from the
-nearest chain that has one, and counts a reset pin as tied when the tie reaches it through the
-repair's buffers and inverters (commits ``5ff4e67`` and the one after). The partition's stitch
-is unchanged.
+a reset, so the stitch kept its last flop. The top's stitch now trades such a chain's last flop
+for the last fitting flop of the nearest chain that has one, and counts a reset pin as tied when
+the tie reaches it through the repair's buffers and inverters (commits ``5ff4e67``, ``696abc6``
+and ``06b75e4``). A first version moved the flop without the trade, which left chains of 396 and
+398 flops, and the scan target check (``make check``) failed on it in CI::
+
+   FAIL scan_balance: lengths 396 to 398, 6356 of 6356 scan flops stitched
+
+The partition's stitch is unchanged.
+
+That layout passed the X check, but its ECO left setup at -0.040 ns on the core reset's path to
+``u_branch1``'s ``rst_n``. A partition's ``rst_n`` needs the reset 3.2 ns ahead of its clock pin
+for the partition's own reset tree, and the pins hung at the leaves of the top's reset tree,
+which reaches some 7,000 registers. The four pins now hang on a buffer of their own
+(``partition_reset1``), placed beside the synchronizer before the timing-driven placement, so
+the repair buffers their net alone. Sign-off on that layout (``--only
+slack,electrical,crossings``, and the X check)::
+
+   PASS  crossings    15 of 15 items passed, 28 s
+   PASS  electrical   37 of 37 items passed, 123 s
+   PASS  slack        90 of 90 items passed, 124 s
+   figures: period_ns=7.84 setup_slack_ns=0.008575 hold_slack_ns=0.10306
+   XCHECK PASS
+
+The chain trade that followed (commit ``06b75e4``) moved the layout again: setup +0.058 ns and
+hold +0.100 ns, but sign-off read one transition over the limit::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst _21705_/B_N 1.008 ns (at most 1)
+
+The net runs 1.7 mm nearly straight from an ``inv_16`` to that one pin. The ECO's timer, which
+takes each gate's own input slew where sign-off's takes the worst of a gate's inputs, had it at
+1.007 ns by its own figure but no pin over the limit by its count, so no transition trial ran,
+and the trial's repair would only have put a buffer beside the driver. The top's transition
+trials now also count long nets with a load within 3% of the limit, and split a nearly straight
+net to one load with a buffer halfway (commit ``4c390b1``). On that layout::
+
+   PASS  crossings    15 of 15 items passed, 21 s
+   PASS  electrical   37 of 37 items passed, 108 s
+   PASS  slack        90 of 90 items passed, 108 s
+   figures: period_ns=7.84 setup_slack_ns=0.05803 hold_slack_ns=0.09959
+   XCHECK PASS
+
+and the scan target check passes (397 to 398 flops a chain). The worst setup path is the core
+reset's, to ``u_branch3``'s ``rst_n``, so the top's margin, 0.058 ns against +0.128 ns in
+release 1.4, is the reset tree's, not the datapath's. In each of these layouts the ECO's second
+round, aiming at its 0.1 ns margin, made setup worse and was taken back, and the power recovery
+stage was taken back too.
 
 Mutants
 -------
@@ -184,3 +227,13 @@ and with the saturation removed. With it the mutants are 26 of 30 and 18 of 20. 
   a partition 15 windows ahead of another, past what the specification allows.
 - ``u_mbist_controller.bist_men`` never reset (control): it is loaded on every edge from a reset
   state machine.
+
+Release candidate
+-----------------
+
+A fresh clone at commit ``4c390b1`` gave SIGNOFF PASS under the release bars at both levels, and
+the netlist simulations and the project's checks passed but one: the top's hold cells take 2.978%
+of its cell area (1,991 cells) against 2% (run record Releases, section Release 1.5 candidate).
+Release 1.5 is therefore not declared. CI's flow gate then read the final stage's own slack,
+-0.041 ns on ``fe1_rep[0]``, where sign-off read +0.058 ns on the same layout; the gate now reads
+the power recovery's report, timed in every mode on sign-off's extraction (commit ``af70d41``).

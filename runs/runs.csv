@@ -135,3 +135,14 @@ prach_top_hold_65,prach_top,routed ECO's hold aim 0.02 ns past its target where 
 prach_branch_release_66,prach_branch,release 1.4 sign-off by make signoff in a fresh clone (commit fde42f4): SIGNOFF PASS under the release bars (30 checks); own checks pass; 46.74 mW,0.144,,0.049,,0,373275,,release.rst
 prach_top_release_67,prach_top,release 1.4 sign-off by make signoff in a fresh clone (commit fde42f4): SIGNOFF PASS under the release bars (31 checks); own checks and netlist simulations pass; 230.05 mW,0.128,,0.094,,0,681298,,release.rst
 prach_top_handoff_68,prach_top,make handoff at both levels and make handoff-timing (commit fde42f4): 28 and 29 files; every slack positive; 2 setup differences over 20 ps at fast,0.129,,0.095,,,,,handoff.rst
+prach_top_rtl_69,prach_top,layout of the mended RTL (commit 76f9010 without the placement change): sign-off setup -0.010 ns on u_core_reset to u_branch3/rst_n,-0.010,,0.101,,0,,,rtl_faults.rst
+prach_top_rtl_70,prach_top,core reset synchronizer's two flops beside the reset pin; its bypass mux left behind: flow's setup +0.007 ns on the same path,0.007,,,,0,,,rtl_faults.rst
+prach_top_rtl_71,prach_top,synchronizer and bypass mux beside the reset pin (commit 693647e): sign-off setup +0.110 ns and hold +0.056 ns,0.110,,0.056,,0,688561,,rtl_faults.rst
+prach_top_record_72,prach_top,make signoff with --record on run 71's layout (commit 27c0da2): every check but the bench's run count; 230.79 mW; X check fails on scan_out[13],0.110,,0.056,,0,688561,,rtl_faults.rst
+prach_top_scan_73,prach_top,tail check through the repair's inverters (commit 5ff4e67): chain 13's strip holds no reset flop so its tail is unchanged; X check fails,0.110,,0.056,,0,688561,,rtl_faults.rst
+prach_top_scan_74,prach_top,chain 13 takes its tail from chain 14: X check passes; ECO's setup -0.040 ns on u_core_reset to u_branch1/rst_n,-0.040,,0.086,,0,,,rtl_faults.rst
+prach_top_reset_75,prach_top,partitions' resets on a buffer of their own beside the synchronizer (commit 696abc6): sign-off setup +0.009 ns and hold +0.103 ns; X check passes,0.009,,0.103,,0,,,rtl_faults.rst
+prach_top_scan_76,prach_top,chain 13 trades its last flop for chain 14's tail (commit 06b75e4): chains 397 to 398; sign-off setup +0.058 ns and hold +0.100 ns; one transition 1.008 ns at _21705_/B_N,0.058,,0.100,,0,,,rtl_faults.rst
+prach_top_slew_77,prach_top,ECO's transition trials count loads within 3% of the limit and split a straight 1.7 mm net halfway (commit 4c390b1): sign-off slack and transitions pass; X check passes,0.058,,0.100,,0,,,rtl_faults.rst
+prach_branch_release_78,prach_branch,release 1.5 candidate sign-off in a fresh clone (commit 4c390b1): SIGNOFF PASS under the release bars (30 checks); layout release 1.4's; own checks pass,0.144,,0.049,,0,373275,,release.rst
+prach_top_release_79,prach_top,release 1.5 candidate sign-off in a fresh clone (commit 4c390b1): SIGNOFF PASS under the release bars (31 checks); netlist simulations pass; hold cells 2.978% over 2%; 231.33 mW; not declared,0.058,,0.100,,0,700560,,release.rst

@@ -17,23 +17,44 @@ top's logic band along the south edge.
 
 ## Status
 
-**Release 1.4 is declared at commit `fde42f4`. A fresh clone at that commit
-with an empty build folder gave SIGNOFF PASS under the release bars at both
-levels, and the project's own checks and netlist simulations passed
-(runs/release.rst, section Release 1.4). The whole block draws 230.05 mW at the
-workload, 21.9% below release 1.3's 294.57 mW by the same measure
-(runs/power_recovery.rst). One specification target is open: the partition's
-clock insertion.**
+**Release 1.4 (commit `fde42f4`) stays the declared release. The RTL of record
+now mends four faults of release 1.4's top RTL (runs/rtl_faults.rst). Its
+layout at commit `4c390b1`, built in a fresh clone with an empty build folder,
+gave SIGNOFF PASS under the release bars at both levels, and the netlist
+simulations, flat timing, IR and transition checks passed, but the top's hold
+cells take 2.978% of its cell area against the specification's 2%, so release
+1.5 is not declared (runs/release.rst, section Release 1.5 candidate). Open:
+the top's hold cells and the partition's clock insertion.**
 
-Release 1.4 recovers power with release 1.3's function. The RTL of record now
-holds release 1.3's change (`STATUS[5]`), synthesized and placed with the rest.
-Clock gates stop the clocks of the register groups that load in part of the
-cycles, 31 in each partition and 61 at the top, each with `scan_en` as its
-test enable (specification, Clock gating; review cases CG-1 to CG-13 in
-doc/design_review.rst). The clock trees' leaves are sized to their load after
-the build, and a power recovery stage sizes cells down on the routed
-database where every scene keeps its margin. The testbench is release 1.3's,
-unchanged.
+The mended RTL changes only the top, and no port of either level:
+
+- The record FIFO's write buffer holds two records, so that a zone cut short
+  at lag 838, which completes one or two cycles after the zone before it,
+  loses neither record (specification, Record FIFO).
+- A BIST request holds only a partition that no other partition is ahead of,
+  and waits until every partition has read out the same windows, so front
+  ends out of step can't hang the datapath (specification, Memory BIST).
+- The TAP takes the BIST status as one word by a toggle handshake, so a
+  capture that shows done holds the run's bank fail bits (interface
+  reference, MBIST data register).
+- The APB reset reaches the configuration load only through a synchronizer,
+  so a reset can't split a load (specification, Clock gating).
+
+The partition's RTL, netlist and layout are release 1.4's. The top was laid
+out again, with its core reset synchronizer and a buffer of the partitions'
+resets beside the reset pin, each scan chain ending on a flop with a reset,
+and long straight nets near the transition limit split by the routed ECO. On
+that layout sign-off reads setup +0.058 ns and hold +0.100 ns at the top and
+231.33 mW for the block at the workload; the ECO's hold repair left 1,991 hold
+cells (461 in release 1.4), whose cause is not yet found. The testbench gained the runs that showed
+each fault (`zone_tail`, now part of `records`, `bist_skew` and
+`bist_capture`) and counts wrong tags to the counters' saturation (`control`).
+
+Release 1.4 recovered power with release 1.3's function, with clock gates on
+the register groups that load in part of the cycles (31 in each partition, 62
+at the top with the mended RTL), clock tree leaves sized to their load and a power
+recovery stage (specification, Clock gating; review cases CG-1 to CG-13 in
+doc/design_review.rst). Its breakdown against release 1.3 (runs/power_recovery.rst):
 
 | part (mW at the workload) | release 1.3 | release 1.4 | change |
 |---|---|---|---|
@@ -63,11 +84,15 @@ whole run (292.06 mW).
   the branches behind them and the sized leaves about 30 ps (specification,
   Partition clock insertion). Sign-off holds no limit on it, so it is not in
   signoff/pending.
-- Sign-off's mutants at the top are 26 of 30 with the testbench held, at the
-  bar; the four survivors are listed in runs/power_recovery.rst.
+- The mended RTL's layout draws 231.33 mW: the four partitions' 46.74 mW
+  each and 44.36 mW in the top's own cells, against 43.07 mW in release 1.4.
+- Sign-off's mutants of the mended top are 26 of 30 and 18 of 20 in control,
+  at the bar for all; the survivors are listed in runs/rtl_faults.rst.
 
 Figures: both levels from release 1.4's release run at commit `fde42f4`,
-unless a row names another run. runs/signoff.csv holds sign-off's figures;
+unless a row names another run. The mended RTL's layout at commit `4c390b1`
+meets every row but the top's hold cells (2.978%); its figures are in
+runs/release.rst, section Release 1.5 candidate. runs/signoff.csv holds sign-off's figures;
 runs/runs.csv and the records beside it give each run.
 
 | target | specification | measured | run |
@@ -101,12 +126,12 @@ runs/runs.csv and the records beside it give each run.
 ## Releases and how each is rebuilt
 
 Each release is rebuilt in a clone at its commit with an empty build folder
-and the lock copied in. Sign-off's lock check compares the testbench with the
-locked one of release 1.4, so at every commit before release 1.4's it now fails
-on `tb/` alone, whose testbench is older than the lock.
+and the lock copied in. The lock holds the limits, which are the same at every
+release's commit.
 
 | release | commit | rebuilt by | sign-off at its release |
 |---|---|---|---|
+| 1.5 candidate, not declared | `4c390b1` | as 1.4 | SIGNOFF PASS at both levels; the top's hold cells 2.978%, over the 2% target |
 | 1.4 | `fde42f4` | `make signoff LEVEL=prach_branch`, then `LEVEL=prach_top`, with `SIGNOFF_FLAGS=--release` | SIGNOFF PASS at both levels |
 | 1.3 | `8a7eab7` | `make eco-signoff SIGNOFF_FLAGS=--release` (release 1.2's layouts and the change in metal) | SIGNOFF PASS at both levels |
 | 1.2 | `48e28f1` | `make signoff` at each level | SIGNOFF PASS at both levels |
@@ -132,7 +157,8 @@ release 1.0 the power combiner's first stage takes the squarer's cross product
 as two 4 x 8 products, within the same two stages, because that stage missed
 setup by 0.198 ns at the top (runs/prach_top_release11.rst). Release 1.4 adds
 the clock gates, with release 1.3's power breakdown as their reason
-(runs/power_recovery.rst). The specification (doc/plan.rst, RTL freeze) lists
+(runs/power_recovery.rst). Release 1.5 mends four faults of the top's RTL,
+each shown by a failing testbench run or sign-off check (runs/rtl_faults.rst). The specification (doc/plan.rst, RTL freeze) lists
 the last changes and their reasons. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in runs/.
 
@@ -149,7 +175,8 @@ target check, a gate that fails on router violations or negative slack that
 signoff/pending doesn't list, the sign-off command's early run on each placed
 design, and the equivalence check against the RTL of each level's final
 netlist, the one that the last layout stage (`final`) writes after the routed
-ECO and the power recovery.
+ECO and the power recovery. It also runs `bist_skew` and `bist_capture`, the
+testbench runs that sign-off's bench leaves out, in the four-state simulator.
 
 On a clean checkout of this machine (15 cores) with an empty HOME, `make ci`
 (through `.ci/run`) took 18.2 minutes and passed at commit `c307780`, whose
