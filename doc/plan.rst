@@ -92,7 +92,7 @@ registered read of its bank, which opens its read register's gate. The
 testbench of release 1.3 is held unchanged for this release and passes in both
 simulators and in sign-off's bench and gate simulations.
 
-Release 1.5 mends four faults of the top's RTL, each with a testbench run or
+After release 1.4 the RTL mends four faults of the top, each with a testbench run or
 a sign-off check that failed before the change (run record RTL faults). The
 record FIFO's write buffer holds two records, because a zone cut short at lag
 838 completes one or two cycles after the zone before it (Record FIFO). A

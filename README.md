@@ -157,7 +157,7 @@ release 1.0 the power combiner's first stage takes the squarer's cross product
 as two 4 x 8 products, within the same two stages, because that stage missed
 setup by 0.198 ns at the top (runs/prach_top_release11.rst). Release 1.4 adds
 the clock gates, with release 1.3's power breakdown as their reason
-(runs/power_recovery.rst). Release 1.5 mends four faults of the top's RTL,
+(runs/power_recovery.rst). After release 1.4 the RTL mends four faults of the top,
 each shown by a failing testbench run or sign-off check (runs/rtl_faults.rst). The specification (doc/plan.rst, RTL freeze) lists
 the last changes and their reasons. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in runs/.
