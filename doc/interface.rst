@@ -778,14 +778,16 @@ A zone that ends at lag 838 enters the write buffer ``LANES + 16`` cycles after
 the word of lag 838 is on the pins, and the same rule gives ``det_valid``
 26 or 27 cycles after that word at ``LANES`` = 4.
 
-A zone cut short at lag 838, with one or two lags, completes one or two
-cycles after the zone before it, so its record enters the write buffer in
-cycle ``b + 1`` or ``b + 2``, where ``b`` and ``w`` are the earlier record's.
-The write buffer holds both. The first record is written in ``w`` and the
-second in ``w + 2``, and the writes go ahead of the refill reads, so the first
-is read back in ``w + 4`` and the second in ``w + 6``. With ``det_ready`` at 1,
-``det_valid`` rises for the first in cycle ``w + 12 - LANES`` and for the
-second in cycle ``w + 14 - LANES``, both records once and in zone order.
+A zone cut short at lag 838 with fewer than 13 lags completes that many
+cycles after the zone before it, whose record entered the write buffer in
+``b`` and was written in ``w``; the write buffer holds both records. When the
+second record is written in ``w + 2``, which one or two lags always give and
+three give when ``b`` is even, the writes go ahead of the refill reads, so the
+first record is read back in ``w + 4`` and the second in ``w + 6``, and with
+``det_ready`` at 1 ``det_valid`` rises for the first in cycle
+``w + 12 - LANES`` and for the second in cycle ``w + 14 - LANES``. Otherwise
+each record follows the rule above from its own write cycle. Both records
+come once and in zone order.
 
 ``det_replay`` is the replay number: 0 after a core reset and increased by one
 (modulo 256) after the last lag of every completed replay, whether or not it

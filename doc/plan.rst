@@ -95,7 +95,7 @@ simulators and in sign-off's bench and gate simulations.
 After release 1.4 the RTL mends four faults of the top, each with a testbench run or
 a sign-off check that failed before the change (run record RTL faults). The
 record FIFO's write buffer holds two records, because a zone cut short at lag
-838 completes one or two cycles after the zone before it (Record FIFO). A
+838 completes fewer than 13 cycles after the zone before it (Record FIFO). A
 BIST request holds only a partition that no other partition has started a
 window ahead of, and idle waits until every partition has read out the same
 windows (Activity and configuration loads, Memory BIST), because a partition
@@ -1338,16 +1338,17 @@ further from the pins.
 
 With ``det_ready`` held high the FIFO never fills. A zone is at least 13 lags,
 so the peak detector completes one zone at most every 13 cycles, except that a
-zone which runs past lag 838 with one or two lags left completes one or two
+zone which runs past lag 838 with fewer than 13 lags left completes that many
 cycles after the zone before it (``ZONE`` 419 x 3, 837 x 2 or 27 x 64, for
 example). The write buffer holds two records for that case. The bank takes a
 record's data in the cycle after its write is granted, so the buffer's head
-stays until then, and a record that arrives meanwhile waits behind it. The
-second record is written in the next odd cycle, two cycles after the first,
-and the first's refill read waits for that write, so the two are read back
-four and six cycles after the first write and leave the buffer empty well
-before the next zone can complete. This holds for
-one-window replays back to back. 64 records are those of one whole replay (at
+stays until then, and a record that arrives meanwhile waits behind it. When
+the second record is written two cycles after the first (one or two lags
+left, or three when the first record entered the buffer in an even cycle),
+the first's refill read waits for that write, so the two are read back four
+and six cycles after the first write; otherwise each record is written and
+read back as one alone. Either way the buffer is empty well before the next
+zone can complete. This holds for one-window replays back to back. 64 records are those of one whole replay (at
 most 64 zones), so a MAC that stalls for up to one replay loses nothing as
 long as the FIFO was empty when the replay's first zone completed.
 
