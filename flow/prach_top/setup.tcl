@@ -54,10 +54,14 @@ set ::level(repair_margins) {-cap_margin 20}
 # The routed ECO times sign-off's parasitics, but its timer takes each gate's own input slew where
 # sign-off's takes the worst of the gate's inputs: on the configuration load into u_branch3's
 # port registers the stage read +0.013 ns and sign-off -0.077 ns. The rounds aim 0.1 ns past
-# zero for that, and end once setup and hold reach their targets or a round gains nothing.
+# zero for setup, and end once setup and hold reach their targets or a round gains nothing.
+# Hold is repaired only where it is under 0.02 ns, which covers the stage's worst hold reading
+# about 7 ps above sign-off's. The repair brings every endpoint under its margin up to it in all
+# eight scenes, so the 0.1 ns of the repairs before routing would pad every path under 0.1 ns
+# wherever a few miss.
 set ::level(eco_setup_margin) 0.1
 set ::level(eco_hold_target) 0.0
-set ::level(eco_hold_margin) $::level(hold_margin)
+set ::level(eco_hold_margin) 0.02
 set ::level(eco_output_margin) 0.5
 set ::level(eco_rounds) 6
 set ::level(slew_repair_aim) 0.8
