@@ -1,6 +1,99 @@
 Hand-off
 ========
 
+Release 1.5
+-----------
+
+Release 1.5's hand-off was written in the fresh clone that ran its release run (runs/release.rst,
+Release 1.5), at commit ``36befad``, from the release run's layouts:
+
+::
+
+   make handoff LEVEL=prach_branch     build/handoff/prach_branch: 28 files and manifest.md5
+   make handoff LEVEL=prach_top        build/handoff/prach_top: 29 files and manifest.md5
+   make handoff-timing LEVEL=prach_top
+
+``md5sum -c`` passes on both manifests. The partition's layout is release 1.4's (the same final
+DEF): its LEF, netlist, pins, scan and BIST descriptions, Liberty views and constraint files have
+release 1.4's md5. Its GDS and SPEF files differ, and each carries the date it was written (the
+GDS library's dates, the SPEF's ``*DATE``); their contents were not compared otherwise. The
+top's views are all new. Its floorplan script is release 1.4's, which sets the outline, the
+supply straps and taps and each pin's edge; the pins' places and layers follow the new
+placement, and were not compared with release 1.4's.
+
+Partition
+~~~~~~~~~
+
+=============================  ================================
+file                           md5
+=============================  ================================
+prach_branch.gds               4c67f91af8945e28e93a1c6bfec30d8f
+prach_branch.lef               384d533509e056bd03bdd4e20423f947
+prach_branch.v                 7d6e4207237633ceb29161f9e689e65e
+prach_branch_pins.csv          3865473475308ce6d42c56f34eaf77ef
+prach_branch_scan.json         d5b89644d880dd85e9316c3b18672b6a
+prach_branch_bist.json         bf3df46108b94bc9518053189f9ab20a
+prach_branch_slow.lib          cef8c009d7c8f2f10352a7a2fd96b11f
+prach_branch_slow.spef         0bbfbea734576d6d59e2e6f140b15d99
+prach_branch_typ.lib           e21ccb312798290e48c426ba7b7b505c
+prach_branch_typ.spef          627f41b9c8002ff2a55d742450de9f56
+prach_branch_fast.lib          b8f45b3a0b4b1b19a53e2d7943e0fe8e
+prach_branch_fast.spef         06d12b390c4117d437aac98aa6a008b1
+prach_branch_func_slow.sdc     cbb84c264b324e87a8280d927d9c6565
+prach_branch_func_fast.sdc     c9755572de918b6c513c076d9a396bc4
+prach_branch_bist_slow.sdc     445d9f86f80b787b2560f59396d5b045
+prach_branch_bist_fast.sdc     dadb547dda5259582e846224fd225add
+prach_branch_shift_slow.sdc    7bff1e2527ae482dea77744a1d673178
+prach_branch_shift_fast.sdc    773832b3f7385456b1718328a6b737ac
+prach_branch_capture_slow.sdc  7817fbcc3511462f462707496328a64d
+prach_branch_capture_fast.sdc  70dada64f2dc29d12633b8aa74f41fd6
+constraints/bist.sdc           74e04b28d8e2f0f544d221fe94b04e40
+constraints/capture.sdc        5476dd4df79cd66b4682064c32d3a3d2
+constraints/clocks.sdc         59114e9d3980ef467bdf914cceb3804c
+constraints/environment.sdc    5d6cff44585bee316bb866af1516ee6c
+constraints/func.sdc           cb0dbca30a3b65e580eb8fc68ea93a18
+constraints/interfaces.sdc     ebc919ef5da7affba3cee5f96c2080bd
+constraints/shift.sdc          d6b0131865bf9967a671e80e4a6ac999
+sources.md5                    8431d5e70c885bca851e1ec35805d662
+=============================  ================================
+
+Top
+~~~
+
+===========================  ================================
+file                         md5
+===========================  ================================
+prach_top.gds                86b42cf9a6f12304e15296a9651518a6
+prach_top.lef                1804ed7232aa43dd247843a12c979f1a
+prach_top.v                  b1b701adf182fa6a4ff0ae4601fef416
+prach_top_pins.csv           d281ea918878d694ec1bec34ff04bd7c
+prach_top_scan.json          5f399745b548bfc6afbf38dbb81e19f1
+prach_top_bist.json          0365b396be9e2892d73697a46757f053
+prach_top_slow.lib           df95bff85eaa309b4db0b41f0d598723
+prach_top_slow.spef          e8fc3f6a34ff04b0b1614bef77592b5e
+prach_top_typ.lib            9678091ab0175ba9b3bf21d87fd9d083
+prach_top_typ.spef           2c4f7addf1eb880985c67a486c0652c0
+prach_top_fast.lib           426dba542d7dee80d183e687e101a3b7
+prach_top_fast.spef          1a44a7635a25c2b967623c10d9c31dcd
+prach_top_func_slow.sdc      3f37457e8d001e209178ef44297c2a57
+prach_top_func_fast.sdc      5085983b98940c4bce9c1d3f52c3a55b
+prach_top_bist_slow.sdc      9a06c9499894e15a0c9b23ddd62349be
+prach_top_bist_fast.sdc      e3b192de726d2325cc08f31aa8705de2
+prach_top_shift_slow.sdc     6fb449993d0fc1c74f50fa8bfa20a644
+prach_top_shift_fast.sdc     eb24aa6442325f8bde27d57c2dc86a5f
+prach_top_capture_slow.sdc   c80637c2f59004db044bf6555f44cab8
+prach_top_capture_fast.sdc   4e5f7ea765b74d7f0e123f0182d6d7d3
+constraints/bist.sdc         7a6565d45c0af271e46d405cc1a67c73
+constraints/capture.sdc      9384b3033e7cf3d95b09294d1ca8c553
+constraints/clocks.sdc       d0c6a0d7a7ba53c634c587e349f0c376
+constraints/crossings.sdc    c84474ee6d593c3d838848a8465fead3
+constraints/environment.sdc  b5c7582498c3ed998e478bf91bcabc81
+constraints/func.sdc         85cfdd8387a50695224309d5b1b96d54
+constraints/interfaces.sdc   3c3c84762f71996f9551aa3dc214ddec
+constraints/shift.sdc        6a98094cbbc0ca3c0af57cebeeaaec6c
+sources.md5                  c5d2ce9258c89fa937554118add63193
+===========================  ================================
+
 Release 1.4
 -----------
 

@@ -153,6 +153,40 @@ were not used by these sessions and were not compared with the netlist. The endp
 and the sessions in sign-off's timer were run by hand with the same reads as the hand-off timing;
 they are not part of the project's scripts.
 
+Release 1.5
+-----------
+
+Release 1.5's top was timed from its hand-off and the partition's, at commit ``36befad`` in the
+clone of its release run, against that run's sign-off report of the top:
+
+::
+
+   make handoff-timing LEVEL=prach_top     timing.rst: 8 rows, 2 differences over 20 ps
+
+=============  ==============  ================  ==========  =============  =================  ==========
+mode           setup, views    setup, sign-off   difference  hold, views    hold, sign-off     difference
+=============  ==============  ================  ==========  =============  =================  ==========
+func, slow     0.072 ns        0.067 ns          +5.0        0.283 ns       0.283 ns           -0.4
+func, fast     2.283 ns        2.282 ns          +1.4        0.078 ns       0.078 ns           -0.0
+bist, slow     0.072 ns        0.067 ns          +5.0        0.283 ns       0.283 ns           -0.4
+bist, fast     2.312 ns        2.330 ns          -18.3       0.078 ns       0.078 ns           -0.0
+shift, slow    1.525 ns        1.568 ns          -42.7       0.283 ns       0.283 ns           -0.4
+shift, fast    2.312 ns        2.330 ns          -18.3       0.078 ns       0.078 ns           -0.0
+capture, slow  1.525 ns        1.568 ns          -42.7       0.283 ns       0.283 ns           -0.4
+capture, fast  2.312 ns        2.330 ns          -18.3       0.078 ns       0.078 ns           -0.0
+=============  ==============  ================  ==========  =============  =================  ==========
+
+Every slack is positive. The two differences over 20 ps are at ``jtag_tdo``, the worst endpoint
+in shift and capture at slow both from the views and in sign-off's report. Its path was read in
+both: the data arrive at 7.384 ns in each, and the required time differs in the clock arrival at
+the budget's reference register, ``u_test_clock_generator.aligned``: 11.078 ns from the views
+against 11.191 ns in sign-off, of which the views take back 0.071 ns as reconvergence
+pessimism and sign-off none, 42 ps in all. The clock tree's stages are each a few ps faster from
+the views; why was not looked into. The differences of 18 ps at fast are also at ``jtag_tdo``,
+which from the views is the worst setup endpoint in BIST, shift and capture. The other changed
+paths were not read one by one; sign-off's slack check on the same layout passed in every mode
+at both corners.
+
 Release 1.4
 -----------
 

@@ -411,3 +411,77 @@ limit. The partition's figures are release 1.4's: setup +0.144 ns, hold +0.049 n
 The top's hold cells rose from 461 to 1,991 with this layout's ECO. The cause was not found in
 this run: the layout of run 72 in runs.csv had 1.735%, before the partition reset buffer, the
 scan tail changes and the halfway split. No hand-off was written.
+
+Release 1.5
+-----------
+
+Release 1.5 is declared from the layouts of commit ``36befad``: the mended RTL (run record RTL
+faults), with the partition's layout that of release 1.4 and the top laid out again with its
+routed ECO's hold repair aimed at 0.02 ns (run record Hold cells). Both levels are signed off.
+
+Runs
+~~~~
+
+A fresh clone of the project at commit ``36befad``, with an empty build folder and the lock copied
+in (the lock check passed), ran at 8 threads:
+
+::
+
+   make LEVEL=prach_branch gds abstract
+   make signoff LEVEL=prach_branch SIGNOFF_FLAGS=--release     (side by side with the next)
+   make signoff LEVEL=prach_top SIGNOFF_FLAGS=--release
+
+The whole took 52 minutes, since the router took the stages whose inputs it had seen from its own
+store. The final DEFs were ``a5924cab8ce4d80a4ca2a91e683cf3bd`` (partition), release 1.4's, and
+``932c02afd3fd0e3629f7cca3846a39b7`` (top), the same as the development build's at commit
+``4d56972`` in run record Hold cells.
+
+Verdicts
+~~~~~~~~
+
+==============  =========  =============================================================
+level           commit     release verdict
+==============  =========  =============================================================
+prach_branch    36befad    SIGNOFF PASS prach_branch: 30 passed; not applicable: frozen,
+                           rebuilt, levels, faults
+prach_top       36befad    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen,
+                           rebuilt, faults
+==============  =========  =============================================================
+
+Project checks and simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ====================================================
+check                              result
+=================================  ====================================================
+hold cells                         partition 0.732% (308 cells), top 1.745% (1,195
+                                   cells) of cell area (limit 2%)
+clock-path transition              every mode at both corners at both levels: at most
+                                   0.414 ns (partition), 0.212 ns (top)
+flat timing, both levels           every mode passes at both corners; function and BIST
+                                   setup +0.069 ns at slow, hold +0.007 ns at fast;
+                                   shift and capture setup +1.466 ns, hold +0.050 ns
+scan enable in capture (flat)      hold at ``u_branch0`` +6.445 ns slow, +3.161 ns fast;
+                                   setup to the top's next edge +3.505 ns slow
+static drop, function              both levels added 0.866% ``VDD``, 0.448% ``VSS``
+static drop, shift (estimate)      0.348% ``VDD``, 0.195% ``VSS``
+TopMetal2 spacing, channels        pass; channels 39.68 um, no cells
+shift simulation                   16 chains at both levels (partition 194 or 195
+                                   flops a chain, top 1,173 to 1,178)
+X check, BIST, ordered capture     XCHECK PASS, BIST PASS (clean, bank 9 and bank 19
+                                   faulty), CAPTURE PASS with the clock gate cells
+=================================  ====================================================
+
+Sign-off's figures: partition setup +0.144 ns, hold +0.049 ns, IR 0.186%, 46.74 mW, clock
+insertion 1.331 ns, mutants 29 of 30 and 19 of 20, coverage 98.66% and 97.67%; top setup
++0.067 ns (function and BIST at slow), hold +0.078 ns (fast), shift and capture setup +1.568 ns
+at slow, IR 0.780%, 230.94 mW with the partitions (43.97 mW in the top's own cells: registers
+20.11, clock tree 7.58, logic 14.16, SRAMs 2.11), mutants 26 of 30 and 18 of 20, coverage 98.54%
+and 95.13%. The record check compared the top with the figures that run 72 (runs.csv) wrote to
+runs/signoff.csv, and passed; runs/signoff.csv now holds this run's figures of the top. The flat
+hold at fast in function and BIST, +0.007 ns, is the release's thinnest margin: it lies at the
+top's outputs ``dl_out_data[13]`` and ``det_zone[4]`` against their minimum output budget (release 1.4's flat
+hold at fast was +0.052 ns), where sign-off's timing of the top reads +0.196 ns and +0.197 ns at
+the same outputs and no hold under +0.078 ns anywhere. The difference between the two was not
+looked into. The hand-off was written in the same clone (run record
+Hand-off, section Release 1.5).

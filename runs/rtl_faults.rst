@@ -237,3 +237,6 @@ of its cell area (1,991 cells) against 2% (run record Releases, section Release 
 Release 1.5 is therefore not declared. CI's flow gate then read the final stage's own slack,
 -0.041 ns on ``fe1_rep[0]``, where sign-off read +0.058 ns on the same layout; the gate now reads
 the power recovery's report, timed in every mode on sign-off's extraction (commit ``af70d41``).
+The top's hold cells were then brought to 1.745% by the routed ECO's hold repair (run record Hold
+cells), and release 1.5 is declared from commit ``36befad`` (run record Releases, section Release
+1.5).

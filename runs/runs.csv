@@ -146,3 +146,7 @@ prach_top_scan_76,prach_top,chain 13 trades its last flop for chain 14's tail (c
 prach_top_slew_77,prach_top,ECO's transition trials count loads within 3% of the limit and split a straight 1.7 mm net halfway (commit 4c390b1): sign-off slack and transitions pass; X check passes,0.058,,0.100,,0,,,rtl_faults.rst
 prach_branch_release_78,prach_branch,release 1.5 candidate sign-off in a fresh clone (commit 4c390b1): SIGNOFF PASS under the release bars (30 checks); layout release 1.4's; own checks pass,0.144,,0.049,,0,373275,,release.rst
 prach_top_release_79,prach_top,release 1.5 candidate sign-off in a fresh clone (commit 4c390b1): SIGNOFF PASS under the release bars (31 checks); netlist simulations pass; hold cells 2.978% over 2%; 231.33 mW; not declared,0.058,,0.100,,0,700560,,release.rst
+prach_top_hold_80,prach_top,routed ECO repairs hold only where under 0.02 ns (commit 4d56972) from the candidate's route stage: 487 hold buffers; hold cells 1.745%; sign-off slack and electrical pass,0.067,,0.078,,0,685742,,hold_cells.rst
+prach_branch_release_81,prach_branch,release 1.5 sign-off by make signoff in a fresh clone (commit 36befad): SIGNOFF PASS under the release bars (30 checks); layout release 1.4's; own checks pass,0.144,,0.049,,0,373275,,release.rst
+prach_top_release_82,prach_top,release 1.5 sign-off by make signoff in a fresh clone (commit 36befad): SIGNOFF PASS under the release bars (31 checks); own checks and netlist simulations pass; hold cells 1.745%; 230.94 mW,0.067,,0.078,,0,685742,,release.rst
+prach_top_handoff_83,prach_top,make handoff at both levels and make handoff-timing (commit 36befad): 28 and 29 files; every slack positive; 2 setup differences over 20 ps at slow (jtag_tdo),0.072,,0.078,,,,,handoff.rst

@@ -18,19 +18,19 @@ prach_branch,wire_length_um,1.36983e+06
 prach_top,bench_repetition_cycles,839
 prach_top,bench_steady_end_ns,212060
 prach_top,bench_steady_start_ns,33257
-prach_top,cell_area_um2,688561
+prach_top,cell_area_um2,685742
 prach_top,core_area_um2,7.48696e+06
 prach_top,die_area_um2,7.62061e+06
 prach_top,excepted_endpoints,8156
 prach_top,exceptions,20
-prach_top,hold_slack_ns,0.056174
+prach_top,hold_slack_ns,0.078466
 prach_top,max_delays_ns,37.84
 prach_top,period_ns,7.84
-prach_top,power_mw,230.786
-prach_top,setup_slack_ns,0.110383
+prach_top,power_mw,230.943
+prach_top,setup_slack_ns,0.066981
 prach_top,synth_cells,22928
 prach_top,timed_endpoints,70993
-prach_top,wire_length_um,4.42044e+06
+prach_top,wire_length_um,4.45263e+06
 prach_top_eco,bench_repetition_cycles,839
 prach_top_eco,bench_steady_end_ns,212060
 prach_top_eco,bench_steady_start_ns,33257
