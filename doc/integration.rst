@@ -9,24 +9,25 @@ on the four die edges, its supply straps on TopMetal2 and its views. What the
 ports carry, their protocols and the registers behind them are given in the
 interface reference.
 
-The section Release 1.5 candidate gives the mended RTL's top layout at commit
-``4c390b1``, which is not a declared release.
-The section Release 1.4 and the supply figures (section Supply) are those of
-release 1.4's final layouts at commit ``fde42f4``, from its release runs and
-its hand-off. The other figures below are those of release 1.2's final layouts
-at commit ``48e28f1``, where the section Release 1.4 gives what changed. They come from the release runs of the top and of the partition
-on those layouts in a fresh clone, the hand-off written from them (run record
-Hand-off, section Release 1.2), the top's floorplan log, its final DEF, and the
-project's checks and netlist simulations at the end of each release run. Each
-section names its source. The outline, the pins' edges and the supply taps are
-the same in every layout.
+The section Release 1.5 and the supply figures (section Supply) are those of
+release 1.5's final layouts at commit ``36befad``, from its release runs and
+its hand-off; the partition's layout is release 1.4's. The section Release 1.4
+gives release 1.4's figures. The other figures below are those of release
+1.2's final layouts at commit ``48e28f1``, where the sections Release 1.4 and
+Release 1.5 give what changed. They come from the release runs of the top and
+of the partition on those layouts in a fresh clone, the hand-off written from
+them (run record Hand-off, section Release 1.2), the top's floorplan log, its
+final DEF, and the project's checks and netlist simulations at the end of each
+release run. Each section names its source. The outline, the pins' edges and
+the supply taps are the same in every layout.
 
-Both levels are signed off at release 1.2: each release run ended in SIGNOFF
-PASS under the release bars, and the project's checks and netlist simulations
-passed (run record Releases, section Release 1.2).
+Both levels are signed off at release 1.2 and at release 1.5: each release run
+ended in SIGNOFF PASS under the release bars, and the project's checks and
+netlist simulations passed (run record Releases, sections Release 1.2 and
+Release 1.5).
 
-Release 1.5 candidate
-=====================
+Release 1.5
+===========
 
 The mended RTL changes no port, pin name or width (run record RTL faults).
 Three timings at the ports change, as the interface reference states them: a
@@ -37,27 +38,66 @@ eight ``test_clk`` cycles and up to four core cycles behind the core (BIST
 run); and configuration loads are blocked from the third or fourth
 ``clk_core`` edge after ``apb_presetn`` falls (Reset behaviour at the ports).
 
-Its layout at commit ``4c390b1`` passed sign-off under the release bars at
-both levels, but the top's hold cells take 2.978% of its cell area against
-2%, so it is not a release, and no hand-off was written from it. The
-partition's layout and views are release 1.4's, the same final DEF. The top's
-layout is new, so release 1.4's hand-off of the top is the one that stands.
+Release 1.5 is declared from the layouts of commit ``36befad``, and both
+levels are signed off: each release run ended in SIGNOFF PASS under the
+release bars (run record Releases, section Release 1.5). The partition's
+layout is release 1.4's, the same final DEF, and its views in the hand-off
+have release 1.4's contents; only its GDS and SPEF files differ, by the dates
+written into them. The top is laid out again, and its views are written by
+``make handoff`` into ``build/handoff/prach_top/`` (run record Hand-off,
+section Release 1.5). Its floorplan script is release 1.4's, which sets the
+outline, the supply straps and taps and each pin's edge. The pins' positions
+and layers follow the new placement: those of ``prach_top_pins.csv`` and the
+LEF in release 1.5's hand-off are the ones the chip's routing must take.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4
-     - Candidate at ``4c390b1``
+     - Release 1.5
    * - power at the workload, the top with its partitions
      - 230.05 mW
-     - 231.33 mW
+     - 230.94 mW
+   * - power at the workload, a partition
+     - 46.74 mW
+     - 46.74 mW
    * - setup and hold slack by sign-off (top)
      - +0.128 ns, +0.094 ns
-     - +0.058 ns, +0.100 ns
-   * - hold cells (top)
-     - 1.696%
-     - 2.978%
+     - +0.067 ns, +0.078 ns
+   * - flat timing, function and BIST
+     - setup +0.152 ns at slow, hold +0.052 ns at fast
+     - setup +0.069 ns at slow, hold +0.007 ns at fast
+   * - flat timing, shift and capture setup at slow
+     - +1.406 ns
+     - +1.466 ns
+   * - scan enable in capture, hold at ``u_branch0``
+     - +6.791 ns slow, +3.270 ns fast
+     - +6.445 ns slow, +3.161 ns fast
+   * - scan chains
+     - 1,166 to 1,171 flops, 390 or 391 in the top's segment
+     - 1,173 to 1,178 flops, 397 or 398 in the top's segment
+   * - hold cells
+     - partition 0.732%, top 1.696% of the cell area
+     - partition 0.732%, top 1.745%
+   * - clock-path transition, worst
+     - 0.414 ns (partition), 0.213 ns (top)
+     - 0.414 ns (partition), 0.212 ns (top)
+   * - partition clock insertion at slow
+     - 1.331 ns
+     - 1.331 ns
+   * - cells, top's own, at the final stage
+     - 35,839
+     - 37,107
+   * - timing from the views against sign-off
+     - within 2 ps at slow, up to 27 ps worse at fast (``jtag_tdo``)
+     - within 5 ps in function; up to 43 ps worse at slow in shift and
+       capture, and 18 ps at fast (``jtag_tdo``)
+
+The flat hold of +0.007 ns lies at the top's outputs ``dl_out_data[13]`` and
+``det_zone[4]`` against their minimum output budget (External delays), where
+sign-off's timing of the top reads +0.196 ns and +0.197 ns. The difference
+between the two was not looked into.
 
 Release 1.4
 ===========
@@ -75,8 +115,7 @@ The outline, the supply straps and taps, and every pin's edge are those given
 below. The pins' positions and layers follow the new placement: 1,277 of the
 1,323 top pins moved along their edge or changed layer within its pair of
 layers. The tables in section Pins give release 1.2's positions, and release
-1.4's are those of ``prach_top_pins.csv`` and the LEF in its hand-off, which
-the chip's routing must take.
+1.4's are those of ``prach_top_pins.csv`` and the LEF in its hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +755,7 @@ crossing the outer one.
 Static drop
 -----------
 
-In function, sign-off's IR check of each level on release 1.4's layouts, with
+In function, sign-off's IR check of each level on release 1.5's layouts, with
 the workload's power per instance, gives (release runs):
 
 .. list-table::
@@ -731,7 +770,7 @@ the workload's power per instance, gives (release runs):
      - 0.186% at ``clkbuf_0_clk`` (813.4, 10.8)
      - 0.049% at the bank clock buffer of lane 0 (825.4, 7.9)
    * - top, fed at the ten taps per rail
-     - 230.05 mW with the partitions
+     - 230.94 mW with the partitions
      - 0.780% at ``u_branch2`` (2,413.2, 1,189.0)
      - 0.436% at ``u_branch1`` (1,493.5, 1,188.8)
 
@@ -745,7 +784,7 @@ Release 1.3 gave 0.996%, 0.529% and 0.787% at 294.57 mW.
 
 In shift, ``check-ir-shift`` on the final layouts of both levels uses an
 estimate of the staggered shift (every flop and its logic at half the 25 MHz
-shift rate, with every clock gate open, 19.1 mW a partition and 109.5 mW for
+shift rate, with every clock gate open, 19.1 mW a partition and 110.4 mW for
 the whole block), against 2% split as 0.75% for the partition and 1.25% for
 the top (release run of the top):
 
@@ -759,14 +798,14 @@ the top (release run of the top):
      - Worst place at the top
    * - ``VDD``
      - 0.068%
-     - 0.279%
-     - 0.347%
-     - ``u_branch2`` at (2,413.2, 1,189.0)
+     - 0.280%
+     - 0.348%
+     - ``u_branch2`` at (2,413.2, 1,189.0), 0.280%
    * - ``VSS``
      - 0.025%
-     - 0.169%
+     - 0.170%
      - 0.195%
-     - ``u_branch1`` at (1,493.5, 1,188.8)
+     - an output buffer at (11.1, 132.5), 0.172%
 
 The SRAMs' currents come from their Liberty and their grid from the LEF
 abstract, so every figure that includes them is an estimate.
@@ -1323,9 +1362,9 @@ Runs behind the hand-off
 ========================
 
 The hand-off, the project's checks and the netlist simulations below ran on
-the final layouts of release 1.2. Release 1.4's are in the run records
-Releases and Hand-off, sections Release 1.4, and in the section Release 1.4
-above. Every simulation runs the cells without delays.
+the final layouts of release 1.2. Release 1.4's and release 1.5's are in the
+run records Releases and Hand-off, sections Release 1.4 and Release 1.5, and
+in the sections Release 1.4 and Release 1.5 above. Every simulation runs the cells without delays.
 
 .. list-table::
    :header-rows: 1
@@ -1386,8 +1425,8 @@ above. Every simulation runs the cells without delays.
 Open items
 ==========
 
-- The partition's clock insertion is 1.331 ns at slow in release 1.4
-  (1.257 ns in release 1.2 and 1.3), against the 1.2 ns budget.
+- The partition's clock insertion is 1.331 ns at slow in release 1.4 and
+  1.5 (1.257 ns in release 1.2 and 1.3), against the 1.2 ns budget.
 - How the chip's ring reaches the inner strap of each TopMetal2 pair at the
   taps is not decided.
 - Whether the TAP joins the chip's JTAG chain or gets pins of its own on the

@@ -92,7 +92,7 @@ registered read of its bank, which opens its read register's gate. The
 testbench of release 1.3 is held unchanged for this release and passes in both
 simulators and in sign-off's bench and gate simulations.
 
-After release 1.4 the RTL mends four faults of the top, each with a testbench run or
+Release 1.5's RTL mends four faults of release 1.4's top, each with a testbench run or
 a sign-off check that failed before the change (run record RTL faults). The
 record FIFO's write buffer holds two records, because a zone cut short at lag
 838 completes fewer than 13 cycles after the zone before it (Record FIFO). A
@@ -146,13 +146,15 @@ load, and a power recovery stage on the routed database. The block draws
 The partition's clock insertion misses its budget by more than before
 (Partition clock insertion).
 
-The mended RTL (RTL freeze) is laid out at commit ``4c390b1`` as release 1.5's
-candidate. A fresh clone gave SIGNOFF PASS under the release bars at both
-levels, with the partition's layout that of release 1.4 and the top's core
-reset synchronizer, bypass and partition reset buffer beside its pin
-(Floorplan), and the block draws 231.33 mW at the workload. The top's hold
-cells take 2.978% of its cell area against 2% (Hold buffers), so it is not
-declared (run record Releases, section Release 1.5 candidate).
+Release 1.5 is declared from the layouts of commit ``36befad``. Both levels
+are signed off: a fresh clone at that commit gave SIGNOFF PASS under the
+release bars at both, and the project's own checks and netlist simulations
+pass (run record Releases, section Release 1.5). It mends four faults of
+release 1.4's top RTL (RTL freeze). The partition's layout is release 1.4's.
+The top is laid out again, with its core reset synchronizer, bypass and
+partition reset buffer beside its pin (Floorplan), and its routed ECO repairs
+hold to 0.02 ns past the target (Hold buffers). The block draws 230.94 mW at
+the workload.
 
 Changes after release 1.2
 -------------------------
@@ -2656,6 +2658,47 @@ cells. The limit itself is 2% of the synthesized cell area, and the top's
 trial synthesis alone already has about 1.0 mm2 with scan flops, so the
 limit grows at RTL freeze and the difference goes to the reserve. The hold
 cells of the final netlists are summed by source against this table.
+
+The repairs before routing, on estimated wires, bring hold to 0.1 ns in
+function mode and the scan data pins to 0.05 ns in shift mode. The routed ECO
+at both levels times every mode at the slow and fast corners on sign-off's
+extraction and repairs hold only where it is under 0.02 ns, so that it adds
+no cell to ends that already meet the target. Release 1.5's final netlists
+(run record Releases, section Release 1.5):
+
+.. list-table:: Hold cells of release 1.5: cells and um2, each level's final netlist
+   :header-rows: 1
+
+   * - Source
+     - Partition
+     - Top
+   * - SRAM data and address inputs
+     - 189, 1,475.1
+     - 5, 72.6
+   * - SRAM BIST inputs
+     - 67, 667.7
+     - 1, 14.5
+   * - scan shift within a group
+     - 1, 7.3
+     - 99, 1,083.2
+   * - scan hand-over between groups
+     - 3, 29.0
+     - none
+   * - ports
+     - none
+     - 422, 5,347.0
+   * - paths across the partition boundary
+     - 29, 373.8
+     - 642, 5,089.4
+   * - other
+     - 19, 137.9
+     - 26, 214.1
+   * - total
+     - 308, 2,690.8
+     - 1,195, 11,820.8
+   * - share of the cell area without the spares
+     - 0.732%
+     - 1.745%
 
 Estimates
 =========
